@@ -1,0 +1,101 @@
+.. ============================================================================
+.. design_review.rst - faults found in the plan and their fixes
+.. ============================================================================
+
+=======================
+Sesia-VEC design review
+=======================
+
+1. Scope
+========
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone, by working concrete cases through it. The
+first round covered ordinary operation, limits, errors and mode changes, and
+budgets. The second round covered the link protocol and the reset rules. Each
+fault below was shown by a failing case. Severity is high where the block
+would not meet a target or would hang, and medium where a result would be
+wrong in a corner case.
+
+2. First round
+==============
+
+The faults of the first round are listed below.
+
+.. table:: First-round faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix                                               Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-1  high     A write to tone n behind tone n, then a write to    All 14 macros are read once per tone, together,   Bench run join (writes right after and
+                  n+1, then tone n+1: the in-order queue either       just before its slot, and the pass-1 word moves   right before each tone, bit-exact, tone
+                  deadlocked or let tone n+1 read a stale term. A     to a pass-2 register. A write waits only for the  period checked)
+                  short queue halved the tone rate                    read of an admitted tone at its address. A first
+                                                                      beat is not admitted while the queue holds more
+                                                                      writes than can land before its read
+   DR-2  high     A 45 um channel between facing macros held 696 pin  Address, data, mask and BIST nets are shared by   Trial global route of the full stack,
+                  stubs, 128 capture registers and the wires toward   all macros, read data leaves on Metal5 over the   then the routing of the frozen outline
+                  the center, against about 214 tracks                macros, and Metal5 straps over macros are kept
+                                                                      to the supply-pin crossings
+   DR-3  high     The last cycle of a slot issues pass-2 terms of     Every register that S1 reads changes at the S1    Bench runs at seven lanes, and the lanes58
+                  row 7, which S1 read after x1_rd and z_p2 had       boundary, and each row carries its own z[i]       make target at five and eight lanes
+                  moved on, so line 7 used the wrong tone's x1
+   DR-4  medium   A first beat admitted as soon as z_in was free      A first beat is admitted only in a window that    Bench run latency (early, late and behind
+                  missed its slot and waited T more cycles, 65 to 81  lets its beats complete as the next slot starts   configuration words, every tone checked)
+                  cycles of latency
+   DR-5  medium   BIST started while idle, then cancel_en set: the    Tones take the bypass while BIST runs. BIST       Bench run bist
+                  next tone read March data, and a functional read    starts in stream order after the canceller path
+                  could fall next to an A_BIST_EN change              drains. Macro enables stay low around each
+                                                                      A_BIST_EN change
+   DR-6  medium   cancel_en survived isolation and power-down, so     The rising edge of pc_iso_en and the assertion    Bench run power (pc_rst_n alone and a full
+                  tones went into macros with unknown contents        of pc_rst_n clear cancel_en and set store_lost.   power cycle in mid-traffic, no unknown at
+                                                                      A ready bit gates the canceller path              any output)
+   DR-7  medium   Writes during isolation or pc_rst_n either stalled  Writes and BIST starts while ready is clear are   Bench run refused
+                  the link or were lost silently                      dropped and flagged, judged from the registered
+                                                                      power-control inputs
+   DR-8  medium   A symbol marker in mid-tone misaligned the beat     The beat position restarts at every code 1, an    Bench run malformed
+                  counter, zero-completed tones lost their type code  unfinished tone is completed with zero samples,
+                  and the 513th tone wrapped silently                 type codes are kept and wraps are counted
+   DR-9  medium   The power check averaged the whole workload run,    The workload prints peak_start_ns and             Sign-off power and ir checks with the
+                  so a grid passing at that average read 2.5 to 4%    peak_end_ns around its full-rate part, and the    locked window
+                  at 1.25 times peak                                  power window uses them
+   DR-10 medium   Mirroring the east column gave MX, R0, ... and put  Both columns use R0, MX, R0, MX, R0, MX, R0 from  CI floorplan check of orientation and
+                  every east pin edge into a back-to-back gap         the south                                         pin-edge direction
+   ===== ======== =================================================== ================================================= ===========================================
+
+3. Second round
+===============
+
+The faults of the second round are listed below.
+
+.. table:: Second-round faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix                                               Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-11 high     Beat 0 of tone 5, then more coefficient writes to   Configuration words are accepted only between     Bench run malformed (more than a queue's
+                  tone 5 than the queue holds, then beats 1 to 3.     tones. One taken inside a tone is dropped and     worth of writes to a tone's own index
+                  The first write waits for tone 5's read, which      counted, and the tone's beats go on               inside that tone)
+                  waits for beats 1 to 3 behind the stalled write,
+                  so the link hangs
+   DR-12 high     cancel_en stayed set through BIST, and a host       cancel_en is held at 0 while ready is clear, BIST Bench runs bist and refused
+                  could set it while the canceller was off, so tones  included, and a write that sets it then is
+                  used March patterns or unloaded memory              refused and flagged
+   DR-13 high     At six lanes a first beat taken right behind the    Seven lanes, so the wait is at most 12 cycles.    Bench run latency (back-to-back stream
+                  previous tone waits up to 15 cycles for its         Latency is counted from the edge that takes the   with no configuration words)
+                  window, giving about 70 cycles of latency on a      first beat at the port
+                  back-to-back stream without writes
+   DR-14 medium   rst_n asserted during a coefficient write can       rst_n invalidates the whole coefficient store,    Bench run resets (reload after each rst_n)
+                  corrupt a macro word, and nothing told the host to  and store_lost starts set after it, so the host
+                  reload                                              reloads before setting cancel_en
+   ===== ======== =================================================== ================================================= ===========================================
+
+4. Consequences
+===============
+
+At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms
+after every tone puts 18 items per tone on the link, so during a join the
+tone period is set by the link and not by the canceller. The join run
+therefore checks the tone period against the larger of T and the number of
+link items per tone, and the workload's tone_cycles figure is held to the
+specification's limit of 19.

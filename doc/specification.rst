@@ -1,0 +1,584 @@
+.. ============================================================================
+.. specification.rst - design, pipeline, floorplan and power grid
+.. ============================================================================
+
+======================================
+Sesia-VEC implementation specification
+======================================
+
+1. Design
+=========
+
+Sesia-VEC is the upstream crosstalk canceller of an eight-line VDSL2 vectoring
+processor, built in IHP SG13G2. For each tone it takes the eight received
+samples z, after the per-line FEQ, and returns the result of an order-two
+Neumann series, x1 = z - F z and x2 = z - F x1. F holds the 56 off-diagonal
+normalized crosstalk terms of the tone. The coefficients of all 512 tones of
+the block's slice are kept in 14 SRAM macros and written by the host through
+in-band configuration words. A 256-bit through bus on a second clock crosses
+the block unchanged.
+
+The block is one flat hard macro with two power domains. The canceller
+(instance u_canceller, with the lanes, the coefficient store, the operand
+registers and the memory BIST) is on the switched supply VDD_SW, which the
+board removes while the canceller is not needed. The link logic, the bypass,
+the registers, the isolation clamps, the clock gate and the through bus are on
+the always-on supply VDD. VSS is common to both. While the canceller is off,
+tones take the bypass and leave with z unchanged.
+
+The main figures are listed below.
+
+.. table:: Main figures
+
+   ========================== ================================================
+   Figure                     Value
+   ========================== ================================================
+   clk                        117.5 MHz (8.5106 ns)
+   txclk                      150 MHz (6.6667 ns), asynchronous to clk
+   Scan shift                 25 MHz (40 ns) on both clock ports
+   Cycles in one symbol       14,687 (117.5 MHz at 8,000 symbols/s)
+   Lanes (parameter LANES)    7, legal from 5 to 8
+   Slot length T              ceil(112 / LANES), 16 cycles at seven lanes
+   Tone latency limit         64 clk cycles
+   Coefficient store          14 x RM_IHPSG13_1P_512x64_c2_bm_bist
+   Size estimate              about 31,000 cells
+   Outline (first estimate)   about 2,180 x 1,675 um
+   ========================== ================================================
+
+2. Data formats
+===============
+
+The beat format, type codes, configuration words and status words are
+specified in Sesia-VEC block interface, sections 3 to 5, and the rounding of a
+row result in section 6.2 of that document. Inside the block a tone is held as
+a 256-bit word in the order of its four beats, with line i in bits
+[32i+31:32i] and its 16-bit I value in the low half.
+
+Coefficients are 8-bit two's complement codes in Q1.7, one for I and one for
+Q. Term k = 7i + m of a tone is the crosstalk from line j into line i, with
+j = m for m < i and j = m + 1 otherwise. A complex product of a sample and a
+code needs 25 bits, and a row sum of seven products with 128 z[i] and the
+rounding constant fits in 27 bits. Sums are kept at full width, and the only
+rounding is the one of the row result.
+
+3. Canceller pipeline
+=====================
+
+3.1 Slots
+---------
+
+The canceller works in slots of T = ceil(112 / LANES) cycles. A slot carries a
+stream of 112 complex products. Positions 0 to 55 are pass 1 of tone n in term
+order, and positions 56 to 111 are pass 2 of tone n-1. In slot cycle c, lane l
+computes stream position LANES c + l, and positions above 111 are idle. Pass 2
+of a tone therefore runs one slot after its pass 1, when its x1 is complete. A
+slot starts when a tone is complete in z_in or a pass 2 is owed, and only when
+the output buffer has room for the tone that its pass 2 finishes. A slot that
+carries only a pass 2 still lasts T cycles.
+
+The stages are listed below.
+
+.. table:: Pipeline stages
+
+   ===== =========== ==========================================================
+   Stage Unit        Work
+   ===== =========== ==========================================================
+   S0    slot_sched  Slot counter and cycle, schedule tables fixed at
+                     elaboration
+   S1    operand_sel Each lane picks its coefficient and x value, with the
+                     mask applied
+   S2    mac_lane    One complex 16 x 8 multiply per lane
+   S3    row_accum   Segmented sum of the cycle's products into at most two
+                     rows
+   S4    row_accum   Accumulation in a one-cycle loop, finished row sums
+                     registered
+   S5    row_finish  128 z[i] minus the row sum, rounding and saturation,
+                     result written to x1_wr or the output buffer
+   ===== =========== ==========================================================
+
+Each stage ends in a register. The x operands are held in five 256-bit
+registers. z_in assembles the arriving tone, z_p1 holds tone n for pass 1 and
+z_p2 holds tone n-1 for pass 2. x1_wr collects the pass-1 rows of tone n and
+moves to x1_rd, which pass 2 reads in the next slot. The last cycle of a slot
+carries pass-2 terms of row 7 at all legal lane counts. The registers that S1
+reads (z_p1, z_p2, x1_rd and the pass-2 coefficient words) change at the S1
+boundary, one cycle after the S0 boundary. A row takes its z[i] in the cycle of
+its first term and carries it to S5. A row that finishes after the boundary therefore
+still subtracts the right sample.
+
+3.2 Slot arithmetic
+-------------------
+
+A cycle's products belong to at most two rows, because a row has seven terms
+and LANES is at most 8. Two rows end in the same cycle only at eight lanes,
+and row_finish accepts two rows per cycle for that case. Lane l only sees
+stream positions congruent to l modulo LANES, and its coefficient multiplexer
+is fixed at elaboration. All pass-1 rows must reach x1_wr before the S1
+boundary, which leaves T - ceil(56 / LANES) cycles after the last pass-1 term
+for the five stages S1 to S5. The figures for each legal lane count are listed
+below.
+
+.. table:: Slot arithmetic by lane count
+
+   ===== == =========== ============ ============= ============ =========== ===========
+   LANES T  Lane-cycles Idle         Last pass-1   Cycles for   Coefficient x inputs
+            per slot    lane-cycles  term cycle    S1 to S5     inputs per  per lane
+                                                                lane
+   ===== == =========== ============ ============= ============ =========== ===========
+   5     23 115         3            11            11           24          16
+   6     19 114         2            9             9            20          16
+   7     16 112         0            7             8            16          4
+   8     14 112         0            6             7            14          16
+   ===== == =========== ============ ============= ============ =========== ===========
+
+At seven lanes the stream fills all lane-cycles, and slot cycle c carries row
+c alone. Lane l then always handles term column m = l, and its x operand is
+line l or l+1 of z_p1 in pass 1 and of x1_rd in pass 2. At the other lane
+counts, 7 and LANES have no common factor, and a lane meets all seven term
+columns.
+
+3.3 Tone admission and latency
+------------------------------
+
+The input paces itself. While a slot runs, the first beat of the next tone is
+passed to the canceller (beat_admit) only in a window that lets its four beats
+reach z_in as the next slot starts. Outside the window a waiting first beat
+stays in the input register, which recognizes it by its type code. A first
+beat presented in the first cycle of its window loses no cycle to the slot,
+and a full-rate stream gets one tone every T cycles.
+
+Tone latency is counted as in Sesia-VEC block interface, section 10. For a
+tone whose first beat is presented in the first cycle of its window, it is the
+sum of two cycles of input path, three further beats, the 2T cycles of the
+tone's two slots, the five stages S1 to S5, and three edges of output path
+(the band register behind the clamps, the port register and the transfer),
+which gives 2T + 13. In a back-to-back stream without configuration words, the
+first beat of each tone is taken right behind beat 3 of the previous tone and
+waits T - 4 cycles for its window, which gives 3T + 9. These counts are
+estimates until the testbench measures them as FIGURE tone_latency, and they
+are listed below with the time that 512 tones take at full rate.
+
+.. table:: Throughput and latency by lane count (latency estimated)
+
+   ===== == ================ ============ ================== ==================
+   LANES T  512 tones        Share of a   Latency, first     Latency, tones
+            (cycles)         symbol       beat in window     back to back
+   ===== == ================ ============ ================== ==================
+   5     23 11,776           80.2%        59                 78
+   6     19 9,728            66.2%        51                 66
+   7     16 8,192            55.8%        45                 57
+   8     14 7,168            48.8%        41                 51
+   ===== == ================ ============ ================== ==================
+
+The link carries one beat or configuration word per cycle, so at seven lanes a
+slot leaves 12 link cycles for configuration words at full tone rate. A line
+join that writes 14 terms after each tone puts 18 items per tone on the link,
+and the tone period during a join is then 18 cycles (9,216 cycles for 512
+tones). This is within the tone period limit of 19 cycles.
+
+3.4 Choice of seven lanes
+-------------------------
+
+LANES is 7. At six lanes a first beat taken right behind the previous tone
+waits up to T - 4 = 15 cycles for its window, which takes a back-to-back
+stream to about 66 cycles of latency, over the 64-cycle limit. Five lanes are
+worse on latency and use 80% of the symbol. Seven lanes are the smallest count
+that meets the limit on a back-to-back stream, with about 7 cycles of margin.
+They also fill all lane-cycles, give one row per cycle and cut each
+lane's x multiplexer to four inputs. LANES stays a parameter from 5 to 8, and
+the final choice follows the first synthesis and the latency test.
+
+4. Units
+========
+
+The units are listed below, one module per file.
+
+.. table:: Units
+
+   ============ ========= =================================================================
+   Unit         Domain    Function
+   ============ ========= =================================================================
+   sesia_vec    both      Top level, ports, domain boundary
+   in_port      always-on Input port registers and the waiting first beat
+   cfg_parser   always-on Beat position, tone index, framing errors, configuration words
+   ctrl_regs    always-on CTRL, MASK, flags, counters and status word snapshots
+   path_ctrl    always-on ready, path choice between tones, drain and zero completion
+   bypass       always-on Passes tones with z unchanged while the canceller is not used
+   out_merge    always-on Output port register, canceller, bypass and status beats in
+                          stream order
+   iso_clamp    always-on One clamp of a canceller output (sg13g2_and2_1)
+   clock_gate   always-on Gate of the switched clock branch (sg13g2_slgcp_1)
+   reset_sync   always-on Two-flop reset synchronizer with asynchronous assertion
+   through_bus  always-on Two txclk stages of the 257-bit through bus
+   canceller    switched  Top of the switched domain
+   slot_sched   switched  Slot counter, admission window, schedule tables (S0)
+   tone_regs    switched  z_in, z_p1, z_p2, x1_wr and x1_rd
+   operand_sel  switched  Coefficient and x operand of each lane, mask applied (S1)
+   mac_lane     switched  Complex 16 x 8 multiply (S2)
+   row_accum    switched  Segmented sum and accumulation (S3, S4)
+   row_finish   switched  Subtraction, rounding and saturation (S5)
+   out_buf      switched  Output buffer of two tones
+   coef_store   switched  Coefficient macros, write queue and BIST
+   write_queue  switched  Coefficient writes held in stream order
+   coef_bank    switched  One macro with its capture and pass-2 word registers
+   sram_512x64  switched  Wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+   mbist        switched  March C- controller for the 14 macros
+   ============ ========= =================================================================
+
+The flow finds the following instances by name: u_canceller,
+u_canceller/u_store/g_bank[m].u_bank (m = 0 to 13) with u_sram/u_macro inside,
+u_clock_gate, u_rst_sync, u_tx_rst_sync, u_through_bus and the clamp instances
+u_iso*.
+
+5. Coefficient store
+====================
+
+5.1 Organization and reads
+--------------------------
+
+Term k of a tone lives in macro k/4 (integer division) at the word address
+equal to the tone index, in bits [16s+15:16s] with s = k mod 4 and the I code
+in the low byte. The address, write data, bit mask and BIST nets are common to
+all 14 macros, and only the enables are per macro. A write drives the term
+four times on A_DIN and sets A_BM over the 16 bits of its slot. The 64 data
+pins and 64 mask pins of a macro are thus driven from 16 and 4 nets.
+
+All 14 macros are read once per tone, together, two cycles before the tone's
+slot, and a tone uses one coefficient value in both passes. A read started in
+cycle t is sampled by the macros at the end of cycle t, and the capture
+register of each bank loads A_DOUT at the end of cycle t+1. A_DOUT arrives
+6.48 ns after the clock at the slow corner, which leaves 1.78 ns of the clk
+period after setup uncertainty for the wire, the capture register's setup and
+the derate. A_DOUT therefore feeds the capture register next to the macro pins
+and nothing else, and no write is scheduled in cycle t+1. The capture
+registers hold the pass-1 words. At the S1 boundary each word moves to its
+pass-2 register, which pass 2 reads during the next slot. If the capture
+registers load at the same edge, the pass-2 registers take the old words.
+
+5.2 Write ordering
+------------------
+
+Writes follow stream order. A tone uses all coefficient writes taken before
+its first beat and none taken after it. Configuration words are accepted only
+between tones, as Sesia-VEC block interface, section 4.1 states. Writes wait
+in a queue of eight entries and land in cycles without a read. Taking a first
+beat marks its tone, and at most two tones are marked and unread at once. A
+tone is read only when the writes ahead of it have landed. A write behind a
+marked, unread tone with the same index waits until that tone is read, which
+is at most a few cycles. A first beat is not admitted while the queue holds
+more writes than can land before its read. The band refuses writes during BIST
+and while ready is clear, and none reach the store then.
+
+5.3 Memory BIST
+---------------
+
+mbist runs March C- on all 14 macros at once through their BIST ports, with
+A_BIST_EN high. The six elements are up (w0), up (r0, w1), up (r1, w0), down
+(r0, w1), down (r1, w0) and down (r0). They run once with a solid background
+and once with a checkerboard that alternates by address. The BIST data pins
+therefore take two nets and the mask pins a tie. This is 10 accesses per
+address, 10,240 access cycles for both backgrounds. The quiet cycles and the
+compare pipeline bring a run to the figure in Sesia-VEC block interface,
+section 6.4. Both clock pins of each macro take the gated clk, and switching
+between the functional and BIST ports switches no clock. All macro enables are
+low in the cycle before and the cycle after each change of A_BIST_EN, as the
+macro's datasheet requires. A_DLY is tied high on all macros. Each macro has a
+comparator and fail bit, and the store's contents are invalid after a run.
+
+6. Clocks, resets and modes
+===========================
+
+clk drives both domains. The switched branch is gated by the clock gate
+u_clock_gate in the band, next to the domain boundary. Its enable is the
+registered pc_clk_en, and scan_mode forces it on. No generated clock is
+defined at the gate, so the gated branch is timed as clk. txclk drives only
+the through bus, and no signal crosses between clk and txclk.
+
+The reset behaviour and minimum lengths are specified in Sesia-VEC block
+interface, section 7. rst_n and tx_rst_n are asserted asynchronously and
+released through u_rst_sync and u_tx_rst_sync on their clocks. The canceller's
+reset is asserted while the synchronized rst_n or the registered pc_rst_n is
+low. scan_mode holds the internal resets inactive.
+
+The three timing modes are listed below, with the names that the constraints
+and the sign-off configuration use.
+
+.. table:: Timing modes
+
+   ======== ========= ========= ============================== ================================
+   Mode     clk       txclk     Case analysis                  Scope
+   ======== ========= ========= ============================== ================================
+   func     8.5106 ns 6.6667 ns scan_en = 0, scan_mode = 0     Both domains, power-control
+                                                               ports timed
+   func_off 8.5106 ns 6.6667 ns scan_en = 0, scan_mode = 0,    Always-on logic, clamps and
+                                pc_iso_en = 1, pc_clk_en = 0   through bus
+   shift    40 ns     40 ns     scan_en = 1, scan_mode = 1,    Shift paths of all 24 chains
+                                pc_iso_en = 0
+   ======== ========= ========= ============================== ================================
+
+Setup uncertainty is 3% of each period (0.2553 ns, 0.2 ns and 1.2 ns) and hold
+uncertainty is 50 ps. Derates are 5% early and late on cells and nets. Setup
+and hold are checked at the slow corner (1.08 V, 125 C) and hold at the fast
+corner as well.
+
+7. Power domains and isolation
+==============================
+
+The switched domain is u_canceller and everything below it. Both domains run
+at the same voltage and need no level shifter. Nothing is retained. Each
+output of u_canceller passes an isolation clamp (iso_clamp, an instantiated
+sg13g2_and2_1 kept through synthesis) placed in the band next to the boundary.
+The clamps hold the outputs at zero while the registered pc_iso_en is high.
+Signals into the canceller need no clamp. The clamped outputs are listed
+below.
+
+.. table:: Clamped canceller outputs
+
+   ====================================== =====
+   Outputs                                Width
+   ====================================== =====
+   out_data                               64
+   out_valid, idle                        2
+   beat_admit, wr_room                    2
+   bist_busy, bist_done                   2
+   bist_fail                              14
+   scan_out (chains 0 to 17)              18
+   Total                                  102
+   ====================================== =====
+
+The clamps and the clock gate are driven by the same registered copies of
+pc_iso_en and pc_clk_en that steer the tones, and ready uses the registered
+pc_rst_n too. While the clamps hold, the band reads no admission, no write
+room and no output beat, and ready is clear. The power sequence is specified
+in Sesia-VEC block interface, section 6.3. The UPF describes both domains, the
+clamps and the supply nets VDD, VDD_SW and VSS.
+
+8. Floorplan
+============
+
+8.1 Macro stack and outline
+---------------------------
+
+The macro is 784.48 um wide and 191.34 um tall. The 14 macros stand in two
+columns of seven, flush with the west and east core edges, macros 0 to 6 in
+the west column and 7 to 13 in the east column, counted from the south. Each
+macro has a 5 um halo on all four sides, which holds no standard cell. From
+the south, the orientations are R0, MX, R0, MX, R0, MX, R0 in both columns.
+The pin edge of an R0 macro faces south. Row 0 faces a channel of its own
+above the band, and rows 1 and 2, 3 and 4, and 5 and 6 face each other across
+channels between pin edges. Rows 0 and 1, 2 and 3, and 4 and 5 stand back to
+back, 5 um apart, where their halos overlap.
+
+The height follows from the stack. The first estimate uses round figures, and
+the floorplan stage puts the band and the channels on whole rows of 3.78 um
+and rounds the core height up to whole rows. Both are listed below.
+
+.. table:: Vertical budget
+
+   ================================================= ============== ==================
+   Item                                              First estimate On the row grid
+                                                     (um)           (um)
+   ================================================= ============== ==================
+   Always-on band (section 8.2)                      150.00         151.20 (40 rows)
+   Channel of row 0, including row 0's halo          30.00          30.24 (8 rows)
+   Seven macro rows, 7 x 191.34                      1,339.38       1,339.38
+   Three channels between pin edges                  3 x 45.00      3 x 45.36 (12 rows)
+   Three back-to-back gaps and the north halo, 4 x 5 20.00          20.00
+   Sum                                               1,674.38       1,676.90
+   Core height                                       about 1,675    1,678.32 (444 rows)
+   ================================================= ============== ==================
+
+The two macro columns and their inner halos take
+2 x (784.48 + 5) = 1,578.96 um of the width. A center column of about 600 um
+brings the width to 2,178.96 um, about 2,180 um, which is 1.3 times the height
+of 1,675 um. On the site grid of 0.48 um this becomes 4,540 sites,
+2,179.20 um, and the center column 600.24 um. The core is then
+2,179.20 x 1,678.32 um, an aspect ratio of 1.30. The die adds 21 sites
+(10.08 um) on the west and east and 3 rows (11.34 um) on the south and north,
+so that the die corner stays on the track origin, and measures
+2,199.36 x 1,701.00 um.
+
+The macro rows on the row grid are listed below, in core coordinates. The west
+column stands at x = 0 and the east column at
+x = 2,179.20 - 784.48 = 1,394.72 um.
+
+.. table:: Macro rows
+
+   === ============ ============= =========== ================
+   Row Macros       Orientation   Pin edge    Lower edge y (um)
+   === ============ ============= =========== ================
+   0   0 and 7      R0            south       181.44
+   1   1 and 8      MX            north       377.78
+   2   2 and 9      R0            south       614.48
+   3   3 and 10     MX            north       810.82
+   4   4 and 11     R0            south       1,047.52
+   5   5 and 12     MX            north       1,243.86
+   6   6 and 13     R0            south       1,480.56
+   === ============ ============= =========== ================
+
+The outline is a first estimate until RTL freeze. It is frozen then, after the
+first synthesis and a trial global route of the whole stack.
+
+8.2 Always-on band
+------------------
+
+The band runs the full width along the south edge. Its height is set by the
+west and east edges, which carry 325 signal pins each within the band. The
+west edge holds the symbol input (68 pins) and the through-bus input
+(257 pins), and the east edge holds the symbol output and the through-bus
+output in the same numbers. The pins lie on Metal3 and Metal5, which are
+horizontal with a 0.42 um pitch in the kit's technology LEF. Each layer uses
+every second track, and the two layers take turns, so successive pins are
+0.42 um apart and the 325 pins span 325 x 0.42 = 136.5 um. A band of 40 rows
+(151.2 um) leaves 14.7 um, about 7 um at each end of the pin column, which is
+centred in the band. The through bus lies lowest and the symbol interface
+nearest the switched region, in the same order on both edges, so bit i of
+tb_in_data and of tb_out_data sit at the same height.
+
+The south edge holds the remaining 57 pins on Metal2 and Metal4: the three
+power-control inputs, clk, txclk, rst_n, tx_rst_n, scan_en and scan_mode in
+the middle of the edge next to the clock gate, and the scan_in and scan_out
+pins of each chain below the middle of its share of the width. The through
+bus's first stage sits at the west end of the band and its second stage at the
+east end, with the repeaters between them. The band also holds the input and
+output port registers, the parser, the registers, the bypass, the clamps and
+the clock gate. The clamps and the clock gate sit along the band's north side,
+below the center column.
+
+8.3 Channels and center column
+------------------------------
+
+The channels are placement area between the halos. The channel of row 0 leaves
+six whole rows below the halo of row 0. A channel between pin edges leaves
+45.36 - 2 x 5 = 35.36 um, which holds eight or nine whole rows depending on
+where the row grid falls. It offers 45.36 / 0.42 = 108 horizontal tracks on
+each of Metal3 and Metal5. It holds the facing macros' pin edges, whose signal
+pins are on Metal2, the branches of the common macro nets and the capture
+registers of those macros. Each capture register sits in the two rows next to
+its macro's pin edge, every bit below or above its A_DOUT pin. The macro LEF
+obstructs Metal1 to Metal4 only, so read data leaves the channels on Metal5
+over the macros.
+
+The center column, about 600 um wide, runs from the band to the north edge. It
+holds the lanes, the schedule, the z and x1 registers, the pass-2 word
+registers and the output buffer. Read data runs from both columns toward the
+middle, while the x operands fan out within the column.
+
+8.4 Utilization
+---------------
+
+Utilization is the standard-cell area after placement and design repair, with
+scan flops and clock gates and without fill, divided by the core area less the
+macros and their halos. A column blocks its width of 789.48 um over a height
+of the seven macros plus the south halo of row 0, the three gaps, the north
+halo and the two halos of each channel between pin edges, which is
+1,339.38 + 55 = 1,394.38 um. The resulting figures are listed below.
+
+.. table:: Area
+
+   ================================================ ============== ==============
+   Item                                             First estimate On the grid
+                                                    (um2)          (um2)
+   ================================================ ============== ==============
+   Core                                             3,651,500      3,657,395
+   Two columns of 789.48 x 1,394.38 (macros, halos) 2,201,670      2,201,670
+   Macros alone, 14 x 150,102.40                    2,101,434      2,101,434
+   Area for standard cells                          1,449,830      1,455,725
+   Standard-cell area at 52%                        753,911        756,977
+   ================================================ ============== ==============
+
+At 31,000 cells the 52% figure means a mean cell area of about 24 um2. The
+first synthesis gives the real area, which is compared against this figure
+before the outline is frozen.
+
+9. Power grid and IR drop
+=========================
+
+Metal1 to Metal5 carry signals, and Metal5, TopMetal1 and TopMetal2 carry the
+grid. The layers are used as listed below.
+
+.. table:: Power grid layers
+
+   ========= ========== ============================================================
+   Layer     Direction  Use
+   ========= ========== ============================================================
+   Metal1    horizontal Cell rails (0.44 um), on VDD_SW and VSS in the switched
+                        region and on VDD and VSS in the band
+   Metal4    vertical   Macro supply pins (VDD!, VDDARRAY! and VSS!), inside the
+                        macros
+   Metal5    horizontal Strap pairs across each macro row, over the Metal4 supply
+                        pins
+   TopMetal1 vertical   Strap pairs north to south, VDD_SW and VSS over the
+                        switched region, VDD and VSS over the band, VSS continuous
+                        across the band edge
+   TopMetal2 horizontal Strap pairs east to west and the supply taps
+   ========= ========== ============================================================
+
+The macros' VDD! and VDDARRAY! pins connect to VDD_SW and their VSS! pins to
+VSS. In an R0 macro the VDD! pins lie in the lower 38.8 um (the interface) and
+the VDDARRAY! pins from 45.5 um up, while VSS! runs the full height. One
+Metal5 pair crosses the interface part and a second pair, 100 um higher,
+crosses the array, and MX macros take the mirrored offsets. Read data also
+leaves on Metal5 over the macros, so Metal5 straps over a macro are kept to
+these two pairs. The strap sizes are listed below.
+
+.. table:: Straps
+
+   ========= ========== ============================ ==========
+   Layer     Width (um) Spacing within a pair (um)   Pitch (um)
+   ========= ========== ============================ ==========
+   Metal5    2.0        8.0                          100.0
+   TopMetal1 6.0        4.0                          75.6
+   TopMetal2 10.0       6.0                          100.0
+   ========= ========== ============================ ==========
+
+Supply enters on TopMetal2 at the die edge, through taps of 20 x 20 um over
+TopMetal1 straps, spread evenly along the edge. The taps are listed below.
+
+.. table:: Supply taps
+
+   ====== ========== ==========================================
+   Edge   Net        Taps
+   ====== ========== ==========================================
+   North  VDD_SW     4, from its own board regulator
+   North  VSS        3
+   South  VDD        4
+   South  VSS        3
+   ====== ========== ==========================================
+
+The kit's technology LEF gives TopMetal2 a minimum width and spacing of 2 um,
+and a spacing of 5 um between lines where one is wider than 5 um and they run
+side by side for over 50 um (rule TM2.bR). The TopMetal2 straps are 10 um
+wide, so the two lines of a pair are 6 um apart, and the taps keep 5 um from
+any strap that they do not join. The spacing is measured on the final layout.
+
+The static IR drop limit of the specification is 1.6% on each rail at the peak
+workload's power. Because static drop scales with current, this is 2% (24 mV
+of 1.2 V) at 1.25 times that power. The peak workload is the full-rate part of
+the testbench's sustained run, between FIGURE peak_start_ns and FIGURE
+peak_end_ns, with all eight lines at order two and line-join writes running.
+The drop is taken from the TopMetal2 taps.
+
+10. Scan
+========
+
+There are 24 scan chains. Each stays within one domain and one clock and needs
+no lockup latch. The chains are listed below.
+
+.. table:: Scan chains
+
+   ========== ===================== ========== ===========
+   Chains     Logic                 Domain     Clock
+   ========== ===================== ========== ===========
+   0 to 17    Canceller             switched   gated clk
+   18 to 21   Band logic on clk     always-on  clk
+   22 and 23  Through bus           always-on  txclk
+   ========== ===================== ========== ===========
+
+In the RTL the scan outputs are low, and the canceller's 18 scan outputs leave
+u_canceller as ports tied low and pass clamps like the other canceller
+outputs. The flops are swapped for scan flops after the floorplan, and the
+chains are stitched by location after a first global placement. Each chain
+holds at most about 300 flops, which shifts in 12 us at 25 MHz. scan_mode
+forces the clock gate on and holds the internal resets inactive. Shift needs
+VDD_SW on and pc_iso_en low, so that chains 0 to 17 pass their clamps.
