@@ -197,7 +197,7 @@ configuration word and every tone ahead of it. The pages are listed below.
    0    [1]      cancel_en
    0    [2]      bist_busy
    0    [3]      bist_done
-   0    [4]      path: cancel_en and ready, the path a tone taken now would use
+   0    [4]      path of the last tone framed: 1 canceller, 0 bypass
    0    [15:8]   mask
    0    [29:16]  bist_fail, one bit per macro
    0    [47:32]  flags (table below)

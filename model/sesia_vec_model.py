@@ -288,6 +288,7 @@ class SesiaVecModel:
 
     def reset_clock_logic(self):
         self.cancel_en = 0
+        self.path = 0
         self.mask = 0
         self.flags = 1 << FLAG_STORE_LOST
         self.unknown_flags = 0
@@ -477,6 +478,7 @@ class SesiaVecModel:
         self.last_index = index
 
         canceller = bool(self.cancel_en) and self.ready
+        self.path = int(canceller)
         self.tone = Tone(index, type_code, canceller, self.mask)
         if canceller:
             coefs = list(self.store[index])
@@ -566,7 +568,7 @@ class SesiaVecModel:
             busy = int(self.bist_running and canceller_visible)
             done = self.bist_done if canceller_visible else 0
             fail = self.bist_fail if canceller_visible else 0
-            path = int(bool(self.cancel_en) and self.ready)
+            path = self.path
             return (int(self.ready) | self.cancel_en << 1 | busy << 2 | done << 3 | path << 4
                     | self.mask << 8 | fail << 16 | (self.flags & 0xFFFF) << 32)
         word = 0

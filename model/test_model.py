@@ -341,9 +341,9 @@ def test_register_fields_and_clears():
     script.status(0, 1)
     _, expected = run_script(script.records)
     words = [record.data for record in status_outputs(expected)]
-    assert words[0] == 1 << 32 | 0x5A << 8 | 1 << 4 | 1 << 1 | 1
+    assert words[0] == 1 << 32 | 0x5A << 8 | 1 << 1 | 1
     assert words[1] == words[0]
-    assert words[2] == 1 << 39 | 0x5A13
+    assert words[2] == 1 << 39 | 0x5A03
     assert words[3] == 1
     assert words[4] == words[2]
     assert words[5] == 0
