@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# tools.mk - tool names, synthesis and equivalence recipes
+# ----------------------------------------------------------------------------
+# Targets:   synth (RTL to $(SYNTH_NETLIST) and $(SYNTH_CELLS)), eqcheck NETLIST=FILE
+# Variables: SYNTH, PNR, SIM, EQUIV (tool commands), RTL, SYNTH_NETLIST, SYNTH_CELLS
+# Outputs:   build/synth (netlist, stages, reports), build/eqcheck (job, report, log)
+
+# Tools
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQUIV ?= eqcheck
+
+# Kit views of synthesis and equivalence
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB  := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Sources, packages first
+RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/sesia_vec.v
+SYNTH_CELLS   := $(SYNTH_DIR)/cells.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_CELLS): $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(wildcard constraints/*.sdc)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_CELLS)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The checker refuses paths through a link and inputs in its own folder, so the
+# job runs in the real build folder with its inputs one level down.
+NETLIST     ?= $(SYNTH_NETLIST)
+EQUIV_DIR    = $(shell mkdir -p build && realpath build)/eqcheck
+EQUIV_HINTS  = $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages)
+
+.PHONY: eqcheck
+eqcheck: $(NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top sesia_vec --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
+	python3 tools/eqcheck_job.py --netlist $(NETLIST) --run $(EQUIV_DIR) --lib $(CELL_LIB) --lib $(SRAM_LIB) \
+	    --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_HINTS)
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
