@@ -90,10 +90,15 @@ module tone_regs (
   end
 
   // Pass-1 rows
+  // Each line decodes the row index and takes a constant select. A select at
+  // a variable base is written out by synthesis as a shift with a negative
+  // offset, which simulators of that netlist do not all read the same way.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      if (row_valid[port] && !row_index[4*port+3]) begin
-        x1_write[32*row_index[4*port +: 3] +: 32] <= row_value[32*port +: 32];
+      for (int line = 0; line < 8; line++) begin
+        if (row_valid[port] && !row_index[4*port+3] && row_index[4*port +: 3] == 3'(line)) begin
+          x1_write[32*line +: 32] <= row_value[32*port +: 32];
+        end
       end
     end
   end
