@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# groute.tcl - trial global route with overflow and congestion
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+global_route -allow_congestion -verbose \
+    -congestion_iterations $groute_iterations \
+    -congestion_report_file $results/congestion.rpt \
+    -guide_file $results/groute.guide
+
+estimate_parasitics -global_routing
+report_clock_slacks global_route
+report_utilization global_route
+
+save_stage groute

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# load.tcl - libraries, design and constraints of a stage
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/domains.tcl
+source $flow_dir/reports.tcl
+set_thread_count $threads
+
+set results $::env(RESULTS)
+file mkdir $results
+
+# Libraries
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+
+# Design: the netlist for the first stage, the last stage's database after it
+if {[info exists ::env(NETLIST)]} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_verilog $::env(NETLIST)
+    link_design $top
+} else {
+    read_db $::env(DB_IN)
+}
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+
+# Constraints and wires
+if {[info exists ::env(SDC)]} {
+    read_sdc $::env(SDC)
+}
+source $rc_script
+set_dont_use $dont_use
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+}

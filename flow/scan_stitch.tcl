@@ -1,0 +1,204 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl - scan chains stitched by place
+# ----------------------------------------------------------------------------
+
+# Sourced by place.tcl after the first global placement.
+
+set twins [lsort -unique [dict values $scan_map]]
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Clock source of a flop: a port, or the output of the switched clock gate
+proc clock_source {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [plain_name [lindex [$net getBTerms] 0]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {[regexp $::clock_gate_pattern [plain_name $inst]]} {
+            return gated
+        }
+        set inputs [lmap iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else continue
+        }]
+        if {[llength $inputs] != 1} {
+            return [plain_name $inst]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+
+# Output net of a flop's Q, made if Q drives nothing yet
+proc q_net {flop} {
+    set q [$flop findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[plain_name $flop]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+# Cells left driving nothing after a port or pin is moved away
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && ![$net isSpecial]} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+            return
+        }
+        if {$driver ne ""} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                    set driver ""
+                    break
+                }
+            }
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq ""} {
+            return
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+}
+
+# ============================================================================
+# Flops by domain and clock
+# ============================================================================
+
+set groups [dict create switched {} band {} tx {}]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $twins [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set domain [[$inst getRegion] getName]
+    set clock [clock_source $inst]
+    if {$domain eq "switched" && $clock eq "gated"} {
+        set group switched
+    } elseif {$domain eq "always_on" && $clock eq "clk"} {
+        set group band
+    } elseif {$domain eq "always_on" && $clock eq "txclk"} {
+        set group tx
+    } else {
+        error "scan flop [plain_name $inst] in $domain on clock $clock fits no chain"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend groups $group [list $x $y $inst]
+}
+
+# ============================================================================
+# Chains by place
+# ============================================================================
+
+# Each group is cut into columns of equal count, one chain per column,
+# numbered from the west.  A chain climbs the west half of its column and
+# comes down the east half, so it starts and ends near its south-edge pins.
+set chains {}
+foreach {group range} [list switched $switched_chains band $band_chains tx $tx_chains] {
+    lassign $range first last
+    set count [expr {$last - $first + 1}]
+    set flops [lsort -integer -index 0 [dict get $groups $group]]
+    set total [llength $flops]
+    for {set column 0} {$column < $count} {incr column} {
+        set from [expr {$column * $total / $count}]
+        set to [expr {($column + 1) * $total / $count - 1}]
+        set members [lrange $flops $from $to]
+        set half [expr {[llength $members] / 2}]
+        set up [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+        set down [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+        set order [lmap entry [concat $up $down] {lindex $entry 2}]
+
+        # A synchronizer's first stage never ends a chain
+        if {[regexp $sync_first_pattern [plain_name [lindex $order end]]]} {
+            set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+        }
+        dict set chains [expr {$first + $column}] $order
+    }
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+set clamps {}
+foreach inst [$block getInsts] {
+    if {[regexp $scan_clamp_pattern [plain_name $inst] -> index]} {
+        dict set clamps $index $inst
+    }
+}
+
+dict for {chain order} $chains {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $order {
+        [$flop findITerm SCD] connect $previous
+        set previous [q_net $flop]
+    }
+
+    # The chain's last flop drives scan_out, through the clamp of the
+    # canceller's scan output for a switched chain
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$chain >= [lindex $switched_chains 0] && $chain <= [lindex $switched_chains 1]} {
+        if {![dict exists $clamps $chain]} {
+            error "no clamp for scan chain $chain"
+        }
+        set clamp [dict get $clamps $chain]
+        set clamp_in [$clamp findITerm A]
+        set old [$clamp_in getNet]
+        $clamp_in disconnect
+        $clamp_in connect $previous
+        if {$old ne "NULL"} {
+            remove_dead_drivers $old
+        }
+        set clamp_out [$clamp findITerm X]
+        set previous [$clamp_out getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_out_clamp_$chain"]
+            $clamp_out connect $previous
+        }
+    }
+    set old [$out_bterm getNet]
+    if {$old ne $previous} {
+        $out_bterm disconnect
+        $out_bterm connect $previous
+        if {$old ne "NULL"} {
+            remove_dead_drivers $old
+        }
+    }
+    puts [format "scan chain %2d: %4d flops" $chain [llength $order]]
+}

@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------------
+# settings.tcl - layout settings of sesia_vec by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Kit and libraries
+# ============================================================================
+
+set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set tech_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef     $kit_ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs    [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+
+set top          sesia_vec
+set threads      8
+set site         CoreSite
+set site_width   0.48
+set row_height   3.78
+
+# Correlated wire values of the kit's open flow platform
+set rc_script    $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Cells kept out of repair and placement
+set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Macro and halo
+set macro_width   784.48
+set macro_height  191.34
+set halo          5.0
+
+# Core width: two macro columns flush with the core edges and the center
+# column of lanes, operand registers and output buffer between their halos.
+# 2 x 784.48 + 2 x 5 + 600 = 2178.96, snapped up to sites.
+set center_width  600.0
+
+# Always-on band: 325 signal pins per side edge, on Metal3 and Metal5 with
+# each layer at every second 0.42 um track, take 325 x 0.42 = 136.5 um.
+# 40 rows (151.2 um) leave about 7 um at each end of the pin column.
+set band_rows     40
+
+# Channels: row 0 faces south into 8 rows (30.24 um) above the band, pin edges
+# of rows 1/2, 3/4 and 5/6 face each other across 12 rows (45.36 um), and the
+# back-to-back edges and the north edge keep one halo.
+set channel_rows_south   8
+set channel_rows_shared  12
+set back_gap             $halo
+
+# Core to die margin in sites and rows, so that the die corner stays on the
+# track origin.
+set margin_sites  21
+set margin_rows   3
+
+# Utilization (cell area over the core less macros and halos) that the
+# outline was sized for, and the drift that the floorplan check accepts
+# before the outline must be sized again
+set utilization_target     52.0
+set utilization_tolerance  5.0
+
+# Macro rows from the south, the same in both columns
+set macro_orients {R0 MX R0 MX R0 MX R0}
+set macros_per_column 7
+
+# Instances found by query (separators of flat names may be "." or "/")
+set switched_prefix  u_canceller
+set macro_pattern    {g_bank\[([0-9]+)\][./]u_bank[./]u_sram[./]u_macro$}
+set capture_pattern  {g_bank\[([0-9]+)\][./]u_bank[./]capture_q(_reg)?\[([0-9]+)\]}
+set capture_pin      A_DOUT
+set clock_gate_pattern {^u_clock_gate[./]}
+set clamp_pattern    {^u_iso}
+set clamp_data_pin   A
+
+# Names that synthesis gives cells of no register (domain found from
+# their neighbours)
+set anonymous_pattern {^_[0-9]+_$}
+
+# Routing tracks of the cell grid: 0.48 um across the sites, 0.42 um along
+# the rows.  The platform's defaults miss the cells' pins.
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# Pins: side edges on Metal3 and Metal5, south edge on Metal2 and Metal4
+set side_pin_layers   {Metal3 Metal5}
+set south_pin_layers  {Metal2 Metal4}
+
+# West and east pin order from the south: the through bus lowest, the symbol
+# interface nearest the switched region.
+set west_pins  {tb_in_valid tb_in_data* sym_in_valid sym_in_ready sym_in_type* sym_in_data*}
+set east_pins  {tb_out_valid tb_out_data* sym_out_valid sym_out_ready sym_out_type* sym_out_data*}
+
+# South pins in the middle of the edge, next to the clock gate
+set south_center_pins {pc_iso_en pc_clk_en pc_rst_n rst_n clk txclk tx_rst_n scan_mode scan_en}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net      VDD
+set switched_net   VDD_SW
+set ground_net     VSS
+
+# Metal1 rails.  The band has an even number of rows, so the rail on its
+# edge is VSS, shared by both domains.
+set rail_width     0.44
+set grid_region_overlap 0.7
+
+# Rail vias to TopMetal1 are kept two cuts wide: at the strap's full width the
+# via stack blocks a dozen Metal2 and Metal4 tracks at every rail.
+set rail_via_columns 2
+
+# TopMetal1 straps north to south, in pairs, the same in both regions so that
+# the VSS straps run on across the band edge
+set tm1_width      6.0
+set tm1_spacing    4.0
+set tm1_pitch      75.6
+set tm1_offset     20.0
+
+# TopMetal2 straps east to west in pairs.  Wide lines keep 5 um apart where
+# they run side by side (TM2.bR), so pairs are 6 um apart.  Offsets count
+# from the core's south edge and keep 10 um free for the taps at both edges.
+set tm2_width      10.0
+set tm2_spacing    6.0
+set tm2_pitch      100.0
+set tm2_offset_band      20.0
+set tm2_offset_switched  200.0
+
+# Metal5 straps over each macro: in R0, VDD_SW at 15 um crosses the short
+# VDD! pins (0 to 38.8 um), VSS 10 um above it crosses VSS!, and the pair
+# 100 um higher crosses VDDARRAY! (45.5 um up).  MX mirrors the offsets:
+# 191.34 - 127 = 64.34 with VSS first.
+set m5_width       2.0
+set m5_spacing     8.0
+set m5_pitch       100.0
+set m5_offset_r0   15.0
+set m5_offset_mx   64.34
+
+# Macro supply pins
+set sram_power_pins   {VDD! VDDARRAY!}
+set sram_ground_pins  {VSS!}
+
+# Supply entry on TopMetal2 at the die edge: taps over TopMetal1 straps,
+# spread evenly along the edge
+set tap_count_north   {VDD_SW 4 VSS 3}
+set tap_count_south   {VDD 4 VSS 3}
+set tap_width         20.0
+set tap_depth         10.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Plain flops and their scan twins
+set scan_map {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_1
+}
+set scan_enable_port  scan_en
+
+# Chains by domain and clock: index range and clock source
+set switched_chains   {0 17}
+set band_chains       {18 21}
+set tx_chains         {22 23}
+set max_chain_length  300
+
+# Cells that pass a chain on between two flops after repair
+set repeater_pattern  {sg13g2_buf_* sg13g2_dlygate*}
+
+# Switched chains end on the A input of the clamp that carries the
+# canceller's scan output (index in brackets)
+set scan_clamp_pattern {u_iso[^./]*scan[^./]*\[([0-9]+)\].*u_and$}
+
+# A synchronizer's first stage must not end a chain
+set sync_first_pattern {sync_q(_reg)?\[0\]}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density     0.60
+set signal_layers     Metal2-Metal5
+set clock_layers      Metal2-Metal5
+
+# Shares of global routing capacity held back per layer
+set layer_adjustment  {Metal2 0.50 Metal3 0.40 Metal4 0.15 Metal5 0.15}
+
+# Buffer trees of nets with many loads (scan enable, resets, wide enables),
+# at the kit's fanout limit of 8
+set tree_min_fanout   64
+set tree_fanout       8
+set tree_buffer       sg13g2_buf_4
+set tie_pattern       sg13g2_tie*
+
+# Setup repair after design repair
+set place_repair_timing 0
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set groute_iterations 50

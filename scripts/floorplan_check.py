@@ -1,0 +1,488 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan_check.py - placed design held to floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(message)
+        return condition
+
+
+# Settings
+def read_settings(path):
+    values = {}
+    text = open(path).read()
+    # Continuation lines joined, braces balanced, then one "set name value" each
+    text = re.sub(r"\\\n\s*", " ", text)
+    statements = []
+    buffer = ""
+    for line in text.splitlines():
+        buffer = buffer + "\n" + line if buffer else line
+        if buffer.count("{") > buffer.count("}"):
+            continue
+        statements.append(buffer)
+        buffer = ""
+    for line in statements:
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line, re.S)
+        if not match:
+            continue
+        name, value = match.groups()
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1]
+        elif value.startswith("$"):
+            value = values.get(value[1:], value)
+        values[name] = value
+    return values
+
+
+def words(value):
+    return value.split()
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            cls = re.search(r"CLASS ([A-Z ]+?) ;", body).group(1)
+            pins = {}
+            for pin, pin_body in re.findall(r"PIN (\S+)\n(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                rects = [[float(v) for v in r.split()] for r in re.findall(r"RECT ([\d. -]+) ;", pin_body)]
+                pins[pin] = (direction.group(1) if direction else "INOUT", use.group(1) if use else "SIGNAL", rects)
+            masters[name] = {"size": (float(size.group(1)), float(size.group(2))), "class": cls, "pins": pins}
+    return masters
+
+
+# DEF
+def read_def(path):
+    text = open(path).read()
+    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    design["die"] = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    def section(name):
+        match = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (name, name), text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    design["rows"] = [(int(x), int(y), int(n), int(step)) for x, y, n, step in
+                      re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    design["regions"] = {name: [int(v) for v in box] for name, *box in
+                         re.findall(r"- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section("REGIONS"))}
+    components = {}
+    for entry in section("COMPONENTS").split(";"):
+        match = re.search(r"- (\S+) (\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        region = re.search(r"\+ REGION (\S+)", rest)
+        components[name.replace("\\", "")] = {
+            "master": master,
+            "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
+            "region": region.group(1) if region else None}
+    design["components"] = components
+    pins = {}
+    for entry in section("PINS").split(";"):
+        match = re.search(r"- (\S+) \+ NET (\S+)", entry)
+        if not match:
+            continue
+        shapes = []
+        for layer, box, place in re.findall(
+                r"\+ LAYER (\S+) (\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))\s+\+ (?:FIXED|PLACED) (\( -?\d+ -?\d+ \) \S+)", entry):
+            x0, y0, x1, y1 = [int(v) for v in re.findall(r"-?\d+", box)]
+            px, py = [int(v) for v in re.findall(r"-?\d+", place)[:2]]
+            shapes.append((layer, (px + x0, py + y0, px + x1, py + y1)))
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        pins[match.group(1)] = {"net": match.group(2).replace("\\", ""), "shapes": shapes,
+                                "direction": direction.group(1) if direction else "INPUT",
+                                "use": use.group(1) if use else "SIGNAL"}
+    design["pins"] = pins
+    nets = {}
+    wires = []
+    for entry in section("NETS").split(";\n"):
+        match = re.search(r"- (\S+)", entry)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])]
+        wires += [(name, layer) for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", entry)]
+    for entry in section("SPECIALNETS").split(";\n"):
+        match = re.search(r"- (\S+)", entry)
+        if match:
+            nets.setdefault(match.group(1), [])
+            nets[match.group(1)] += [(i.replace("\\", ""), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])]
+    design["nets"] = nets
+    design["wires"] = wires
+    return design
+
+
+def bbox(component, masters, units):
+    x, y, orient = component["place"]
+    width, height = [round(v * units) for v in masters[component["master"]]["size"]]
+    return (x, y, x + width, y + height) if orient in ORIENT else (x, y, x + height, y + width)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def union_area(boxes):
+    xs = sorted({v for box in boxes for v in (box[0], box[2])})
+    ys = sorted({v for box in boxes for v in (box[1], box[3])})
+    area = 0
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            cx, cy = (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2
+            if any(b[0] < cx < b[2] and b[1] < cy < b[3] for b in boxes):
+                area += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+    return area
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    check = Check()
+    settings = read_settings(args.settings)
+    need = ["macro_width", "macro_height", "halo", "macro_orients", "macros_per_column", "band_rows", "row_height",
+            "channel_rows_south", "channel_rows_shared", "switched_prefix", "macro_pattern", "west_pins", "east_pins",
+            "side_pin_layers", "south_pin_layers", "track_y_pitch", "signal_layers", "clock_layers", "switched_chains",
+            "band_chains", "tx_chains", "max_chain_length", "sync_first_pattern", "scan_map", "clamp_pattern",
+            "clamp_data_pin", "repeater_pattern", "utilization_target", "utilization_tolerance", "power_net",
+            "switched_net", "ground_net", "sram_power_pins", "sram_ground_pins", "sram_master", "clock_gate_pattern",
+            "scan_clamp_pattern", "tap_count_north", "tap_count_south"]
+    missing = [name for name in need if name not in settings]
+    if missing:
+        print("floorplan check cannot run, settings missing: " + " ".join(missing))
+        return 1
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
+    masters = read_lef([os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
+                        os.path.join(kit, "sg13g2_sram/lef", settings["sram_master"] + ".lef")])
+    design = read_def(args.def_file)
+    units = design["units"]
+    um = lambda value: round(float(value) * units)
+    components = design["components"]
+    unknown = sorted({c["master"] for c in components.values()} - set(masters))
+    if not check.expect(not unknown, "masters without LEF: " + " ".join(unknown)):
+        return report(check)
+
+    rows = design["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + um(settings["row_height"]))
+    band_top = core[1] + int(settings["band_rows"]) * um(settings["row_height"])
+    halo = um(settings["halo"])
+
+    # ------------------------------------------------------------------------
+    # Macros: columns, rows, orientations, pin edges, halos
+    # ------------------------------------------------------------------------
+    macros = {}
+    for name, component in components.items():
+        match = re.search(settings["macro_pattern"], name)
+        if match:
+            macros[int(match.group(1))] = (name, component)
+    per_column = int(settings["macros_per_column"])
+    orients = words(settings["macro_orients"])
+    check.expect(sorted(macros) == list(range(2 * per_column)), f"macro banks found: {sorted(macros)}")
+    pins_low = all(r[1] < 1.0 for d, u, rects in masters[settings["sram_master"]]["pins"].values()
+                   if u == "SIGNAL" for r in rects)
+    check.expect(pins_low, "macro signal pins are not all on the bottom edge of the view")
+    boxes = {}
+    for bank, (name, component) in macros.items():
+        box = bbox(component, masters, units)
+        boxes[bank] = box
+        row = bank % per_column
+        orient = ORIENT.get(component["place"][2], component["place"][2])
+        check.expect(orient == orients[row], f"macro {bank}: orientation {orient}, plan {orients[row]}")
+        if bank < per_column:
+            check.expect(box[0] == core[0], f"macro {bank} not flush with the west core edge")
+        else:
+            check.expect(box[2] == core[2], f"macro {bank} not flush with the east core edge")
+        check.expect(core[1] <= box[1] and box[3] <= core[3], f"macro {bank} outside the core")
+        check.expect(box[1] >= band_top, f"macro {bank} reaches into the always-on band")
+    for column in (0, per_column):
+        bank_rows = [boxes.get(column + row) for row in range(per_column)]
+        if None in bank_rows:
+            continue
+        check.expect(all(bank_rows[r][1] < bank_rows[r + 1][1] for r in range(per_column - 1)),
+                     f"macro rows of column {column} not in bank order from the south")
+        # Pin edges: R0 faces south, MX north; each MX row faces the R0 row above it
+        faces = ["south" if o == "R0" else "north" for o in orients]
+        check.expect(faces[0] == "south", "row 0 does not face south")
+        check.expect(bank_rows[0][1] - band_top == int(settings["channel_rows_south"]) * um(settings["row_height"]),
+                     f"column {column}: row 0 channel is {(bank_rows[0][1] - band_top) / units} um")
+        for row in range(1, per_column - 1, 2):
+            check.expect(faces[row] == "north" and faces[row + 1] == "south",
+                         f"rows {row} and {row + 1} do not face each other")
+            gap = bank_rows[row + 1][1] - bank_rows[row][3]
+            check.expect(gap == int(settings["channel_rows_shared"]) * um(settings["row_height"]),
+                         f"column {column}: channel of rows {row}/{row + 1} is {gap / units} um")
+    for a in boxes:
+        for b in boxes:
+            if a < b:
+                check.expect(not overlap(boxes[a], boxes[b]), f"macros {a} and {b} overlap")
+    keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    intruders = [name for name, c in components.items()
+                 if c["place"] and masters[c["master"]]["class"] != "BLOCK"
+                 and any(overlap(bbox(c, masters, units), k) for k in keepouts)]
+    check.expect(not intruders, f"{len(intruders)} cells inside macro halos, first {intruders[:3]}")
+    row_hits = sum(1 for x, y, n, step in rows for k in keepouts
+                   if overlap((x, y, x + n * step, y + um(settings["row_height"])), k))
+    check.expect(row_hits == 0, f"{row_hits} rows reach into macro halos")
+
+    # ------------------------------------------------------------------------
+    # Utilization as the plan counts it
+    # ------------------------------------------------------------------------
+    cell_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                    for c in components.values() if masters[c["master"]]["class"] not in ("BLOCK", "CORE SPACER"))
+    clipped = [(max(k[0], core[0]), max(k[1], core[1]), min(k[2], core[2]), min(k[3], core[3])) for k in keepouts]
+    free = ((core[2] - core[0]) * (core[3] - core[1]) - union_area(clipped)) / units ** 2
+    utilization = 100.0 * cell_area / free
+    target = float(settings["utilization_target"])
+    print(f"utilization {utilization:.1f} % ({cell_area:.0f} um2 of cells over {free:.0f} um2)")
+    check.expect(abs(utilization - target) <= float(settings["utilization_tolerance"]),
+                 f"utilization {utilization:.1f} % is off the plan's {target} %")
+
+    # ------------------------------------------------------------------------
+    # Pins: sides, band, layers, spacing
+    # ------------------------------------------------------------------------
+    pins = design["pins"]
+    die = design["die"]
+    track = um(settings["track_y_pitch"])
+
+    def edge_of(shape):
+        box = shape[1]
+        return ("west" if box[0] == die[0] else "east" if box[2] == die[2] else
+                "south" if box[1] == die[1] else "north" if box[3] == die[3] else "none")
+
+    for side, patterns in (("west", words(settings["west_pins"])), ("east", words(settings["east_pins"]))):
+        placed = {layer: [] for layer in words(settings["side_pin_layers"])}
+        for name, pin in pins.items():
+            if not any(fnmatch.fnmatchcase(name, p) for p in patterns):
+                continue
+            for shape in pin["shapes"]:
+                check.expect(edge_of(shape) == side, f"pin {name} not on the {side} edge")
+                check.expect(core[1] <= shape[1][1] and shape[1][3] <= band_top, f"pin {name} outside the band")
+                ok = check.expect(shape[0] in placed, f"pin {name} on {shape[0]}")
+                if ok:
+                    placed[shape[0]].append((shape[1][1] + shape[1][3]) / 2)
+        for layer, centers in placed.items():
+            centers.sort()
+            close = sum(1 for a, b in zip(centers, centers[1:]) if b - a < 2 * track)
+            check.expect(close == 0, f"{close} {side} pins on {layer} closer than every second track")
+    side_patterns = words(settings["west_pins"]) + words(settings["east_pins"])
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND") or any(fnmatch.fnmatchcase(name, p) for p in side_patterns):
+            continue
+        for shape in pin["shapes"]:
+            check.expect(edge_of(shape) == "south", f"pin {name} not on the south edge")
+            check.expect(shape[0] in words(settings["south_pin_layers"]), f"pin {name} on {shape[0]}")
+    for edge, taps in (("north", words(settings["tap_count_north"])), ("south", words(settings["tap_count_south"]))):
+        for net, count in zip(taps[0::2], taps[1::2]):
+            shapes = [s for s in pins.get(net, {"shapes": []})["shapes"] if edge_of(s) == edge and s[0] == "TopMetal2"]
+            check.expect(len(shapes) == int(count), f"{net}: {len(shapes)} TopMetal2 taps on the {edge} edge, plan {count}")
+
+    # ------------------------------------------------------------------------
+    # Routing layers
+    # ------------------------------------------------------------------------
+    for key in ("signal_layers", "clock_layers"):
+        low, high = settings[key].split("-")
+        check.expect(low in LAYERS[:5] and high in LAYERS[:5] and LAYERS.index(low) <= LAYERS.index(high),
+                     f"{key} {settings[key]} outside Metal1 to Metal5")
+    high_wires = [net for net, layer in design["wires"] if layer in LAYERS[5:]
+                  and net not in (settings["power_net"], settings["switched_net"], settings["ground_net"])]
+    check.expect(not high_wires, f"{len(high_wires)} signal wires above Metal5")
+    high_pins = [n for n, p in pins.items() if p["use"] == "SIGNAL" and any(s[0] in LAYERS[5:] for s in p["shapes"])]
+    check.expect(not high_pins, f"signal pins above Metal5: {high_pins[:3]}")
+
+    # ------------------------------------------------------------------------
+    # Domains and supplies
+    # ------------------------------------------------------------------------
+    regions = design["regions"]
+    prefix = re.compile("^%s[./]" % re.escape(settings["switched_prefix"]))
+    clamp = re.compile(settings["clamp_pattern"])
+    domain = {}
+    for name, c in components.items():
+        if masters[c["master"]]["class"] == "BLOCK":
+            domain[name] = "switched"
+            check.expect(overlap(bbox(c, masters, units), regions.get("switched", (0, 0, 0, 0))), f"macro {name} outside the switched region")
+            continue
+        region = c["region"]
+        if not check.expect(region in ("always_on", "switched"), f"cell {name} in no domain"):
+            continue
+        domain[name] = region
+        box, area = bbox(c, masters, units), regions[region]
+        check.expect(area[0] <= box[0] and area[1] <= box[1] and box[2] <= area[2] and box[3] <= area[3],
+                     f"cell {name} outside its region {region}")
+        if prefix.match(name):
+            check.expect(region == "switched", f"cell {name} of the canceller in the band")
+        elif re.match(r"^u_\w+(\[\d+\])?[./]", name):
+            check.expect(region == "always_on", f"cell {name} of the band in the switched region")
+    net_of = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if inst == "*":
+                for name, c in components.items():
+                    if pin in masters[c["master"]]["pins"]:
+                        net_of[(name, pin)] = net
+            else:
+                net_of[(inst, pin)] = net
+    supply = {"always_on": settings["power_net"], "switched": settings["switched_net"]}
+    wrong_supply = 0
+    for name, c in components.items():
+        for pin, (direction, use, _) in masters[c["master"]]["pins"].items():
+            if use not in ("POWER", "GROUND"):
+                continue
+            if masters[c["master"]]["class"] == "BLOCK":
+                want = settings["switched_net"] if pin in words(settings["sram_power_pins"]) else settings["ground_net"]
+            else:
+                want = supply.get(domain.get(name)) if use == "POWER" else settings["ground_net"]
+            if net_of.get((name, pin)) != want:
+                wrong_supply += 1
+    check.expect(wrong_supply == 0, f"{wrong_supply} supply pins off their domain's net")
+
+    # Switched logic reaches always-on cells only through a clamp's data pin
+    crossings = 0
+    for net, members in design["nets"].items():
+        drivers = [i for i, p in members if i in components and masters[components[i]["master"]]["pins"].get(p, ("",))[0] == "OUTPUT"]
+        if not drivers or domain.get(drivers[0]) != "switched":
+            continue
+        for inst, pin in members:
+            if domain.get(inst) == "always_on" and masters[components[inst]["master"]]["pins"][pin][0] == "INPUT" \
+                    and not (clamp.match(inst) and pin == settings["clamp_data_pin"]):
+                crossings += 1
+    check.expect(crossings == 0, f"{crossings} always-on pins driven by switched cells without a clamp")
+
+    # ------------------------------------------------------------------------
+    # Scan chains
+    # ------------------------------------------------------------------------
+    twins = set(words(settings["scan_map"])[1::2])
+    repeaters = words(settings["repeater_pattern"])
+    loads = {}
+    for net, members in design["nets"].items():
+        loads[net] = [(i, p) for i, p in members if i in components and
+                      masters[components[i]["master"]]["pins"].get(p, ("OUTPUT",))[0] == "INPUT"]
+
+    def out_net(inst):
+        outputs = {p: d for p, (d, u, _) in masters[components[inst]["master"]]["pins"].items()
+                   if d == "OUTPUT" and u == "SIGNAL"}
+        for pin in ["Q", "X", "Y"] + sorted(outputs):
+            if pin in outputs and (inst, pin) in net_of:
+                return net_of[(inst, pin)]
+        return None
+
+    # Loads reached from a net through repeaters: scan inputs, clamp data pins
+    def follow(net, end_net):
+        scan, clamps, reached, queue, seen = [], [], False, [net], set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            reached |= net == end_net
+            for inst, pin in loads.get(net, []):
+                master = components[inst]["master"]
+                if pin == "SCD" and master in twins:
+                    scan.append(inst)
+                elif clamp.match(inst) and pin == settings["clamp_data_pin"]:
+                    clamps.append(inst)
+                elif any(fnmatch.fnmatchcase(master, r) for r in repeaters):
+                    queue.append(out_net(inst))
+        return scan, clamps, reached
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return "none"
+            if net in pins:
+                return net
+            drivers = [i for i, p in design["nets"][net] if i in components
+                       and masters[components[i]["master"]]["pins"].get(p, ("",))[0] == "OUTPUT"]
+            if not drivers:
+                return "none"
+            if re.search(settings["clock_gate_pattern"], drivers[0]):
+                return "gated"
+            net = next((n for (i, p), n in net_of.items() if i == drivers[0]
+                        and masters[components[i]["master"]]["pins"][p][0] == "INPUT"
+                        and masters[components[i]["master"]]["pins"][p][1] == "SIGNAL"), None)
+        return "none"
+
+    chained = set()
+    groups = [(settings["switched_chains"], "switched", "gated"), (settings["band_chains"], "always_on", "clk"),
+              (settings["tx_chains"], "always_on", "txclk")]
+    for span, want_domain, want_clock in groups:
+        first, last = [int(v) for v in span.split()]
+        for chain in range(first, last + 1):
+            net = pins.get(f"scan_in[{chain}]", {}).get("net")
+            end_net = pins.get(f"scan_out[{chain}]", {}).get("net")
+            flops, via_clamp, end = [], False, None
+            for _ in range(len(components)):
+                scan, clamps, reached = follow(net, end_net)
+                if reached:
+                    end = end_net
+                if len(scan) == 1 and not reached:
+                    flops.append(scan[0])
+                    net = out_net(scan[0])
+                elif clamps and not reached and not scan:
+                    own = [c for c in clamps if (m := re.search(settings["scan_clamp_pattern"], c)) and int(m.group(1)) == chain]
+                    if not own:
+                        break
+                    via_clamp = True
+                    net = out_net(own[0])
+                else:
+                    check.expect(len(scan) <= 1, f"scan chain {chain} forks after {len(flops)} flops")
+                    break
+            label = f"scan chain {chain}"
+            check.expect(end is not None, f"{label} does not reach scan_out[{chain}]")
+            check.expect(0 < len(flops) <= int(settings["max_chain_length"]), f"{label}: {len(flops)} flops")
+            domains = {domain.get(f) for f in flops}
+            clocks = {clock_of(f) for f in flops}
+            check.expect(domains == {want_domain}, f"{label} in domains {domains}")
+            check.expect(clocks == {want_clock}, f"{label} on clocks {clocks}")
+            if want_domain == "switched":
+                check.expect(via_clamp, f"{label} does not end on its clamp")
+            if flops:
+                check.expect(not re.search(settings["sync_first_pattern"], flops[-1]),
+                             f"{label} ends on a synchronizer's first stage")
+            check.expect(not chained & set(flops), f"{label} shares flops with another chain")
+            chained |= set(flops)
+            print(f"{label:14s} {len(flops):4d} flops  {want_domain:9s} {want_clock}")
+    scan_flops = {n for n, c in components.items() if c["master"] in twins}
+    check.expect(scan_flops == chained, f"{len(scan_flops - chained)} scan flops outside every chain")
+    return report(check)
+
+
+def report(check):
+    for message in check.failures:
+        print("FAIL " + message)
+    print(f"{check.passes} passed, {len(check.failures)} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
