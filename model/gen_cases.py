@@ -470,13 +470,15 @@ def case_resets(script):
     script.symbol(tones)
     script.status(0, 1)
 
-    # rst_n at its minimum length
+    # rst_n at its minimum length, then code 0 tones through the canceller,
+    # the first of which takes tone index 0
     script.drain(8)
     script.reset(RESET_MAIN, 4)
     script.status(0)
-    script.random_tone(8000, SYMBOL_START)
     script.load(range(tones))
     script.enable()
+    for _ in range(3):
+        script.random_tone()
     script.symbol(tones)
 
     # tx_rst_n at its minimum length
@@ -503,9 +505,11 @@ def case_backpressure(script):
     script.load(range(tones))
     script.reg_write(REG_MASK, 0xFF)
 
+    # Short symbols put many symbol-start beats into the stalled output
     def traffic():
         for tone in range(tones):
-            script.random_tone(8000, SYMBOL_START if tone == 0 else SAMPLE)
+            first = tone == 0 or rng.randrange(3) == 0
+            script.random_tone(8000, SYMBOL_START if first else SAMPLE)
             if rng.randrange(4) == 0:
                 script.status(rng.randrange(4))
 

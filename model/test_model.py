@@ -299,6 +299,27 @@ def test_index_wrap_and_first_index():
         run_script(script.records)
 
 
+def test_first_tone_after_reset_takes_index_zero():
+    rng = random.Random(7)
+    coefs = [[(rng.randint(-20, 20), rng.randint(-20, 20)) for _ in range(TERMS)] for _ in range(3)]
+    samples = [(rng.randint(-8000, 7999), rng.randint(-8000, 7999)) for _ in range(LINES)]
+    script = started([0, 1, 2], coefs)
+    script.symbol(3)
+    script.drain()
+    script.reset(RESET_MAIN, 4)
+    for term, coef in enumerate(coefs[0]):
+        script.coef_write(0, term, coef)
+    script.enable()
+    script.tone(samples)
+    _, expected = run_script(script.records)
+    assert [record.data for record in tone_outputs(expected)[-1]] == pack_tone(cancel_tone(samples, coefs[0], 0xFF))
+
+    # Only tone 0 is loaded again, so the next index raises
+    script.random_tone()
+    with pytest.raises(UnknownCoefficient):
+        run_script(script.records)
+
+
 def test_unused_code_and_words_inside_tones():
     script = started(enable=False)
     samples = [(n, n) for n in range(8)]

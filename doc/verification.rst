@@ -1,0 +1,157 @@
+.. ============================================================================
+.. verification.rst - reference model, testbench runs and vector files
+.. ============================================================================
+
+==========================
+Sesia-VEC verification plan
+==========================
+
+1. Method
+=========
+
+The block is verified at its ports against a bit-exact reference model. The
+model (model/sesia_vec_model.py) implements Sesia-VEC block interface as a
+stream transformer, and model/gen_cases.py turns a script of stimulus per run
+into a stimulus file and an expected output file under tests/cases/. The
+self-checking testbench (tb/sesia_vec_tb.sv) was written from the interface
+specification and the vector format alone. It replays the stimulus with the
+timing that each run chooses, compares every output beat with the expected
+records in order, and checks the handshakes, unknown values and the through
+bus on its own. The model has its own unit tests (model/test_model.py, run by
+pytest in CI).
+
+The generated files are rebuilt by ``python3 model/gen_cases.py``, which
+writes the same bytes on every run because each case takes its seed from its
+name.
+
+2. Runs
+=======
+
+The twelve runs of the bench are listed below, each with the review case that
+it covers. Each run reads tests/cases/NAME.in.hex and NAME.out.hex.
+
+.. table:: Testbench runs
+
+   ====================================== ================================================================== ===========
+   Plusargs                               Content                                                            Covers
+   ====================================== ================================================================== ===========
+   +test=workload +seed=1                 Preload of 512 tones, a full-rate symbol with 14 line-join writes  DR-9
+                                          after every tone (the peak window), a second symbol, status pages
+   +test=join +seed=1                     Writes to a tone's own index right after it and right before it,   DR-1
+                                          12 and 14 writes per tone, tone period checked
+   +test=latency +seed=1                  Tones back to back, behind configuration words and after gaps,     DR-4, DR-13
+                                          latency checked on every tone
+   +test=bist +seed=1                     BIST right behind traffic, cancel_en written during BIST, bypass   DR-5, DR-12
+                                          tones during BIST, result, reload
+   +test=power +seed=1                    pc_rst_n alone and a full power cycle in mid-traffic, reload       DR-6
+   +test=refused +seed=1                  Writes, BIST starts and enables during isolation and pc_rst_n, and DR-7, DR-12
+                                          a write in the first cycle after release
+   +test=malformed +seed=1                Symbol start in mid-tone, words inside tones (20 writes to a       DR-8, DR-11
+                                          tone's own index inside that tone), 513 tones, code 3, bad words
+   +test=resets +seed=1 (random start)    rst_n alone in mid-traffic, each reset and both together at 4      DR-14
+                                          cycles, an access in the first cycle after each, reload, and
+                                          code 0 canceller tones first after a rst_n (index 0)
+   +test=backpressure +seed=1 and seed=2  sym_out_ready low about 30% of cycles, random input gaps, decoy
+                                          beats while sym_in_ready is low, short symbols so that symbol
+                                          starts meet the output skid entry
+   +test=registers +seed=1                Every register, flag, counter and status page, inactive lines
+   +test=through +seed=1                  The through bus with random data, tx_rst_n and rst_n pulses
+   ====================================== ================================================================== ===========
+
+The resets run starts from a random state (Verilator's random reset). A
+separate make target, ``make lanes58``, builds the bench with the design at
+five and at eight lanes and runs case lanes58 at each (DR-3). It stays out of
+sign-off, since the bench there overrides no parameter.
+
+3. Checks and figures
+=====================
+
+Every output beat is compared with its expected record. Every output is
+checked for unknown values in every cycle after reset, an output beat must
+stay unchanged until it is taken, and a beat offered while sym_in_ready is
+low must not be taken. The first beat after each rst_n must be taken at the
+third or fourth edge after release. The bench itself holds the latency of
+every tone to 64 cycles, the tone period to T in the back-to-back part of the
+latency run and to the larger of T and the link items per tone where writes
+are interleaved, and symbol_cycles to 14,687.
+
+The workload prints the figures below. Their values come from the bench run
+of sign-off with the RTL at seven lanes.
+
+.. table:: Workload figures
+
+   ============== ============================================================= =======
+   Figure         Definition                                                    Value
+   ============== ============================================================= =======
+   peak_start_ns  Start of the full-rate symbol                                 244,475
+   peak_end_ns    End of the full-rate symbol                                   322,903
+   tone_cycles    Mean cycles between tones at the output, peak symbol          18
+   tone_latency   Largest first-beat-taken to last-beat-out count, whole run    57
+   symbol_cycles  First beat of tone 0 to last beat of tone 511, peak symbol    9,243
+   ============== ============================================================= =======
+
+tone_cycles is 18 and not T = 16 because each peak tone carries 14 join
+writes, so 18 items per tone cross the link.
+
+4. Vector files
+===============
+
+Each file holds one 80-bit record per line in hexadecimal, read with
+$readmemh. The stimulus records are listed below, with the operation in bits
+[79:72].
+
+.. table:: Stimulus records
+
+   ==== ====== ====================================================== =========================================================
+   Op   Name   Fields                                                 Bench action
+   ==== ====== ====================================================== =========================================================
+   0x00 END                                                           Stop the stimulus, then wait for the remaining outputs
+   0x01 BEAT   [65:64] type, [63:0] data                              Offer one beat until it is taken
+   0x02 GAP    [31:0] cycles                                          Hold sym_in_valid low
+   0x03 DRAIN  [63:32] expected records so far, [31:0] cycles         Wait for those records, then the cycles
+   0x04 PC     [2] pc_rst_n, [1] pc_clk_en, [0] pc_iso_en             Drive the power-control inputs
+   0x05 FIGURE [7:0] 1 peak start, 2 peak end                         Print the peak window figure
+   0x06 RESET  [7:0] 1 rst_n, 2 tx_rst_n, 3 both, [31:16] cycles      Assert the resets for that many cycles of their clocks
+   0x07 MARK   [31:0] label                                           Switch run-specific checks
+   ==== ====== ====================================================== =========================================================
+
+The expected output records are listed below.
+
+.. table:: Expected output records
+
+   ==== ========== =========================== ======================================================================
+   Kind Name       Fields                      Check
+   ==== ========== =========================== ======================================================================
+   0x00 END                                    No further output
+   0x01 BEAT       [65:64] type, [63:0] data   The next output beat equals type and data
+   0x02 MAYBE_ZERO [65:64] type, [63:0] data   A tone that a power event may hit: exact beats, then zero beats from
+                                               some beat on (all exact and all zero included), type always exact
+   0x03 STATUS_ANY [65:64] type                A status word whose data depends on timing: type only
+   0x04 SYNC       [31:0] reset number         The place of a rst_n that hits traffic. Records not yet received
+                                               before it are discarded when that reset is applied
+   ==== ========== =========================== ======================================================================
+
+5. Project checks
+=================
+
+The project's own checks beside sign-off are listed below with their state.
+A check that is not built yet stands in the pending list.
+
+.. table:: Project checks
+
+   ================================================ ======================================== ===============
+   Check                                            Script                                   State
+   ================================================ ======================================== ===============
+   Model unit tests                                 model/test_model.py                      In CI
+   Generated cases equal the committed ones         model/gen_cases.py                       In CI
+   Floorplan, scan and domain targets of the        scripts/check_floorplan.py               In CI
+   placed design
+   Scan shift through every chain                                                            Not built
+   Four-state run, no unknown control output                                                 Not built
+   after reset
+   Final netlist with every switched output                                                  Not built
+   unknown and isolation on
+   Final-netlist BIST run                                                                    Not built
+   Clock skew and insertion delay                                                            Not built
+   TopMetal2 spacing (TM2.bR)                                                                Not built
+   ================================================ ======================================== ===============
