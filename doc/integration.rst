@@ -22,8 +22,9 @@ the design in Sesia-VEC implementation specification.
 2. Hand-off views
 =================
 
-The hand-off views are built by ``make views`` from the routed layout and are
-written under build/views/. They are listed below. Liberty models exist for
+The hand-off views are to be built by ``make views`` from the routed layout
+and written under build/views/. The flow stops at global placement for now,
+so the target does not exist yet and none of these views has been built. They are listed below. Liberty models exist for
 each corner and mode. The slow corner is 1.08 V and 125 C. The fast corner is
 1.32 V and -40 C for the standard cells, with the SRAM macros' fast model,
 which is characterized at -55 C.

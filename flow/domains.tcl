@@ -39,18 +39,24 @@ proc input_nets {inst} {
     return $nets
 }
 
-# Put every cell into its domain's region.  Registers, macros and kept cells
-# go by their hierarchical names.  Synthesis leaves combinational cells
-# without names, and later steps add buffers, so the others go by their
-# neighbours: a cell fed by switched logic is switched (the clamps isolate
-# it), a cell that feeds always-on logic is always-on, and a cell whose every
-# load is switched is switched.  Cells added after placement are moved inside
-# their region before legalization.
+proc name_domain {name} {
+    return [expr {[is_switched_name $name] ? "switched" : "always_on"}]
+}
+
+# Put every cell into its domain's region.  Synthesis keeps the canceller as
+# a module, so every cell of the netlist goes by its name: under u_canceller
+# it is switched, elsewhere always-on.  Cells that layout adds later have no
+# such name and go by their neighbours: a cell fed by switched logic is
+# switched (the clamps isolate it), a cell that feeds always-on logic is
+# always-on, and a cell whose every load is switched is switched.  On the
+# netlist the same rule runs over the unnamed cells from the named ones, as a
+# check of the names, and any cell on which the two disagree stops the flow.
+# Cells added after placement are moved inside their region before
+# legalization.
 proc assign_regions {} {
     set regions(always_on) [$::block findRegion always_on]
     set regions(switched)  [$::block findRegion switched]
-    set first [expr {![info exists ::regions_assigned]}]
-    set ::regions_assigned 1
+    set first [expr {![llength [$regions(always_on) getRegionInsts]] && ![llength [$regions(switched) getRegionInsts]]}]
 
     set open {}
     foreach inst [$::block getInsts] {
@@ -60,19 +66,18 @@ proc assign_regions {} {
             set domain($inst) [$region getName]
         } elseif {[is_macro $inst]} {
             set domain($inst) switched
-        } elseif {$first && [is_switched_name $name]} {
-            set domain($inst) switched
-            $regions(switched) addInst $inst
         } elseif {$first && ![regexp $::anonymous_pattern $name]} {
-            set domain($inst) always_on
-            $regions(always_on) addInst $inst
+            set domain($inst) [name_domain $name]
+            $regions($domain($inst)) addInst $inst
         } else {
             dict set open $inst 1
         }
     }
 
-    # Open cells fed by switched logic
+    # Open cells fed by switched logic, and always-on cells that switched
+    # logic reaches without a clamp
     set fed {}
+    set unclamped {}
     set nets {}
     foreach inst [array names domain] {
         if {$domain($inst) eq "switched"} {
@@ -84,11 +89,26 @@ proc assign_regions {} {
         set nets [lrange $nets 0 end-1]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [dict exists $open $inst] && ![dict exists $fed $inst]} {
-                dict set fed $inst 1
-                lappend nets {*}[output_nets $inst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[dict exists $open $inst]} {
+                if {![dict exists $fed $inst]} {
+                    dict set fed $inst 1
+                    lappend nets {*}[output_nets $inst]
+                }
+            } elseif {$domain($inst) eq "always_on" &&
+                    !([regexp $::clamp_pattern [plain_name $inst]] && [[$iterm getMTerm] getName] eq $::clamp_data_pin)} {
+                dict set unclamped [plain_name $inst] 1
             }
         }
+        foreach bterm [$net getBTerms] {
+            dict set unclamped "port [plain_name $bterm]" 1
+        }
+    }
+    if {[dict size $unclamped] > 0} {
+        error "switched logic reaches [dict size $unclamped] always-on cells or ports without a clamp,\
+            such as [join [lrange [dict keys $unclamped] 0 4] {, }]"
     }
 
     # Open cells that feed always-on logic or ports; a clamp's data pin is
@@ -127,15 +147,25 @@ proc assign_regions {} {
     set added(always_on) 0
     set added(switched) 0
     set crossings 0
+    set disagreements {}
     set band_top [lindex [region_box $regions(always_on)] 3]
     foreach inst [dict keys $open] {
+        set rule ""
         if {[dict exists $fed $inst]} {
-            set choice switched
+            set rule switched
             if {[dict exists $feeds $inst]} {
                 incr crossings
             }
         } elseif {[dict exists $feeds $inst]} {
-            set choice always_on
+            set rule always_on
+        }
+        if {$first} {
+            set choice [name_domain [plain_name $inst]]
+            if {$rule ne "" && $rule ne $choice} {
+                lappend disagreements "[plain_name $inst] ($choice by name, $rule by its neighbours)"
+            }
+        } elseif {$rule ne ""} {
+            set choice $rule
         } elseif {[llength [output_nets $inst]] > 0} {
             set choice switched
         } else {
@@ -147,6 +177,10 @@ proc assign_regions {} {
     }
     if {$crossings > 0} {
         error "$crossings cells carry switched logic into always-on cells without a clamp"
+    }
+    if {[llength $disagreements] > 0} {
+        error "[llength $disagreements] cells sit in another domain than their neighbours put them in,\
+            such as [join [lrange $disagreements 0 4] {, }]"
     }
 
     # Move stray cells inside their region
@@ -168,7 +202,13 @@ proc assign_regions {} {
             }
         }
     }
-    puts "regions: $added(always_on) cells joined always-on by their neighbours, $added(switched) switched, $moved moved into their region"
+    if {$first} {
+        puts "regions: [dict size $open] unnamed cells by name ($added(always_on) always-on, $added(switched) switched),\
+            [expr {[dict size $fed] + [dict size $feeds]}] of them confirmed by their neighbours"
+    } else {
+        puts "regions: $added(always_on) new cells joined always-on by their neighbours, $added(switched) switched,\
+            $moved moved into their region"
+    }
 }
 
 # Tie every supply pin to its domain's net: VDD in the band, VDD_SW in the

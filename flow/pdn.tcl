@@ -22,6 +22,12 @@ connect_supplies
 # Domains and grids
 # ============================================================================
 
+# TopMetal2 wide-line spacing (TM2.bR), within a pair and between pairs
+set tm2_gap [expr {$tm2_pitch - 2 * $tm2_width - $tm2_spacing}]
+if {$tm2_width > $tm2_wide_width && min($tm2_spacing, $tm2_gap) < $tm2_wide_spacing} {
+    error "TopMetal2 straps of $tm2_width um lie $tm2_spacing and $tm2_gap um apart, under $tm2_wide_spacing um"
+}
+
 # The switched supply is the core domain, so that the macro grids (which the
 # grid builder makes only in the core domain) reach VDD_SW.  The band is a
 # region domain.  Its grid region runs 0.7 um past the band edge, or the VSS

@@ -110,3 +110,6 @@ report_design_area
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 
 save_stage place
+
+# Netlist with scan chains, trees and repair buffers, for equivalence
+write_verilog $results/place.v

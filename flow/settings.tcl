@@ -7,11 +7,17 @@
 # ============================================================================
 
 set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 
-set tech_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_lef     $kit_ref/sg13g2_sram/lef/$sram_master.lef
+# LEFs of the open flow platform, which sign-off reads.  The kit's own
+# technology LEF names its top via rules viaTop1Array and viaTop2Array, so a
+# DEF written with it cannot be read against the platform's.  The platform's
+# file has no TopMetal2 wide-line spacing table (TM2.bR), so the grid keeps
+# that spacing by its strap settings.
+set tech_lef     $platform/lef/sg13g2_tech.lef
+set cell_lef     $platform/lef/sg13g2_stdcell.lef
+set sram_lef     $platform/lef/$sram_master.lef
 set slow_libs    [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
@@ -23,7 +29,7 @@ set site_width   0.48
 set row_height   3.78
 
 # Correlated wire values of the kit's open flow platform
-set rc_script    $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script    $platform/setRC.tcl
 
 # Cells kept out of repair and placement
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -47,11 +53,17 @@ set center_width  600.0
 # 40 rows (151.2 um) leave about 7 um at each end of the pin column.
 set band_rows     40
 
-# Channels: row 0 faces south into 8 rows (30.24 um) above the band, pin edges
-# of rows 1/2, 3/4 and 5/6 face each other across 12 rows (45.36 um), and the
-# back-to-back edges and the north edge keep one halo.
-set channel_rows_south   8
-set channel_rows_shared  12
+# Channels: row 0 faces south into 10 rows (37.80 um) above the band, pin
+# edges of rows 1/2, 3/4 and 5/6 face each other across 20 rows (75.60 um),
+# and the back-to-back edges and the north edge keep one halo.
+# Every net of a channel leaves through its mouth on Metal3 or Metal5, since
+# no vertical signal layer crosses a macro.  A 7.2 um routing cell holds 17
+# tracks a layer, of which the layer adjustments leave 8 on Metal3 and 14 on
+# Metal5, so a channel carries 22 / 7.2 = 3.06 nets per um of height.  The
+# trial route with 45.36 and 30.24 um channels took up to 230 nets across a
+# shared mouth and 115 across a row 0 mouth, which need 75.3 and 37.6 um.
+set channel_rows_south   10
+set channel_rows_shared  20
 set back_gap             $halo
 
 # Core to die margin in sites and rows, so that the die corner stays on the
@@ -78,9 +90,9 @@ set clock_gate_pattern {^u_clock_gate[./]}
 set clamp_pattern    {^u_iso}
 set clamp_data_pin   A
 
-# Names that synthesis gives cells of no register (domain found from
-# their neighbours)
-set anonymous_pattern {^_[0-9]+_$}
+# Names that synthesis gives cells of no register, at the top or inside the
+# canceller (their domain is checked against their neighbours)
+set anonymous_pattern {(^|/)_[0-9]+_$}
 
 # Routing tracks of the cell grid: 0.48 um across the sites, 0.42 um along
 # the rows.  The platform's defaults miss the cells' pins.
@@ -123,12 +135,16 @@ set tm1_spacing    4.0
 set tm1_pitch      75.6
 set tm1_offset     20.0
 
-# TopMetal2 straps east to west in pairs.  Wide lines keep 5 um apart where
-# they run side by side (TM2.bR), so pairs are 6 um apart.  Offsets count
+# TopMetal2 straps east to west in pairs.  Lines wider than 5 um keep 5 um
+# apart where they run side by side for over 50 um (TM2.bR), so pairs are
+# 6 um apart and 74 um from the next pair.  The platform's technology LEF has
+# no such rule, so the grid stage checks these values itself.  Offsets count
 # from the core's south edge and keep 10 um free for the taps at both edges.
 set tm2_width      10.0
 set tm2_spacing    6.0
 set tm2_pitch      100.0
+set tm2_wide_width    5.0
+set tm2_wide_spacing  5.0
 set tm2_offset_band      20.0
 set tm2_offset_switched  200.0
 
@@ -190,8 +206,10 @@ set place_density     0.60
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
 
-# Shares of global routing capacity held back per layer
-set layer_adjustment  {Metal2 0.50 Metal3 0.40 Metal4 0.15 Metal5 0.15}
+# Shares of global routing capacity held back per layer.  Most is held back
+# on Metal2 and Metal3, which carry the pin access, so that detailed routing
+# of this kit stays short.
+set layer_adjustment  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
 # Buffer trees of nets with many loads (scan enable, resets, wide enables),
 # at the kit's fanout limit of 8

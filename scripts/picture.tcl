@@ -2,20 +2,32 @@
 # picture.tcl - layout picture of a stage
 # ----------------------------------------------------------------------------
 
-set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+source [file join [file dirname [info script]] .. flow settings.tcl]
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
 read_def $::env(DEF)
 
-# Cells, macros and pins, with the top straps only, so that the grid does not
-# hide the placement
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
 set area {}
 if {[info exists ::env(AREA)]} {
     set area [list -area $::env(AREA)]
 }
-save_image -width 1600 {*}$area \
+
+# Cells, macros, regions and pins.  The full picture keeps the TopMetal2
+# straps, and the small one leaves out every layer and name, which would
+# only blur at that size.
+set options [list \
     -display_option {Layers/* false} \
-    -display_option {Layers/TopMetal2 true} \
-    -display_option {Misc/Regions true} \
-    $::env(IMAGE)
+    -display_option {Misc/Regions true}]
+if {[info exists ::env(SMALL)]} {
+    lappend options \
+        -display_option {Nets/* false} \
+        -display_option {Misc/Instances/* false}
+} else {
+    lappend options -display_option {Layers/TopMetal2 true}
+}
+save_image -width $width {*}$area {*}$options $::env(IMAGE)
