@@ -43,7 +43,10 @@ set_register_policy keep
 set_keep_registers
 
 # Design
+# The canceller is kept as a module, so that every cell of the switched domain
+# is named under u_canceller and layout can assign domains by name.
 read_rtl -top $top {*}$files
+set_keep_hierarchy canceller
 link_design $top
 
 # Kit cells of the RTL: the isolation clamps and the canceller's clock gate
@@ -92,7 +95,7 @@ proc flops {cells} {
     }
 }
 set registers [flops [all_registers -cells]]
-set switched  [lsearch -all -inline $registers u_canceller.*]
+set switched  [lsearch -all -inline -regexp $registers {^u_canceller[./]}]
 set clk_registers   [llength [flops [all_registers -clock clk -cells]]]
 set txclk_registers [llength [flops [all_registers -clock txclk -cells]]]
 
