@@ -34,9 +34,10 @@ The faults of the first round are listed below.
                                                                       beat is not admitted while the queue holds more
                                                                       writes than can land before its read
    DR-2  high     A 45 um channel between facing macros held 696 pin  Address, data, mask and BIST nets are shared by   Trial global route of the full stack,
-                  stubs, 128 capture registers and the wires toward   all macros, read data leaves on Metal5 over the   then the routing of the frozen outline
-                  the center, against about 214 tracks                macros, and Metal5 straps over macros are kept
-                                                                      to the supply-pin crossings
+                  stubs, 128 capture registers and the wires toward   all macros, and Metal5 straps over macros are     then the routing of the frozen outline
+                  the center, against about 214 tracks                kept to the supply-pin crossings. The trial
+                                                                      route showed that no net can leave over the
+                                                                      macros, and sized the channels at 75.6 um
    DR-3  high     The last cycle of a slot issues pass-2 terms of     Every register that S1 reads changes at the S1    Bench runs at seven lanes, and the lanes58
                   row 7, which S1 read after x1_rd and z_p2 had       boundary, and each row carries its own z[i]       make target at five and eight lanes
                   moved on, so line 7 used the wrong tone's x1

@@ -456,8 +456,9 @@ each of Metal3 and Metal5. It holds the facing macros' pin edges, whose signal
 pins are on Metal2, the branches of the common macro nets and the capture
 registers of those macros. Each capture register sits in the two rows next to
 its macro's pin edge, every bit below or above its A_DOUT pin. The macro LEF
-obstructs Metal1 to Metal4 only, so read data leaves the channels on Metal5
-over the macros.
+obstructs Metal1 to Metal4 only, but Metal5 is horizontal and no vertical
+signal layer crosses a macro, so every net of a channel leaves through the
+channel's mouth at the center column (section 8.5).
 
 The center column, about 600 um wide, runs from the band to the north edge. It
 holds the lanes, the schedule, the z and x1 registers, the pass-2 word
@@ -490,6 +491,40 @@ halo and the two halos of each channel between pin edges, which is
 At 31,000 cells the 52% figure means a mean cell area of about 24 um2. The
 first synthesis gives the real area, which is compared against this figure
 before the outline is frozen.
+
+8.5 Trial route and channel heights
+-----------------------------------
+
+The trial global route of the whole stack on the first outline overflowed at
+the six mouths of the channels between pin edges, where 199 to 230 nets cross
+45.36 um (about 130 capture-register outputs, about 45 shared address, data,
+mask and BIST nets, and the roots of buffer trees). With the layer
+adjustments of the flow, a routing cell of 7.2 um leaves 8 usable tracks on
+Metal3 and 14 on Metal5, so a channel carries 3.06 nets per um. 230 nets
+then need 75.2 um, and the channels between pin edges are set to 20 rows
+(75.60 um). The channel of row 0 carries up to 115 nets and is set to 10 rows
+(37.80 um). The results of the trials are listed below.
+
+.. table:: Trial global routes
+
+   ============================== ============== =================== ===================
+   Channels (rows)                Total overflow Overflow at mouths  Tightest spot
+   ============================== ============== =================== ===================
+   12 and 8 (first estimate)      11,066         2,100               135% at a mouth
+   19 and 10                      2,239          1,018               114% in the center
+   20 and 10 (kept)               1,121          480                 113% in the center
+   ============================== ============== =================== ===================
+
+The core grows by 98.28 um to 2,179.20 x 1,776.60 um (470 rows), an aspect
+ratio of 1.23, and the die to 2,199.36 x 1,799.28 um. The placed design then
+has a utilization of 47.1%. An outline of 52% with these channels needs a
+center column of 511.44 um, a core of 2,090.40 x 1,776.60 um and an aspect
+ratio of 1.18, and its trial route moved the congestion into the narrower
+center (4,605 overflow). A 52% core at 1.3 to 1 would be about
+2,197 x 1,690 um, which leaves 179.6 um for the four channels against the
+264.6 um that they need. The outline of 52% at about 1.3 to 1 therefore
+cannot hold the stack, and the choice between the two stays open until the
+outline is frozen.
 
 9. Power grid and IR drop
 =========================

@@ -2,9 +2,9 @@
 .. verification.rst - reference model, testbench runs and vector files
 .. ============================================================================
 
-==========================
+===========================
 Sesia-VEC verification plan
-==========================
+===========================
 
 1. Method
 =========
