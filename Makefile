@@ -25,7 +25,7 @@ scan:      $(FLOW)/scan.def
 pdn:       $(FLOW)/pdn.def
 place:     $(FLOW)/place.def
 groute:    $(FLOW)/groute.def
-pictures:  $(FLOW)/place.png $(FLOW)/congestion.png
+pictures:  $(FLOW)/place.png $(FLOW)/layout_small.png $(FLOW)/congestion.png
 
 # ============================================================================
 # Content stamps
@@ -70,7 +70,7 @@ $(FLOW)/pdn.def $(FLOW)/pdn.odb &: \
         $(call stamps,$(FLOW)/scan.def $(SDC_FILES) flow/pdn.tcl $(COMMON))
 	$(call stage,pdn,DB_IN=$(FLOW)/scan.odb,pdn.tcl)
 
-$(FLOW)/place.def $(FLOW)/place.odb &: \
+$(FLOW)/place.def $(FLOW)/place.odb $(FLOW)/place.v &: \
         $(call stamps,$(FLOW)/pdn.def $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/trees.tcl $(COMMON))
 	$(call stage,place,DB_IN=$(FLOW)/pdn.odb,place.tcl)
 
@@ -82,9 +82,15 @@ $(FLOW)/groute.def $(FLOW)/groute.odb $(FLOW)/congestion.rpt &: \
 # Pictures and checks
 # ============================================================================
 
-$(FLOW)/place.png: $(call stamps,$(FLOW)/place.def scripts/picture.tcl)
+$(FLOW)/place.png: $(call stamps,$(FLOW)/place.def scripts/picture.tcl flow/settings.tcl)
 	DEF=$(FLOW)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit scripts/picture.tcl > $(FLOW)/picture.log 2>&1
+
+# README picture: 640 pixels wide without layers, then a small palette
+$(FLOW)/layout_small.png: $(call stamps,$(FLOW)/place.def scripts/picture.tcl scripts/shrink_picture.py flow/settings.tcl)
+	DEF=$(FLOW)/place.def IMAGE=$(FLOW)/layout_640.png WIDTH=640 SMALL=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit scripts/picture.tcl > $(FLOW)/picture_small.log 2>&1
+	$(PYTHON) scripts/shrink_picture.py $(FLOW)/layout_640.png -o $@
 
 $(FLOW)/congestion.png: $(call stamps,$(FLOW)/groute.def $(FLOW)/congestion.rpt scripts/congestion.py)
 	$(PYTHON) scripts/congestion.py --def $(FLOW)/groute.def --report $(FLOW)/congestion.rpt -o $@
@@ -92,7 +98,97 @@ $(FLOW)/congestion.png: $(call stamps,$(FLOW)/groute.def $(FLOW)/congestion.rpt 
 check-floorplan: $(FLOW)/place.def
 	$(PYTHON) scripts/floorplan_check.py --def $(FLOW)/place.def --settings flow/settings.tcl
 
+# Flow of continuous integration: synthesis and every layout stage to the
+# trial global route, then three checks of the placed design, which all run
+# even when one fails: the placed netlist against the RTL, the early sign-off
+# and the floorplan check.
+EARLY_DIR := build/signoff/early
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth groute || exit 1; \
+	failed=0; \
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW)/place.v || failed=$$((failed + 1)); \
+	signoff run signoff/sesia_vec.toml --early $(FLOW)/place.def --out $(EARLY_DIR) -j 8 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-floorplan || failed=$$((failed + 1)); \
+	echo "ci-flow: $$failed of 3 checks failed after $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
 flow-clean:
-	rm -rf $(HASHES) $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.guide
+	rm -rf $(HASHES) $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.guide $(FLOW)/*.v
 
 FORCE:
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Each check runs even when an earlier one failed; the summary line counts
+# them, and the target fails if any failed.
+CI_DIR    := build/ci
+CI_CHECKS := ci-model ci-cases ci-signoff ci-flow
+
+.PHONY: ci $(CI_CHECKS)
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# The committed vector files must be what the generator writes.
+ci-cases:
+	rm -rf $(CI_DIR)/cases
+	$(PYTHON) model/gen_cases.py --output $(CI_DIR)/cases
+	diff -r --exclude=README.rst tests/cases $(CI_DIR)/cases
+
+ci-signoff:
+	signoff run signoff/sesia_vec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+
+# ============================================================================
+# Simulation checks
+# ============================================================================
+
+# Each check prints PASS or FAIL with its figures and exits to match. BAD=1
+# runs a check on its bad input, kept under $(OWN_DIR), which must fail.
+# OWN_NETLIST is the netlist of check-iso and check-bist, and XCTRL_NETLIST
+# runs check-xctrl on a netlist instead of the RTL.
+include tools/sim.mk
+
+OWN_DIR         := build/owncheck
+OWN_NETLIST     ?= build/flow/place.v
+XCTRL_NETLIST   ?=
+SCAN_NETLIST    ?= build/flow/place.v
+OWN_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+OWN_SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The SRAM model's FUNCTIONAL branch is the one without timing-check nets
+OWN_ARGS = $(SIM_ARGS) --cell-models $(OWN_CELL_MODELS) --sram-models $(OWN_SRAM_MODELS) \
+           --model-define FUNCTIONAL $(if $(BAD),--bad)
+
+.PHONY: sim-checks check-xctrl check-scan check-iso check-bist
+
+sim-checks:
+	@failed=0; \
+	for check in check-xctrl check-scan check-iso check-bist; do \
+	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "sim-checks: $$failed of 4 failed"; test $$failed -eq 0
+
+check-xctrl:
+	@$(PYTHON) scripts/check_xctrl.py $(OWN_ARGS) --work $(OWN_DIR)/xctrl --design $(or $(XCTRL_NETLIST),$(RTL))
+
+check-scan:
+	@$(PYTHON) scripts/check_scan.py $(OWN_ARGS) --work $(OWN_DIR)/scan --netlist $(SCAN_NETLIST)
+
+check-iso:
+	@$(PYTHON) scripts/check_iso.py $(OWN_ARGS) --work $(OWN_DIR)/iso --netlist $(OWN_NETLIST)
+
+check-bist:
+	@$(PYTHON) scripts/check_bist.py $(OWN_ARGS) --work $(OWN_DIR)/bist --netlist $(OWN_NETLIST)

@@ -139,19 +139,25 @@ A check that is not built yet stands in the pending list.
 
 .. table:: Project checks
 
-   ================================================ ======================================== ===============
-   Check                                            Script                                   State
-   ================================================ ======================================== ===============
-   Model unit tests                                 model/test_model.py                      In CI
-   Generated cases equal the committed ones         model/gen_cases.py                       In CI
-   Floorplan, scan and domain targets of the        scripts/check_floorplan.py               In CI
-   placed design
-   Scan shift through every chain                                                            Not built
-   Four-state run, no unknown control output                                                 Not built
-   after reset
-   Final netlist with every switched output                                                  Not built
-   unknown and isolation on
-   Final-netlist BIST run                                                                    Not built
+   ================================================ ======================================== ===================================
+   Check                                            Script (make target)                     State
+   ================================================ ======================================== ===================================
+   Model unit tests                                 model/test_model.py (ci-model)           In CI, passes
+   Generated cases equal the committed ones         model/gen_cases.py (ci-cases)            In CI, passes
+   Floorplan, scan and domain targets of the        scripts/floorplan_check.py               In CI, passes
+   placed design                                    (check-floorplan)
+   Four-state run, no unknown control output        scripts/check_xctrl.py (check-xctrl)     Passes on the RTL and the
+   after reset                                                                               synthesized netlist
+   Scan shift through every chain                   scripts/check_scan.py (check-scan)       Passes on the placed netlist
+   Netlist with every switched output unknown       scripts/check_iso.py (check-iso)         Fails on the placed netlist:
+   and isolation on                                                                          scan_out[20] unknown for 3 cycles
+   Netlist BIST run                                 scripts/check_bist.py (check-bist)       Passes on the placed netlist
    Clock skew and insertion delay                                                            Not built
    TopMetal2 spacing (TM2.bR)                                                                Not built
-   ================================================ ======================================== ===============
+   ================================================ ======================================== ===================================
+
+Each simulation check was seen to fail on a bad input, which ``BAD=1`` runs:
+a control register without its reset, a scan chain with one link cut, one
+clamp held open, and one stuck bit in one macro's model. The netlist checks
+run on the placed netlist until the routed one exists. The cases of these
+checks are written by model/gen_sim_cases.py into tests/sim_cases/.

@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_scan.py - scan shift through every chain of the stitched netlist
+# ----------------------------------------------------------------------------
+
+import sys
+from pathlib import Path
+
+import netlist
+import simcheck
+
+NAME = "check-scan"
+CHAINS = 24
+TOP = "sesia_vec"
+EXTRA_SHIFTS = 64
+
+# Chain clocks of the interface specification (section 9)
+EXPECTED_CLOCK = {**{n: "gated clk" for n in range(18)}, **{n: "clk" for n in range(18, 22)},
+                  22: "txclk", 23: "txclk"}
+
+# Bad input: one link of this chain is cut in the middle
+BAD_CHAIN = 7
+
+
+class Tracer:
+
+    def __init__(self, design, outputs):
+        self.module = design.top(TOP)
+        self.drivers, self.loads = design.loads_and_drivers(self.module, outputs)
+        self.assigned = {}
+        for target, source in self.module.assigns:
+            self.assigned.setdefault(source, []).append(target)
+
+    @staticmethod
+    def is_scan_flop(instance):
+        return instance.cell.startswith("sg13g2_sdf")
+
+    def fanout(self, net):
+        """Scan inputs, clamp inputs and port assignments reached from a net through buffers."""
+        found = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for instance, pin in self.loads.get(current, []):
+                if netlist.is_buffer(instance):
+                    pending.append(instance.pins["X"][0])
+                elif pin == "SCD" and self.is_scan_flop(instance):
+                    found.append(("flop", instance))
+                elif instance.name.startswith("u_iso_scan_out") and pin == "A":
+                    found.append(("clamp", instance))
+            for target in self.assigned.get(current, []):
+                found.append(("port", target))
+        return found
+
+    def clock_root(self, net):
+        """The clock source of a net: a clock port or the canceller's clock gate."""
+        for _ in range(64):
+            if net in ("clk", "txclk"):
+                return net
+            sources = self.drivers.get(net, [])
+            if len(sources) != 1:
+                return f"undriven {net}" if not sources else f"several drivers on {net}"
+            instance, _ = sources[0]
+            if instance.cell.startswith("sg13g2_slgcp"):
+                return "gated " + self.clock_root(instance.pins["CLK"][0])
+            if not netlist.is_buffer(instance) and not instance.cell.startswith("sg13g2_inv"):
+                return f"{instance.cell} {instance.name}"
+            net = instance.pins["A"][0]
+        return "too deep"
+
+    def chain(self, n):
+        """Flops of chain n in shift order, and a fault, if any."""
+        flops = []
+        seen = set()
+        net = f"scan_in[{n}]"
+        while True:
+            reached = self.fanout(net)
+            flops_here = [instance for kind, instance in reached if kind == "flop"]
+            ends = [item for kind, item in reached if kind in ("clamp", "port")]
+            if len(flops_here) > 1:
+                return flops, f"net {net} feeds {len(flops_here)} scan inputs"
+            if flops_here:
+                flop = flops_here[0]
+                if flop.name in seen:
+                    return flops, f"loop at {flop.name}"
+                seen.add(flop.name)
+                flops.append(flop)
+                net = flop.pins["Q"][0]
+                continue
+            for item in ends:
+                if isinstance(item, str) and item == f"scan_out[{n}]":
+                    return flops, None
+                if not isinstance(item, str) and item.pins["X"][0] == f"scan_out[{n}]":
+                    return flops, None
+            return flops, f"chain stops after {len(flops)} flops at net {net}"
+
+
+def cut_link(design, flops, work):
+    """Netlist copy with the scan input of the middle flop of the bad chain left open."""
+    victim = flops[len(flops) // 2]
+    text = design.with_pins({(victim.name, "SCD"): ""})
+    path = work / "bad" / "place_cut.v"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    simcheck.write_patch(design.path, path, work / "bad" / "place_cut.patch")
+    return path, victim.name, len(flops) // 2
+
+
+def main():
+    parser = simcheck.arguments("Scan shift through every chain of the stitched netlist.")
+    parser.add_argument("--netlist", type=Path, required=True, help="stitched netlist")
+    options = parser.parse_args()
+    work = options.work
+    work.mkdir(parents=True, exist_ok=True)
+    if not options.netlist.exists():
+        simcheck.fail_early(NAME, f"{options.netlist} does not exist (the placed netlist is written by the layout "
+                                  f"flow, and the synthesized netlist has no chains)")
+
+    outputs = netlist.cell_outputs(options.cell_models + options.sram_models)
+    design = netlist.Netlist(options.netlist)
+    simulated = options.netlist
+    details = []
+    if options.bad:
+        flops, fault = Tracer(design, outputs).chain(BAD_CHAIN)
+        if fault or len(flops) < 3:
+            simcheck.fail_early(NAME, f"chain {BAD_CHAIN} cannot be cut: {fault}")
+        simulated, victim, position = cut_link(design, flops, work)
+        details.append(f"bad input: {simulated}, SCD of {victim} (flop {position} of chain {BAD_CHAIN}) left open")
+        design = netlist.Netlist(simulated)
+
+    tracer = Tracer(design, outputs)
+    lengths = {}
+    faults = {}
+    clocks = {}
+    for n in range(CHAINS):
+        flops, fault = tracer.chain(n)
+        lengths[n] = len(flops)
+        if fault:
+            faults[n] = fault
+        roots = sorted({tracer.clock_root(flop.pins["CLK"][0]) for flop in flops})
+        clocks[n] = roots[0] if len(roots) == 1 else " and ".join(roots)
+        if clocks[n] != EXPECTED_CLOCK[n]:
+            faults.setdefault(n, f"clock {clocks[n]}, expected {EXPECTED_CLOCK[n]}")
+
+    shifts = max(lengths.values()) + EXTRA_SHIFTS
+    files = simcheck.write_file_list(options, work / "files.f", [simulated, simcheck.ROOT / "tests" / "scan_tb.sv"])
+    log = work / ("bad.log" if options.bad else "run.log")
+    status, seconds, text = simcheck.simulate(options, files, "scan_tb", log, plusargs=[f"+shifts={shifts}"])
+
+    delays = {}
+    unknown = {}
+    for line in simcheck.bench_lines(text, "SCAN CHAIN "):
+        words = line.split()
+        chain = int(words[2])
+        delays[chain] = int(words[6]) if words[6] != "none" else None
+        unknown[chain] = int(words[words.index("unknown") + 1])
+
+    passed = status == 0 and "SCAN RESULT PASS" in text
+    details.append(f"{'chain':>5} {'clock':<10} {'traced':>6} {'shifted':>7} {'unknown':>7}  result")
+    total = 0
+    for n in range(CHAINS):
+        delay = delays.get(n)
+        good = n not in faults and delay == lengths[n] and unknown.get(n) == lengths[n] - 1
+        passed = passed and good
+        total += lengths[n]
+        note = "ok" if good else faults.get(n, "shift count differs from the traced length")
+        shifted = "none" if delay is None else str(delay)
+        details.append(f"{n:>5} {clocks[n]:<10} {lengths[n]:>6} {shifted:>7} {str(unknown.get(n)):>7}  {note}")
+    registers = sum(1 for instance in tracer.module.instances if instance.cell.startswith(("sg13g2_sdf", "sg13g2_df")))
+    if total != registers:
+        passed = False
+    details.append(f"{total} of {registers} flip-flops in {CHAINS} chains, {shifts} shifts on each clock")
+    return simcheck.verdict(NAME, passed, f"({seconds:.1f} s simulation, exit {status}, log {log})", details)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
