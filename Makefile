@@ -126,7 +126,7 @@ FORCE:
 # Each check runs even when an earlier one failed; the summary line counts
 # them, and the target fails if any failed.
 CI_DIR    := build/ci
-CI_CHECKS := ci-model ci-cases ci-signoff ci-flow
+CI_CHECKS := ci-model ci-cases ci-signoff lanes58 ci-flow
 
 .PHONY: ci $(CI_CHECKS)
 ci:
@@ -192,3 +192,31 @@ check-iso:
 
 check-bist:
 	@$(PYTHON) scripts/check_bist.py $(OWN_ARGS) --work $(OWN_DIR)/bist --netlist $(OWN_NETLIST)
+
+# ============================================================================
+# Bench at five and eight lanes
+# ============================================================================
+
+# Sign-off runs the bench with the design's own parameters only, so the runs
+# at the other ends of the legal lane range build their own binaries here.
+VERILATOR   ?= verilator
+LANES_DIR   := build/lanes58
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+KIT_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: lanes58
+lanes58:
+	@failed=0; \
+	for lanes in 5 8; do \
+	    dir=$(LANES_DIR)/$$lanes; mkdir -p $$dir; \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	        -DSESIA_VEC_LANES=$$lanes --top-module sesia_vec_tb -Mdir $$dir -o vsim -j 4 --build-jobs 4 \
+	        $(KIT_MODELS) $(RTL) $(BENCH_FILES) > $$dir/build.log 2>&1 || { tail -5 $$dir/build.log; failed=1; continue; }; \
+	    $$dir/vsim +test=lanes58 +seed=1 +lanes=$$lanes +period_ns=8.5106 > $$dir/run.log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$dir/run.log | tail -1)" = "BENCH PASS" ]; then echo "PASS lanes58 at $$lanes lanes"; \
+	    else echo "FAIL lanes58 at $$lanes lanes: $$(grep -m1 'BENCH FAIL' $$dir/run.log)"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0

@@ -71,8 +71,8 @@ runs are given in tools/README.rst.
 
 The test command is `make ci`, which runs the model's unit tests, checks that
 the generated vector cases rebuild exactly, runs the sign-off command's lock,
-design, bench, coverage and mutant checks, and the flow through global
-placement with equivalence to the RTL, early sign-off and the floorplan
+design, bench, coverage and mutant checks, the bench at five and eight lanes,
+and the flow through global placement with equivalence to the RTL, early sign-off and the floorplan
 check. `.ci/run` installs what it needs and runs it.
 
 | Folder | Contents |
