@@ -21,6 +21,7 @@
     "rtl/reset_sync.sv",
     "rtl/row_accum.sv",
     "rtl/row_finish.sv",
+    "rtl/scan_out_gate.sv",
     "rtl/sesia_vec.sv",
     "rtl/slot_sched.sv",
     "rtl/sram_512x64.sv",

@@ -359,7 +359,7 @@ holds the internal resets inactive. There are 24 chains. Chains 0 to 17 lie in
 the switched domain on clk, chains 18 to 21 in the always-on clk logic and
 chains 22 and 23 on txclk. Each chain shifts from scan_in[n] to scan_out[n],
 which carries the chain's last flop, through an isolation clamp for chains 0
-to 17. Outside scan mode scan_out has no meaning.
+to 17. scan_out is 0 whenever scan_mode is low.
 
 10. Performance
 ===============

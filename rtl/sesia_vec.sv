@@ -479,9 +479,20 @@ module sesia_vec #(
   );
 
   // Band and through-bus chains are stitched after synthesis, so their ports are idle here
-  logic unused_scan_in;
+  logic                unused_scan_in;
+  logic [N_SCAN-1:0]   chain_out;
 
   assign unused_scan_in = ^scan_in[N_SCAN-1:CANCELLER_CHAINS];
-  assign scan_out       = {{(N_SCAN-CANCELLER_CHAINS){1'b0}}, iso_scan_out};
+  assign chain_out      = {{(N_SCAN-CANCELLER_CHAINS){1'b0}}, iso_scan_out};
+
+  // Scan outputs
+  // Each chain leaves through a gate that scan_mode opens, so that outside
+  // scan test no last flop, which may hold an unknown value after reset,
+  // reaches a pin.
+  scan_out_gate u_scan_gate [N_SCAN-1:0] (
+    .chain     (chain_out),
+    .scan_mode (scan_mode),
+    .scan_out  (scan_out)
+  );
 
 endmodule
