@@ -49,13 +49,16 @@ read_rtl -top $top {*}$files
 set_keep_hierarchy canceller
 link_design $top
 
-# Kit cells of the RTL: the isolation clamps and the canceller's clock gate
-set clamps [get_cells -filter "ref_name == sg13g2_and2_1" *u_iso*]
-set gates  [get_cells -filter "ref_name == sg13g2_slgcp_1" u_clock_gate*]
-if {![llength $clamps] || [llength $gates] != 1} {
-    error "found [llength $clamps] isolation clamps and [llength $gates] clock gates"
+# Kit cells of the RTL: the isolation clamps, the scan output gates and the
+# canceller's clock gate
+set clamps     [get_cells -filter "ref_name == sg13g2_and2_1" *u_iso*]
+set scan_gates [get_cells -filter "ref_name == sg13g2_and2_1" *u_scan_gate*]
+set gates      [get_cells -filter "ref_name == sg13g2_slgcp_1" u_clock_gate*]
+if {![llength $clamps] || [llength $scan_gates] != 24 || [llength $gates] != 1} {
+    error "found [llength $clamps] isolation clamps, [llength $scan_gates] scan output gates and [llength $gates] clock gates"
 }
 set_dont_touch $clamps
+set_dont_touch $scan_gates
 set_dont_touch $gates
 
 # The UPF names the clamps' enable, so its net keeps that name
