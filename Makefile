@@ -18,13 +18,17 @@ FLOW_SDC  ?= constraints/func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 COMMON    := flow/settings.tcl flow/load.tcl flow/domains.tcl flow/reports.tcl
 
-.PHONY: floorplan scan pdn place groute pictures check-floorplan flow-clean FORCE
+.PHONY: floorplan scan pdn place groute cts route gds final pictures check-floorplan flow-clean FORCE
 
 floorplan: $(FLOW)/floorplan.def
 scan:      $(FLOW)/scan.def
 pdn:       $(FLOW)/pdn.def
 place:     $(FLOW)/place.def
 groute:    $(FLOW)/groute.def
+cts:       $(FLOW)/cts.def
+route:     $(FLOW)/final.def
+gds:       $(FLOW)/sesia_vec.gds
+final:     gds
 pictures:  $(FLOW)/place.png $(FLOW)/layout_small.png $(FLOW)/congestion.png
 
 # ============================================================================
@@ -77,6 +81,30 @@ $(FLOW)/place.def $(FLOW)/place.odb $(FLOW)/place.v &: \
 $(FLOW)/groute.def $(FLOW)/groute.odb $(FLOW)/congestion.rpt &: \
         $(call stamps,$(FLOW)/place.def $(SDC_FILES) flow/groute.tcl $(COMMON))
 	$(call stage,groute,DB_IN=$(FLOW)/place.odb,groute.tcl)
+
+$(FLOW)/cts.def $(FLOW)/cts.odb &: \
+        $(call stamps,$(FLOW)/place.def $(SDC_FILES) flow/cts.tcl $(COMMON))
+	$(call stage,cts,DB_IN=$(FLOW)/place.odb,cts.tcl)
+
+$(FLOW)/route.def $(FLOW)/route.odb $(FLOW)/final.def $(FLOW)/final.v &: \
+        $(call stamps,$(FLOW)/cts.def $(SDC_FILES) flow/route.tcl $(COMMON))
+	$(call stage,route,DB_IN=$(FLOW)/cts.odb,route.tcl)
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, all read in place
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAME  := RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM_NAME).lef
+GDS_CELLS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds
+
+$(FLOW)/sesia_vec.gds: $(call stamps,$(FLOW)/final.def scripts/stream_gds.py)
+	@start=$$(date +%s); \
+	if $(PYTHON) scripts/stream_gds.py --def $(FLOW)/final.def --top sesia_vec -o $@ \
+	        --technology $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	        $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(FLOW)/gds.log 2>&1; then \
+	    echo "layout stage gds: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/gds.log; \
+	else \
+	    tail -20 $(FLOW)/gds.log; exit 1; \
+	fi
 
 # ============================================================================
 # Pictures and checks
@@ -160,9 +188,9 @@ ci-signoff:
 include tools/sim.mk
 
 OWN_DIR         := build/owncheck
-OWN_NETLIST     ?= build/flow/place.v
+OWN_NETLIST     ?= $(if $(wildcard build/flow/final.v),build/flow/final.v,build/flow/place.v)
 XCTRL_NETLIST   ?=
-SCAN_NETLIST    ?= build/flow/place.v
+SCAN_NETLIST    ?= $(OWN_NETLIST)
 OWN_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 OWN_SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -220,3 +248,44 @@ lanes58:
 	    else echo "FAIL lanes58 at $$lanes lanes: $$(grep -m1 'BENCH FAIL' $$dir/run.log)"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Layout checks of the project
+# ============================================================================
+
+# check-tm2 measures the TopMetal2 wide-line spacing (TM2.bR) of the final
+# layout, or of the grid until there is one.  check-clocks reports insertion
+# delay and skew by clock branch on a layout with a built tree, and
+# CLOCK_SKEW_LIMIT or CLOCK_BRANCH_LIMIT can tighten its limits.  DEF names
+# another layout for either.
+LAYOUT_CHECK_DIR := build/layout_checks
+TM2_DEF   = $(or $(DEF),$(firstword $(wildcard $(FLOW)/final.def) $(FLOW)/pdn.def))
+CLOCK_DEF = $(or $(DEF),$(firstword $(wildcard $(FLOW)/final.def) $(FLOW)/cts.def))
+
+.PHONY: check-tm2 check-clocks
+
+check-tm2:
+	@$(PYTHON) scripts/check_tm2.py --def $(TM2_DEF) --settings flow/settings.tcl
+
+check-clocks:
+	@$(PYTHON) scripts/check_clocks.py --def $(CLOCK_DEF) --work $(LAYOUT_CHECK_DIR)/clocks --openroad $(OPENROAD) \
+	    $(if $(CLOCK_SKEW_LIMIT),--skew-limit $(CLOCK_SKEW_LIMIT)) $(if $(CLOCK_BRANCH_LIMIT),--branch-limit $(CLOCK_BRANCH_LIMIT))
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off: every stage to the GDS, the sign-off command on it,
+# then the project's own checks of the final layout and netlist. Each step
+# runs even when an earlier one failed, and the target fails if any failed.
+SIGNOFF_DIR ?= build/signoff/sesia_vec
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory synth final || exit 1; \
+	signoff run signoff/sesia_vec.toml -j 8 --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	for check in check-floorplan check-tm2 check-clocks sim-checks; do \
+	    $(MAKE) --no-print-directory $$check OWN_NETLIST=$(FLOW)/final.v DEF=$(FLOW)/final.def || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 5 steps failed"; test $$failed -eq 0

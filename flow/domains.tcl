@@ -253,3 +253,104 @@ proc connect_supplies {} {
         error "$open cells have no domain"
     }
 }
+
+# Stop on any cell that lies outside its region
+proc check_regions {} {
+    set stray 0
+    foreach name {always_on switched} {
+        set region [$::block findRegion $name]
+        lassign [region_box $region] x0 y0 x1 y1
+        foreach inst [$region getRegionInsts] {
+            set box [$inst getBBox]
+            if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+                incr stray
+            }
+        }
+    }
+    if {$stray > 0} {
+        error "$stray cells lie outside their region"
+    }
+}
+
+# Hold and antenna repair put a new cell only into the rows of its
+# neighbours' region, and the full rows of the port registers and the macro
+# channels then leave no room for a hold cell.  Around such a step every
+# cell leaves its region and the fences become guides.  Setup repair keeps
+# the fences: released, it shares buffers across the two domains.  restore_fences puts the cells
+# back by name, since the step may have removed some, and the new cells then
+# join by their neighbours (assign_regions) before legalization.
+proc release_fences {} {
+    set ::fence_members {}
+    foreach name {always_on switched} {
+        set region [$::block findRegion $name]
+        foreach inst [$region getRegionInsts] {
+            dict lappend ::fence_members $name [$inst getName]
+            $region removeInst $inst
+        }
+        $region setRegionType SUGGESTED
+    }
+}
+
+proc restore_fences {} {
+    dict for {name members} $::fence_members {
+        set region [$::block findRegion $name]
+        foreach inst_name $members {
+            set inst [$::block findInst $inst_name]
+            if {$inst ne "NULL"} {
+                $region addInst $inst
+            }
+        }
+        $region setRegionType EXCLUSIVE
+    }
+}
+
+# Hold repair at the fast corner, with fences released for the new cells.
+# The SRAM inputs get their larger margin as extra hold uncertainty at the
+# macro clock pins, taken off again after the repair.
+proc repair_hold {} {
+    set macro_clock_pins [get_pins -hierarchical {*u_macro/A_CLK *u_macro/A_BIST_CLK}]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $macro_clock_pins
+    release_fences
+    repair_timing -hold -hold_margin $::hold_margin
+    restore_fences
+    unset_clock_uncertainty -hold $macro_clock_pins
+    assign_regions
+    detailed_placement
+    connect_supplies
+}
+
+# Names of all cells, to tell the cells that a stage adds
+proc cell_names {} {
+    set names [dict create]
+    foreach inst [$::block getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# Stop on any power pin off its domain's net, and count the cells added
+# since the names were taken, by domain
+proc check_supplies {stage old_cells} {
+    set added [dict create always_on 0 switched 0]
+    set wrong 0
+    foreach inst [$::block getInsts] {
+        set domain [expr {[is_macro $inst] ? "switched" : [[$inst getRegion] getName]}]
+        set wanted [expr {$domain eq "switched" ? $::switched_net : $::power_net}]
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            set net [$iterm getNet]
+            if {$type eq "POWER" && ($net eq "NULL" || [$net getName] ne $wanted) ||
+                $type eq "GROUND" && ($net eq "NULL" || [$net getName] ne $::ground_net)} {
+                incr wrong
+            }
+        }
+        if {![dict exists $old_cells [$inst getName]]} {
+            dict incr added $domain
+        }
+    }
+    puts "$stage supplies of new cells: [dict get $added always_on] on $::power_net,\
+        [dict get $added switched] on $::switched_net, $wrong supply pins of any cell off their net"
+    if {$wrong > 0} {
+        error "$wrong supply pins are not on their domain's nets"
+    }
+}

@@ -304,7 +304,7 @@ dict for {edge flops} $edge_flops {
     set count [llength $flops]
     for {set row 0} {$row < $band_rows} {incr row} {
         set y [um [expr {$core_ly + $row * $row_height}]]
-        set x [expr {$edge eq "west" ? [um $core_lx] : [um $core_ux]}]
+        set x [expr {$edge eq "west" ? [um [expr {$core_lx + $port_hold_column}]] : [um [expr {$core_ux - $port_hold_column}]]}]
         foreach entry [lrange $flops [expr {$row * $count / $band_rows}] [expr {($row + 1) * $count / $band_rows - 1}]] {
             set inst [lindex $entry 1]
             set master [$inst getMaster]
@@ -321,6 +321,12 @@ dict for {edge flops} $edge_flops {
         }
     }
     puts "port registers: $count at the $edge edge of the band"
+}
+
+# The hold cells' columns are kept free of other cells in global placement
+foreach {x0 x1} [list $core_lx [expr {$core_lx + $port_hold_column}] [expr {$core_ux - $port_hold_column}] $core_ux] {
+    set blockage [odb::dbBlockage_create $block [um $x0] [um $core_ly] [um $x1] [um $band_top]]
+    $blockage setSoft
 }
 
 # ============================================================================

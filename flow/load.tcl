@@ -11,9 +11,22 @@ set_thread_count $threads
 set results $::env(RESULTS)
 file mkdir $results
 
-# Libraries
-foreach lib $slow_libs {
-    read_liberty $lib
+# Libraries: the slow corner, and the fast one too where a stage sets
+# corners to {slow fast} before it sources this file
+if {![info exists corners]} {
+    set corners {slow}
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
 }
 
 # Design: the netlist for the first stage, the last stage's database after it

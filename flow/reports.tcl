@@ -65,3 +65,94 @@ proc report_utilization {stage} {
         $stage [expr {100.0 * $cells / $free}] [expr {$cells / $scale}] [expr {$free / $scale}] \
         [llength [$::block getInsts]]]
 }
+
+# Setup and hold by clock at each corner of the session
+proc report_corner_slacks {stage} {
+    foreach corner $::corners {
+        foreach clock [get_clocks *] {
+            set name [get_name $clock]
+            set line [format "%s %-4s %-6s" $stage $corner $name]
+            foreach {check delay} {setup max hold min} {
+                set worst [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -group_path_count 1]
+                if {[llength $worst] == 0} {
+                    append line [format "  %s no paths" $check]
+                    continue
+                }
+                set tns 0.0
+                set failing 0
+                foreach path [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -slack_max 0 \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+                    set tns [expr {$tns + [get_property $path slack]}]
+                    incr failing
+                }
+                append line [format "  %s WNS %7.3f TNS %9.3f ns (%d)" $check [get_property [lindex $worst 0] slack] $tns $failing]
+            }
+            puts $line
+        }
+    }
+}
+
+# Insertion delay and skew of each branch of the trees at each corner: the
+# late arrival of the rising edge at every register and macro clock pin,
+# grouped by clock, region and through-bus stage
+proc report_clock_branches {stage} {
+    set branches {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set branch [expr {[is_macro $inst] ? "sram" : [[$inst getRegion] getName]}]
+        if {[regexp {stage([12])_} $name -> number]} {
+            append branch "/stage$number"
+        }
+        foreach corner $::corners {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+            foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+                dict lappend branches "$clock $branch $corner" $late
+            }
+        }
+    }
+    foreach key [lsort [dict keys $branches]] {
+        lassign $key clock branch corner
+        set times [dict get $branches $key]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "%s clock %-6s %-17s %-4s %5d pins  insertion %6.3f to %6.3f (mean %6.3f) ns  skew %6.3f ns" \
+            $stage $clock $branch $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+    }
+}
+
+# Buffers of each clock network by the region that they stand in, counted
+# from the clock ports through buffers and the clock gate
+proc report_clock_cells {stage} {
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set counts [dict create]
+        set nets [list [[$::block findBTerm $name] getNet]]
+        set seen [dict create]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] && ![regexp $::clock_gate_pattern [plain_name $inst]]} {
+                    continue
+                }
+                if {[dict exists $seen $inst]} {
+                    continue
+                }
+                dict set seen $inst 1
+                set outputs [output_nets $inst]
+                if {[llength $outputs] == 0} {
+                    continue
+                }
+                dict incr counts "[[$inst getRegion] getName] [$master getName]"
+                lappend nets {*}$outputs
+            }
+        }
+        dict for {key count} $counts {
+            puts [format "%s clock %-6s cells %-10s %-16s %5d" $stage $name {*}$key $count]
+        }
+    }
+}

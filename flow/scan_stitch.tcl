@@ -157,9 +157,13 @@ foreach {group range} [list switched $switched_chains band $band_chains tx $tx_c
 # ============================================================================
 
 set clamps {}
+set scan_gates [dict create]
 foreach inst [$block getInsts] {
     if {[regexp $scan_clamp_pattern [plain_name $inst] -> index]} {
         dict set clamps $index $inst
+    }
+    if {[regexp $scan_gate_pattern [plain_name $inst] -> index]} {
+        dict set scan_gates $index $inst
     }
 }
 
@@ -170,9 +174,8 @@ dict for {chain order} $chains {
         set previous [q_net $flop]
     }
 
-    # The chain's last flop drives scan_out, through the clamp of the
-    # canceller's scan output for a switched chain
-    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    # The chain's last flop drives its scan output gate, through the clamp
+    # of the canceller's scan output for a switched chain
     if {$chain >= [lindex $switched_chains 0] && $chain <= [lindex $switched_chains 1]} {
         if {![dict exists $clamps $chain]} {
             error "no clamp for scan chain $chain"
@@ -192,10 +195,14 @@ dict for {chain order} $chains {
             $clamp_out connect $previous
         }
     }
-    set old [$out_bterm getNet]
+    if {![dict exists $scan_gates $chain]} {
+        error "no scan output gate for scan chain $chain"
+    }
+    set gate_in [[dict get $scan_gates $chain] findITerm A]
+    set old [$gate_in getNet]
     if {$old ne $previous} {
-        $out_bterm disconnect
-        $out_bterm connect $previous
+        $gate_in disconnect
+        $gate_in connect $previous
         if {$old ne "NULL"} {
             remove_dead_drivers $old
         }

@@ -21,6 +21,9 @@ set sram_lef     $platform/lef/$sram_master.lef
 set slow_libs    [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs    [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 
 set top          sesia_vec
 set threads      8
@@ -107,6 +110,14 @@ set south_pin_layers  {Metal2 Metal4}
 # interface nearest the switched region.
 set west_pins  {tb_in_valid tb_in_data* sym_in_valid sym_in_ready sym_in_type* sym_in_data*}
 set east_pins  {tb_out_valid tb_out_data* sym_out_valid sym_out_ready sym_out_type* sym_out_data*}
+
+# Port registers stand this far in from the side edges.  Their inputs get
+# hold cells, since input delays start at 0 ns from the mean clock arrival,
+# and the column keeps room for them between the pins and the registers:
+# 258 west registers in 40 rows take 7 cells of 3.84 um a row.  Placed
+# beyond the registers instead, the hold cells overflowed the west end of
+# the band in global routing.
+set port_hold_column  26.88
 
 # South pins in the middle of the edge, next to the clock gate
 set south_center_pins {pc_iso_en pc_clk_en pc_rst_n rst_n clk txclk tx_rst_n scan_mode scan_en}
@@ -195,6 +206,10 @@ set repeater_pattern  {sg13g2_buf_* sg13g2_dlygate*}
 # canceller's scan output (index in brackets)
 set scan_clamp_pattern {u_iso[^./]*scan[^./]*\[([0-9]+)\].*u_and$}
 
+# Every chain then ends on the A input of its scan output gate, which
+# scan_mode opens (index in brackets)
+set scan_gate_pattern  {^u_scan_gate\[([0-9]+)\].*u_and$}
+
 # A synchronizer's first stage must not end a chain
 set sync_first_pattern {sync_q(_reg)?\[0\]}
 
@@ -226,3 +241,45 @@ set place_repair_timing 0
 # ============================================================================
 
 set groute_iterations 50
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Buffer of the ports under case analysis, which the port buffering skips
+set port_buffer       sg13g2_buf_4
+
+# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
+# holds at most 8 sinks.
+set cts_cluster_size  8
+set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Hold is repaired once, after the tree, at the fast corner: 0.08 ns at the
+# registers and ports, 0.1 ns at the SRAM inputs.  The routed and extracted
+# design keeps about 0.02 ns of that at the port registers.  A repair on the
+# global routes instead moved the overflow of the next route into the macro
+# corners.
+set setup_margin      0.0
+set hold_margin       0.08
+set sram_hold_margin  0.1
+
+# Hold uncertainty of every clock in the constraints
+set hold_uncertainty  0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Shares held back in the global route of the routing stage.  After the
+# tree, the placement's shares left 700 to 1,200 tracks of overflow at the
+# channel mouths and in the centre column.  Lower shares and routing without
+# timing weights leave none or one or two tracks at the macro corners, such
+# as the east row 0 mouth, where bank 7's capture nets leave the channel.
+set route_layer_adjustment {Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 0.05}
+set route_critical_nets    0
+
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    10
+
+# Plain fill only: the decap cells break Metal1 spacing (M1.b)
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -41,13 +41,16 @@ class Tracer:
         pending = [net]
         while pending:
             current = pending.pop()
+            if current.startswith("scan_out["):
+                found.append(("port", current))
             for instance, pin in self.loads.get(current, []):
                 if netlist.is_buffer(instance):
                     pending.append(instance.pins["X"][0])
                 elif pin == "SCD" and self.is_scan_flop(instance):
                     found.append(("flop", instance))
-                elif instance.name.startswith("u_iso_scan_out") and pin == "A":
-                    found.append(("clamp", instance))
+                elif instance.name.startswith(("u_iso_scan_out", "u_scan_gate")) and pin == "A":
+                    # The canceller's clamp and every chain's output gate pass the chain on
+                    pending.append(instance.pins["X"][0])
             for target in self.assigned.get(current, []):
                 found.append(("port", target))
         return found
@@ -88,9 +91,7 @@ class Tracer:
                 net = flop.pins["Q"][0]
                 continue
             for item in ends:
-                if isinstance(item, str) and item == f"scan_out[{n}]":
-                    return flops, None
-                if not isinstance(item, str) and item.pins["X"][0] == f"scan_out[{n}]":
+                if item == f"scan_out[{n}]":
                     return flops, None
             return flops, f"chain stops after {len(flops)} flops at net {net}"
 

@@ -174,7 +174,7 @@ def main():
             "band_chains", "tx_chains", "max_chain_length", "sync_first_pattern", "scan_map", "clamp_pattern",
             "clamp_data_pin", "repeater_pattern", "utilization_target", "utilization_tolerance", "power_net",
             "switched_net", "ground_net", "sram_power_pins", "sram_ground_pins", "sram_master", "clock_gate_pattern",
-            "scan_clamp_pattern", "tap_count_north", "tap_count_south"]
+            "scan_clamp_pattern", "scan_gate_pattern", "tap_count_north", "tap_count_south"]
     missing = [name for name in need if name not in settings]
     if missing:
         print("floorplan check cannot run, settings missing: " + " ".join(missing))
@@ -410,7 +410,8 @@ def main():
                     scan.append(inst)
                 elif clamp.match(inst) and pin == settings["clamp_data_pin"]:
                     clamps.append(inst)
-                elif any(fnmatch.fnmatchcase(master, r) for r in repeaters):
+                elif any(fnmatch.fnmatchcase(master, r) for r in repeaters) or \
+                        (re.search(settings["scan_gate_pattern"], inst) and pin == "A"):
                     queue.append(out_net(inst))
         return scan, clamps, reached
 

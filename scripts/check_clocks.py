@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_clocks.py - clock report of a layout with its verdict
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+REPORT = Path(__file__).resolve().parent / "clock_report.tcl"
+VERDICT = "check-clocks: "
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Insertion delay and skew of the clock branches of a DEF")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--work", default="build/layout_checks/clocks")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--skew-limit", help="tighter limit of the skew within each group (ns)")
+    parser.add_argument("--branch-limit", help="tighter limit of the skew across both clk branches (ns)")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    if not Path(args.def_path).is_file():
+        print(f"FAIL no layout {args.def_path}")
+        print(VERDICT + "FAIL")
+        return 1
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    log = work / (Path(args.def_path).stem + ".log")
+    environment = dict(os.environ, DEF=args.def_path, SDC=args.sdc, WORK=str(work), THREADS="4")
+    for name, value in (("CLOCK_SKEW_LIMIT", args.skew_limit), ("CLOCK_BRANCH_LIMIT", args.branch_limit)):
+        if value is not None:
+            environment[name] = value
+
+    start = time.time()
+    with open(log, "w") as output:
+        try:
+            status = subprocess.run([args.openroad, "-no_init", "-exit", str(REPORT)], stdout=output,
+                                    stderr=subprocess.STDOUT, env=environment, timeout=args.timeout).returncode
+        except (OSError, subprocess.TimeoutExpired) as error:
+            status = None
+            output.write(f"\n{error}\n")
+    lines = log.read_text(errors="replace").splitlines()
+
+    # The report runs from the clock gate's line to the verdict
+    first = next((i for i, line in enumerate(lines) if line.startswith("clock gate ")), None)
+    verdicts = [line for line in lines if line.startswith(VERDICT)]
+    for line in lines[first:] if first is not None else []:
+        print(line)
+    seconds = time.time() - start
+    if status == 0 and verdicts == [VERDICT + "PASS"]:
+        print(f"check-clocks: {seconds:.0f} s, log {log}")
+        return 0
+    if not verdicts:
+        print(f"FAIL the clock report stopped (exit {status}) before its verdict, last lines of {log}:")
+        for line in lines[-12:]:
+            print("    " + line)
+        print(VERDICT + "FAIL")
+    print(f"check-clocks: {seconds:.0f} s, log {log}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,274 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl - insertion delay and skew of the clock branches
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+# The handshakes between the band and the canceller cross from one clk branch
+# to the other, and the port registers take their budgets from the mean clock
+# arrival, so the skew within each group of clock pins and across both clk
+# branches is held to 0.3 ns at the slow corner.  CLOCK_SKEW_LIMIT and
+# CLOCK_BRANCH_LIMIT can only tighten these.  The macro clock pins are only
+# reported: the tree clocks the macros up to 0.65 ns ahead of the flops, which
+# leaves the read path behind the 6.5 ns clock-to-output more of the period,
+# and every path into and out of a macro is held by static timing at both
+# corners.
+set limit_corner       slow
+set group_skew_limit   0.3
+set branch_skew_limit  0.3
+set notes {}
+foreach {variable name} {group_skew_limit CLOCK_SKEW_LIMIT branch_skew_limit CLOCK_BRANCH_LIMIT} {
+    if {![info exists ::env($name)]} {
+        continue
+    }
+    if {$::env($name) < [set $variable]} {
+        set $variable $::env($name)
+    } else {
+        lappend notes "$name $::env($name) ignored, since the limit of [set $variable] ns can only be tightened"
+    }
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [set ${corner}_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+
+# Constraints as after the tree is built, with the clocks propagated
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Parasitics: extracted where the clock nets are routed, else estimated from
+# the placement with the platform's wire values.  Extraction gives one set
+# for both corners.
+source $rc_script
+set clock_net [[$block findBTerm clk] getNet]
+if {[$clock_net getWire] ne "NULL"} {
+    set parasitics "extracted"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join $::env(WORK) [file rootname [file tail $::env(DEF)]].spef]
+    write_spef $spef
+    read_spef $spef
+} else {
+    set parasitics "estimated from placement"
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Branches
+# ============================================================================
+
+# Root of a clock net behind its buffers: the clock gate, an input port or the
+# first other cell, with the number of buffers passed
+set roots [dict create]
+proc net_root {net} {
+    set id [$net getId]
+    if {[dict exists $::roots $id]} {
+        return [dict get $::roots $id]
+    }
+    set root [list "undriven" 0]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [list [$bterm getName] 0]
+        }
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] == 1} {
+        set inst [[lindex $drivers 0] getInst]
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[regexp $::clock_gate_pattern [$inst getName]]} {
+            set root [list "gate" 0]
+        } elseif {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+            lassign [net_root [[lindex $inputs 0] getNet]] origin depth
+            set root [list $origin [expr {$depth + 1}]]
+        } else {
+            set root [list "cell [$inst getName]" 0]
+        }
+    } elseif {[llength $drivers] > 1} {
+        set root [list "several drivers" 0]
+    }
+    dict set ::roots $id $root
+    return $root
+}
+
+set gates [lmap inst [$block getInsts] {expr {[regexp $clock_gate_pattern [$inst getName]] ? $inst : [continue]}}]
+if {[llength $gates] != 1} {
+    puts "FAIL [llength $gates] instances match the clock gate's pattern $clock_gate_pattern"
+    puts "check-clocks: FAIL"
+    exit 1
+}
+set gate [lindex $gates 0]
+lassign [net_root [[$gate findITerm CLK] getNet]] gate_root gate_depth
+puts "clock gate [$gate getName]: CLK behind $gate_depth buffers from $gate_root"
+foreach note $notes {
+    puts $note
+}
+
+# Group of each register and macro clock pin
+set failures {}
+set groups [dict create]
+set strays [dict create]
+set expected_macros [expr {2 * $macros_per_column}]
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    lassign [net_root [$iterm getNet]] origin depth
+    set macro [[$inst getMaster] isBlock]
+    set switched [regexp "^$switched_prefix\[./\]" [$inst getName]]
+    if {$origin eq "gate" && $gate_root eq "clk"} {
+        set group [expr {$macro ? "macros" : "switched"}]
+        set clock clk
+        if {!$switched} {
+            dict lappend strays "clock pins of the band behind the clock gate" [get_full_name $pin]
+        }
+    } elseif {$origin eq "clk"} {
+        set group always_on
+        set clock clk
+        if {$switched} {
+            dict lappend strays "clock pins of the canceller not behind the clock gate" [get_full_name $pin]
+        }
+    } elseif {$origin eq "txclk"} {
+        set group through_bus
+        set clock txclk
+    } else {
+        dict lappend strays "clock pins reached from $origin" [get_full_name $pin]
+        continue
+    }
+    dict lappend groups "$clock $group" [list $pin $depth]
+}
+dict for {kind pins} $strays {
+    lappend failures "[llength $pins] $kind, first [lindex $pins 0]"
+}
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+# Late arrival of the register's active edge, with the derates of the constraints
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    foreach {- late} [regexp -all -inline {\(\S+ [\^v]\) r -?[0-9][0-9.]*:(-?[0-9][0-9.]*)} $text] {
+        return $late
+    }
+    return ""
+}
+
+proc limit_text {limited limit} {
+    if {$limited} {
+        return [format %.3f $limit]
+    }
+    return "-"
+}
+
+proc summary {times} {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    return [list $low [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] $high [expr {$high - $low}]]
+}
+
+puts ""
+puts "clock report of $::env(DEF), mode func, parasitics $parasitics"
+puts [format "%-6s %-14s %-6s %5s %8s %8s %8s %8s %8s %8s" \
+    clock group corner pins buffers "min ns" "mean ns" "max ns" "skew ns" "limit ns"]
+
+set order {"clk always_on" "clk switched" "clk macros" "txclk through_bus"}
+set branch_times [dict create]
+foreach corner {slow fast} {
+    set limited [expr {$corner eq $limit_corner}]
+    foreach key $order {
+        lassign $key clock group
+        if {![dict exists $groups $key]} {
+            if {$limited} {
+                lappend failures "no clock pins in group $group"
+            }
+            continue
+        }
+        set times {}
+        set depths {}
+        set earliest ""
+        set latest ""
+        set missing {}
+        foreach entry [dict get $groups $key] {
+            lassign $entry pin depth
+            set time [arrival $pin $corner]
+            if {$time eq ""} {
+                lappend missing [get_full_name $pin]
+                continue
+            }
+            if {$earliest eq "" || $time < [lindex $earliest 1]} {
+                set earliest [list [get_full_name $pin] $time]
+            }
+            if {$latest eq "" || $time > [lindex $latest 1]} {
+                set latest [list [get_full_name $pin] $time]
+            }
+            lappend times $time
+            lappend depths $depth
+            dict lappend branch_times "$corner $group" $time
+        }
+        if {[llength $missing] > 0} {
+            lappend failures "$clock $group: [llength $missing] clock pins without a rising arrival at $corner, first [lindex $missing 0]"
+        }
+        if {[llength $times] == 0} {
+            continue
+        }
+        lassign [summary $times] low mean high skew
+        set buffers "[tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]"
+        puts [format "%-6s %-14s %-6s %5d %8s %8.3f %8.3f %8.3f %8.3f %8s" $clock $group $corner [llength $times] \
+            $buffers $low $mean $high $skew [limit_text [expr {$limited && $group ne "macros"}] $group_skew_limit]]
+        if {!$limited} {
+            continue
+        }
+        puts [format "%37s earliest %s (%.3f), latest %s (%.3f)" "" {*}$earliest {*}$latest]
+        if {[tcl::mathfunc::max {*}$depths] == 0} {
+            lappend failures "$clock $group: no buffer between the root and any clock pin, so no tree is built"
+        }
+        if {$group eq "macros" && [llength $times] != $expected_macros} {
+            lappend failures "[llength $times] macro clock pins, $expected_macros expected"
+        }
+        if {$group ne "macros" && $skew > $group_skew_limit} {
+            lappend failures [format "%s %s: skew %.3f ns at %s over %.3f ns" $clock $group $skew $corner $group_skew_limit]
+        }
+    }
+
+    # Both clk branches: the largest difference in arrival between a register
+    # of one branch and a register of the other
+    if {[dict exists $branch_times "$corner always_on"] && [dict exists $branch_times "$corner switched"]} {
+        set band [dict get $branch_times "$corner always_on"]
+        set canceller [dict get $branch_times "$corner switched"]
+        lassign [summary $band] band_low band_mean band_high
+        lassign [summary $canceller] canceller_low canceller_mean canceller_high
+        lassign [summary [concat $band $canceller]] low mean high
+        set skew [expr {max($band_high - $canceller_low, $canceller_high - $band_low)}]
+        set offset [expr {$canceller_mean - $band_mean}]
+        puts [format "%-6s %-14s %-6s %5d %8s %8.3f %8.3f %8.3f %8.3f %8s" clk "both branches" $corner \
+            [expr {[llength $band] + [llength $canceller]}] "" $low $mean $high $skew \
+            [limit_text $limited $branch_skew_limit]]
+        puts [format "%37s switched mean %+.3f ns from always-on mean" "" $offset]
+        if {$limited && $skew > $branch_skew_limit} {
+            lappend failures [format "clk branches: skew %.3f ns at %s over %.3f ns" $skew $corner $branch_skew_limit]
+        }
+    }
+}
+
+foreach failure $failures {
+    puts "FAIL $failure"
+}
+puts "check-clocks: [expr {[llength $failures] ? "FAIL ([llength $failures])" : "PASS"}]"
+exit [expr {[llength $failures] ? 1 : 0}]
