@@ -144,20 +144,31 @@ A check that is not built yet stands in the pending list.
    ================================================ ======================================== ===================================
    Model unit tests                                 model/test_model.py (ci-model)           In CI, passes
    Generated cases equal the committed ones         model/gen_cases.py (ci-cases)            In CI, passes
-   Floorplan, scan and domain targets of the        scripts/floorplan_check.py               In CI, passes
+   Bench at five and eight lanes                    Makefile (lanes58)                       In CI, passes
+   Floorplan, scan and domain targets of the        scripts/floorplan_check.py               In CI and make signoff, passes
    placed design                                    (check-floorplan)
-   Four-state run, no unknown control output        scripts/check_xctrl.py (check-xctrl)     Passes on the RTL and the
-   after reset                                                                               synthesized netlist
-   Scan shift through every chain                   scripts/check_scan.py (check-scan)       Passes on the placed netlist
-   Netlist with every switched output unknown       scripts/check_iso.py (check-iso)         Fails on the placed netlist:
-   and isolation on                                                                          scan_out[20] unknown for 3 cycles
-   Netlist BIST run                                 scripts/check_bist.py (check-bist)       Passes on the placed netlist
-   Clock skew and insertion delay                                                            Not built
-   TopMetal2 spacing (TM2.bR)                                                                Not built
+   Four-state run, no unknown control output        scripts/check_xctrl.py (check-xctrl)     make signoff, passes on the RTL
+   after reset
+   Scan shift through every chain                   scripts/check_scan.py (check-scan)       make signoff, passes on the
+                                                                                             final netlist
+   Netlist with every switched output unknown       scripts/check_iso.py (check-iso)         make signoff, passes on the
+   and isolation on                                                                          final netlist
+   Netlist BIST run                                 scripts/check_bist.py (check-bist)       make signoff, passes on the
+                                                                                             final netlist
+   Clock skew and insertion delay by branch         scripts/check_clocks.py (check-clocks)   make signoff, passes on the
+                                                                                             final layout
+   TopMetal2 spacing (TM2.bR)                       scripts/check_tm2.py (check-tm2)         make signoff, passes on the
+                                                                                             final layout
    ================================================ ======================================== ===================================
 
-Each simulation check was seen to fail on a bad input, which ``BAD=1`` runs:
-a control register without its reset, a scan chain with one link cut, one
-clamp held open, and one stuck bit in one macro's model. The netlist checks
-run on the placed netlist until the routed one exists. The cases of these
-checks are written by model/gen_sim_cases.py into tests/sim_cases/.
+Each of these checks was seen to fail on a bad input. ``BAD=1`` runs the
+simulation checks on theirs: a control register without its reset, a scan
+chain with one link cut, one clamp held open, and one stuck bit in one
+macro's model. The floorplan check failed on a macro turned to R0 and a pin
+moved out of the band, the TopMetal2 check on two wide straps moved 3 um
+apart, and the clock check on a clock buffer moved across the die. The cases
+of the simulation checks are written by model/gen_sim_cases.py into
+tests/sim_cases/. The clock check holds skew within each register group and
+across the two clk branches to 0.3 ns at the slow corner, and only reports
+the macro clock pins, which the tree clocks up to 0.65 ns early to give the
+read path more of the period.

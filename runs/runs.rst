@@ -6,20 +6,27 @@
 Sesia-VEC runs
 ==============
 
-Every run that decided something is listed below with its figures at the
-slow corner. Slack is setup slack of clk with ideal clocks, and area is the
-standard-cell area after placement and repair. Hold, detailed routing and
-DRC have not been run yet.
+Every run that decided something is listed below. Slack is the worst setup
+slack at the slow corner, with ideal clocks up to run 4 and from the
+sign-off command's extracted timing from run 5 on. Hold is the worst hold
+slack at the fast corner, overflow that of the routing stage's global route
+(of the trial route up to run 4), DRC the sign-off deck's markers, and area
+the standard-cell area without fill.
+
+The RTL was frozen at commit 0730546, after run 5. From then on an RTL change
+needs a reason from a report, a review or a failing test, recorded here.
 
 .. table:: Runs
 
-   === ================================ ============== ============ ========= ==== ======== === ============= =========================
-   Run Change                           Stage reached  clk WNS (ns) TNS (ns)  Hold Overflow DRC Area (um2)    Record
-   === ================================ ============== ============ ========= ==== ======== === ============= =========================
-   1   Mutation reading of x1 rows      bench, mutants                                                        r01_mutant_reading.rst
-   2   First floorplan and trial route  global route   +0.045       0         n/r  6,537    n/r 783,139       r02_first_placement.rst
-   3   Tests for mutant survivors       bench, mutants                                                        r03_mutant_survivors.rst
-   4   Platform views, channel heights  global route   -0.189       -0.338    n/r  1,121    n/r 786,196       r04_channels.rst
-   === ================================ ============== ============ ========= ==== ======== === ============= =========================
+   === =============================== ============== ======== ======== ========= ======== === ========== ========================
+   Run Change                          Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2) Record
+   === =============================== ============== ======== ======== ========= ======== === ========== ========================
+   1   Mutation reading of x1 rows     bench, mutants                                                     r01_mutant_reading.rst
+   2   First floorplan and trial route global route   +0.045   0        n/r       6,537    n/r 783,139    r02_first_placement.rst
+   3   Tests for mutant survivors      bench, mutants                                                     r03_mutant_survivors.rst
+   4   Platform views, channel heights global route   -0.189   -0.338   n/r       1,121    n/r 786,196    r04_channels.rst
+   5   Clock trees, routing, GDS       sign-off, FAIL +0.674   0        +0.027    0        0   816,300    r05_first_routed.rst
+   6   Port buffers, scan output gates sign-off, PASS +0.748   0        +0.028    0        0   819,818    r06_signoff_pass.rst
+   === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.

@@ -11,78 +11,85 @@ on the always-on supply.
 
 ![Placed layout](doc/images/layout.png)
 
-The picture shows the placed design of run 4 (runs/runs.rst): the two macro
+The picture shows the placed design of run 6 (runs/runs.rst): the two macro
 columns, the center column with the lanes, and the always-on band along the
 south edge.
 
 ## Targets and results
 
-The table gives each target of the specification with the figure measured so
-far and the run that gave it. Nothing is signed off yet: the flow stops at a
-trial global route, and the sign-off command has run only its function and
-constraint checks.
+The sign-off command gave SIGNOFF PASS on the routed layout of run 6, in the
+modes func, func_off and shift at the slow and fast corners. One target of
+the specification stays open: the outline (see below). The table gives each
+target with the figure measured and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock clk (setup, slow corner, placed, ideal clock) | 8.5106 ns, WNS >= -0.43 ns at placement | WNS -0.189 ns, TNS -0.338 ns | run 4 |
-| Clock txclk (setup, slow corner, placed, ideal clock) | 6.6667 ns, WNS >= -0.33 ns at placement | WNS +2.154 ns, TNS 0 | run 4 |
-| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,459 at seven lanes | run 4 |
-| Lanes | 5 to 8 | 7 | run 4 |
-| Utilization as the plan defines it | 52% at about 1.3 to 1 | 47.1% at 1.23 to 1 (open) | run 4 |
-| Trial global route overflow | none | 1,121, tightest spot 113% | run 4 |
-| Tone period at the output, peak symbol | at most 19 cycles | 18 | bench, run 3 |
-| Tone latency | at most 64 cycles | 57 | bench, run 3 |
-| Symbol of 512 tones | at most 14,687 cycles | 9,243 | bench, run 3 |
-| Line coverage, branch coverage | 90%, 90% | 99.0%, 98.0% | CI |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 80% | run 3 |
-| Hold, fast corner, IR drop, DRC, LVS | as specified | not run | |
+| clk setup, slow corner, extracted | 8.5106 ns period | WNS +0.748 ns, TNS 0 | 6 |
+| txclk and shift setup, slow corner | 6.6667 ns, 40 ns | met (shift +15.7 ns) | 6 |
+| Hold, slow and fast corners, every mode | no negative slack | worst +0.028 ns (func_off, fast) | 6 |
+| Static IR drop at the peak window | 1.6% on each rail | VDD 0.55%, VDD_SW 1.28%, VSS 0.92% | 6 |
+| DRC, LVS, antennas, router checks | none | 0, clean, 0, 0 | 6 |
+| Tone period at the output, peak symbol | at most 19 cycles | 18 | 6 |
+| Tone latency | at most 64 cycles | 57 | 6 |
+| Symbol of 512 tones | at most 14,687 cycles | 9,243 | 6 |
+| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes | 6 |
+| Outline | 52% utilization at about 1.3 to 1 | 49.1% at 1.23 to 1 (open) | 4, 6 |
+| Line and branch coverage | 90%, 90% | 99.0%, 98.0% | 6 |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 80% | 6 |
+| Power at the peak window | | 98.8 mW | 6 |
 
-The layout figures come from commit eee737a, and the bench, coverage and
-mutant figures from commit acf62d2. The cell counts at the other lane counts
-were 40,803 at five, 43,698 at six and 51,860 at eight, from flat synthesis.
-Five lanes gave 78 cycles of latency in the bench, and six lanes about 65 by
-the canceller's own measurement plus the band's cycles, so seven is the
-smallest lane count that meets 64 cycles, and no legal choice comes near the
-planned 31,000 cells.
+The figures come from commit 50f7109 (runs/r06_signoff_pass.rst). The cell
+counts at the other lane counts were 40,803 at five, 43,698 at six and 51,860
+at eight, from flat synthesis. Five lanes gave 78 cycles of latency in the
+bench, and six lanes about 65 by the canceller's own measurement plus the
+band's cycles, so seven is the smallest lane count that meets 64 cycles, and
+no legal choice comes near the planned 31,000 cells.
 
 ## What is closed and what is open
 
-Closed: the specification and the design review, the bit-exact reference
-model, the full RTL, the self-checking testbench (twelve runs, all passing),
-coverage and mutants, the constraints of the three modes, the UPF, synthesis
-with equivalence to the RTL, and the flow through scan stitching, placement
-and a trial global route on the planned floorplan.
+The RTL was frozen at commit 0730546. The routed layout, its GDS and the
+whole sign-off rebuild with `make signoff` from a clean checkout, and the
+project's own checks (floorplan, TopMetal2 spacing, clock skew, scan shift,
+the netlist run with unknown switched outputs and isolation on, netlist BIST)
+pass on the final layout and netlist.
+
+The outline is frozen at a die of 2,199.36 x 1,799.28 um (3.957 mm2) and a
+core of 2,179.20 x 1,776.60 um. The trial routes sized the macro channels at
+75.6 um, and a 52% outline at about 1.3 to 1 leaves 179.6 um for the four
+channels against the 264.6 um that they need, so that target stays open in
+signoff/pending.
 
 Known weaknesses: five mutants survive that no port shows in any legal
 sequence (runs/r03_mutant_survivors.rst), two of them the isolation clamps,
-which only the final-netlist run with unknown switched outputs can test.
-
-Open, each in signoff/pending: clock trees, hold, routing, GDS, the whole
-sign-off run in every mode, static IR drop, DRC and LVS, the project's own
-scan, isolation and BIST simulations of the final netlist, and the frozen
-outline.
+which the netlist run with unknown switched outputs tests instead. The DRC
+deck's density rules were not run. The hand-off views (`make views`) are
+not built yet.
 
 ## Using it
 
 The project needs the `signoff` command, the IHP SG13G2 kit in `$PDK_ROOT`,
-OpenROAD, Verilator and Python 3.11 with pytest. The synthesis, layout,
-simulation and equivalence tools, their versions and the steps that each one
-runs are given in tools/README.rst.
+OpenROAD, KLayout, Verilator and Python 3.11 with pytest. The synthesis,
+layout, simulation and equivalence tools, their versions and the steps that
+each one runs are given in tools/README.rst.
 
 The test command is `make ci`, which runs the model's unit tests, checks that
 the generated vector cases rebuild exactly, runs the sign-off command's lock,
 design, bench, coverage and mutant checks, the bench at five and eight lanes,
-and the flow through global placement with equivalence to the RTL, early sign-off and the floorplan
-check. `.ci/run` installs what it needs and runs it.
+and the flow through global placement with equivalence to the RTL, early
+sign-off and the floorplan check. `.ci/run` installs what it needs and runs
+it. `make signoff` builds every stage to the GDS and runs the whole sign-off
+and the project's own checks.
 
 | Folder | Contents |
 |---|---|
 | doc/ | Specification, block interface, design review, verification plan, integration notes |
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | Self-checking testbench |
-| model/ | Reference model and the generator of tests/cases/ |
+| model/ | Reference model and the generators of tests/cases/ and tests/sim_cases/ |
+| tests/ | Vector cases and the benches of the project's own simulation checks |
 | constraints/, upf/ | Timing constraints of the three modes, power intent |
-| flow/ | Floorplan, grid, scan and placement scripts |
-| tools/ | Tool include, synthesis script and equivalence job |
+| flow/ | Floorplan, grid, scan, placement, clock-tree and routing scripts |
+| scripts/ | The project's own checks, pictures and the GDS merge |
+| tools/ | Tool include, synthesis script, simulator settings and equivalence job |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
 | runs/ | Table of runs and a record of each run that decided something |
