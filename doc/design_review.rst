@@ -82,16 +82,53 @@ The faults of the second round are listed below.
    DR-12 high     cancel_en stayed set through BIST, and a host       cancel_en is held at 0 while ready is clear, BIST Bench runs bist and refused
                   could set it while the canceller was off, so tones  included, and a write that sets it then is
                   used March patterns or unloaded memory              refused and flagged
-   DR-13 high     At six lanes a first beat taken right behind the    Seven lanes, so the wait is at most 12 cycles.    Bench run latency (back-to-back stream
-                  previous tone waits up to 15 cycles for its         Latency is counted from the edge that takes the   with no configuration words)
-                  window, giving about 70 cycles of latency on a      first beat at the port
-                  back-to-back stream without writes
+   DR-13 high     At six lanes a first beat taken right behind the    Seven lanes. A back-to-back stream then waits at  Bench run latency (back-to-back stream
+                  previous tone waits up to 15 cycles for its         most 12 cycles and a tone behind 13 words at      with no configuration words)
+                  window, giving 66 to 70 cycles of latency on a      most 15, for a latency of at most 60. Latency is
+                  back-to-back stream without writes                  counted from the edge that takes the first beat
    DR-14 medium   rst_n asserted during a coefficient write can       rst_n invalidates the whole coefficient store,    Bench run resets (reload after each rst_n)
                   corrupt a macro word, and nothing told the host to  and store_lost starts set after it, so the host
                   reload                                              reloads before setting cancel_en
    ===== ======== =================================================== ================================================= ===========================================
 
-4. Consequences
+4. Third round
+==============
+
+The third round reviewed the changes since the second: seven lanes,
+configuration words only between tones, the new cancel_en and reset rules,
+the channel heights and outline, and the scan output gates. Its faults are
+listed below.
+
+.. table:: Third-round faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-15 high     Tone A, 14 writes, tone B: B's first beat misses    The slot scheduler holds a slot that carries only Bench runs workload and join (18 cycles per
+                  its window by two edges, the next slot starts with  a pass 2 for a first beat admitted up to three    tone with 14 writes)
+                  only A's pass 2, and a join runs at 32 cycles per   cycles late, so the tone costs those cycles and
+                  tone, 16,384 per symbol                             not a whole slot
+   DR-16 high     A canceller first beat waits for its window when    The band tracks a canceller tone from the moment  Bench run power (isolation and pc_rst_n
+                  isolation rises. It is never admitted, is not zero- its first beat is framed, zero-completes it and   once each in mid-traffic). A sweep over
+                  completed, and holds sym_in_ready low for the whole flushes the feed register when the canceller      every edge between framing and admission is
+                  off period                                          powers off                                        not in the bench
+   DR-17 high     The registered pc_iso_en sits in a band chain. In   scan_mode opens the clamps, whatever the          check-scan (all 24 chains shift through on
+                  shift it follows the chain data and clamps the scan registered pc_iso_en holds                        the final netlist)
+                  outputs of chains 0 to 17
+   DR-18 high     The kept outline still overflowed the placement's   The routing stage's global route uses its own     Run 6 (sign-off routing and DRC clean). The
+                  trial route (1,121 tracks) and misses 52% at about  layer shares and has no overflow, and detailed    outline target stays in the pending list
+                  1.3 to 1                                            routing and DRC are clean. The outline target
+                                                                      cannot be met with routable channels. A 2:1 read
+                                                                      mux per macro pair would halve the channel nets,
+                                                                      but still not fit 52% at 1.3, and was not built
+   DR-19 medium   If rst_n cleared the registered pc_iso_en to 0, the The registered copies reset to isolation on,      check-iso (netlist with every switched
+                  clamps would open after reset and pass unknown      clock off and canceller in reset                  output unknown)
+                  switched outputs into the band
+   DR-20 medium   The specification gave the first-estimate outline   The floorplan section gives the frozen outline,   Floorplan check in CI
+                  beside the kept one, so checks could take either    with the first estimate only as a reference
+   ===== ======== =================================================== ================================================= ===========================================
+
+5. Consequences
 ===============
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

@@ -44,7 +44,8 @@ which is characterized at -55 C.
    sesia_vec_fast_func_off.lib    Timing model, fast corner, mode func_off
    sesia_vec_fast_shift.lib       Timing model, fast corner, mode shift
    sesia_vec.v                    Routed netlist with the scan chains stitched
-   sesia_vec.spef                 Parasitics of the routed layout
+   sesia_vec_slow.spef            Parasitics, slow corner, maximum RC
+   sesia_vec_fast.spef            Parasitics, fast corner, minimum RC
    sesia_vec_func.sdc             Block constraints, mode func
    sesia_vec_func_off.sdc         Block constraints, mode func_off
    sesia_vec_shift.sdc            Block constraints, mode shift

@@ -336,7 +336,9 @@ its minimum has no defined effect.
    ========= ========================= ================ =========================================
 
 rst_n and tx_rst_n are asserted asynchronously and released through two-stage
-synchronizers on their own clocks. During rst_n, sym_out_valid is low. rst_n
+synchronizers on their own clocks. During rst_n the registered copies of the
+power-control inputs read isolation on, clock off and canceller in reset,
+until the first edges after release sample the pins. During rst_n, sym_out_valid is low. rst_n
 does not touch the through bus and tx_rst_n touches nothing on clk. pc_rst_n
 is synchronous to clk. The link logic, the bypass and the through bus keep
 running while pc_rst_n is asserted. scan_mode holds every internal reset

@@ -43,6 +43,7 @@ The main figures are listed below.
    Coefficient store          14 x RM_IHPSG13_1P_512x64_c2_bm_bist
    Size estimate              about 31,000 cells
    Outline (first estimate)   about 2,180 x 1,675 um
+   Outline (frozen)           core 2,179.2 x 1,776.6 um, die 2,199.36 x 1,799.28 um
    ========================== ================================================
 
 2. Data formats
@@ -74,7 +75,9 @@ computes stream position LANES c + l, and positions above 111 are idle. Pass 2
 of a tone therefore runs one slot after its pass 1, when its x1 is complete. A
 slot starts when a tone is complete in z_in or a pass 2 is owed, and only when
 the output buffer has room for the tone that its pass 2 finishes. A slot that
-carries only a pass 2 still lasts T cycles.
+carries only a pass 2 still lasts T cycles. Such a slot waits up to three
+cycles for a first beat that is admitted late, as one behind a line join of
+14 writes is, so that tone costs those cycles and not a whole slot.
 
 The stages are listed below.
 
@@ -371,34 +374,36 @@ back, 5 um apart, where their halos overlap.
 
 The height follows from the stack. The first estimate uses round figures, and
 the floorplan stage puts the band and the channels on whole rows of 3.78 um
-and rounds the core height up to whole rows. Both are listed below.
+and rounds the core height up to whole rows. The frozen outline has the
+channel heights that the trial route set (section 8.5). Both are listed
+below.
 
 .. table:: Vertical budget
 
    ================================================= ============== ==================
-   Item                                              First estimate On the row grid
-                                                     (um)           (um)
+   Item                                              First estimate Frozen, on the
+                                                     (um)           row grid (um)
    ================================================= ============== ==================
    Always-on band (section 8.2)                      150.00         151.20 (40 rows)
-   Channel of row 0, including row 0's halo          30.00          30.24 (8 rows)
+   Channel of row 0, including row 0's halo          30.00          37.80 (10 rows)
    Seven macro rows, 7 x 191.34                      1,339.38       1,339.38
-   Three channels between pin edges                  3 x 45.00      3 x 45.36 (12 rows)
+   Three channels between pin edges                  3 x 45.00      3 x 75.60 (20 rows)
    Three back-to-back gaps and the north halo, 4 x 5 20.00          20.00
-   Sum                                               1,674.38       1,676.90
-   Core height                                       about 1,675    1,678.32 (444 rows)
+   Sum                                               1,674.38       1,775.18
+   Core height                                       about 1,675    1,776.60 (470 rows)
    ================================================= ============== ==================
 
 The two macro columns and their inner halos take
 2 x (784.48 + 5) = 1,578.96 um of the width. A center column of about 600 um
 brings the width to 2,178.96 um, about 2,180 um, which is 1.3 times the height
 of 1,675 um. On the site grid of 0.48 um this becomes 4,540 sites,
-2,179.20 um, and the center column 600.24 um. The core is then
-2,179.20 x 1,678.32 um, an aspect ratio of 1.30. The die adds 21 sites
+2,179.20 um, and the center column 600.24 um. The frozen core is then
+2,179.20 x 1,776.60 um, an aspect ratio of 1.23. The die adds 21 sites
 (10.08 um) on the west and east and 3 rows (11.34 um) on the south and north,
 so that the die corner stays on the track origin, and measures
-2,199.36 x 1,701.00 um.
+2,199.36 x 1,799.28 um.
 
-The macro rows on the row grid are listed below, in core coordinates. The west
+The macro rows of the frozen outline are listed below, in core coordinates. The west
 column stands at x = 0 and the east column at
 x = 2,179.20 - 784.48 = 1,394.72 um.
 
@@ -407,17 +412,17 @@ x = 2,179.20 - 784.48 = 1,394.72 um.
    === ============ ============= =========== ================
    Row Macros       Orientation   Pin edge    Lower edge y (um)
    === ============ ============= =========== ================
-   0   0 and 7      R0            south       181.44
-   1   1 and 8      MX            north       377.78
-   2   2 and 9      R0            south       614.48
-   3   3 and 10     MX            north       810.82
-   4   4 and 11     R0            south       1,047.52
-   5   5 and 12     MX            north       1,243.86
-   6   6 and 13     R0            south       1,480.56
+   0   0 and 7      R0            south       189.00
+   1   1 and 8      MX            north       385.34
+   2   2 and 9      R0            south       652.28
+   3   3 and 10     MX            north       848.62
+   4   4 and 11     R0            south       1,115.56
+   5   5 and 12     MX            north       1,311.90
+   6   6 and 13     R0            south       1,578.84
    === ============ ============= =========== ================
 
-The outline is a first estimate until RTL freeze. It is frozen then, after the
-first synthesis and a trial global route of the whole stack.
+The outline was frozen at RTL freeze, after the first synthesis and the
+trial global routes of the whole stack.
 
 8.2 Always-on band
 ------------------
@@ -449,9 +454,9 @@ below the center column.
 ------------------------------
 
 The channels are placement area between the halos. The channel of row 0 leaves
-six whole rows below the halo of row 0. A channel between pin edges leaves
-45.36 - 2 x 5 = 35.36 um, which holds eight or nine whole rows depending on
-where the row grid falls. It offers 45.36 / 0.42 = 108 horizontal tracks on
+eight whole rows below the halo of row 0. A channel between pin edges leaves
+75.60 - 2 x 5 = 65.60 um, which holds 16 or 17 whole rows depending on
+where the row grid falls. It offers 75.60 / 0.42 = 180 horizontal tracks on
 each of Metal3 and Metal5. It holds the facing macros' pin edges, whose signal
 pins are on Metal2, the branches of the common macro nets and the capture
 registers of those macros. Each capture register sits in the two rows next to
@@ -478,19 +483,19 @@ halo and the two halos of each channel between pin edges, which is
 .. table:: Area
 
    ================================================ ============== ==============
-   Item                                             First estimate On the grid
+   Item                                             First estimate Frozen
                                                     (um2)          (um2)
    ================================================ ============== ==============
-   Core                                             3,651,500      3,657,395
+   Core                                             3,651,500      3,871,567
    Two columns of 789.48 x 1,394.38 (macros, halos) 2,201,670      2,201,670
    Macros alone, 14 x 150,102.40                    2,101,434      2,101,434
-   Area for standard cells                          1,449,830      1,455,725
-   Standard-cell area at 52%                        753,911        756,977
+   Area for standard cells                          1,449,830      1,669,897
+   Standard-cell area at 52%                        753,911        868,346
    ================================================ ============== ==============
 
 At 31,000 cells the 52% figure means a mean cell area of about 24 um2. The
-first synthesis gives the real area, which is compared against this figure
-before the outline is frozen.
+routed layout holds 819,818 um2 of standard cells without fill, which is
+49.1% of the frozen outline's area for standard cells.
 
 8.5 Trial route and channel heights
 -----------------------------------
@@ -553,9 +558,9 @@ The macros' VDD! and VDDARRAY! pins connect to VDD_SW and their VSS! pins to
 VSS. In an R0 macro the VDD! pins lie in the lower 38.8 um (the interface) and
 the VDDARRAY! pins from 45.5 um up, while VSS! runs the full height. One
 Metal5 pair crosses the interface part and a second pair, 100 um higher,
-crosses the array, and MX macros take the mirrored offsets. Read data also
-leaves on Metal5 over the macros, so Metal5 straps over a macro are kept to
-these two pairs. The strap sizes are listed below.
+crosses the array, and MX macros take the mirrored offsets. Metal5 straps
+over a macro are kept to these two pairs, which leaves the rest of Metal5
+over the macros to signals. The strap sizes are listed below.
 
 .. table:: Straps
 
