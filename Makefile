@@ -289,3 +289,128 @@ signoff:
 	    $(MAKE) --no-print-directory $$check OWN_NETLIST=$(FLOW)/final.v DEF=$(FLOW)/final.def || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed of 5 steps failed"; test $$failed -eq 0
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views are written from the routed layout as it stands in $(FLOW), and
+# none of them starts a layout stage, so the layout is built first (make
+# final).  Layout files are hashed where they lie, without a rule that could
+# remake them; other inputs are stamped as the stages' are.
+VIEWS         := build/views
+VIEW_WORK     := $(VIEWS)/work
+VIEW_HASHES   := $(VIEWS)/hashes
+LAYOUT_HASHES := $(VIEWS)/layout_hashes
+VIEW_DB       := $(FLOW)/route.odb
+VIEW_CORNERS  := slow fast
+VIEW_MODES    := func func_off shift
+VIEW_SCRIPTS  := flow/views.tcl flow/settings.tcl
+
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/sesia_vec_$(corner)_$(mode).lib))
+VIEW_SPEFS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sesia_vec_$(corner).spef)
+VIEW_SDCS   := $(foreach mode,$(VIEW_MODES),$(VIEWS)/sesia_vec_$(mode).sdc)
+MODEL_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/$(mode)_model.sdc)
+VIEW_FILES  := $(addprefix $(VIEWS)/sesia_vec,.gds .lef .v .upf .pins) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES)
+
+$(VIEW_HASHES)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_HASHES)/%.sha256: FORCE
+	@test -f $(FLOW)/$* || { echo "$(FLOW)/$* is missing: build the layout first (make final)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@sha256sum $(FLOW)/$* | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+view_stamps   = $(addprefix $(VIEW_HASHES)/,$(addsuffix .sha256,$(1)))
+layout_stamps = $(addprefix $(LAYOUT_HASHES)/,$(addsuffix .sha256,$(1)))
+
+# A session of the router on the routed database: name, view, variables and
+# the files that a failed session must not leave behind
+define view_session
+	@mkdir -p $(VIEW_WORK)
+	@echo "view $(1)"
+	@start=$$(date +%s); \
+	if VIEW=$(2) RESULTS=$(VIEWS) WORK=$(VIEW_WORK) DB_IN=$(VIEW_DB) $(3) $(PNR) -exit flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1; then \
+	    echo "view $(1): $$(( $$(date +%s) - start )) s" | tee -a $(VIEW_WORK)/$(1).log; \
+	else \
+	    rm -f $(4); tail -20 $(VIEW_WORK)/$(1).log; exit 1; \
+	fi
+endef
+
+# Copies: the GDS with the kit's layouts merged, the routed netlist without
+# fill, and the power intent
+$(VIEWS)/sesia_vec.gds: $(call layout_stamps,sesia_vec.gds)
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/sesia_vec.gds $@
+
+$(VIEWS)/sesia_vec.v: $(call layout_stamps,final.v)
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/final.v $@
+
+$(VIEWS)/sesia_vec.upf: $(call view_stamps,upf/sesia_vec.upf)
+	@mkdir -p $(VIEWS)
+	cp upf/sesia_vec.upf $@
+
+$(VIEWS)/sesia_vec.pins: $(call layout_stamps,final.def) $(call view_stamps,scripts/pin_order.py)
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/pin_order.py --def $(FLOW)/final.def -o $@
+
+$(VIEWS)/sesia_vec.lef: $(call layout_stamps,route.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+	$(call view_session,abstract,abstract,,$@)
+
+$(VIEW_SPEFS) &: $(call layout_stamps,route.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+	$(call view_session,parasitics,parasitics,,$(VIEW_SPEFS))
+
+# Constraints of each mode with the common files inlined, and the models'
+# copy without drivers
+$(VIEW_SDCS): $(VIEWS)/sesia_vec_%.sdc: $(call view_stamps,$(SDC_FILES) scripts/standalone_sdc.py)
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/standalone_sdc.py constraints/$*.sdc -o $@ \
+	    --description "constraints of mode $*, generated from constraints/$*.sdc"
+
+$(MODEL_SDCS): $(VIEW_WORK)/%_model.sdc: $(call view_stamps,$(SDC_FILES) scripts/standalone_sdc.py)
+	@mkdir -p $(VIEW_WORK)
+	$(PYTHON) scripts/standalone_sdc.py constraints/$*.sdc -o $@ --drop set_driving_cell \
+	    --description "mode $* for the timing models, without drivers"
+
+# Timing models, one session each
+define view_model
+$(VIEWS)/sesia_vec_$(1)_$(2).lib: $(call layout_stamps,route.odb) \
+        $(call view_stamps,$(VIEWS)/sesia_vec_$(1).spef $(VIEW_WORK)/$(2)_model.sdc $(VIEW_SCRIPTS))
+	$$(call view_session,$(1)_$(2),model,CORNER=$(1) MODE=$(2) SDC=$(VIEW_WORK)/$(2)_model.sdc,$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_model,$(corner),$(mode)))))
+
+# Each model and the abstract read back in OpenROAD, one session a file
+check-views: views
+	@failed=0; \
+	for file in $(VIEWS)/sesia_vec.lef $(VIEW_MODELS); do \
+	    log=$(VIEW_WORK)/$$(basename $$file).check; \
+	    if VIEW_FILE=$$file $(OPENROAD) -no_splash -no_init -exit scripts/check_views.tcl > $$log 2>&1 \
+	            && grep -q '^PASS' $$log; then :; else failed=$$((failed + 1)); fi; \
+	    grep -E '^(PASS|FAIL|  )|\[(WARNING|ERROR)|^Error' $$log || echo "FAIL $$file: no verdict, see $$log"; \
+	done; \
+	echo "check-views: $$failed failed"; test $$failed -eq 0
+
+# ============================================================================
+# Pictures of the static drop
+# ============================================================================
+
+# One map for each rail from the pin voltages of the last whole sign-off run,
+# at full scale for the limit of 1.6%.
+IR_DIR := $(SIGNOFF_DIR)/ir
+DIE    := 2199.36 1799.28
+
+.PHONY: ir-pictures
+ir-pictures:
+	@for rail in VDD VDD_SW VSS; do \
+	    $(PYTHON) scripts/ir_picture.py $(IR_DIR)/$$rail.voltage.csv $$( [ $$rail = VSS ] && echo --ground ) \
+	        --die $(DIE) -o build/flow/ir_$$rail.png || exit 1; \
+	done

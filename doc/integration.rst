@@ -9,10 +9,9 @@ Sesia-VEC integration notes
 1. Block
 ========
 
-Sesia-VEC is a flat hard macro in IHP SG13G2. The first estimate of its core
-is about 2,180 x 1,675 um, which the floorplan stage puts on the row grid as
-2,179.20 x 1,678.32 um in a die of 2,199.36 x 1,701.00 um. The frozen outline
-is the one in the LEF view. The block holds 14 SRAM macros and two power
+Sesia-VEC is a flat hard macro in IHP SG13G2. Its frozen outline is a die of
+2,199.36 x 1,799.28 um around a core of 2,179.20 x 1,776.60 um, as in the LEF
+view. The block holds 14 SRAM macros and two power
 domains, with the canceller on the switched supply VDD_SW and the rest on the
 always-on supply VDD. The block uses Metal1 to Metal5 for signals and Metal5,
 TopMetal1 and TopMetal2 for its grid, so the chip routes no signal across it.
@@ -22,9 +21,9 @@ the design in Sesia-VEC implementation specification.
 2. Hand-off views
 =================
 
-The hand-off views are to be built by ``make views`` from the routed layout
-and written under build/views/. The flow stops at global placement for now,
-so the target does not exist yet and none of these views has been built. They are listed below. Liberty models exist for
+The hand-off views are built by ``make views`` from the routed layout, after
+``make final``, and written under build/views/. ``make check-views`` reads the
+LEF and each Liberty model back. They are listed below. Liberty models exist for
 each corner and mode. The slow corner is 1.08 V and 125 C. The fast corner is
 1.32 V and -40 C for the standard cells, with the SRAM macros' fast model,
 which is characterized at -55 C.
@@ -53,6 +52,16 @@ which is characterized at -55 C.
    sesia_vec.pins                 Copy of the pin order written by the
                                   floorplan stage
    ============================== ===============================================
+
+The parasitics of the views come from the layout tool's own extraction with
+the platform's nominal rules, scaled by 1.12 for the slow corner and 0.88 for
+the fast one. They agree with the sign-off's extraction in total capacitance
+(895.5 against 894.1 pF) but not in resistance, so timing on them differs from
+the sign-off's: fast-corner hold on pc_rst_n reads -0.006 ns there against
++0.058 ns at sign-off, and slow setup 0.677 ns against 0.748 ns. The timing
+models inherit that difference. The SPEF files use the divider ``|``, because
+the flat instance names contain ``/``. The SDC views still source the sign-off
+command's helper for the mean clock arrival.
 
 The modes are defined in Sesia-VEC implementation specification, section 6.
 func_off is the mode with the canceller isolated and its clock stopped, in
