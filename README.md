@@ -62,8 +62,12 @@ signoff/pending.
 Known weaknesses: five mutants survive that no port shows in any legal
 sequence (runs/r03_mutant_survivors.rst), two of them the isolation clamps,
 which the netlist run with unknown switched outputs tests instead. The DRC
-deck's density rules were not run. The hand-off views (`make views`) are
-not built yet.
+deck's density rules were not run. The hand-off views of `make views` carry
+the layout tool's own parasitics, which read 0.006 ns of hold short on
+pc_rst_n at the fast corner where the sign-off's extraction gives +0.058 ns
+(doc/integration.rst, section 2). The maps of the static drop of each rail
+are in doc/images (ir_VDD.png, ir_VDD_SW.png, ir_VSS.png), and the placement's
+trial congestion map in doc/images/congestion.png.
 
 ## Using it
 
