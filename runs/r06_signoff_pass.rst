@@ -37,6 +37,21 @@ command's timing of the extracted layout with 5% derates.
    shift    +15.719      +17.732      +0.228       +0.058
    ======== ============ ============ ============ ============
 
+The worst path of each check is listed below.
+
+.. table:: Worst paths
+
+   ======== ============ ========== ===================================================================
+   Mode     Corner, kind Slack (ns) Path
+   ======== ============ ========== ===================================================================
+   func     slow, setup  +0.748     g_bank[6] macro A_DOUT to its capture_q[7]
+   func     fast, hold   +0.058     pc_rst_n port to u_power_ctrl.pc_rst_q
+   func_off slow, setup  +0.970     u_in_port.head_data_q[62] to u_bypass.data_q[2][1]
+   func_off fast, hold   +0.028     pc_rst_n port to u_power_ctrl.pc_rst_q
+   shift    slow, setup  +15.719    sym_in_valid port to u_in_port.ready_q
+   shift    fast, hold   +0.058     pc_rst_n port to u_power_ctrl.pc_rst_q
+   ======== ============ ========== ===================================================================
+
 The other figures of the run are listed below.
 
 .. table:: Sign-off figures
