@@ -108,10 +108,10 @@ listed below.
                   its window by two edges, the next slot starts with  a pass 2 for a first beat admitted up to three    tone with 14 writes)
                   only A's pass 2, and a join runs at 32 cycles per   cycles late, so the tone costs those cycles and
                   tone, 16,384 per symbol                             not a whole slot
-   DR-16 high     A canceller first beat waits for its window when    The band tracks a canceller tone from the moment  Bench run power (isolation and pc_rst_n
-                  isolation rises. It is never admitted, is not zero- its first beat is framed, zero-completes it and   once each in mid-traffic). A sweep over
-                  completed, and holds sym_in_ready low for the whole flushes the feed register when the canceller      every edge between framing and admission is
-                  off period                                          powers off                                        not in the bench
+   DR-16 high     A canceller first beat waits for its window when    The band tracks a canceller tone from the moment  Bench run power (isolation and pc_rst_n at
+                  isolation rises. It is never admitted, is not       its first beat is framed, zero-completes it and   each of 20 edges from the take of the
+                  zero-completed, and holds sym_in_ready low for the  flushes the feed register when the canceller      waiting first beat to five edges past its
+                  whole off period                                    powers off                                        admission)
    DR-17 high     The registered pc_iso_en sits in a band chain. In   scan_mode opens the clamps, whatever the          check-scan (all 24 chains shift through on
                   shift it follows the chain data and clamps the scan registered pc_iso_en holds                        the final netlist)
                   outputs of chains 0 to 17

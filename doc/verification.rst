@@ -43,7 +43,9 @@ it covers. Each run reads tests/cases/NAME.in.hex and NAME.out.hex.
                                           latency checked on every tone
    +test=bist +seed=1                     BIST right behind traffic, cancel_en written during BIST, bypass   DR-5, DR-12
                                           tones during BIST, result, reload
-   +test=power +seed=1                    pc_rst_n alone and a full power cycle in mid-traffic, reload       DR-6
+   +test=power +seed=1                    pc_rst_n alone and a full power cycle in mid-traffic, reload, and  DR-6, DR-16
+                                          isolation and pc_rst_n at each of 20 edges from the take of a
+                                          waiting first beat to five edges past its admission
    +test=refused +seed=1                  Writes, BIST starts and enables during isolation and pc_rst_n, and DR-7, DR-12
                                           a write in the first cycle after release
    +test=malformed +seed=1                Symbol start in mid-tone, words inside tones (20 writes to a       DR-8, DR-11

@@ -264,6 +264,64 @@ def case_bist(script):
     script.end()
 
 
+# Power events against a waiting first beat
+# The bench applies a PC record at the falling edge after the beat ahead of it
+# was taken, so the registered pin changes at the next rising edge. In a
+# back-to-back burst at seven lanes the last tone's first beat is taken at
+# edge E and waits in the feed register until its admission at E + 14, with
+# beats 1 and 2 taken at E + 1 and E + 2. Sending min(k, 3) of its beats ahead
+# of the PC record and a GAP of the rest puts the event at edge E + k. At
+# k = 0 the event meets the take of the first beat, so that tone takes the
+# bypass.
+HIT_OFFSETS = 20
+BURST_TONES = 3
+ISOLATION = 0
+CANCELLER_RESET = 1
+
+
+def power_hit(script, offset, event):
+    script.load(range(BURST_TONES))
+    script.reg_write(REG_CTRL, 1)
+    script.drain(16)
+
+    # Burst, the last tone cut by the event
+    script.symbol(BURST_TONES - 1)
+    beats = pack_tone(random_samples(script.random, 8000))
+    ahead = min(offset, BEATS - 1)
+    for data in beats[:ahead]:
+        script.beat(SAMPLE, data)
+    if offset > ahead:
+        script.gap(offset - ahead)
+    if event == ISOLATION:
+        script.power(1, 1, 1)
+    else:
+        script.power(0, 1, 0)
+    for data in beats[ahead:]:
+        script.beat(SAMPLE, data)
+
+    # Link traffic while the canceller is off
+    for _ in range(2):
+        script.random_tone()
+    script.word(nop_word())
+    script.reg_write(REG_MASK, 0xFF)
+    script.refused_words()
+    script.status(0, 1, 2)
+    script.random_tone()
+
+    # Rest of the power-down, then power-up
+    if event == ISOLATION:
+        script.power(1, 0, 1)
+        script.power(0, 0, 1)
+        script.random_tone()
+    script.power(0, 1, 1)
+    script.gap(8)
+    script.power(1, 1, 1)
+    script.gap(2)
+    script.power(1, 1, 0)
+    script.clear_all()
+    script.status(0, 2)
+
+
 def case_power(script):
     tones = 16
     script.start()
@@ -313,6 +371,15 @@ def case_power(script):
     script.symbol(tones)
     script.status(0, 1, 2)
     script.clear_all()
+    script.status(0, 1, 2)
+
+    # Every offset of the event from a waiting first beat, both events
+    for offset in range(HIT_OFFSETS):
+        for event in (ISOLATION, CANCELLER_RESET):
+            power_hit(script, offset, event)
+    script.load(range(BURST_TONES))
+    script.reg_write(REG_CTRL, 1)
+    script.symbol(BURST_TONES)
     script.status(0, 1, 2)
     script.end()
 

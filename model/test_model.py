@@ -16,7 +16,7 @@ from gen_cases import Script  # noqa: E402
 from sesia_vec_model import (  # noqa: E402
     BIST_DRAIN_CYCLES, CONFIG, COUNTER_MAX, LINES, REG_COUNT_CLEAR, REG_CTRL, REG_FLAG_CLEAR, REG_MASK,
     RESET_MAIN, RESET_THROUGH, SAMPLE, STATUS_TYPE, SYMBOL_START, TERMS, TONES, UNUSED, Beat, Drain, Expect, Gap,
-    Reset, ScriptError, SesiaVecModel, UnknownCoefficient, cancel_tone, coef_write_word, encode_expect,
+    Power, Reset, ScriptError, SesiaVecModel, UnknownCoefficient, cancel_tone, coef_write_word, encode_expect,
     encode_stimulus, neumann_pass, pack_tone, row_result, run_script, term_index, term_lines, unpack_tone,
 )
 
@@ -561,3 +561,44 @@ def test_generated_case(name, tmp_path):
     lines = path.read_text().splitlines()
     assert all(line.startswith("//") for line in lines[:3])
     assert all(len(line) == 20 for line in lines[3:])
+
+
+@pytest.mark.parametrize("event", [gen_cases.ISOLATION, gen_cases.CANCELLER_RESET])
+@pytest.mark.parametrize("offset", [0, 1, 2, 3, 14, 19])
+def test_power_hit_on_a_waiting_first_beat(offset, event):
+    script = Script("unit")
+    script.start()
+    gen_cases.power_hit(script, offset, event)
+    stimulus, expected = run_script(script.records)
+
+    # Place of the event in the last burst tone
+    power = next(n for n, record in enumerate(stimulus)
+                 if isinstance(record, Power) and (record.iso_en or not record.rst_n))
+    drain = max(n for n, record in enumerate(stimulus[:power]) if isinstance(record, Drain))
+    beats = [record for record in stimulus[drain:power] if isinstance(record, Beat)]
+    gaps = sum(record.cycles for record in stimulus[drain:power] if isinstance(record, Gap))
+    ahead = len(beats) - 4 * (gen_cases.BURST_TONES - 1)
+    assert ahead == min(offset, 3)
+    assert ahead + gaps == offset
+
+    # Burst tones may be hit, the cut tone is certainly zero, later tones pass
+    tones = tone_outputs(expected)
+    burst = gen_cases.BURST_TONES
+    assert all(record.kind == "MAYBE_ZERO" for tone in tones[:burst - 1] for record in tone)
+    sent = [record.data for record in stimulus[power + 1:] if isinstance(record, Beat) and record.type == SAMPLE]
+    cut = tones[burst - 1]
+    if offset == 0:
+        assert [(record.kind, record.data) for record in cut] == [("BEAT", data) for data in sent[:4]]
+    else:
+        assert [(record.kind, record.type, record.data) for record in cut] == [("MAYBE_ZERO", SAMPLE, 0)] * 4
+    following = [record for tone in tones[burst:] for record in tone]
+    assert all(record.kind == "BEAT" for record in following)
+    assert len(following) == 4 * (4 if event == gen_cases.ISOLATION else 3)
+
+    # Status while off, then after power-up and the clears
+    off_page0, _, _, on_page0, on_page2 = status_outputs(expected)
+    assert off_page0.kind == ("STATUS_ANY" if offset == 0 else "BEAT")
+    if offset:
+        assert off_page0.data == 0x1F << 32 | 0xFF << 8
+    assert on_page0.data == 0xFF << 8 | 1
+    assert on_page2.data == 0
