@@ -89,6 +89,20 @@ max    = 64
 figure = "bench_symbol_cycles"
 max    = 14687
 
+# Outline, fixed at RTL freeze: the frozen design's 819,818 um2 of standard
+# cells at 52% of the core area outside the macros and their halos, which take
+# 2,201,670 um2, with 10.08 um and 11.34 um from core to die
+[[goal]]
+figure = "die_area_um2"
+max    = 3864000
+
+# A rectangle about 1.3 times as wide as tall
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.2
+max    = 1.4
+
 # Peak power: the full-rate part of the sustained workload
 [power]
 from_ns = "peak_start_ns"
