@@ -12,11 +12,15 @@ export FLOW_HOME
 OPENROAD ?= openroad
 PYTHON   ?= python3
 
-FLOW      := build/flow
+# A variant (VARIANT=name) lays out the same netlist with the settings of
+# flow/variants/name.tcl on top of flow/settings.tcl, in a folder of its own.
+VARIANT   ?=
+FLOW      := build/flow$(if $(VARIANT),_$(VARIANT))
 HASHES    := $(FLOW)/hashes
 FLOW_SDC  ?= constraints/func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-COMMON    := flow/settings.tcl flow/load.tcl flow/domains.tcl flow/reports.tcl
+COMMON    := flow/settings.tcl flow/load.tcl flow/domains.tcl flow/reports.tcl \
+             $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
 
 .PHONY: floorplan scan pdn place groute cts route gds final pictures check-floorplan flow-clean FORCE
 
@@ -55,7 +59,7 @@ define stage
 	@mkdir -p $(FLOW)
 	@echo "layout stage $(1)"
 	@start=$$(date +%s); \
-	if $(2) RESULTS=$(FLOW) SDC=$(FLOW_SDC) $(PNR) -exit flow/$(3) > $(FLOW)/$(1).log 2>&1; then \
+	if $(2) RESULTS=$(FLOW) SDC=$(FLOW_SDC) VARIANT=$(VARIANT) $(PNR) -exit flow/$(3) > $(FLOW)/$(1).log 2>&1; then \
 	    echo "layout stage $(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/$(1).log; \
 	else \
 	    tail -20 $(FLOW)/$(1).log; exit 1; \
@@ -64,7 +68,7 @@ endef
 
 $(FLOW)/floorplan.def $(FLOW)/floorplan.odb &: \
         $(call stamps,$(SYNTH_NETLIST) $(SDC_FILES) flow/floorplan.tcl $(COMMON))
-	$(call stage,floorplan,NETLIST=$(SYNTH_NETLIST),floorplan.tcl)
+	$(call stage,floorplan,NETLIST_IN=$(SYNTH_NETLIST),floorplan.tcl)
 
 $(FLOW)/scan.def $(FLOW)/scan.odb &: \
         $(call stamps,$(FLOW)/floorplan.def $(SDC_FILES) flow/scan_swap.tcl $(COMMON))
@@ -406,7 +410,7 @@ check-views: views
 # One map for each rail from the pin voltages of the last whole sign-off run,
 # at full scale for the limit of 1.6%.
 IR_DIR := $(SIGNOFF_DIR)/ir
-DIE    := 2199.36 1799.28
+DIE     = $(shell awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(FLOW)/final.def)
 
 .PHONY: ir-pictures
 ir-pictures:

@@ -15,7 +15,10 @@ first round covered ordinary operation, limits, errors and mode changes, and
 budgets. The second round covered the link protocol and the reset rules. Each
 fault below was shown by a failing case. Severity is high where the block
 would not meet a target or would hang, and medium where a result would be
-wrong in a corner case.
+wrong in a corner case, and low where only a document was wrong. Later
+rounds reviewed changes: the third the changed plan after the RTL work, and
+the fourth the floorplan section after the outline was sized to its area
+goal.
 
 2. First round
 ==============
@@ -128,7 +131,50 @@ listed below.
                   beside the kept one, so checks could take either    with the first estimate only as a reference
    ===== ======== =================================================== ================================================= ===========================================
 
-5. Consequences
+5. Fourth round
+===============
+
+The fourth round reviewed the floorplan and power grid sections of the
+specification after the outline was sized to the die area goal, from the
+requirements, the locked limits and the sections alone, by working the pins
+against the band, the channel nets against their tracks, the through bus
+across the die, the grid, the taps and TM2.bR through them. Its faults are
+listed below.
+
+.. table:: Fourth-round faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-21 medium   The outline was sized again after the RTL freeze,   The outline frozen at RTL freeze missed the 52%   Sign-off rtl and equiv checks (the netlist
+                  although the requirements fix it at RTL freeze      target. The locked limits now hold it as a die    against the frozen RTL) and the goals
+                                                                      area from the frozen design's own cell area and   die_area_um2 and die_aspect (run 8)
+                                                                      an aspect ratio, and the RTL did not change. The
+                                                                      specification names the replaced outline
+   DR-22 low      Section 1 still gave the replaced outline as the    Section 1 gives the new outline                   Floorplan check and the goal die_area_um2
+                  frozen one, 3,957,264 um2 against the goal of                                                         on the routed layout (run 8)
+                  3,864,000 um2
+   DR-23 low      Two of the three channels between pin edges hold    The channel section gives 13, 12 and 12 rows and  Floorplan check (channel heights in rows)
+                  12 whole rows, not 13, since their edges fall off   the reason                                        and the routed layout of run 8
+                  the row grid (1,017.28 / 3.78 = 269.12)
+   DR-24 medium   The grid section took each offset as a strap's      Section 9 and the settings give the centres and   The grid stage's own check, seen to stop at
+                  edge, where the grid places its centre: the last    spans. The grid stage stops on a TopMetal2 strap  an offset of 200 um, check-tm2 and the
+                  switched pair ends 22.68 um below the north edge,   nearer than 5 um to a tap, which at the first     sign-off DRC on the final layout (run 8)
+                  not 17.68, and the band's first strap keeps         offset of 200 um had shorted the north taps'
+                  exactly 5.00 um from the south taps                 vias
+   DR-25 low      The side pins' centres span 136.08 um, not 136.5,   The band section gives the span and the ends      Floorplan check (pins inside the band, on
+                  and the column ends 7.14 and 7.98 um from the       of the column                                     tracks, per-layer spacing)
+                  band's edges, not centred
+   DR-26 medium   Row 0's channel opens south into the band, so its   The channel section says so. Row 0 keeps 8 rows,  Routing stage's global route without
+                  mouth figure leaves out the nets that it trades     which the routing stage takes without overflow    overflow and clean detailed routing
+                  with the band (136 nets cross that edge under the   with the band's trade included                    (run 8); attempt e overflowed one track at
+                  macro columns, 77 of them band nets)                                                                  a corner of that mouth (run 7)
+   DR-27 low      TopMetal2 straps cover 20% of the switched region,  None yet. The sign-off's DRC leaves the density   Not covered: listed as open in the README
+                  under the technology LEF's minimum density of 25%   rules out, and the chip's fill will take the
+                  over 200 um windows                                 layer's density
+   ===== ======== =================================================== ================================================= ===========================================
+
+6. Consequences
 ===============
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

@@ -10,7 +10,7 @@ Sesia-VEC integration notes
 ========
 
 Sesia-VEC is a flat hard macro in IHP SG13G2. Its frozen outline is a die of
-2,199.36 x 1,799.28 um around a core of 2,179.20 x 1,776.60 um, as in the LEF
+2,212.32 x 1,746.36 um around a core of 2,192.16 x 1,723.68 um, as in the LEF
 view. The block holds 14 SRAM macros and two power
 domains, with the canceller on the switched supply VDD_SW and the rest on the
 always-on supply VDD. The block uses Metal1 to Metal5 for signals and Metal5,

@@ -43,7 +43,7 @@ The main figures are listed below.
    Coefficient store          14 x RM_IHPSG13_1P_512x64_c2_bm_bist
    Size estimate              about 31,000 cells
    Outline (first estimate)   about 2,180 x 1,675 um
-   Outline (frozen)           core 2,179.2 x 1,776.6 um, die 2,199.36 x 1,799.28 um
+   Outline (frozen)           core 2,192.16 x 1,723.68 um, die 2,212.32 x 1,746.36 um
    ========================== ================================================
 
 2. Data formats
@@ -372,11 +372,14 @@ above the band, and rows 1 and 2, 3 and 4, and 5 and 6 face each other across
 channels between pin edges. Rows 0 and 1, 2 and 3, and 4 and 5 stand back to
 back, 5 um apart, where their halos overlap.
 
-The height follows from the stack. The first estimate uses round figures, and
-the floorplan stage puts the band and the channels on whole rows of 3.78 um
-and rounds the core height up to whole rows. The frozen outline has the
-channel heights that the trial route set (section 8.5). Both are listed
-below.
+The outline has two goals: a die area of at most 3,864,000 um2, which is the
+frozen design's 819,818 um2 of standard cells at 52% of the core area outside
+the macros and their halos, plus the core-to-die margins; and an aspect ratio
+(die width over die height) from 1.2 to 1.4. The macro stack sets the height,
+and the width follows from the area goal. The floorplan stage makes the band
+and the channels whole multiples of the 3.78 um row and rounds the core
+height up to whole rows. The first estimate uses round figures; the frozen outline has the
+channel heights of section 8.5. Both are listed below.
 
 .. table:: Vertical budget
 
@@ -385,44 +388,47 @@ below.
                                                      (um)           row grid (um)
    ================================================= ============== ==================
    Always-on band (section 8.2)                      150.00         151.20 (40 rows)
-   Channel of row 0, including row 0's halo          30.00          37.80 (10 rows)
+   Channel of row 0, including row 0's halo          30.00          30.24 (8 rows)
    Seven macro rows, 7 x 191.34                      1,339.38       1,339.38
-   Three channels between pin edges                  3 x 45.00      3 x 75.60 (20 rows)
+   Three channels between pin edges                  3 x 45.00      3 x 60.48 (16 rows)
    Three back-to-back gaps and the north halo, 4 x 5 20.00          20.00
-   Sum                                               1,674.38       1,775.18
-   Core height                                       about 1,675    1,776.60 (470 rows)
+   Sum                                               1,674.38       1,722.26
+   Core height                                       about 1,675    1,723.68 (456 rows)
    ================================================= ============== ==================
 
 The two macro columns and their inner halos take
-2 x (784.48 + 5) = 1,578.96 um of the width. A center column of about 600 um
-brings the width to 2,178.96 um, about 2,180 um, which is 1.3 times the height
-of 1,675 um. On the site grid of 0.48 um this becomes 4,540 sites,
-2,179.20 um, and the center column 600.24 um. The frozen core is then
-2,179.20 x 1,776.60 um, an aspect ratio of 1.23. The die adds 21 sites
+2 x (784.48 + 5) = 1,578.96 um of the width. The die adds 21 sites
 (10.08 um) on the west and east and 3 rows (11.34 um) on the south and north,
-so that the die corner stays on the track origin, and measures
-2,199.36 x 1,799.28 um.
+so that the die corner stays on the track origin. At the frozen height the
+die is 1,723.68 + 22.68 = 1,746.36 um tall, and the area goal allows
+3,864,000 / 1,746.36 = 2,212.6 um of width, a core of 2,192.4 um. On the
+site grid of 0.48 um this is 4,567 sites, 2,192.16 um, which leaves a center
+column of 613.20 um. The frozen core is then 2,192.16 x 1,723.68 um, and the
+die 2,212.32 x 1,746.36 um, 3,863,507 um2 at an aspect ratio of 1.267.
 
-The macro rows of the frozen outline are listed below, in core coordinates. The west
-column stands at x = 0 and the east column at
-x = 2,179.20 - 784.48 = 1,394.72 um.
+The macro rows of the frozen outline are listed below, in core coordinates.
+The west column stands at x = 0 and the east column at
+x = 2,192.16 - 784.48 = 1,407.68 um.
 
 .. table:: Macro rows
 
    === ============ ============= =========== ================
    Row Macros       Orientation   Pin edge    Lower edge y (um)
    === ============ ============= =========== ================
-   0   0 and 7      R0            south       189.00
-   1   1 and 8      MX            north       385.34
-   2   2 and 9      R0            south       652.28
-   3   3 and 10     MX            north       848.62
-   4   4 and 11     R0            south       1,115.56
-   5   5 and 12     MX            north       1,311.90
-   6   6 and 13     R0            south       1,578.84
+   0   0 and 7      R0            south       181.44
+   1   1 and 8      MX            north       377.78
+   2   2 and 9      R0            south       629.60
+   3   3 and 10     MX            north       825.94
+   4   4 and 11     R0            south       1,077.76
+   5   5 and 12     MX            north       1,274.10
+   6   6 and 13     R0            south       1,525.92
    === ============ ============= =========== ================
 
-The outline was frozen at RTL freeze, after the first synthesis and the
-trial global routes of the whole stack.
+The outline frozen at RTL freeze, a die of 2,199.36 x 1,799.28 um with
+channels of 20 and 10 rows, was 49.1% utilized and missed the 52% target.
+It was sized again to the goals above from the frozen design's own cell
+area, with the RTL unchanged (section 8.5 and design review item DR-21),
+and the outline above replaces it.
 
 8.2 Always-on band
 ------------------
@@ -434,9 +440,10 @@ west edge holds the symbol input (68 pins) and the through-bus input
 output in the same numbers. The pins lie on Metal3 and Metal5, which are
 horizontal with a 0.42 um pitch in the kit's technology LEF. Each layer uses
 every second track, and the two layers take turns, so successive pins are
-0.42 um apart and the 325 pins span 325 x 0.42 = 136.5 um. A band of 40 rows
-(151.2 um) leaves 14.7 um, about 7 um at each end of the pin column, which is
-centred in the band. The through bus lies lowest and the symbol interface
+0.42 um apart and the centres of the 325 pins span 324 x 0.42 = 136.08 um.
+The floorplan stage centres 163 pairs of tracks (136.92 um) in the band of
+40 rows (151.2 um), and the last one holds a single pin, so the pin column
+ends 7.14 um above the band's south edge and 7.98 um below its north edge. The through bus lies lowest and the symbol interface
 nearest the switched region, in the same order on both edges, so bit i of
 tb_in_data and of tb_out_data sit at the same height.
 
@@ -454,18 +461,29 @@ below the center column.
 ------------------------------
 
 The channels are placement area between the halos. The channel of row 0 leaves
-eight whole rows below the halo of row 0. A channel between pin edges leaves
-75.60 - 2 x 5 = 65.60 um, which holds 16 or 17 whole rows depending on
-where the row grid falls. It offers 75.60 / 0.42 = 180 horizontal tracks on
-each of Metal3 and Metal5. It holds the facing macros' pin edges, whose signal
-pins are on Metal2, the branches of the common macro nets and the capture
-registers of those macros. Each capture register sits in the two rows next to
-its macro's pin edge, every bit below or above its A_DOUT pin. The macro LEF
-obstructs Metal1 to Metal4 only, but Metal5 is horizontal and no vertical
-signal layer crosses a macro, so every net of a channel leaves through the
-channel's mouth at the center column (section 8.5).
+six whole rows below the halo of row 0. A channel between pin edges leaves
+60.48 - 2 x 5 = 50.48 um and offers 60.48 / 0.42 = 144 horizontal tracks on
+each of Metal3 and Metal5. Its edges fall off the row grid, since a macro
+and a gap are no whole number of rows, so the channel of rows 1 and 2 holds
+13 whole rows and those of rows 3 and 4 and rows 5 and 6 hold 12. It holds
+the facing macros' pin edges, whose signal pins are on Metal2, the branches
+of the shared macro nets and the capture registers of those macros. Each
+capture register sits in the two rows next to its macro's pin edge, every
+bit below or above its A_DOUT pin. The macro LEF obstructs Metal1 to Metal4
+only, but Metal5 is horizontal and no vertical signal layer crosses a macro,
+so every net of a channel between pin edges leaves through the channel's
+mouth at the center column (section 8.5). The channel of row 0 also opens
+south into the band, and the two share that edge: in the frozen layout 136
+nets cross it on Metal2 or Metal4 under the macro columns, 52 of them with a
+pin in the channel and 77 band nets that run up into it.
 
-The center column, about 600 um wide, runs from the band to the north edge. It
+Every net with loads in a channel enters it once: the buffers of synthesis
+are removed before placement, and the layout's buffer trees give each net
+that loads two or more channels, or has 64 loads or more, one root in each
+channel that it loads, at the channel's mouth. Each load of a tie cell gets
+a tie cell of its own next to it.
+
+The center column, 613.20 um wide, runs from the band to the north edge. It
 holds the lanes, the schedule, the z and x1 registers, the pass-2 word
 registers and the output buffer. Read data runs from both columns toward the
 middle, while the x operands fan out within the column.
@@ -486,50 +504,73 @@ halo and the two halos of each channel between pin edges, which is
    Item                                             First estimate Frozen
                                                     (um2)          (um2)
    ================================================ ============== ==============
-   Core                                             3,651,500      3,871,567
+   Core                                             3,651,500      3,778,582
    Two columns of 789.48 x 1,394.38 (macros, halos) 2,201,670      2,201,670
    Macros alone, 14 x 150,102.40                    2,101,434      2,101,434
-   Area for standard cells                          1,449,830      1,669,897
-   Standard-cell area at 52%                        753,911        868,346
+   Area for standard cells                          1,449,830      1,576,912
+   Standard-cell area at 52%                        753,911        819,994
    ================================================ ============== ==============
 
 At 31,000 cells the 52% figure means a mean cell area of about 24 um2. The
-routed layout holds 819,818 um2 of standard cells without fill, which is
-49.1% of the frozen outline's area for standard cells.
+frozen design's 819,818 um2 of standard cells (run 6) are 52.0% of the
+frozen outline's area for standard cells; the routed layout's own figure is
+in the README.
 
-8.5 Trial route and channel heights
------------------------------------
+8.5 Channel heights
+-------------------
 
-The trial global route of the whole stack on the first outline overflowed at
-the six mouths of the channels between pin edges, where 199 to 230 nets cross
-45.36 um (about 130 capture-register outputs, about 45 shared address, data,
-mask and BIST nets, and the roots of buffer trees). With the layer
-adjustments of the flow, a routing cell of 7.2 um leaves 8 usable tracks on
-Metal3 and 14 on Metal5, so a channel carries 3.06 nets per um. 230 nets
-then need 75.2 um, and the channels between pin edges are set to 20 rows
-(75.60 um). The channel of row 0 carries up to 115 nets and is set to 10 rows
-(37.80 um). The results of the trials are listed below.
+The channels must carry every net that leaves them through their mouths on
+Metal3 and Metal5. The routing stage's global route holds back 0.20 of
+Metal3 and 0.05 of Metal5, so a channel carries
+(0.80 + 0.95) / 0.42 = 4.17 nets per um of height. The trial global route of
+the placed design holds back the same shares, so that it predicts the
+routing stage; with the placement's shares (0.50 and 0.15) it showed 3,367
+tracks of overflow on a layout that the routing stage took with none (run 6).
 
-.. table:: Trial global routes
+The first outline's channels of 20 and 10 rows came from the trial route at
+the placement's shares. Run 6's routing-stage route then took at most 233
+nets across a mouth between pin edges and 129 across a row 0 mouth. Of the
+233, only 175 to 181 came from distinct drivers: the rest were branches of
+one net that crossed the same mouth up to 11 times, because the buffers of
+synthesis and of design repair that fed a channel's loads stood in the
+center column. The channel trees of section 8.3 take such a net across each
+mouth once. With them, at most 188 nets cross a mouth between pin edges and
+105 a row 0 mouth on the first attempt's outline, and 16 rows (252 usable
+tracks) and 8 rows (126) hold those at 75% and 83%. The row 0 figure counts
+only the nets that leave at the center column, since the channel of row 0
+also trades nets with the band below it.
 
-   ============================== ============== =================== ===================
-   Channels (rows)                Total overflow Overflow at mouths  Tightest spot
-   ============================== ============== =================== ===================
-   12 and 8 (first estimate)      11,066         2,100               135% at a mouth
-   19 and 10                      2,239          1,018               114% in the center
-   20 and 10 (kept)               1,121          480                 113% in the center
-   ============================== ============== =================== ===================
+The band's height stays at 40 rows (section 8.2). At the west edge of the
+center column up to 517 nets cross the band horizontally, the through bus's
+257 among them, and 40 rows offer 630 usable tracks there. A band of 30 rows
+with the side pins at three to every two tracks overflowed there by 328
+tracks, and one of 36 rows left 3 tracks at the east edge of the center
+column.
 
-The core grows by 98.28 um to 2,179.20 x 1,776.60 um (470 rows), an aspect
-ratio of 1.23, and the die to 2,199.36 x 1,799.28 um. The placed design then
-has a utilization of 47.1%. An outline of 52% with these channels needs a
-center column of 511.44 um, a core of 2,090.40 x 1,776.60 um and an aspect
-ratio of 1.18, and its trial route moved the congestion into the narrower
-center (4,605 overflow). A 52% core at 1.3 to 1 would be about
-2,197 x 1,690 um, which leaves 179.6 um for the four channels against the
-264.6 um that they need. The outline of 52% at about 1.3 to 1 therefore
-cannot hold the stack, and the choice between the two stays open until the
-outline is frozen.
+The attempts are listed below, each judged at the global route of the
+routing stage's shares with placed timing; the record of run 7 holds their
+figures.
+
+.. table:: Outline attempts
+
+   ======= ================ ===================== ============= =============== ===========
+   Attempt Band, channels   Die (um)              Channel trees Overflow        Result
+           (rows)
+   ======= ================ ===================== ============= =============== ===========
+   a       40, 17 and 10    2,188.80 x 1,765.26   no            59              overflow at
+                                                                                the mouths
+   b       30, 20 and 10    2,193.60 x 1,761.48   no            328             overflow in
+                                                                                the band
+   c       40, 17 and 10    2,188.80 x 1,765.26   yes           1               mouths at
+                                                                                59% to 70%
+   d       40, 14 and 8     2,241.60 x 1,723.68   yes           180             overflow at
+                                                                                the mouths
+   e       40, 15 and 8     2,226.72 x 1,735.02   yes           1               a corner of
+                                                                                row 0's mouth
+   f1      36, 16 and 8     2,231.52 x 1,731.24   yes           3               overflow in
+                                                                                the band
+   frozen  40, 16 and 8     2,212.32 x 1,746.36   yes           0               routed clean
+   ======= ================ ===================== ============= =============== ===========
 
 9. Power grid and IR drop
 =========================
@@ -557,8 +598,10 @@ grid. The layers are used as listed below.
 The macros' VDD! and VDDARRAY! pins connect to VDD_SW and their VSS! pins to
 VSS. In an R0 macro the VDD! pins lie in the lower 38.8 um (the interface) and
 the VDDARRAY! pins from 45.5 um up, while VSS! runs the full height. One
-Metal5 pair crosses the interface part and a second pair, 100 um higher,
-crosses the array, and MX macros take the mirrored offsets. Metal5 straps
+Metal5 pair, centred at 15 and 25 um, crosses the interface part and a
+second pair, 100 um higher, crosses the array. In an MX macro the pairs are
+centred at 64.34 and 74.34 um and 100 um higher, counted from the macro's
+lower edge, 2 um short of a true mirror but over the same pins. Metal5 straps
 over a macro are kept to these two pairs, which leaves the rest of Metal5
 over the macros to signals. The strap sizes are listed below.
 
@@ -572,8 +615,19 @@ over the macros to signals. The strap sizes are listed below.
    TopMetal2 10.0       6.0                          100.0
    ========= ========== ============================ ==========
 
-Supply enters on TopMetal2 at the die edge, through taps of 20 x 20 um over
-TopMetal1 straps, spread evenly along the edge. The taps are listed below.
+Offsets place a pair's first strap by its centre. The first TopMetal1 pair
+is centred 20 um from the core's west edge, so its first strap spans 17 to
+23 um. In the band the TopMetal2 pairs are centred at 20 and 120 um above
+the core's south edge and span 15 to 41 um and 115 to 141 um. In the
+switched region the first pair is centred at 180 um (175 to 201 um), and the
+last spans 1,675 to 1,701 um, 22.68 um below the core's north edge.
+
+Supply enters on TopMetal2 at the die edge, through taps 20 um wide over the
+ends of TopMetal1 straps, spread evenly along the edge. Each tap runs from
+the die edge to 10 um inside the core (21.34 um). The band's first strap
+keeps exactly the 5 um of rule TM2.bR from the south taps, and the last
+switched pair keeps 12.68 um from the north taps. The
+taps are listed below.
 
 .. table:: Supply taps
 

@@ -210,19 +210,22 @@ proc ports_in_order {patterns} {
     return $ordered
 }
 
-# Side edges: one pin a track, the two layers taking turns, centered in the band
+# Side edges: the pins take the slots of side_pin_slots in turn, one period
+# of side_pin_period tracks after another, centered in the band
+set slots [llength $side_pin_slots]
 foreach {edge patterns x} [list west $west_pins 0 east $east_pins $die_ux] {
     set names [ports_in_order $patterns]
-    set span [expr {[llength $names] * $track_y_pitch}]
-    set y [expr {round(($core_ly + ($band_height - $span) / 2) / $track_y_pitch) * $track_y_pitch}]
+    set periods [expr {([llength $names] + $slots - 1) / $slots}]
+    set span [expr {$periods * $side_pin_period * $track_y_pitch}]
+    set y0 [expr {round(($core_ly + ($band_height - $span) / 2) / $track_y_pitch) * $track_y_pitch}]
     set index 0
     foreach name $names {
-        place_pin -pin_name $name -layer [lindex $side_pin_layers [expr {$index % 2}]] \
-            -location [list $x $y] -force_to_die_boundary
-        set y [expr {$y + $track_y_pitch}]
+        lassign [lindex $side_pin_slots [expr {$index % $slots}]] track layer
+        set y [expr {$y0 + (($index / $slots) * $side_pin_period + $track) * $track_y_pitch}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
         incr index
     }
-    puts "$edge edge: $index pins"
+    puts [format "%s edge: %d pins over %.2f um" $edge $index $span]
 }
 
 # South edge: each chain's scan pins below the middle of its share of the

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer share} $layer_adjustment {
+foreach {layer share} $trial_layer_adjustment {
     set_global_routing_layer_adjustment $layer $share
 }
 

@@ -4,6 +4,9 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+    source $flow_dir/variants/$::env(VARIANT).tcl
+}
 source $flow_dir/domains.tcl
 source $flow_dir/reports.tcl
 set_thread_count $threads
@@ -29,12 +32,14 @@ if {[llength $corners] > 1} {
     }
 }
 
-# Design: the netlist for the first stage, the last stage's database after it
-if {[info exists ::env(NETLIST)]} {
+# Design: the netlist for the first stage, the last stage's database after
+# it.  The variable has a name of its own, since make passes a NETLIST of its
+# command line on to every stage.
+if {[info exists ::env(NETLIST_IN)]} {
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
-    read_verilog $::env(NETLIST)
+    read_verilog $::env(NETLIST_IN)
     link_design $top
 } else {
     read_db $::env(DB_IN)

@@ -114,6 +114,27 @@ puts "VSS straps joined across the band edge: $bridges"
 # Supply taps
 # ============================================================================
 
+# The taps reach tap_depth into the core at the north and south edges; no
+# TopMetal2 strap may come nearer to them than the wide-line spacing, or the
+# strap's vias and the tap's short
+set tm2_layer [$tech findLayer TopMetal2]
+set core_box [$block getCoreArea]
+set tap_clear [um [expr {$tap_depth + $tm2_wide_spacing}]]
+foreach net_name [list $power_net $switched_net $ground_net] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $tm2_layer} {
+                continue
+            }
+            if {[$sbox yMax] > [$core_box yMax] - $tap_clear || [$sbox yMin] < [$core_box yMin] + $tap_clear} {
+                error [format "%s TopMetal2 strap at y %.2f to %.2f um runs into the taps' %.2f um at the core edges" \
+                    $net_name [expr {[$sbox yMin] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}] \
+                    [expr {$tap_clear / double($dbu)}]]
+            }
+        }
+    }
+}
+
 # Each tap is a TopMetal2 pin from the die edge onto the end of a TopMetal1
 # strap of its net, joined by a TopVia2 array.
 set tv2 [$tech findLayer TopVia2]

@@ -13,6 +13,16 @@ foreach {layer share} $layer_adjustment {
 # First placement and scan chains
 # ============================================================================
 
+# The buffers of synthesis go first: their trees ignore the macro channels,
+# so that a channel's loads hang on several buffers in the center column and
+# their nets cross the channel mouth many times.  The trees below and design
+# repair buffer the nets again.
+if {$channel_trees} {
+    set before [dict size [cell_names]]
+    remove_buffers
+    puts "synthesis buffers removed: [expr {$before - [dict size [cell_names]]}]"
+}
+
 # The placer's own buffering is kept off: its new cells join no region, and
 # with both fences covering every row they would find no room.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
@@ -32,6 +42,15 @@ assign_regions
 # zones of their loads
 source $flow_dir/trees.tcl
 build_fanout_trees
+
+# A tie cell next to each of its loads, so that no constant crosses a
+# channel mouth
+if {$channel_trees} {
+    foreach tie $tie_cells {
+        repair_tie_fanout $tie
+    }
+    assign_regions
+}
 
 estimate_parasitics -placement
 report_clock_slacks global_placement

@@ -48,25 +48,30 @@ set halo          5.0
 
 # Core width: two macro columns flush with the core edges and the center
 # column of lanes, operand registers and output buffer between their halos.
-# 2 x 784.48 + 2 x 5 + 600 = 2178.96, snapped up to sites.
-set center_width  600.0
+# 2 x 784.48 + 2 x 5 + 613.1 = 2192.06, snapped up to 4,567 sites
+# (2,192.16 um, a center column of 613.20 um): the width that the die area
+# goal leaves at the stack's height.
+set center_width  613.1
 
 # Always-on band: 325 signal pins per side edge, on Metal3 and Metal5 with
 # each layer at every second 0.42 um track, take 325 x 0.42 = 136.5 um.
-# 40 rows (151.2 um) leave about 7 um at each end of the pin column.
+# 40 rows (151.2 um) leave about 7 um at each end of the pin column, and
+# offer the through bus and the band's other nets 630 usable horizontal
+# tracks, of which up to 517 are taken at the west edge of the center
+# column.
 set band_rows     40
 
-# Channels: row 0 faces south into 10 rows (37.80 um) above the band, pin
-# edges of rows 1/2, 3/4 and 5/6 face each other across 20 rows (75.60 um),
+# Channels: row 0 faces south into 8 rows (30.24 um) above the band, pin
+# edges of rows 1/2, 3/4 and 5/6 face each other across 16 rows (60.48 um),
 # and the back-to-back edges and the north edge keep one halo.
 # Every net of a channel leaves through its mouth on Metal3 or Metal5, since
-# no vertical signal layer crosses a macro.  A 7.2 um routing cell holds 17
-# tracks a layer, of which the layer adjustments leave 8 on Metal3 and 14 on
-# Metal5, so a channel carries 22 / 7.2 = 3.06 nets per um of height.  The
-# trial route with 45.36 and 30.24 um channels took up to 230 nets across a
-# shared mouth and 115 across a row 0 mouth, which need 75.3 and 37.6 um.
-set channel_rows_south   10
-set channel_rows_shared  20
+# no vertical signal layer crosses a macro.  At the routing stage's shares
+# (0.20 on Metal3, 0.05 on Metal5) a channel carries (0.80 + 0.95) / 0.42 =
+# 4.17 nets per um of height.  With the channel trees, at most 188 nets
+# cross a mouth between pin edges and 105 a row 0 mouth, which 16 rows
+# (252 usable tracks) and 8 rows (126) hold at 75% and 83%.
+set channel_rows_south   8
+set channel_rows_shared  16
 set back_gap             $halo
 
 # Core to die margin in sites and rows, so that the die corner stays on the
@@ -102,8 +107,13 @@ set anonymous_pattern {(^|/)_[0-9]+_$}
 set track_x_pitch 0.48
 set track_y_pitch 0.42
 
-# Pins: side edges on Metal3 and Metal5, south edge on Metal2 and Metal4
+# Pins: side edges on Metal3 and Metal5, south edge on Metal2 and Metal4.
+# Side pins take the slots {track layer} in turn, one period of
+# side_pin_period tracks after another: Metal3 on even tracks and Metal5 on
+# odd ones, so that successive pins are one track (0.42 um) apart.
 set side_pin_layers   {Metal3 Metal5}
+set side_pin_slots    {{0 Metal3} {1 Metal5}}
+set side_pin_period   2
 set south_pin_layers  {Metal2 Metal4}
 
 # West and east pin order from the south: the through bus lowest, the symbol
@@ -149,20 +159,27 @@ set tm1_offset     20.0
 # TopMetal2 straps east to west in pairs.  Lines wider than 5 um keep 5 um
 # apart where they run side by side for over 50 um (TM2.bR), so pairs are
 # 6 um apart and 74 um from the next pair.  The platform's technology LEF has
-# no such rule, so the grid stage checks these values itself.  Offsets count
-# from the core's south edge and keep 10 um free for the taps at both edges.
+# no such rule, so the grid stage checks these values itself.  An offset is
+# the first strap's centre above the core's south edge.  The grid keeps the
+# taps' 10 um and the wide-line spacing free at both edges: on the 1,723.68 um
+# core the last switched pair ends at 1,701 um, 12.68 um below the north taps
+# (from 200 um, the last pair ran into the north taps, whose vias then
+# shorted its own), and the band's first strap starts 5 um above the south
+# taps.
 set tm2_width      10.0
 set tm2_spacing    6.0
 set tm2_pitch      100.0
 set tm2_wide_width    5.0
 set tm2_wide_spacing  5.0
 set tm2_offset_band      20.0
-set tm2_offset_switched  200.0
+set tm2_offset_switched  180.0
 
 # Metal5 straps over each macro: in R0, VDD_SW at 15 um crosses the short
 # VDD! pins (0 to 38.8 um), VSS 10 um above it crosses VSS!, and the pair
-# 100 um higher crosses VDDARRAY! (45.5 um up).  MX mirrors the offsets:
-# 191.34 - 127 = 64.34 with VSS first.
+# 100 um higher crosses VDDARRAY! (45.5 um up).  MX takes VSS first from
+# 64.34 um (straps centred at 64.34, 74.34, 164.34 and 174.34 um), 2 um
+# short of the mirror of R0 (66.34 um) but over the same pins: VDDARRAY! up
+# to 145.9 um and VDD! from 152.5 um.
 set m5_width       2.0
 set m5_spacing     8.0
 set m5_pitch       100.0
@@ -227,11 +244,19 @@ set clock_layers      Metal2-Metal5
 set layer_adjustment  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
 # Buffer trees of nets with many loads (scan enable, resets, wide enables),
-# at the kit's fanout limit of 8
+# at the kit's fanout limit of 8.  Channel trees (flow/trees.tcl) remove the
+# buffers of synthesis first, give every net with loads in two or more
+# channels a tree too, root each net once at the mouth of each channel that
+# it loads, and put a tie cell next to each tie load.  On the outline of
+# attempt a they cut the nets across the worst mouth from 233 to 188
+# (run 7).
 set tree_min_fanout   64
+set tree_min_channels 2
+set channel_trees     1
 set tree_fanout       8
 set tree_buffer       sg13g2_buf_4
 set tie_pattern       sg13g2_tie*
+set tie_cells         {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 
 # Setup repair after design repair
 set place_repair_timing 0
@@ -276,6 +301,12 @@ set hold_uncertainty  0.05
 # timing weights leave none or one or two tracks at the macro corners, such
 # as the east row 0 mouth, where bank 7's capture nets leave the channel.
 set route_layer_adjustment {Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 0.05}
+
+# The trial global route of the placed design holds back the same shares, so
+# that it predicts the routing stage: with the placement's shares it showed
+# 3,367 tracks of overflow on a layout that the routing stage's own global
+# route took with none (run 6).
+set trial_layer_adjustment $route_layer_adjustment
 set route_critical_nets    0
 
 set antenna_diode     sg13g2_antennanp

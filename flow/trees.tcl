@@ -5,12 +5,19 @@
 # Repair alone strings buffers in long chains along nets that span the die
 # (30 levels on the scan enable), so the widest nets get a tree first.  Loads
 # are split by domain and by zone (the band, the center column and each macro
-# channel), so that only a zone's root crosses a channel mouth.  Within a
-# zone they are split across the longer side of their box into groups that
-# fit one buffer, and each level of buffers is grouped the same way.
+# channel).  With channel_trees set, the loads of a channel are reduced to
+# one root at the channel's mouth, so that each net crosses a mouth once;
+# those of the band and the center to as many roots as one buffer drives.  Within a zone loads are split across the
+# longer side of their box into groups that fit one buffer, and each level of
+# buffers is grouped the same way.  With channel_trees set, every net with
+# loads in several channels (the macros' shared address, data, mask and BIST
+# inputs) gets a root in each of its channels too, besides the nets of high
+# fanout.
 
 # Zone of a point: band, center, or the channel of a side column counted by
-# the macros below it
+# the macros below it.  A pin on the north edge of an MX macro lies just
+# below that macro's top and belongs to the channel above it, so tops count
+# within one halo.
 proc zone_of {x y} {
     if {$y < $::tree_band_top} {
         return band
@@ -20,7 +27,7 @@ proc zone_of {x y} {
         if {$x >= $x0 && $x < $x1} {
             set below 0
             foreach top [dict get $::tree_macro_tops $side] {
-                if {$top <= $y} {
+                if {$top <= $y + ($::channel_trees ? [um $::halo] : 0)} {
                     incr below
                 }
             }
@@ -58,9 +65,33 @@ proc build_tree {net domain pins} {
     }
     set roots {}
     dict for {zone members} $zones {
-        lappend roots {*}[reduce_pins $members $master $region $x0 $y0 $x1 $y1 added]
+        if {!$::channel_trees || ![is_channel $zone]} {
+            lappend roots {*}[reduce_pins $members $master $region $x0 $y0 $x1 $y1 added $::tree_fanout]
+            continue
+        }
+        # A channel's root stands at its mouth, so that the net above it
+        # stays in the center column and enters the channel there
+        set before $added
+        set root [lindex [reduce_pins $members $master $region $x0 $y0 $x1 $y1 added 1] 0]
+        if {$added > $before} {
+            lassign $root x y iterm
+            set buffer [$iterm getInst]
+            lassign [$buffer getLocation] bx by
+            set side [string range $zone 0 3]
+            lassign [dict get $::tree_columns $side] cx0 cx1
+            set bx [expr {$side eq "west" ? $cx1 - [$master getWidth] : $cx0}]
+            $buffer setLocation $bx $by
+            set root [list [expr {$bx + [$master getWidth] / 2}] $y $iterm]
+        }
+        lappend roots $root
     }
-    set pins [reduce_pins $roots $master $region $x0 $y0 $x1 $y1 added]
+    # Buffers above the channels' roots stand in the center column, whose
+    # wires reach every mouth without crossing another
+    if {$::channel_trees && [llength [lsearch -all -not -inline [dict keys $zones] band]] > 1} {
+        lassign [dict get $::tree_columns west] - x0
+        lassign [dict get $::tree_columns east] x1 -
+    }
+    set pins [reduce_pins $roots $master $region $x0 $y0 $x1 $y1 added $::tree_fanout]
     foreach pin $pins {
         set iterm [lindex $pin 2]
         if {[$iterm getNet] ne $net} {
@@ -71,12 +102,17 @@ proc build_tree {net domain pins} {
     return $added
 }
 
-# Buffers over groups of pins, level by level, until one net can take them
-proc reduce_pins {pins master region x0 y0 x1 y1 count} {
+proc is_channel {zone} {
+    return [expr {$zone ne "band" && $zone ne "center"}]
+}
+
+# Buffers over groups of pins, level by level, until no more than target
+# pins are left
+proc reduce_pins {pins master region x0 y0 x1 y1 count target} {
     upvar $count added
     set width [$master getWidth]
     set height [$master getHeight]
-    while {[llength $pins] > $::tree_fanout} {
+    while {[llength $pins] > $target} {
         set next {}
         foreach group [split_pins $pins $::tree_fanout] {
             set sum_x 0
@@ -145,6 +181,7 @@ proc build_fanout_trees {} {
         }
         set loads [dict create always_on {} switched {}]
         set count 0
+        set channels [dict create]
         set skip 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [string match $::tie_pattern [[[$iterm getInst] getMaster] getName]]} {
@@ -167,9 +204,14 @@ proc build_fanout_trees {} {
             }
             lassign [$iterm getAvgXY] ok x y
             dict lappend loads $domain [list $x $y $iterm]
+            set zone [zone_of $x $y]
+            if {[is_channel $zone]} {
+                dict set channels $zone 1
+            }
             incr count
         }
-        if {!$skip && $count >= $::tree_min_fanout} {
+        set spans [expr {$::channel_trees && [dict size $channels] >= $::tree_min_channels}]
+        if {!$skip && ($count >= $::tree_min_fanout || $spans)} {
             lappend nets [list $net $loads]
         }
     }

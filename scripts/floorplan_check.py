@@ -170,7 +170,7 @@ def main():
     settings = read_settings(args.settings)
     need = ["macro_width", "macro_height", "halo", "macro_orients", "macros_per_column", "band_rows", "row_height",
             "channel_rows_south", "channel_rows_shared", "switched_prefix", "macro_pattern", "west_pins", "east_pins",
-            "side_pin_layers", "south_pin_layers", "track_y_pitch", "signal_layers", "clock_layers", "switched_chains",
+            "side_pin_layers", "side_pin_slots", "side_pin_period", "south_pin_layers", "track_y_pitch", "signal_layers", "clock_layers", "switched_chains",
             "band_chains", "tx_chains", "max_chain_length", "sync_first_pattern", "scan_map", "clamp_pattern",
             "clamp_data_pin", "repeater_pattern", "utilization_target", "utilization_tolerance", "power_net",
             "switched_net", "ground_net", "sram_power_pins", "sram_ground_pins", "sram_master", "clock_gate_pattern",
@@ -279,6 +279,18 @@ def main():
         return ("west" if box[0] == die[0] else "east" if box[2] == die[2] else
                 "south" if box[1] == die[1] else "north" if box[3] == die[3] else "none")
 
+    # Least gap in tracks between two pins of one layer, from the slots
+    slots = [(int(t), layer) for t, layer in re.findall(r"\{(\d+) (\w+)\}", settings["side_pin_slots"])]
+    period = int(settings["side_pin_period"])
+    gaps = {}
+    for layer in words(settings["side_pin_layers"]):
+        tracks = sorted(t for t, l in slots if l == layer)
+        if tracks:
+            tracks.append(tracks[0] + period)
+            gaps[layer] = min(b - a for a, b in zip(tracks, tracks[1:])) if len(tracks) > 1 else period
+        else:
+            gaps[layer] = period
+    check.expect(len(slots) > 0 and all(l in gaps for t, l in slots), "side pin slots name other layers")
     for side, patterns in (("west", words(settings["west_pins"])), ("east", words(settings["east_pins"]))):
         placed = {layer: [] for layer in words(settings["side_pin_layers"])}
         for name, pin in pins.items():
@@ -292,8 +304,8 @@ def main():
                     placed[shape[0]].append((shape[1][1] + shape[1][3]) / 2)
         for layer, centers in placed.items():
             centers.sort()
-            close = sum(1 for a, b in zip(centers, centers[1:]) if b - a < 2 * track)
-            check.expect(close == 0, f"{close} {side} pins on {layer} closer than every second track")
+            close = sum(1 for a, b in zip(centers, centers[1:]) if b - a < gaps[layer] * track)
+            check.expect(close == 0, f"{close} {side} pins on {layer} closer than {gaps[layer]} tracks")
     side_patterns = words(settings["west_pins"]) + words(settings["east_pins"])
     for name, pin in pins.items():
         if pin["use"] in ("POWER", "GROUND") or any(fnmatch.fnmatchcase(name, p) for p in side_patterns):

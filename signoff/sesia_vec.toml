@@ -64,13 +64,13 @@ reason = "asserted asynchronously and released through the two-flop synchronizer
 # ============================================================================
 
 # Feed points at the centres of the TopMetal2 supply taps that the grid stage
-# places at the die edge (die 2199.36 x 1799.28 um): VDD_SW and VSS on the north
+# places at the die edge (die 2212.32 x 1746.36 um): VDD_SW and VSS on the north
 # edge, VDD and VSS on the south edge. They follow the strap pitch and offset
 # of the grid settings, so a change there moves them.
 [power]
-sources.VDD_SW = [["TopMetal2",  256.88, 1788.61], ["TopMetal2",  861.68, 1788.61],
-                  ["TopMetal2", 1390.88, 1788.61], ["TopMetal2", 1920.08, 1788.61]]
+sources.VDD_SW = [["TopMetal2",  256.88, 1735.69], ["TopMetal2",  861.68, 1735.69],
+                  ["TopMetal2", 1390.88, 1735.69], ["TopMetal2", 1920.08, 1735.69]]
 sources.VDD    = [["TopMetal2",  256.88,   10.67], ["TopMetal2",  861.68,   10.67],
                   ["TopMetal2", 1390.88,   10.67], ["TopMetal2", 1920.08,   10.67]]
-sources.VSS    = [["TopMetal2",  342.48, 1788.61], ["TopMetal2", 1098.48, 1788.61], ["TopMetal2", 1854.48, 1788.61],
+sources.VSS    = [["TopMetal2",  342.48, 1735.69], ["TopMetal2", 1098.48, 1735.69], ["TopMetal2", 1854.48, 1735.69],
                   ["TopMetal2",  342.48,   10.67], ["TopMetal2", 1098.48,   10.67], ["TopMetal2", 1854.48,   10.67]]

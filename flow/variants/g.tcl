@@ -1,0 +1,1 @@
+# g.tcl - the frozen settings, laid out apart from the main build
