@@ -22,7 +22,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 COMMON    := flow/settings.tcl flow/load.tcl flow/domains.tcl flow/reports.tcl \
              $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
 
-.PHONY: floorplan scan pdn place groute cts route gds final pictures check-floorplan flow-clean FORCE
+.PHONY: floorplan scan pdn place groute cts route eco gds final pictures check-floorplan flow-clean FORCE
 
 floorplan: $(FLOW)/floorplan.def
 scan:      $(FLOW)/scan.def
@@ -30,7 +30,8 @@ pdn:       $(FLOW)/pdn.def
 place:     $(FLOW)/place.def
 groute:    $(FLOW)/groute.def
 cts:       $(FLOW)/cts.def
-route:     $(FLOW)/final.def
+route:     $(FLOW)/route.def
+eco:       $(FLOW)/final.def
 gds:       $(FLOW)/sesia_vec.gds
 final:     gds
 pictures:  $(FLOW)/place.png $(FLOW)/layout_small.png $(FLOW)/congestion.png
@@ -90,9 +91,13 @@ $(FLOW)/cts.def $(FLOW)/cts.odb &: \
         $(call stamps,$(FLOW)/place.def $(SDC_FILES) flow/cts.tcl $(COMMON))
 	$(call stage,cts,DB_IN=$(FLOW)/place.odb,cts.tcl)
 
-$(FLOW)/route.def $(FLOW)/route.odb $(FLOW)/final.def $(FLOW)/final.v &: \
+$(FLOW)/route.def $(FLOW)/route.odb &: \
         $(call stamps,$(FLOW)/cts.def $(SDC_FILES) flow/route.tcl $(COMMON))
 	$(call stage,route,DB_IN=$(FLOW)/cts.odb,route.tcl)
+
+$(FLOW)/eco.def $(FLOW)/eco.odb $(FLOW)/final.def $(FLOW)/final.v &: \
+        $(call stamps,$(FLOW)/route.def $(SDC_FILES) flow/eco.tcl $(COMMON))
+	$(call stage,eco,DB_IN=$(FLOW)/route.odb,eco.tcl)
 
 # GDS: the routed DEF with the kit's cell and SRAM layouts, all read in place
 PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -306,7 +311,7 @@ VIEWS         := build/views
 VIEW_WORK     := $(VIEWS)/work
 VIEW_HASHES   := $(VIEWS)/hashes
 LAYOUT_HASHES := $(VIEWS)/layout_hashes
-VIEW_DB       := $(FLOW)/route.odb
+VIEW_DB       := $(FLOW)/eco.odb
 VIEW_CORNERS  := slow fast
 VIEW_MODES    := func func_off shift
 VIEW_SCRIPTS  := flow/views.tcl flow/settings.tcl
@@ -366,10 +371,10 @@ $(VIEWS)/sesia_vec.pins: $(call layout_stamps,final.def) $(call view_stamps,scri
 	@mkdir -p $(VIEWS)
 	$(PYTHON) scripts/pin_order.py --def $(FLOW)/final.def -o $@
 
-$(VIEWS)/sesia_vec.lef: $(call layout_stamps,route.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+$(VIEWS)/sesia_vec.lef: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
 	$(call view_session,abstract,abstract,,$@)
 
-$(VIEW_SPEFS) &: $(call layout_stamps,route.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+$(VIEW_SPEFS) &: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
 	$(call view_session,parasitics,parasitics,,$(VIEW_SPEFS))
 
 # Constraints of each mode with the common files inlined, and the models'
@@ -386,7 +391,7 @@ $(MODEL_SDCS): $(VIEW_WORK)/%_model.sdc: $(call view_stamps,$(SDC_FILES) scripts
 
 # Timing models, one session each
 define view_model
-$(VIEWS)/sesia_vec_$(1)_$(2).lib: $(call layout_stamps,route.odb) \
+$(VIEWS)/sesia_vec_$(1)_$(2).lib: $(call layout_stamps,eco.odb) \
         $(call view_stamps,$(VIEWS)/sesia_vec_$(1).spef $(VIEW_WORK)/$(2)_model.sdc $(VIEW_SCRIPTS))
 	$$(call view_session,$(1)_$(2),model,CORNER=$(1) MODE=$(2) SDC=$(VIEW_WORK)/$(2)_model.sdc,$$@)
 endef

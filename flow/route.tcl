@@ -75,8 +75,6 @@ check_supplies route $old_cells
 
 report_utilization route
 save_stage route
-write_def $results/final.def
-write_verilog -remove_cells $fill_cells $results/final.v
 
 # ============================================================================
 # Timing on extracted wires

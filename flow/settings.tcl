@@ -309,6 +309,12 @@ set route_layer_adjustment {Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 0.05}
 set trial_layer_adjustment $route_layer_adjustment
 set route_critical_nets    0
 
+# The ECO on the routed database repairs hold to the clock tree stage's
+# margin at the ports and registers, on the layout tool's own extraction,
+# which read hold 0.06 ns below sign-off's at the pc_rst_n input (run 6)
+set eco_setup_margin  0.0
+set eco_hold_margin   0.08
+
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
 
