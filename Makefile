@@ -133,7 +133,8 @@ $(FLOW)/congestion.png: $(call stamps,$(FLOW)/groute.def $(FLOW)/congestion.rpt 
 	$(PYTHON) scripts/congestion.py --def $(FLOW)/groute.def --report $(FLOW)/congestion.rpt -o $@
 
 check-floorplan: $(FLOW)/place.def
-	$(PYTHON) scripts/floorplan_check.py --def $(FLOW)/place.def --settings flow/settings.tcl
+	$(PYTHON) scripts/floorplan_check.py --def $(FLOW)/place.def --settings flow/settings.tcl \
+	    --limits signoff/sesia_vec.limits.toml
 
 # Flow of continuous integration: synthesis and every layout stage to the
 # trial global route, then three checks of the placed design, which all run

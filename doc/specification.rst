@@ -534,9 +534,10 @@ nets across a mouth between pin edges and 129 across a row 0 mouth. Of the
 one net that crossed the same mouth up to 11 times, because the buffers of
 synthesis and of design repair that fed a channel's loads stood in the
 center column. The channel trees of section 8.3 take such a net across each
-mouth once. With them, at most 188 nets cross a mouth between pin edges and
-105 a row 0 mouth on the first attempt's outline, and 16 rows (252 usable
-tracks) and 8 rows (126) hold those at 75% and 83%. The row 0 figure counts
+mouth once. With them, at most 205 nets crossed a mouth between pin edges on
+the same outline. Channels of 14 and 15 rows then overflowed, and the frozen
+channels of 16 rows (252 usable tracks) and 8 rows (126) take at most 230
+and 115 nets, 91% of their tracks, without overflow. The row 0 figure counts
 only the nets that leave at the center column, since the channel of row 0
 also trades nets with the band below it.
 
@@ -544,33 +545,32 @@ The band's height stays at 40 rows (section 8.2). At the west edge of the
 center column up to 517 nets cross the band horizontally, the through bus's
 257 among them, and 40 rows offer 630 usable tracks there. A band of 30 rows
 with the side pins at three to every two tracks overflowed there by 328
-tracks, and one of 36 rows left 3 tracks at the east edge of the center
+tracks, and one of 36 rows left 5 tracks at the east edge of the center
 column.
 
-The attempts are listed below, each judged at the global route of the
-routing stage's shares with placed timing; the record of run 7 holds their
+The attempts are listed below, each judged at the trial global route with
+the routing stage's shares and with placed timing, and the last four also at
+the routing stage's own global route. The record of run 7 holds their
 figures.
 
 .. table:: Outline attempts
 
-   ======= ================ ===================== ============= =============== ===========
-   Attempt Band, channels   Die (um)              Channel trees Overflow        Result
-           (rows)
-   ======= ================ ===================== ============= =============== ===========
-   a       40, 17 and 10    2,188.80 x 1,765.26   no            59              overflow at
-                                                                                the mouths
-   b       30, 20 and 10    2,193.60 x 1,761.48   no            328             overflow in
-                                                                                the band
-   c       40, 17 and 10    2,188.80 x 1,765.26   yes           1               mouths at
-                                                                                59% to 70%
-   d       40, 14 and 8     2,241.60 x 1,723.68   yes           180             overflow at
-                                                                                the mouths
-   e       40, 15 and 8     2,226.72 x 1,735.02   yes           1               a corner of
-                                                                                row 0's mouth
-   f1      36, 16 and 8     2,231.52 x 1,731.24   yes           3               overflow in
-                                                                                the band
-   frozen  40, 16 and 8     2,212.32 x 1,746.36   yes           0               routed clean
-   ======= ================ ===================== ============= =============== ===========
+   ======= ================ ===================== ============= ========= ========= ==================
+   Attempt Band, channels   Die (um)              Channel trees Overflow, Overflow, Limited by
+           (rows)                                               trial     routing
+                                                                          stage
+   ======= ================ ===================== ============= ========= ========= ==================
+   a       40, 17 and 10    2,188.80 x 1,765.26   no            59        n/r       the mouths (87%)
+   b       30, 20 and 10    2,193.60 x 1,761.48   no            328       n/r       the band's routing
+   c       40, 17 and 10    2,188.80 x 1,765.26   yes           0         n/r       nothing (77%)
+   d       40, 14 and 8     2,241.60 x 1,723.68   yes           166       183       the mouths (101%)
+   e       40, 15 and 8     2,226.72 x 1,735.02   yes           2         3         the east row 0
+                                                                                    mouth (98%)
+   f1      36, 16 and 8     2,231.52 x 1,731.24   yes           2         5         the band's routing
+   frozen  40, 16 and 8     2,212.32 x 1,746.36   yes           0         0         nothing (91%)
+   ======= ================ ===================== ============= ========= ========= ==================
+
+n/r: not run.
 
 9. Power grid and IR drop
 =========================

@@ -67,9 +67,9 @@ set band_rows     40
 # Every net of a channel leaves through its mouth on Metal3 or Metal5, since
 # no vertical signal layer crosses a macro.  At the routing stage's shares
 # (0.20 on Metal3, 0.05 on Metal5) a channel carries (0.80 + 0.95) / 0.42 =
-# 4.17 nets per um of height.  With the channel trees, at most 188 nets
-# cross a mouth between pin edges and 105 a row 0 mouth, which 16 rows
-# (252 usable tracks) and 8 rows (126) hold at 75% and 83%.
+# 4.17 nets per um of height.  With the channel trees, at most 230 nets
+# cross a mouth between pin edges and 115 a row 0 mouth, 91% of the usable
+# tracks of 16 rows (252) and 8 rows (126); 15 rows overflowed (run 7).
 set channel_rows_south   8
 set channel_rows_shared  16
 set back_gap             $halo
@@ -248,7 +248,7 @@ set layer_adjustment  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 # buffers of synthesis first, give every net with loads in two or more
 # channels a tree too, root each net once at the mouth of each channel that
 # it loads, and put a tie cell next to each tie load.  On the outline of
-# attempt a they cut the nets across the worst mouth from 233 to 188
+# attempt a they cut the nets across the worst mouth from 233 to 205
 # (run 7).
 set tree_min_fanout   64
 set tree_min_channels 2

@@ -5,9 +5,11 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
+import tomllib
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
@@ -164,6 +166,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", required=True, help="locked limits with the outline goals")
     args = parser.parse_args()
 
     check = Check()
@@ -174,7 +177,8 @@ def main():
             "band_chains", "tx_chains", "max_chain_length", "sync_first_pattern", "scan_map", "clamp_pattern",
             "clamp_data_pin", "repeater_pattern", "utilization_target", "utilization_tolerance", "power_net",
             "switched_net", "ground_net", "sram_power_pins", "sram_ground_pins", "sram_master", "clock_gate_pattern",
-            "scan_clamp_pattern", "scan_gate_pattern", "tap_count_north", "tap_count_south"]
+            "scan_clamp_pattern", "scan_gate_pattern", "tap_count_north", "tap_count_south", "site_width", "center_width", "macro_width", "margin_sites",
+            "margin_rows"]
     missing = [name for name in need if name not in settings]
     if missing:
         print("floorplan check cannot run, settings missing: " + " ".join(missing))
@@ -253,6 +257,32 @@ def main():
     row_hits = sum(1 for x, y, n, step in rows for k in keepouts
                    if overlap((x, y, x + n * step, y + um(settings["row_height"])), k))
     check.expect(row_hits == 0, f"{row_hits} rows reach into macro halos")
+
+    # ------------------------------------------------------------------------
+    # Outline against the goals and the settings
+    # ------------------------------------------------------------------------
+    with open(args.limits, "rb") as handle:
+        goals = {goal["figure"]: goal for goal in tomllib.load(handle).get("goal", [])}
+    die_width = (design["die"][2] - design["die"][0]) / units
+    die_height = (design["die"][3] - design["die"][1]) / units
+    print(f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2, "
+          f"aspect {die_width / die_height:.3f}")
+    if check.expect("die_area_um2" in goals and "die_aspect" in goals, "outline goals missing from the limits"):
+        area_goal = goals["die_area_um2"]
+        aspect_goal = goals["die_aspect"]
+        check.expect(die_width * die_height <= float(area_goal["max"]),
+                     f"die area {die_width * die_height:.0f} um2 over the goal of {area_goal['max']} um2")
+        check.expect(float(aspect_goal["min"]) <= die_width / die_height <= float(aspect_goal["max"]),
+                     f"die aspect {die_width / die_height:.3f} outside {aspect_goal['min']} to {aspect_goal['max']}")
+    site = float(settings["site_width"])
+    row = float(settings["row_height"])
+    width = 2 * float(settings["macro_width"]) + 2 * float(settings["halo"]) + float(settings["center_width"])
+    core_width = math.ceil(width / site - 1e-9) * site
+    check.expect(abs((core[2] - core[0]) / units - core_width) < 1e-3,
+                 f"core width {(core[2] - core[0]) / units:.2f} um, settings give {core_width:.2f} um")
+    check.expect(abs((core[0] - design["die"][0]) / units - int(settings["margin_sites"]) * site) < 1e-3 and
+                 abs((core[1] - design["die"][1]) / units - int(settings["margin_rows"]) * row) < 1e-3,
+                 "core to die margins differ from the settings")
 
     # ------------------------------------------------------------------------
     # Utilization as the plan counts it
