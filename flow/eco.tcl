@@ -25,6 +25,9 @@ report_corner_slacks eco_start
 # Repair
 # ============================================================================
 
+# The extraction here is nominal, and sign-off's slow corner takes 1.12 times
+# its capacitance, so design repair keeps a margin below the limits
+
 # Only new and resized cells may move: every placed cell is locked around
 # the legalization and released after it
 proc master_names {} {
@@ -46,6 +49,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

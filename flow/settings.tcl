@@ -315,6 +315,12 @@ set route_critical_nets    0
 set eco_setup_margin  0.0
 set eco_hold_margin   0.08
 
+# Capacitance and slew margins of the ECO's design repair, in percent: two
+# capture register outputs of 274 and 269 fF here read 305 and 301 fF at
+# sign-off's slow corner, over the limit of 300 fF
+set eco_cap_margin    15
+set eco_slew_margin   15
+
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
 
