@@ -98,7 +98,12 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(args.top).copy_tree(top)
-    output.write(args.output)
+
+    # Without header dates the same DEF streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    output.write(args.output, options)
 
     pins = ", ".join(f"{name} {shapes} pins {texts} labels" for name, (shapes, texts) in count_pins(output, output.cell(args.top)).items())
     print(f"stream: {len(abstracts)} cells from GDS, {copied} pin shapes copied to drawing, {pins}")
