@@ -56,10 +56,11 @@ which is characterized at -55 C.
 The parasitics of the views come from the layout tool's own extraction with
 the platform's nominal rules, scaled by 1.12 for the slow corner and 0.88 for
 the fast one. They agree with the sign-off's extraction in total capacitance
-(895.5 against 894.1 pF) but not in resistance, so timing on them differs from
-the sign-off's: fast-corner hold on pc_rst_n reads -0.006 ns there against
-+0.058 ns at sign-off, and slow setup 0.677 ns against 0.748 ns. The timing
-models inherit that difference. The SPEF files use the divider ``|``, because
+(822.1 against 819.0 pF) but not in resistance, so timing on them differs from
+the sign-off's: the worst fast-corner hold reads +0.07 ns there against
++0.091 ns at sign-off, and the worst slow setup 0.65 ns against 0.768 ns
+(run 8). The timing models inherit that difference. Each model is written in
+a session of its own with one corner loaded. The SPEF files use the divider ``|``, because
 the flat instance names contain ``/``. The SDC views still source the sign-off
 command's helper for the mean clock arrival.
 

@@ -167,10 +167,14 @@ Each of these checks was seen to fail on a bad input. ``BAD=1`` runs the
 simulation checks on theirs: a control register without its reset, a scan
 chain with one link cut, one clamp held open, and one stuck bit in one
 macro's model. The floorplan check failed on a macro turned to R0 and a pin
-moved out of the band, the TopMetal2 check on two wide straps moved 3 um
-apart, and the clock check on a clock buffer moved across the die. The cases
+moved out of the band, and on run 6's layout against the outline goals (a
+die of 3,957,264 um2 against 3,864,000 um2). The TopMetal2 check failed on
+two wide straps moved 3 um apart, the grid stage's own tap clearance on
+switched straps starting at 200 um, and the clock check on a clock buffer
+moved across the die. The cases
 of the simulation checks are written by model/gen_sim_cases.py into
 tests/sim_cases/. The clock check holds skew within each register group and
 across the two clk branches to 0.3 ns at the slow corner, and only reports
-the macro clock pins, which the tree clocks up to 0.65 ns early to give the
-read path more of the period.
+the macro clock pins. In run 6 the tree clocked them up to 0.65 ns early;
+in run 8 they lie within the registers' spread (1.645 to 1.698 ns against
+1.589 to 1.721 ns at the slow corner).

@@ -15,6 +15,9 @@ the standard-cell area without fill.
 
 The RTL was frozen at commit 0730546, after run 5. From then on an RTL change
 needs a reason from a report, a review or a failing test, recorded here.
+Runs 7 and 8 changed the outline and the flow, not the RTL. Run 7's slack is
+the placed timing of the frozen outline at the trial global route, with
+ideal clocks.
 
 .. table:: Runs
 
@@ -27,6 +30,8 @@ needs a reason from a report, a review or a failing test, recorded here.
    4   Platform views, channel heights global route   -0.189   -0.338   n/r       1,121    n/r 786,196    r04_channels.rst
    5   Clock trees, routing, GDS       sign-off, FAIL +0.674   0        +0.027    0        0   816,300    r05_first_routed.rst
    6   Port buffers, scan output gates sign-off, PASS +0.748   0        +0.028    0        0   819,818    r06_signoff_pass.rst
+   7   Outline attempts at the goal    global route   +0.270   0        n/r       0        n/r 791,468    r07_outline.rst
+   8   Outline at the goal, ECO stage  sign-off, PASS +0.768   0        +0.091    0        0   813,882    r08_closure.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.

@@ -11,34 +11,36 @@ on the always-on supply.
 
 ![Placed layout](doc/images/layout.png)
 
-The picture shows the placed design of run 6 (runs/runs.rst): the two macro
+The picture shows the placed design of run 8 (Sesia-VEC runs): the two macro
 columns, the center column with the lanes, and the always-on band along the
 south edge.
 
 ## Targets and results
 
-The sign-off command gave SIGNOFF PASS on the routed layout of run 6, in the
-modes func, func_off and shift at the slow and fast corners. One target of
-the specification stays open: the outline (see below). The table gives each
+The sign-off command gave SIGNOFF PASS on the routed layout of run 8, in the
+modes func, func_off and shift at the slow and fast corners, with both goals
+of the outline met and nothing on the pending list. The table gives each
 target with the figure measured and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup, slow corner, extracted | 8.5106 ns period | WNS +0.748 ns, TNS 0 | 6 |
-| txclk and shift setup, slow corner | 6.6667 ns, 40 ns | met (shift +15.7 ns) | 6 |
-| Hold, slow and fast corners, every mode | no negative slack | worst +0.028 ns (func_off, fast) | 6 |
-| Static IR drop at the peak window | 1.6% on each rail | VDD 0.55%, VDD_SW 1.28%, VSS 0.92% | 6 |
-| DRC, LVS, antennas, router checks | none | 0, clean, 0, 0 | 6 |
-| Tone period at the output, peak symbol | at most 19 cycles | 18 | 6 |
-| Tone latency | at most 64 cycles | 57 | 6 |
-| Symbol of 512 tones | at most 14,687 cycles | 9,243 | 6 |
-| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes | 6 |
-| Outline | 52% utilization at about 1.3 to 1 | 49.1% at 1.23 to 1 (open) | 4, 6 |
-| Line and branch coverage | 90%, 90% | 99.0%, 98.0% | 6 |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 80% | 6 |
-| Power at the peak window | | 98.8 mW | 6 |
+| clk setup, slow corner, extracted | 8.5106 ns period | WNS +0.768 ns, TNS 0 | 8 |
+| txclk and shift setup, slow corner | 6.6667 ns, 40 ns | met (shift +15.8 ns) | 8 |
+| Hold, slow and fast corners, every mode | no negative slack | worst +0.091 ns (func, fast) | 8 |
+| Static IR drop at the peak window | 1.6% on each rail | VDD 0.54%, VDD_SW 1.17%, VSS 0.89% | 8 |
+| DRC, LVS, antennas, router checks | none | 0, clean, 0, 0 | 8 |
+| Die area | at most 3,864,000 um2 | 3,863,507 um2 (2,212.32 x 1,746.36 um) | 8 |
+| Aspect ratio, die width over height | 1.2 to 1.4 | 1.267 | 8 |
+| Utilization (cells over core less macros and halos) | 52% at freeze | 51.6% routed | 8 |
+| Tone period at the output, peak symbol | at most 19 cycles | 18 | 8 |
+| Tone latency | at most 64 cycles | 57 | 8 |
+| Symbol of 512 tones | at most 14,687 cycles | 9,243 | 8 |
+| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes | 8 |
+| Line and branch coverage | 90%, 90% | 99.0%, 98.0% | 8 |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 80% | 8 |
+| Power at the peak window | | 97.8 mW | 8 |
 
-The figures come from commit 50f7109 (runs/r06_signoff_pass.rst). The cell
+The figures come from commit 5f703b5 and the record of run 8 in runs/. The cell
 counts at the other lane counts were 40,803 at five, 43,698 at six and 51,860
 at eight, from flat synthesis. Five lanes gave 78 cycles of latency in the
 bench, and six lanes about 65 by the canceller's own measurement plus the
@@ -49,25 +51,32 @@ no legal choice comes near the planned 31,000 cells.
 
 The RTL was frozen at commit 0730546. The routed layout, its GDS and the
 whole sign-off rebuild with `make signoff` from a clean checkout, and the
-project's own checks (floorplan, TopMetal2 spacing, clock skew, scan shift,
-the netlist run with unknown switched outputs and isolation on, netlist BIST)
-pass on the final layout and netlist.
+project's own checks (floorplan with the outline goals, TopMetal2 spacing,
+clock skew, scan shift, the netlist run with unknown switched outputs and
+isolation on, netlist BIST) pass on the final layout and netlist.
 
-The outline is frozen at a die of 2,199.36 x 1,799.28 um (3.957 mm2) and a
-core of 2,179.20 x 1,776.60 um. The trial routes sized the macro channels at
-75.6 um, and a 52% outline at about 1.3 to 1 leaves 179.6 um for the four
-channels against the 264.6 um that they need, so that target stays open in
-signoff/pending.
+The outline was sized again after the RTL freeze to the specification's
+goals, with the RTL unchanged: a band of 40 rows, macro channels of 16 rows
+between pin edges and 8 under row 0, and a center column of 613.20 um. The
+channels shrank from 20 and 10 rows because the trial route now predicts the
+router and because each net now enters a channel once through its mouth
+(channel trees, the record of run 7). An ECO stage repairs the routed
+database to margins on the layout tool's own extraction before sign-off.
 
-Known weaknesses: five mutants survive that no port shows in any legal
-sequence (runs/r03_mutant_survivors.rst), two of them the isolation clamps,
-which the netlist run with unknown switched outputs tests instead. The DRC
-deck's density rules were not run. The hand-off views of `make views` carry
-the layout tool's own parasitics, which read 0.006 ns of hold short on
-pc_rst_n at the fast corner where the sign-off's extraction gives +0.058 ns
-(doc/integration.rst, section 2). The maps of the static drop of each rail
-are in doc/images (ir_VDD.png, ir_VDD_SW.png, ir_VSS.png), and the placement's
-trial congestion map in doc/images/congestion.png.
+Known weaknesses: the worst channel mouths carry 91% of their usable tracks
+(east rows 5/6 and east row 0), and 15-row channels overflowed, so the
+channels have little room for growth. Five mutants survive that no port
+shows in any legal sequence (the record of run 3), two of them the
+isolation clamps, which the netlist run with unknown switched outputs tests
+instead. The DRC deck's density rules were not run, and the TopMetal2 straps
+cover 20% of the switched region against a minimum density of 25% in the
+technology LEF (Sesia-VEC design review, item DR-27), which the chip's fill must
+take. The hand-off views of `make views` carry the layout tool's own
+parasitics, which read the worst fast hold at +0.07 ns where the sign-off's
+extraction gives +0.091 ns (Sesia-VEC integration notes, section 2). The maps of the
+static drop of each rail are in doc/images (ir_VDD.png, ir_VDD_SW.png,
+ir_VSS.png), and the trial route's congestion map, which has no overflow
+left, in doc/images/congestion.png.
 
 ## Using it
 
@@ -92,7 +101,7 @@ and the project's own checks.
 | model/ | Reference model and the generators of tests/cases/ and tests/sim_cases/ |
 | tests/ | Vector cases and the benches of the project's own simulation checks |
 | constraints/, upf/ | Timing constraints of the three modes, power intent |
-| flow/ | Floorplan, grid, scan, placement, clock-tree and routing scripts |
+| flow/ | Floorplan, grid, scan, placement, clock-tree, routing and ECO scripts, and the settings of the outline attempts (variants/) |
 | scripts/ | The project's own checks, pictures and the GDS merge |
 | tools/ | Tool include, synthesis script, simulator settings and equivalence job |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
