@@ -119,11 +119,13 @@ listed below.
                   shift it follows the chain data and clamps the scan registered pc_iso_en holds                        the final netlist)
                   outputs of chains 0 to 17
    DR-18 high     The kept outline still overflowed the placement's   The routing stage's global route uses its own     Run 6 (sign-off routing and DRC clean). The
-                  trial route (1,121 tracks) and misses 52% at about  layer shares and has no overflow, and detailed    outline target stays in the pending list
-                  1.3 to 1                                            routing and DRC are clean. The outline target
-                                                                      cannot be met with routable channels. A 2:1 read
-                                                                      mux per macro pair would halve the channel nets,
-                                                                      but still not fit 52% at 1.3, and was not built
+                  trial route (1,121 tracks) and misses 52% at about  layer shares and has no overflow, and detailed    outline at the goals signed off in run 8
+                  1.3 to 1                                            routing and DRC are clean. The trial route now
+                                                                      holds back the same shares, and channel trees
+                                                                      take each net across a mouth once, so the
+                                                                      outline was later sized to the 52% goals
+                                                                      (DR-21). A 2:1 read mux per macro pair was not
+                                                                      built
    DR-19 medium   If rst_n cleared the registered pc_iso_en to 0, the The registered copies reset to isolation on,      check-iso (netlist with every switched
                   clamps would open after reset and pass unknown      clock off and canceller in reset                  output unknown)
                   switched outputs into the band
