@@ -18,7 +18,7 @@ foreach {layer share} $route_layer_adjustment {
 # Timing of the routed layout
 # ============================================================================
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_corner_slacks eco_start
 
 # ============================================================================
@@ -122,7 +122,7 @@ write_verilog -remove_cells $fill_cells $results/final.v
 # Timing on extracted wires
 # ============================================================================
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_corner_slacks eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}

@@ -156,3 +156,11 @@ proc report_clock_cells {stage} {
         }
     }
 }
+
+# Extraction with the technology LEF's cut resistances
+proc extract_routed {} {
+    foreach {layer ohms} $::cut_resistances {
+        [$::tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}

@@ -81,7 +81,7 @@ save_stage route
 # ============================================================================
 
 # After the DEF is written: extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_corner_slacks route
 report_clock_branches route
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -21,6 +21,9 @@ set sram_lef     $platform/lef/$sram_master.lef
 set slow_libs    [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set typ_libs     [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
 set fast_libs    [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
@@ -33,6 +36,11 @@ set row_height   3.78
 
 # Correlated wire values of the kit's open flow platform
 set rc_script    $platform/setRC.tcl
+
+# Cut resistances of the technology LEF in ohms.  The platform's wire values
+# put a tenth of them into the database for the placement estimates, so
+# every extraction sets them again first, as the sign-off's extraction does.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Cells kept out of repair and placement
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
