@@ -308,12 +308,12 @@ signoff:
 # none of them starts a layout stage, so the layout is built first (make
 # final).  Layout files are hashed where they lie, without a rule that could
 # remake them; other inputs are stamped as the stages' are.
-VIEWS         := build/views
+VIEWS         ?= build/views
 VIEW_WORK     := $(VIEWS)/work
 VIEW_HASHES   := $(VIEWS)/hashes
 LAYOUT_HASHES := $(VIEWS)/layout_hashes
 VIEW_DB       := $(FLOW)/eco.odb
-VIEW_CORNERS  := slow fast
+VIEW_CORNERS  := slow typ fast
 VIEW_MODES    := func func_off shift
 VIEW_SCRIPTS  := flow/views.tcl flow/settings.tcl
 
@@ -321,7 +321,9 @@ VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(V
 VIEW_SPEFS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sesia_vec_$(corner).spef)
 VIEW_SDCS   := $(foreach mode,$(VIEW_MODES),$(VIEWS)/sesia_vec_$(mode).sdc)
 MODEL_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/$(mode)_model.sdc)
-VIEW_FILES  := $(addprefix $(VIEWS)/sesia_vec,.gds .lef .v .upf .pins) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
+VIEW_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/arrivals_$(corner)_$(mode).txt))
+VIEW_NETLISTS := $(VIEWS)/sesia_vec.v $(VIEWS)/sesia_vec_supplies.v
+VIEW_FILES  := $(addprefix $(VIEWS)/sesia_vec,.gds .lef .upf .pins) $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
 
 .PHONY: views check-views
 
@@ -360,13 +362,12 @@ $(VIEWS)/sesia_vec.gds: $(call layout_stamps,sesia_vec.gds)
 	@mkdir -p $(VIEWS)
 	cp $(FLOW)/sesia_vec.gds $@
 
-$(VIEWS)/sesia_vec.v: $(call layout_stamps,final.v)
-	@mkdir -p $(VIEWS)
-	cp $(FLOW)/final.v $@
+$(VIEW_NETLISTS) &: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+	$(call view_session,netlist,netlist,,$(VIEW_NETLISTS))
 
-$(VIEWS)/sesia_vec.upf: $(call view_stamps,upf/sesia_vec.upf)
+$(VIEWS)/sesia_vec.upf: $(call layout_stamps,final.def) $(call view_stamps,upf/sesia_vec.upf scripts/handoff_upf.py)
 	@mkdir -p $(VIEWS)
-	cp upf/sesia_vec.upf $@
+	$(PYTHON) scripts/handoff_upf.py --upf upf/sesia_vec.upf --def $(FLOW)/final.def -o $@
 
 $(VIEWS)/sesia_vec.pins: $(call layout_stamps,final.def) $(call view_stamps,scripts/pin_order.py)
 	@mkdir -p $(VIEWS)
@@ -378,11 +379,22 @@ $(VIEWS)/sesia_vec.lef: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_
 $(VIEW_SPEFS) &: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
 	$(call view_session,parasitics,parasitics,,$(VIEW_SPEFS))
 
-# Constraints of each mode with the common files inlined, and the models'
-# copy without drivers
-$(VIEW_SDCS): $(VIEWS)/sesia_vec_%.sdc: $(call view_stamps,$(SDC_FILES) scripts/standalone_sdc.py)
+# Mean clock arrivals of each corner and mode, one session each
+define view_arrival
+$(VIEW_WORK)/arrivals_$(1)_$(2).txt: $(call layout_stamps,eco.odb) \
+        $(call view_stamps,$(VIEWS)/sesia_vec_$(1).spef $(SDC_FILES) $(VIEW_SCRIPTS))
+	$$(call view_session,arrivals_$(1)_$(2),arrivals,CORNER=$(1) MODE=$(2) SDC=constraints/$(2).sdc,$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_arrival,$(corner),$(mode)))))
+
+# Constraints of each mode with the common files inlined and the mean
+# arrivals written out, and the models' copy without drivers
+.SECONDEXPANSION:
+$(VIEW_SDCS): $(VIEWS)/sesia_vec_%.sdc: $(call view_stamps,$(SDC_FILES) scripts/standalone_sdc.py) \
+        $$(foreach corner,$$(VIEW_CORNERS),$$(VIEW_WORK)/arrivals_$$(corner)_$$*.txt)
 	@mkdir -p $(VIEWS)
 	$(PYTHON) scripts/standalone_sdc.py constraints/$*.sdc -o $@ \
+	    --arrivals $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/arrivals_$(corner)_$*.txt) \
 	    --description "constraints of mode $*, generated from constraints/$*.sdc"
 
 $(MODEL_SDCS): $(VIEW_WORK)/%_model.sdc: $(call view_stamps,$(SDC_FILES) scripts/standalone_sdc.py)
@@ -398,15 +410,34 @@ $(VIEWS)/sesia_vec_$(1)_$(2).lib: $(call layout_stamps,eco.odb) \
 endef
 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_model,$(corner),$(mode)))))
 
-# Each model and the abstract read back in OpenROAD, one session a file
+# Read-back checks of the views: each model and the abstract read in
+# OpenROAD, the abstract's pins against the routed layout and the GDS, each
+# model's port timing against the routed layout's in its corner and mode,
+# the power intent against the layout's regions and supplies, and the
+# netlist against the RTL by equivalence with scan held off.  Every check
+# runs, and the target fails if any failed.
 check-views: views
-	@failed=0; \
+	@set -o pipefail; failed=0; \
 	for file in $(VIEWS)/sesia_vec.lef $(VIEW_MODELS); do \
 	    log=$(VIEW_WORK)/$$(basename $$file).check; \
 	    if VIEW_FILE=$$file $(OPENROAD) -no_splash -no_init -exit scripts/check_views.tcl > $$log 2>&1 \
 	            && grep -q '^PASS' $$log; then :; else failed=$$((failed + 1)); fi; \
 	    grep -E '^(PASS|FAIL|  )|\[(WARNING|ERROR)|^Error' $$log || echo "FAIL $$file: no verdict, see $$log"; \
 	done; \
+	$(PYTHON) scripts/check_lef_pins.py --lef $(VIEWS)/sesia_vec.lef --def $(FLOW)/final.def \
+	    --gds $(VIEWS)/sesia_vec.gds || failed=$$((failed + 1)); \
+	for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	        PNR=$(PNR) $(PYTHON) scripts/check_lib_arcs.py --corner $$corner --mode $$mode \
+	            --lib $(VIEWS)/sesia_vec_$${corner}_$$mode.lib --spef $(VIEWS)/sesia_vec_$$corner.spef \
+	            --work $(VIEW_WORK)/arcs_$${corner}_$$mode | tail -1 || failed=$$((failed + 1)); \
+	    done; \
+	done; \
+	$(PYTHON) scripts/check_upf_regions.py --upf $(VIEWS)/sesia_vec.upf --def $(FLOW)/final.def \
+	    --settings flow/settings.tcl | tail -1 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(VIEWS)/sesia_vec.v > $(VIEW_WORK)/equivalence.log 2>&1 \
+	    && echo "PASS netlist view equal to the RTL (log $(VIEW_WORK)/equivalence.log)" \
+	    || { echo "FAIL netlist view against the RTL, see $(VIEW_WORK)/equivalence.log"; failed=$$((failed + 1)); }; \
 	echo "check-views: $$failed failed"; test $$failed -eq 0
 
 # ============================================================================

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl - insertion delay and skew of the clock branches
+# clock_report.tcl - insertion delay, skew and slew of the clock branches
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
@@ -20,6 +20,11 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set limit_corner       slow
 set group_skew_limit   0.3
 set branch_skew_limit  0.3
+
+# The sign-off holds clock pin slews to 150 ps at the typical corner; this
+# check holds the clock pins of registers and macros to the same at the slow
+# and fast corners, and reports the slews inside the trees.
+set clock_slew_limit   0.150
 set notes {}
 foreach {variable name} {group_skew_limit CLOCK_SKEW_LIMIT branch_skew_limit CLOCK_BRANCH_LIMIT} {
     if {![info exists ::env($name)]} {
@@ -61,6 +66,9 @@ source $rc_script
 set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
     set parasitics "extracted"
+    foreach {layer ohms} $cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file join $::env(WORK) [file rootname [file tail $::env(DEF)]].spef]
@@ -265,6 +273,65 @@ foreach corner {slow fast} {
             lappend failures [format "clk branches: skew %.3f ns at %s over %.3f ns" $skew $corner $branch_skew_limit]
         }
     }
+}
+
+# ============================================================================
+# Slews
+# ============================================================================
+
+# Slew at every pin of the clock trees: the clock pins of registers and
+# macros are held to the limit, and the buffers' and the clock gate's pins
+# are reported
+proc worst_slew {pin corner} {
+    with_output_to_variable text [list report_slews -scene $corner -digits 4 $pin]
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
+}
+
+set sink_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set sink_pins [get_full_name $pin] 1
+}
+set tree_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach pin [sta::net_pins [sta::find_net [$net getName]]] {
+        if {![$pin is_top_level_port]} {
+            lappend tree_pins $pin
+        }
+    }
+}
+puts ""
+puts [format "%-6s %-9s %5s %8s %8s  %s" corner pins count "max ps" "limit ps" "worst pin"]
+foreach corner {slow fast} {
+    set worst [dict create sinks {0.0 ""} tree {0.0 ""}]
+    foreach pin $tree_pins {
+        set name [get_full_name $pin]
+        set kind [expr {[dict exists $sink_pins $name] ? "sinks" : "tree"}]
+        set slew [worst_slew $pin $corner]
+        if {$slew eq ""} {
+            lappend failures "no slew at $name at $corner"
+            continue
+        }
+        if {$slew > [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $slew $name]
+        }
+    }
+    foreach kind {sinks tree} {
+        lassign [dict get $worst $kind] slew name
+        set count [llength [lmap pin $tree_pins {expr {[dict exists $sink_pins [get_full_name $pin]] == ($kind eq "sinks") ? 1 : [continue]}}]]
+        puts [format "%-6s %-9s %5d %8.1f %8s  %s" $corner $kind $count [expr {1000 * $slew}] \
+            [expr {$kind eq "sinks" ? [format %.1f [expr {1000 * $clock_slew_limit}]] : "-"}] $name]
+        if {$kind eq "sinks" && $slew > $clock_slew_limit} {
+            lappend failures [format "clock pin slew %.1f ps at %s on %s over %.1f ps" \
+                [expr {1000 * $slew}] $corner $name [expr {1000 * $clock_slew_limit}]]
+        }
+    }
+}
+if {[llength $tree_pins] == 0} {
+    lappend failures "no clock tree nets found"
 }
 
 foreach failure $failures {
