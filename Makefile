@@ -300,6 +300,18 @@ signoff:
 	done; \
 	echo "signoff: $$failed of 5 steps failed"; test $$failed -eq 0
 
+# The release: the whole sign-off with the project's own checks, the hand-off
+# views with their read-back checks, and the sign-off command's release bars
+RELEASE_DIR ?= build/signoff/release
+
+.PHONY: release
+release:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-views || failed=$$((failed + 1)); \
+	signoff run signoff/sesia_vec.toml --release -j 8 --out $(RELEASE_DIR) || failed=$$((failed + 1)); \
+	echo "release: $$failed of 3 steps failed"; test $$failed -eq 0
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
