@@ -176,7 +176,35 @@ listed below.
                   over 200 um windows                                 layer's density
    ===== ======== =================================================== ================================================= ===========================================
 
-6. Consequences
+6. Hand-off
+===========
+
+Writing the integration notes and the read-back checks of the hand-off views
+found the faults below in the views and the documents.
+
+.. table:: Hand-off faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-28 medium   scan_mode opens the clamps whatever pc_iso_en is,   None in the frozen RTL. The integration notes     Not covered: an integration rule
+                  so scan_mode high while VDD_SW is off passes the    require scan_mode low whenever VDD_SW is off
+                  outputs of an unpowered domain into the band
+   DR-29 low      The interface said isolation clears bist_done and   The interface says what the RTL does, and gives   Netlist BIST check (10,245 cycles)
+                  bist_fail; the RTL only reads them as 0 while it    the run's length of 10,245 cycles
+                  is on
+   DR-30 medium   The models' setup arcs of rst_n and tx_rst_n took   The views add the arrival back into those arcs    check-views (model arcs), which failed on
+                  the capture clock's arrival off a constraint that                                                     the earlier models
+                  has none, 1.44 and 0.76 ns optimistic at slow
+   DR-31 medium   The hand-off UPF named only u_canceller, which is   The views' UPF lists the switched region's cells  check-views (power intent), which failed
+                  no instance of the flat netlist, and left 4,368                                                       on the RTL's UPF
+                  layout cells on VDD_SW out of its domain
+   DR-32 medium   The views' parasitics scaled resistance with        The views take the sign-off's rules, cut          Port slacks within 28 ps of the sign-off's
+                  capacitance and took a tenth of the LEF's via       resistances and capacitance-only scaling, and     (integration notes, section 2.1)
+                  resistances, 3.6 times below the sign-off's total   the flow's extraction the LEF's cut resistances
+   ===== ======== =================================================== ================================================= ===========================================
+
+7. Consequences
 ===============
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

@@ -21,12 +21,10 @@ the design in Sesia-VEC implementation specification.
 2. Hand-off views
 =================
 
-The hand-off views are built by ``make views`` from the routed layout, after
-``make final``, and written under build/views/. ``make check-views`` reads the
-LEF and each Liberty model back. They are listed below. Liberty models exist for
-each corner and mode. The slow corner is 1.08 V and 125 C. The fast corner is
-1.32 V and -40 C for the standard cells, with the SRAM macros' fast model,
-which is characterized at -55 C.
+The views are built by ``make views`` from the routed database of the ECO
+stage, after ``make final``, and written under build/views/. ``make
+check-views`` reads each of them back (section 2.2), and ``make release`` runs
+both after the whole sign-off. The views are listed below.
 
 .. table:: Hand-off views in build/views/
 
@@ -34,39 +32,111 @@ which is characterized at -55 C.
    File                           Content
    ============================== ===============================================
    sesia_vec.gds                  Layout, with the kit's cells and macros merged
-   sesia_vec.lef                  Abstract with pins, supply pins and
-                                  obstructions
-   sesia_vec_slow_func.lib        Timing model, slow corner, mode func
-   sesia_vec_slow_func_off.lib    Timing model, slow corner, mode func_off
-   sesia_vec_slow_shift.lib       Timing model, slow corner, mode shift
-   sesia_vec_fast_func.lib        Timing model, fast corner, mode func
-   sesia_vec_fast_func_off.lib    Timing model, fast corner, mode func_off
-   sesia_vec_fast_shift.lib       Timing model, fast corner, mode shift
-   sesia_vec.v                    Routed netlist with the scan chains stitched
-   sesia_vec_slow.spef            Parasitics, slow corner, maximum RC
-   sesia_vec_fast.spef            Parasitics, fast corner, minimum RC
-   sesia_vec_func.sdc             Block constraints, mode func
-   sesia_vec_func_off.sdc         Block constraints, mode func_off
-   sesia_vec_shift.sdc            Block constraints, mode shift
-   sesia_vec.upf                  Power intent of both domains and the clamps
-   sesia_vec.pins                 Copy of the pin order written by the
-                                  floorplan stage
+   sesia_vec.lef                  Abstract with the size, every pin with its
+                                  layer and position, the supply pins at the
+                                  TopMetal2 taps and obstructions by layer
+   sesia_vec.v                    Routed netlist without fill, with the scan
+                                  chains stitched
+   sesia_vec_supplies.v           The same with the supply ports VDD, VDD_SW and
+                                  VSS and every cell's supply pins
+   sesia_vec_CORNER.spef          Parasitics at the slow, typical and fast
+                                  corners
+   sesia_vec_CORNER_MODE.lib      Timing models for func, func_off and shift at
+                                  the slow, typical and fast corners
+   sesia_vec_MODE.sdc             Stand-alone constraints of func, func_off and
+                                  shift
+   sesia_vec.upf                  Power intent of the routed netlist
+   sesia_vec.pins                 Every port with its edge, layer and position,
+                                  in order along each edge
    ============================== ===============================================
 
-The parasitics of the views come from the layout tool's own extraction with
-the platform's nominal rules, scaled by 1.12 for the slow corner and 0.88 for
-the fast one. They agree with the sign-off's extraction in total capacitance
-(822.1 against 819.0 pF) but not in resistance, so timing on them differs from
-the sign-off's: the worst fast-corner hold reads +0.07 ns there against
-+0.091 ns at sign-off, and the worst slow setup 0.65 ns against 0.768 ns
-(run 8). The timing models inherit that difference. Each model is written in
-a session of its own with one corner loaded. The SPEF files use the divider ``|``, because
-the flat instance names contain ``/``. The SDC views still source the sign-off
-command's helper for the mean clock arrival.
+The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
+the fast corner 1.32 V and -40 C for the standard cells, with the SRAM
+macros' fast model, which is characterized at -55 C. The modes are defined in
+Sesia-VEC implementation specification, section 6. func_off is the mode with
+the canceller isolated and its clock stopped, in which the through bus and
+the bypass keep running.
 
-The modes are defined in Sesia-VEC implementation specification, section 6.
-func_off is the mode with the canceller isolated and its clock stopped, in
-which the through bus and the bypass keep running.
+2.1 Sources and limits
+----------------------
+
+What each view was made from and its known limits are listed below.
+
+.. table:: Views, sources and limits
+
+   ============= ======================================== ==================================================
+   View          Made from                                Known limits
+   ============= ======================================== ==================================================
+   Layout        The final layout's GDS with the kit's    The DRC deck's density rules were not run, and the
+                 standard-cell and SRAM layouts merged    TopMetal2 straps cover 20% of the switched region
+                                                          against the minimum density of 25% over 200 um
+                                                          windows in the technology LEF. The insides of the
+                                                          SRAM macros are black boxes to the DRC and LVS
+                                                          decks
+   Abstract      The layout tool's abstract of the ECO    The platform's technology LEF has no TopMetal2
+                 database, with every layer that the      wide-line spacing table, so rule TM2.bR is not in
+                 block uses blocked over the whole die    the abstract's rules and the chip must keep it
+                                                          itself (section 3)
+   Netlists      The ECO database, without fill           The netlist is flat: the canceller is no instance
+                                                          of it, so the power intent lists its cells
+   Parasitics    The layout tool's extraction with the    On the port paths of mode func, slacks on these
+                 sign-off's rules file and the technology parasitics differ from slacks on the sign-off's
+                 LEF's cut resistances, its capacitance   by at most 28 ps at the slow corner and 27 ps at
+                 scaled by 1.12, 1.0 and 0.88 for the     the fast one. Total capacitance is 822.1 pF
+                 slow, typical and fast corners, as the   against the sign-off's 819.0 pF. The divider is the
+                 sign-off scales its own                  bar
+   Timing models The layout tool's timing model writer,   The setup arcs of rst_n and tx_rst_n get back the
+                 one session per corner and mode, on the  capture clock's early arrival at the synchronizer,
+                 views' parasitics and the constraints    since the constraints bound these pins by a delay
+                 without drivers                          without clock latency; they then lie within 30 ps
+                                                          of the block's own timing. The clock-to-output
+                                                          arcs carry no derate, while the setup and hold
+                                                          arcs hold the block's derated clock tree, so the
+                                                          chip must apply the block's 5% cell derate to this
+                                                          cell. No power data
+   Constraints   The mode's constraints with the common   The port budgets count from the mean clock arrival
+                 files inlined, and the mean clock        at the registers as a number for each corner. The
+                 arrival of each corner measured on the   block's own constraints count from the register
+                 views' parasitics                        nearest that mean, whose arrival can lie up to
+                                                          0.1 ns from it at the slow corner. Set
+                                                          sesia_vec_corner to slow, typ or fast before
+                                                          reading a file; it is slow otherwise
+   Power intent  The block's UPF, with the switched       Its supply commands are read only by readers that
+                 domain's elements replaced by the 42,356 know them. VDD_SW has no power switch and comes
+                 cells that the layout places in the      from a board regulator
+                 switched region, macros included
+   Pin order     The final DEF                            None known
+   ============= ======================================== ==================================================
+
+2.2 Read-back checks
+--------------------
+
+``make check-views`` runs the checks below on the views and the routed
+layout. Each was seen to fail on a bad input, which the table names.
+
+.. table:: Read-back checks of the views
+
+   ============== ================================================== ===========================================
+   Check          What it compares                                   Bad input seen to fail
+   ============== ================================================== ===========================================
+   Read-back      Each model and the abstract read in OpenROAD, with A model or abstract that does not read
+                  the models' ports and arcs counted by interface
+   LEF pins       The abstract's size, pins, layers and positions    One pin moved by one track and one renamed,
+                  against the routed DEF, each pin shape and its     the Metal5 obstruction removed, one GDS
+                  label in the GDS, and an obstruction on every      label deleted
+                  layer used, Metal5 over every macro
+   Model arcs     Each model's port slacks in a top of its own,      A model with pc_rst_n's hold arc moved by
+                  against the routed layout's flat timing in the     0.1 ns, and one with a clock-to-output arc
+                  same corner and mode, to 20 ps or 2% of the path   moved by 0.1 ns; the models before the
+                  (50 ps on rst_n and tx_rst_n), pc_rst_n hold       reset arcs were mended
+                  included
+   Power intent   Every cell's domain against the layout's regions,  The RTL's UPF on the routed netlist, a
+                  every supply pin against its domain's nets, the    domain given the wrong supply, a clamp on
+                  clamps in the always-on domain on VDD              the switched supply
+   Netlist        The netlist against the RTL by equivalence, with   The netlist with one AND gate of the band
+                  scan_en and scan_mode held at 0 and the scan       turned into an OR gate
+                  outputs left out
+   ============== ================================================== ===========================================
 
 3. Supplies
 ===========
@@ -91,21 +161,224 @@ The chip's TopMetal2 connections to the taps must keep 5 um from any TopMetal2
 line of the block where one of them is wider than 5 um and they run side by
 side for over 50 um (rule TM2.bR).
 
-4. Power sequence
+Supply enters on TopMetal2 through 14 taps on the north and south die edges.
+Every tap is 20.00 um wide along the edge and 21.34 um deep, from the die edge
+to 10 um inside the core. The taps are listed below, with their centres in um
+from the lower left corner of the die (2,212.32 x 1,746.36 um).
+
+.. table:: Supply taps on TopMetal2
+
+   ====== ===== ============= ============= =============
+   Net    Edge  Centre x (um) Centre y (um) Size (um)
+   ====== ===== ============= ============= =============
+   VDD    South 256.88        10.67         20.00 x 21.34
+   VDD    South 861.68        10.67         20.00 x 21.34
+   VDD    South 1,390.88      10.67         20.00 x 21.34
+   VDD    South 1,920.08      10.67         20.00 x 21.34
+   VSS    South 342.48        10.67         20.00 x 21.34
+   VSS    South 1,098.48      10.67         20.00 x 21.34
+   VSS    South 1,854.48      10.67         20.00 x 21.34
+   VDD_SW North 256.88        1,735.69      20.00 x 21.34
+   VDD_SW North 861.68        1,735.69      20.00 x 21.34
+   VDD_SW North 1,390.88      1,735.69      20.00 x 21.34
+   VDD_SW North 1,920.08      1,735.69      20.00 x 21.34
+   VSS    North 342.48        1,735.69      20.00 x 21.34
+   VSS    North 1,098.48      1,735.69      20.00 x 21.34
+   VSS    North 1,854.48      1,735.69      20.00 x 21.34
+   ====== ===== ============= ============= =============
+
+4. IR drop share
+================
+
+The specification's static IR limit is 1.6% on each rail at the peak workload
+power. Static drop scales with current, so this is 2% (24 mV of 1.2 V) at 1.25
+times that power. The drop is taken from the taps with the taps held at the
+supply, so it covers the block alone. Run 9 measured the drops below at the
+peak power of 97.8 mW, and the table scales them to 1.25 times that power. The
+last column is what remains for the chip's grid from the pads to the taps if
+the chip holds each rail to the same 2% at 1.25 times the block's peak power.
+
+.. table:: IR drop share by rail
+
+   ====== ============ =================== =============== =======================
+   Rail   Drop at peak Drop at 1.25 x peak Share of the 2% Left to the chip's grid
+   ====== ============ =================== =============== =======================
+   VDD    0.54%        0.675% (8.10 mV)    34%             1.325% (15.90 mV)
+   VDD_SW 1.17%        1.4625% (17.55 mV)  73%             0.5375% (6.45 mV)
+   VSS    0.89%        1.1125% (13.35 mV)  56%             0.8875% (10.65 mV)
+   ====== ============ =================== =============== =======================
+
+VSS carries the current of both domains. VDD_SW leaves the chip's grid the
+least, 6.45 mV from the pads to the four north taps.
+
+5. Power sequence
 =================
 
-The power sequencer drives pc_iso_en, pc_clk_en and pc_rst_n on clk, and the
-sequences are specified in Sesia-VEC block interface, section 6.3. VDD_SW may
-be removed only after pc_rst_n is asserted, and pc_clk_en must be high
-whenever pc_iso_en is low. The host reloads the coefficients after each
-power-up, BIST run and rst_n before it sets cancel_en. VDD stays on whenever
-the chip runs, because the link and the through bus depend on it.
+The power sequencer drives pc_iso_en, pc_clk_en and pc_rst_n synchronously to
+clk, which runs through both sequences, and VDD stays on. Each pin is
+registered once in u_power_ctrl before it acts (pc_iso_q, pc_clk_en_q and
+pc_rst_q). pc_rst_n then passes a second register (canceller_rst_q) before it
+reaches the canceller, whose control registers all have asynchronous resets.
+The clamps and the clock gate u_clock_gate are in the always-on band. The
+steps follow the order of Sesia-VEC block interface, section 6.3. In the
+tables a letter names the rising clk edge that first samples the new pin
+level, and the earliest point is counted in those edges.
 
-5. Clocks and port budgets
+The power-down sequence is listed below.
+
+.. table:: Power-down sequence
+
+   ==== ================================== ================ ==========================================
+   Step Action                             Earliest         Result in the block
+   ==== ================================== ================ ==========================================
+   1    The host writes CTRL with          Any time         Tones behind the write take the bypass
+        cancel_en 0 and waits for the                       once the canceller's tones have left
+        canceller path to drain
+   2    pc_iso_en rises, sampled at edge A After step 1     After edge A the clamps hold every
+                                                            canceller output at 0, ready and cancel_en
+                                                            clear and flag store_lost sets
+   3    pc_clk_en falls, sampled at edge B Edge A           The canceller's last clock edge is B
+   4    pc_rst_n falls, sampled at edge C  Edge B           The canceller's reset is asserted from
+                                                            edge C + 1
+   5    The board removes VDD_SW           After edge C + 1 The clamps and the reset hold, and the
+                                                            canceller's state is lost
+   ==== ================================== ================ ==========================================
+
+The power-up sequence is listed below.
+
+.. table:: Power-up sequence
+
+   ==== ================================== ================ ==========================================
+   Step Action                             Earliest         Result in the block
+   ==== ================================== ================ ==========================================
+   1    The board restores VDD_SW, with    Any time         The canceller stays isolated and in reset
+        pc_iso_en high and pc_clk_en and                    while its supply rises
+        pc_rst_n low
+   2    pc_clk_en rises, sampled at edge D Once VDD_SW has  The gated clock runs from edge D + 1
+                                           settled
+   3    pc_rst_n rises, sampled at edge E  Edge D + 4       The canceller leaves reset at edge E + 1
+   4    pc_iso_en falls, sampled at edge F Edge E           After edge F the clamps are open and ready
+                                                            is set
+   5    The host writes all 28,672         Words taken from Tones behind the CTRL write use the
+        coefficient terms (512 tones of 56 edge F on        canceller
+        terms), then CTRL with cancel_en 1
+   ==== ================================== ================ ==========================================
+
+The RTL needs no wait in step 1 of the power-down. Tones still on the
+canceller path at edge A are completed on the output with zero beats and
+counted (counter zero_completed), so the wait only keeps their results. The
+host can tell that the path has drained when a STATUS word sent behind the
+CTRL write leaves the output, since it leaves after every tone ahead of it.
+
+Steps 2 to 4 of the power-down may share one edge. pc_clk_en must be high
+whenever pc_iso_en is low, because the band would otherwise read the held
+outputs of a stopped canceller as live. VDD_SW is removed only once the
+canceller's reset is asserted, so that the reset already holds when VDD_SW
+returns.
+
+In step 3 of the power-up the RTL alone would accept edge D, because the
+canceller's registers are reset asynchronously and need no clock edge. The 4
+cycles with pc_clk_en high of Sesia-VEC block interface, section 6.3, are the
+requirement. In step 4 the RTL accepts the same edge as step 3, because the
+canceller's admission, write room and idle outputs are low in reset and the
+band waits for them.
+
+While rst_n is asserted, and until the first clk edge after its synchronized
+release, u_power_ctrl reads isolation on, clock off and canceller in reset.
+A sequencer that leaves its own reset with the canceller on must therefore
+have VDD_SW settled before rst_n is released. scan_mode opens the clamps
+whatever pc_iso_en is, so scan_mode must stay low while VDD_SW is off.
+
+6. Resets
+=========
+
+The block has three resets. rst_n and tx_rst_n each pass a two-stage
+synchronizer (reset_sync), which asserts asynchronously and releases on the
+second rising edge of its clock. pc_rst_n has no synchronizer and is timed as
+a clk input. The resets are listed below with the minimum lengths of Sesia-VEC
+block interface, section 7.
+
+.. table:: Resets
+
+   ======== ===== =============== ============== =============== ============================
+   Reset    Clock Path into the   Asserted       Minimum low     Clears
+                  block                          time
+   ======== ===== =============== ============== =============== ============================
+   rst_n    clk   u_rst_sync, 2   Asynchronously 4 clk cycles    All clk logic of both
+                  stages                         (34.0 ns)       domains and the validity of
+                                                                 the coefficient store
+   tx_rst_n txclk u_tx_rst_sync,  Asynchronously 4 txclk cycles  The through bus
+                  2 stages                       (26.7 ns)
+   pc_rst_n clk   pc_rst_q, then  Synchronously  4 clk edges     The canceller only
+                  canceller_rst_q to clk         that sample it
+                                                 low
+   ======== ===== =============== ============== =============== ============================
+
+After rst_n rises, sym_in_ready rises at the third or fourth rising clk edge,
+after the two synchronizer stages and the input port's ready register. After
+tx_rst_n rises, tb_in is first sampled at the third or fourth rising txclk
+edge. When pc_rst_n is first sampled high at edge E, the canceller leaves reset
+at edge E + 1, and a word taken at edge E is already judged with the canceller
+out of reset.
+
+rst_n and tx_rst_n are independent, since rst_n does not touch the through bus
+and tx_rst_n touches nothing on clk, so they may be asserted and released in
+any order. Both can be asserted with their clocks stopped, because every
+register that they clear has an asynchronous reset. The release is taken on
+the clock, so VDD must be up and the clock running for the block to leave
+reset. pc_rst_n acts only after rst_n has been released, and during rst_n the
+canceller is held in reset through canceller_rst_q. Relative to pc_clk_en and
+VDD_SW, pc_rst_n follows the power sequence of section 5. scan_mode holds
+every internal reset inactive, the synchronizers included.
+
+The constraints bound the path from rst_n to its synchronizer to one clk
+period and the path from tx_rst_n to one txclk period, with no hold check
+against either pin.
+
+7. Clocks and port budgets
 ==========================
 
-clk (117.5 MHz) and txclk (150 MHz) enter on the south edge and are
-asynchronous to each other. In scan shift both run at 25 MHz. A budget is the
+clk and txclk enter on the south edge. They are asynchronous, and no path runs
+between them, so no clock group is set. The constraints define both clocks
+without a waveform, which is a 50% duty cycle with the rising edge at time 0.
+The slow timing models require pulses of at least 0.74 ns on clk and 0.41 ns
+on txclk, at the largest clock transition of their tables. The clocks at the
+pins are listed below.
+
+.. table:: Clocks at the pins
+
+   ===== ===================== ============== ========================== ================
+   Clock func and func_off     shift          Setup uncertainty          Hold uncertainty
+   ===== ===================== ============== ========================== ================
+   clk   117.5 MHz (8.5106 ns) 25 MHz (40 ns) 0.2553 ns, 1.2 ns in shift 0.05 ns
+   txclk 150 MHz (6.6667 ns)   25 MHz (40 ns) 0.2 ns, 1.2 ns in shift    0.05 ns
+   ===== ===================== ============== ========================== ================
+
+Cell and net delays carry derates of 5% early and late. The timing models are
+written without a driver on the inputs, so the chip's clock driver and its
+wire add to the insertion delays below. These come from the final layout of
+run 9 with extracted parasitics, in mode func, from each clock pin to the clock
+pins of the sinks.
+
+.. table:: Clock insertion delay and skew (run 9)
+
+   ===== =================== ===== ====================== ======== ====================== ========
+   Clock Sinks               Pins  Slow, min to max       Slow     Fast, min to max       Fast
+                                   (mean), ns             skew, ns (mean), ns             skew, ns
+   ===== =================== ===== ====================== ======== ====================== ========
+   clk   Always-on registers 831   1.589 to 1.654 (1.631) 0.065    0.682 to 0.730 (0.706) 0.047
+   clk   Switched registers  5,150 1.612 to 1.722 (1.662) 0.109    0.715 to 0.789 (0.745) 0.074
+   clk   SRAM macros         14    1.645 to 1.698 (1.662) 0.053    0.731 to 0.789 (0.757) 0.059
+   clk   All registers       5,981 1.589 to 1.722 (1.658) 0.133    0.682 to 0.789 (0.740) 0.107
+   txclk All registers       516   0.851 to 0.911 (0.871) 0.060    0.397 to 0.426 (0.406) 0.029
+   ===== =================== ===== ====================== ======== ====================== ========
+
+The switched branch of clk, behind u_clock_gate, arrives 0.031 ns later on
+average than the always-on branch at the slow corner. The largest slew at a
+register clock pin is 67 ps at the typical corner, 96.8 ps at the slow corner
+and 42.1 ps at the fast one (run 9).
+
+A budget is the
 time that the chip may spend outside the block, before an input pin or after
 an output pin. It is counted from the mean clock arrival at the block's
 registers, so the chip must deliver its clock to the neighbouring registers at
@@ -135,20 +408,157 @@ The scan rows apply in func and func_off. In shift all ports have half the
 sg13g2_buf_4 and its outputs loaded with 20 fF. rst_n and tx_rst_n are
 asynchronous, and their release is resynchronized inside the block.
 
-6. Scan
+8. Port timing
+==============
+
+The timing models give a setup and a hold constraint for each input and a
+clock-to-output delay for each output, counted from the rising edge at the
+block's clock pin, so they include the insertion delay of section 7. The table
+below gives, for each interface and corner, the largest entry over every table
+of its ports. That entry lies at the largest transition or load of the tables
+(2.5 ns, 0.3 pF), so it bounds the model rather than giving the timing at an
+ordinary transition. The table was made from the views of run 9 by the
+command::
+
+   python3 scripts/lib_port_table.py build/views/sesia_vec_slow_func.lib \
+       build/views/sesia_vec_typ_func.lib build/views/sesia_vec_fast_func.lib
+
+Its output follows.
+
+.. Generated by scripts/lib_port_table.py from build/views/sesia_vec_slow_func.lib, build/views/sesia_vec_typ_func.lib, build/views/sesia_vec_fast_func.lib.
+
+.. table:: Worst port timing by interface
+
+   ============= ========= ========= ========== ========= ====================
+   Interface     Model     Clock     Setup (ns) Hold (ns) Clock to output (ns)
+   ============= ========= ========= ========== ========= ====================
+   Symbol input  slow_func clk       1.486      1.174     4.573
+   Symbol input  typ_func  clk       0.852      0.830     2.883
+   Symbol input  fast_func clk       0.499      0.612     1.881
+   Symbol output slow_func clk       1.889      1.333     4.824
+   Symbol output typ_func  clk       1.139      0.927     3.033
+   Symbol output fast_func clk       0.700      0.686     1.976
+   Through bus   slow_func txclk     0.695      0.960     3.366
+   Through bus   typ_func  txclk     0.419      0.675     2.179
+   Through bus   fast_func txclk     0.263      0.494     1.456
+   Power control slow_func clk       -0.384     1.748     none
+   Power control typ_func  clk       -0.225     1.150     none
+   Power control fast_func clk       -0.150     0.807     none
+   Scan          slow_func clk txclk 0.574      1.714     none
+   Scan          typ_func  clk txclk 0.422      1.141     none
+   Scan          fast_func clk txclk 0.318      0.809     none
+   Resets        slow_func clk txclk 1.586      none      none
+   Resets        typ_func  clk txclk 1.000      none      none
+   Resets        fast_func clk txclk 0.664      none      none
+   ============= ========= ========= ========== ========= ====================
+
+The power-control and scan inputs and the resets have no clock-to-output arc,
+and scan_out is held at 0 by scan_mode in mode func. The reset rows are the
+models' setup arcs of rst_n and tx_rst_n, which reach only their synchronizers
+and have no hold arc, because the constraints exempt both pins from hold. The
+early clock-to-output delays, which the chip needs for hold, stand in the
+models' timing groups with an sdf_cond.
+
+9. Scan
 =======
 
-The block has 24 scan chains, and chain n shifts from scan_in[n] to
-scan_out[n]. Chains 0 to 17 are in the switched domain on the gated clk,
-chains 18 to 21 in the always-on clk logic and chains 22 and 23 on txclk. Each
-chain holds at most about 300 flops, and the netlist view gives the stitched
-order. During scan test, VDD_SW must be on and pc_iso_en low, because the
-canceller's chains leave through the isolation clamps. scan_mode forces the
-canceller's clock gate on and holds the internal resets inactive. In
-functional mode the chip holds scan_en and scan_mode low.
+The block has 24 scan chains, each within one domain and one clock, and chain
+n shifts from scan_in[n] to scan_out[n]. The lengths of the chains in the
+placed design, as the floorplan check reports them, are listed below.
 
-7. Pins
-=======
+.. table:: Scan chains
+
+   ========= =============== ========= =======================
+   Chains    Flops per chain Domain    Clock
+   ========= =============== ========= =======================
+   0 to 7    286             switched  clk behind u_clock_gate
+   8         287             switched  clk behind u_clock_gate
+   9 to 16   286             switched  clk behind u_clock_gate
+   17        287             switched  clk behind u_clock_gate
+   18        207             always-on clk
+   19 to 21  208             always-on clk
+   22 and 23 258             always-on txclk
+   All 24    6,497 in total
+   ========= =============== ========= =======================
+
+The longest chain has 287 flops and shifts in 11.5 us at 25 MHz, the shift
+frequency of both clock pins. Chains 0 to 17 leave the canceller through
+isolation clamps, and every scan_out passes a gate that holds it at 0 while
+scan_mode is low. The levels that the chip must hold in each mode are listed
+below.
+
+.. table:: Test and control levels by mode
+
+   ========= ========= ========= =================================
+   Signal    func      func_off  shift
+   ========= ========= ========= =================================
+   scan_en   0         0         1
+   scan_mode 0         0         1
+   pc_iso_en 0         1         0
+   pc_clk_en 1         0         Any, the gate is forced on
+   pc_rst_n  1         Any       Any, the resets are held inactive
+   VDD_SW    On        On or off On
+   clk       117.5 MHz 117.5 MHz 25 MHz
+   txclk     150 MHz   150 MHz   25 MHz
+   ========= ========= ========= =================================
+
+scan_en selects the scan input of every flop. scan_mode forces the clock gate
+on, holds every internal reset inactive, opens the clamps and lets scan_out
+through. For capture the chip drops scan_en and keeps scan_mode high. The
+shift constraints hold pc_iso_en low, as Sesia-VEC implementation
+specification, section 10, requires, although in the RTL scan_mode alone
+opens the clamps. scan_mode must therefore never be high while VDD_SW is off,
+or the clamps pass the outputs of an unpowered domain.
+
+10. Memory BIST
+===============
+
+The memory BIST runs March C- on all 14 macros at once, once with a solid and
+once with a checkerboard background (Sesia-VEC block interface, section 6.4).
+The host starts it and reads its result through the symbol streams, as listed
+below.
+
+.. table:: BIST procedure
+
+   ==== ================================== ====================================================
+   Step Host                               Block
+   ==== ================================== ====================================================
+   1    Sends a configuration word (type   Drops the word and sets flag bist_refused if ready
+        2) with opcode 0x4, BIST_START, in is clear or BIST is running. Otherwise the input
+        bits [63:60], between tones        stalls until the canceller path has drained and the
+                                           write queue is empty
+   2    Waits for the run, about 87 us     Clears ready and cancel_en and sets flag store_lost
+                                           when the word is parsed. BIST then runs for 10,245
+                                           clk cycles, while tones take the bypass and
+                                           coefficient writes are refused (write_refused)
+   3    Sends STATUS words of page 0       Bits [29:16] give bist_fail, bit 16 + m for macro m.
+        (opcode 0x3) until bit 3,          The run passed if all 14 bits are 0
+        bist_done, reads 1
+   4    Writes all 28,672 coefficient      The store holds no valid data after any run, passed
+        terms again, then CTRL with        or failed
+        cancel_en 1
+   ==== ================================== ====================================================
+
+The length follows from the RTL. Two backgrounds of 512 addresses with 10
+accesses each make 10,240 cycles, and two quiet cycles around each change of
+A_BIST_EN and one drain cycle add 5. Macro m holds terms 4m to 4m + 3 of every
+tone, so a failing bit points at those terms. bist_done and bist_fail hold
+until the next BIST_START, rst_n or pc_rst_n, and read 0 while isolation is on
+or pc_rst_n is asserted. The netlist BIST check on the final netlist gave the
+result below.
+
+.. table:: Netlist BIST result
+
+   ======================== ============================================
+   Figure                   Value
+   ======================== ============================================
+   BIST busy                10,245 clk cycles, from cycle 34 of the run
+   bist_done after the run  1
+   bist_fail after the run  0000 (hex), all 14 macros passing
+   ======================== ============================================
+
+11. Pins
+========
 
 The west and east edges carry 325 signal pins each, all within the always-on
 band along the south edge. The west edge holds the symbol input and the
@@ -160,11 +570,55 @@ resets and the scan pins on Metal2 and Metal4, 57 in all. The positions are
 given by the pin order written by the floorplan stage, which the LEF view
 follows.
 
-8. IR drop share
-================
+12. Cells and area by unit
+==========================
 
-The block's static IR limit is 1.6% on each rail at its peak workload power,
-which is 2% (24 mV) at 1.25 times that power. It is measured from the
-TopMetal2 taps with the taps held at the supply, and it covers the drop inside
-the block only. The drop of the chip's grid from the pads to the taps adds to
-it, and the chip's limit must cover both.
+The synthesized netlist of the frozen design holds 41,612 standard cells and
+the 14 SRAM macros. Synthesis keeps u_canceller as a module of its own and
+flattens the rest, and only the registers and the instantiated cells keep
+their unit in their names. The
+table below was therefore made by a short script over that netlist, with the
+cell areas of the slow Liberty. A register or named instance counts with its
+unit. Any other cell counts with the unit whose cells it drives most, or, where
+it drives none, with the unit that drives it. Mostly combinational units such
+as u_cfg_parser and u_path_ctrl therefore come out small, and u_out includes
+the row finish u_finish_first. The register counts are exact, and the cell and
+area totals match the synthesis report.
+
+.. table:: Cells and area by unit after synthesis
+
+   ==================================== ========= ====== ========= ===========
+   Unit                                 Domain    Cells  Registers Area (um2)
+   ==================================== ========= ====== ========= ===========
+   u_in_port                            always-on 464    135       9,305.3
+   u_cfg_parser                         always-on 47     14        972.3
+   u_ctrl_regs                          always-on 576    146       11,096.4
+   u_path_ctrl                          always-on 115    24        1,979.1
+   u_canceller_feed                     always-on 383    84        6,585.1
+   u_bypass                             always-on 1,655  286       25,723.0
+   u_out_merge                          always-on 827    134       13,165.2
+   u_through_bus                        always-on 515    514       25,189.3
+   u_power_ctrl                         always-on 9      6         312.1
+   u_rst_sync, u_tx_rst_sync            always-on 6      4         214.1
+   u_clock_gate                         always-on 1      0         30.8
+   Isolation clamps                     always-on 107    0         965.3
+   Scan output gates (u_scan_gate)      always-on 29     0         263.1
+   Always-on total                                4,734  1,347     95,801.0
+   u_canceller/u_sched                  switched  150    58        3,622.9
+   u_canceller/u_tones                  switched  4,753  1,400     96,471.0
+   u_canceller/u_select                 switched  3,366  368       47,324.7
+   u_canceller/g_lane[0 to 6]           switched  14,825 350       154,322.1
+   u_canceller/u_accum                  switched  1,703  217       25,065.4
+   u_canceller/u_out                    switched  2,905  599       50,382.4
+   u_canceller/u_store.u_queue          switched  1,374  292       23,520.0
+   u_canceller/u_store.g_bank[0 to 13]  switched  7,584  1,820     141,245.7
+   u_canceller/u_store.u_mbist          switched  218    46        3,798.6
+   SRAM macros                          switched  14     0         2,101,433.6
+   u_canceller total                              36,892 5,150     2,647,186.6
+   Block                                          41,626 6,497     2,742,987.6
+   ==================================== ========= ====== ========= ===========
+
+The area is the Liberty cell area of the synthesized netlist. The placed
+design of run 9 has 813,833 um2 of standard cells, because the scan flops, the
+clock trees and the repair buffers come after synthesis, and 2,693 synthesis
+buffers are removed before placement.

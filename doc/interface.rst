@@ -308,8 +308,9 @@ so every word behind it sees BIST running, tones take the bypass and
 coefficient writes are refused. A BIST_START while ready is clear,
 BIST included, is dropped and sets flag bist_refused. When the run ends,
 bist_done is set and bist_fail gives one bit per macro, 1 for a failing macro.
-Both hold until the next BIST_START, rst_n, pc_rst_n or isolation. A run takes
-about 10,300 clk cycles. The store's contents are lost, so the host reloads
+Both hold until the next BIST_START, rst_n or pc_rst_n, and read 0 while
+isolation is on, so a result read before isolation reads again after it
+unless pc_rst_n was asserted in between. A run takes 10,245 clk cycles. The store's contents are lost, so the host reloads
 the coefficients after BIST.
 
 7. Clocks and resets

@@ -157,10 +157,14 @@ A check that is not built yet stands in the pending list.
    and isolation on                                                                          final netlist
    Netlist BIST run                                 scripts/check_bist.py (check-bist)       make signoff, passes on the
                                                                                              final netlist
-   Clock skew and insertion delay by branch         scripts/check_clocks.py (check-clocks)   make signoff, passes on the
-                                                                                             final layout
+   Clock skew, insertion delay and clock pin slew   scripts/check_clocks.py (check-clocks)   make signoff, passes on the
+   by branch                                                                                 final layout
    TopMetal2 spacing (TM2.bR)                       scripts/check_tm2.py (check-tm2)         make signoff, passes on the
                                                                                              final layout
+   Views read back: abstract and models read,       scripts/check_views.tcl,                 make release, passes on the
+   abstract pins against the layout and GDS, model  check_lef_pins.py, check_lib_arcs.py,    views of the final layout
+   port timing against the layout, power intent     check_upf_regions.py (check-views)
+   against the regions, netlist equivalence
    ================================================ ======================================== ===================================
 
 Each of these checks was seen to fail on a bad input. ``BAD=1`` runs the
@@ -170,8 +174,10 @@ macro's model. The floorplan check failed on a macro turned to R0 and a pin
 moved out of the band, and on run 6's layout against the outline goals (a
 die of 3,957,264 um2 against 3,864,000 um2). The TopMetal2 check failed on
 two wide straps moved 3 um apart, the grid stage's own tap clearance on
-switched straps starting at 200 um, and the clock check on a clock buffer
-moved across the die. The cases
+switched straps starting at 200 um, the clock check on a clock buffer
+moved across the die and on two leaf clock buffers turned into the smallest
+buffer (254 ps of clock pin slew against 150 ps), and the checks of the views
+on the bad inputs that Sesia-VEC integration notes, section 2.2, lists. The cases
 of the simulation checks are written by model/gen_sim_cases.py into
 tests/sim_cases/. The clock check holds skew within each register group and
 across the two clk branches to 0.3 ns at the slow corner, and only reports

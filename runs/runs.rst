@@ -32,6 +32,7 @@ ideal clocks.
    6   Port buffers, scan output gates sign-off, PASS +0.748   0        +0.028    0        0   819,818    r06_signoff_pass.rst
    7   Outline attempts at the goal    global route   +0.270   0        n/r       0        n/r 791,468    r07_outline.rst
    8   Outline at the goal, ECO stage  sign-off, PASS +0.768   0        +0.091    0        0   813,882    r08_closure.rst
+   9   Release 1.0 and its views       release, PASS  +0.768   0        +0.053    0        0   813,833    r09_release.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.
