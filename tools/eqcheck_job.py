@@ -13,7 +13,6 @@ from pathlib import Path
 
 TOP = "sesia_vec"
 CLOCKS = ["clk", "txclk"]
-CONSTANTS = {"scan_en": 0, "scan_mode": 0}
 REMOVED_PORTS = ["scan_out"]
 
 
@@ -49,7 +48,17 @@ def main():
     parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--findings", help="findings of the reference")
+    parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                        help="input held at a value, such as scan_en=0 (at least one)")
     options = parser.parse_args()
+    if not options.constant:
+        sys.exit("eqcheck_job: give the held inputs with --constant, such as scan_en=0")
+    constants = {}
+    for item in options.constant:
+        port, _, value = item.partition("=")
+        if not port or value not in ("0", "1"):
+            sys.exit(f"eqcheck_job: --constant {item} is not PORT=0 or PORT=1")
+        constants[port] = int(value)
 
     run = Path(options.run)
     inputs = run / "in"
@@ -88,7 +97,7 @@ def main():
         f"clock: {yaml_list(CLOCKS)}",
         # Two asynchronous clocks: the pulse guard cannot hold across them.
         f"control_rule: off",
-        "constants: {" + ", ".join(f"{name}: {value}" for name, value in CONSTANTS.items()) + "}",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
         f"budget_wall_s: {options.wall}",
         f"threads: {options.threads}",
         f"report_json: report.json",

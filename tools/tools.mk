@@ -32,12 +32,17 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_CELLS): $(SYNTH_NETLIST)
 
+# Recipe of one synthesis: $(call synthesize,FOLDER,SOURCES)
+define synthesize
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+	cat $(1)/cells.txt
+endef
+
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(wildcard constraints/*.sdc)
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
-	cat $(SYNTH_CELLS)
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
 # ============================================================================
 # Equivalence
@@ -45,9 +50,10 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(wildcard constraints/*.sdc)
 
 # The checker refuses paths through a link and inputs in its own folder, so the
 # job runs in the real build folder with its inputs one level down.
-NETLIST     ?= $(SYNTH_NETLIST)
-EQUIV_DIR    = $(shell mkdir -p build && realpath build)/eqcheck
-EQUIV_HINTS  = $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages)
+NETLIST         ?= $(SYNTH_NETLIST)
+EQUIV_DIR        = $(shell mkdir -p build && realpath build)/eqcheck
+EQUIV_HINTS      = $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages)
+EQUIV_CONSTANTS ?= scan_en=0 scan_mode=0
 
 .PHONY: eqcheck
 eqcheck: $(NETLIST)
@@ -56,5 +62,5 @@ eqcheck: $(NETLIST)
 	$(SYNTH) ref --top sesia_vec --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
 	python3 tools/eqcheck_job.py --netlist $(NETLIST) --run $(EQUIV_DIR) --lib $(CELL_LIB) --lib $(SRAM_LIB) \
-	    --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_HINTS)
+	    --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_HINTS) $(addprefix --constant ,$(EQUIV_CONSTANTS))
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
