@@ -2,7 +2,8 @@
 # tools.mk - tool names, synthesis and equivalence recipes
 # ----------------------------------------------------------------------------
 # Targets:   synth (RTL to $(SYNTH_NETLIST) and $(SYNTH_CELLS)), eqcheck NETLIST=FILE
-# Variables: SYNTH, PNR, SIM, EQUIV (tool commands), RTL, SYNTH_NETLIST, SYNTH_CELLS
+# Variables: SYNTH, PNR, SIM, EQUIV (tool commands), RTL, SYNTH_NETLIST, SYNTH_CELLS,
+#            EQUIV_RTL, EQUIV_HINTS and EQUIV_CONSTANTS (reference and held inputs of eqcheck)
 # Outputs:   build/synth (netlist, stages, reports), build/eqcheck (job, report, log)
 
 # Tools
@@ -54,13 +55,14 @@ NETLIST         ?= $(SYNTH_NETLIST)
 EQUIV_DIR        = $(shell mkdir -p build && realpath build)/eqcheck
 EQUIV_HINTS      = $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages)
 EQUIV_CONSTANTS ?= scan_en=0 scan_mode=0
+EQUIV_RTL       ?= $(RTL)
 
 .PHONY: eqcheck
 eqcheck: $(NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top sesia_vec --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL)
 	python3 tools/eqcheck_job.py --netlist $(NETLIST) --run $(EQUIV_DIR) --lib $(CELL_LIB) --lib $(SRAM_LIB) \
 	    --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_HINTS) $(addprefix --constant ,$(EQUIV_CONSTANTS))
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
