@@ -164,7 +164,7 @@ FORCE:
 # Each check runs even when an earlier one failed; the summary line counts
 # them, and the target fails if any failed.
 CI_DIR    := build/ci
-CI_CHECKS := ci-model ci-cases ci-signoff lanes58 ci-flow
+CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 lanes58 ci-flow
 
 .PHONY: ci $(CI_CHECKS)
 ci:
@@ -187,14 +187,24 @@ ci-cases:
 ci-signoff:
 	signoff run signoff/sesia_vec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
+# ECO 1's patched copy: its model, its cases against its generator, and its
+# lock, description and bench
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-src
+	cd build/eco1/src && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	rm -rf $(CI_DIR)/eco1_cases
+	$(PYTHON) build/eco1/src/model/gen_cases.py --output $(CI_DIR)/eco1_cases
+	diff -r --exclude=README.rst build/eco1/src/tests/cases $(CI_DIR)/eco1_cases
+	signoff run signoff/sesia_vec_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco1
+
 # ============================================================================
 # Simulation checks
 # ============================================================================
 
 # Each check prints PASS or FAIL with its figures and exits to match. BAD=1
 # runs a check on its bad input, kept under $(OWN_DIR), which must fail.
-# OWN_NETLIST is the netlist of check-iso and check-bist, and XCTRL_NETLIST
-# runs check-xctrl on a netlist instead of the RTL.
+# OWN_NETLIST is the netlist of check-iso, check-iso-scan and check-bist, and
+# XCTRL_NETLIST runs check-xctrl on a netlist instead of the RTL.
 include tools/sim.mk
 
 OWN_DIR         := build/owncheck
@@ -230,6 +240,12 @@ check-iso:
 
 check-bist:
 	@$(PYTHON) scripts/check_bist.py $(OWN_ARGS) --work $(OWN_DIR)/bist --netlist $(OWN_NETLIST)
+
+# Isolation in scan mode and at its exit. Release 1.0 opens every clamp
+# while scan_mode is high and fails this check, so it is not in sim-checks.
+.PHONY: check-iso-scan
+check-iso-scan:
+	@$(PYTHON) scripts/check_iso_scan.py $(OWN_ARGS) --work $(OWN_DIR)/iso_scan --netlist $(OWN_NETLIST)
 
 # ============================================================================
 # Bench at five and eight lanes
@@ -328,6 +344,7 @@ VIEW_DB       := $(FLOW)/eco.odb
 VIEW_CORNERS  := slow typ fast
 VIEW_MODES    := func func_off shift
 VIEW_SCRIPTS  := flow/views.tcl flow/settings.tcl
+UPF           ?= upf/sesia_vec.upf
 
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/sesia_vec_$(corner)_$(mode).lib))
 VIEW_SPEFS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sesia_vec_$(corner).spef)
@@ -377,9 +394,9 @@ $(VIEWS)/sesia_vec.gds: $(call layout_stamps,sesia_vec.gds)
 $(VIEW_NETLISTS) &: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
 	$(call view_session,netlist,netlist,,$(VIEW_NETLISTS))
 
-$(VIEWS)/sesia_vec.upf: $(call layout_stamps,final.def) $(call view_stamps,upf/sesia_vec.upf scripts/handoff_upf.py)
+$(VIEWS)/sesia_vec.upf: $(call layout_stamps,final.def) $(call view_stamps,$(UPF) scripts/handoff_upf.py)
 	@mkdir -p $(VIEWS)
-	$(PYTHON) scripts/handoff_upf.py --upf upf/sesia_vec.upf --def $(FLOW)/final.def -o $@
+	$(PYTHON) scripts/handoff_upf.py --upf $(UPF) --def $(FLOW)/final.def -o $@
 
 $(VIEWS)/sesia_vec.pins: $(call layout_stamps,final.def) $(call view_stamps,scripts/pin_order.py)
 	@mkdir -p $(VIEWS)
@@ -441,7 +458,7 @@ check-views: views
 	for corner in $(VIEW_CORNERS); do \
 	    for mode in $(VIEW_MODES); do \
 	        PNR=$(PNR) $(PYTHON) scripts/check_lib_arcs.py --corner $$corner --mode $$mode \
-	            --lib $(VIEWS)/sesia_vec_$${corner}_$$mode.lib --spef $(VIEWS)/sesia_vec_$$corner.spef \
+	            --lib $(VIEWS)/sesia_vec_$${corner}_$$mode.lib --spef $(VIEWS)/sesia_vec_$$corner.spef --db $(VIEW_DB) \
 	            --work $(VIEW_WORK)/arcs_$${corner}_$$mode | tail -1 || failed=$$((failed + 1)); \
 	    done; \
 	done; \
@@ -467,3 +484,9 @@ ir-pictures:
 	    $(PYTHON) scripts/ir_picture.py $(IR_DIR)/$$rail.voltage.csv $$( [ $$rail = VSS ] && echo --ground ) \
 	        --die $(DIE) -o build/flow/ir_$$rail.png || exit 1; \
 	done
+
+# ============================================================================
+# ECOs
+# ============================================================================
+
+include eco/eco1/eco1.mk

@@ -155,6 +155,9 @@ A check that is not built yet stands in the pending list.
                                                                                              final netlist
    Netlist with every switched output unknown       scripts/check_iso.py (check-iso)         make signoff, passes on the
    and isolation on                                                                          final netlist
+   Clamps with every switched output unknown in     scripts/check_iso_scan.py                Outside make signoff, fails on
+   scan shift, capture and scan exit                (check-iso-scan)                         release 1.0, whose clamps open
+                                                                                             while scan_mode is high
    Netlist BIST run                                 scripts/check_bist.py (check-bist)       make signoff, passes on the
                                                                                              final netlist
    Clock skew, insertion delay and clock pin slew   scripts/check_clocks.py (check-clocks)   make signoff, passes on the
@@ -169,9 +172,10 @@ A check that is not built yet stands in the pending list.
 
 Each of these checks was seen to fail on a bad input. ``BAD=1`` runs the
 simulation checks on theirs: a control register without its reset, a scan
-chain with one link cut, one clamp held open, and one stuck bit in one
-macro's model. The floorplan check failed on a macro turned to R0 and a pin
-moved out of the band, and on run 6's layout against the outline goals (a
+chain with one link cut, one clamp held open, the scan_mode input of the
+isolation enable's gate tied low, and one stuck bit in one macro's model.
+The floorplan check failed on a macro turned to R0 and a pin moved out of
+the band, and on run 6's layout against the outline goals (a
 die of 3,957,264 um2 against 3,864,000 um2). The TopMetal2 check failed on
 two wide straps moved 3 um apart, the grid stage's own tap clearance on
 switched straps starting at 200 um, the clock check on a clock buffer
