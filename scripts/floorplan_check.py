@@ -422,7 +422,11 @@ def main():
     # ------------------------------------------------------------------------
     # Scan chains
     # ------------------------------------------------------------------------
-    twins = set(words(settings["scan_map"])[1::2])
+    # Scan flops of any drive strength, since repair on the routed layout resizes some
+    twins = {re.sub(r"_\d+$", "", name) for name in words(settings["scan_map"])[1::2]}
+
+    def is_twin(master):
+        return re.sub(r"_\d+$", "", master) in twins
     repeaters = words(settings["repeater_pattern"])
     loads = {}
     for net, members in design["nets"].items():
@@ -448,7 +452,7 @@ def main():
             reached |= net == end_net
             for inst, pin in loads.get(net, []):
                 master = components[inst]["master"]
-                if pin == "SCD" and master in twins:
+                if pin == "SCD" and is_twin(master):
                     scan.append(inst)
                 elif clamp.match(inst) and pin == settings["clamp_data_pin"]:
                     clamps.append(inst)
@@ -515,7 +519,7 @@ def main():
             check.expect(not chained & set(flops), f"{label} shares flops with another chain")
             chained |= set(flops)
             print(f"{label:14s} {len(flops):4d} flops  {want_domain:9s} {want_clock}")
-    scan_flops = {n for n, c in components.items() if c["master"] in twins}
+    scan_flops = {n for n, c in components.items() if is_twin(c["master"])}
     check.expect(scan_flops == chained, f"{len(scan_flops - chained)} scan flops outside every chain")
     return report(check)
 
