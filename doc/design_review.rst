@@ -16,9 +16,9 @@ budgets. The second round covered the link protocol and the reset rules. Each
 fault below was shown by a failing case. Severity is high where the block
 would not meet a target or would hang, and medium where a result would be
 wrong in a corner case, and low where only a document was wrong. Later
-rounds reviewed changes: the third the changed plan after the RTL work, and
-the fourth the floorplan section after the outline was sized to its area
-goal.
+rounds reviewed changes: the third the changed plan after the RTL work, the
+fourth the floorplan section after the outline was sized to its area goal,
+and the last the functional change of ECO 1.
 
 2. First round
 ==============
@@ -115,9 +115,10 @@ listed below.
                   isolation rises. It is never admitted, is not       its first beat is framed, zero-completes it and   each of 20 edges from the take of the
                   zero-completed, and holds sym_in_ready low for the  flushes the feed register when the canceller      waiting first beat to five edges past its
                   whole off period                                    powers off                                        admission)
-   DR-17 high     The registered pc_iso_en sits in a band chain. In   scan_mode opens the clamps, whatever the          check-scan (all 24 chains shift through on
-                  shift it follows the chain data and clamps the scan registered pc_iso_en holds                        the final netlist)
-                  outputs of chains 0 to 17
+   DR-17 high     The registered pc_iso_en sits in a band chain. In   In release 1.0 scan_mode opens the clamps,        check-scan (all 24 chains shift through on
+                  shift it follows the chain data and clamps the scan whatever the registered pc_iso_en holds. From     the final netlist), check-iso-scan case B
+                  outputs of chains 0 to 17                           release 1.1 the clamps follow the pc_iso_en pin   (chains 0 to 17 through the open clamps)
+                                                                      in scan mode (DR-28)
    DR-18 high     The kept outline still overflowed the placement's   The routing stage's global route uses its own     Run 6 (sign-off routing and DRC clean). The
                   trial route (1,121 tracks) and misses 52% at about  layer shares and has no overflow, and detailed    outline at the goals signed off in run 8
                   1.3 to 1                                            routing and DRC are clean. The trial route now
@@ -187,9 +188,9 @@ found the faults below in the views and the documents.
    ===== ======== =================================================== ================================================= ===========================================
    ID    Severity Failing case                                        Fix or reason for none                            Covered by
    ===== ======== =================================================== ================================================= ===========================================
-   DR-28 medium   scan_mode opens the clamps whatever pc_iso_en is,   None in the frozen RTL. The integration notes     Not covered: an integration rule
-                  so scan_mode high while VDD_SW is off passes the    require scan_mode low whenever VDD_SW is off
-                  outputs of an unpowered domain into the band
+   DR-28 medium   scan_mode opens the clamps whatever pc_iso_en is,   Closed by ECO 1 (release 1.1): in scan mode the   check-iso-scan cases A and C, which fail on
+                  so scan_mode high while VDD_SW is off passes the    clamps follow the pc_iso_en pin, outside it the   release 1.0, and the equivalence of the
+                  outputs of an unpowered domain into the band        registered copy as before                         final netlist with scan_mode free (run 10)
    DR-29 low      The interface said isolation clears bist_done and   The interface says what the RTL does, and gives   Netlist BIST check (10,245 cycles)
                   bist_fail; the RTL only reads them as 0 while it    the run's length of 10,245 cycles
                   is on
@@ -204,7 +205,41 @@ found the faults below in the views and the documents.
                   resistances, 3.6 times below the sign-off's total   the flow's extraction the LEF's cut resistances
    ===== ======== =================================================== ================================================= ===========================================
 
-7. Consequences
+7. ECO 1
+========
+
+The change of ECO 1 (DR-28), with the power sequence, the scan sections and
+the requirements, was reviewed before its layout run by working the cases of
+VDD_SW off during shift and capture, pc_iso_en changing in scan mode,
+scan_mode rising and falling with the canceller off and on, and the resets
+during scan. The faults found are listed below. No fault was found at a
+select change of the multiplexer, at scan_mode rising, in the resets during
+scan or in the band's use of the clamped signals.
+
+.. table:: ECO 1 faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-33 high     Shift with VDD_SW off leaves the registered         A rule of the block interface, section 9: one     check-iso-scan case C (capture, then the
+                  pc_iso_en at isolation off in chain 20. When        capture edge follows the last shift before        fall, judged), and the same fall without
+                  scan_mode falls the clamps follow it and pass       scan_mode falls. Taking the flop out of its chain the capture (clamps open for one clk
+                  unknowns until the next clk edge, for as long as    would restitch a chain of the frozen layout and   cycle, reported). Run 10
+                  clk stays stopped, and 81 band flops capture them.  was not done
+                  rst_n held low across the fall leaves a pulse of
+                  about 1 to 3 ns at the slow corner
+   DR-34 medium   In scan mode a 1 ns low pulse on pc_iso_en opens    The block interface and the integration notes     check-iso-scan case A holds the pin high
+                  every clamp for 1 ns, and the arc from pc_iso_en to require pc_iso_en static while scan_mode is     through shift and capture. A pulse on the
+                  iso_n is timed in no mode. The specification, the   high. The specification, the integration notes,   pin is not simulated
+                  integration notes and the UPF still described the   the UPF and DR-17 were corrected
+                  clamps of release 1.0
+   DR-35 medium   Equivalence with scan_mode at 0 cannot see the ECO: The final netlist is also proved against the     make eco1-equivalence (run 10), seen to
+                  the multiplexer with its select at 0 equals the OR  patched RTL with scan_en at 0 and scan_mode free  fail on release 1.0's netlist
+                  gate, so release 1.0's netlist passes against the
+                  patched RTL
+   ===== ======== =================================================== ================================================= ===========================================
+
+8. Consequences
 ===============
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

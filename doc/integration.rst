@@ -286,8 +286,9 @@ band waits for them.
 While rst_n is asserted, and until the first clk edge after its synchronized
 release, u_power_ctrl reads isolation on, clock off and canceller in reset.
 A sequencer that leaves its own reset with the canceller on must therefore
-have VDD_SW settled before rst_n is released. scan_mode opens the clamps
-whatever pc_iso_en is, so scan_mode must stay low while VDD_SW is off.
+have VDD_SW settled before rst_n is released. In scan mode the clamps follow
+the pc_iso_en pin, so scan test may run with VDD_SW off while pc_iso_en is
+high (section 9).
 
 6. Resets
 =========
@@ -489,26 +490,39 @@ below.
 
 .. table:: Test and control levels by mode
 
-   ========= ========= ========= =================================
-   Signal    func      func_off  shift
-   ========= ========= ========= =================================
-   scan_en   0         0         1
-   scan_mode 0         0         1
-   pc_iso_en 0         1         0
-   pc_clk_en 1         0         Any, the gate is forced on
-   pc_rst_n  1         Any       Any, the resets are held inactive
-   VDD_SW    On        On or off On
-   clk       117.5 MHz 117.5 MHz 25 MHz
-   txclk     150 MHz   150 MHz   25 MHz
-   ========= ========= ========= =================================
+   ========= ========= ========= ================================= ==========================
+   Signal    func      func_off  shift                             shift, canceller off
+   ========= ========= ========= ================================= ==========================
+   scan_en   0         0         1                                 1
+   scan_mode 0         0         1                                 1
+   pc_iso_en 0         1         0                                 1
+   pc_clk_en 1         0         Any, the gate is forced on        Any
+   pc_rst_n  1         Any       Any, the resets are held inactive Any
+   VDD_SW    On        On or off On                                Off or on
+   clk       117.5 MHz 117.5 MHz 25 MHz                            25 MHz
+   txclk     150 MHz   150 MHz   25 MHz                            25 MHz
+   ========= ========= ========= ================================= ==========================
 
 scan_en selects the scan input of every flop. scan_mode forces the clock gate
-on, holds every internal reset inactive, opens the clamps and lets scan_out
-through. For capture the chip drops scan_en and keeps scan_mode high. The
-shift constraints hold pc_iso_en low, as Sesia-VEC implementation
-specification, section 10, requires, although in the RTL scan_mode alone
-opens the clamps. scan_mode must therefore never be high while VDD_SW is off,
-or the clamps pass the outputs of an unpowered domain.
+on, holds every internal reset inactive and lets scan_out through. In scan
+mode the clamps follow the pc_iso_en pin, because the registered copy sits in
+chain 20 and takes the chain's data while it shifts. For capture the chip
+drops scan_en and keeps scan_mode and pc_iso_en as they were. With pc_iso_en
+high the chains 18 to 23 are tested with VDD_SW off, and scan_out[0] to
+scan_out[17] read 0. The shift constraints time the case with pc_iso_en low,
+which holds every path of the case with it high as well.
+
+The test program must keep two rules (Sesia-VEC block interface, section 9).
+pc_iso_en must not change while scan_mode is high, and must come from a
+source that scan does not shift, because a pulse on the pin opens or closes
+every clamp for its length and the path from the pin to the clamps is timed
+in no mode. When scan_mode falls with VDD_SW off, one capture edge of clk
+must follow the last shift edge. Otherwise the registered pc_iso_en holds
+whatever the last shift left, and the clamps can pass the unpowered outputs
+until the next clk edge. Holding rst_n low across the fall does not avoid
+this, since the clamps switch before the reset reaches that register. Release
+1.0 opened the clamps whenever scan_mode was high and needed scan_mode low
+whenever VDD_SW was off.
 
 10. Memory BIST
 ===============

@@ -295,7 +295,9 @@ taken at the input are taken and discarded. Queued coefficient writes are
 lost. A COEF_WRITE, BIST_START or cancel_en write is judged against ready as
 it stands when the word is parsed, which is the cycle after the edge that took
 it at the input, so a word taken at an edge at which pc_iso_en is sampled high
-or pc_rst_n is sampled low is refused.
+or pc_rst_n is sampled low is refused. A STATUS word taken at that edge is a
+snapshot of the registers before the event, so flag store_lost is not yet set
+in it.
 
 6.4 Memory BIST
 ---------------
@@ -363,6 +365,16 @@ the switched domain on clk, chains 18 to 21 in the always-on clk logic and
 chains 22 and 23 on txclk. Each chain shifts from scan_in[n] to scan_out[n],
 which carries the chain's last flop, through an isolation clamp for chains 0
 to 17. scan_out is 0 whenever scan_mode is low.
+
+In scan mode the clamps follow the pc_iso_en pin. With pc_iso_en low, VDD_SW
+must be on. With it high, VDD_SW may be off, the chains of the always-on
+logic (18 to 23) shift and capture, and scan_out[0] to scan_out[17] read 0.
+pc_iso_en must not change while scan_mode is high, in shift or capture, since
+every clamp follows the pin at once. When scan_mode falls with VDD_SW off, at
+least one capture edge (scan_en low, one rising edge of clk) must come after
+the last shift edge, so that the registered pc_iso_en holds isolation on.
+Otherwise the clamps follow the value that the last shift left in that
+register until the next clk edge.
 
 10. Performance
 ===============

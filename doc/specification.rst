@@ -331,7 +331,10 @@ The switched domain is u_canceller and everything below it. Both domains run
 at the same voltage and need no level shifter. Nothing is retained. Each
 output of u_canceller passes an isolation clamp (iso_clamp, an instantiated
 sg13g2_and2_1 kept through synthesis) placed in the band next to the boundary.
-The clamps hold the outputs at zero while the registered pc_iso_en is high.
+The clamps hold the outputs at zero while the registered pc_iso_en is high,
+and in scan mode while the pc_iso_en pin is high. In release 1.0 scan_mode
+opened the clamps whatever pc_iso_en was (design review, DR-28); ECO 1
+changed this in release 1.1.
 Signals into the canceller need no clamp. The clamped outputs are listed
 below.
 
@@ -349,8 +352,8 @@ below.
    Total                                  102
    ====================================== =====
 
-The clamps and the clock gate are driven by the same registered copies of
-pc_iso_en and pc_clk_en that steer the tones, and ready uses the registered
+Outside scan mode the clamps and the clock gate are driven by the same
+registered copies of pc_iso_en and pc_clk_en that steer the tones, and ready uses the registered
 pc_rst_n too. While the clamps hold, the band reads no admission, no write
 room and no output beat, and ready is clear. The power sequence is specified
 in Sesia-VEC block interface, section 6.3. The UPF describes both domains, the
@@ -674,5 +677,9 @@ u_canceller as ports tied low and pass clamps like the other canceller
 outputs. The flops are swapped for scan flops after the floorplan, and the
 chains are stitched by location after a first global placement. Each chain
 holds at most about 300 flops, which shifts in 12 us at 25 MHz. scan_mode
-forces the clock gate on and holds the internal resets inactive. Shift needs
-VDD_SW on and pc_iso_en low, so that chains 0 to 17 pass their clamps.
+forces the clock gate on and holds the internal resets inactive. The
+registered pc_iso_en sits in chain 20, so in scan mode the clamps follow the
+pc_iso_en pin. With the pin low, VDD_SW must be on and chains 0 to 17 pass
+their clamps. With the pin high, the band's chains shift with VDD_SW off and
+scan_out[0] to scan_out[17] read 0. The rules for pc_iso_en in scan mode and
+for leaving it are given in Sesia-VEC block interface, section 9.
