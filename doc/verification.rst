@@ -155,9 +155,15 @@ A check that is not built yet stands in the pending list.
                                                                                              final netlist
    Netlist with every switched output unknown       scripts/check_iso.py (check-iso)         make signoff, passes on the
    and isolation on                                                                          final netlist
-   Clamps with every switched output unknown in     scripts/check_iso_scan.py                Outside make signoff, fails on
-   scan shift, capture and scan exit                (check-iso-scan)                         release 1.0, whose clamps open
+   Clamps with every switched output unknown in     scripts/check_iso_scan.py                make eco1-signoff, passes on ECO
+   scan shift, capture and scan exit, and the       (check-iso-scan)                         1's final netlist. Fails on
+   canceller's chains through the open clamps                                                release 1.0, whose clamps open
                                                                                              while scan_mode is high
+   Final netlist against the patched RTL with       eco/eco1/eco1.mk (eco1-equivalence)      make eco1-signoff, passes on ECO
+   scan_en at 0 and scan_mode free                                                           1's final netlist, fails on
+                                                                                             release 1.0's
+   ECO 1's model tests, cases, lock, description    Makefile (ci-eco1)                       In CI, passes
+   and bench
    Netlist BIST run                                 scripts/check_bist.py (check-bist)       make signoff, passes on the
                                                                                              final netlist
    Clock skew, insertion delay and clock pin slew   scripts/check_clocks.py (check-clocks)   make signoff, passes on the
@@ -188,3 +194,38 @@ across the two clk branches to 0.3 ns at the slow corner, and only reports
 the macro clock pins. In run 6 the tree clocked them up to 0.65 ns early;
 in run 8 they lie within the registers' spread (1.645 to 1.698 ns against
 1.589 to 1.721 ns at the slow corner).
+
+6. Bench of ECO 1
+=================
+
+ECO 1 patches a copy of the bench, the model and the cases
+(eco/eco1/bench.patch), and the sign-off of the ECO runs the bench, gate
+simulation, coverage and mutants on that copy. The copy's bench reads its
+cases from the folder that +cases names.
+
+The power run of the copy times a power event to one output beat. A PC
+record with bit [3] set (aligned) and bits [5:4] giving a beat b is held by
+the bench until the edge at which beat b of the tone ahead of it enters the
+output register. The bench learns that edge from a probe tone sent alone
+under the same conditions between two DRAIN records. Beats 0 to b must then
+leave exactly as computed, on the probe's edges, and every later beat must be
+zero, with the exact counts of tone_zeroed and zero_completed in the status
+words that follow. The run takes b = 0 to 3 for a rising pc_iso_en and a
+falling pc_rst_n. It catches clamps that follow the pc_iso_en pin outside
+scan mode, which close one edge early and turn beat b into zero. That fault
+is not in the sign-off's mutant draw, so it was planted by hand in a copy of
+the RTL, where the power run failed on all four isolation events.
+
+The mutant draw of the patched RTL has one mutant on the isolation enable,
+'~pc_iso_q' stuck at 1, which leaves the clamps open outside scan mode. It
+survives. It differs from the design only while the registered pc_iso_en is
+high, and in exactly those cycles power_on is 0, and the band gates every
+clamped signal with power_on (the feed's flush for beat_admit and wr_room,
+the zero-completion for out_valid and out_data, ready for bist_busy and idle,
+the status word for bist_done and bist_fail). No sequence shows it at a port
+of the RTL. The clamps' own job, holding unknown outputs of an unpowered
+domain, is checked on the final netlist by check-iso and check-iso-scan. The
+scan arm of the enable (scan_mode stuck at 1 or 0, the pin inverted) shows
+only in scan mode, where the RTL ties the canceller's scan outputs low, so
+only the netlist checks reach it. The draw over all modules caught 27 of 30
+mutants and 17 of 20 in control logic, as before the change.

@@ -109,3 +109,14 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 16
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Clamps that follow the pc_iso_en pin outside scan mode too close one edge
+# early, which the power run's events timed to an output beat must catch
+[[fault]]
+patch = "tests/faults/eco1_pin_isolation.patch"
+build = "make eco1-src"
+fails = "bench"

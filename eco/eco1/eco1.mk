@@ -122,7 +122,7 @@ eco1-signoff:
 	        XCTRL_NETLIST="$(ECO1_RTL)" || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) --no-print-directory eco1-equivalence || failed=$$((failed + 1)); \
-	echo "eco1-signoff: $$failed of 8 steps failed"; test $$failed -eq 0
+	echo "eco1-signoff: $$failed of 7 steps failed"; test $$failed -eq 0
 
 # The sign-off's equivalence holds scan_mode at 0, where the ECO changes
 # nothing, so the final netlist is also proved against the patched RTL with
