@@ -18,3 +18,22 @@ sesia_vec,setup_slack_ns,0.76782
 sesia_vec,synth_cells,41612
 sesia_vec,timed_endpoints,37927
 sesia_vec,wire_length_um,4.68246e+06
+sesia_vec_eco1,bench_peak_end_ns,322903
+sesia_vec_eco1,bench_peak_start_ns,244475
+sesia_vec_eco1,bench_symbol_cycles,9243
+sesia_vec_eco1,bench_tone_cycles,18
+sesia_vec_eco1,bench_tone_latency,57
+sesia_vec_eco1,cell_area_um2,813871
+sesia_vec_eco1,core_area_um2,3.77858e+06
+sesia_vec_eco1,die_area_um2,3.86351e+06
+sesia_vec_eco1,die_aspect,1.26682
+sesia_vec_eco1,excepted_endpoints,20
+sesia_vec_eco1,exceptions,12
+sesia_vec_eco1,hold_slack_ns,0.09096
+sesia_vec_eco1,max_delays_ns,55.1773
+sesia_vec_eco1,period_ns,8.5106
+sesia_vec_eco1,power_mw,97.7648
+sesia_vec_eco1,setup_slack_ns,0.767867
+sesia_vec_eco1,synth_cells,41713
+sesia_vec_eco1,timed_endpoints,37927
+sesia_vec_eco1,wire_length_um,4.68254e+06
