@@ -11,31 +11,42 @@ on the always-on supply.
 
 ![Placed layout](doc/images/layout.png)
 
-The picture shows the placed design of runs 8 and 9 (Sesia-VEC runs), which
+The picture shows the placed design of runs 8 to 10 (Sesia-VEC runs), which
 share their placement: the two macro columns, the center column with the
 lanes, and the always-on band along the south edge.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 7d3c187. Run 9 built it from a clean checkout with the
-three steps of `make release`: every stage to the GDS, the ECO stage included,
-the whole sign-off (SIGNOFF PASS, the kit's extra DRC rules included) and the
-project's own checks, the hand-off views with their read-back checks, and the
-sign-off command's release bars (`signoff run --release`: SIGNOFF PASS, 30
-checks passed). The commits after 7d3c187 change only documents and run
-records. The views are not committed; `make views` rebuilds them from the
-release, and the record of run 9 gives their hashes.
+| Release | Commit | Run | What it closed |
+|---|---|---|---|
+| 1.1 | c13a43b | 10 | ECO 1 on release 1.0's layout: in scan mode the isolation clamps follow the pc_iso_en pin, so scan test may run with VDD_SW off (design review, DR-28) |
+| 1.0 | 7d3c187 | 9 | The specification's outline and targets, signed off in every mode, and the hand-off views |
+
+Release 1.1 is release 1.0's routed layout with one multiplexer in place of
+the OR gate that drove the clamps' enable, and two hold cells from repair in
+func_off, where release 1.0 repaired in func only. Its sources are release
+1.0's with the patches in eco/eco1/, which `make eco1-src` applies to a copy
+under build/eco1/src. Run 10 built both releases from a clean checkout of
+c13a43b. `make eco1-release` ran the ECO's whole sign-off (SIGNOFF PASS, the
+kit's extra DRC rules included) with the project's own checks, the views of
+the ECO's layout with their read-back checks, and the sign-off command's
+release bars on signoff/sesia_vec_eco1.toml (SIGNOFF PASS). On the same
+checkout `make signoff` signed off release 1.0 as run 9 did, from sources
+that ECO 1 leaves unchanged. The commits after c13a43b change only documents
+and run records. The views are not committed; the records of runs 9 and 10
+give how they were built and checked.
 
 ## Targets and results
 
-The table gives each target with the figure of run 9 and the check that
-measured it. Everything in it is signed off, and nothing is pending.
+The table gives each target with the figure of run 10 (release 1.1) and the
+check that measured it. Everything in it is signed off, and nothing is
+pending.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | clk setup, slow corner, extracted | 8.5106 ns period | WNS +0.768 ns, TNS 0 | sign-off slack |
 | txclk and shift setup, slow corner | 6.6667 ns, 40 ns | met (shift +15.8 ns) | sign-off slack |
-| Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.053 ns (func_off, fast) | sign-off slack |
+| Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.091 ns (func and shift, fast) | sign-off slack |
 | Static IR drop at the peak window | 1.6% on each rail | VDD 0.54%, VDD_SW 1.17%, VSS 0.89% | sign-off ir |
 | DRC, LVS, antennas, router checks | none | 0 (extra rules included), clean, 0, 0 | sign-off drc, lvs, antenna, routing |
 | Die area | at most 3,864,000 um2 | 3,863,507 um2 (2,212.32 x 1,746.36 um) | sign-off goals |
@@ -44,12 +55,15 @@ measured it. Everything in it is signed off, and nothing is pending.
 | Tone period at the output, peak symbol | at most 19 cycles | 18 | sign-off goals |
 | Tone latency | at most 64 cycles | 57 | sign-off goals |
 | Symbol of 512 tones | at most 14,687 cycles | 9,243 | sign-off goals |
-| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes | sign-off size |
-| Line and branch coverage | 90%, 90% | 99.0%, 98.0% | sign-off coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 80% | sign-off mutants |
+| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes (41,713 for the patched RTL) | sign-off size |
+| Line and branch coverage | 90%, 90% | 99.0%, 97.7% | sign-off coverage |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 85% | sign-off mutants |
+| ECO 1 against its plan: cells added, removed, moved, nets routed again | at most 7, 15, 0, 16 | 3, 1, 0, 8 | sign-off frozen and goals |
 | Power at the peak window | | 97.8 mW | sign-off power |
 | Clock pin slew, slow and fast corners | 150 ps | 96.8 ps, 42.1 ps | check-clocks |
 | Netlist run with every switched output unknown and isolation on | no unknown into the band | 0 unknown cycles, 102 clamps held, 91 of 91 records | check-iso |
+| The same in scan shift, capture and scan exit, and the canceller's chains through open clamps | every clamp at 0, no unknown output | all clamps at 0, band and canceller chains shift | check-iso-scan |
+| Final netlist against the patched RTL with scan_mode free | equal | equal (release 1.0's netlist: not equal) | eco1-equivalence |
 | Netlist BIST of all 14 macros | every macro passes | 10,245 cycles, bist_fail 0000 | check-bist |
 | Scan shift of all 24 chains | every chain shifts | all 24 | check-scan |
 | Hand-off views read back | each view agrees with the layout | abstract, 9 models, power intent and netlist pass | check-views |
@@ -62,26 +76,31 @@ and no legal choice comes near the planned 31,000 cells.
 
 ## What is closed and what is open
 
-The RTL was frozen at commit 0730546. The outline was sized again after the
-freeze to the specification's goals, with the RTL unchanged: a band of 40
-rows, macro channels of 16 rows between pin edges and 8 under row 0, and a
-center column of 613.20 um (the record of run 7). An ECO stage repairs the
-routed database to margins on the layout tool's own extraction, which now
-uses the technology LEF's cut resistances as the sign-off does. The hand-off
-views are described, with their limits, in Sesia-VEC integration notes,
-section 2.
+The RTL was frozen at commit 0730546, and release 1.0's sources stay as they
+were; ECO 1 changes one line of them through a patch. The outline was sized
+again after the freeze to the specification's goals, with the RTL unchanged:
+a band of 40 rows, macro channels of 16 rows between pin edges and 8 under
+row 0, and a center column of 613.20 um (the record of run 7). An ECO stage
+repairs the routed database to margins on the layout tool's own extraction,
+which now uses the technology LEF's cut resistances as the sign-off does. The
+hand-off views are described, with their limits, in Sesia-VEC integration
+notes, section 2.
 
 Known weaknesses, none of which fails a check:
+- In scan mode the clamps follow the pc_iso_en pin at once, so the test
+  program must hold the pin still while scan_mode is high, and must give one
+  capture edge before scan_mode falls with VDD_SW off (design review, DR-33
+  and DR-34). Neither rule is checked inside the block, and a pulse on the pin
+  was not simulated.
 - The worst channel mouths carry 91% of their usable tracks, and 15-row
   channels overflowed, so the channels have little room for growth.
-- The worst hold slack is +0.053 ns in func_off at the fast corner; the ECO
-  repairs hold with the func constraints only.
-- scan_mode high while VDD_SW is off passes unpowered outputs into the band
-  (Sesia-VEC design review, item DR-28); the chip must hold scan_mode low
-  then, and no check covers it.
-- Five mutants survive that no port shows in any legal sequence (the record
-  of run 3), two of them the isolation clamps, which the netlist run with
-  unknown switched outputs tests instead.
+- Four ends stay under the ECO's hold margin of 0.08 ns on the layout tool's
+  extraction, where the repair found no free site (two through-bus inputs
+  and scan_out[19] and scan_out[20]); the sign-off reads at least +0.091 ns.
+- Six mutants survive that no port shows in any legal sequence (the record
+  of run 3 and Sesia-VEC verification plan, section 6), one of them on the
+  clamps' enable, which the netlist runs with unknown switched outputs test
+  instead.
 - The DRC deck's density rules were not run, and the TopMetal2 straps cover
   20% of the switched region against a minimum density of 25% in the
   technology LEF (item DR-27), which the chip's fill must take.
@@ -93,7 +112,7 @@ Known weaknesses, none of which fails a check:
 The maps of the static drop of each rail are in doc/images (ir_VDD.png,
 ir_VDD_SW.png, ir_VSS.png), and the trial route's congestion map, which has
 no overflow left, in doc/images/congestion.png; both are from run 8's layout,
-which run 9 keeps but for the ECO's hold buffers.
+which runs 9 and 10 keep but for the hold cells and the ECO's multiplexer.
 
 ## Using it
 
@@ -104,13 +123,16 @@ each one runs are given in tools/README.rst.
 
 The test command is `make ci`, which runs the model's unit tests, checks that
 the generated vector cases rebuild exactly, runs the sign-off command's lock,
-design, bench, coverage and mutant checks, the bench at five and eight lanes,
+design, bench, coverage and mutant checks, the same model, case, lock, design
+and bench checks on ECO 1's patched copy, the bench at five and eight lanes,
 and the flow through global placement with equivalence to the RTL, early
 sign-off and the floorplan check. `.ci/run` installs what it needs and runs
 it. `make signoff` builds every stage to the GDS and runs the whole sign-off
 and the project's own checks, `make views check-views` builds the hand-off
 views and reads them back, and `make release` runs all of them and the
-sign-off command's release bars.
+sign-off command's release bars. For release 1.1, `make eco1-signoff`,
+`make eco1-views eco1-check-views` and `make eco1-release` do the same on
+ECO 1's layout.
 
 | Folder | Contents |
 |---|---|
@@ -118,10 +140,11 @@ sign-off command's release bars.
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | Self-checking testbench |
 | model/ | Reference model and the generators of tests/cases/ and tests/sim_cases/ |
-| tests/ | Vector cases and the benches of the project's own simulation checks |
+| tests/ | Vector cases, the benches of the project's own simulation checks, and the planted fault of ECO 1 |
 | constraints/, upf/ | Timing constraints of the three modes, power intent |
 | flow/ | Floorplan, grid, scan, placement, clock-tree, routing and ECO scripts, and the settings of the outline attempts (variants/) |
+| eco/ | ECO 1: the patches to the sources, its layout stages and make include |
 | scripts/ | The project's own checks, pictures and the GDS merge |
 | tools/ | Tool include, synthesis script, simulator settings and equivalence job |
-| signoff/ | Sign-off configuration, the locked limits and the pending list |
+| signoff/ | Sign-off configurations of release 1.0 and ECO 1, and the locked limits |
 | runs/ | Table of runs and a record of each run that decided something |
