@@ -28,8 +28,10 @@ eco1-check-views`` reads each of them back (section 2.2). Those of release
 after ``make final``, and written under build/views/, and ``make
 check-views`` reads them back. ``make eco1-release`` and ``make release`` run
 these after the whole sign-off of each release. ECO 1 changes three cells of
-the always-on band and moves no cell or clock buffer, so the figures of run 9
-in sections 7 and 12 hold for both releases. The views are listed below.
+the always-on band and moves no cell or clock buffer, so the clock figures of
+run 9 in section 7 hold for both releases, and section 12 describes the
+synthesized netlist from which both layouts come. The views are listed
+below.
 
 .. table:: Hand-off views in build/views/
 
