@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--skew-limit", help="tighter limit of the skew within each group (ns)")
     parser.add_argument("--branch-limit", help="tighter limit of the skew across both clk branches (ns)")
+    parser.add_argument("--spares", help="pattern of spare flops, whose clock pins must be tied low in their cluster")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -33,7 +34,8 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     log = work / (Path(args.def_path).stem + ".log")
     environment = dict(os.environ, DEF=args.def_path, SDC=args.sdc, WORK=str(work), THREADS="4")
-    for name, value in (("CLOCK_SKEW_LIMIT", args.skew_limit), ("CLOCK_BRANCH_LIMIT", args.branch_limit)):
+    for name, value in (("CLOCK_SKEW_LIMIT", args.skew_limit), ("CLOCK_BRANCH_LIMIT", args.branch_limit),
+                        ("SPARES", args.spares)):
         if value is not None:
             environment[name] = value
 

@@ -3,6 +3,7 @@
 # check_scan.py - scan shift through every chain of the stitched netlist
 # ----------------------------------------------------------------------------
 
+import re
 import sys
 from pathlib import Path
 
@@ -110,6 +111,7 @@ def cut_link(design, flops, work):
 def main():
     parser = simcheck.arguments("Scan shift through every chain of the stitched netlist.")
     parser.add_argument("--netlist", type=Path, required=True, help="stitched netlist")
+    parser.add_argument("--spares", help="pattern of spare flops, which belong to no chain")
     options = parser.parse_args()
     work = options.work
     work.mkdir(parents=True, exist_ok=True)
@@ -167,10 +169,14 @@ def main():
         note = "ok" if good else faults.get(n, "shift count differs from the traced length")
         shifted = "none" if delay is None else str(delay)
         details.append(f"{n:>5} {clocks[n]:<10} {lengths[n]:>6} {shifted:>7} {str(unknown.get(n)):>7}  {note}")
-    registers = sum(1 for instance in tracer.module.instances if instance.cell.startswith(("sg13g2_sdf", "sg13g2_df")))
-    if total != registers:
+    registers = [instance.name for instance in tracer.module.instances
+                 if instance.cell.startswith(("sg13g2_sdf", "sg13g2_df"))]
+    spares = [name for name in registers if options.spares and re.search(options.spares, name)]
+    if total != len(registers) - len(spares):
         passed = False
-    details.append(f"{total} of {registers} flip-flops in {CHAINS} chains, {shifts} shifts on each clock")
+    details.append(f"{total} of {len(registers) - len(spares)} flip-flops in {CHAINS} chains, {shifts} shifts on each clock")
+    if options.spares:
+        details.append(f"{len(spares)} spare flops outside the chains")
     return simcheck.verdict(NAME, passed, f"({seconds:.1f} s simulation, exit {status}, log {log})", details)
 
 

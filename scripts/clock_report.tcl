@@ -129,6 +129,18 @@ foreach note $notes {
     puts $note
 }
 
+# A spare flop's clock pin is held low by a tie cell of its own cluster
+set spare_clocks 0
+proc spare_tied {inst origin} {
+    if {![info exists ::env(SPARES)] || ![regexp {^cell (\S+)$} $origin -> driver]} {
+        return 0
+    }
+    set prefix [string range [$inst getName] 0 [string last _ [$inst getName]]]
+    set tie [$::block findInst $driver]
+    return [expr {[regexp $::env(SPARES) [$inst getName]] && [string first $prefix $driver] == 0 &&
+                  $tie ne "NULL" && [[$tie getMaster] getName] eq "sg13g2_tielo"}]
+}
+
 # Group of each register and macro clock pin
 set failures {}
 set groups [dict create]
@@ -155,6 +167,9 @@ foreach pin [all_registers -clock_pins] {
     } elseif {$origin eq "txclk"} {
         set group through_bus
         set clock txclk
+    } elseif {[spare_tied $inst $origin]} {
+        incr spare_clocks
+        continue
     } else {
         dict lappend strays "clock pins reached from $origin" [get_full_name $pin]
         continue
@@ -163,6 +178,9 @@ foreach pin [all_registers -clock_pins] {
 }
 dict for {kind pins} $strays {
     lappend failures "[llength $pins] $kind, first [lindex $pins 0]"
+}
+if {[info exists ::env(SPARES)]} {
+    puts "spare flops: $spare_clocks clock pins tied low by a tie cell of their own cluster"
 }
 
 # ============================================================================

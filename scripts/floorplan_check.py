@@ -167,6 +167,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True, help="locked limits with the outline goals")
+    parser.add_argument("--spare-pattern", help="spare and tie cells (glob), counted apart and kept out of the chains")
     args = parser.parse_args()
 
     check = Check()
@@ -294,6 +295,12 @@ def main():
     utilization = 100.0 * cell_area / free
     target = float(settings["utilization_target"])
     print(f"utilization {utilization:.1f} % ({cell_area:.0f} um2 of cells over {free:.0f} um2)")
+    if args.spare_pattern:
+        spare_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                         for n, c in components.items() if fnmatch.fnmatchcase(n, args.spare_pattern))
+        check.expect(spare_area > 0, f"no cell matches the spare pattern {args.spare_pattern}")
+        print(f"utilization without spares {100.0 * (cell_area - spare_area) / free:.1f} %"
+              f" ({cell_area - spare_area:.0f} um2; spares {spare_area:.0f} um2, {100.0 * spare_area / free:.2f} points)")
     check.expect(abs(utilization - target) <= float(settings["utilization_tolerance"]),
                  f"utilization {utilization:.1f} % is off the plan's {target} %")
 
@@ -520,6 +527,11 @@ def main():
             chained |= set(flops)
             print(f"{label:14s} {len(flops):4d} flops  {want_domain:9s} {want_clock}")
     scan_flops = {n for n, c in components.items() if is_twin(c["master"])}
+    if args.spare_pattern:
+        spares = {n for n in scan_flops if fnmatch.fnmatchcase(n, args.spare_pattern)}
+        check.expect(not spares & chained, f"{len(spares & chained)} spare flops in a chain")
+        print(f"spare flops outside every chain: {len(spares - chained)}")
+        scan_flops -= spares
     check.expect(scan_flops == chained, f"{len(scan_flops - chained)} scan flops outside every chain")
     return report(check)
 

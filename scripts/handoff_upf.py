@@ -21,7 +21,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
     parser.add_argument("--domain", default="PD_SW", help="domain whose elements the layout gives")
     parser.add_argument("--region", default="switched", help="layout region of that domain")
-    parser.add_argument("--skip", default="FILL_", help="prefix of cells that the netlist leaves out")
+    parser.add_argument("--skip", default="sg13g2_fill_", help="prefix of the masters that the netlist leaves out")
     parser.add_argument("--macros", default="RM_", help="masters of the macros, which belong to the domain")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -29,7 +29,7 @@ def main():
     design = read_def(args.def_file)
     members = sorted(name for name, component in design["components"].items()
                      if (component["region"] == args.region or re.match(args.macros, component["master"]))
-                     and not name.startswith(args.skip))
+                     and not component["master"].startswith(args.skip))
     if not members:
         sys.exit(f"no cell of region {args.region} in {args.def_file}")
 
