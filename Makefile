@@ -164,7 +164,7 @@ FORCE:
 # Each check runs even when an earlier one failed; the summary line counts
 # them, and the target fails if any failed.
 CI_DIR    := build/ci
-CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 lanes58 ci-flow
+CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 lanes58 ci-flow
 
 .PHONY: ci $(CI_CHECKS)
 ci:
@@ -197,6 +197,11 @@ ci-eco1:
 	diff -r --exclude=README.rst build/eco1/src/tests/cases $(CI_DIR)/eco1_cases
 	signoff run signoff/sesia_vec_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco1
 
+# Lock of ECO 2's configuration
+ci-eco2:
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/sesia_vec_eco2.toml --only lock -j 8 --out build/signoff/ci_eco2
+
 # ============================================================================
 # Simulation checks
 # ============================================================================
@@ -205,6 +210,8 @@ ci-eco1:
 # runs a check on its bad input, kept under $(OWN_DIR), which must fail.
 # OWN_NETLIST is the netlist of check-iso, check-iso-scan and check-bist, and
 # XCTRL_NETLIST runs check-xctrl on a netlist instead of the RTL.
+# SPARE_PATTERN names spare flops, which check-scan and check-clocks keep out
+# of the chains and the clock tree.
 include tools/sim.mk
 
 OWN_DIR         := build/owncheck
@@ -233,7 +240,8 @@ check-xctrl:
 	@$(PYTHON) scripts/check_xctrl.py $(OWN_ARGS) --work $(OWN_DIR)/xctrl --design $(or $(XCTRL_NETLIST),$(RTL))
 
 check-scan:
-	@$(PYTHON) scripts/check_scan.py $(OWN_ARGS) --work $(OWN_DIR)/scan --netlist $(SCAN_NETLIST)
+	@$(PYTHON) scripts/check_scan.py $(OWN_ARGS) --work $(OWN_DIR)/scan --netlist $(SCAN_NETLIST) \
+	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)')
 
 check-iso:
 	@$(PYTHON) scripts/check_iso.py $(OWN_ARGS) --work $(OWN_DIR)/iso --netlist $(OWN_NETLIST)
@@ -295,7 +303,8 @@ check-tm2:
 
 check-clocks:
 	@$(PYTHON) scripts/check_clocks.py --def $(CLOCK_DEF) --work $(LAYOUT_CHECK_DIR)/clocks --openroad $(OPENROAD) \
-	    $(if $(CLOCK_SKEW_LIMIT),--skew-limit $(CLOCK_SKEW_LIMIT)) $(if $(CLOCK_BRANCH_LIMIT),--branch-limit $(CLOCK_BRANCH_LIMIT))
+	    $(if $(CLOCK_SKEW_LIMIT),--skew-limit $(CLOCK_SKEW_LIMIT)) $(if $(CLOCK_BRANCH_LIMIT),--branch-limit $(CLOCK_BRANCH_LIMIT)) \
+	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)')
 
 # ============================================================================
 # Sign-off
@@ -490,3 +499,4 @@ ir-pictures:
 # ============================================================================
 
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk

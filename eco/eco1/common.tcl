@@ -3,6 +3,14 @@
 # ----------------------------------------------------------------------------
 
 set eco_dir [file dirname [file normalize [info script]]]
+
+# The ECO's name prefixes the cells that its stages add.  ECO 2 runs these
+# stages under its own name, and with ECO_HOLD's procedures, which hold the
+# start nets near the routed ones.
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+if {[info exists ::env(ECO_HOLD)]} {
+    source $::env(ECO_HOLD)
+}
 set corners {slow fast}
 set clock_tree_built 1
 source [file join $eco_dir .. .. flow load.tcl]
@@ -56,12 +64,12 @@ proc new_cells {} {
     return $cells
 }
 
-# New cells take the prefix eco1_, so that they stand apart from the start's
+# New cells take the ECO's prefix, so that they stand apart from the start's
 proc place_new_cells {} {
     set cells [new_cells]
     foreach inst $cells {
-        if {![string match eco1_* [$inst getName]]} {
-            $inst rename eco1_[$inst getName]
+        if {![string match ${::eco_prefix}_* [$inst getName]]} {
+            $inst rename ${::eco_prefix}_[$inst getName]
         }
         $inst setPlacementStatus PLACED
     }
@@ -112,7 +120,7 @@ proc restore_fill {cells} {
         [$::block findRegion $region] addInst $inst
         incr restored
     }
-    filler_placement -prefix eco1_fill_ $::fill_cells
+    filler_placement -prefix ${::eco_prefix}_fill_ $::fill_cells
     assign_regions
     connect_supplies
     puts "fill: $restored restored, [llength $displaced] displaced: [join $displaced { }]"
@@ -155,13 +163,23 @@ proc route_touched {stage nets} {
         }
     }
     puts "$stage: [dict size $nets] nets routed again: [join [dict keys $nets] { }]"
+    set held [expr {[llength [info procs hold_nets]] ? [hold_nets [net_boxes $nets 5.0]] : {}}]
 
+    # Held nets count twice in the global route, by their wires and their
+    # copies, so there its congestion only warns
     file delete $::results/${stage}_congestion.rpt
     global_route -end_incremental -congestion_report_file $::results/${stage}_congestion.rpt
     if {[file exists $::results/${stage}_congestion.rpt]} {
-        error "the incremental global route leaves overflow, listed in ${stage}_congestion.rpt"
+        if {![llength $held]} {
+            error "the incremental global route leaves overflow, listed in ${stage}_congestion.rpt"
+        }
+        puts "$stage: the global route reports congestion with the held nets, see ${stage}_congestion.rpt"
     }
     detailed_route -output_drc $::results/${stage}_drc.rpt -verbose 1
+    if {[llength $held]} {
+        check_markers $::results/${stage}_drc.rpt $held
+        release_nets $held
+    }
     set antennas [check_antennas -report_file $::results/${stage}_antenna.rpt]
     puts "$stage: antenna violations $antennas"
     if {$antennas > 0} {

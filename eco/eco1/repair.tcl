@@ -39,6 +39,10 @@ foreach net [$block getNets] {
 dict for {pin net} $ends {
     unset_dont_touch $net
 }
+set kept {}
+if {[llength [info procs set_aside_wires]]} {
+    set kept [set_aside_wires [lsort -unique [lmap net [dict values $ends] {$block findNet [get_full_name $net]}]]]
+}
 
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -49,6 +53,9 @@ foreach net $held {
 }
 
 set cells [place_new_cells]
+if {[llength $kept]} {
+    restore_wires $kept
+}
 connect_supplies
 set nets [dict merge [touched_nets $cells] [unrouted_nets]]
 if {[dict size $nets] > 0} {
