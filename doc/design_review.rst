@@ -239,7 +239,63 @@ scan or in the band's use of the clamped signals.
                   patched RTL
    ===== ======== =================================================== ================================================= ===========================================
 
-8. Consequences
+8. ECO 2
+========
+
+The spare-cell plan of ECO 2 (Sesia-VEC implementation specification,
+section 11), with the floorplan, power domain and scan sections and the
+requirements, was reviewed before its layout run against a trial layout of
+the same table. The cases worked were a switched spare used to fix band
+logic, a tie net's fanout and antenna, spare flops in equivalence, structure
+and gate-level simulation, a fix at u_power_ctrl or the parser that needs a
+flop and two gates, and spares on VDD_SW rows while VDD_SW is off. The
+faults found are listed below. No fault was found in the tie fanout (8, 7
+and 8 loads) or antenna (the tie output's diffusion raises the ratio limit),
+in the spare flops' equivalence, structure and gate-level simulation, or with
+VDD_SW off, where every cluster and its ties stay in one region and nothing
+in the band reads a switched spare. The plan's figures were recomputed from
+the table and matched.
+
+.. table:: ECO 2 faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-36 high     The held copies of nearby nets left out their wire  The copies take every shape of the wire, patches  Run 11: no router marker, no extraction
+                  patches, so the router read their patches as        included, and the router must end with no marker  short; sign-off routing, drc and lvs
+                  missing metal, and 9 tie wires lay on a design
+                  net's Metal3 patch (two clock nets among them);
+                  extraction reported 18 shorts
+   DR-37 high     Spare flops with their clock tied low are           None needed: the sign-off's constrained, clocks   Sign-off constrained, clocks and
+                  unclocked register pins in every mode, which        and exceptions checks passed with 119 spare       exceptions on a trial layout and in
+                  OpenSTA's check_setup reports                       flops tied so. The project's clock check takes    run 11; check-clocks
+                                                                      a spare flop's clock only from a tie cell of its
+                                                                      own cluster
+   DR-38 medium   The frozen goals named an older plan (1,534 cells)  Goals set from the final table: 1,606 cells      Sign-off goals and frozen, run 11
+                  and counted no new net, while the sign-off counts   added and the tie nets as the only nets routed,
+                  each tie net as routed                              with every design net's wiring unchanged
+   DR-39 medium   A spare flop cannot join the clock tree within the  The integration notes give the method: the        Not tested; listed as a weakness in the
+                  fanout limit of 8: 729 of 853 leaf nets carry 8     cluster's buffer hung on the nearest tree net    README
+                  loads, and for 96 of 119 spare flops the nearest    with a free slot drives the flop, and hold is
+                  leaf of the right clock is full                     checked after the fix
+   DR-40 medium   A new canceller output needs a clamp, which the     Each band cluster holds an sg13g2_and2_1, the    check-spares traces every net of a
+                  power intent allows only as sg13g2_and2_1, and no   power intent's clamp cell, and the spare report   switched driver into the band (0 in run
+                  check looked for switched logic that reaches the    fails on any switched net that reaches the band   11); the netlist checks of isolation
+                  band outside a clamp                                other than at a clamp's data pin. A fix that adds still count 102 clamps
+                                                                      a clamp must list it in the power intent
+   DR-41 low      The plan's account of the probe left out that its   Section 11.5 says which checks ran on which       Specification, section 11.5
+                  last layout did not route and that timing was not   layout
+                  run
+   DR-42 low      A cluster's cells could spread 141 um, since the    Packing is clipped to 30 um and five rows around  check-spares reach figures, run 11
+                  packing ran from the start of a long free run       the anchor
+   DR-43 low      The hand-off power intent skipped fill by the       Fill is skipped by master                         check-views (power intent), run 11
+                  name FILL_ and so listed the ECOs' new fill cells
+   DR-44 low      The band's ends miss the 150 um reach, yet the      The report prints the cells beyond 150 um there   README, open items
+                  spare report passes them at 220 um                  (602 in run 11), and the README lists the miss   
+                                                                      as open
+   ===== ======== =================================================== ================================================= ===========================================
+
+9. Consequences
 ===============
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

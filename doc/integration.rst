@@ -647,3 +647,53 @@ The area is the Liberty cell area of the synthesized netlist. The placed
 design of run 9 has 813,833 um2 of standard cells, because the scan flops, the
 clock trees and the repair buffers come after synthesis, and 2,693 synthesis
 buffers are removed before placement.
+
+13. Spare cells
+===============
+
+Release 1.2 carries clusters of spare cells for functional fixes that change
+metal masks only. Releases 1.0 and 1.1 carry none. Each cluster holds a scan
+flop with reset (sg13g2_sdfrbpq_1), a 2:1 multiplexer, an XOR, an AND-OR-invert
+and an OR-AND-invert gate, a buffer, a NAND, a NOR and two inverters, and a
+band cluster also an sg13g2_and2_1 for a new clamp. Tie cells of the cluster
+hold every spare input. The clusters, their sites and the tie of every input
+are listed in eco/eco2/spares.tsv, and the plan behind them is Sesia-VEC
+implementation specification, section 11.
+
+.. table:: Spare clusters of release 1.2
+
+   ================= ======== ================================= ===========================
+   Region            Clusters Names                             Supply
+   ================= ======== ================================= ===========================
+   Always-on band    23       eco2_spare_bNN_ROLE               VDD
+   Switched region   97       u_canceller/eco2_spare_sNN_ROLE   VDD_SW
+   ================= ======== ================================= ===========================
+
+Every standard cell of the block has a complete cluster of its own domain
+within 150 um, measured between cell origins to the farthest cell of the
+cluster, except the band cells with origins at x < 60 um or x >= 2,040 um,
+whose nearest complete cluster is at most 220 um away, because the band's
+two ends hold no free site.
+
+A switched spare may only take part in switched logic. Its output may reach
+the band only at the data pin of an existing clamp. A new signal out of the
+canceller needs a new clamp, a band cluster's sg13g2_and2_1 with iso_n on
+its other input, and the power intent must list it. Band spares may drive
+switched logic. A spare flop used in a fix is in no scan chain, so it is not
+tested by scan unless the fix restitches a chain.
+
+A metal-only fix with spares is made on release 1.2's routed layout:
+
+#. Choose the spares in the nearest complete cluster of the fixed logic's
+   domain.
+#. Take each used input off its tie net and wire it to its new driver, and
+   wire the spare's output to its loads. A spare flop needs its clock pin on
+   the clock of its domain and its reset pin on the reset of the logic it
+   joins; take both off their ties. Most leaf nets of the clock tree already
+   carry the fanout limit of 8 loads, so hang the cluster's buffer on the
+   nearest tree net with a free load and clock the flop from it, then check
+   hold, since the flop is clocked about one buffer early.
+#. Route only on Metal1 to Metal5 and their vias, and keep every cell in
+   place, so that the base layers stay as they are. Sign the fix off with
+   the frozen layout's base_layers kept against release 1.2.
+#. Leave every unused spare input on its tie, and never leave an input open.
