@@ -223,17 +223,17 @@ scan or in the band's use of the clamped signals.
    ===== ======== =================================================== ================================================= ===========================================
    DR-33 high     Shift with VDD_SW off leaves the registered         A rule of the block interface, section 9: one     check-iso-scan case C (capture, then the
                   pc_iso_en at isolation off in chain 20. When        capture edge follows the last shift before        fall, judged), and the same fall without
-                  scan_mode falls the clamps follow it and pass       scan_mode falls. Taking the flop out of its chain the capture (clamps open for one clk
-                  unknowns until the next clk edge, for as long as    would restitch a chain of the frozen layout and   cycle, reported). Run 10
+                  scan_mode falls the clamps follow it and pass       scan_mode falls. Taking the flop out of its chain the capture (clamps open for one clk cycle,
+                  unknowns until the next clk edge, for as long as    would restitch a chain of the frozen layout and   reported). Run 10
                   clk stays stopped, and 81 band flops capture them.  was not done
                   rst_n held low across the fall leaves a pulse of
                   about 1 to 3 ns at the slow corner
    DR-34 medium   In scan mode a 1 ns low pulse on pc_iso_en opens    The block interface and the integration notes     check-iso-scan case A holds the pin high
-                  every clamp for 1 ns, and the arc from pc_iso_en to require pc_iso_en static while scan_mode is     through shift and capture. A pulse on the
-                  iso_n is timed in no mode. The specification, the   high. The specification, the integration notes,   pin is not simulated
-                  integration notes and the UPF still described the   the UPF and DR-17 were corrected
+                  every clamp for 1 ns, and the arc from pc_iso_en to require pc_iso_en static while scan_mode is high. through shift and capture. A pulse on the
+                  iso_n is timed in no mode. The specification, the   The specification, the integration notes, the UPF pin is not simulated
+                  integration notes and the UPF still described the   and DR-17 were corrected
                   clamps of release 1.0
-   DR-35 medium   Equivalence with scan_mode at 0 cannot see the ECO: The final netlist is also proved against the     make eco1-equivalence (run 10), seen to
+   DR-35 medium   Equivalence with scan_mode at 0 cannot see the ECO: The final netlist is also proved against the      make eco1-equivalence (run 10), seen to
                   the multiplexer with its select at 0 equals the OR  patched RTL with scan_en at 0 and scan_mode free  fail on release 1.0's netlist
                   gate, so release 1.0's netlist passes against the
                   patched RTL
@@ -266,33 +266,33 @@ the table and matched.
                   missing metal, and 9 tie wires lay on a design
                   net's Metal3 patch (two clock nets among them);
                   extraction reported 18 shorts
-   DR-37 high     Spare flops with their clock tied low are           None needed: the sign-off's constrained, clocks   Sign-off constrained, clocks and
-                  unclocked register pins in every mode, which        and exceptions checks passed with 119 spare       exceptions on a trial layout and in
-                  OpenSTA's check_setup reports                       flops tied so. The project's clock check takes    run 11; check-clocks
-                                                                      a spare flop's clock only from a tie cell of its
-                                                                      own cluster
-   DR-38 medium   The frozen goals named an older plan (1,534 cells)  Goals set from the final table: 1,606 cells      Sign-off goals and frozen, run 11
-                  and counted no new net, while the sign-off counts   added and the tie nets as the only nets routed,
-                  each tie net as routed                              with every design net's wiring unchanged
+   DR-37 high     Spare flops with their clock tied low are unclocked None needed: the sign-off's constrained, clocks   Sign-off constrained, clocks and exceptions
+                  register pins in every mode, which OpenSTA's        and exceptions checks passed with 119 spare flops on a trial layout and in run 11; check-
+                  check_setup reports                                 tied so. The project's clock check takes a spare  clocks
+                                                                      flop's clock only from a tie cell of its own
+                                                                      cluster
+   DR-38 medium   The frozen goals named an older plan (1,534 cells)  Goals set from the final table: 1,606 cells added Sign-off goals and frozen, run 11
+                  and counted no new net, while the sign-off counts   and the tie nets as the only nets routed, with
+                  each tie net as routed                              every design net's wiring unchanged
    DR-39 medium   A spare flop cannot join the clock tree within the  The integration notes give the method: the        Not tested; listed as a weakness in the
-                  fanout limit of 8: 729 of 853 leaf nets carry 8     cluster's buffer hung on the nearest tree net    README
+                  fanout limit of 8: 729 of 853 leaf nets carry 8     cluster's buffer hung on the nearest tree net     README
                   loads, and for 96 of 119 spare flops the nearest    with a free slot drives the flop, and hold is
                   leaf of the right clock is full                     checked after the fix
-   DR-40 medium   A new canceller output needs a clamp, which the     Each band cluster holds an sg13g2_and2_1, the    check-spares traces every net of a
-                  power intent allows only as sg13g2_and2_1, and no   power intent's clamp cell, and the spare report   switched driver into the band (0 in run
-                  check looked for switched logic that reaches the    fails on any switched net that reaches the band   11); the netlist checks of isolation
-                  band outside a clamp                                other than at a clamp's data pin. A fix that adds still count 102 clamps
+   DR-40 medium   A new canceller output needs a clamp, which the     Each band cluster holds an sg13g2_and2_1, the     check-spares traces every net of a switched
+                  power intent allows only as sg13g2_and2_1, and no   power intent's clamp cell, and the spare report   driver into the band (0 in run 11); the
+                  check looked for switched logic that reaches the    fails on any switched net that reaches the band   netlist checks of isolation still count 102
+                  band outside a clamp                                other than at a clamp's data pin. A fix that adds clamps
                                                                       a clamp must list it in the power intent
    DR-41 low      The plan's account of the probe left out that its   Section 11.5 says which checks ran on which       Specification, section 11.5
                   last layout did not route and that timing was not   layout
                   run
    DR-42 low      A cluster's cells could spread 141 um, since the    Packing is clipped to 30 um and five rows around  check-spares reach figures, run 11
                   packing ran from the start of a long free run       the anchor
-   DR-43 low      The hand-off power intent skipped fill by the       Fill is skipped by master                         check-views (power intent), run 11
-                  name FILL_ and so listed the ECOs' new fill cells
+   DR-43 low      The hand-off power intent skipped fill by the name  Fill is skipped by master                         check-views (power intent), run 11
+                  ``FILL_`` and so listed the ECOs' new fill cells
    DR-44 low      The band's ends miss the 150 um reach, yet the      The report prints the cells beyond 150 um there   README, open items
-                  spare report passes them at 220 um                  (602 in run 11), and the README lists the miss   
-                                                                      as open
+                  spare report passes them at 220 um                  (602 in run 11), and the README lists the miss as
+                                                                      open
    ===== ======== =================================================== ================================================= ===========================================
 
 9. Consequences

@@ -697,3 +697,8 @@ A metal-only fix with spares is made on release 1.2's routed layout:
    place, so that the base layers stay as they are. Sign the fix off with
    the frozen layout's base_layers kept against release 1.2.
 #. Leave every unused spare input on its tie, and never leave an input open.
+
+Release 1.2's hand-off views were built from its layout and read back in
+run 11. The port timing of section 8 is release 1.1's; release 1.2's models
+were not tabulated, and their read-back compared each model with release
+1.2's own layout.

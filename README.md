@@ -11,7 +11,7 @@ on the always-on supply.
 
 ![Placed layout](doc/images/layout.png)
 
-The picture shows the placed design of runs 8 to 10 (Sesia-VEC runs), which
+The picture shows the placed design of runs 8 to 11 (Sesia-VEC runs), which
 share their placement: the two macro columns, the center column with the
 lanes, and the always-on band along the south edge.
 
@@ -19,6 +19,7 @@ lanes, and the always-on band along the south edge.
 
 | Release | Commit | Run | What it closed |
 |---|---|---|---|
+| 1.2 | 5ebd49f | 11 | ECO 2 on release 1.1's layout: 120 clusters of spare cells (1,606 cells, 2.56% of the cell area) on fill sites, for fixes that change metal masks only |
 | 1.1 | c13a43b | 10 | ECO 1 on release 1.0's layout: in scan mode the isolation clamps follow the pc_iso_en pin, so scan test may run with VDD_SW off (design review, DR-28) |
 | 1.0 | 7d3c187 | 9 | The specification's outline and targets, signed off in every mode, and the hand-off views |
 
@@ -36,36 +37,61 @@ that ECO 1 leaves unchanged. The commits after c13a43b change only documents
 and run records. The views are not committed; the records of runs 9 and 10
 give how they were built and checked.
 
+Release 1.2 is release 1.1's routed layout with 23 clusters of spare cells in
+the always-on band and 97 in the switched region, on fill sites only, with
+their tie nets routed while every nearby net of the design was held. No
+cell of the design moved, changed size or changed its wiring, and no
+function changed: release 1.2's sources are release 1.1's. The plan is
+Sesia-VEC implementation specification, section 11, and the integration
+notes, section 13, say how a metal-only fix uses the spares. Run 11 built
+all three releases from a clean checkout of 5ebd49f: `make eco2-release` ran
+the ECO's whole sign-off (SIGNOFF PASS) with the project's own checks and
+the spare report, the views of the ECO's layout with their read-back
+checks, and the release bars on signoff/sesia_vec_eco2.toml (SIGNOFF PASS),
+and the final DEF, netlist and GDS of releases 1.0 and 1.1 equalled those of
+runs 9 and 10.
+
+![Spare clusters of release 1.2](doc/images/spares.png)
+
+The picture shows release 1.2's final layout, drawn by `make eco2-picture`
+from the working build whose final DEF equals run 11's (9490f539eb12044d),
+with each spare cluster marked, red in the band and blue in the switched
+region. The commits after 5ebd49f change only documents and run records.
+
 ## Targets and results
 
-The table gives each target with the figure of run 10 (release 1.1) and the
+The table gives each target with the figure of run 11 (release 1.2) and the
 check that measured it. Everything in it is signed off, and nothing is
-pending.
+pending; the spare figures are held to the plan of Sesia-VEC implementation
+specification, section 11, whose one miss is listed under open items.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | clk setup, slow corner, extracted | 8.5106 ns period | WNS +0.768 ns, TNS 0 | sign-off slack |
 | txclk and shift setup, slow corner | 6.6667 ns, 40 ns | met (shift +15.8 ns) | sign-off slack |
-| Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.091 ns (func and shift, fast) | sign-off slack |
+| Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.092 ns (func and shift, fast) | sign-off slack |
 | Static IR drop at the peak window | 1.6% on each rail | VDD 0.54%, VDD_SW 1.17%, VSS 0.89% | sign-off ir |
 | DRC, LVS, antennas, router checks | none | 0 (extra rules included), clean, 0, 0 | sign-off drc, lvs, antenna, routing |
 | Die area | at most 3,864,000 um2 | 3,863,507 um2 (2,212.32 x 1,746.36 um) | sign-off goals |
 | Aspect ratio, die width over height | 1.2 to 1.4 | 1.267 | sign-off goals |
-| Utilization (cells over core less macros and halos) | 52% at freeze | 51.6% routed | floorplan check |
+| Utilization (cells over core less macros and halos) | 52% at freeze | 52.9% with the spares, 51.6% without | floorplan check |
 | Tone period at the output, peak symbol | at most 19 cycles | 18 | sign-off goals |
 | Tone latency | at most 64 cycles | 57 | sign-off goals |
 | Symbol of 512 tones | at most 14,687 cycles | 9,243 | sign-off goals |
 | Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes (41,713 for the patched RTL) | sign-off size |
 | Line and branch coverage | 90%, 90% | 99.0%, 97.7% | sign-off coverage |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 85% | sign-off mutants |
-| ECO 1 against its plan: cells added, removed, moved, nets routed again | at most 7, 15, 0, 16 | 3, 1, 0, 8 | sign-off frozen and goals |
+| ECO 2 against its plan: cells added, removed, moved, resized, nets routed | at most 1,606, 0, 0, 0, 383 | 1,606, 0, 0, 0, 383 (the tie nets; no net of the design changed) | sign-off frozen and goals |
+| Spare clusters, complete, by domain | 23 band, 97 switched | 23, 97, each cell tied within its cluster, supplies by region | check-spares |
+| Spare area | at most 3% of the cell area | 20,842 um2, 2.56% | check-spares |
+| Reach from each cell to a complete cluster of its domain | 150 um; 220 um at the band's ends (plan) | 149.82 um switched, 149.70 um band, 213.96 um at the ends | check-spares |
 | Power at the peak window | | 97.8 mW | sign-off power |
 | Clock pin slew, slow and fast corners | 150 ps | 96.8 ps, 42.1 ps | check-clocks |
 | Netlist run with every switched output unknown and isolation on | no unknown into the band | 0 unknown cycles, 102 clamps held, 91 of 91 records | check-iso |
 | The same in scan shift, capture and scan exit, and the canceller's chains through open clamps | every clamp at 0, no unknown output | all clamps at 0, band and canceller chains shift | check-iso-scan |
 | Final netlist against the patched RTL with scan_mode free | equal | equal (release 1.0's netlist: not equal) | eco1-equivalence |
 | Netlist BIST of all 14 macros | every macro passes | 10,245 cycles, bist_fail 0000 | check-bist |
-| Scan shift of all 24 chains | every chain shifts | all 24 | check-scan |
+| Scan shift of all 24 chains | every chain shifts | all 24, the 120 spare flops in none | check-scan |
 | Hand-off views read back | each view agrees with the layout | abstract, 9 models, power intent and netlist pass | check-views |
 
 The cell counts at the other lane counts were 40,803 at five, 43,698 at six
@@ -84,9 +110,30 @@ row 0, and a center column of 613.20 um (the record of run 7). An ECO stage
 repairs the routed database to margins on the layout tool's own extraction,
 which now uses the technology LEF's cut resistances as the sign-off does. The
 hand-off views are described, with their limits, in Sesia-VEC integration
-notes, section 2.
+notes, section 2. ECO 2 adds spare cells to release 1.1's layout and changes
+no source.
+
+Open item of release 1.2: the band's two ends miss the intended reach of
+150 um from every cell to a complete spare cluster. Their cells fill the
+rows, so no free site lies near enough without moving cells, which ECO 2
+must not; the plan gives them 220 um, and 504 cells at the west end and 98
+at the east end lie beyond 150 um, the worst 213.96 um away (Sesia-VEC
+implementation specification, section 11.3, and design review, DR-44).
 
 Known weaknesses, none of which fails a check:
+- No metal-only fix has been made with the spares. A spare flop needs a
+  clock net with a free load under the fanout limit of 8, which 729 of the
+  853 leaf nets lack, so a fix clocks it from a higher tree net through the
+  cluster's buffer and must check hold (DR-39). A spare flop used in a fix
+  is in no scan chain. A fix that adds a clamp must extend the power intent
+  and the netlist checks of isolation, which count 102 clamps (DR-40).
+- ECO 2's layout stages hold the nets near the routed ones as fixed copies
+  of their wires, a method of the project's own (eco/eco2/hold.tcl); the
+  sign-off's routing, DRC and LVS checks found the result clean.
+- Release 1.1's hand-off power intent listed ECO 1's new fill cells among
+  the switched domain's elements, which the netlist does not hold; the
+  generator now skips fill by master (DR-43). Release 1.1's views were not
+  built again.
 - In scan mode the clamps follow the pc_iso_en pin at once, so the test
   program must hold the pin still while scan_mode is high, and must give one
   capture edge before scan_mode falls with VDD_SW off (design review, DR-33
@@ -112,7 +159,8 @@ Known weaknesses, none of which fails a check:
 The maps of the static drop of each rail are in doc/images (ir_VDD.png,
 ir_VDD_SW.png, ir_VSS.png), and the trial route's congestion map, which has
 no overflow left, in doc/images/congestion.png; both are from run 8's layout,
-which runs 9 and 10 keep but for the hold cells and the ECO's multiplexer.
+which runs 9 to 11 keep but for the hold cells, ECO 1's multiplexer and ECO
+2's spares.
 
 ## Using it
 
@@ -124,15 +172,18 @@ each one runs are given in tools/README.rst.
 The test command is `make ci`, which runs the model's unit tests, checks that
 the generated vector cases rebuild exactly, runs the sign-off command's lock,
 design, bench, coverage and mutant checks, the same model, case, lock, design
-and bench checks on ECO 1's patched copy, the bench at five and eight lanes,
-and the flow through global placement with equivalence to the RTL, early
-sign-off and the floorplan check. `.ci/run` installs what it needs and runs
-it. `make signoff` builds every stage to the GDS and runs the whole sign-off
-and the project's own checks, `make views check-views` builds the hand-off
-views and reads them back, and `make release` runs all of them and the
-sign-off command's release bars. For release 1.1, `make eco1-signoff`,
-`make eco1-views eco1-check-views` and `make eco1-release` do the same on
-ECO 1's layout.
+and bench checks on ECO 1's patched copy, the lock of ECO 2's configuration,
+the bench at five and eight lanes, and the flow through global placement with
+equivalence to the RTL, early sign-off and the floorplan check. `.ci/run`
+installs what it needs and runs it. `make signoff` builds every stage to the
+GDS and runs the whole sign-off and the project's own checks, `make views
+check-views` builds the hand-off views and reads them back, and `make release`
+runs all of them and the sign-off command's release bars. For release 1.1,
+`make eco1-signoff`, `make eco1-views eco1-check-views` and `make
+eco1-release` do the same on ECO 1's layout, and for release 1.2 the eco2
+targets on ECO 2's layout, with `make eco2-plan` (the plan's table written
+again and compared), `make check-spares` (the spare report) and `make
+eco2-picture`.
 
 | Folder | Contents |
 |---|---|
@@ -143,8 +194,8 @@ ECO 1's layout.
 | tests/ | Vector cases, the benches of the project's own simulation checks, and the planted fault of ECO 1 |
 | constraints/, upf/ | Timing constraints of the three modes, power intent |
 | flow/ | Floorplan, grid, scan, placement, clock-tree, routing and ECO scripts, and the settings of the outline attempts (variants/) |
-| eco/ | ECO 1: the patches to the sources, its layout stages and make include |
+| eco/ | ECO 1: the patches to the sources, its layout stages and make include; ECO 2: the spare plan's generator and table, its layout stages and make include |
 | scripts/ | The project's own checks, pictures and the GDS merge |
 | tools/ | Tool include, synthesis script, simulator settings and equivalence job |
-| signoff/ | Sign-off configurations of release 1.0 and ECO 1, and the locked limits |
+| signoff/ | Sign-off configurations of release 1.0, ECO 1 and ECO 2, and the locked limits |
 | runs/ | Table of runs and a record of each run that decided something |
