@@ -851,3 +851,132 @@ otherwise. A second run on a layout of an earlier table of the whole plan
 (119 spare flops) passed the constrained, clocks, exceptions and electrical
 checks, so the flops' clock pins tied low need no entry. The whole sign-off
 of release 1.2 is in the record of run 11.
+
+12. Isolation hold
+==================
+
+In releases 1.1 and 1.2 the registered pc_iso_en (pc_iso_q) sits in chain
+20, so after a shift with VDD_SW off it holds whatever the last shift left.
+When scan_mode falls with no capture edge before it, the clamps follow that
+value and can pass the unpowered canceller outputs into the band until the
+next clk edge, and holding rst_n low across the fall still leaves a pulse
+while the reset reaches the register (design review, DR-33). ECO 3 adds a
+second copy of the registered pc_iso_en outside every scan chain, which
+keeps the clamps closed, and makes the change on release 1.2's routed layout
+with its spare cells and new metal only. Its result is release 1.3. This
+section is its requirement and plan.
+
+12.1 Required behaviour
+-----------------------
+
+The isolation hold must meet the following.
+
+* With pc_iso_en high, every clamp holds 0 through shift, capture and the
+  fall of scan_mode, with or without a capture edge before the fall, and
+  with rst_n high or low across it.
+* In func and func_off nothing changes cycle for cycle. The clamps follow
+  the registered pc_iso_en, timed to the output beats as in release 1.2.
+* In scan mode with VDD_SW on and pc_iso_en low, chains 0 to 17 pass the
+  clamps from the first rising edge of clk after pc_iso_en falls, and all 24
+  chains shift.
+* A low pulse on pc_iso_en in scan mode that contains no rising edge of clk
+  leaves every clamp closed. A low pulse across a rising edge still opens
+  the clamps from that edge to the end of the pulse, so the block interface
+  keeps pc_iso_en static while scan_mode is high (DR-34).
+
+12.2 Logic
+----------
+
+The hold flop u_power_ctrl.u_iso_hold takes pc_iso_en on every rising edge
+of clk in every mode, and is reset with pc_iso_q by the synchronized rst_n,
+to isolation on. Outside scan mode it therefore always equals pc_iso_q, and
+in scan mode it keeps following the pin, since it is in no chain. The
+clamps' enable becomes
+
+    iso_n = (scan_mode ? ~pc_iso_en : ~pc_iso_q) & iso_hold_n
+
+where iso_hold_n is the flop's output, low while it holds isolation on. In
+func and func_off the new term equals the old one, so iso_n is unchanged.
+In scan mode with the pin high the flop holds iso_hold_n low from the first
+edge on, and iso_n stays low whatever pc_iso_q and scan_mode do. The reset
+only drives the flop to the value that it already has there.
+
+The sources of release 1.3 carry the change as eco/eco3/rtl.patch, applied
+after ECO 1's patches to a copy under build/eco3/src. The patch instantiates
+the flop as the kit's sg13g2_sdfrbpq_2 with its scan enable and scan input
+tied low. The layout's scan swap and stitching take only sg13g2_sdfrbpq_1
+and sg13g2_sdfrbp_1, so an implementation from these sources also leaves
+the flop out of every chain, and synthesis keeps the instance. The patch
+also updates the comment of the power intent, whose isolation signal is
+still iso_n.
+
+12.3 Plan
+---------
+
+The change uses three cells of band cluster b18, the complete cluster
+nearest u_power_ctrl. Its flop lies 77 um from pc_iso_q and its AND gate
+23 um from the iso_n buffer tree_353. The cluster's flop is the hold, its
+buffer clocks the flop and its AND gate gates iso_n. The connections are
+listed below, as in eco/eco3/rewire.tsv, which the layout script reads.
+
+.. table:: Connections of ECO 3
+
+   ==================== ======= ================== ==================
+   Cell                 Pin     Release 1.2        Release 1.3
+   ==================== ======= ================== ==================
+   eco2_spare_b18_sdff  D       eco2_spare_b18_lo0 _3340_
+   eco2_spare_b18_sdff  CLK     eco2_spare_b18_lo0 eco3_hold_clk
+   eco2_spare_b18_sdff  RESET_B eco2_spare_b18_hi0 tree_49_net
+   eco2_spare_b18_sdff  Q       open               eco3_iso_hold_n
+   eco2_spare_b18_buf   A       eco2_spare_b18_lo1 clknet_10_7__f_clk
+   eco2_spare_b18_buf   X       open               eco3_hold_clk
+   eco2_spare_b18_and2  A       eco2_spare_b18_lo0 eco3_iso_sel
+   eco2_spare_b18_and2  B       eco2_spare_b18_lo1 eco3_iso_hold_n
+   eco2_spare_b18_and2  X       open               iso_n
+   eco1_iso_mux         X       iso_n              eco3_iso_sel
+   ==================== ======= ================== ==================
+
+_3340_ is the inverted pc_iso_en at the D pin of pc_iso_q, which holds the
+complement too, so the spare flop's reset to 0 means isolation on.
+tree_49_net is pc_iso_q's own reset net and carries 6 loads after the
+change. Every leaf net of clk near the cluster carries 8 loads already, so
+the cluster's buffer hangs on clknet_10_7__f_clk, one level above the
+leaves, which then carries 7 loads. The flop is clocked through that buffer
+in place of a leaf buffer, which puts its clock about 60 ps ahead of
+pc_iso_q's at the slow corner, and its hold times are checked in every mode.
+The flop's scan enable and scan input stay on their ties, so it is in no
+chain, and every unused spare input stays on its tie.
+
+Ten nets are routed: the three new nets, four nets of the design that gain
+or change pins (_3340_, tree_49_net, clknet_10_7__f_clk and iso_n) and the
+cluster's tie nets eco2_spare_b18_lo0, lo1 and hi0, which lose pins. They
+are routed on Metal1 to Metal5 with every signal net near them held as it
+is, by ECO 2's method (section 11). No cell is added, removed, moved or
+resized, the fill stays as it is, and the frozen layout keeps the base
+layers of release 1.2. Cluster b18 is then no longer complete, and the reach
+of its region is taken from the clusters that remain.
+
+.. table:: Plan of ECO 3
+
+   ============================================ ==============================
+   Figure                                       Plan
+   ============================================ ==============================
+   Spares used                                  3, of cluster b18
+   Cells added, removed, moved, resized         0, 0, 0, 0
+   Nets routed                                  10 (3 new)
+   Loads on clknet_10_7__f_clk, tree_49_net     7 and 6 (limit 8)
+   Wires and vias                               Metal1 to Metal5 only
+   ============================================ ==============================
+
+12.4 Checks
+-----------
+
+The sign-off's equivalence and gate-level simulation compare in functional
+mode with scan_mode at 0, where the hold changes nothing, so release 1.2's
+netlist would pass them against the patched sources. The final netlist is
+therefore also proved against the patched sources with scan_en at 0 and
+scan_mode free, as for ECO 1. check-iso-scan judges the fall of scan_mode
+without a capture edge, with rst_n high and with it low across the fall,
+and the low pulse on pc_iso_en of section 12.1. Releases 1.1 and 1.2 fail
+these cases, which their own targets list as a miss of those releases. The
+spare report reads the plan and checks every used pin and every tie.
