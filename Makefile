@@ -164,7 +164,7 @@ FORCE:
 # Each check runs even when an earlier one failed; the summary line counts
 # them, and the target fails if any failed.
 CI_DIR    := build/ci
-CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 lanes58 ci-flow
+CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 ci-eco3 lanes58 ci-flow
 
 .PHONY: ci $(CI_CHECKS)
 ci:
@@ -201,6 +201,11 @@ ci-eco1:
 ci-eco2:
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/sesia_vec_eco2.toml --only lock -j 8 --out build/signoff/ci_eco2
+
+# ECO 3's patched copy: its lock, description and bench
+ci-eco3:
+	$(MAKE) --no-print-directory eco3-src
+	signoff run signoff/sesia_vec_eco3.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco3
 
 # ============================================================================
 # Simulation checks
@@ -500,3 +505,4 @@ ir-pictures:
 
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
+include eco/eco3/eco3.mk
