@@ -256,9 +256,13 @@ check-bist:
 
 # Isolation in scan mode and at its exit. Release 1.0 opens every clamp
 # while scan_mode is high and fails this check, so it is not in sim-checks.
+# ISO_SCAN_MISS lists the cases that a release is known to fail, which the
+# check then reports as a miss; BAD_HOLD=1 runs it with the isolation hold
+# tied off, which must fail.
 .PHONY: check-iso-scan
 check-iso-scan:
-	@$(PYTHON) scripts/check_iso_scan.py $(OWN_ARGS) --work $(OWN_DIR)/iso_scan --netlist $(OWN_NETLIST)
+	@$(PYTHON) scripts/check_iso_scan.py $(OWN_ARGS) --work $(OWN_DIR)/iso_scan --netlist $(OWN_NETLIST) \
+	    $(if $(ISO_SCAN_MISS),--listed-miss $(ISO_SCAN_MISS)) $(if $(BAD_HOLD),--bad-hold)
 
 # ============================================================================
 # Bench at five and eight lanes

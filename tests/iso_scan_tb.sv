@@ -13,6 +13,9 @@ module iso_scan_tb;
   localparam int  REPORT_LIMIT = 2;
   localparam real PERIOD       = 40.0;
   localparam real TX_OFFSET    = 13.0;
+  localparam real PULSE_START  = 2.0;
+  localparam real PULSE_SHORT  = 1.0;
+  localparam real PULSE_EDGE   = 10.0;
 
   // ==========================================================================
   // Design under test
@@ -52,6 +55,8 @@ module iso_scan_tb;
   int          shifts;
   int          fill;
   int          function_cycles;
+  int          stopped_cycles;
+  int          reset_cycles;
   bit          powered;
 
   // pattern[n][j] enters chain n before rising edge j + 1 of the shift, and
@@ -68,14 +73,27 @@ module iso_scan_tb;
   int          output_unknown = 0;
   int          unknown_count [string];
   int          reports        = 0;
-  int          pins_held      = 0;
+  bit          clk_stopped    = 1'b0;
+  int          rising_edges   = 0;
 
+  // Isolation enable, open while it is not 0
+  bit          enable_open    = 1'b0;
+  realtime     open_since     = 0.0;
+  realtime     open_time      = 0.0;
+  int          open_pulses    = 0;
+  int          enable_changes = 0;
+
+  // A stopped clk stays low and restarts on its own grid with a rising edge
   initial begin
     forever begin
       #(PERIOD / 2.0);
-      clk = ~clk;
+      if (clk || !clk_stopped) begin
+        clk = ~clk;
+      end
     end
   end
+
+  always @(posedge clk) rising_edges++;
 
   // Same period as clk, so exactly one rising edge of each clock lies
   // between two falling edges of clk
@@ -98,9 +116,23 @@ module iso_scan_tb;
     end
   endtask
 
+  // Every change counts, since a clamp that must stay at 0 has no legal
+  // change. A zero-width pulse can be back at 0 when this runs.
   task automatic clamp_seen(input string name, input logic value);
     clamp_changes++;
-    note($sformatf("clamp %s output went to %b", name, value));
+    note($sformatf("clamp %s output changed, now %b", name, value));
+  endtask
+
+  task automatic enable_seen(input logic level);
+    enable_changes++;
+    if (level !== 1'b0 && !enable_open) begin
+      enable_open = 1'b1;
+      open_since  = $realtime;
+      open_pulses++;
+    end else if (level === 1'b0 && enable_open) begin
+      enable_open = 1'b0;
+      open_time  += $realtime - open_since;
+    end
   endtask
 
   task automatic output_seen(input string name, input bit armed);
@@ -152,15 +184,26 @@ module iso_scan_tb;
     clamp_changes  = 0;
     output_unknown = 0;
     unknown_count.delete();
+    open_time      = 0.0;
+    open_since     = $realtime;
+    open_pulses    = enable_open;
+    enable_changes = 0;
   endtask
 
   task automatic end_phase();
     string counts = "";
+    string clamps;
     foreach (unknown_count[name]) begin
       counts = {counts, $sformatf(" %s %0d", name, unknown_count[name])};
     end
-    $display("ISO PHASE %s samples %0d clamp_open %0d clamp_changes %0d output_unknown %0d",
-             phase, samples, clamp_open, clamp_changes, output_unknown);
+    if (enable_open) begin
+      open_time += $realtime - open_since;
+      open_since = $realtime;
+    end
+    clamps = $sformatf("samples %0d clamp_open %0d clamp_changes %0d output_unknown %0d",
+                       samples, clamp_open, clamp_changes, output_unknown);
+    $display("ISO PHASE %s %s enable_changes %0d open_pulses %0d open_ps %0d",
+             phase, clamps, enable_changes, open_pulses, $rtoi(open_time * 1000.0));
     $display("ISO UNKNOWN %s%s", phase, counts);
   endtask
 
@@ -231,10 +274,73 @@ module iso_scan_tb;
   endtask
 
   task automatic pin_report(input string name, input logic value, input logic held);
-    if (held === value) begin
-      pins_held++;
+    $display("ISO PINNED %s %s value %b held %b", phase, name, value, held);
+  endtask
+
+  // ==========================================================================
+  // Scan exit without capture and pulses on pc_iso_en
+  // ==========================================================================
+
+  // Shift that leaves the isolation register open and the band out of reset
+  task automatic reload(input string name);
+    begin_phase(name);
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    new_pattern();
+    pin_flops();
+    shift(fill);
+    end_phase();
+    check_pins();
+  endtask
+
+  // clk stops low after the last shift edge, and scan_mode falls a quarter
+  // period later with no capture edge in between
+  task automatic fall_stopped(input string name);
+    int edges = rising_edges;
+
+    begin_phase(name);
+    output_armed = 1'b1;
+    clk_stopped  = 1'b1;
+    #(PERIOD / 4.0);
+    edges     = rising_edges - edges;
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    scan_in   = 24'd0;
+    #1;
+    $display("ISO FALL %s rising_edges %0d enable_after %b rst_n %b stopped_cycles %0d",
+             name, edges, iso_enable(), rst_n, stopped_cycles);
+    sample();
+    repeat (stopped_cycles) begin
+      #(PERIOD);
+      sample();
     end
-    $display("ISO PINNED %s value %b held %b", name, value, held);
+    end_phase();
+  endtask
+
+  task automatic clock_run(input string name, input int cycles);
+    begin_phase(name);
+    output_armed = 1'b1;
+    clk_stopped  = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk);
+      sample();
+    end
+    end_phase();
+  endtask
+
+  // Low pulse on pc_iso_en that starts a delay after a rising edge of clk
+  task automatic iso_pulse(input real start, input real width);
+    int edges;
+
+    @(posedge clk);
+    #(start);
+    edges     = rising_edges;
+    pc_iso_en = 1'b0;
+    #(width);
+    pc_iso_en = 1'b1;
+    $display("ISO PULSE %s width_ps %0d rising_edges %0d", phase, $rtoi(width * 1000.0), rising_edges - edges);
+    @(negedge clk);
+    sample();
   endtask
 
   // ==========================================================================
@@ -260,9 +366,6 @@ module iso_scan_tb;
 
   task automatic run_isolated();
     int open;
-    int open_cycles = 0;
-    string first;
-    logic enable_after;
 
     @(negedge clk);
     unknown_inputs(open);
@@ -305,39 +408,38 @@ module iso_scan_tb;
     end
     end_phase();
 
-    // Shift that leaves the isolation register open, and scan_mode falls
-    // with no capture before it
-    begin_phase("reload");
+    // Shift that leaves the isolation register open, then scan_mode falls
+    // with clk stopped and no capture edge
+    reload("reload");
+    fall_stopped("fall_stop");
+    clock_run("fall_run", function_cycles);
+
+    // The same, with rst_n low from before the fall until some clk cycles after
+    reload("reset_load");
+    rst_n = 1'b0;
+    fall_stopped("reset_stop");
+    clock_run("reset_held", reset_cycles);
+    rst_n = 1'b1;
+    clock_run("released", function_cycles);
+
+    // Pulses on pc_iso_en in shift, once the hold has seen it high. The
+    // pulse across a rising edge is only measured, so its clamps are not
+    // watched.
+    begin_phase("pulse");
     scan_mode = 1'b1;
     scan_en   = 1'b1;
-    new_pattern();
-    pin_flops();
-    shift(fill);
-    end_phase();
-    check_pins();
-
-    begin_phase("no_capture");
-    clamp_armed = 1'b0;
-    output_armed = 1'b0;
-    scan_en   = 1'b0;
-    scan_mode = 1'b0;
-    scan_in   = 24'd0;
-    #1;
-    enable_after = iso_enable();
-    for (int cycle = 0; cycle <= function_cycles; cycle++) begin
-      if (cycle > 0) begin
-        @(negedge clk);
-      end
-      samples++;
-      open_clamps(open, first);
-      if (open > 0) begin
-        open_cycles++;
-      end
-      check_outputs();
+    repeat (2) begin
+      @(negedge clk);
+      sample();
     end
+    iso_pulse(PULSE_START, PULSE_SHORT);
+    iso_pulse(PULSE_START, PERIOD - 2.0 * PULSE_START);
     end_phase();
-    $display("ISO OPEN cycles %0d watched %0d enable_after_fall %b pinned %0d held %0d",
-             open_cycles, function_cycles + 1, enable_after, PINNED, pins_held);
+
+    begin_phase("pulse_edge");
+    clamp_armed = 1'b0;
+    iso_pulse(PERIOD - PULSE_EDGE / 2.0, PULSE_EDGE);
+    end_phase();
   endtask
 
   // ==========================================================================
@@ -349,6 +451,8 @@ module iso_scan_tb;
     if (!$value$plusargs("shifts=%d", shifts)) shifts = 400;
     if (!$value$plusargs("fill=%d", fill)) fill = shifts;
     if (!$value$plusargs("function_cycles=%d", function_cycles)) function_cycles = 32;
+    if (!$value$plusargs("stopped_cycles=%d", stopped_cycles)) stopped_cycles = 8;
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 4;
     powered = $test$plusargs("powered");
     if (shifts > MAX_SHIFTS || fill > shifts) begin
       $display("ISO RESULT FAIL %0d shifts (fill %0d) do not fit the bench limit of %0d", shifts, fill, MAX_SHIFTS);

@@ -119,10 +119,10 @@ eco1-signoff:
 	    --limits signoff/sesia_vec.limits.toml || failed=$$((failed + 1)); \
 	for check in $(ECO1_OWN); do \
 	    $(MAKE) --no-print-directory $$check OWN_NETLIST=$(ECO1)/final.v DEF=$(ECO1)/final.def \
-	        XCTRL_NETLIST="$(ECO1_RTL)" || failed=$$((failed + 1)); \
+	        XCTRL_NETLIST="$(ECO1_RTL)" ISO_SCAN_MISS=D,E,F || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) --no-print-directory eco1-equivalence || failed=$$((failed + 1)); \
-	echo "eco1-signoff: $$failed of 7 steps failed"; test $$failed -eq 0
+	echo "eco1-signoff: $$failed of 7 steps failed, and check-iso-scan's cases D, E and F a listed miss of this release (DR-33, DR-34)"; test $$failed -eq 0
 
 # The sign-off's equivalence holds scan_mode at 0, where the ECO changes
 # nothing, so the final netlist is also proved against the patched RTL with
