@@ -86,8 +86,8 @@ sources.VSS    = [["TopMetal2",  342.48, 1735.69], ["TopMetal2", 1098.48, 1735.6
 [frozen]
 start  = "build/eco2/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["eco2_spare_b18_sdff", "eco2_spare_b18_buf", "eco2_spare_b18_and2"]
-reason = "the isolation hold: the spare flop and its clock buffer join the clk tree, and the spare AND gate drives iso_n"
+except = ["eco2_spare_b18_sdff", "eco2_spare_b18_buf"]
+reason = "the isolation hold: the spare flop and the spare buffer that clocks it join the clk tree; the spare AND gate changes no kept item"
 
 # Targets of the ECO's plan, set before its sign-off run (Sesia-VEC
 # implementation specification, section 12): no cell added, removed, moved

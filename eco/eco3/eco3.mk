@@ -110,6 +110,15 @@ $(ECO3)/sesia_vec.gds: $(call eco3_stamps,$(ECO3)/final.def scripts/stream_gds.p
 	    tail -20 $(ECO3)/gds.log; exit 1; \
 	fi
 
+# Close-up of the change with the routed nets marked, drawn over release
+# 1.2's wires of the same nets
+.PHONY: eco3-picture
+eco3-picture: $(ECO3)/eco3.png
+
+$(ECO3)/eco3.png: $(call eco3_stamps,$(ECO3)/final.def $(ECO3_START)/final.def $(ECO3_PLAN) scripts/eco_picture.py)
+	$(PYTHON) scripts/eco_picture.py --def $(ECO3)/final.def --start $(ECO3_START)/final.def --plan $(ECO3_PLAN) \
+	    --lef $(GDS_LEFS) --mark 'u_power_ctrl.pc_iso_q$$_DFF_PP1_' -o $@
+
 # ============================================================================
 # Sign-off
 # ============================================================================
