@@ -216,7 +216,8 @@ ci-eco3:
 # OWN_NETLIST is the netlist of check-iso, check-iso-scan and check-bist, and
 # XCTRL_NETLIST runs check-xctrl on a netlist instead of the RTL.
 # SPARE_PATTERN names spare flops, which check-scan and check-clocks keep out
-# of the chains and the clock tree.
+# of the chains and the clock tree, and SPARE_PLAN the table of a fix that
+# uses spares, whose pins the spare, scan and clock checks then follow.
 include tools/sim.mk
 
 OWN_DIR         := build/owncheck
@@ -246,7 +247,7 @@ check-xctrl:
 
 check-scan:
 	@$(PYTHON) scripts/check_scan.py $(OWN_ARGS) --work $(OWN_DIR)/scan --netlist $(SCAN_NETLIST) \
-	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)')
+	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)') $(if $(SPARE_PLAN),--used $(SPARE_PLAN))
 
 check-iso:
 	@$(PYTHON) scripts/check_iso.py $(OWN_ARGS) --work $(OWN_DIR)/iso --netlist $(OWN_NETLIST)
@@ -313,7 +314,7 @@ check-tm2:
 check-clocks:
 	@$(PYTHON) scripts/check_clocks.py --def $(CLOCK_DEF) --work $(LAYOUT_CHECK_DIR)/clocks --openroad $(OPENROAD) \
 	    $(if $(CLOCK_SKEW_LIMIT),--skew-limit $(CLOCK_SKEW_LIMIT)) $(if $(CLOCK_BRANCH_LIMIT),--branch-limit $(CLOCK_BRANCH_LIMIT)) \
-	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)')
+	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)') $(if $(SPARE_PLAN),--used $(SPARE_PLAN))
 
 # ============================================================================
 # Sign-off

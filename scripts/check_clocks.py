@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--skew-limit", help="tighter limit of the skew within each group (ns)")
     parser.add_argument("--branch-limit", help="tighter limit of the skew across both clk branches (ns)")
     parser.add_argument("--spares", help="pattern of spare flops, whose clock pins must be tied low in their cluster")
+    parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops are clocked from the tree")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -30,12 +31,24 @@ def main():
         print(f"FAIL no layout {args.def_path}")
         print(VERDICT + "FAIL")
         return 1
+    if args.used and not Path(args.used).is_file():
+        print(f"FAIL no plan {args.used}")
+        print(VERDICT + "FAIL")
+        return 1
+    if args.used and not args.spares:
+        print("FAIL a plan of used spares needs the pattern of the spare cells")
+        print(VERDICT + "FAIL")
+        return 1
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     log = work / (Path(args.def_path).stem + ".log")
     environment = dict(os.environ, DEF=args.def_path, SDC=args.sdc, WORK=str(work), THREADS="4")
+
+    # Make exports a variable set on its command line, so the plan reaches
+    # the report only through --used
+    environment.pop("SPARE_PLAN", None)
     for name, value in (("CLOCK_SKEW_LIMIT", args.skew_limit), ("CLOCK_BRANCH_LIMIT", args.branch_limit),
-                        ("SPARES", args.spares)):
+                        ("SPARES", args.spares), ("SPARE_PLAN", args.used)):
         if value is not None:
             environment[name] = value
 

@@ -9,6 +9,7 @@ from pathlib import Path
 
 import netlist
 import simcheck
+from floorplan_check import read_plan
 
 NAME = "check-scan"
 CHAINS = 24
@@ -18,6 +19,9 @@ EXTRA_SHIFTS = 64
 # Chain clocks of the interface specification (section 9)
 EXPECTED_CLOCK = {**{n: "gated clk" for n in range(18)}, **{n: "clk" for n in range(18, 22)},
                   22: "txclk", 23: "txclk"}
+
+# Spare flops of the canceller are named under its hierarchy
+SWITCHED_PREFIX = "u_canceller/"
 
 # Bad input: one link of this chain is cut in the middle
 BAD_CHAIN = 7
@@ -112,12 +116,22 @@ def main():
     parser = simcheck.arguments("Scan shift through every chain of the stitched netlist.")
     parser.add_argument("--netlist", type=Path, required=True, help="stitched netlist")
     parser.add_argument("--spares", help="pattern of spare flops, which belong to no chain")
+    parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops stay out of the chains")
     options = parser.parse_args()
     work = options.work
     work.mkdir(parents=True, exist_ok=True)
     if not options.netlist.exists():
         simcheck.fail_early(NAME, f"{options.netlist} does not exist (the placed netlist is written by the layout "
                                   f"flow, and the synthesized netlist has no chains)")
+
+    plan = []
+    if options.used:
+        if not options.spares:
+            simcheck.fail_early(NAME, "a plan of used spares needs the pattern of the spare cells")
+        try:
+            plan = read_plan(options.used)
+        except (OSError, ValueError) as error:
+            simcheck.fail_early(NAME, str(error))
 
     outputs = netlist.cell_outputs(options.cell_models + options.sram_models)
     design = netlist.Netlist(options.netlist)
@@ -135,9 +149,11 @@ def main():
     lengths = {}
     faults = {}
     clocks = {}
+    chained = set()
     for n in range(CHAINS):
         flops, fault = tracer.chain(n)
         lengths[n] = len(flops)
+        chained.update(flop.name for flop in flops)
         if fault:
             faults[n] = fault
         roots = sorted({tracer.clock_root(flop.pins["CLK"][0]) for flop in flops})
@@ -175,8 +191,39 @@ def main():
     if total != len(registers) - len(spares):
         passed = False
     details.append(f"{total} of {len(registers) - len(spares)} flip-flops in {CHAINS} chains, {shifts} shifts on each clock")
-    if options.spares:
+    in_chains = sorted(chained & set(spares))
+    if in_chains:
+        passed = False
+        details.append(f"{len(in_chains)} spare flops in a chain, such as {in_chains[0]}")
+
+    # A spare flop that the plan uses is a register of the design on its
+    # domain's clock that scan does not test, so it keeps its scan enable and
+    # scan input on ties
+    used = sorted({line["instance"] for line in plan} & set(spares))
+    if options.spares and not plan:
         details.append(f"{len(spares)} spare flops outside the chains")
+    elif options.spares:
+        details.append(f"{len(spares) - len(used)} unused spare flops outside the chains")
+        instances = {instance.name: instance for instance in tracer.module.instances}
+        for name in used:
+            flop = instances[name]
+            ties = {pin: [driver.cell for driver, _ in tracer.drivers.get(flop.pins[pin][0], [])]
+                    for pin in ("SCE", "SCD") if pin in flop.pins}
+            tied = sorted(pin for pin, cells in ties.items() if cells == ["sg13g2_tielo"])
+            clock = tracer.clock_root(flop.pins["CLK"][0]) if "CLK" in flop.pins else "none"
+            good = tied == ["SCD", "SCE"] and name not in chained and \
+                clock == ("gated clk" if name.startswith(SWITCHED_PREFIX) else "clk")
+            passed = passed and good
+            details.append(f"used spare flop {name} outside the chains, not tested by scan: clock {clock}, "
+                           + ("scan enable and scan input tied low" if tied == ["SCD", "SCE"] else
+                              f"scan pins tied low: {', '.join(tied) or 'none'}")
+                           + ("" if good else " (FAIL)"))
+        missing = sorted({line["instance"] for line in plan} - set(instances))
+        if not used:
+            details.append("the plan uses no spare flop")
+        for name in missing:
+            passed = False
+            details.append(f"plan: {name} is not in the netlist (FAIL)")
     return simcheck.verdict(NAME, passed, f"({seconds:.1f} s simulation, exit {status}, log {log})", details)
 
 

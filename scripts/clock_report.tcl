@@ -141,16 +141,108 @@ proc spare_tied {inst origin} {
                   $tie ne "NULL" && [[$tie getMaster] getName] eq "sg13g2_tielo"}]
 }
 
-# Group of each register and macro clock pin
+# Connections of a fix on spare cells (SPARE_PLAN): instance, pin, from-net
+# and to-net
 set failures {}
+set plan [dict create]
+if {[info exists ::env(SPARE_PLAN)]} {
+    set handle [open $::env(SPARE_PLAN)]
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 4} {
+            lappend failures "$::env(SPARE_PLAN) line $number is not instance, pin, from and to"
+            continue
+        }
+        lassign $fields name pin - net
+        dict set plan $name $pin $net
+        if {[$block findInst $name] eq "NULL"} {
+            lappend failures "plan: $name is not in the layout"
+        }
+    }
+    close $handle
+    if {[dict size $plan] == 0} {
+        lappend failures "$::env(SPARE_PLAN) holds no connection"
+    }
+}
+
+# A spare flop that the plan uses is clocked from the tree of its domain
+# through its own cluster's buffer, which the plan hangs on a tree net with a
+# free load
+set used_flops [dict create]
+set used_nets [dict create]
+proc used_clock {inst iterm pin_of_sta} {
+    set name [$inst getName]
+    set pin [[$iterm getMTerm] getName]
+    set prefix [string range $name 0 [string last _ $name]]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {![dict exists $::plan $name $pin]} {
+        return "used spare flop $name: the plan names no clock net for $pin"
+    }
+    if {$net_name ne [dict get $::plan $name $pin]} {
+        return "used spare flop $name: $pin on $net_name, the plan names [dict get $::plan $name $pin]"
+    }
+    set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    if {[llength $drivers] != 1} {
+        return "used spare flop $name: clock net $net_name with [llength $drivers] drivers"
+    }
+    set buffer [[lindex $drivers 0] getInst]
+    set buffer_name [$buffer getName]
+    set output [[[lindex $drivers 0] getMTerm] getName]
+    set inputs [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[string first $prefix $buffer_name] != 0 || ![regexp $::env(SPARES) $buffer_name] || [llength $inputs] != 1} {
+        return "used spare flop $name: clocked by $buffer_name, not by a buffer of its own cluster"
+    }
+    if {![dict exists $::plan $buffer_name $output] || [dict get $::plan $buffer_name $output] ne $net_name} {
+        return "used spare flop $name: the plan does not put $buffer_name/$output on $net_name"
+    }
+    set input [lindex $inputs 0]
+    set input_pin [[$input getMTerm] getName]
+    set tree [$input getNet]
+    set tree_name [expr {$tree eq "NULL" ? "no net" : [$tree getName]}]
+    if {![dict exists $::plan $buffer_name $input_pin] || [dict get $::plan $buffer_name $input_pin] ne $tree_name} {
+        set planned [expr {[dict exists $::plan $buffer_name $input_pin] ? [dict get $::plan $buffer_name $input_pin] : "no net"}]
+        return "used spare flop $name: $buffer_name/$input_pin on $tree_name, the plan names $planned"
+    }
+    lassign [net_root $tree] origin
+    set switched [regexp "^$::switched_prefix\[./\]" $name]
+    if {$switched ? ($origin ne "gate" || $::gate_root ne "clk") : ($origin ne "clk")} {
+        return "used spare flop $name: tree net $tree_name reached from $origin, not from the clk tree of its domain"
+    }
+    set loads [llength [lmap term [$tree getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    dict set ::used_flops $name [list $pin_of_sta $buffer_name $tree_name $loads]
+    dict set ::used_nets $net_name 1
+    if {$loads > $::cts_cluster_size} {
+        return "used spare flop $name: tree net $tree_name with $loads loads, over the fanout limit of $::cts_cluster_size"
+    }
+    return ""
+}
+
+# Group of each register and macro clock pin
 set groups [dict create]
 set strays [dict create]
+set clock_pin_of [dict create]
+set used_count 0
 set expected_macros [expr {2 * $macros_per_column}]
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     lassign [net_root [$iterm getNet]] origin depth
     set macro [[$inst getMaster] isBlock]
+    dict set clock_pin_of "[$inst getName]/[[$iterm getMTerm] getName]" $pin
+    if {[dict exists $plan [$inst getName]] && [info exists ::env(SPARES)] && [regexp $::env(SPARES) [$inst getName]]} {
+        incr used_count
+        set failure [used_clock $inst $iterm $pin]
+        if {$failure ne ""} {
+            lappend failures $failure
+            continue
+        }
+    }
     set switched [regexp "^$switched_prefix\[./\]" [$inst getName]]
     if {$origin eq "gate" && $gate_root eq "clk"} {
         set group [expr {$macro ? "macros" : "switched"}]
@@ -167,7 +259,7 @@ foreach pin [all_registers -clock_pins] {
     } elseif {$origin eq "txclk"} {
         set group through_bus
         set clock txclk
-    } elseif {[spare_tied $inst $origin]} {
+    } elseif {![dict exists $plan [$inst getName]] && [spare_tied $inst $origin]} {
         incr spare_clocks
         continue
     } else {
@@ -181,6 +273,9 @@ dict for {kind pins} $strays {
 }
 if {[info exists ::env(SPARES)]} {
     puts "spare flops: $spare_clocks clock pins tied low by a tie cell of their own cluster"
+}
+if {[info exists ::env(SPARE_PLAN)]} {
+    puts "spare flops used by the plan: $used_count, [dict size $used_flops] of them clocked through their own cluster's buffer"
 }
 
 # ============================================================================
@@ -293,13 +388,61 @@ foreach corner {slow fast} {
     }
 }
 
+# Each used spare flop against the flops of the other leaves of the tree net
+# that its buffer hangs on, reported without a limit of its own since the
+# flop's group holds it to the group's limit
+if {[dict size $used_flops] > 0} {
+    puts ""
+    puts [format "%-24s %-20s %-20s %5s %-6s %8s %6s %8s %8s %8s %8s" \
+        "used spare flop" buffer "tree net" loads corner "ins ns" leaves "min ns" "mean ns" "max ns" "skew ns"]
+}
+dict for {name info} $used_flops {
+    lassign $info own buffer_name tree_name loads
+    set tree [$block findNet $tree_name]
+    set neighbours {}
+    foreach term [$tree getITerms] {
+        set leaf [$term getInst]
+        if {![$term isInputSignal] || [$leaf getName] eq $buffer_name} {
+            continue
+        }
+        set key "[$leaf getName]/[[$term getMTerm] getName]"
+        if {[dict exists $clock_pin_of $key]} {
+            lappend neighbours [dict get $clock_pin_of $key]
+            continue
+        }
+        foreach out [$leaf getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$out getNet] getITerms] {
+                set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                if {[dict exists $clock_pin_of $key]} {
+                    lappend neighbours [dict get $clock_pin_of $key]
+                }
+            }
+        }
+    }
+    foreach corner {slow fast} {
+        set time [arrival $own $corner]
+        set times [lmap pin $neighbours {set value [arrival $pin $corner]; expr {$value eq "" ? [continue] : $value}}]
+        if {$time eq "" || [llength $times] == 0} {
+            lappend failures "used spare flop $name: no rising arrival at $corner on it or on the flops of $tree_name's other leaves"
+            continue
+        }
+        lassign [summary $times] low mean high
+        puts [format "%-24s %-20s %-20s %5d %-6s %8.3f %6d %8.3f %8.3f %8.3f %8.3f" $name $buffer_name $tree_name \
+            $loads $corner $time [llength $times] $low $mean $high [expr {max($time - $low, $high - $time)}]]
+    }
+}
+
 # ============================================================================
 # Slews
 # ============================================================================
 
 # Slew at every pin of the clock trees: the clock pins of registers and
 # macros are held to the limit, and the buffers' and the clock gate's pins
-# are reported
+# are reported.  The clock net of a used spare flop is a signal net in the
+# layout, so it is added by name.
 proc worst_slew {pin corner} {
     with_output_to_variable text [list report_slews -scene $corner -digits 4 $pin]
     set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
@@ -312,7 +455,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set tree_pins {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" && ![dict exists $used_nets [$net getName]]} {
         continue
     }
     foreach pin [sta::net_pins [sta::find_net [$net getName]]] {

@@ -140,6 +140,28 @@ def read_def(path):
     return design
 
 
+# Rewire table of a fix
+def read_plan(path):
+    """Lines of a fix's rewire table: instance, pin, the net it left and the net it takes."""
+    lines = []
+    seen = set()
+    for number, text in enumerate(open(path), 1):
+        text = text.rstrip("\n")
+        if not text.strip() or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            raise ValueError(f"{path} line {number} is not instance, pin, from and to: {text}")
+        instance, pin, source, target = fields
+        if (instance, pin) in seen:
+            raise ValueError(f"{path} line {number} moves {instance}/{pin} a second time")
+        seen.add((instance, pin))
+        lines.append({"instance": instance, "pin": pin, "from": source, "to": target})
+    if not lines:
+        raise ValueError(f"{path} holds no connection")
+    return lines
+
+
 def bbox(component, masters, units):
     x, y, orient = component["place"]
     width, height = [round(v * units) for v in masters[component["master"]]["size"]]
@@ -168,6 +190,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True, help="locked limits with the outline goals")
     parser.add_argument("--spare-pattern", help="spare and tie cells (glob), counted apart and kept out of the chains")
+    parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops stay out of the chains")
     args = parser.parse_args()
 
     check = Check()
@@ -184,6 +207,16 @@ def main():
     if missing:
         print("floorplan check cannot run, settings missing: " + " ".join(missing))
         return 1
+    plan = []
+    if args.used:
+        try:
+            plan = read_plan(args.used)
+        except (OSError, ValueError) as error:
+            print(f"floorplan check cannot run: {error}")
+            return 1
+        if not args.spare_pattern:
+            print("floorplan check cannot run: a plan of used spares needs the spare pattern")
+            return 1
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
     masters = read_lef([os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
@@ -530,8 +563,28 @@ def main():
     if args.spare_pattern:
         spares = {n for n in scan_flops if fnmatch.fnmatchcase(n, args.spare_pattern)}
         check.expect(not spares & chained, f"{len(spares & chained)} spare flops in a chain")
-        print(f"spare flops outside every chain: {len(spares - chained)}")
+        used = sorted(spares & {line["instance"] for line in plan})
+        if plan:
+            print(f"spare flops outside every chain: {len(spares - chained)}, {len(used)} of them used by the plan")
+        else:
+            print(f"spare flops outside every chain: {len(spares - chained)}")
         scan_flops -= spares
+
+        # A used spare flop keeps its scan pins on tie cells and takes the
+        # clock of its domain
+        for line in plan:
+            check.expect(line["instance"] in components, f"plan: {line['instance']} is not in the layout")
+        for name in used:
+            ties = {}
+            for pin in ("SCE", "SCD"):
+                net = net_of.get((name, pin))
+                ties[pin] = [components[i]["master"] for i, p in design["nets"].get(net, []) if i in components
+                             and masters[components[i]["master"]]["pins"].get(p, ("",))[0] == "OUTPUT"]
+            want = "gated" if domain.get(name) == "switched" else "clk"
+            check.expect(all(cells == ["sg13g2_tielo"] for cells in ties.values()),
+                         f"used spare flop {name}: scan pins driven by {ties}, not by a tie low cell each")
+            check.expect(clock_of(name) == want, f"used spare flop {name} on clock {clock_of(name)}, its domain's is {want}")
+            print(f"used spare flop {name:28s} {domain.get(name, 'none'):9s} {clock_of(name):6s} in no chain, not tested by scan")
     check.expect(scan_flops == chained, f"{len(scan_flops - chained)} scan flops outside every chain")
     return report(check)
 

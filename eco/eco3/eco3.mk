@@ -136,7 +136,7 @@ eco3-signoff:
 	$(MAKE) --no-print-directory eco3-synth eco3-final || exit 1; \
 	signoff run $(ECO3_CONFIG) -j 8 --out $(ECO3_SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	$(PYTHON) scripts/floorplan_check.py --def $(ECO3)/final.def --settings flow/settings.tcl \
-	    --limits signoff/sesia_vec.limits.toml --spare-pattern '*eco2_spare_*' || failed=$$((failed + 1)); \
+	    --limits signoff/sesia_vec.limits.toml --spare-pattern '*eco2_spare_*' --used $(ECO3_PLAN) || failed=$$((failed + 1)); \
 	for check in $(ECO3_OWN); do \
 	    $(MAKE) --no-print-directory $$check $(ECO3_VARS) || failed=$$((failed + 1)); \
 	done; \
