@@ -18,7 +18,8 @@ would not meet a target or would hang, and medium where a result would be
 wrong in a corner case, and low where only a document was wrong. Later
 rounds reviewed changes: the third the changed plan after the RTL work, the
 fourth the floorplan section after the outline was sized to its area goal,
-and the last the functional change of ECO 1.
+the fifth the functional change of ECO 1, the sixth ECO 2's spare plan and
+the last ECO 3's isolation hold.
 
 2. First round
 ==============
@@ -224,15 +225,15 @@ scan or in the band's use of the clamped signals.
    DR-33 high     Shift with VDD_SW off leaves the registered         A rule of the block interface, section 9: one     check-iso-scan case C (capture, then the
                   pc_iso_en at isolation off in chain 20. When        capture edge follows the last shift before        fall, judged), and the same fall without
                   scan_mode falls the clamps follow it and pass       scan_mode falls. Taking the flop out of its chain the capture (clamps open for one clk cycle,
-                  unknowns until the next clk edge, for as long as    would restitch a chain of the frozen layout and   reported). Run 10
-                  clk stays stopped, and 81 band flops capture them.  was not done
-                  rst_n held low across the fall leaves a pulse of
-                  about 1 to 3 ns at the slow corner
+                  unknowns until the next clk edge, for as long as    would restitch a chain of the frozen layout and   reported). Run 10. Closed in release 1.3
+                  clk stays stopped, and 81 band flops capture them.  was not done                                      by the isolation hold (ECO 3): cases D and
+                  rst_n held low across the fall leaves a pulse of                                                      E judge the fall without capture with rst_n
+                  about 1 to 3 ns at the slow corner                                                                    high and low, run 12
    DR-34 medium   In scan mode a 1 ns low pulse on pc_iso_en opens    The block interface and the integration notes     check-iso-scan case A holds the pin high
                   every clamp for 1 ns, and the arc from pc_iso_en to require pc_iso_en static while scan_mode is high. through shift and capture. A pulse on the
-                  iso_n is timed in no mode. The specification, the   The specification, the integration notes, the UPF pin is not simulated
-                  integration notes and the UPF still described the   and DR-17 were corrected
-                  clamps of release 1.0
+                  iso_n is timed in no mode. The specification, the   The specification, the integration notes, the UPF pin is not simulated. Release 1.3: case F
+                  integration notes and the UPF still described the   and DR-17 were corrected                          judges pulses between clk edges, run 12; a
+                  clamps of release 1.0                                                                                 pulse across an edge stays a rule
    DR-35 medium   Equivalence with scan_mode at 0 cannot see the ECO: The final netlist is also proved against the      make eco1-equivalence (run 10), seen to
                   the multiplexer with its select at 0 equals the OR  patched RTL with scan_en at 0 and scan_mode free  fail on release 1.0's netlist
                   gate, so release 1.0's netlist passes against the
@@ -295,8 +296,68 @@ the table and matched.
                                                                       open
    ===== ======== =================================================== ================================================= ===========================================
 
-9. Consequences
-===============
+9. ECO 3
+========
+
+The isolation hold of ECO 3 (Sesia-VEC implementation specification,
+section 12), with the scan, power domain and clock sections and the
+requirements, was reviewed against the trial layout of its plan before the
+sign-off run. The cases worked were scan entry and exit with VDD_SW on and
+off, with and without a capture edge, rst_n low across the fall, a reset in
+func_off, pc_iso_en changing at any cycle against the output beats in func,
+the first cycles after reset, the hold flop's early clock for hold and skew
+in each mode, the flop in both equivalence proofs, gate-level simulation,
+the frozen check and the chains, the power intent, and pulses on pc_iso_en
+in scan mode. The faults found are listed below.
+
+.. table:: ECO 3 faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-45 medium   The hold is in no chain, and outside scan mode it   None in the layout: a metal-only fix cannot add   Not tested; listed in the README
+                  equals pc_iso_q, so a stuck-at 1 on the AND gate's  the flop to a chain without restitching it. The
+                  hold input or on the flop's output shows in no      integration notes say that the hold is not
+                  functional test and in no scan pattern that keeps   screened. A test step with VDD_SW on could screen
+                  the pin static. A part with that defect has DR-33   it: the pin high across one clk edge, then low,
+                  back                                                and scan_out of chains 0 to 17 read 0 before the
+                                                                      next edge
+   DR-46 medium   An implementation from the patched sources keeps    None in release 1.3, whose hold is a spare of     Shown on copies of release 1.3's DEF and
+                  the flop (sg13g2_sdfrbpq_2) out of every chain, but release 1.2 that both checks take from the plan.  netlist with the spare renamed and resized;
+                  the floorplan check counts it as a scan flop        Specification, section 12.2, says that the checks listed in the README
+                  outside every chain and check-scan as an unchained  must learn the flop before such an implementation
+                  register, and both fail                             is signed off
+   DR-47 low      A low pulse on pc_iso_en across a rising clk edge   The block interface, the integration notes and    check-iso-scan case F reports the pulse
+                  leaves the hold at isolation off until a later edge the specification say that scan_mode must not     across an edge, not judged; the fall after
+                  samples the pin high, so a fall of scan_mode with   fall before that edge                             it is not simulated
+                  clk stopped before that edge opens the clamps (RTL
+                  run)
+   DR-48 low      The documents still said that the clamps follow the The block interface and the integration notes     Not judged by case B
+                  pin at once in scan mode. With the hold they open   state it
+                  only at the first clk edge after the pin falls, so
+                  the first shift-out of chains 0 to 17 reads 0
+   DR-49 low      The plan gave no reach after the fix: cluster b18   The plan's table and the README give it           check-spares with the plan, run 12
+                  is no longer complete, and 34 band cells then lie
+                  beyond 150 um (158.34 um)
+   DR-50 low      The layout check printed a missing path of the hold In func every path of the hold flop must exist    eco3-final stages, run 12
+                  flop as none and passed, so in func a flop left
+                  without its clock or data would pass that check
+   ===== ======== =================================================== ================================================= ===========================================
+
+No fault was found in the scan exits with and without capture, with rst_n
+high or low, where the AND gate's hold input is a steady 0 that masks the
+multiplexer's switching, in func and func_off, where both proofs with
+scan_mode at 0 and free and the bench's beat-aligned power runs pass, in the
+reset shared by both flops (recovery 6.39 ns and removal 1.56 ns at the slow
+corner), in the flop's clock (62 ps ahead of pc_iso_q's at the slow corner,
+hold at its data pin +0.153 ns at the fast corner on the layout tool's
+extraction), in the 24 chains, and in the power intent, where all three
+spares are always-on. Two faults of the trial sign-off were fixed before the
+review ended: the frozen exception named the AND gate, which changes no
+kept item, and the spare report ran without the plan.
+
+10. Consequences
+================
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms
 after every tone puts 18 items per tone on the link, so during a join the

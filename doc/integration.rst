@@ -293,9 +293,9 @@ band waits for them.
 While rst_n is asserted, and until the first clk edge after its synchronized
 release, u_power_ctrl reads isolation on, clock off and canceller in reset.
 A sequencer that leaves its own reset with the canceller on must therefore
-have VDD_SW settled before rst_n is released. In scan mode the clamps follow
-the pc_iso_en pin, so scan test may run with VDD_SW off while pc_iso_en is
-high (section 9).
+have VDD_SW settled before rst_n is released. In scan mode the clamps are
+closed while the pc_iso_en pin is high, so scan test may run with VDD_SW off
+while pc_iso_en is high (section 9).
 
 6. Resets
 =========
@@ -517,23 +517,37 @@ below.
 scan_en selects the scan input of every flop. scan_mode forces the clock gate
 on, holds every internal reset inactive and lets scan_out through. In scan
 mode the clamps follow the pc_iso_en pin, because the registered copy sits in
-chain 20 and takes the chain's data while it shifts. For capture the chip
+chain 20 and takes the chain's data while it shifts. From release 1.3 on
+they open only at the first rising edge of clk after the pin falls (Sesia-VEC
+block interface, section 9). For capture the chip
 drops scan_en and keeps scan_mode and pc_iso_en as they were. With pc_iso_en
 high the chains 18 to 23 are tested with VDD_SW off, and scan_out[0] to
 scan_out[17] read 0. The shift constraints time the case with pc_iso_en low,
 which holds every path of the case with it high as well.
 
-The test program must keep two rules (Sesia-VEC block interface, section 9).
+The test program must keep one rule (Sesia-VEC block interface, section 9).
 pc_iso_en must not change while scan_mode is high, and must come from a
-source that scan does not shift, because a pulse on the pin opens or closes
-every clamp for its length and the path from the pin to the clamps is timed
-in no mode. When scan_mode falls with VDD_SW off, one capture edge of clk
-must follow the last shift edge. Otherwise the registered pc_iso_en holds
-whatever the last shift left, and the clamps can pass the unpowered outputs
-until the next clk edge. Holding rst_n low across the fall does not avoid
-this, since the clamps switch before the reset reaches that register. Release
-1.0 opened the clamps whenever scan_mode was high and needed scan_mode low
-whenever VDD_SW was off.
+source that scan does not shift, because the path from the pin to the clamps
+is timed in no mode. In release 1.3 the hold flop u_power_ctrl.u_iso_hold,
+which is in no chain, samples the pin on every clk edge and keeps the clamps
+closed while it holds isolation on. A low pulse on the pin between two clk
+edges then opens no clamp, and scan_mode may fall with VDD_SW off without a
+capture edge before it, with rst_n high or low. The hold only knows the pin
+from the clk edges, so a rising edge of clk must sample the pin high before
+VDD_SW is switched off in scan mode. A low pulse across a rising edge opens
+the clamps from that edge until the pin rises and leaves the hold released
+until a later edge samples the pin high, so scan_mode must not fall with
+VDD_SW off before that edge. The hold flop is in no chain and is not tested
+by scan, so a defect that keeps it at isolation off is not screened (design
+review, DR-45).
+
+Releases 1.1 and 1.2 also need one capture edge of clk after the last shift
+edge when scan_mode falls with VDD_SW off. Otherwise the registered
+pc_iso_en holds whatever the last shift left, and the clamps can pass the
+unpowered outputs until the next clk edge, and holding rst_n low across the
+fall does not avoid this. In those releases every pulse on the pin opens or
+closes the clamps for its length. Release 1.0 opened the clamps whenever
+scan_mode was high and needed scan_mode low whenever VDD_SW was off.
 
 10. Memory BIST
 ===============

@@ -369,12 +369,24 @@ to 17. scan_out is 0 whenever scan_mode is low.
 In scan mode the clamps follow the pc_iso_en pin. With pc_iso_en low, VDD_SW
 must be on. With it high, VDD_SW may be off, the chains of the always-on
 logic (18 to 23) shift and capture, and scan_out[0] to scan_out[17] read 0.
-pc_iso_en must not change while scan_mode is high, in shift or capture, since
-every clamp follows the pin at once. When scan_mode falls with VDD_SW off, at
-least one capture edge (scan_en low, one rising edge of clk) must come after
-the last shift edge, so that the registered pc_iso_en holds isolation on.
-Otherwise the clamps follow the value that the last shift left in that
-register until the next clk edge.
+pc_iso_en must not change while scan_mode is high, in shift or capture.
+
+From release 1.3 on, a copy of the registered pc_iso_en outside the scan
+chains samples the pin on every rising edge of clk and keeps every clamp
+closed while it holds isolation on. The clamps therefore close as soon as
+the pin rises, and open only at the first rising edge of clk after it
+falls, so after the pin falls scan_out[0] to scan_out[17] read 0 until that
+edge. A low pulse on the pin between two clk edges opens no clamp. scan_mode
+may fall with or without a capture edge before it, with rst_n high or low,
+once a rising edge of clk has sampled the pin high. A low pulse across a
+rising edge opens the clamps from that edge until the pin rises, and leaves
+the copy at isolation off until a later edge samples the pin high, so
+scan_mode must not fall with VDD_SW off before that edge.
+
+In releases 1.1 and 1.2 the clamps follow the pin at once, so every pulse on
+it opens the clamps for its length, and at least one capture edge (scan_en
+low, one rising edge of clk) must come after the last shift edge when
+scan_mode falls with VDD_SW off.
 
 10. Performance
 ===============

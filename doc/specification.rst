@@ -334,7 +334,9 @@ sg13g2_and2_1 kept through synthesis) placed in the band next to the boundary.
 The clamps hold the outputs at zero while the registered pc_iso_en is high,
 and in scan mode while the pc_iso_en pin is high. In release 1.0 scan_mode
 opened the clamps whatever pc_iso_en was (design review, DR-28); ECO 1
-changed this in release 1.1.
+changed this in release 1.1. From release 1.3 on they also hold while the
+isolation hold, a copy of the registered pc_iso_en in no scan chain, is high
+(section 12).
 Signals into the canceller need no clamp. The clamped outputs are listed
 below.
 
@@ -689,7 +691,10 @@ for leaving it are given in Sesia-VEC block interface, section 9.
 
 Release 1.2 adds one spare flop to each spare cluster (section 11). No spare
 flop is in a chain: its scan enable, scan input, D and clock are tied low and
-its reset high, and the 24 chains are release 1.1's.
+its reset high, and the 24 chains are release 1.1's. Release 1.3 uses the
+spare flop of cluster b18 as the isolation hold (section 12). Its scan
+enable and scan input stay tied low, so it is in no chain either and is not
+tested by scan, and the 24 chains are unchanged.
 
 11. Spare cells
 ===============
@@ -881,8 +886,9 @@ The isolation hold must meet the following.
   chains shift.
 * A low pulse on pc_iso_en in scan mode that contains no rising edge of clk
   leaves every clamp closed. A low pulse across a rising edge still opens
-  the clamps from that edge to the end of the pulse, so the block interface
-  keeps pc_iso_en static while scan_mode is high (DR-34).
+  the clamps from that edge to the end of the pulse and releases the hold
+  until a later edge samples the pin high, so the block interface keeps
+  pc_iso_en static while scan_mode is high (DR-34).
 
 12.2 Logic
 ----------
@@ -906,7 +912,11 @@ after ECO 1's patches to a copy under build/eco3/src. The patch instantiates
 the flop as the kit's sg13g2_sdfrbpq_2 with its scan enable and scan input
 tied low. The layout's scan swap and stitching take only sg13g2_sdfrbpq_1
 and sg13g2_sdfrbp_1, so an implementation from these sources also leaves
-the flop out of every chain, and synthesis keeps the instance. The patch
+the flop out of every chain, and synthesis keeps the instance. The
+project's floorplan and scan checks would count that flop as a scan flop
+outside every chain and fail, so they must learn it before such an
+implementation is signed off (design review, DR-46); no layout was built
+from these sources. The patch
 also updates the comment of the power intent, whose isolation signal is
 still iso_n.
 
@@ -966,6 +976,8 @@ of its region is taken from the clusters that remain.
    Nets routed                                  10 (3 new)
    Loads on clknet_10_7__f_clk, tree_49_net     7 and 6 (limit 8)
    Wires and vias                               Metal1 to Metal5 only
+   Complete band clusters after the fix         22 of 23
+   Worst band reach after the fix               158.34 um, 34 cells beyond 150 um
    ============================================ ==============================
 
 12.4 Checks

@@ -155,15 +155,22 @@ A check that is not built yet stands in the pending list.
                                                                                              final netlist
    Netlist with every switched output unknown       scripts/check_iso.py (check-iso)         make signoff, passes on the
    and isolation on                                                                          final netlist
-   Clamps with every switched output unknown in     scripts/check_iso_scan.py                make eco1-signoff, passes on ECO
-   scan shift, capture and scan exit, and the       (check-iso-scan)                         1's final netlist. Fails on
-   canceller's chains through the open clamps                                                release 1.0, whose clamps open
-                                                                                             while scan_mode is high
+   Clamps with every switched output unknown in     scripts/check_iso_scan.py                make eco3-signoff, passes on
+   scan shift, capture and scan exit, and the       (check-iso-scan)                         release 1.3's final netlist.
+   canceller's chains through the open clamps                                                Releases 1.1 and 1.2 fail cases D
+   (cases A to C); scan exit without capture, with                                           to F, which make eco1-signoff and
+   rst_n high (D) and low (E), and pulses on                                                 eco2-signoff report as a listed
+   pc_iso_en between clk edges (F)                                                           miss; release 1.0 fails all but B
    Final netlist against the patched RTL with       eco/eco1/eco1.mk (eco1-equivalence)      make eco1-signoff, passes on ECO
    scan_en at 0 and scan_mode free                                                           1's final netlist, fails on
                                                                                              release 1.0's
    ECO 1's model tests, cases, lock, description    Makefile (ci-eco1)                       In CI, passes
    and bench
+   Final netlist against ECO 3's patched RTL with   eco/eco3/eco3.mk (eco3-equivalence)      make eco3-signoff, passes on
+   scan_en at 0 and scan_mode free                                                           release 1.3's final netlist;
+                                                                                             release 1.2's ends without a
+                                                                                             proof (exit 2)
+   ECO 3's lock, description and bench              Makefile (ci-eco3)                       In CI, passes
    Netlist BIST run                                 scripts/check_bist.py (check-bist)       make signoff, passes on the
                                                                                              final netlist
    Clock skew, insertion delay and clock pin slew   scripts/check_clocks.py (check-clocks)   make signoff, passes on the
@@ -180,6 +187,8 @@ Each of these checks was seen to fail on a bad input. ``BAD=1`` runs the
 simulation checks on theirs: a control register without its reset, a scan
 chain with one link cut, one clamp held open, the scan_mode input of the
 isolation enable's gate tied low, and one stuck bit in one macro's model.
+``BAD_HOLD=1`` ties the isolation hold's input of the clamps' enable high on
+check-iso-scan, which then fails cases D to F.
 The floorplan check failed on a macro turned to R0 and a pin moved out of
 the band, and on run 6's layout against the outline goals (a
 die of 3,957,264 um2 against 3,864,000 um2). The TopMetal2 check failed on

@@ -49,6 +49,13 @@ foreach corner $corners {
             set paths [find_timing_paths -path_delay $delay -scenes $corner $option $flop/$pin]
             set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
             append line "  $check $label $slack"
+
+            # In func the flop launches and captures at every corner; func_off
+            # and shift hold its D or its loads constant
+            if {$mode eq "func" && $slack eq "none"} {
+                puts "$stage: the hold flop has no $check path at its $pin pin at the $corner corner"
+                incr faults
+            }
         }
     }
     puts $line
