@@ -712,6 +712,17 @@ A metal-only fix with spares is made on release 1.2's routed layout:
    the frozen layout's base_layers kept against release 1.2.
 #. Leave every unused spare input on its tie, and never leave an input open.
 
+Release 1.3 made the first such fix, the isolation hold (Sesia-VEC
+implementation specification, section 12). It uses three spares of band
+cluster b18, the flop, its buffer and its AND gate, as listed in
+eco/eco3/rewire.tsv. The buffer hangs on clknet_10_7__f_clk, one level above
+the leaves, and clocks the flop 62 ps ahead of its leaf neighbours at the
+slow corner. Cluster b18 is then no longer complete, so 22 band clusters and
+97 switched clusters remain, and 34 band cells between x = 965 and 1,196 um
+lie up to 158.34 um from a complete cluster. The spare report takes the
+fix's table (SPARE_PLAN) and checks each pin that it names and every other
+spare input on its tie.
+
 Release 1.2's hand-off views were built from its layout and read back in
 run 11. The port timing of section 8 is release 1.1's; release 1.2's models
 were not tabulated, and their read-back compared each model with release

@@ -56,3 +56,22 @@ sesia_vec_eco2,setup_slack_ns,0.767894
 sesia_vec_eco2,synth_cells,41713
 sesia_vec_eco2,timed_endpoints,37927
 sesia_vec_eco2,wire_length_um,4.70134e+06
+sesia_vec_eco3,bench_peak_end_ns,322903
+sesia_vec_eco3,bench_peak_start_ns,244475
+sesia_vec_eco3,bench_symbol_cycles,9243
+sesia_vec_eco3,bench_tone_cycles,18
+sesia_vec_eco3,bench_tone_latency,57
+sesia_vec_eco3,cell_area_um2,834713
+sesia_vec_eco3,core_area_um2,3.77858e+06
+sesia_vec_eco3,die_area_um2,3.86351e+06
+sesia_vec_eco3,die_aspect,1.26682
+sesia_vec_eco3,excepted_endpoints,20
+sesia_vec_eco3,exceptions,12
+sesia_vec_eco3,hold_slack_ns,0.091622
+sesia_vec_eco3,max_delays_ns,55.1773
+sesia_vec_eco3,period_ns,8.5106
+sesia_vec_eco3,power_mw,97.7992
+sesia_vec_eco3,setup_slack_ns,0.767894
+sesia_vec_eco3,synth_cells,41609
+sesia_vec_eco3,timed_endpoints,37930
+sesia_vec_eco3,wire_length_um,4.7016e+06
