@@ -197,10 +197,11 @@ ci-eco1:
 	diff -r --exclude=README.rst build/eco1/src/tests/cases $(CI_DIR)/eco1_cases
 	signoff run signoff/sesia_vec_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco1
 
-# Lock of ECO 2's configuration
+# Lock and description of ECO 2's configuration. The lock alone judges
+# nothing in a checkout without the specification's lock beside it.
 ci-eco2:
 	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/sesia_vec_eco2.toml --only lock -j 8 --out build/signoff/ci_eco2
+	signoff run signoff/sesia_vec_eco2.toml --only lock,design -j 8 --out build/signoff/ci_eco2
 
 # ECO 3's patched copy: its lock, description and bench
 ci-eco3:

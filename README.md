@@ -11,7 +11,7 @@ on the always-on supply.
 
 ![Placed layout](doc/images/layout.png)
 
-The picture shows the placed design of runs 8 to 11 (Sesia-VEC runs), which
+The picture shows the placed design of runs 8 to 12 (Sesia-VEC runs), which
 share their placement: the two macro columns, the center column with the
 lanes, and the always-on band along the south edge.
 
@@ -19,6 +19,7 @@ lanes, and the always-on band along the south edge.
 
 | Release | Commit | Run | What it closed |
 |---|---|---|---|
+| 1.3 | c202f3a | 12 | ECO 3 on release 1.2's layout with three of its spare cells and metal only: the isolation hold keeps the clamps closed through scan exit with VDD_SW off, with or without a capture edge (design review, DR-33) |
 | 1.2 | 5ebd49f | 11 | ECO 2 on release 1.1's layout: 120 clusters of spare cells (1,606 cells, 2.56% of the cell area) on fill sites, for fixes that change metal masks only |
 | 1.1 | c13a43b | 10 | ECO 1 on release 1.0's layout: in scan mode the isolation clamps follow the pc_iso_en pin, so scan test may run with VDD_SW off (design review, DR-28) |
 | 1.0 | 7d3c187 | 9 | The specification's outline and targets, signed off in every mode, and the hand-off views |
@@ -51,6 +52,30 @@ checks, and the release bars on signoff/sesia_vec_eco2.toml (SIGNOFF PASS),
 and the final DEF, netlist and GDS of releases 1.0 and 1.1 equalled those of
 runs 9 and 10.
 
+Release 1.3 is release 1.2's routed layout with the spare flop, buffer and
+AND gate of band cluster b18 rewired on Metal1 to Metal5: the flop follows
+pc_iso_en outside every scan chain, and the AND gate keeps the clamps'
+enable low while it holds isolation on. No cell was added, removed, moved or
+resized, the base layers are release 1.2's, and ten nets were routed with
+every nearby net held. Its sources are release 1.1's with ECO 3's patch on
+top (eco/eco3/rtl.patch, applied by `make eco3-src`), and the requirement
+and plan are Sesia-VEC implementation specification, section 12. Run 12
+built all four releases from a clean checkout of c202f3a: `make
+eco3-release` ran the ECO's whole sign-off (SIGNOFF PASS) with the
+project's own checks, the views of the ECO's layout with their read-back
+checks, and the release bars on signoff/sesia_vec_eco3.toml (SIGNOFF PASS),
+and the final DEF, netlist and GDS of releases 1.0, 1.1 and 1.2 equalled
+those of runs 9, 10 and 11. The commits after c202f3a change only documents
+and run records.
+
+![Close-up of ECO 3](doc/images/eco3.png)
+
+The close-up shows the ten nets that ECO 3 routed, thick where new and
+dashed where release 1.2's wires were taken off, with the three used spares,
+the multiplexer and pc_iso_q outlined; iso_n's long branch to tree_354 is
+clipped at the east edge. `make eco3-picture` drew it from the working
+build, whose final DEF equals run 12's (f8011638f996c777).
+
 ![Spare clusters of release 1.2](doc/images/spares.png)
 
 The picture shows release 1.2's final layout, drawn by `make eco2-picture`
@@ -60,10 +85,10 @@ region. The commits after 5ebd49f change only documents and run records.
 
 ## Targets and results
 
-The table gives each target with the figure of run 11 (release 1.2) and the
+The table gives each target with the figure of run 12 (release 1.3) and the
 check that measured it. Everything in it is signed off, and nothing is
-pending; the spare figures are held to the plan of Sesia-VEC implementation
-specification, section 11, whose one miss is listed under open items.
+pending; the spare figures are held to the plans of Sesia-VEC implementation
+specification, sections 11 and 12, whose misses are listed under open items.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -78,20 +103,21 @@ specification, section 11, whose one miss is listed under open items.
 | Tone period at the output, peak symbol | at most 19 cycles | 18 | sign-off goals |
 | Tone latency | at most 64 cycles | 57 | sign-off goals |
 | Symbol of 512 tones | at most 14,687 cycles | 9,243 | sign-off goals |
-| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes (41,713 for the patched RTL) | sign-off size |
+| Cells after synthesis | about 31,000 planned, ceiling 62,000 | 41,612 at seven lanes (41,609 for ECO 3's patched RTL) | sign-off size |
 | Line and branch coverage | 90%, 90% | 99.0%, 97.7% | sign-off coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 90%, 85% | sign-off mutants |
-| ECO 2 against its plan: cells added, removed, moved, resized, nets routed | at most 1,606, 0, 0, 0, 383 | 1,606, 0, 0, 0, 383 (the tie nets; no net of the design changed) | sign-off frozen and goals |
-| Spare clusters, complete, by domain | 23 band, 97 switched | 23, 97, each cell tied within its cluster, supplies by region | check-spares |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93%, 85% (ECO 3's patched RTL) | sign-off mutants |
+| ECO 3 against its plan: cells added, removed, moved, resized, nets routed | 0, 0, 0, 0, at most 10 | 0, 0, 0, 0, 10; base layers and clock tree kept but for the two used spares | sign-off frozen and goals |
+| ECO 2 against its plan (run 11) | at most 1,606, 0, 0, 0, 383 | 1,606, 0, 0, 0, 383 (the tie nets; no net of the design changed) | sign-off frozen and goals |
+| Spare clusters, complete, by domain | 23 band, 97 switched | 22 (b18 used by ECO 3), 97; every other spare input on its tie, every pin of ECO 3's table on its net | check-spares |
 | Spare area | at most 3% of the cell area | 20,842 um2, 2.56% | check-spares |
-| Reach from each cell to a complete cluster of its domain | 150 um; 220 um at the band's ends (plan) | 149.82 um switched, 149.70 um band, 213.96 um at the ends | check-spares |
+| Reach from each cell to a complete cluster of its domain | 150 um; 220 um at the band's ends (plan) | 149.82 um switched, 213.96 um at the band's ends, 149.70 um in the band before ECO 3 and 158.34 um after it (reported) | check-spares |
 | Power at the peak window | | 97.8 mW | sign-off power |
 | Clock pin slew, slow and fast corners | 150 ps | 96.8 ps, 42.1 ps | check-clocks |
 | Netlist run with every switched output unknown and isolation on | no unknown into the band | 0 unknown cycles, 102 clamps held, 91 of 91 records | check-iso |
-| The same in scan shift, capture and scan exit, and the canceller's chains through open clamps | every clamp at 0, no unknown output | all clamps at 0, band and canceller chains shift | check-iso-scan |
-| Final netlist against the patched RTL with scan_mode free | equal | equal (release 1.0's netlist: not equal) | eco1-equivalence |
+| The same in scan shift, capture and scan exit with and without a capture edge, rst_n high and low, pulses on pc_iso_en between clk edges, and the canceller's chains through open clamps | every clamp at 0, no unknown output, no clamp change | cases A to F pass (releases 1.1 and 1.2 fail D to F) | check-iso-scan |
+| Final netlist against ECO 3's patched RTL with scan_mode free | equal | equal (release 1.2's netlist: no proof, exit 2) | eco3-equivalence |
 | Netlist BIST of all 14 macros | every macro passes | 10,245 cycles, bist_fail 0000 | check-bist |
-| Scan shift of all 24 chains | every chain shifts | all 24, the 120 spare flops in none | check-scan |
+| Scan shift of all 24 chains | every chain shifts | all 24, the hold flop and the 119 unused spare flops in none | check-scan |
 | Hand-off views read back | each view agrees with the layout | abstract, 9 models, power intent and netlist pass | check-views |
 
 The cell counts at the other lane counts were 40,803 at five, 43,698 at six
@@ -111,7 +137,14 @@ repairs the routed database to margins on the layout tool's own extraction,
 which now uses the technology LEF's cut resistances as the sign-off does. The
 hand-off views are described, with their limits, in Sesia-VEC integration
 notes, section 2. ECO 2 adds spare cells to release 1.1's layout and changes
-no source.
+no source. ECO 3 rewires three of those spares on metal only for the
+isolation hold, and its sources carry the change as a patch on top of ECO
+1's.
+
+Open item of release 1.3: ECO 3 used cluster b18, which is then no longer
+complete, so 34 band cells between x = 965 and 1,196 um lie beyond the
+intended reach of 150 um from a complete cluster, the worst 158.34 um
+(check-spares with the fix's table, design review, DR-49).
 
 Open item of release 1.2: the band's two ends miss the intended reach of
 150 um from every cell to a complete spare cluster. Their cells fill the
@@ -121,46 +154,58 @@ at the east end lie beyond 150 um, the worst 213.96 um away (Sesia-VEC
 implementation specification, section 11.3, and design review, DR-44).
 
 Known weaknesses, none of which fails a check:
-- No metal-only fix has been made with the spares. A spare flop needs a
-  clock net with a free load under the fanout limit of 8, which 729 of the
-  853 leaf nets lack, so a fix clocks it from a higher tree net through the
-  cluster's buffer and must check hold (DR-39). A spare flop used in a fix
-  is in no scan chain. A fix that adds a clamp must extend the power intent
-  and the netlist checks of isolation, which count 102 clamps (DR-40).
-- ECO 2's layout stages hold the nets near the routed ones as fixed copies
-  of their wires, a method of the project's own (eco/eco2/hold.tcl); the
-  sign-off's routing, DRC and LVS checks found the result clean.
+- Release 1.3's hold flop is in no scan chain and, outside scan mode,
+  equals pc_iso_q, so a manufacturing defect that keeps it at isolation off
+  is not screened by scan or by a functional test (DR-45). Remaining spare
+  flops have the same clocking limit as before: most leaf nets carry the
+  fanout limit of 8, so a fix hangs the cluster's buffer one level above the
+  leaves (DR-39). A fix that adds a clamp must extend the power intent and
+  the netlist checks of isolation, which count 102 clamps (DR-40).
+- An implementation built from release 1.3's sources would keep the hold
+  flop (sg13g2_sdfrbpq_2) out of the chains, but the project's floorplan and
+  scan checks would count it as an unchained scan flop and fail (DR-46); no
+  layout was built from those sources.
+- ECO 2's and ECO 3's layout stages hold the nets near the routed ones as
+  fixed copies of their wires, a method of the project's own
+  (eco/eco2/hold.tcl); the sign-off's routing, DRC and LVS checks found the
+  results clean. ECO 3 routes each of its ten nets again as a whole, so
+  _3340_, tree_49_net, clknet_10_7__f_clk and iso_n took new paths.
 - Release 1.1's hand-off power intent listed ECO 1's new fill cells among
   the switched domain's elements, which the netlist does not hold; the
   generator now skips fill by master (DR-43). Release 1.1's views were not
   built again.
-- In scan mode the clamps follow the pc_iso_en pin at once, so the test
-  program must hold the pin still while scan_mode is high, and must give one
-  capture edge before scan_mode falls with VDD_SW off (design review, DR-33
-  and DR-34). Neither rule is checked inside the block, and a pulse on the pin
-  was not simulated.
+- The test program must hold pc_iso_en still while scan_mode is high
+  (DR-34). In release 1.3 a low pulse between two clk edges opens no clamp
+  and no capture edge is needed before scan_mode falls (DR-33 is closed),
+  but a low pulse across a clk edge opens the clamps until the pin rises and
+  leaves the hold released until a later edge samples the pin high, so
+  scan_mode must not fall before that edge (DR-47). Releases 1.1 and 1.2
+  still need the capture edge, and their targets report check-iso-scan's
+  cases D to F as a listed miss.
 - The worst channel mouths carry 91% of their usable tracks, and 15-row
   channels overflowed, so the channels have little room for growth.
 - Four ends stay under the ECO's hold margin of 0.08 ns on the layout tool's
   extraction, where the repair found no free site (two through-bus inputs
   and scan_out[19] and scan_out[20]); the sign-off reads at least +0.091 ns.
-- Six mutants survive that no port shows in any legal sequence (the record
-  of run 3 and Sesia-VEC verification plan, section 6), one of them on the
-  clamps' enable, which the netlist runs with unknown switched outputs test
-  instead.
+- Mutants survive that no port shows in any legal sequence (the record of
+  run 3 and Sesia-VEC verification plan, section 6): five in the draw of
+  ECO 3's patched RTL, one of them on the clamps' enable ('~pc_iso_q' stuck
+  at 1). With the hold, that mutant differs from the design only in the
+  first cycle after a scan exit, and the netlist checks of isolation test
+  the clamps instead.
 - The DRC deck's density rules were not run, and the TopMetal2 straps cover
   20% of the switched region against a minimum density of 25% in the
   technology LEF (item DR-27), which the chip's fill must take.
 - The timing models' rst_n and tx_rst_n arcs lie within 30 ps of the block's
   own timing, the other arcs within 5 ps; the views' parasitics give port
-  slacks within 28 ps of the sign-off's. The fast SRAM model is characterized
+  slacks within 36 ps of the layout's (release 1.3, typical corner, shift). The fast SRAM model is characterized
   at -55 C against -40 C for the cells.
 
 The maps of the static drop of each rail are in doc/images (ir_VDD.png,
 ir_VDD_SW.png, ir_VSS.png), and the trial route's congestion map, which has
 no overflow left, in doc/images/congestion.png; both are from run 8's layout,
-which runs 9 to 11 keep but for the hold cells, ECO 1's multiplexer and ECO
-2's spares.
+which runs 9 to 12 keep but for the hold cells, ECO 1's multiplexer, ECO
+2's spares and ECO 3's ten nets.
 
 ## Using it
 
@@ -172,7 +217,8 @@ each one runs are given in tools/README.rst.
 The test command is `make ci`, which runs the model's unit tests, checks that
 the generated vector cases rebuild exactly, runs the sign-off command's lock,
 design, bench, coverage and mutant checks, the same model, case, lock, design
-and bench checks on ECO 1's patched copy, the lock of ECO 2's configuration,
+and bench checks on ECO 1's patched copy, the lock and description of ECO 2's
+configuration, the lock, design and bench checks on ECO 3's patched copy,
 the bench at five and eight lanes, and the flow through global placement with
 equivalence to the RTL, early sign-off and the floorplan check. `.ci/run`
 installs what it needs and runs it. `make signoff` builds every stage to the
@@ -183,7 +229,8 @@ runs all of them and the sign-off command's release bars. For release 1.1,
 eco1-release` do the same on ECO 1's layout, and for release 1.2 the eco2
 targets on ECO 2's layout, with `make eco2-plan` (the plan's table written
 again and compared), `make check-spares` (the spare report) and `make
-eco2-picture`.
+eco2-picture`, and for release 1.3 the eco3 targets on ECO 3's layout, with
+`make eco3-picture`.
 
 | Folder | Contents |
 |---|---|
@@ -191,11 +238,11 @@ eco2-picture`.
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | Self-checking testbench |
 | model/ | Reference model and the generators of tests/cases/ and tests/sim_cases/ |
-| tests/ | Vector cases, the benches of the project's own simulation checks, and the planted fault of ECO 1 |
+| tests/ | Vector cases, the benches of the project's own simulation checks, and the planted faults of ECO 1 and ECO 3 |
 | constraints/, upf/ | Timing constraints of the three modes, power intent |
 | flow/ | Floorplan, grid, scan, placement, clock-tree, routing and ECO scripts, and the settings of the outline attempts (variants/) |
-| eco/ | ECO 1: the patches to the sources, its layout stages and make include; ECO 2: the spare plan's generator and table, its layout stages and make include |
+| eco/ | ECO 1: the patches to the sources, its layout stages and make include; ECO 2: the spare plan's generator and table, its layout stages and make include; ECO 3: its patch, its table of connections, its layout stages and make include |
 | scripts/ | The project's own checks, pictures and the GDS merge |
 | tools/ | Tool include, synthesis script, simulator settings and equivalence job |
-| signoff/ | Sign-off configurations of release 1.0, ECO 1 and ECO 2, and the locked limits |
+| signoff/ | Sign-off configurations of release 1.0 and ECOs 1 to 3, and the locked limits |
 | runs/ | Table of runs and a record of each run that decided something |
