@@ -58,6 +58,12 @@ equal the working build's.
    1.3     f8011638f996c777 c03abef8e055b190 ee0b0d96ebe46aee
    ======= ================ ================ ================
 
+CI (``bash .ci/run``) passed on fresh clones of 8e372c4 with an empty HOME,
+one beside the project's folder and one elsewhere, in 227 and 229 s (8
+passed, 0 failed each). On c202f3a a clone outside the project's folder
+failed ci-eco2, whose lock check alone judged nothing there; 38371bd adds
+the description check to it.
+
 On the same checkout check-iso-scan with the listed miss gave, on the final
 netlists of releases 1.2 and 1.1, "MISS cases D, E and F fail as listed for
 this netlist (DR-33, DR-34); cases A to C pass".
