@@ -512,3 +512,4 @@ ir-pictures:
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
+include eco/grade133/grade133.mk
