@@ -324,6 +324,22 @@ uncertainty is 50 ps. Derates are 5% early and late on cells and nets. Setup
 and hold are checked at the slow corner (1.08 V, 125 C) and hold at the fast
 corner as well.
 
+The 133 MHz grade (section 13) has the same three modes with clk at 7.5 ns
+in func and func_off and a setup uncertainty of 0.225 ns on it; txclk, the
+shift clocks, the hold uncertainty and the derates are as above. Its
+constraints are the files func.sdc, func_off.sdc and shift.sdc under
+constraints/grade133/, which set the periods and source the same clock and
+port files.
+
+.. table:: clk by grade
+
+   ========= ============ ============ ================= ================
+   Grade     func         func_off     Setup uncertainty Hold uncertainty
+   ========= ============ ============ ================= ================
+   117.5 MHz 8.5106 ns    8.5106 ns    0.2553 ns         0.05 ns
+   133.3 MHz 7.5 ns       7.5 ns       0.225 ns          0.05 ns
+   ========= ============ ============ ================= ================
+
 7. Power domains and isolation
 ==============================
 
@@ -992,3 +1008,192 @@ without a capture edge, with rst_n high and with it low across the fall,
 and the low pulse on pc_iso_en of section 12.1. Releases 1.1 and 1.2 fail
 these cases, which their own targets list as a miss of those releases. The
 spare report reads the plan and checks every used pin and every tie.
+
+13. Faster grade
+================
+
+The 133 MHz grade is the same block with clk at 7.5 ns: the same function,
+outline, pins and pin order, and every other limit of the specification as
+it is (txclk 150 MHz, shift 25 MHz, setup uncertainty 3% of each period, 50
+ps for hold, 5% OCV, the port budgets, hold at the slow and fast corners,
+static IR drop of 1.6% at the peak window's power at the new period, and
+the throughput, latency and outline goals). The power-control and scan
+budgets are half the period, 3.75 ns. The grade's level is sesia_vec_133, and its
+release is 1.4. It is made by a timing ECO on release 1.3's routed layout,
+so it keeps release 1.3's sources and synthesis. This section is its
+requirement and plan, written before any ECO run from the baseline of run
+13 (release 1.3's final layout timed with the grade's constraints on the
+sign-off's parasitics).
+
+13.1 Baseline and causes
+------------------------
+
+The baseline fails setup in func at the slow corner only: 873 of 16,018
+endpoints, by up to 0.212 ns (sign-off). The layout stages read the kit's
+Liberty (revision 0.1.4), which is slower than the sign-off's (the open
+flow platform's, revision 0.1.3) on some cells, and there 933 endpoints
+fail. No hold check fails in any mode. The classes, their causes as read
+from the paths, and the fix at each cause:
+
+.. table:: Classes of the baseline (func, slow corner) and their fixes
+
+   ============================ ==================== ================================= ==============================
+   Class                        Count, WNS (ns)      Cause                             Fix
+                                sign-off / kit
+   ============================ ==================== ================================= ==============================
+   Macro capture registers      873, -0.216 /        A_DOUT at 6.48 ns of access, then Clock the 896 capture
+                                887, -0.239          the enable's a22oi and an inv     registers later than the
+                                                     (0.28 ns) into the register: the  macros (section 13.2)
+                                                     read takes the cycle
+   Band to canceller            1, -0.032 /          pc_iso_q through ECO 3's spare    Sizing in the scheduler's
+   (pc_iso_q to beat_admit)     1, -0.183 (two)      and2_1 into the iso_n tree, then  admission cone; the ECO 1
+                                                     16 cells of weak drive (nand3b_1  and ECO 3 cells stay as they
+                                                     0.67 ns) in the scheduler         are
+   Lanes and accumulate loop    0 / 43, -0.249       Multiplier cones of about 30      Sizing and buffering in the
+                                                     cells, slower in the kit's        cones
+                                                     Liberty (sign-off +0.079 ns)
+   Bypass to output merge       0 / 1, -0.183;       a221oi_1 of 1.41 ns on the        Sizing of the output
+   (func and func_off)          func_off -0.111      output multiplexer                multiplexer's cells
+   Ports (sym_out_ready)        0 / 1, -0.022        The input's cone into             Sizing; the port and its
+                                                     port_type_q; 0.85 ns less room    buffer keep their places
+                                                     than at 8.5106 ns
+   ============================ ==================== ================================= ==============================
+
+The pass-2 registers, the x and operand fan-out, the write path into the
+store, the other ports, the clock gate's enable and the through bus meet
+setup at both Liberty revisions, and need no change. The grade closes to
+the sign-off's Liberty and repairs to the kit's, so that it also holds at
+the newer tables.
+
+13.2 Clock offsets
+------------------
+
+The capture registers g_bank[k].u_bank.capture_q (896, 64 a bank) are
+clocked later than the macros and the rest of the canceller. The offset is
+derived as follows, with the figures of run 13's baseline.
+
+* Setup into the capture registers. The worst captured slack is -0.216 ns
+  (sign-off) and -0.239 ns (kit). The added delay lies on the capture
+  clock, which takes the early derate of 0.95, so the least offset at the
+  slow corner is 0.239 / 0.95 = 0.25 ns, and 0.36 ns leaves 0.1 ns at the
+  kit's Liberty.
+* Setup of the paths that they launch (into the operand selection, the
+  BIST compare and the pass-2 registers). The worst launched slack is
+  2.074 ns (kit) at the slow corner, and the launch clock takes the late
+  derate of 1.05, so the offset may be at most 1.98 ns there.
+* Hold into the capture registers, at the fast corner. The worst captured
+  hold slack is 0.245 ns (kit) and 0.251 ns (sign-off), from read_q through
+  the enable's a22oi; in shift the same ends see the scan input. With the
+  late derate on the added delay and the layout stages' hold margin of
+  0.08 ns, an offset of up to (0.245 - 0.08) / 1.05 = 0.157 ns at the fast
+  corner needs no hold cell.
+
+The offset is built on each of the 129 leaf nets of the tree that carry
+capture registers: a delay cell sg13g2_dlygate4sd1_1 and a buffer
+sg13g2_buf_4 in series, inserted before the capture registers' clock pins
+of that net only (insert_buffer -load_pins, once for the buffer and once
+for the delay cell ahead of it). 117 of these nets carry only capture
+registers; the other 12 also carry 43 registers of the lanes, the
+accumulator, the tone registers, the pass-2 registers, read_q, the write
+queue and the BIST, which stay on the leaf buffer. Each capture register
+then sees the leaf buffer, the delay cell and a buffer of the same size as
+the leaf, so the clock pins keep a buffer's slew. The Liberty tables give
+the offset below, for 5 to 8 loads of 2.75 fF (slow) and 15 fF of wire;
+the leaf buffer, which then drives one delay cell, gains a little.
+
+.. table:: Planned clock offset of the capture registers
+
+   ======= ============== ============ ========= ========== ================ ===============
+   Corner  Leaf buf_4     Delay cell   New buf_4 Offset     Window (check)   Clock pin slew
+   ======= ============== ============ ========= ========== ================ ===============
+   slow    0.191 -> 0.156 0.243        0.197     0.40 ns    0.30 to 0.50 ns  84 ps
+   typical 0.135 -> 0.111 0.152        0.123     0.25 ns    -                56 ps
+   fast    0.099 -> 0.082 0.101        0.081     0.165 ns   0.12 to 0.22 ns  38 ps
+   ======= ============== ============ ========= ========== ================ ===============
+
+With 0.40 ns at the slow corner the worst captured setup slack comes to
+about +0.16 ns (sign-off) and +0.14 ns (kit), and the worst launched one to
+about 1.65 ns. At the fast corner 0.165 ns takes the worst captured hold
+slack to about 0.07 ns, so hold repair adds a few cells there (section
+13.3). The offset is intended skew. The project's clock check takes the
+capture registers as a group of their own (eco/grade133/offsets.tsv): their
+mean arrival less the mean of the other switched registers must lie in the
+window above at each corner, and their own skew within 0.3 ns. Every other
+group, and both clk branches without the capture registers, hold to the
+present limits of 0.3 ns, and every clock pin to 150 ps of slew at the slow
+and fast corners. The macros' clock pins stay as they are.
+
+13.3 Repair
+-----------
+
+After the offsets, the ECO repairs in turn, each stage on the database of
+the one before, with the grade's constraints and the kit's Liberty at the
+slow and fast corners, on the layout tool's extraction of the routed nets
+and the global route of the new ones:
+
+1. Setup in func, then in func_off, to a margin of 0.05 ns, by sizing,
+   buffering, gate cloning and swaps of like pins only: no remapping of
+   logic, no copies of registers, no cell moves and no change of the clock
+   tree. Registers, macros, the clock tree with the new offset cells, the
+   isolation clamps, the clock gate, ECO 1's multiplexer, every spare cell
+   (the three that ECO 3 uses too), the tie cells and the port buffers are
+   dont_touch, so that the registers keep their cells and names, the band's
+   through-bus flops and every port keep their places, and the spares stay
+   on their ties.
+2. Hold at the fast and slow corners in func, func_off and shift in turn,
+   to the layout stages' margin of 0.08 ns, with setup kept: hold cells
+   only, on the nets into the ends under the margin.
+3. Legalization of the new and resized cells with every other cell locked,
+   so that a start cell moves only where it was resized; the fill is taken
+   out and put back where no new cell landed.
+4. Incremental global and detailed routing of every net whose pins changed
+   or moved, antenna repair and a new check of the antennas, and fill.
+5. Check stages in func, func_off and shift with the grade's constraints,
+   as for ECO 3: any setup, hold, slew, capacitance or fanout violation
+   stops the ECO. The last writes the final DEF and netlist.
+
+Each stage saves its database. A stage that leaves a violation is judged
+from its paths before the next run, and its fix is made at the cause.
+
+13.4 Expected figures
+---------------------
+
+.. table:: Plan of the grade
+
+   ============================================ ===========================================
+   Figure                                       Plan
+   ============================================ ===========================================
+   Clock offset cells                           258 (129 delay cells, 129 buffers)
+   Setup repair                                 up to 40 buffers and 250 resized cells
+   Hold repair                                  up to 50 cells
+   Cells added (goal)                           at most 350
+   Cells removed, moved (goal)                  0, at most 250 (resized cells only)
+   Cells resized (goal)                         at most 250
+   Nets rerouted (goal)                         at most 1,500
+   Worst setup slack, func slow (sign-off)      +0.1 ns or more
+   Worst hold slack, fast (sign-off)            +0.05 ns or more
+   Clock pin slew, slow                         under 100 ps
+   Power at the peak window, 7.5 ns             about 113 mW (97.8 mW x 8.5106 / 7.5, and
+                                                about 2 mW for the offset cells)
+   IR drop, VDD / VDD_SW / VSS                  about 0.62 / 1.35 / 1.03% (limit 1.6%)
+   Spares                                       every spare that ECO 3 does not use on its ties
+   ============================================ ===========================================
+
+The frozen layout keeps ports, pins, pin order, outline and logic against
+release 1.3's final DEF, with the goals above set in the grade's sign-off
+configuration before its sign-off run.
+
+13.5 Checks
+-----------
+
+The grade's own checks are those of release 1.3, on its layout and netlist:
+the floorplan check with the plan (macros, band, pin sides), TopMetal2
+spacing, clock slew and skew with the offsets of section 13.2, the scan
+shift of all 24 chains, check-iso, check-iso-scan (cases A to F), the
+netlist BIST of all 14 macros, the four-state run, the spare report (every
+unused spare on its ties, and the reach) and the equivalence with
+scan_mode free. Every bench run of the sign-off runs at the grade's period,
+the power workload included. If three different, well-founded attempts
+miss 7.5 ns, the grade is not released; a respin would then take a
+register stage after the macro read, against the tone latency of 57 of 64
+cycles.
