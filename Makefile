@@ -315,7 +315,8 @@ check-tm2:
 check-clocks:
 	@$(PYTHON) scripts/check_clocks.py --def $(CLOCK_DEF) --work $(LAYOUT_CHECK_DIR)/clocks --openroad $(OPENROAD) \
 	    $(if $(CLOCK_SKEW_LIMIT),--skew-limit $(CLOCK_SKEW_LIMIT)) $(if $(CLOCK_BRANCH_LIMIT),--branch-limit $(CLOCK_BRANCH_LIMIT)) \
-	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)') $(if $(SPARE_PLAN),--used $(SPARE_PLAN))
+	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)') $(if $(SPARE_PLAN),--used $(SPARE_PLAN)) \
+	    $(if $(CLOCK_OFFSETS),--offsets $(CLOCK_OFFSETS)) $(if $(CLOCK_SDC),--sdc $(CLOCK_SDC))
 
 # ============================================================================
 # Sign-off

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--branch-limit", help="tighter limit of the skew across both clk branches (ns)")
     parser.add_argument("--spares", help="pattern of spare flops, whose clock pins must be tied low in their cluster")
     parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops are clocked from the tree")
+    parser.add_argument("--offsets", metavar="TABLE", help="register groups clocked apart on purpose, with their windows")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -33,6 +34,10 @@ def main():
         return 1
     if args.used and not Path(args.used).is_file():
         print(f"FAIL no plan {args.used}")
+        print(VERDICT + "FAIL")
+        return 1
+    if args.offsets and not Path(args.offsets).is_file():
+        print(f"FAIL no table of offsets {args.offsets}")
         print(VERDICT + "FAIL")
         return 1
     if args.used and not args.spares:
@@ -47,7 +52,9 @@ def main():
     # Make exports a variable set on its command line, so the plan reaches
     # the report only through --used
     environment.pop("SPARE_PLAN", None)
+    environment.pop("CLOCK_OFFSETS", None)
     for name, value in (("CLOCK_SKEW_LIMIT", args.skew_limit), ("CLOCK_BRANCH_LIMIT", args.branch_limit),
+                        ("CLOCK_OFFSETS", args.offsets),
                         ("SPARES", args.spares), ("SPARE_PLAN", args.used)):
         if value is not None:
             environment[name] = value

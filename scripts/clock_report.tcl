@@ -37,6 +37,44 @@ foreach {variable name} {group_skew_limit CLOCK_SKEW_LIMIT branch_skew_limit CLO
     }
 }
 
+# Intended offsets (CLOCK_OFFSETS, a table of register groups with their
+# patterns and windows): each group leaves the switched group, its mean
+# arrival less the switched group's mean must lie in its window at the slow
+# and the fast corner, and its own skew is held to the group limit.  Both
+# clk branches are then compared without it.
+set offset_groups {}
+if {[info exists ::env(CLOCK_OFFSETS)]} {
+    set handle [open $::env(CLOCK_OFFSETS)]
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || [catch {foreach value [lrange $fields 2 end] {expr {double($value)}}}]} {
+            close $handle
+            puts "FAIL $::env(CLOCK_OFFSETS): a line that is not group, pattern and four limits: $line"
+            puts "check-clocks: FAIL"
+            exit 1
+        }
+        lappend offset_groups $fields
+    }
+    close $handle
+    if {![llength $offset_groups]} {
+        puts "FAIL $::env(CLOCK_OFFSETS) holds no group"
+        puts "check-clocks: FAIL"
+        exit 1
+    }
+}
+
+proc offset_group_of {name} {
+    foreach entry $::offset_groups {
+        if {[regexp [lindex $entry 1] $name]} {
+            return [lindex $entry 0]
+        }
+    }
+    return ""
+}
+
 # ============================================================================
 # Design
 # ============================================================================
@@ -244,14 +282,18 @@ foreach pin [all_registers -clock_pins] {
         }
     }
     set switched [regexp "^$switched_prefix\[./\]" [$inst getName]]
+    set offset [offset_group_of [string map {\\ ""} [$inst getName]]]
     if {$origin eq "gate" && $gate_root eq "clk"} {
-        set group [expr {$macro ? "macros" : "switched"}]
+        set group [expr {$macro ? "macros" : ($offset ne "" ? "offset:$offset" : "switched")}]
         set clock clk
         if {!$switched} {
             dict lappend strays "clock pins of the band behind the clock gate" [get_full_name $pin]
         }
     } elseif {$origin eq "clk"} {
         set group always_on
+        if {$offset ne ""} {
+            dict lappend strays "clock pins of offset group $offset outside the switched branch" [get_full_name $pin]
+        }
         set clock clk
         if {$switched} {
             dict lappend strays "clock pins of the canceller not behind the clock gate" [get_full_name $pin]
@@ -310,6 +352,9 @@ puts [format "%-6s %-14s %-6s %5s %8s %8s %8s %8s %8s %8s" \
     clock group corner pins buffers "min ns" "mean ns" "max ns" "skew ns" "limit ns"]
 
 set order {"clk always_on" "clk switched" "clk macros" "txclk through_bus"}
+foreach entry $offset_groups {
+    lappend order "clk offset:[lindex $entry 0]"
+}
 set branch_times [dict create]
 foreach corner {slow fast} {
     set limited [expr {$corner eq $limit_corner}]
@@ -365,6 +410,26 @@ foreach corner {slow fast} {
         }
         if {$group ne "macros" && $skew > $group_skew_limit} {
             lappend failures [format "%s %s: skew %.3f ns at %s over %.3f ns" $clock $group $skew $corner $group_skew_limit]
+        }
+    }
+
+    # Offset groups against the switched group, at both corners
+    foreach entry $offset_groups {
+        lassign $entry name - slow_min slow_max fast_min fast_max
+        set low [set ${corner}_min]
+        set high [set ${corner}_max]
+        if {![dict exists $branch_times "$corner offset:$name"] || ![dict exists $branch_times "$corner switched"]} {
+            lappend failures "offset group $name: no clock pins of it or of the switched group at $corner"
+            continue
+        }
+        lassign [summary [dict get $branch_times "$corner offset:$name"]] - group_mean
+        lassign [summary [dict get $branch_times "$corner switched"]] - switched_mean
+        set offset [expr {$group_mean - $switched_mean}]
+        puts [format "%-6s %-14s %-6s %5s %8s %8s %8.3f %8s %8s %8s  offset %+.3f ns, window %.3f to %.3f ns" \
+            clk "offset:$name" $corner "" "" "" $group_mean "" "" "" $offset $low $high]
+        if {$offset < $low || $offset > $high} {
+            lappend failures [format "offset group %s: offset %+.3f ns at %s outside %.3f to %.3f ns" \
+                $name $offset $corner $low $high]
         }
     }
 

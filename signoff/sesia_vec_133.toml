@@ -96,3 +96,39 @@ sources.VSS    = [["TopMetal2",  342.48, 1735.69], ["TopMetal2", 1098.48, 1735.6
 start  = "build/eco3/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic"]
 reason = "a timing ECO of the same function at 7.5 ns"
+
+# Targets of the grade's plan, set before its sign-off run (Sesia-VEC
+# implementation specification, section 13.4): the offset cells, setup and
+# hold repair as the only cells added, no cell removed, only resized cells
+# moved.
+[[goal]]
+figure = "cells_added"
+max    = 350
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 250
+
+[[goal]]
+figure = "cells_resized"
+max    = 250
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# ECO 3's planted fault on the same sources: clamps that follow the
+# pc_iso_en pin outside scan mode, which the power run's events must catch
+# at the grade's period too
+[[fault]]
+patch = "tests/faults/eco3_pin_isolation.patch"
+build = "make eco3-src"
+fails = "bench"
