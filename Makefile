@@ -164,7 +164,7 @@ FORCE:
 # Each check runs even when an earlier one failed; the summary line counts
 # them, and the target fails if any failed.
 CI_DIR    := build/ci
-CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 ci-eco3 lanes58 ci-flow
+CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 ci-eco3 ci-grade133 lanes58 ci-flow
 
 .PHONY: ci $(CI_CHECKS)
 ci:
@@ -207,6 +207,12 @@ ci-eco2:
 ci-eco3:
 	$(MAKE) --no-print-directory eco3-src
 	signoff run signoff/sesia_vec_eco3.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco3
+
+# The 133 MHz grade's lock, description and bench, which runs every case at
+# the grade's period
+ci-grade133:
+	$(MAKE) --no-print-directory grade133-design
+	signoff run signoff/sesia_vec_133.toml --only lock,design,bench -j 8 --out build/signoff/ci_grade133
 
 # ============================================================================
 # Simulation checks
@@ -367,6 +373,11 @@ VIEW_MODES    := func func_off shift
 VIEW_SCRIPTS  := flow/views.tcl flow/settings.tcl
 UPF           ?= upf/sesia_vec.upf
 
+# Constraints of the views' modes: the 117.5 MHz grade's unless a grade
+# names its own folder
+VIEW_SDC_DIR  ?= constraints
+VIEW_SDC_FILES = $(SDC_FILES) $(wildcard $(VIEW_SDC_DIR)/*.sdc)
+
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/sesia_vec_$(corner)_$(mode).lib))
 VIEW_SPEFS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sesia_vec_$(corner).spef)
 VIEW_SDCS   := $(foreach mode,$(VIEW_MODES),$(VIEWS)/sesia_vec_$(mode).sdc)
@@ -432,24 +443,24 @@ $(VIEW_SPEFS) &: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS
 # Mean clock arrivals of each corner and mode, one session each
 define view_arrival
 $(VIEW_WORK)/arrivals_$(1)_$(2).txt: $(call layout_stamps,eco.odb) \
-        $(call view_stamps,$(VIEWS)/sesia_vec_$(1).spef $(SDC_FILES) $(VIEW_SCRIPTS))
-	$$(call view_session,arrivals_$(1)_$(2),arrivals,CORNER=$(1) MODE=$(2) SDC=constraints/$(2).sdc,$$@)
+        $(call view_stamps,$(VIEWS)/sesia_vec_$(1).spef $(VIEW_SDC_FILES) $(VIEW_SCRIPTS))
+	$$(call view_session,arrivals_$(1)_$(2),arrivals,CORNER=$(1) MODE=$(2) SDC=$(VIEW_SDC_DIR)/$(2).sdc,$$@)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_arrival,$(corner),$(mode)))))
 
 # Constraints of each mode with the common files inlined and the mean
 # arrivals written out, and the models' copy without drivers
 .SECONDEXPANSION:
-$(VIEW_SDCS): $(VIEWS)/sesia_vec_%.sdc: $(call view_stamps,$(SDC_FILES) scripts/standalone_sdc.py) \
+$(VIEW_SDCS): $(VIEWS)/sesia_vec_%.sdc: $(call view_stamps,$(VIEW_SDC_FILES) scripts/standalone_sdc.py) \
         $$(foreach corner,$$(VIEW_CORNERS),$$(VIEW_WORK)/arrivals_$$(corner)_$$*.txt)
 	@mkdir -p $(VIEWS)
-	$(PYTHON) scripts/standalone_sdc.py constraints/$*.sdc -o $@ \
+	$(PYTHON) scripts/standalone_sdc.py $(VIEW_SDC_DIR)/$*.sdc -o $@ \
 	    --arrivals $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/arrivals_$(corner)_$*.txt) \
-	    --description "constraints of mode $*, generated from constraints/$*.sdc"
+	    --description "constraints of mode $*, generated from $(VIEW_SDC_DIR)/$*.sdc"
 
-$(MODEL_SDCS): $(VIEW_WORK)/%_model.sdc: $(call view_stamps,$(SDC_FILES) scripts/standalone_sdc.py)
+$(MODEL_SDCS): $(VIEW_WORK)/%_model.sdc: $(call view_stamps,$(VIEW_SDC_FILES) scripts/standalone_sdc.py)
 	@mkdir -p $(VIEW_WORK)
-	$(PYTHON) scripts/standalone_sdc.py constraints/$*.sdc -o $@ --drop set_driving_cell \
+	$(PYTHON) scripts/standalone_sdc.py $(VIEW_SDC_DIR)/$*.sdc -o $@ --drop set_driving_cell \
 	    --description "mode $* for the timing models, without drivers"
 
 # Timing models, one session each
@@ -478,7 +489,7 @@ check-views: views
 	    --gds $(VIEWS)/sesia_vec.gds || failed=$$((failed + 1)); \
 	for corner in $(VIEW_CORNERS); do \
 	    for mode in $(VIEW_MODES); do \
-	        PNR=$(PNR) $(PYTHON) scripts/check_lib_arcs.py --corner $$corner --mode $$mode \
+	        PNR=$(PNR) $(PYTHON) scripts/check_lib_arcs.py --corner $$corner --mode $$mode --sdc $(VIEW_SDC_DIR)/$$mode.sdc \
 	            --lib $(VIEWS)/sesia_vec_$${corner}_$$mode.lib --spef $(VIEWS)/sesia_vec_$$corner.spef --db $(VIEW_DB) \
 	            --work $(VIEW_WORK)/arcs_$${corner}_$$mode | tail -1 || failed=$$((failed + 1)); \
 	    done; \

@@ -60,6 +60,10 @@ def inline(path, dropped, arrivals=None):
     skip_block = False
     for line in body:
         if line.startswith("set constraints_dir "):
+            # A grade's folder under constraints/ sources the common files of
+            # its parent
+            if line.strip() == "set constraints_dir [file dirname [file dirname [info script]]]":
+                folder = os.path.dirname(os.path.dirname(path))
             continue
         if arrivals is not None:
             if skip_block:
