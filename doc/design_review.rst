@@ -18,8 +18,8 @@ would not meet a target or would hang, and medium where a result would be
 wrong in a corner case, and low where only a document was wrong. Later
 rounds reviewed changes: the third the changed plan after the RTL work, the
 fourth the floorplan section after the outline was sized to its area goal,
-the fifth the functional change of ECO 1, the sixth ECO 2's spare plan and
-the last ECO 3's isolation hold.
+the fifth the functional change of ECO 1, the sixth ECO 2's spare plan, the
+seventh ECO 3's isolation hold and the last the plan of the 133 MHz grade.
 
 2. First round
 ==============
@@ -356,7 +356,67 @@ spares are always-on. Two faults of the trial sign-off were fixed before the
 review ended: the frozen exception named the AND gate, which changes no
 kept item, and the spare report ran without the plan.
 
-10. Consequences
+10. 133 MHz grade
+=================
+
+The plan of the 133 MHz grade (Sesia-VEC implementation specification,
+section 13), with the clock, store, canceller pipeline, scan and power
+sections and the requirements, was reviewed before the ECO run by a
+reviewer with no part in the plan, against release 1.3's layout and the
+baseline of run 13. The reviewer put the planned delay cell and buffer on
+all 129 leaf nets in a scratch session of its own and compared slacks
+before and after: the offset came to 0.393 ns at the slow corner and 0.167
+ns at the fast one, and the capture registers' worst setup slack went from
+-0.142 to +0.211 ns (sign-off's Liberty) and to +0.190 ns (kit's). That
+session's absolute hold figures differ from the sign-off's by up to 13 ps
+on the paths below, so each change was added to the sign-off's own
+baseline figure. The faults found are listed below.
+
+.. table:: 133 MHz grade faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-51 high     Chains 0, 1, 16 and 17 start and end in capture     The eight registers are listed in the grade's     The sign-off's clocks check on the
+                  registers of banks 0 and 7, so eight of them lie on configuration as clocked apart on purpose, with   grade's layout, run 13
+                  the scan ports' paths, timed in func. After the     the reason; the plan says so (section 13.2)
+                  offset they arrive up to 0.51 ns after the mean at
+                  the slow corner, over the sign-off's 0.5 ns for
+                  registers on port paths
+   DR-52 medium   The plan's hold figures timed only the D pins. 16   Hold repair takes these ends in func and shift;   Check stages of func and shift, and the
+                  capture registers take their scan input from a      the plan gives the figures and counts their cells scan shift of all 24 chains, run 13
+                  register or port that is not delayed, and after the
+                  offset their hold at the fast corner reads down to
+                  -0.049 ns (sign-off's Liberty, scan_in[1]) and
+                  -0.089 ns (kit's)
+   DR-53 medium   The port budgets count from the mean clock arrival, The stages read the constraints after the         Check stages and the sign-off's slack,
+                  which the offset moves by +0.055 ns (slow) and      extraction, and setup repair takes the port paths run 13
+                  +0.022 ns (fast). sym_out_ready into u_out_merge    in func and func_off; hold repair the outputs
+                  goes from +0.047 to about -0.008 ns (sign-off), and
+                  output hold at the fast corner loses about 22 ps
+   DR-54 low      62 of the new delayed nets have free loads. A later A later fix hangs spare flops only on the tree's  The clock check's skew limit on the
+                  fix that hung a spare flop on one would clock it    own nets (section 13.2)                           switched group
+                  about 0.4 ns late
+   DR-55 low      26 of the 129 leaf nets are driven by sg13g2_buf_8, The text is corrected: every new buffer is        The clock check's slew and the offset
+                  so "a buffer of the same size as the leaf" was      sg13g2_buf_4                                      window, run 13
+                  wrong there
+   ===== ======== =================================================== ================================================= ===========================================
+
+No fault was found in the derates on the added delay, which lies beyond
+the common clock point and gets no CRPR credit; in the pass-2 registers'
+load at the S1 boundary, which still takes the old word in every case,
+with read_q and shift at the same edge among them; in the write path into
+the macros (worst setup A_MEN +0.78 ns); in the clock gate's enable (setup
++5.21 ns, hold +1.71 ns); in func_off, where the new cells lie on the
+stopped branch; in the power and IR estimates; in the power intent, which
+the hand-off UPF takes from the layout's regions; and in the equivalence and
+the frozen logic, where delay cells count as buffers. Not checked: a
+sign-off run on a changed layout, why the reviewer's session and the
+sign-off differ, whether 5% suffices for a delay cell (the kit has no
+statistical data), legalization, routing, the spares' reach, the bench at
+7.5 ns and the hold cell count.
+
+11. Consequences
 ================
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

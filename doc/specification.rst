@@ -1023,7 +1023,8 @@ release is 1.4. It is made by a timing ECO on release 1.3's routed layout,
 so it keeps release 1.3's sources and synthesis. This section is its
 requirement and plan, written before any ECO run from the baseline of run
 13 (release 1.3's final layout timed with the grade's constraints on the
-sign-off's parasitics).
+sign-off's parasitics). It was reviewed before the ECO run (design
+review, section 10), and the review's faults are taken into it.
 
 13.1 Baseline and causes
 ------------------------
@@ -1056,7 +1057,9 @@ from the paths, and the fix at each cause:
    (func and func_off)          func_off -0.111      output multiplexer                multiplexer's cells
    Ports (sym_out_ready)        0 / 1, -0.022        The input's cone into             Sizing; the port and its
                                                      port_type_q; 0.85 ns less room    buffer keep their places
-                                                     than at 8.5106 ns
+                                                     than at 8.5106 ns, and the
+                                                     offset's move of the mean
+                                                     arrival (section 13.2)
    ============================ ==================== ================================= ==============================
 
 The pass-2 registers, the x and operand fan-out, the write path into the
@@ -1081,12 +1084,17 @@ derived as follows, with the figures of run 13's baseline.
   BIST compare and the pass-2 registers). The worst launched slack is
   2.074 ns (kit) at the slow corner, and the launch clock takes the late
   derate of 1.05, so the offset may be at most 1.98 ns there.
-* Hold into the capture registers, at the fast corner. The worst captured
-  hold slack is 0.245 ns (kit) and 0.251 ns (sign-off), from read_q through
-  the enable's a22oi; in shift the same ends see the scan input. With the
-  late derate on the added delay and the layout stages' hold margin of
-  0.08 ns, an offset of up to (0.245 - 0.08) / 1.05 = 0.157 ns at the fast
-  corner needs no hold cell.
+* Hold into the capture registers, at the fast corner. At the D pins the
+  worst captured hold slack is 0.245 ns (kit) and 0.251 ns (sign-off), from
+  read_q through the enable's a22oi. With the late derate on the added
+  delay and the layout stages' hold margin of 0.08 ns, an offset of up to
+  (0.245 - 0.08) / 1.05 = 0.157 ns at the fast corner needs no hold cell
+  there. At the scan inputs the worst is 0.087 ns (kit) and 0.113 ns
+  (sign-off), in func and in shift: 16 capture registers take their scan
+  input from a register that is not delayed (scan_in[0], [1], [16] and [17]
+  directly, and read_q, pass2_q, z_pass2 and lane product registers), and
+  any offset takes these under the margin, so they get hold cells
+  (design review, DR-52).
 
 The offset is built on each of the 129 leaf nets of the tree that carry
 capture registers: a delay cell sg13g2_dlygate4sd1_1 and a buffer
@@ -1096,8 +1104,9 @@ for the delay cell ahead of it). 117 of these nets carry only capture
 registers; the other 12 also carry 43 registers of the lanes, the
 accumulator, the tone registers, the pass-2 registers, read_q, the write
 queue and the BIST, which stay on the leaf buffer. Each capture register
-then sees the leaf buffer, the delay cell and a buffer of the same size as
-the leaf, so the clock pins keep a buffer's slew. The Liberty tables give
+then sees the leaf buffer (sg13g2_buf_4 on 103 nets, sg13g2_buf_8 on 26),
+the delay cell and a new sg13g2_buf_4, so the clock pins keep a buffer's
+slew (DR-55). The Liberty tables give
 the offset below, for 5 to 8 loads of 2.75 fF (slow) and 15 fF of wire;
 the leaf buffer, which then drives one delay cell, gains a little.
 
@@ -1123,6 +1132,29 @@ group, and both clk branches without the capture registers, hold to the
 present limits of 0.3 ns, and every clock pin to 150 ps of slew at the slow
 and fast corners. The macros' clock pins stay as they are.
 
+Three consequences of the offset reach beyond the capture registers
+(design review, section 10):
+
+* Chains 0, 1, 16 and 17 start and end in capture registers of banks 0
+  and 7, so eight capture registers lie on the scan ports' paths, which
+  are timed in func with half the period. The sign-off holds registers on
+  port paths to 0.5 ns of the mean clock arrival at every corner, and
+  these come to 0.42 to 0.51 ns at the slow corner. They are listed in the
+  grade's configuration as registers clocked apart on purpose, with this
+  reason (DR-51).
+* The port budgets count from the mean clock arrival of all clk
+  registers, which the offset moves by about +0.055 ns at the slow corner
+  and +0.022 ns at the fast one. Input setup and output hold lose that
+  much: sym_out_ready into u_out_merge (+0.047 ns at the sign-off's
+  Liberty) then fails by about 0.01 ns, and output hold at the fast corner
+  loses about 22 ps. Every stage reads the constraints again after the
+  layout's extraction, so that repair works to the new reference, and the
+  setup repair takes these paths in func and func_off (DR-53).
+* A spare flop hung on one of the new delayed nets would be clocked about
+  0.4 ns late. A later fix hangs spare flops only on the tree's own nets,
+  and the clock check's skew limit on the switched group catches one that
+  is not (DR-54).
+
 13.3 Repair
 -----------
 
@@ -1142,7 +1174,8 @@ and the global route of the new ones:
    on their ties.
 2. Hold at the fast and slow corners in func, func_off and shift in turn,
    to the layout stages' margin of 0.08 ns, with setup kept: hold cells
-   only, on the nets into the ends under the margin.
+   only, on the nets into the ends under the margin, the 16 capture
+   registers' scan inputs and the ports' outputs among them.
 3. Legalization of the new and resized cells with every other cell locked,
    so that a start cell moves only where it was resized; the fill is taken
    out and put back where no new cell landed.
@@ -1165,7 +1198,8 @@ from its paths before the next run, and its fix is made at the cause.
    ============================================ ===========================================
    Clock offset cells                           258 (129 delay cells, 129 buffers)
    Setup repair                                 up to 40 buffers and 250 resized cells
-   Hold repair                                  up to 50 cells
+   Hold repair                                  up to 50 cells (16 or more at capture
+                                                scan inputs)
    Cells added (goal)                           at most 350
    Cells removed, moved (goal)                  0, at most 250 (resized cells only)
    Cells resized (goal)                         at most 250

@@ -57,9 +57,9 @@ zero.
    ============================== ========= ======= ========= ========= =======
 
 a. From A_DOUT through the capture enable's a22oi_1 and an inv_2 to the
-   capture register's D pin: the macro's output at 8.525 ns (clock 1.7 ns,
-   the macro clock and its access with the late derate), two cells of 0.28
-   ns together, and a required time of 8.59 ns.
+   capture register's D pin: the macro's output at 8.525 ns (the macro's
+   clock and its access with the late derate), two cells of 0.28 ns
+   together, and a required time of 8.59 ns.
    Every one of the 896 capture registers is within 0.04 ns of failing.
 b. pc_iso_q to u_canceller/u_sched.beat_admit: ECO 1's multiplexer, ECO 3's
    spare and2_1 (0.54 ns into the iso_n tree of two buf_8), the clamp of
@@ -85,14 +85,18 @@ The register groups of the plan, from the same runs (sign-off's Liberty):
 
 .. table:: Capture and pass-2 registers (baseline, ns)
 
-   =========== ====== ============== ============== ============= ============== ===========
-   Group       Corner Setup launched Setup captured Hold launched Hold captured  Clock
-   =========== ====== ============== ============== ============= ============== ===========
-   capture_q   slow   2.135 - 4.524  -0.216 - 0.040 0.517 - 1.848 0.689 - 2.110  1.661 - 1.786
-   capture_q   fast   5.477 - 6.258  4.488 - 4.606  0.177 - 0.622 0.251 - 0.702  0.705 - 0.777
-   pass2_q     slow   4.581 - 5.987  1.433 - 4.427  0.423 - 0.749 0.690 - 0.944  1.664 - 1.763
-   pass2_q     fast   6.331 - 6.765  5.206 - 6.197  0.142 - 0.250 0.253 - 0.331  0.712 - 0.755
-   =========== ====== ============== ============== ============= ============== ===========
+   =========== ====== ============== ============== ============= ============= ============= =============
+   Group       Corner Setup launched Setup at D     Hold launched Hold at D     Hold at scan  Clock
+                                                                                input
+   =========== ====== ============== ============== ============= ============= ============= =============
+   capture_q   slow   2.135 - 4.524  -0.216 - 0.040 0.517 - 1.848 0.689 - 2.110 0.365 - 2.050 1.661 - 1.786
+   capture_q   fast   5.477 - 6.258  4.488 - 4.606  0.177 - 0.622 0.251 - 0.702 0.113 - 0.662 0.705 - 0.777
+   pass2_q     slow   4.581 - 5.987  1.433 - 4.427  0.423 - 0.749 0.690 - 0.944 0.423 - 1.382 1.664 - 1.763
+   pass2_q     fast   6.331 - 6.765  5.206 - 6.197  0.142 - 0.250 0.253 - 0.331 0.138 - 0.428 0.712 - 0.755
+   =========== ====== ============== ============== ============= ============= ============= =============
+
+The scan-input column was added after the review (DR-52); with the kit's
+Liberty it reads 0.327 ns at the slow corner and 0.087 ns at the fast one.
 
 The worst paths with all their stages are in build/grade133/baseline/
 classes.txt, and the sign-off's reports in build/grade133/baseline/signoff/.

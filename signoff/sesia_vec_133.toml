@@ -49,6 +49,26 @@ stage  = "layout"
 reason = "the scan flops are swapped in and stitched during layout, and the RTL ties every scan output low"
 
 # ============================================================================
+# Registers clocked apart
+# ============================================================================
+
+# The capture registers are clocked about 0.4 ns after the rest of the
+# canceller at the slow corner, so that the macros' read has the cycle
+# (Sesia-VEC implementation specification, section 13.2).  Chains 0, 1, 16
+# and 17 start and end in capture registers of banks 0 and 7, which puts
+# these eight on the scan ports' paths, timed in func with half the period.
+[[timing.offset]]
+name   = ["u_canceller/u_store.g_bank?0?.u_bank.capture_q?1?*",
+          "u_canceller/u_store.g_bank?0?.u_bank.capture_q?41?*",
+          "u_canceller/u_store.g_bank?0?.u_bank.capture_q?39?*",
+          "u_canceller/u_store.g_bank?0?.u_bank.capture_q?63?*",
+          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?1?*",
+          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?23?*",
+          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?21?*",
+          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?63?*"]
+reason = "capture registers clocked late for the macro read; they end and start scan chains 0, 1, 16 and 17"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 

@@ -118,7 +118,8 @@ def main():
             groups.setdefault(kind, []).append(figures)
         for kind, members in sorted(groups.items()):
             line = [f"  group {kind:<8} {len(members)} registers"]
-            for key in ("setup_launch", "setup_capture", "hold_launch", "hold_capture", "arrival"):
+            for key in ("setup_launch", "setup_capture", "setup_scan", "hold_launch", "hold_capture", "hold_scan",
+                        "arrival"):
                 values = [float(m[key]) for m in members if m[key] not in ("none", "-inf", "inf")]
                 line.append(f"{key} {min(values):.3f}..{max(values):.3f}" if values else f"{key} none")
             print("  ".join(line))

@@ -57,14 +57,15 @@ foreach {check delay} {setup max hold min} {
 }
 
 # Register groups of the plan: the worst setup and hold slack of the paths
-# that each register launches and captures, and its clock arrival
+# that each register launches, captures at D and captures at its scan
+# input, and its clock arrival
 set groups {}
 foreach pin [get_pins -hierarchical {*capture_q*/CLK *pass2_q*/CLK}] {
     set cell [get_full_name [get_cells -of_objects $pin]]
     set line [list group 0 $cell "" "" ""]
     set fields {}
     foreach {check delay} {setup max hold min} {
-        foreach {label option p} [list launch -from CLK capture -to D] {
+        foreach {label option p} [list launch -from CLK capture -to D scan -to SCD] {
             set paths [find_timing_paths -path_delay $delay $option $cell/$p]
             lappend fields [format "%s_%s=%s" $check $label \
                 [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]]
