@@ -58,14 +58,14 @@ reason = "the scan flops are swapped in and stitched during layout, and the RTL 
 # and 17 start and end in capture registers of banks 0 and 7, which puts
 # these eight on the scan ports' paths, timed in func with half the period.
 [[timing.offset]]
-name   = ["u_canceller/u_store.g_bank?0?.u_bank.capture_q?1?*",
-          "u_canceller/u_store.g_bank?0?.u_bank.capture_q?41?*",
-          "u_canceller/u_store.g_bank?0?.u_bank.capture_q?39?*",
-          "u_canceller/u_store.g_bank?0?.u_bank.capture_q?63?*",
-          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?1?*",
-          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?23?*",
-          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?21?*",
-          "u_canceller/u_store.g_bank?7?.u_bank.capture_q?63?*"]
+name   = ["u_canceller/u_store.g_bank[0].u_bank.capture_q[1]$_DFFE_PP_",
+          "u_canceller/u_store.g_bank[0].u_bank.capture_q[41]$_DFFE_PP_",
+          "u_canceller/u_store.g_bank[0].u_bank.capture_q[39]$_DFFE_PP_",
+          "u_canceller/u_store.g_bank[0].u_bank.capture_q[63]$_DFFE_PP_",
+          "u_canceller/u_store.g_bank[7].u_bank.capture_q[1]$_DFFE_PP_",
+          "u_canceller/u_store.g_bank[7].u_bank.capture_q[23]$_DFFE_PP_",
+          "u_canceller/u_store.g_bank[7].u_bank.capture_q[21]$_DFFE_PP_",
+          "u_canceller/u_store.g_bank[7].u_bank.capture_q[63]$_DFFE_PP_"]
 reason = "capture registers clocked late for the macro read; they end and start scan chains 0, 1, 16 and 17"
 
 # ============================================================================

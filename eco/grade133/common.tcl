@@ -11,7 +11,18 @@ source [file join [file dirname [file normalize [info script]]] .. eco1 common.t
 set offset_pattern   {g_bank\[[0-9]+\][./]u_bank[./]capture_q}
 set offset_delay     sg13g2_dlygate4sd1_1
 set offset_buffer    sg13g2_buf_4
-set g133_setup_margin 0.05
+set g133_setup_margin 0.10
+
+# Shares held back in the incremental global route of the changed nets.
+# The routed nets of the start layout already take their tracks there, so
+# the routing stage's shares (Metal2 0.30, Metal3 0.20, Metal4 and Metal5
+# 0.05) count the pin access twice; with them, 218 resized lane cells left
+# two vertical edges of the centre column one track over.  The detailed
+# router then settles the tracks, and any marker stops the stage.
+set g133_route_adjustment {Metal2 0.20 Metal3 0.15 Metal4 0.0 Metal5 0.0}
+foreach {layer share} $g133_route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
 
 # The constraints are read once the routed nets are extracted: the port
 # budgets count from the mean clock arrival of the layout as it stands, and
@@ -230,6 +241,7 @@ proc route_changed {stage cells} {
         error "$stage: the incremental global route leaves overflow, listed in ${stage}_congestion.rpt"
     }
     detailed_route -output_drc $::results/${stage}_drc.rpt -verbose 1
+    check_route_markers $stage
     for {set round 1} {1} {incr round} {
         set antennas [check_antennas -report_file $::results/${stage}_antenna.rpt]
         puts "$stage: antenna violations $antennas after round $round"
@@ -257,6 +269,18 @@ proc route_changed {stage cells} {
         }
         global_route -end_incremental
         detailed_route -output_drc $::results/${stage}_drc.rpt -verbose 1
+        check_route_markers $stage
+    }
+}
+
+# The router's report of the stage holds no marker
+proc check_route_markers {stage} {
+    set report $::results/${stage}_drc.rpt
+    if {![file exists $report]} {
+        error "$stage: the router wrote no marker report"
+    }
+    if {[file size $report] > 0} {
+        error "$stage: the router left markers, listed in ${stage}_drc.rpt"
     }
 }
 

@@ -86,8 +86,8 @@ grade133-baseline: $(G133_BASE)/classes.txt
 # ============================================================================
 
 # On release 1.3's routed database: the clock offsets, setup repair in func
-# and func_off, hold repair in func, func_off and shift, then checks in the
-# three modes; each stage routes what it changed and saves its database
+# and func_off, the repair of the last paths that the sign-off failed, hold
+# repair in func, func_off and shift, then checks in the three modes; each stage routes what it changed and saves its database
 # (Sesia-VEC implementation specification, section 13.3).
 define g133_stage
 	@mkdir -p $(G133)
@@ -112,8 +112,14 @@ $(G133)/setup_func.def $(G133)/setup_func.odb &: $(call g133_stamps,$(G133)/offs
 $(G133)/setup_func_off.def $(G133)/setup_func_off.odb &: $(call g133_stamps,$(G133)/setup_func.def) $(call G133_SCRIPTS,setup)
 	$(call g133_stage,setup_func_off,DB_IN=$(G133)/setup_func.odb MODE=func_off GRADE_SDC=constraints/grade133/func_off.sdc,eco/grade133/setup.tcl)
 
-$(G133)/hold_func.def $(G133)/hold_func.odb &: $(call g133_stamps,$(G133)/setup_func_off.def) $(call G133_SCRIPTS,hold)
-	$(call g133_stage,hold_func,DB_IN=$(G133)/setup_func_off.odb MODE=func GRADE_SDC=constraints/grade133/func.sdc,eco/grade133/hold.tcl)
+# The endpoints that the sign-off still failed, each with its own margin
+$(G133)/last_func.def $(G133)/last_func.odb &: $(call g133_stamps,$(G133)/setup_func_off.def eco/grade133/last_paths.tsv) \
+        $(call G133_SCRIPTS,last)
+	$(call g133_stage,last_func,DB_IN=$(G133)/setup_func_off.odb MODE=func LAST_PATHS=eco/grade133/last_paths.tsv \
+	    GRADE_SDC=constraints/grade133/func.sdc,eco/grade133/last.tcl)
+
+$(G133)/hold_func.def $(G133)/hold_func.odb &: $(call g133_stamps,$(G133)/last_func.def) $(call G133_SCRIPTS,hold)
+	$(call g133_stage,hold_func,DB_IN=$(G133)/last_func.odb MODE=func GRADE_SDC=constraints/grade133/func.sdc,eco/grade133/hold.tcl)
 
 $(G133)/hold_func_off.def $(G133)/hold_func_off.odb &: $(call g133_stamps,$(G133)/hold_func.def) $(call G133_SCRIPTS,hold)
 	$(call g133_stage,hold_func_off,DB_IN=$(G133)/hold_func.odb MODE=func_off GRADE_SDC=constraints/grade133/func_off.sdc,eco/grade133/hold.tcl)
@@ -159,7 +165,7 @@ G133_VARS := OWN_NETLIST=$(G133)/final.v DEF=$(G133)/final.def SPARES_DEF=$(G133
              OWN_DIR=$(G133)/owncheck LAYOUT_CHECK_DIR=$(G133)/layout_checks
 G133_PROOF = $(G133)/eqcheck_scan
 
-.PHONY: grade133-signoff grade133-equivalence grade133-clocks grade133-views grade133-check-views grade133-release
+.PHONY: grade133-signoff grade133-own grade133-equivalence grade133-clocks grade133-views grade133-check-views grade133-release
 
 grade133-equivalence: $(G133)/final.v $(ECO3_SRC)/.patched $(ECO3)/synth/sesia_vec.v
 	@$(MAKE) --no-print-directory eqcheck NETLIST=$(G133)/final.v $(ECO3_EQUIV_VARS) \
@@ -176,17 +182,23 @@ grade133-clocks: $(G133)/final.def
 	done; \
 	test $$failed -eq 0
 
-grade133-signoff:
+# The project's own checks alone: seven steps
+grade133-own: $(G133)/final.def $(G133)/final.v
 	@failed=0; \
-	$(MAKE) --no-print-directory eco3-synth grade133-design grade133-final || exit 1; \
-	signoff run $(G133_CONFIG) -j 8 --out $(G133_SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	$(PYTHON) scripts/floorplan_check.py --def $(G133)/final.def --settings flow/settings.tcl \
 	    --limits signoff/sesia_vec_133.limits.toml --spare-pattern '*eco2_spare_*' --used $(ECO3_PLAN) || failed=$$((failed + 1)); \
 	for check in $(G133_OWN) grade133-clocks; do \
 	    $(MAKE) --no-print-directory $$check $(G133_VARS) || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) --no-print-directory grade133-equivalence || failed=$$((failed + 1)); \
-	echo "grade133-signoff: $$failed of 8 steps failed"; test $$failed -eq 0
+	echo "grade133-own: $$failed of 7 steps failed"; test $$failed -eq 0
+
+grade133-signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory eco3-synth grade133-design grade133-final || exit 1; \
+	signoff run $(G133_CONFIG) -j 8 --out $(G133_SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory grade133-own || failed=$$((failed + 1)); \
+	echo "grade133-signoff: $$failed of 2 steps failed"; test $$failed -eq 0
 
 # ============================================================================
 # Views and release
@@ -209,3 +221,11 @@ grade133-release:
 	$(MAKE) --no-print-directory grade133-check-views || failed=$$((failed + 1)); \
 	signoff run $(G133_CONFIG) --release -j 8 --out $(G133_RELEASE) || failed=$$((failed + 1)); \
 	echo "grade133-release: $$failed of 3 steps failed"; test $$failed -eq 0
+
+# Picture of the grade's layout with its changed cells marked
+.PHONY: grade133-picture
+grade133-picture: $(G133)/grade133.png
+
+$(G133)/grade133.png: $(call g133_stamps,$(G133)/final.def $(ECO3)/final.def scripts/grade_picture.py)
+	$(PYTHON) scripts/grade_picture.py --def $(G133)/final.def --start $(ECO3)/final.def \
+	    --offset-prefix g133_ofs_ --hold-prefix g133_hold_ -o $@
