@@ -194,7 +194,8 @@ foreach direction {input output} ports [list [all_inputs] [all_outputs]] {
             set end_option [expr {$direction eq "input" ? "-from" : "-to"}]
             set worst ""
             set open ""
-            foreach path [find_timing_paths $end_option $port -path_delay $bound -group_path_count 20] {
+            foreach path [find_timing_paths $end_option $port -path_delay $bound -group_path_count 20 \
+                    -endpoint_path_count 20 -unique_paths_to_endpoint] {
                 set slack [get_property $path slack]
                 if {[$path is_path_delay] && ![checked_end [$path pin]]} {
                     if {$open eq "" || $slack < [lindex $open 0]} {
@@ -202,18 +203,22 @@ foreach direction {input output} ports [list [all_inputs] [all_outputs]] {
                     }
                     continue
                 }
-                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                # The model has no clock tree that a path could share with
+                # the reference pin, so its worst path is the layout's worst
+                # without that credit, which need not be the layout's worst
+                # with it: the paths are ranked by slack less credit
+                set credit 0.0
+                if {$side eq "layout"} {
+                    set credit [sta::time_sta_ui [$path check_crpr]]
+                }
+                if {$bound eq "min"} {
+                    set credit [expr {-$credit}]
+                }
+                if {$worst eq "" || $slack - $credit < [lindex $worst 0] - [lindex $worst 2]} {
                     set points [get_property $path points]
                     set arrival [get_property [lindex $points end] arrival]
                     if {$direction eq "input"} {
                         set arrival [expr {$arrival - [get_property [lindex $points 0] arrival]}]
-                    }
-                    set credit 0.0
-                    if {$side eq "layout"} {
-                        set credit [sta::time_sta_ui [$path check_crpr]]
-                    }
-                    if {$bound eq "min"} {
-                        set credit [expr {-$credit}]
                     }
                     set worst [list $slack $arrival $credit]
                 }
