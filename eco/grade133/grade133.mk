@@ -113,10 +113,10 @@ $(G133)/setup_func_off.def $(G133)/setup_func_off.odb &: $(call g133_stamps,$(G1
 	$(call g133_stage,setup_func_off,DB_IN=$(G133)/setup_func.odb MODE=func_off GRADE_SDC=constraints/grade133/func_off.sdc,eco/grade133/setup.tcl)
 
 # The endpoints that the sign-off still failed, each with its own margin
-$(G133)/last_func.def $(G133)/last_func.odb &: $(call g133_stamps,$(G133)/setup_func_off.def eco/grade133/last_paths.tsv) \
-        $(call G133_SCRIPTS,last)
+$(G133)/last_func.def $(G133)/last_func.odb &: $(call g133_stamps,$(G133)/setup_func_off.def eco/grade133/last_paths.tsv \
+        eco/grade133/branches.tsv) $(call G133_SCRIPTS,last)
 	$(call g133_stage,last_func,DB_IN=$(G133)/setup_func_off.odb MODE=func LAST_PATHS=eco/grade133/last_paths.tsv \
-	    GRADE_SDC=constraints/grade133/func.sdc,eco/grade133/last.tcl)
+	    BRANCHES=eco/grade133/branches.tsv GRADE_SDC=constraints/grade133/func.sdc,eco/grade133/last.tcl)
 
 $(G133)/hold_func.def $(G133)/hold_func.odb &: $(call g133_stamps,$(G133)/last_func.def) $(call G133_SCRIPTS,hold)
 	$(call g133_stage,hold_func,DB_IN=$(G133)/last_func.odb MODE=func GRADE_SDC=constraints/grade133/func.sdc,eco/grade133/hold.tcl)

@@ -6,7 +6,8 @@
 # that covers the gap between the layout tool's extraction and the
 # sign-off's on those paths: cells of their worst path take a larger drive
 # of the same function, the slowest stage first.  Protected cells stay as
-# they are (Sesia-VEC implementation specification, section 13.3).
+# they are (Sesia-VEC implementation specification, section 13.3).  The
+# long branches of BRANCHES get a buffer next to their driver.
 source [file join [file dirname [info script]] common.tcl]
 
 set mode  $::env(MODE)
@@ -92,6 +93,44 @@ foreach entry $ends {
     }
 }
 puts "$stage: $sizes cells resized"
+
+# Branch buffers: each next to its net's driver, before the listed loads
+set branches 0
+if {[info exists ::env(BRANCHES)]} {
+    set handle [open $::env(BRANCHES)]
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 4} {
+            error "$stage: $::env(BRANCHES): a line that is not net, loads, buffer and reason: $line"
+        }
+        lassign $fields net_name loads buffer_cell
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "$stage: no net $net_name"
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1} {
+            error "$stage: $net_name has [llength $drivers] drivers"
+        }
+        lassign [[lindex $drivers 0] getAvgXY] - x y
+        set pins [lmap load $loads {exact_pin $load}]
+        foreach load $loads pin $pins {
+            if {[get_full_name [get_nets -of_objects $pin]] ne $net_name} {
+                error "$stage: $load is not on $net_name"
+            }
+        }
+        set buffer [db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name g133_last_branch_$branches -net_name ${net_name}_branch_$branches]]
+        puts "$stage: [$buffer getName] ($buffer_cell) on $net_name before $loads"
+        incr branches
+    }
+    close $handle
+}
+puts "$stage: $branches branch buffers"
 release_protection
 
 set cells [place_changed_cells $stage]
