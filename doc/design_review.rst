@@ -416,6 +416,30 @@ sign-off differ, whether 5% suffices for a delay cell (the kit has no
 statistical data), legalization, routing, the spares' reach, the bench at
 7.5 ns and the hold cell count.
 
+Three faults more were found in run 13 after the review, by the runs
+themselves; they are listed below with the fix that the grade carries.
+
+.. table:: 133 MHz grade faults found in run 13
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-56 medium   The layout tool's extraction with the kit's Liberty A stage for the last paths takes the slowest      The sign-off's slack on the grade's layout,
+                  read pc_iso_q to beat_admit 0.11 ns better than the stage one drive up (nor3_1 to nor3_2); setup      run 13
+                  sign-off, so the repair, at 0.05 ns and at 0.10 ns  repair aims at 0.10 ns
+                  of margin, left it failing at sign-off by 0.011 ns
+   DR-57 medium   ECO 3's spare and2_1 drives iso_n 368 um to         A buffer next to the driver takes that branch     check-views on the grade's views, run 13
+                  tree_354; across that branch the timing models read (eco/grade133/branches.tsv)
+                  the scan outputs' paths up to 107 ps away from the
+                  layout (scan_out[15] setup, typical, shift)
+   DR-58 low      The view check compared each model with the         The check ranks up to 20 paths a port by slack    check-views on the grade's and release
+                  layout's path of least slack and its credit of      less credit; release 1.3's views still agree, and 1.3's views, and a slow model against the
+                  clock reconvergence pessimism, which need not be    a slow model against the typical layout still     typical layout, run 13
+                  the model's worst path: with the reference register fails
+                  moved by the offset, scan_out[5] read 29.5 ps apart
+                  at the fast corner though its arc was release 1.3's
+   ===== ======== =================================================== ================================================= ===========================================
+
 11. Consequences
 ================
 

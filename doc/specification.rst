@@ -1231,3 +1231,41 @@ the power workload included. If three different, well-founded attempts
 miss 7.5 ns, the grade is not released; a respin would then take a
 register stage after the macro read, against the tone latency of 57 of 64
 cycles.
+
+13.6 As built
+-------------
+
+The ECO was run as planned with four changes, each made after a run whose
+paths were read, and each recorded in run 13:
+
+* Setup repair aims at 0.10 ns on the layout tool's extraction, not 0.05
+  ns. With 0.05 ns, the sign-off still failed pc_iso_q to beat_admit by
+  0.011 ns and sym_out_ready to port_type_q by 0.003 ns, both of which the
+  layout tool read as met.
+* The incremental global route of the ECO holds back less of Metal2 to
+  Metal5 (0.20, 0.15, 0 and 0) than the routing stage, since the start
+  layout's routed nets already take their tracks. With the routing stage's
+  shares, 218 resized lane cells left two vertical edges of the centre
+  column one track over. The detailed router then leaves no marker.
+* A stage for the last paths that the sign-off failed (eco/grade133/
+  last_paths.tsv) takes the slowest stage of each path one drive up:
+  nor3_1 to nor3_2 on beat_admit's path, where the layout tool read the
+  path 0.11 ns better than the sign-off.
+* The same stage puts a buffer on ECO 3's iso_n branch to tree_354, 368 um
+  from its spare and2_1 (eco/grade133/branches.tsv). Across that branch the
+  views' timing models read the scan outputs' paths up to 107 ps away from
+  the layout, and the project's view check failed.
+
+.. table:: The grade as built (run 13)
+
+   ============================================ ===========================================
+   Figure                                       As built
+   ============================================ ===========================================
+   Clock offset cells                           258 on 129 leaf nets (12 shared)
+   Offset, slow and fast corner                 +0.360 and +0.158 ns by the clock check;
+                                                +0.368 and +0.164 ns by the layout tool
+   Setup repair, func                           218 cells resized, 93 of them moved by
+                                                legalization; func_off needed none
+   Last paths                                   1 cell resized, 1 branch buffer
+   Hold repair                                  10 cells in func, none in func_off and shift
+   ============================================ ===========================================

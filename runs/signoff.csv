@@ -18,6 +18,25 @@ sesia_vec,setup_slack_ns,0.76782
 sesia_vec,synth_cells,41612
 sesia_vec,timed_endpoints,37927
 sesia_vec,wire_length_um,4.68246e+06
+sesia_vec_133,bench_peak_end_ns,284580
+sesia_vec_133,bench_peak_start_ns,215460
+sesia_vec_133,bench_symbol_cycles,9243
+sesia_vec_133,bench_tone_cycles,18
+sesia_vec_133,bench_tone_latency,57
+sesia_vec_133,cell_area_um2,839309
+sesia_vec_133,core_area_um2,3.77858e+06
+sesia_vec_133,die_area_um2,3.86351e+06
+sesia_vec_133,die_aspect,1.26682
+sesia_vec_133,excepted_endpoints,20
+sesia_vec_133,exceptions,12
+sesia_vec_133,hold_slack_ns,0.092056
+sesia_vec_133,max_delays_ns,54.1667
+sesia_vec_133,period_ns,7.5
+sesia_vec_133,power_mw,110.344
+sesia_vec_133,setup_slack_ns,0.047464
+sesia_vec_133,synth_cells,41609
+sesia_vec_133,timed_endpoints,37930
+sesia_vec_133,wire_length_um,4.70519e+06
 sesia_vec_eco1,bench_peak_end_ns,322903
 sesia_vec_eco1,bench_peak_start_ns,244475
 sesia_vec_eco1,bench_symbol_cycles,9243

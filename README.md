@@ -7,7 +7,9 @@ series applied, x = z - F (z - F z), using the 56 off-diagonal crosstalk terms
 of the tone held in 14 SRAM macros. It is one flat block in IHP SG13G2 at
 117.5 MHz. The canceller is on a supply that the board switches off, and a
 bypass, the link logic and a 256-bit through bus on its own 150 MHz clock stay
-on the always-on supply.
+on the always-on supply. A 133.3 MHz grade of the same block, release 1.4,
+is release 1.3's layout closed at 7.5 ns by a timing ECO: the same function,
+outline, pins and pin order, and every other limit of the specification.
 
 ![Placed layout](doc/images/layout.png)
 
@@ -19,6 +21,7 @@ lanes, and the always-on band along the south edge.
 
 | Release | Commit | Run | What it closed |
 |---|---|---|---|
+| 1.4 | (see run 13) | 13 | The 133 MHz grade: release 1.3's layout closed at 7.5 ns by clocking the 896 macro capture registers 0.36 ns late, sizing and hold cells, signed off in every mode with its own configuration (signoff/sesia_vec_133.toml) |
 | 1.3 | c202f3a | 12 | ECO 3 on release 1.2's layout with three of its spare cells and metal only: the isolation hold keeps the clamps closed through scan exit with VDD_SW off, with or without a capture edge (design review, DR-33) |
 | 1.2 | 5ebd49f | 11 | ECO 2 on release 1.1's layout: 120 clusters of spare cells (1,606 cells, 2.56% of the cell area) on fill sites, for fixes that change metal masks only |
 | 1.1 | c13a43b | 10 | ECO 1 on release 1.0's layout: in scan mode the isolation clamps follow the pc_iso_en pin, so scan test may run with VDD_SW off (design review, DR-28) |
@@ -75,6 +78,31 @@ dashed where release 1.2's wires were taken off, with the three used spares,
 the multiplexer and pc_iso_q outlined; iso_n's long branch to tree_354 is
 clipped at the east edge. `make eco3-picture` drew it from the working
 build, whose final DEF equals run 12's (f8011638f996c777).
+
+Release 1.4 is the 133 MHz grade (Sesia-VEC implementation specification,
+section 13). It is release 1.3's routed layout after a timing ECO under
+eco/grade133/: a delay cell and a buffer before the clock pins of the 896
+macro capture registers on each of their 129 leaf nets, which clocks them
+0.36 ns after the rest of the canceller at the slow corner so that the
+macros' read has the cycle; 219 cells sized up in the lanes, the
+accumulator, the output merge and the scheduler; a buffer on ECO 3's long
+iso_n branch; and ten hold cells. No cell was removed, no start cell moved
+but resized ones, registers keep their cells and names, and the function is
+release 1.3's, so the grade's sources and synthesis are release 1.3's. Its
+constraints are constraints/grade133/, its configuration
+signoff/sesia_vec_133.toml with the locked limits of that name, and its
+targets are the grade133 ones (`make grade133-release`). The 117.5 MHz
+releases 1.0 to 1.3 build from the same checkout with their final files
+unchanged.
+
+![The 133 MHz grade's layout](doc/images/grade133.png)
+
+The picture shows release 1.4's final layout, drawn by `make
+grade133-picture` from the working build of run 13, with the cells that the
+ECO added or resized marked: the clock offset cells red (in the macro
+channels, next to the capture registers), the hold cells and the branch
+buffer blue and green, and the resized cells orange (the lanes and the
+accumulator in the upper center column).
 
 ![Spare clusters of release 1.2](doc/images/spares.png)
 
