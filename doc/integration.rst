@@ -216,7 +216,8 @@ the chip holds each rail to the same 2% at 1.25 times the block's peak power.
    ====== ============ =================== =============== =======================
 
 VSS carries the current of both domains. VDD_SW leaves the chip's grid the
-least, 6.45 mV from the pads to the four north taps.
+least, 6.45 mV from the pads to the four north taps. The 133 MHz grade
+leaves it 3.75 mV (section 14.4).
 
 5. Power sequence
 =================
@@ -382,7 +383,9 @@ pins of the sinks.
    ===== =================== ===== ====================== ======== ====================== ========
 
 The switched branch of clk, behind u_clock_gate, arrives 0.031 ns later on
-average than the always-on branch at the slow corner. The largest slew at a
+average than the always-on branch at the slow corner. The 133 MHz grade's
+clocks, budgets and insertion delays, with its capture registers clocked
+late, are in section 14. The largest slew at a
 register clock pin is 67 ps at the typical corner, 96.8 ps at the slow corner
 and 42.1 ps at the fast one (run 9).
 
@@ -834,3 +837,37 @@ the models hold the moved mean arrival of section 14.1 in every arc.
    Resets        typ_func  clk txclk 1.012      none      none
    Resets        fast_func clk txclk 0.670      none      none
    ============= ========= ========= ========== ========= ====================
+
+14.4 Power and IR drop share
+----------------------------
+
+The sign-off runs the workload at each grade's period and takes the power
+of its peak window. The 133 MHz grade draws 110.3 mW there against 97.8 mW
+for release 1.3 at 8.5106 ns (run 13 and run 12): the clock and sequential
+power and the macros' grow with the rate, and the offset cells add their
+share of the clock power (16.4 against 13.5 mW).
+
+.. table:: IR drop share by rail, 133 MHz grade (run 13)
+
+   ====== ============ =================== =============== =======================
+   Rail   Drop at peak Drop at 1.25 x peak Share of the 2% Left to the chip's grid
+   ====== ============ =================== =============== =======================
+   VDD    0.56%        0.70% (8.4 mV)      35%             1.30% (15.6 mV)
+   VDD_SW 1.35%        1.69% (20.25 mV)    84%             0.31% (3.75 mV)
+   VSS    0.96%        1.20% (14.4 mV)     60%             0.80% (9.6 mV)
+   ====== ============ =================== =============== =======================
+
+Read as section 4: the chip's grid must hold VDD_SW to 3.75 mV from the
+pads to the four north taps at 1.25 times the grade's peak power, against
+6.45 mV in the 117.5 MHz grade. With the clock power scaled by the rate
+alone (13.5 mW times 8.5106 / 7.5 is 15.4 mW), the offset cells take about
+1 mW of it.
+
+14.5 Spares after the grade
+---------------------------
+
+The grade keeps every spare of release 1.2 on its ties but those that ECO
+3 uses, and moves none, so the spare plan of section 13 holds. The 129 new
+clock nets g133_ofs_clk_* clock the capture registers about 0.36 ns late.
+A fix must not hang a spare flop on one of them; the clock check's skew
+limit on the switched group would fail it.

@@ -1269,3 +1269,12 @@ paths were read, and each recorded in run 13:
    Last paths                                   1 cell resized, 1 branch buffer
    Hold repair                                  10 cells in func, none in func_off and shift
    ============================================ ===========================================
+
+The grade closes to the sign-off's Liberty in every mode, with +0.047 ns of
+setup slack at the slow corner in func. It does not hold in full at the
+kit's Liberty, as section 13.1 meant: on the sign-off's parasitics with the
+kit's tables, five endpoints of the output merge miss by up to 0.111 ns
+(u_bypass.read_ptr_q into port_data_q[52], through a221oi_1 and o21ai_1
+stages that have no larger drive, and four from sym_out_ready). The layout
+tool's extraction read them up to 0.25 ns better, so the repair left them.
+A fix would buffer the long wires behind those stages.

@@ -21,7 +21,7 @@ lanes, and the always-on band along the south edge.
 
 | Release | Commit | Run | What it closed |
 |---|---|---|---|
-| 1.4 | (see run 13) | 13 | The 133 MHz grade: release 1.3's layout closed at 7.5 ns by clocking the 896 macro capture registers 0.36 ns late, sizing and hold cells, signed off in every mode with its own configuration (signoff/sesia_vec_133.toml) |
+| 1.4 | 4408ca0 | 13 | The 133 MHz grade: release 1.3's layout closed at 7.5 ns by clocking the 896 macro capture registers 0.36 ns late, sizing and hold cells, signed off in every mode with its own configuration (signoff/sesia_vec_133.toml) |
 | 1.3 | c202f3a | 12 | ECO 3 on release 1.2's layout with three of its spare cells and metal only: the isolation hold keeps the clamps closed through scan exit with VDD_SW off, with or without a capture edge (design review, DR-33) |
 | 1.2 | 5ebd49f | 11 | ECO 2 on release 1.1's layout: 120 clusters of spare cells (1,606 cells, 2.56% of the cell area) on fill sites, for fixes that change metal masks only |
 | 1.1 | c13a43b | 10 | ECO 1 on release 1.0's layout: in scan mode the isolation clamps follow the pc_iso_en pin, so scan test may run with VDD_SW off (design review, DR-28) |
@@ -113,6 +113,8 @@ region. The commits after 5ebd49f change only documents and run records.
 
 ## Targets and results
 
+### The 117.5 MHz grade (release 1.3)
+
 The table gives each target with the figure of run 12 (release 1.3) and the
 check that measured it. Everything in it is signed off, and nothing is
 pending; the spare figures are held to the plans of Sesia-VEC implementation
@@ -148,6 +150,31 @@ specification, sections 11 and 12, whose misses are listed under open items.
 | Scan shift of all 24 chains | every chain shifts | all 24, the hold flop and the 119 unused spare flops in none | check-scan |
 | Hand-off views read back | each view agrees with the layout | abstract, 9 models, power intent and netlist pass | check-views |
 
+### The 133 MHz grade (release 1.4)
+
+The table gives each target of the grade with the figure of run 13's whole
+sign-off in the working build, before the release commit, and the check
+that measured it. Targets that the grade shares with release 1.3 and that
+the ECO cannot move (outline, throughput and latency in cycles, coverage,
+mutants) read as above. Everything in it is signed off.
+
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| clk setup, slow corner, extracted | 7.5 ns period | WNS +0.047 ns (func), +0.048 ns (func_off), TNS 0 | sign-off slack |
+| txclk and shift setup, slow corner | 6.6667 ns, 40 ns | met (shift +15.8 ns) | sign-off slack |
+| Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.092 ns (fast, every mode) | sign-off slack |
+| Port budgets | sym_in 3.4, sym_out 4.25, tb 3.0 ns, pc_ and scan_ 3.75 ns | met; eight capture registers on scan port paths listed as clocked apart | sign-off slack, clocks |
+| Static IR drop at the peak window at 7.5 ns | 1.6% on each rail | VDD 0.56%, VDD_SW 1.35%, VSS 0.96% | sign-off ir |
+| DRC, LVS, antennas, router checks | none | 0 (extra rules included), clean, 0, 0 | sign-off drc, lvs, antenna, routing |
+| Die area, aspect | 3,864,000 um2, 1.2 to 1.4 | release 1.3's outline, 3,863,507 um2, 1.267 | sign-off goals |
+| Tone period, tone latency, symbol at 7.5 ns | 19, 64, 14,687 cycles | 18, 57, 9,243 | sign-off goals |
+| The ECO against its plan: cells added, removed, moved, resized, nets routed | at most 350, 0, 250, 250, 1,500 | 269, 0, 94, 219, 1,127; ports, pins, pin order, outline and logic kept | sign-off frozen and goals |
+| Capture registers' clock offset, slow and fast | 0.30 to 0.50 ns, 0.12 to 0.22 ns | +0.360 ns, +0.158 ns; every other group within 0.3 ns, clock pin slew 96.8 ps | check-clocks with eco/grade133/offsets.tsv |
+| Power at the peak window | | 110.3 mW at 7.5 ns (97.8 mW at 8.5106 ns) | sign-off power |
+| Final netlist against release 1.3's patched RTL with scan_mode free | equal | equal | grade133-equivalence |
+| Scan, isolation, BIST and spare checks | as release 1.3 | all 24 chains shift; check-iso and cases A to F pass; BIST of all 14 macros passes; every spare but ECO 3's three on its ties | sim-checks, check-iso-scan, check-spares |
+| Hand-off views read back | each view agrees with the layout | abstract, 9 models (within 29.7 ps), power intent and netlist pass | grade133-check-views |
+
 The cell counts at the other lane counts were 40,803 at five, 43,698 at six
 and 51,860 at eight, from flat synthesis. Five lanes gave 78 cycles of latency
 in the bench, and six lanes about 65 by the canceller's own measurement plus
@@ -167,7 +194,19 @@ hand-off views are described, with their limits, in Sesia-VEC integration
 notes, section 2. ECO 2 adds spare cells to release 1.1's layout and changes
 no source. ECO 3 rewires three of those spares on metal only for the
 isolation hold, and its sources carry the change as a patch on top of ECO
-1's.
+1's. The 133 MHz grade (release 1.4) changes no source and no function:
+it is release 1.3's layout after a timing ECO, with its own constraints,
+configuration and locked limits, and both grades build from one checkout.
+
+Open item of release 1.4: the plan meant the grade to hold at the kit's
+newer Liberty (revision 0.1.4) as well as at the sign-off's (0.1.3). On the
+sign-off's parasitics with the kit's Liberty, five endpoints of the output
+merge miss 7.5 ns: u_bypass.read_ptr_q into port_data_q[52] by 0.111 ns
+(a221oi_1 and o21ai_1 stages on long wires, which have no larger drive in
+the library) and four from sym_out_ready by up to 0.012 ns. The layout
+stages' own extraction read them up to 0.25 ns better, so the repair left
+them; the sign-off, with its Liberty, reads +0.047 ns (the record of run
+13, section 6).
 
 Open item of release 1.3: ECO 3 used cluster b18, which is then no longer
 complete, so 34 band cells between x = 965 and 1,196 um lie beyond the
@@ -182,6 +221,20 @@ at the east end lie beyond 150 um, the worst 213.96 um away (Sesia-VEC
 implementation specification, section 11.3, and design review, DR-44).
 
 Known weaknesses, none of which fails a check:
+- The 133 MHz grade's worst setup slack is +0.047 ns at the sign-off's slow
+  corner, on the output merge's paths above. Its offset cells are
+  sg13g2_dlygate4sd1_1 cells, held to the same 5% derate as every other
+  cell; the kit gives no statistical data for them (DR-51 to DR-58 list the
+  grade's review and run findings). The layout tool's extraction read
+  band paths up to 0.25 ns better than the sign-off's, and the last-path
+  stage takes its endpoints from a sign-off run by hand
+  (eco/grade133/last_paths.tsv).
+- In the 133 MHz grade, eight capture registers on scan port paths are
+  exempt from the sign-off's port-register skew limit, and the mean clock
+  arrival that every port budget counts from lies 0.055 ns later at the
+  slow corner than it would without the offset (integration notes,
+  section 14). A spare flop must not hang on the grade's delayed clock
+  nets g133_ofs_clk_*.
 - Release 1.3's hold flop is in no scan chain and, outside scan mode,
   equals pc_iso_q, so a manufacturing defect that keeps it at isolation off
   is not screened by scan or by a functional test (DR-45). Remaining spare
@@ -247,7 +300,8 @@ the generated vector cases rebuild exactly, runs the sign-off command's lock,
 design, bench, coverage and mutant checks, the same model, case, lock, design
 and bench checks on ECO 1's patched copy, the lock and description of ECO 2's
 configuration, the lock, design and bench checks on ECO 3's patched copy,
-the bench at five and eight lanes, and the flow through global placement with
+the lock, design and bench checks of the 133 MHz grade (every bench run at
+7.5 ns), the bench at five and eight lanes, and the flow through global placement with
 equivalence to the RTL, early sign-off and the floorplan check. `.ci/run`
 installs what it needs and runs it. `make signoff` builds every stage to the
 GDS and runs the whole sign-off and the project's own checks, `make views
@@ -258,7 +312,13 @@ eco1-release` do the same on ECO 1's layout, and for release 1.2 the eco2
 targets on ECO 2's layout, with `make eco2-plan` (the plan's table written
 again and compared), `make check-spares` (the spare report) and `make
 eco2-picture`, and for release 1.3 the eco3 targets on ECO 3's layout, with
-`make eco3-picture`.
+`make eco3-picture`. For release 1.4, the 133 MHz grade, `make
+grade133-baseline` times release 1.3's layout at 7.5 ns by class, `make
+grade133-final` runs the ECO's stages, `make grade133-signoff` (the
+sign-off and `make grade133-own`), `make grade133-views
+grade133-check-views` and `make grade133-release` sign it off, build its
+views and run the release bars on signoff/sesia_vec_133.toml, and `make
+grade133-picture` draws its changed cells.
 
 | Folder | Contents |
 |---|---|
@@ -267,10 +327,10 @@ eco2-picture`, and for release 1.3 the eco3 targets on ECO 3's layout, with
 | tb/ | Self-checking testbench |
 | model/ | Reference model and the generators of tests/cases/ and tests/sim_cases/ |
 | tests/ | Vector cases, the benches of the project's own simulation checks, and the planted faults of ECO 1 and ECO 3 |
-| constraints/, upf/ | Timing constraints of the three modes, power intent |
+| constraints/, upf/ | Timing constraints of the three modes (the 133 MHz grade's in constraints/grade133/), power intent |
 | flow/ | Floorplan, grid, scan, placement, clock-tree, routing and ECO scripts, and the settings of the outline attempts (variants/) |
-| eco/ | ECO 1: the patches to the sources, its layout stages and make include; ECO 2: the spare plan's generator and table, its layout stages and make include; ECO 3: its patch, its table of connections, its layout stages and make include |
+| eco/ | ECO 1: the patches to the sources, its layout stages and make include; ECO 2: the spare plan's generator and table, its layout stages and make include; ECO 3: its patch, its table of connections, its layout stages and make include; grade133: the 133 MHz grade's baseline timing and classes, offset windows, layout stages, last-path and branch tables, and make include |
 | scripts/ | The project's own checks, pictures and the GDS merge |
 | tools/ | Tool include, synthesis script, simulator settings and equivalence job |
-| signoff/ | Sign-off configurations of release 1.0 and ECOs 1 to 3, and the locked limits |
+| signoff/ | Sign-off configurations of release 1.0, ECOs 1 to 3 and the 133 MHz grade, and the locked limits of both grades |
 | runs/ | Table of runs and a record of each run that decided something |
