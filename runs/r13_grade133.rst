@@ -257,3 +257,44 @@ the shift models within 4.1 ps.
   would buffer the long wires behind those cells.
 * Releases 1.0 to 1.3's whole sign-offs were not run again in run 13; their
   final files are compared in the clean checkout's run below.
+
+7. Release 1.4 from a clean checkout
+====================================
+
+The release commit is 4408ca0, the first whole sign-off's record. Run 13's
+release run was made on a clean checkout of it, in a new folder with an
+empty build/. ``make grade133-release`` rebuilt releases 1.0 to 1.3 to
+release 1.3's final layout, ran the grade's layout stages, its whole
+sign-off with the project's own checks, built and read back its views, and
+ran the release bars. Each passed, in 40 minutes::
+
+   make grade133-release: SIGNOFF PASS sesia_vec_133: 32 passed; not applicable: rebuilt, levels
+                          grade133-own: 0 of 7 steps failed
+                          grade133-signoff: 0 of 2 steps failed
+                          check-views: 0 failed
+                          SIGNOFF PASS sesia_vec_133: 32 passed; not applicable: rebuilt, levels (--release)
+                          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+                          grade133-release: 0 of 3 steps failed
+
+The record check compared the figures with runs/signoff.csv. On the same
+checkout ``make gds eco1-final eco2-final eco3-final`` streamed the GDS of
+releases 1.0 to 1.3. The final files, by the first 16 digits of their
+SHA-256, are listed below; those of releases 1.0 to 1.3 equal runs 9 to 12,
+and those of release 1.4 equal the working build's.
+
+.. table:: Final files of the five releases in run 13
+
+   ======= ================ ================ ================
+   Release final.def        final.v          sesia_vec.gds
+   ======= ================ ================ ================
+   1.0     2a236c98057a4456 1ef1c4578b57bcf0 eda4687a87d15ab4
+   1.1     80b0796c6615d7a0 4105635f20962d7b 6f4e6e412024ca1d
+   1.2     9490f539eb12044d 9fbace90c24fdf0f 172d5e005255972e
+   1.3     f8011638f996c777 c03abef8e055b190 ee0b0d96ebe46aee
+   1.4     7268f96e5b0de37d b7193c7779623555 654f7655a054c4f3
+   ======= ================ ================ ================
+
+CI (``bash .ci/run`` on a fresh clone of 1b7474b, outside the project
+folder, with an empty HOME) passed 9 of 9 targets in 255 s, ci-grade133
+among them. The commits after 4408ca0 change only documents and run
+records.

@@ -91,9 +91,13 @@ but resized ones, registers keep their cells and names, and the function is
 release 1.3's, so the grade's sources and synthesis are release 1.3's. Its
 constraints are constraints/grade133/, its configuration
 signoff/sesia_vec_133.toml with the locked limits of that name, and its
-targets are the grade133 ones (`make grade133-release`). The 117.5 MHz
-releases 1.0 to 1.3 build from the same checkout with their final files
-unchanged.
+targets are the grade133 ones (`make grade133-release`). Run 13 built all
+five releases from a clean checkout of 4408ca0: `make grade133-release` ran
+the grade's whole sign-off (SIGNOFF PASS) with the project's own checks,
+the views of its layout with their read-back checks, and the release bars
+on signoff/sesia_vec_133.toml (SIGNOFF PASS), and the final DEF, netlist
+and GDS of releases 1.0 to 1.3 equalled those of runs 9 to 12. The commits
+after 4408ca0 change only documents and run records.
 
 ![The 133 MHz grade's layout](doc/images/grade133.png)
 
@@ -153,7 +157,8 @@ specification, sections 11 and 12, whose misses are listed under open items.
 ### The 133 MHz grade (release 1.4)
 
 The table gives each target of the grade with the figure of run 13's whole
-sign-off in the working build, before the release commit, and the check
+sign-off in the working build, before the release commit 4408ca0, whose
+clean checkout gave the same final files and passed again, and the check
 that measured it. Targets that the grade shares with release 1.3 and that
 the ECO cannot move (outline, throughput and latency in cycles, coverage,
 mutants) read as above. Everything in it is signed off.
