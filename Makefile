@@ -19,8 +19,13 @@ FLOW      := build/flow$(if $(VARIANT),_$(VARIANT))
 HASHES    := $(FLOW)/hashes
 FLOW_SDC  ?= constraints/func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# A respin lays out its own netlist (FLOW_NETLIST) with its own settings on
+# top of flow/settings.tcl (RESPIN_SETTINGS), in the folder that FLOW names.
+FLOW_NETLIST    ?= $(SYNTH_NETLIST)
+RESPIN_SETTINGS ?=
 COMMON    := flow/settings.tcl flow/load.tcl flow/domains.tcl flow/reports.tcl \
-             $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
+             $(if $(VARIANT),flow/variants/$(VARIANT).tcl) $(RESPIN_SETTINGS)
 
 .PHONY: floorplan scan pdn place groute cts route eco gds final pictures check-floorplan flow-clean FORCE
 
@@ -60,7 +65,8 @@ define stage
 	@mkdir -p $(FLOW)
 	@echo "layout stage $(1)"
 	@start=$$(date +%s); \
-	if $(2) RESULTS=$(FLOW) SDC=$(FLOW_SDC) VARIANT=$(VARIANT) $(PNR) -exit flow/$(3) > $(FLOW)/$(1).log 2>&1; then \
+	if $(2) RESULTS=$(FLOW) SDC=$(FLOW_SDC) VARIANT=$(VARIANT) RESPIN_SETTINGS=$(RESPIN_SETTINGS) \
+	        $(PNR) -exit flow/$(3) > $(FLOW)/$(1).log 2>&1; then \
 	    echo "layout stage $(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/$(1).log; \
 	else \
 	    tail -20 $(FLOW)/$(1).log; exit 1; \
@@ -68,8 +74,8 @@ define stage
 endef
 
 $(FLOW)/floorplan.def $(FLOW)/floorplan.odb &: \
-        $(call stamps,$(SYNTH_NETLIST) $(SDC_FILES) flow/floorplan.tcl $(COMMON))
-	$(call stage,floorplan,NETLIST_IN=$(SYNTH_NETLIST),floorplan.tcl)
+        $(call stamps,$(FLOW_NETLIST) $(SDC_FILES) flow/floorplan.tcl $(COMMON))
+	$(call stage,floorplan,NETLIST_IN=$(FLOW_NETLIST),floorplan.tcl)
 
 $(FLOW)/scan.def $(FLOW)/scan.odb &: \
         $(call stamps,$(FLOW)/floorplan.def $(SDC_FILES) flow/scan_swap.tcl $(COMMON))
@@ -525,3 +531,4 @@ include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
 include eco/grade133/grade133.mk
+include respin/lp/lp.mk

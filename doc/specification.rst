@@ -1278,3 +1278,191 @@ kit's tables, five endpoints of the output merge miss by up to 0.111 ns
 stages that have no larger drive, and four from sym_out_ready). The layout
 tool's extraction read them up to 0.25 ns better, so the repair left them.
 A fix would buffer the long wires behind those stages.
+
+14. Low-power respin
+====================
+
+Release 2.0 is release 1.3 at lower power: the same function, clocks,
+outline, pins and pin order at 117.5 MHz, with every limit of the
+specification as it is and the power at the peak window of the sustained
+workload at most 85 mW, against 97.8 mW signed off for release 1.3. Its
+level is sesia_vec_lp. It is a new layout from synthesis, built from
+release 1.3's sources (release 1.0's with ECO 1's and ECO 3's patches) and
+one more patch of its own (respin/lp/rtl.patch), with the release flow and
+the respin's settings (respin/lp/settings.tcl). This section is its plan,
+written from the baseline of run 14 (section 1 of that record) and a trial
+layout of the patched netlist, before the layout that is signed off, and
+reviewed before that layout (design review, section 11).
+
+14.1 Baseline and causes
+------------------------
+
+The sign-off's power run of release 1.3 splits as below (typical corner,
+func, peak window of 9,216 clk cycles).
+
+.. table:: Release 1.3 at the peak window (run 14, section 1)
+
+   ================== ====== ===================================================
+   Group              mW     Cause
+   ================== ====== ===================================================
+   Registers          37.8   Every flop is clocked in every cycle; enables are
+                             multiplexers. 3,584 capture, pass-2, operand and
+                             output-row flops load in at most 5.6% of cycles
+                             and draw 14.9 mW, almost all of it clock-pin
+                             energy.
+   Macros             26.6   The shared write data and mask (A_DIN, A_BM) of
+                             all 14 macros change in 83% and 81% of cycles at
+                             0.16 pJ a bit in each macro, enabled or not (14.2
+                             mW); A_WEN is the shared write_fire (duty 0.78),
+                             so the writes' A_CLK energy is charged on every
+                             macro's duty (11.5 mW as signed off).
+   Combinational      19.9   Logic 9.2 mW, of which the enable multiplexers are
+                             a part; buffers of repair, trees and ports 10.6 mW.
+   Clock network      13.5   The gated branch's 831 buffers (10.4 mW) toggle
+                             in every cycle down to every leaf.
+   Total              97.8
+   ================== ====== ===================================================
+
+Counted from the simulator's run of the workload, every macro is read 512
+times and written 511 or 512 times in the window, never both in one cycle.
+At the kit's typical energies (68.9 pJ a read, 80.0 pJ a write) the reads
+take 6.3 mW and the writes 7.3 mW. The power run evaluates each A_CLK
+condition of the Liberty from the pin duties as if A_MEN, A_WEN and A_REN
+were independent, which credits the reads with 0.16 mW and the writes with
+10.7 mW. By counted accesses release 1.3's macros draw 28.5 mW, 1.9 mW
+above the figure signed off.
+
+14.2 Fixes
+----------
+
+Each fix acts at the cause of its group. The RTL changes are one patch on
+release 1.3's sources, applied by make lp-src to a copy, so rtl/ and tb/
+stay as they are.
+
+1. Clock gates on the register groups whose load enable the RTL knows: the
+   capture and pass-2 words of each bank (read_q and shift), each of the
+   four beats of z_in (beat_load), z_pass1 (start_pass1), z_pass2 with
+   x1_read (end_pass1), each of the eight lines of x1_write and each of the
+   16 rows of the output buffer (their write decodes). That is 58 gates for
+   3,584 flops, each the kit's latch-based gate sg13g2_slgcp_1 through the
+   clock_gate wrapper. The enable multiplexers of these flops go.
+2. Write pins of each macro held still between its own writes: the bank's
+   write select (write_fire and the term's bank) drives its A_WEN, and
+   gates its 16 data and 4 slot bits to zero before they are spread over
+   A_DIN and A_BM. A_ADDR keeps its shared multiplexer, whose toggles cost
+   0.006 mW.
+3. The isolation select of ECO 3 becomes the kit's multiplexer
+   (u_power_ctrl.u_iso_select, sg13g2_mux2_1), since synthesis had merged
+   it with the hold's AND into terms that kept a path from the pc_iso_en
+   pin through the clamps into the write queue (0.68 ns of setup missed at
+   placement, a path that cannot switch in func).
+
+Gating was also tried by inference in synthesis, on the register groups
+with shared enables that no gate of the RTL covers. It gave none: the
+enables behind the canceller's clock gate were not taken, and 31 in the
+band were rated late or untimed. The remaining ungated groups either load
+in most cycles (the input port, the feed, the bypass, the write queue, the
+through bus) or have no enable (the lanes' products and the accumulate
+stages), so inferred gates would save little there. The macros' own clocks
+are not gated: the Liberty charges an A_CLK edge without an access nothing
+but the pin's switching, about 0.05 mW for all 28 clock pins.
+
+.. table:: Expected power at the peak window (typical corner)
+
+   ================== ============ ============ ======================================
+   Group              Release 1.3  Release 2.0  Basis
+   ================== ============ ============ ======================================
+   Registers          37.8         about 24     14.9 mW of gated flops down to their
+                                                load duty, plus the 58 gates
+   Clock network      13.5         about 9      leaves behind the gates toggle at
+                                                their enable's duty
+   Combinational      19.9         about 17     synthesis without the enable
+                                                multiplexers: 34,191 cells against
+                                                41,623
+   Macros, signed off 26.6         about 3      A_DIN and A_BM of a bank toggle on
+                                                its own writes only
+   Total, signed off  97.8         about 53     limit 85 mW
+   Macros, counted    28.5         about 15     reads 6.3, writes 7.3, pins about 1.5
+   Total, counted     99.7         about 65     limit 85 mW
+   ================== ============ ============ ======================================
+
+With each bank's A_WEN at its own duty (0.056) the power run's independent
+evaluation puts the writes' A_CLK energy at about 0.8 mW, well below their
+counted 7.3 mW. The sign-off's power_mw is the figure held to the limit,
+and the count-based total of the same run (scripts/power_breakdown.py with
+the simulator's access counts) must meet 85 mW as well; run 14 reports
+both.
+
+14.3 Gates, clocks and test
+---------------------------
+
+Every new gate lies in u_canceller, so the power intent and the layout's
+domain assignment, which go by instance name, place it in the switched
+domain with the flops that it clocks. Its CLK is the canceller's gated
+clock behind u_clock_gate, so the gates are a second level of gating.
+
+The gates' test enable (SCE) is scan_en. In shift every gate is open, so
+each chain shifts through every flop; in capture the functional enable
+decides, so the enable logic is tested. u_clock_gate keeps scan_mode as
+its test enable. In func and func_off scan_en is held at 0 by case
+analysis.
+
+An enable is launched by a register at the leaf of the gated branch (about
+1.94 ns at the slow corner) and is needed at the gate's CLK, which sits
+about 0.95 ns earlier, one level below the branch root. On the trial layout
+the worst enable had 1.92 ns of setup slack at the slow corner (the shift
+enable of the pass-2 gates, which crosses the die to all 14 banks) and the
+least hold slack was 0.46 ns at the fast corner. The tree is built through
+the gates to 150 ps of slew at the slow corner at every clock pin, gates
+included; a gate's subtree is balanced against the branch by the tree
+builder, and the clock check reports skew by branch and group.
+
+While VDD_SW is off the gates are unpowered with the rest of the
+canceller. At power-up the latches open with clk low and take their enable,
+which the canceller's reset holds inactive (the enables are decodes of
+reset registers, or read_q and the scheduler's strobes); the flops behind
+the gates have no reset, as before, and their first load is a functional
+one. The four-state run covers the first accesses after each reset.
+
+14.4 Isolation hold in a new layout
+-----------------------------------
+
+The isolation hold (section 12) stays a kit scan flop with its scan enable
+and input tied low, out of every chain, as a stated exception: in a chain,
+shift would leave it and pc_iso_q at any value and scan exit could open the
+clamps while VDD_SW is off (DR-33). The floorplan check and check-scan take
+u_power_ctrl.u_iso_hold as the one unchained scan flop, with that reason,
+and fail on any other (DR-46). A screen of the hold settles DR-45: with
+VDD_SW on and scan_mode high, pc_iso_en is held high across one clk edge
+and then taken low; before the next edge the clamps must still hold, so the
+scan outputs of chains 0 to 17 read 0. A hold stuck at isolation off fails
+that step. It runs as an own check on the final netlist, and a test step
+of the same form is given to the integrator.
+
+14.5 Floorplan and spares
+-------------------------
+
+The die, macros, band, channels and pin sides are release 1.3's, and the
+pins and pin order equal its final layout's. On the trial layout the
+channel mouths carry 71 to 93% of their usable tracks (release 1.0: 91% at
+most), and the utilization is 48% against 50% in release 1.0.
+
+The spare clusters of section 11 are placed with the design, before global
+placement, with names that begin lp_spare, so that every cell of either domain
+lies within 150 um of a complete cluster of its own domain, the band's ends
+included, in at most 3% of the standard-cell area.
+
+14.6 Checks
+-----------
+
+The respin's own checks run on its final layout and netlist: the floorplan
+check with the hold's exception and release 1.3's pins, TopMetal2 spacing,
+clock slew at every pin of the tree at each corner and mode, skew by branch
+and group, the scan shift of all 24 chains, check-iso, check-iso-scan
+(cases A to F), the netlist BIST of all 14 macros, the four-state run, the
+spare report in both domains, the screen of the hold, and the final
+netlist's equivalence with the respin's patched RTL with scan_mode free.
+The sign-off configuration signoff/sesia_vec_lp.toml keeps release 1.3's
+ports, pins, pin order and outline frozen against its final DEF and
+carries release 1.3's planted fault, with one for the gates (a test enable
+tied low) that check-scan must catch.

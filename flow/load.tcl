@@ -7,6 +7,9 @@ source $flow_dir/settings.tcl
 if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
     source $flow_dir/variants/$::env(VARIANT).tcl
 }
+if {[info exists ::env(RESPIN_SETTINGS)] && $::env(RESPIN_SETTINGS) ne ""} {
+    source $::env(RESPIN_SETTINGS)
+}
 source $flow_dir/domains.tcl
 source $flow_dir/reports.tcl
 set_thread_count $threads

@@ -19,7 +19,8 @@ proc port_net {name} {
     return $net
 }
 
-# Clock source of a flop: a port, or the output of the switched clock gate
+# Clock source of a flop: a port, or the output of the switched clock gate,
+# through any clock gate of a register group
 proc clock_source {flop} {
     set net [[$flop findITerm CLK] getNet]
     while {1} {
@@ -38,6 +39,10 @@ proc clock_source {flop} {
         set inst [$driver getInst]
         if {[regexp $::clock_gate_pattern [plain_name $inst]]} {
             return gated
+        }
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
         }
         set inputs [lmap iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else continue
