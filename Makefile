@@ -21,11 +21,13 @@ FLOW_SDC  ?= constraints/func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 # A respin lays out its own netlist (FLOW_NETLIST) with its own settings on
-# top of flow/settings.tcl (RESPIN_SETTINGS), in the folder that FLOW names.
+# top of flow/settings.tcl (RESPIN_SETTINGS) and the scripts that they name
+# (RESPIN_SCRIPTS), in the folder that FLOW names.
 FLOW_NETLIST    ?= $(SYNTH_NETLIST)
 RESPIN_SETTINGS ?=
+RESPIN_SCRIPTS  ?=
 COMMON    := flow/settings.tcl flow/load.tcl flow/domains.tcl flow/reports.tcl \
-             $(if $(VARIANT),flow/variants/$(VARIANT).tcl) $(RESPIN_SETTINGS)
+             $(if $(VARIANT),flow/variants/$(VARIANT).tcl) $(RESPIN_SETTINGS) $(RESPIN_SCRIPTS)
 
 .PHONY: floorplan scan pdn place groute cts route eco gds final pictures check-floorplan flow-clean FORCE
 

@@ -63,10 +63,81 @@ set_dont_touch [get_cells {u_iso* u_clock_gate.u_cell}]
 # Both trees start at their ports.  The tree of clk runs through the clock
 # gate, which stays one cell (u_clock_gate), so that its branch is balanced
 # against the band's registers.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -no_gate_clones
+# A respin may add options of its own (cts_options)
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -no_gate_clones \
+    {*}[expr {[info exists cts_options] ? $cts_options : {}}]
 
 assign_regions
 detailed_placement
+
+# A respin may give the clock gate a buffer of its own (gate_buffer) beside
+# it in the band, so that the gate's weak output does not drive the wire up
+# to the root of the switched branch.  It goes in after the tree: before it,
+# the tree builder takes the buffer for the root and puts the branch's first
+# cell in the middle of the switched region.
+if {[info exists gate_buffer]} {
+    foreach inst [$block getInsts] {
+        if {[regexp $clock_gate_pattern [plain_name $inst]] && [[$inst getMaster] isSequential]} {
+            set gate $inst
+        }
+    }
+    set box [$gate getBBox]
+    set before [cell_names]
+
+    # The gate is dont_touch for repair, which also bars a buffer after it
+    unset_dont_touch [get_cells [plain_name $gate]]
+    insert_buffer -net [get_nets [plain_name [lindex [output_nets $gate] 0]]] -buffer_cell $gate_buffer \
+        -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name gate_buffer -net_name gate_net
+    set_dont_touch [get_cells [plain_name $gate]]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            [$gate getRegion] addInst $inst
+        }
+    }
+    detailed_placement
+}
+
+# A respin may hold the tree's own nets to a slew aim (clock_net_slew, in ns
+# on the placement estimates), since the tree builder aims at the register
+# pins only: the driver of a slower net goes one size up the buffer list
+if {[info exists clock_net_slew]} {
+    set resized 0
+    for {set pass 0} {$pass < [llength $cts_buffers]} {incr pass} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+                continue
+            }
+            set driver ""
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            set index [expr {$driver eq "" ? -1 : [lsearch $cts_buffers [[$driver getMaster] getName]]}]
+            if {$worst > $clock_net_slew && $index >= 0 && $index < [llength $cts_buffers] - 1} {
+                lappend slow [list $driver [lindex $cts_buffers [expr {$index + 1}]]]
+            }
+        }
+        if {[llength $slow] == 0} {
+            break
+        }
+        foreach entry $slow {
+            lassign $entry driver master
+            $driver swapMaster [$db findMaster $master]
+            incr resized
+        }
+        detailed_placement
+    }
+    puts "clock nets over [expr {1000 * $clock_net_slew}] ps: $resized drivers resized"
+}
+
 connect_supplies
 
 estimate_parasitics -placement
@@ -94,6 +165,16 @@ connect_supplies
 estimate_parasitics -placement
 report_corner_slacks repair_setup
 
+# A respin may repair hold on the wires of a trial global route
+# (cts_hold_parasitics global_routing) instead of the placement estimates
+if {[info exists cts_hold_parasitics] && $cts_hold_parasitics eq "global_routing"} {
+    foreach {layer share} $route_layer_adjustment {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    global_route -allow_congestion -congestion_iterations $groute_iterations
+    estimate_parasitics -global_routing
+    report_corner_slacks hold_global_route
+}
 repair_hold
 estimate_parasitics -placement
 report_corner_slacks repair_hold

@@ -127,3 +127,13 @@ report_corner_slacks eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+
+# A respin may report its other modes here too (eco_report_modes), each with
+# its own constraints from the folder of the stage's
+if {[info exists eco_report_modes]} {
+    foreach mode $eco_report_modes {
+        read_sdc [file join [file dirname $::env(SDC)] $mode.sdc]
+        report_corner_slacks eco_$mode
+    }
+    read_sdc $::env(SDC)
+}

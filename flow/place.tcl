@@ -52,6 +52,13 @@ if {$channel_trees} {
     assign_regions
 }
 
+# Spare clusters of a respin (spare_script) on free sites, held in place
+# before legalization
+if {[info exists spare_script]} {
+    source $spare_script
+    assign_regions
+}
+
 estimate_parasitics -placement
 report_clock_slacks global_placement
 
@@ -105,7 +112,21 @@ foreach inst [$block getInsts] {
 
 # Every end constrained and every register clocked
 check_setup -verbose -unconstrained_endpoints -no_clock > $results/place_setup.rpt
-if {[file size $results/place_setup.rpt] > 0} {
+set findings [file size $results/place_setup.rpt]
+
+# A respin's spare flops (spare_prefix) have their clocks tied low on purpose
+if {[info exists spare_prefix]} {
+    set stream [open $results/place_setup.rpt]
+    set findings 0
+    foreach line [split [read $stream] \n] {
+        if {[string trim $line] ne "" && ![string match "*$spare_prefix*" $line] &&
+                ![string match "Warning: There are * unclocked register/latch pins." $line]} {
+            incr findings
+        }
+    }
+    close $stream
+}
+if {$findings > 0} {
     error "unconstrained ends or unclocked registers, listed in place_setup.rpt"
 }
 

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# settings.tcl - layout settings of the low-power respin
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Spare clusters
+# ============================================================================
+
+# Clusters of release 1.2's cells go on free sites after the last global
+# placement, so that the band's ends get their own clusters within the reach
+set spare_script  [file join [file dirname [info script]] spares.tcl]
+set spare_prefix  lp_spare_
+set spare_reach   150.0
+set spare_margin  3.0
+
+# The port buffers fill the hold columns at the band's ends, so a cluster
+# there pushed them past the port registers, whose rows then overflowed in
+# global routing: the columns get 10 more sites for the ends' clusters
+set port_hold_column  31.68
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The clock gate (slgcp_1) drove the wire across the band to the switched
+# branch's first buffer alone, 211 to 261 ps of slew at the slow corner, so
+# a buffer of its own stands beside it in the band
+set gate_buffer  sg13g2_buf_8
+
+# The tree builder left nets between its own buffers at up to 180 ps
+# (extracted, slow corner); their drivers go up a size where the placement
+# estimate reads more than 110 ps
+set clock_net_slew  0.110
+
+# Each macro's write data now comes from a gate beside it, so its hold path
+# is short: the tree stage repairs the SRAM inputs to 0.15 ns, which leaves
+# more than the routed 0.1 ns after extraction
+set sram_hold_margin  0.15
+
+# The placement estimates lead the wires into the macro channels round the
+# macros and read up to 0.31 ns more hold slack at the SRAM inputs than the
+# extraction; the global route's wires read within 0.02 ns on average
+set cts_hold_parasitics global_routing
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The stage log of the ECO also times func_off and shift
+set eco_report_modes {func_off shift}
+
+# The global route of the routing stage ended on one track of overflow at a
+# west channel mouth after 50 passes
+set groute_iterations 100
