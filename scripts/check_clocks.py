@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--spares", help="pattern of spare flops, whose clock pins must be tied low in their cluster")
     parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops are clocked from the tree")
     parser.add_argument("--offsets", metavar="TABLE", help="register groups clocked apart on purpose, with their windows")
+    parser.add_argument("--group-gates", metavar="REGEX", help="clock gates of register groups, whose registers form a group")
+    parser.add_argument("--tree-slew", action="store_true", help="hold every pin of the trees to the clock pin slew limit")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -53,8 +55,11 @@ def main():
     # the report only through --used
     environment.pop("SPARE_PLAN", None)
     environment.pop("CLOCK_OFFSETS", None)
+    environment.pop("CLOCK_GROUP_GATES", None)
+    environment.pop("CLOCK_TREE_SLEW", None)
     for name, value in (("CLOCK_SKEW_LIMIT", args.skew_limit), ("CLOCK_BRANCH_LIMIT", args.branch_limit),
-                        ("CLOCK_OFFSETS", args.offsets),
+                        ("CLOCK_OFFSETS", args.offsets), ("CLOCK_GROUP_GATES", args.group_gates),
+                        ("CLOCK_TREE_SLEW", "1" if args.tree_slew else None),
                         ("SPARES", args.spares), ("SPARE_PLAN", args.used)):
         if value is not None:
             environment[name] = value

@@ -29,7 +29,8 @@ BAD_CHAIN = 7
 
 class Tracer:
 
-    def __init__(self, design, outputs):
+    def __init__(self, design, outputs, group_gates=None):
+        self.group_gates = group_gates
         self.module = design.top(TOP)
         self.drivers, self.loads = design.loads_and_drivers(self.module, outputs)
         self.assigned = {}
@@ -69,9 +70,27 @@ class Tracer:
             if len(sources) != 1:
                 return f"undriven {net}" if not sources else f"several drivers on {net}"
             instance, _ = sources[0]
+            if self.group_gates and instance.cell.startswith("sg13g2_slgcp") and \
+                    re.search(self.group_gates, instance.name):
+                net = instance.pins["CLK"][0]
+                continue
             if instance.cell.startswith("sg13g2_slgcp"):
                 return "gated " + self.clock_root(instance.pins["CLK"][0])
             if not netlist.is_buffer(instance) and not instance.cell.startswith("sg13g2_inv"):
+                return f"{instance.cell} {instance.name}"
+            net = instance.pins["A"][0]
+        return "too deep"
+
+    def source(self, net):
+        """The port or first cell that drives a net through buffers."""
+        for _ in range(64):
+            sources = self.drivers.get(net, [])
+            if not sources:
+                return net
+            if len(sources) != 1:
+                return f"several drivers on {net}"
+            instance, _ = sources[0]
+            if not netlist.is_buffer(instance):
                 return f"{instance.cell} {instance.name}"
             net = instance.pins["A"][0]
         return "too deep"
@@ -117,6 +136,10 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True, help="stitched netlist")
     parser.add_argument("--spares", help="pattern of spare flops, which belong to no chain")
     parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops stay out of the chains")
+    parser.add_argument("--unchained", action="append", default=[], metavar="NAME=REASON",
+                        help="register kept out of every chain on purpose, with the reason")
+    parser.add_argument("--group-gates", metavar="REGEX",
+                        help="clock gates of register groups, which scan_en opens, traced through to the branch above")
     options = parser.parse_args()
     work = options.work
     work.mkdir(parents=True, exist_ok=True)
@@ -133,19 +156,45 @@ def main():
         except (OSError, ValueError) as error:
             simcheck.fail_early(NAME, str(error))
 
+    exceptions = {}
+    for item in options.unchained:
+        name, _, reason = item.partition("=")
+        if not name or not reason.strip():
+            simcheck.fail_early(NAME, f"--unchained {item} needs a name and a reason")
+        exceptions[name] = reason.strip()
+
     outputs = netlist.cell_outputs(options.cell_models + options.sram_models)
     design = netlist.Netlist(options.netlist)
     simulated = options.netlist
     details = []
     if options.bad:
-        flops, fault = Tracer(design, outputs).chain(BAD_CHAIN)
+        flops, fault = Tracer(design, outputs, options.group_gates).chain(BAD_CHAIN)
         if fault or len(flops) < 3:
             simcheck.fail_early(NAME, f"chain {BAD_CHAIN} cannot be cut: {fault}")
         simulated, victim, position = cut_link(design, flops, work)
         details.append(f"bad input: {simulated}, SCD of {victim} (flop {position} of chain {BAD_CHAIN}) left open")
         design = netlist.Netlist(simulated)
 
-    tracer = Tracer(design, outputs)
+    tracer = Tracer(design, outputs, options.group_gates)
+
+    # Group clock gates: scan_en must open each one in shift
+    gate_faults = []
+    if options.group_gates:
+        gates = [instance for instance in tracer.module.instances
+                 if instance.cell.startswith("sg13g2_slgcp") and re.search(options.group_gates, instance.name)]
+        for gate in gates:
+            enable = tracer.source(gate.pins["SCE"][0]) if "SCE" in gate.pins else "no SCE pin"
+            if enable != "scan_en":
+                gate_faults.append(f"{gate.name} from {enable}")
+        details.append(f"group clock gates: {len(gates)}, test enable driven from scan_en on "
+                       f"{len(gates) - len(gate_faults)}")
+        if not gates:
+            gate_faults.append(f"no clock gate matches {options.group_gates}")
+            details.append(gate_faults[0])
+        elif gate_faults:
+            details.append(f"{len(gate_faults)} group clock gates with SCE not driven from scan_en, "
+                           f"such as {gate_faults[0]}")
+
     lengths = {}
     faults = {}
     clocks = {}
@@ -174,7 +223,7 @@ def main():
         delays[chain] = int(words[6]) if words[6] != "none" else None
         unknown[chain] = int(words[words.index("unknown") + 1])
 
-    passed = status == 0 and "SCAN RESULT PASS" in text
+    passed = status == 0 and "SCAN RESULT PASS" in text and not gate_faults
     details.append(f"{'chain':>5} {'clock':<10} {'traced':>6} {'shifted':>7} {'unknown':>7}  result")
     total = 0
     for n in range(CHAINS):
@@ -188,9 +237,26 @@ def main():
     registers = [instance.name for instance in tracer.module.instances
                  if instance.cell.startswith(("sg13g2_sdf", "sg13g2_df"))]
     spares = [name for name in registers if options.spares and re.search(options.spares, name)]
-    if total != len(registers) - len(spares):
+
+    # Stated exceptions: registers of the netlist in no chain, with their scan
+    # enable and scan input on tie-low cells, reported with their reason
+    instances = {instance.name: instance for instance in tracer.module.instances}
+    for name, reason in exceptions.items():
+        good = name in registers and name not in chained and name not in spares
+        tied = []
+        if good:
+            tied = [pin for pin in ("SCE", "SCD") if pin in instances[name].pins and
+                    [driver.cell for driver, _ in tracer.drivers.get(instances[name].pins[pin][0], [])] == ["sg13g2_tielo"]]
+        passed = passed and good and len(tied) == 2
+        note = ("FAIL: not a register outside the chains" if not good else
+                "scan enable and scan input tied low" if len(tied) == 2 else
+                "FAIL: scan enable and scan input not both tied low")
+        details.append(f"outside every chain by exception: {name}, {reason} ({note})")
+    chainable = len(registers) - len(spares) - len([name for name in exceptions if name in registers
+                                                    and name not in spares])
+    if total != chainable:
         passed = False
-    details.append(f"{total} of {len(registers) - len(spares)} flip-flops in {CHAINS} chains, {shifts} shifts on each clock")
+    details.append(f"{total} of {chainable} flip-flops in {CHAINS} chains, {shifts} shifts on each clock")
     in_chains = sorted(chained & set(spares))
     if in_chains:
         passed = False
@@ -204,7 +270,6 @@ def main():
         details.append(f"{len(spares)} spare flops outside the chains")
     elif options.spares:
         details.append(f"{len(spares) - len(used)} unused spare flops outside the chains")
-        instances = {instance.name: instance for instance in tracer.module.instances}
         for name in used:
             flop = instances[name]
             ties = {pin: [driver.cell for driver, _ in tracer.drivers.get(flop.pins[pin][0], [])]

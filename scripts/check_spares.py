@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--clamp-pin", default="A")
     parser.add_argument("--drop-cluster", help="take this cluster out of the layout first (the check's bad input)")
     parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spares leave their clusters")
+    parser.add_argument("--reach", type=float, metavar="UM",
+                        help="reach of every cell in both domains, in place of the table's reach and zones")
     args = parser.parse_args()
 
     check = Check()
@@ -70,6 +72,8 @@ def main():
     units = design["units"]
     components = design["components"]
     rows, reach, zones = read_table(args.table)
+    if args.reach is not None:
+        reach, zones = args.reach, []
     if not rows:
         sys.exit("FAIL spares: the table holds no cell")
 

@@ -23,7 +23,8 @@ set branch_skew_limit  0.3
 
 # The sign-off holds clock pin slews to 150 ps at the typical corner; this
 # check holds the clock pins of registers and macros to the same at the slow
-# and fast corners, and reports the slews inside the trees.
+# and fast corners, and reports the slews inside the trees.  CLOCK_TREE_SLEW
+# holds every pin of the trees to it as well, buffers and gates included.
 set clock_slew_limit   0.150
 set notes {}
 foreach {variable name} {group_skew_limit CLOCK_SKEW_LIMIT branch_skew_limit CLOCK_BRANCH_LIMIT} {
@@ -109,9 +110,24 @@ if {[$clock_net getWire] ne "NULL"} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+    # The parasitics reader takes the divider in a flat name such as
+    # u_canceller/_00948_ for hierarchy and drops those nets and pins, so the
+    # names are escaped while the file is written and read, then restored.
+    set renamed {}
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        set name [$object getName]
+        if {[string first / $name] >= 0} {
+            $object rename [string map {/ \\/} $name]
+            lappend renamed $object $name
+        }
+    }
     set spef [file join $::env(WORK) [file rootname [file tail $::env(DEF)]].spef]
     write_spef $spef
     read_spef $spef
+    foreach {object name} $renamed {
+        $object rename $name
+    }
 } else {
     set parasitics "estimated from placement"
     estimate_parasitics -placement
@@ -121,8 +137,12 @@ if {[$clock_net getWire] ne "NULL"} {
 # Branches
 # ============================================================================
 
+# Clock gates of register groups (CLOCK_GROUP_GATES) are passed through their
+# CLK pin, and the registers behind them form the group "gated"
+set group_gates [expr {[info exists ::env(CLOCK_GROUP_GATES)] ? $::env(CLOCK_GROUP_GATES) : ""}]
+
 # Root of a clock net behind its buffers: the clock gate, an input port or the
-# first other cell, with the number of buffers passed
+# first other cell, with the number of buffers passed and the group gate, if any
 set roots [dict create]
 proc net_root {net} {
     set id [$net getId]
@@ -141,9 +161,13 @@ proc net_root {net} {
         set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {[regexp $::clock_gate_pattern [$inst getName]]} {
             set root [list "gate" 0]
+        } elseif {$::group_gates ne "" && [regexp $::group_gates [$inst getName]] &&
+                  [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+            lassign [net_root [[$inst findITerm CLK] getNet]] origin depth
+            set root [list $origin [expr {$depth + 1}] [$inst getName]]
         } elseif {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
-            lassign [net_root [[lindex $inputs 0] getNet]] origin depth
-            set root [list $origin [expr {$depth + 1}]]
+            set root [net_root [[lindex $inputs 0] getNet]]
+            lset root 1 [expr {[lindex $root 1] + 1}]
         } else {
             set root [list "cell [$inst getName]" 0]
         }
@@ -270,7 +294,7 @@ set expected_macros [expr {2 * $macros_per_column}]
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    lassign [net_root [$iterm getNet]] origin depth
+    lassign [net_root [$iterm getNet]] origin depth group_gate
     set macro [[$inst getMaster] isBlock]
     dict set clock_pin_of "[$inst getName]/[[$iterm getMTerm] getName]" $pin
     if {[dict exists $plan [$inst getName]] && [info exists ::env(SPARES)] && [regexp $::env(SPARES) [$inst getName]]} {
@@ -285,10 +309,16 @@ foreach pin [all_registers -clock_pins] {
     set offset [offset_group_of [string map {\\ ""} [$inst getName]]]
     if {$origin eq "gate" && $gate_root eq "clk"} {
         set group [expr {$macro ? "macros" : ($offset ne "" ? "offset:$offset" : "switched")}]
+        if {$group eq "switched" && $group_gate ne ""} {
+            set group gated
+        }
         set clock clk
         if {!$switched} {
             dict lappend strays "clock pins of the band behind the clock gate" [get_full_name $pin]
         }
+    } elseif {$origin eq "clk" && $group_gate ne ""} {
+        dict lappend strays "clock pins behind a group gate outside the switched branch" [get_full_name $pin]
+        continue
     } elseif {$origin eq "clk"} {
         set group always_on
         if {$offset ne ""} {
@@ -347,11 +377,14 @@ proc summary {times} {
 }
 
 puts ""
-puts "clock report of $::env(DEF), mode func, parasitics $parasitics"
+puts "clock report of $::env(DEF), mode [file rootname [file tail $::env(SDC)]], parasitics $parasitics"
 puts [format "%-6s %-14s %-6s %5s %8s %8s %8s %8s %8s %8s" \
     clock group corner pins buffers "min ns" "mean ns" "max ns" "skew ns" "limit ns"]
 
 set order {"clk always_on" "clk switched" "clk macros" "txclk through_bus"}
+if {$group_gates ne ""} {
+    set order [linsert $order 2 "clk gated"]
+}
 foreach entry $offset_groups {
     lappend order "clk offset:[lindex $entry 0]"
 }
@@ -438,6 +471,9 @@ foreach corner {slow fast} {
     if {[dict exists $branch_times "$corner always_on"] && [dict exists $branch_times "$corner switched"]} {
         set band [dict get $branch_times "$corner always_on"]
         set canceller [dict get $branch_times "$corner switched"]
+        if {[dict exists $branch_times "$corner gated"]} {
+            set canceller [concat $canceller [dict get $branch_times "$corner gated"]]
+        }
         lassign [summary $band] band_low band_mean band_high
         lassign [summary $canceller] canceller_low canceller_mean canceller_high
         lassign [summary [concat $band $canceller]] low mean high
@@ -523,19 +559,82 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![dict exists $used_nets [$net getName]]} {
         continue
     }
-    foreach pin [sta::net_pins [sta::find_net [$net getName]]] {
+    # Names with the hierarchy divider, such as the nets of the group gates,
+    # are found only by a query
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+        set sta_net [get_nets -quiet [$net getName]]
+    }
+    if {$sta_net eq ""} {
+        lappend failures "clock net [$net getName] not found in timing"
+        continue
+    }
+    foreach pin [sta::net_pins $sta_net] {
         if {![$pin is_top_level_port]} {
             lappend tree_pins $pin
         }
     }
 }
+
+# With group gates the pins of every clock gate are a kind of their own, and
+# CLOCK_TREE_SLEW holds the gates and the tree to the limit as well
+set kinds {sinks tree}
+set limited_kinds {sinks}
+if {$group_gates ne ""} {
+    set kinds {sinks gates tree}
+}
+if {[info exists ::env(CLOCK_TREE_SLEW)] && $::env(CLOCK_TREE_SLEW)} {
+    set limited_kinds $kinds
+}
+set kind_of [dict create]
+foreach pin $tree_pins {
+    set name [get_full_name $pin]
+    set owner [[sta::sta_to_db_pin $pin] getInst]
+    if {[dict exists $sink_pins $name]} {
+        dict set kind_of $name sinks
+    } elseif {$group_gates ne "" && ([regexp $clock_gate_pattern [$owner getName]] ||
+                                     [regexp $group_gates [$owner getName]])} {
+        dict set kind_of $name gates
+    } else {
+        dict set kind_of $name tree
+    }
+}
+
+# Both clock pins of every gate must be in the trees
+if {$group_gates ne ""} {
+    set gate_pins 0
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {![regexp $group_gates [$inst getName]] && ![regexp $clock_gate_pattern [$inst getName]]} {
+            continue
+        }
+        foreach pin {CLK GCLK} {
+            incr gate_pins
+            set name [string map {\\ ""} "[$inst getName]/$pin"]
+            if {![dict exists $kind_of $name]} {
+                lappend outside $name
+            }
+        }
+    }
+    puts "clock pins of the gates in the trees: [expr {$gate_pins - [llength $outside]}] of $gate_pins"
+    if {[llength $outside]} {
+        lappend failures "[llength $outside] clock pins of the gates outside the trees, first [lindex $outside 0]"
+    }
+}
+
 puts ""
 puts [format "%-6s %-9s %5s %8s %8s  %s" corner pins count "max ps" "limit ps" "worst pin"]
 foreach corner {slow fast} {
-    set worst [dict create sinks {0.0 ""} tree {0.0 ""}]
+    set worst [dict create]
+    set over [dict create]
+    set over_pins {}
+    foreach kind $kinds {
+        dict set worst $kind {0.0 ""}
+        dict set over $kind 0
+    }
     foreach pin $tree_pins {
         set name [get_full_name $pin]
-        set kind [expr {[dict exists $sink_pins $name] ? "sinks" : "tree"}]
+        set kind [dict get $kind_of $name]
         set slew [worst_slew $pin $corner]
         if {$slew eq ""} {
             lappend failures "no slew at $name at $corner"
@@ -544,20 +643,64 @@ foreach corner {slow fast} {
         if {$slew > [lindex [dict get $worst $kind] 0]} {
             dict set worst $kind [list $slew $name]
         }
-    }
-    foreach kind {sinks tree} {
-        lassign [dict get $worst $kind] slew name
-        set count [llength [lmap pin $tree_pins {expr {[dict exists $sink_pins [get_full_name $pin]] == ($kind eq "sinks") ? 1 : [continue]}}]]
-        puts [format "%-6s %-9s %5d %8.1f %8s  %s" $corner $kind $count [expr {1000 * $slew}] \
-            [expr {$kind eq "sinks" ? [format %.1f [expr {1000 * $clock_slew_limit}]] : "-"}] $name]
-        if {$kind eq "sinks" && $slew > $clock_slew_limit} {
-            lappend failures [format "clock pin slew %.1f ps at %s on %s over %.1f ps" \
-                [expr {1000 * $slew}] $corner $name [expr {1000 * $clock_slew_limit}]]
+        if {$slew > $clock_slew_limit} {
+            dict incr over $kind
+            if {$kind in $limited_kinds} {
+                lappend over_pins [list $slew $corner $name]
+            }
         }
+    }
+    foreach kind $kinds {
+        lassign [dict get $worst $kind] slew name
+        set count [llength [lmap pin $tree_pins {expr {[dict get $kind_of [get_full_name $pin]] eq $kind ? 1 : [continue]}}]]
+        set limited [expr {$kind in $limited_kinds}]
+        puts [format "%-6s %-9s %5d %8.1f %8s  %s" $corner $kind $count [expr {1000 * $slew}] \
+            [expr {$limited ? [format %.1f [expr {1000 * $clock_slew_limit}]] : "-"}] $name]
+        if {$limited && $slew > $clock_slew_limit} {
+            if {$kind eq "sinks"} {
+                lappend failures [format "clock pin slew %.1f ps at %s on %s over %.1f ps" \
+                    [expr {1000 * $slew}] $corner $name [expr {1000 * $clock_slew_limit}]]
+            } else {
+                lappend failures [format "%d clock %s pins over %.1f ps at %s, worst %.1f ps on %s" \
+                    [dict get $over $kind] $kind [expr {1000 * $clock_slew_limit}] $corner [expr {1000 * $slew}] $name]
+            }
+        }
+    }
+
+    # Pins over the limit, worst first
+    set over_pins [lsort -real -decreasing -index 0 $over_pins]
+    foreach entry [lrange $over_pins 0 11] {
+        lassign $entry slew - name
+        puts [format "%-6s over      %5s %8.1f %8.1f  %s" $corner "" [expr {1000 * $slew}] \
+            [expr {1000 * $clock_slew_limit}] $name]
+    }
+    if {[llength $over_pins] > 12} {
+        puts "$corner: [expr {[llength $over_pins] - 12}] more pins over the limit"
     }
 }
 if {[llength $tree_pins] == 0} {
     lappend failures "no clock tree nets found"
+}
+
+# Every driver in the trees must have read back its extracted parasitics,
+# or its slew is read without the wires
+if {$parasitics eq "extracted"} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set unannotated [dict create]
+    foreach line [split $text \n] {
+        dict set unannotated [string trim $line] 1
+    }
+    set bare {}
+    foreach pin $tree_pins {
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] eq "output" && [dict exists $unannotated $name]} {
+            lappend bare $name
+        }
+    }
+    puts "clock tree drivers without extracted parasitics: [llength $bare]"
+    if {[llength $bare]} {
+        lappend failures "[llength $bare] clock tree drivers without extracted parasitics, first [lindex $bare 0]"
+    }
 }
 
 foreach failure $failures {

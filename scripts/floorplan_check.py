@@ -191,6 +191,11 @@ def main():
     parser.add_argument("--limits", required=True, help="locked limits with the outline goals")
     parser.add_argument("--spare-pattern", help="spare and tie cells (glob), counted apart and kept out of the chains")
     parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops stay out of the chains")
+    parser.add_argument("--unchained", action="append", default=[], metavar="NAME=REASON",
+                        help="scan flop kept out of every chain on purpose, with the reason")
+    parser.add_argument("--group-gates", metavar="REGEX",
+                        help="clock gates of register groups, traced through their CLK pin to the branch above")
+    parser.add_argument("--pins-from", metavar="DEF", help="layout whose outline, pins and pin order must be kept")
     args = parser.parse_args()
 
     check = Check()
@@ -217,6 +222,13 @@ def main():
         if not args.spare_pattern:
             print("floorplan check cannot run: a plan of used spares needs the spare pattern")
             return 1
+    exceptions = {}
+    for item in args.unchained:
+        name, _, reason = item.partition("=")
+        if not name or not reason.strip():
+            print(f"floorplan check cannot run: --unchained {item} needs a name and a reason")
+            return 1
+        exceptions[name] = reason.strip()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
     masters = read_lef([os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
@@ -514,6 +526,9 @@ def main():
                 return "none"
             if re.search(settings["clock_gate_pattern"], drivers[0]):
                 return "gated"
+            if args.group_gates and re.search(args.group_gates, drivers[0]):
+                net = net_of.get((drivers[0], "CLK"))
+                continue
             net = next((n for (i, p), n in net_of.items() if i == drivers[0]
                         and masters[components[i]["master"]]["pins"][p][0] == "INPUT"
                         and masters[components[i]["master"]]["pins"][p][1] == "SIGNAL"), None)
@@ -585,8 +600,55 @@ def main():
                          f"used spare flop {name}: scan pins driven by {ties}, not by a tie low cell each")
             check.expect(clock_of(name) == want, f"used spare flop {name} on clock {clock_of(name)}, its domain's is {want}")
             print(f"used spare flop {name:28s} {domain.get(name, 'none'):9s} {clock_of(name):6s} in no chain, not tested by scan")
-    check.expect(scan_flops == chained, f"{len(scan_flops - chained)} scan flops outside every chain")
+
+    # Stated exceptions: each one a scan flop of the layout in no chain
+    for name, reason in exceptions.items():
+        found = check.expect(name in scan_flops, f"unchained exception {name} is not a scan flop of the layout")
+        check.expect(name not in chained, f"unchained exception {name} is in a chain")
+        if found:
+            print(f"outside every chain by exception: {name} {components[name]['master']}, {reason}")
+    scan_flops -= set(exceptions)
+    check.expect(scan_flops == chained, f"{len(scan_flops - chained)} scan flops outside every chain"
+                 + (f", such as {sorted(scan_flops - chained)[0]}" if scan_flops - chained else ""))
+
+    if args.pins_from:
+        compare_pins(check, design, read_def(args.pins_from), args.pins_from)
     return report(check)
+
+
+# Outline, pins and pin order against a kept layout
+def compare_pins(check, design, kept, path):
+    check.expect(design["die"] == kept["die"], f"die {design['die']}, {path} has {kept['die']}")
+    pins, old = design["pins"], kept["pins"]
+    missing = sorted(set(old) - set(pins))
+    added = sorted(set(pins) - set(old))
+    check.expect(not missing, f"{len(missing)} pins of {path} missing, such as {missing[:3]}")
+    check.expect(not added, f"{len(added)} pins not in {path}, such as {added[:3]}")
+    moved = sorted(name for name in set(pins) & set(old)
+                   if sorted(pins[name]["shapes"]) != sorted(old[name]["shapes"])
+                   or pins[name]["direction"] != old[name]["direction"])
+    check.expect(not moved, f"{len(moved)} pins moved, resized or turned, such as {moved[:3]}")
+
+    # Order along each edge, signal pins only
+    die = design["die"]
+
+    def order(table):
+        sides = {}
+        for name, pin in table.items():
+            if pin["use"] != "SIGNAL":
+                continue
+            for layer, box in pin["shapes"]:
+                side = ("west" if box[0] == die[0] else "east" if box[2] == die[2] else
+                        "south" if box[1] == die[1] else "north")
+                along = box[1] + box[3] if side in ("west", "east") else box[0] + box[2]
+                sides.setdefault(side, []).append((along, name))
+        return {side: [name for _, name in sorted(items)] for side, items in sides.items()}
+
+    now, before = order(pins), order(old)
+    for side in sorted(set(now) | set(before)):
+        check.expect(now.get(side) == before.get(side), f"pin order of the {side} edge differs from {path}")
+    print(f"pins against {path}: {len(pins)} of {len(old)}, {len(missing)} missing, {len(added)} added, "
+          f"{len(moved)} moved; order of " + ", ".join(f"{side} {len(names)}" for side, names in sorted(now.items())))
 
 
 def report(check):

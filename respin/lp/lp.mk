@@ -9,7 +9,7 @@
 LP          := build/lp
 LP_SRC      := $(LP)/src
 LP_HASHES   := $(LP)/hashes
-LP_PATCHES  := $(ECO3_PATCHES) respin/lp/rtl.patch
+LP_PATCHES  := $(ECO3_PATCHES) $(sort $(wildcard respin/lp/*.patch))
 LP_RTL      := $(addprefix $(LP_SRC)/,$(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 LP_CONFIG   := signoff/sesia_vec_lp.toml
 LP_SIGNOFF  ?= build/signoff/sesia_vec_lp
@@ -51,7 +51,8 @@ $(LP_SYNTH): $(call lp_stamps,$(LP_RTL) $(SDC_FILES) tools/synth.tcl)
 # ============================================================================
 
 # The flow's stages on the respin's netlist, with the respin's settings
-LP_FLOW_VARS = FLOW=$(LP) FLOW_NETLIST=$(LP_SYNTH) RESPIN_SETTINGS=respin/lp/settings.tcl
+LP_FLOW_VARS = FLOW=$(LP) FLOW_NETLIST=$(LP_SYNTH) RESPIN_SETTINGS=respin/lp/settings.tcl \
+               RESPIN_SCRIPTS="$(sort $(wildcard respin/lp/*.tcl respin/lp/*.py))"
 
 .PHONY: lp-final lp-place lp-groute lp-picture
 

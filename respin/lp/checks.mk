@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# checks.mk - the project's own checks on the low-power respin
+# ----------------------------------------------------------------------------
+
+# The respin's final layout and netlist, with its patched RTL where a check
+# reads RTL.  BAD=1 runs each check on its bad input, which must fail.
+LP_OWN_DEF       ?= $(LP)/final.def
+LP_OWN_CTS_DEF   ?= $(LP)/cts.def
+LP_OWN_NETLIST   ?= $(LP)/final.v
+LP_OWN_DIR       ?= build/owncheck_lp
+LP_LIMITS        ?= signoff/sesia_vec_lp.limits.toml
+LP_PINS_FROM     ?= $(ECO3)/final.def
+
+# The isolation hold is in no chain (design review, DR-46), and the clock
+# gates of the register groups sit below u_clock_gate in the canceller.
+LP_HOLD          := u_power_ctrl.u_iso_hold
+LP_HOLD_REASON   := isolation hold, kept out of the chains as in release 1.3 (design review, DR-46)
+LP_GROUP_GATES   := ^u_canceller/.*gate[./]u_cell$$
+
+# Spare clusters of the respin: their table, names and reach
+LP_SPARE_TABLE   ?= $(LP)/spares.tsv
+LP_SPARE_PATTERN ?= (^|/)lp_spare_
+LP_SPARE_GLOB    ?= *lp_spare_*
+LP_SPARE_REACH   ?= 150
+LP_SPARE_BAD     ?= s00
+
+LP_SIM_VARS = OWN_NETLIST=$(LP_OWN_NETLIST) OWN_DIR=$(LP_OWN_DIR)/sim XCTRL_NETLIST="$(LP_RTL)"
+
+.PHONY: lp-own lp-floorplan lp-tm2 lp-clocks lp-scan lp-iso lp-iso-scan lp-bist lp-xctrl lp-spares \
+        lp-equivalence lp-hold-screen
+
+# ============================================================================
+# Layout checks
+# ============================================================================
+
+# The bad layout renames the hold, so that an unchained flop without its
+# exception is left, and swaps two west pins.
+LP_FLOORPLAN_DEF = $(if $(BAD),$(LP_OWN_DIR)/bad/final.def,$(LP_OWN_DEF))
+
+$(LP_OWN_DIR)/bad/final.def: $(LP_OWN_DEF)
+	@mkdir -p $(dir $@)
+	sed -e 's/u_power_ctrl\.u_iso_hold /u_power_ctrl.u_iso_hold_copy /g' \
+	    -e 's/^    - sym_in_data\[0\] + NET/    - SWAPPED + NET/' \
+	    -e 's/^    - sym_in_data\[1\] + NET/    - sym_in_data[0] + NET/' \
+	    -e 's/^    - SWAPPED + NET/    - sym_in_data[1] + NET/' $< > $@
+
+lp-floorplan: $(LP_FLOORPLAN_DEF)
+	@$(PYTHON) scripts/floorplan_check.py --def $(LP_FLOORPLAN_DEF) --settings flow/settings.tcl --limits $(LP_LIMITS) \
+	    --unchained '$(LP_HOLD)=$(LP_HOLD_REASON)' --group-gates '$(LP_GROUP_GATES)' --pins-from $(LP_PINS_FROM) \
+	    $(if $(LP_SPARE_GLOB),--spare-pattern '$(LP_SPARE_GLOB)')
+
+lp-tm2:
+	@$(MAKE) --no-print-directory check-tm2 DEF=$(LP_OWN_DEF)
+
+# func and shift.  func_off is not run: its constraints hold u_clock_gate's
+# enable at 0, which stops the switched branch, and the band and through-bus
+# trees are the same cells and nets with the same clocks as in func.  The bad
+# layout drives the root of each register group's tree with the smallest
+# buffer, so it is the layout before routing (cts.def), whose wires no pin
+# change can break.
+LP_CLOCK_DEF = $(if $(BAD),$(LP_OWN_DIR)/bad/clocks.def,$(LP_OWN_DEF))
+
+$(LP_OWN_DIR)/bad/clocks.def: $(LP_OWN_CTS_DEF)
+	@mkdir -p $(dir $@)
+	sed -e 's/^\(    - clkbuf_0_u_canceller_[^ ]*\) sg13g2_buf_[0-9]*/\1 sg13g2_buf_1/' $< > $@
+
+lp-clocks: $(LP_CLOCK_DEF)
+	@failed=0; \
+	for mode in func shift; do \
+	    $(PYTHON) scripts/check_clocks.py --def $(LP_CLOCK_DEF) --sdc constraints/$$mode.sdc \
+	        --work $(LP_OWN_DIR)/clocks/$$mode --openroad $(OPENROAD) --group-gates '$(LP_GROUP_GATES)' --tree-slew \
+	        --spares '$(LP_SPARE_PATTERN)' || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Simulation checks
+# ============================================================================
+
+lp-scan:
+	@$(PYTHON) scripts/check_scan.py $(OWN_ARGS) --work $(LP_OWN_DIR)/sim/scan --netlist $(LP_OWN_NETLIST) \
+	    --unchained '$(LP_HOLD)=$(LP_HOLD_REASON)' --group-gates '$(LP_GROUP_GATES)' --spares '$(LP_SPARE_PATTERN)'
+
+lp-iso:
+	@$(MAKE) --no-print-directory check-iso $(LP_SIM_VARS)
+
+lp-iso-scan:
+	@$(MAKE) --no-print-directory check-iso-scan $(LP_SIM_VARS)
+
+lp-bist:
+	@$(MAKE) --no-print-directory check-bist $(LP_SIM_VARS)
+
+lp-xctrl: $(LP_SRC)/.patched
+	@$(MAKE) --no-print-directory check-xctrl $(LP_SIM_VARS)
+
+# With VDD_SW on and scan_mode high, pc_iso_en high across one clk edge and
+# then low: scan_out[0] to scan_out[17] must read 0 until the next edge.
+# BAD=1 holds the hold's output at 1.
+lp-hold-screen:
+	@$(PYTHON) scripts/check_hold_screen.py $(OWN_ARGS) --work $(LP_OWN_DIR)/sim/hold_screen \
+	    --netlist $(LP_OWN_NETLIST) --hold $(LP_HOLD)
+
+# ============================================================================
+# Spares and equivalence
+# ============================================================================
+
+lp-spares: $(LP_OWN_DEF)
+	@$(PYTHON) scripts/check_spares.py --def $(LP_OWN_DEF) --table $(LP_SPARE_TABLE) $(addprefix --lef ,$(GDS_LEFS)) \
+	    --switched-net VDD_SW --always-on-net VDD --ground-net VSS --spare-pattern '$(LP_SPARE_PATTERN)' \
+	    --reach $(LP_SPARE_REACH) $(if $(BAD),--drop-cluster $(LP_SPARE_BAD))
+
+# The final netlist against the patched RTL with scan_en at 0 and scan_mode
+# free.  LP_PROVED names another netlist, such as release 1.3's, on which
+# the proof must fail.
+LP_PROVED ?= $(LP_OWN_NETLIST)
+LP_PROOF   = $(LP_OWN_DIR)/eqcheck_scan$(if $(filter $(LP_OWN_NETLIST),$(LP_PROVED)),,_other)
+
+lp-equivalence: $(LP_PROVED) $(LP_SRC)/.patched $(LP_SYNTH)
+	@mkdir -p $(LP_OWN_DIR)
+	@$(MAKE) --no-print-directory eqcheck NETLIST=$(LP_PROVED) EQUIV_RTL="$(LP_RTL)" EQUIV_HINTS="--stages $(LP)/synth/stages" \
+	    EQUIV_DIR=$(shell realpath -m $(LP_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(LP_PROOF).log 2>&1 \
+	    && echo "PASS lp-equivalence: $(LP_PROVED) equal to the respin's patched RTL with scan_mode free" \
+	    || { tail -5 $(LP_PROOF).log; echo "FAIL lp-equivalence: $(LP_PROVED), see $(LP_PROOF).log"; exit 1; }
+
+# ============================================================================
+# All steps
+# ============================================================================
+
+# Each step runs even when an earlier one failed
+LP_OWN := lp-floorplan lp-tm2 lp-clocks lp-scan lp-iso lp-iso-scan lp-bist lp-xctrl lp-spares lp-equivalence \
+          lp-hold-screen
+
+lp-own:
+	@failed=0; times=""; start=$$(date +%s); \
+	for step in $(LP_OWN); do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step && verdict=PASS || { verdict=FAIL; failed=$$((failed + 1)); }; \
+	    times="$$times$$(printf '%-16s %-4s %5d s' $$step $$verdict $$(( $$(date +%s) - begin )))\n"; \
+	done; \
+	printf "$$times"; \
+	echo "lp-own: $$failed of $(words $(LP_OWN)) steps failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
