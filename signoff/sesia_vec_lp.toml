@@ -41,6 +41,16 @@ stage  = "layout"
 reason = "the scan flops are swapped in and stitched during layout, and the RTL ties every scan output low"
 
 # ============================================================================
+# Extra benches
+# ============================================================================
+
+# Zeroed tones still queued at the output when the canceller comes back
+[[extra_bench]]
+top      = "zero_resume_tb"
+files    = ["tests/lp/zero_resume_tb.sv"]
+plusargs = ["+event=reset", "+event=power"]
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
@@ -91,9 +101,18 @@ reason = "a pin-compatible respin of release 1.3"
 # Faults
 # ============================================================================
 
-# Clamps that follow the pc_iso_en pin outside scan mode too close one edge
-# early, which the power run's events timed to an output beat must catch
+# Release 1.3's fault on the respin's sources: clamps that follow the
+# pc_iso_en pin outside scan mode too close one edge early, which the power
+# run's events timed to an output beat must catch
 [[fault]]
-patch = "tests/faults/eco3_pin_isolation.patch"
-build = "make eco3-src lp-src"
+patch = "tests/faults/lp_pin_isolation.patch"
+build = "make lp-src"
 fails = "bench"
+
+# Group clock gates whose test enable is tied low stop every gated flop in
+# shift, which the project's scan check must catch on the final netlist
+[[fault]]
+name    = "lp_gate_test_enable"
+build   = "bash tests/faults/lp_gate_test_enable.sh"
+command = "make lp-scan"
+says    = "58 group clock gates with SCE not driven from scan_en"
