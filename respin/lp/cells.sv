@@ -5,6 +5,10 @@ module sg13g2_and2_1 (output logic X, input logic A, input logic B);
   assign X = A & B;
 endmodule
 
+module sg13g2_mux2_1 (output logic X, input logic A0, input logic A1, input logic S);
+  assign X = S ? A1 : A0;
+endmodule
+
 module sg13g2_sdfrbpq_2 (output logic Q, input logic CLK, input logic D, input logic RESET_B,
                          input logic SCD, input logic SCE);
   always_ff @(posedge CLK or negedge RESET_B) begin

@@ -1,32 +1,61 @@
-#!/bin/sh
+#!/bin/bash
 # ----------------------------------------------------------------------------
-# enable_duty.sh - build and run the load-count monitor
+# enable_duty.sh - build and run the load, gate and access counts
 # ----------------------------------------------------------------------------
 # usage: enable_duty.sh SOURCES WORK FROM_NS TO_NS [plusargs]
-set -e
+#
+# SIM_COMMAND, SIM_LIBRARY, SIM_DEFINE and SIM_UNTIMED are the project's
+# simulator templates (tools/sim.mk), which run the kit's cell and SRAM
+# models.  Without SIM_COMMAND the open simulator runs instead, with the
+# functional models of cells.sv, because the kit's cell models stall the
+# bench there.
+set -e -o pipefail
 
-sources=$1
-work=$2
+sources=$(cd "$1" && pwd)
+mkdir -p "$2"
+work=$(cd "$2" && pwd)
 from_ns=$3
 to_ns=$4
 shift 4
 
 here=$(cd "$(dirname "$0")" && pwd)
 kit=${KIT_REF:-/opt/pdk/ihp-sg13g2/libs.ref}
-rtl=$(python3 -c "import json, sys; print(' '.join('$sources/' + f for f in json.load(open('$sources/design.json'))['files']))")
-bench=$(python3 -c "import json, sys; print(' '.join('$sources/' + f for f in json.load(open('$sources/design.json'))['bench']['files']))")
+sram_models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+cell_models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+sources_list=$(python3 -c "
+import json
+design = json.load(open('$sources/design.json'))
+print('\n'.join('$sources/' + name for name in design['files'] + design['bench']['files']))")
+plusargs="+cases=$sources/tests/cases/ +duty_from_ns=$from_ns +duty_to_ns=$to_ns $*"
+rm -f "$work/run.log"
 
-# Build
-mkdir -p "$work"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
-    --x-initial unique --x-assign unique \
-    --top-module sesia_vec_tb -Mdir "$work/obj" -o vsim -j 4 --build-jobs 4 \
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$here/cells.sv" \
-    $rtl $bench "$here/enable_duty.sv" > "$work/build.log" 2>&1
+# Build and run
+if [ -n "$SIM_COMMAND" ]; then
+    {
+        echo "$sources_list"
+        echo "$here/enable_duty.sv"
+        for model in $sram_models $cell_models; do
+            echo "${SIM_LIBRARY//\{file\}/$model}"
+        done
+    } > "$work/files.f"
+    options="${SIM_DEFINE//\{name\}/FUNCTIONAL} $SIM_UNTIMED $plusargs"
+    command=${SIM_COMMAND//\{files\}/$work/files.f}
+    command=${command//\{top\}/sesia_vec_tb}
+    command=${command//\{seed\}/${SEED:-1}}
+    command=${command//\{options\}/$options}
+    cd "$sources"
+    echo "# $command" > "$work/run.log"
+    $command >> "$work/run.log" 2>&1
+else
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+        --x-initial unique --x-assign unique \
+        --top-module sesia_vec_tb -Mdir "$work/obj" -o vsim -j 4 --build-jobs 4 \
+        $sram_models "$here/cells.sv" $sources_list "$here/enable_duty.sv" > "$work/build.log" 2>&1
+    cd "$sources"
+    "$work/obj/vsim" $plusargs > "$work/run.log" 2>&1
+fi
 
-# Run from the source tree, where the bench finds its cases
-cd "$sources"
-"$work/obj/vsim" +cases="$sources/tests/cases/" +duty_from_ns="$from_ns" +duty_to_ns="$to_ns" "$@" > "$work/run.log" 2>&1
-grep -v '^- ' "$work/run.log" | grep '^DUTY\|^FIGURE\|^BENCH'
+grep '^DUTY\|^FIGURE\|^BENCH' "$work/run.log"
+grep -q '^BENCH PASS' "$work/run.log"

@@ -1,37 +1,50 @@
 // ----------------------------------------------------------------------------
-// enable_duty.sv - register load and macro access counts
+// enable_duty.sv - register load, gate and macro access counts
 // ----------------------------------------------------------------------------
 module enable_duty;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int BANKS = 14;
   localparam int GROUPS = 25;
+  localparam int GATED = 8;
 
-  real  from_ns = 0.0;
-  real  to_ns   = 1.0e12;
-  int   cycles  = 0;
-  real  loads [GROUPS];
-  int   any_loads [GROUPS];
+  real   from_ns = 0.0;
+  real   to_ns   = 1.0e12;
+  int    cycles  = 0;
+  real   loads [GROUPS];
+  int    any_loads [GROUPS];
   string names [GROUPS];
-  int   reads  [BANKS];
-  int   writes [BANKS];
-  int   both   [BANKS];
-  int   data_changes;
-  int   mask_changes;
-  logic [15:0] last_data;
-  logic [3:0]  last_slot;
+
+  // Pin states of each macro at its clock edge: {A_MEN, A_WEN, A_REN}
+  int    states [BANKS][8];
+  int    data_toggles [BANKS][64];
+  int    mask_toggles [BANKS][64];
+  int    term_toggles [16];
+  int    slot_toggles [4];
+  int    fire_toggles;
+
+  // Loads of each gate's register group, from the group's own load condition
+  int    capture_loads [BANKS];
+  int    shift_loads;
+  int    beat_loads [4];
+  int    pass1_loads;
+  int    pass2_loads;
+  int    line_loads [8];
+  int    row_loads [16];
 
   initial begin
     void'($value$plusargs("duty_from_ns=%f", from_ns));
     void'($value$plusargs("duty_to_ns=%f", to_ns));
     names = '{"u_canceller/u_store.g_bank[*].u_bank.capture_q",
               "u_canceller/u_store.g_bank[*].u_bank.pass2_q",
-              "u_canceller/u_out.rows",
-              "u_bypass.data_q",
-              "u_canceller/u_tones.x1_read",
-              "u_canceller/u_tones.z_pass2",
+              "u_canceller/u_out.g_tag[*].g_row[*].row_q",
+              "u_canceller/u_tones.g_beat[*].beat_q",
               "u_canceller/u_tones.z_pass1",
-              "u_canceller/u_tones.x1_write",
-              "u_canceller/u_tones.z_in",
+              "u_canceller/u_tones.z_pass2",
+              "u_canceller/u_tones.x1_read",
+              "u_canceller/u_tones.g_line[*].line_q",
+              "u_bypass.data_q",
               "u_in_port.head_data_q",
               "u_canceller_feed.data_q",
               "u_ctrl_regs.counter_q",
@@ -52,20 +65,47 @@ module enable_duty;
       loads[g] = 0.0;
       any_loads[g] = 0;
     end
-    foreach (reads[m]) begin
-      reads[m] = 0;
-      writes[m] = 0;
-      both[m] = 0;
+    foreach (states[m, s]) states[m][s] = 0;
+    foreach (data_toggles[m, b]) begin
+      data_toggles[m][b] = 0;
+      mask_toggles[m][b] = 0;
     end
-    data_changes = 0;
-    mask_changes = 0;
+    foreach (term_toggles[b]) term_toggles[b] = 0;
+    foreach (slot_toggles[b]) slot_toggles[b] = 0;
+    fire_toggles = 0;
+    foreach (capture_loads[m]) capture_loads[m] = 0;
+    foreach (beat_loads[b]) beat_loads[b] = 0;
+    foreach (line_loads[l]) line_loads[l] = 0;
+    foreach (row_loads[r]) row_loads[r] = 0;
+    shift_loads = 0;
+    pass1_loads = 0;
+    pass2_loads = 0;
   end
 
-  // Word loads of the banks
+  // Macro pins and word loads of the banks
   logic [BANKS-1:0] bank_read;
+  logic [BANKS-1:0] pin_men;
+  logic [BANKS-1:0] pin_wen;
+  logic [BANKS-1:0] pin_ren;
+  logic [63:0]      pin_data [BANKS];
+  logic [63:0]      pin_mask [BANKS];
 
   for (genvar m = 0; m < BANKS; m++) begin : g_bank
     assign bank_read[m] = sesia_vec_tb.dut.u_canceller.u_store.g_bank[m].u_bank.read_q;
+    assign pin_men[m]   = sesia_vec_tb.dut.u_canceller.u_store.g_bank[m].u_bank.u_sram.mem_enable;
+    assign pin_wen[m]   = sesia_vec_tb.dut.u_canceller.u_store.g_bank[m].u_bank.u_sram.write_enable;
+    assign pin_ren[m]   = sesia_vec_tb.dut.u_canceller.u_store.g_bank[m].u_bank.u_sram.read_enable;
+    assign pin_data[m]  = sesia_vec_tb.dut.u_canceller.u_store.g_bank[m].u_bank.u_sram.write_data;
+    assign pin_mask[m]  = sesia_vec_tb.dut.u_canceller.u_store.g_bank[m].u_bank.u_sram.write_mask;
+  end
+
+  // Row writes of the output buffer, one bit per tag and row
+  logic [15:0] row_load;
+
+  for (genvar tag = 0; tag < 2; tag++) begin : g_tag
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      assign row_load[8*tag+row] = |sesia_vec_tb.dut.u_canceller.u_out.g_tag[tag].g_row[row].port_write;
+    end
   end
 
   // Load fraction of each group in this cycle
@@ -79,41 +119,44 @@ module enable_duty;
     return value ? 1.0 : 0.0;
   endfunction
 
+  logic [63:0] last_data [BANKS];
+  logic [63:0] last_mask [BANKS];
+  logic [15:0] last_term;
+  logic [3:0]  last_slot;
+  logic        last_fire;
+
   always @(posedge sesia_vec_tb.dut.clk) begin
     if ($realtime > from_ns && $realtime <= to_ns) begin
       real share;
       cycles++;
 
-      // Coefficient words
+      // Gated groups, by their gates' enables
       share = 0.0;
       for (int m = 0; m < BANKS; m++) begin
         share += bit_of(bank_read[m]);
       end
       count(0, share / BANKS);
       count(1, bit_of(sesia_vec_tb.dut.u_canceller.u_store.shift));
-
-      // Output rows, one 32-bit row of sixteen per written port
-      count(2, (bit_of(sesia_vec_tb.dut.u_canceller.u_out.row_write[0]) +
-                bit_of(sesia_vec_tb.dut.u_canceller.u_out.row_write[1])) / 16.0);
-
-      // Bypass entries, one of four
-      count(3, bit_of(sesia_vec_tb.dut.u_bypass.capture && !sesia_vec_tb.dut.u_bypass.full) / 4.0);
-
-      // Tone registers
-      count(4, bit_of(sesia_vec_tb.dut.u_canceller.u_tones.end_pass1));
-      count(5, bit_of(sesia_vec_tb.dut.u_canceller.u_tones.end_pass1));
-      count(6, bit_of(sesia_vec_tb.dut.u_canceller.u_tones.start_pass1));
-      share = 0.0;
-      for (int port = 0; port < 2; port++) begin
-        share += bit_of(sesia_vec_tb.dut.u_canceller.u_tones.row_valid[port] &&
-                        !sesia_vec_tb.dut.u_canceller.u_tones.row_index[4*port+3]);
-      end
-      count(7, share / 8.0);
+      count(2, $countones(row_load) / 16.0);
       share = 0.0;
       for (int beat = 0; beat < 4; beat++) begin
         share += bit_of(sesia_vec_tb.dut.u_canceller.u_tones.beat_load[beat]);
       end
-      count(8, share / 4.0);
+      count(3, share / 4.0);
+      count(4, bit_of(sesia_vec_tb.dut.u_canceller.u_tones.start_pass1));
+      count(5, bit_of(sesia_vec_tb.dut.u_canceller.u_tones.end_pass1));
+      count(6, bit_of(sesia_vec_tb.dut.u_canceller.u_tones.end_pass1));
+      count(7, $countones(sesia_vec_tb.dut.u_canceller.u_tones.line_load) / 8.0);
+      for (int m = 0; m < BANKS; m++) capture_loads[m] += bank_read[m];
+      for (int b = 0; b < 4; b++) beat_loads[b] += sesia_vec_tb.dut.u_canceller.u_tones.beat_load[b];
+      for (int l = 0; l < 8; l++) line_loads[l] += sesia_vec_tb.dut.u_canceller.u_tones.line_load[l];
+      for (int r = 0; r < 16; r++) row_loads[r] += row_load[r];
+      shift_loads += sesia_vec_tb.dut.u_canceller.u_store.shift;
+      pass1_loads += sesia_vec_tb.dut.u_canceller.u_tones.start_pass1;
+      pass2_loads += sesia_vec_tb.dut.u_canceller.u_tones.end_pass1;
+
+      // Bypass entries, one of four
+      count(8, bit_of(sesia_vec_tb.dut.u_bypass.capture && !sesia_vec_tb.dut.u_bypass.full) / 4.0);
 
       // Input port, feed and status counters
       count(9, bit_of(sesia_vec_tb.dut.u_in_port.head_free));
@@ -144,34 +187,131 @@ module enable_duty;
       count(23, bit_of(sesia_vec_tb.dut.u_bypass.capture && !sesia_vec_tb.dut.u_bypass.full) / 4.0);
       count(24, bit_of(sesia_vec_tb.dut.u_canceller.u_store.u_queue.write_fire));
 
-      // Macro accesses and shared write-data changes
+      // Macro pin states and write-pin toggles
       for (int m = 0; m < BANKS; m++) begin
-        logic men, wen, ren;
-        men = sesia_vec_tb.dut.u_canceller.u_store.mem_enable[m];
-        wen = sesia_vec_tb.dut.u_canceller.u_store.write_fire;
-        ren = sesia_vec_tb.dut.u_canceller.u_store.read_access;
-        if (men && ren && !wen) reads[m]++;
-        if (men && wen && !ren) writes[m]++;
-        if (men && wen && ren) both[m]++;
+        states[m][{pin_men[m], pin_wen[m], pin_ren[m]}]++;
+        for (int b = 0; b < 64; b++) begin
+          if (pin_data[m][b] != last_data[m][b]) data_toggles[m][b]++;
+          if (pin_mask[m][b] != last_mask[m][b]) mask_toggles[m][b]++;
+        end
       end
-      if (sesia_vec_tb.dut.u_canceller.u_store.head_data != last_data) data_changes++;
-      if (sesia_vec_tb.dut.u_canceller.u_store.write_slot != last_slot) mask_changes++;
+
+      // Shared write strobe, term and slot ahead of each bank's hold
+      for (int b = 0; b < 16; b++) begin
+        if (sesia_vec_tb.dut.u_canceller.u_store.head_data[b] != last_term[b]) term_toggles[b]++;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (sesia_vec_tb.dut.u_canceller.u_store.write_slot[b] != last_slot[b]) slot_toggles[b]++;
+      end
+      if (sesia_vec_tb.dut.u_canceller.u_store.write_fire != last_fire) fire_toggles++;
     end
-    last_data = sesia_vec_tb.dut.u_canceller.u_store.head_data;
+    last_data = pin_data;
+    last_mask = pin_mask;
+    last_term = sesia_vec_tb.dut.u_canceller.u_store.head_data;
     last_slot = sesia_vec_tb.dut.u_canceller.u_store.write_slot;
+    last_fire = sesia_vec_tb.dut.u_canceller.u_store.write_fire;
+  end
+
+  function automatic int most(int toggles [64]);
+    int result = 0;
+    foreach (toggles[b]) if (toggles[b] > result) result = toggles[b];
+    return result;
+  endfunction
+
+  function automatic int sum(int toggles [64]);
+    int result = 0;
+    foreach (toggles[b]) result += toggles[b];
+    return result;
+  endfunction
+
+  final begin
+    string line;
+    $display("DUTY window %0.2f to %0.2f ns, %0d cycles", from_ns, to_ns, cycles);
+    foreach (names[g]) begin
+      string kind;
+      kind = g < GATED ? "gated" : "enable";
+      $display("DUTY group\t%s\t%0.6f\t%0.6f\t%s", names[g], loads[g] / cycles, real'(any_loads[g]) / cycles, kind);
+    end
+
+    // Group loads by gate, named as the gates
+    foreach (capture_loads[m]) begin
+      $display("DUTY load\tsesia_vec_tb.dut.u_canceller.u_store.g_bank[%0d].u_bank.u_capture_gate\t%0d", m,
+               capture_loads[m]);
+      $display("DUTY load\tsesia_vec_tb.dut.u_canceller.u_store.g_bank[%0d].u_bank.u_pass2_gate\t%0d", m,
+               shift_loads);
+    end
+    foreach (beat_loads[b]) begin
+      $display("DUTY load\tsesia_vec_tb.dut.u_canceller.u_tones.g_beat[%0d].u_gate\t%0d", b, beat_loads[b]);
+    end
+    foreach (line_loads[l]) begin
+      $display("DUTY load\tsesia_vec_tb.dut.u_canceller.u_tones.g_line[%0d].u_gate\t%0d", l, line_loads[l]);
+    end
+    foreach (row_loads[r]) begin
+      $display("DUTY load\tsesia_vec_tb.dut.u_canceller.u_out.g_tag[%0d].g_row[%0d].u_gate\t%0d", r / 8, r % 8,
+               row_loads[r]);
+    end
+    $display("DUTY load\tsesia_vec_tb.dut.u_canceller.u_tones.u_pass1_gate\t%0d", pass1_loads);
+    $display("DUTY load\tsesia_vec_tb.dut.u_canceller.u_tones.u_pass2_gate\t%0d", pass2_loads);
+
+    // Reads, writes, both, then WEN, REN and both without MEN, then MEN alone
+    foreach (states[m]) begin
+      $display("DUTY bank\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d", m, states[m][3'b101], states[m][3'b110],
+               states[m][3'b111], states[m][3'b010], states[m][3'b001], states[m][3'b011], states[m][3'b100]);
+    end
+
+    // Per-bit toggles of A_DIN and A_BM: most of any bit, sum of all
+    foreach (data_toggles[m]) begin
+      $display("DUTY pins\t%0d\t%0d\t%0d\t%0d\t%0d", m, most(data_toggles[m]), sum(data_toggles[m]),
+               most(mask_toggles[m]), sum(mask_toggles[m]));
+    end
+    line = "";
+    foreach (term_toggles[b]) line = {line, $sformatf("\t%0d", term_toggles[b])};
+    $display("DUTY shared term%s", line);
+    line = "";
+    foreach (slot_toggles[b]) line = {line, $sformatf("\t%0d", slot_toggles[b])};
+    $display("DUTY shared slot%s", line);
+    $display("DUTY shared fire\t%0d", fire_toggles);
+  end
+
+endmodule
+
+// Enable and output pulses of one clock gate
+// The enable is read at the gate's clock edge, before the flops behind that
+// edge update, so it is the value that the latch holds for the pulse.
+module gate_duty (
+  input logic clk,
+  input logic enable,
+  input logic test_enable,
+  input logic gated_clk
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  real   from_ns = 0.0;
+  real   to_ns   = 1.0e12;
+  int    enabled = 0;
+  int    pulses  = 0;
+  string path;
+
+  initial begin
+    void'($value$plusargs("duty_from_ns=%f", from_ns));
+    void'($value$plusargs("duty_to_ns=%f", to_ns));
+  end
+
+  always @(posedge clk) begin
+    if ($realtime > from_ns && $realtime <= to_ns && (enable || test_enable)) enabled++;
+  end
+
+  always @(posedge gated_clk) begin
+    if ($realtime > from_ns && $realtime <= to_ns) pulses++;
   end
 
   final begin
-    $display("DUTY window %0.2f to %0.2f ns, %0d cycles", from_ns, to_ns, cycles);
-    foreach (names[g]) begin
-      $display("DUTY group\t%s\t%0.6f\t%0.6f", names[g], loads[g] / cycles, real'(any_loads[g]) / cycles);
-    end
-    foreach (reads[m]) begin
-      $display("DUTY bank\t%0d\t%0d\t%0d\t%0d", m, reads[m], writes[m], both[m]);
-    end
-    $display("DUTY write_data\t%0d\t%0d", data_changes, mask_changes);
+    path = $sformatf("%m");
+    $display("DUTY gate\t%s\t%0d\t%0d", path.substr(0, path.len() - 13), enabled, pulses);
   end
 
 endmodule
 
 bind sesia_vec_tb enable_duty u_enable_duty ();
+bind clock_gate gate_duty u_gate_duty (.*);

@@ -127,3 +127,4 @@ ci-lp:
 	signoff run $(LP_CONFIG) --early $(LP)/place.def --out $(LP_EARLY) -j 8 || failed=$$((failed + 1)); \
 	echo "ci-lp: $$failed of 3 checks failed"; test $$failed -eq 0
 include respin/lp/checks.mk
+include respin/lp/power.mk
