@@ -234,7 +234,8 @@ if {[info exists ::env(SPARE_PLAN)]} {
 
 # A spare flop that the plan uses is clocked from the tree of its domain
 # through its own cluster's buffer, which the plan hangs on a tree net with a
-# free load
+# free load.  That net must lie above every group gate, because a flop behind
+# one is clocked only when the gate's register group loads.
 set used_flops [dict create]
 set used_nets [dict create]
 proc used_clock {inst iterm pin_of_sta} {
@@ -271,7 +272,10 @@ proc used_clock {inst iterm pin_of_sta} {
         set planned [expr {[dict exists $::plan $buffer_name $input_pin] ? [dict get $::plan $buffer_name $input_pin] : "no net"}]
         return "used spare flop $name: $buffer_name/$input_pin on $tree_name, the plan names $planned"
     }
-    lassign [net_root $tree] origin
+    lassign [net_root $tree] origin - group_gate
+    if {$group_gate ne ""} {
+        return "used spare flop $name: tree net $tree_name lies behind group gate [string map {\\ ""} $group_gate]"
+    }
     set switched [regexp "^$::switched_prefix\[./\]" $name]
     if {$switched ? ($origin ne "gate" || $::gate_root ne "clk") : ($origin ne "clk")} {
         return "used spare flop $name: tree net $tree_name reached from $origin, not from the clk tree of its domain"

@@ -26,7 +26,7 @@ LP_SPARE_BAD     ?= s00
 
 LP_SIM_VARS = OWN_NETLIST=$(LP_OWN_NETLIST) OWN_DIR=$(LP_OWN_DIR)/sim XCTRL_NETLIST="$(LP_RTL)"
 
-.PHONY: lp-own lp-floorplan lp-tm2 lp-clocks lp-scan lp-iso lp-iso-scan lp-bist lp-xctrl lp-spares \
+.PHONY: lp-own lp-floorplan lp-tm2 lp-clocks lp-spare-clock lp-scan lp-iso lp-iso-scan lp-bist lp-xctrl lp-spares \
         lp-equivalence lp-hold-screen
 
 # ============================================================================
@@ -72,6 +72,27 @@ lp-clocks: $(LP_CLOCK_DEF)
 	        --spares '$(LP_SPARE_PATTERN)' || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# A fix's rewire table applied to the final database by ECO 3's rewiring
+# stage, which writes the changed layout to LP_OWN_DIR, then the clock check
+# with the table.  The good table hangs a switched spare flop above the group
+# gates and BAD=1 behind one.  The stage routes the moved pins, so the check
+# extracts every net as lp-clocks does.  Tree pin slews are left to lp-clocks.
+LP_OWN_DB            ?= $(LP)/eco.odb
+LP_SPARE_CLOCK        = $(if $(BAD),bad,good)
+LP_SPARE_CLOCK_PLAN   = tests/lp/spare_clock_$(LP_SPARE_CLOCK).tsv
+LP_SPARE_CLOCK_DIR    = $(LP_OWN_DIR)/spare_clock/$(LP_SPARE_CLOCK)
+
+$(LP_OWN_DIR)/spare_clock/%/change.def: $(LP_OWN_DB) tests/lp/spare_clock_%.tsv eco/eco3/change.tcl eco/eco1/common.tcl \
+                                          eco/eco2/hold.tcl
+	@mkdir -p $(dir $@)
+	@ECO_HOLD=eco/eco2/hold.tcl RESPIN_SETTINGS=respin/lp/settings.tcl DB_IN=$(LP_OWN_DB) REWIRE=tests/lp/spare_clock_$*.tsv \
+	    SDC=constraints/func.sdc RESULTS=$(dir $@) $(PNR) -exit eco/eco3/change.tcl > $(dir $@)change.log 2>&1 \
+	    || { tail -20 $(dir $@)change.log; echo "FAIL lp-spare-clock: tests/lp/spare_clock_$*.tsv not applied"; exit 1; }
+
+lp-spare-clock: $(LP_SPARE_CLOCK_DIR)/change.def
+	@$(PYTHON) scripts/check_clocks.py --def $< --sdc constraints/func.sdc --work $(LP_SPARE_CLOCK_DIR)/clocks \
+	    --openroad $(OPENROAD) --group-gates '$(LP_GROUP_GATES)' --spares '$(LP_SPARE_PATTERN)' --used $(LP_SPARE_CLOCK_PLAN)
 
 # ============================================================================
 # Simulation checks
@@ -127,8 +148,8 @@ lp-equivalence: $(LP_PROVED) $(LP_SRC)/.patched $(LP_SYNTH)
 # ============================================================================
 
 # Each step runs even when an earlier one failed
-LP_OWN := lp-floorplan lp-tm2 lp-clocks lp-scan lp-iso lp-iso-scan lp-bist lp-xctrl lp-spares lp-equivalence \
-          lp-hold-screen
+LP_OWN := lp-floorplan lp-tm2 lp-clocks lp-spare-clock lp-scan lp-iso lp-iso-scan lp-bist lp-xctrl lp-spares \
+          lp-equivalence lp-hold-screen lp-power
 
 lp-own:
 	@failed=0; times=""; start=$$(date +%s); \
