@@ -19,7 +19,8 @@ wrong in a corner case, and low where only a document was wrong. Later
 rounds reviewed changes: the third the changed plan after the RTL work, the
 fourth the floorplan section after the outline was sized to its area goal,
 the fifth the functional change of ECO 1, the sixth ECO 2's spare plan, the
-seventh ECO 3's isolation hold and the last the plan of the 133 MHz grade.
+seventh ECO 3's isolation hold, the eighth the plan of the 133 MHz grade
+and the last the plan of the low-power respin.
 
 2. First round
 ==============
@@ -440,7 +441,118 @@ themselves; they are listed below with the fix that the grade carries.
                   at the fast corner though its arc was release 1.3's
    ===== ======== =================================================== ================================================= ===========================================
 
-11. Consequences
+11. Low-power respin
+====================
+
+The plan of the low-power respin (Sesia-VEC implementation specification,
+section 14), with the clock, coefficient store, canceller pipeline, scan,
+power domain, isolation hold and floorplan sections and the requirements,
+was reviewed against the RTL patch, the constraints, the power intent, the
+respin's sign-off configuration and locked limits, and a trial layout of the
+patched netlist, before the layout that is signed off. The sign-off's lock,
+design and bench checks were run on the patched sources and passed (16 of 16
+bench items, tone_cycles 18, tone_latency 57, symbol_cycles 9,243). The
+four-state check of the control outputs (check-xctrl) was run on the patched
+RTL and passed. The bench's 12 runs were repeated with eight mutants of the
+gate enables and the write-pin hold, made by hand in a copy of the patched
+RTL. The trial layout was timed in OpenROAD for setup at the slow corner and
+for hold at the fast corner, in func and shift. Its wires came from placement
+estimates, because an extraction in the same session left every net
+unannotated, so these figures are estimates. Where the layout stages' own
+extracted reports give a figure, that figure is cited. The faults found are
+listed below.
+
+.. table:: Low-power respin faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-59 medium   The trial layout's 145 spare clusters (19 in the    The planner covers every site of each domain's    check-spares (reach 150 um in both
+                  band, 126 switched) take 25,040.5 um2, 3.28% of its rows with the fewest clusters of its trials, so   domains, area share of 3%) on the final
+                  762,830 um2 of standard cells, over the 3% of       cells added after placement are in reach too:     layout, run 14
+                  section 14.5. The site planner holds the reach and  112 clusters, 2.56% of the cell area
+                  never the share
+   DR-60 medium   A fix hangs a spare flop on the nearest clock tree  A spare flop takes only a net of the gated branch lp-spare-clock: the clock check with a
+                  net with a free load (integration notes,            above the group gates, one level above the        fix's table, passing a flop above the gates
+                  section 13). On the trial layout that net lies      leaves. The plan and the integration notes say    and failing one behind the pass-1 gate,
+                  behind a register-group gate for 69 of the 126      so, and the clock check with a fix's table fails  run 14
+                  switched spare flops, so the flop of such a fix is  a used spare flop clocked behind a group gate
+                  clocked only when that group loads
+   DR-61 medium   u_clock_gate sits at the band's south edge          The gate keeps its site, and a buffer of its own  lp-clocks with every tree pin held to
+                  (y = 22.68 um), not on its north side as            (sg13g2_buf_8) beside it drives the wire to the   150 ps at the slow corner, on the final
+                  section 8.2 places it, and drives the branch root   branch root; the gates' pins read 139 ps.         layout, run 14
+                  clkbuf_0__0088_ about 144 um north of it            Release 1.3 read 0.19 to 0.20 ns there, which its
+                  (y = 166.32 um). The layout stage's extracted       clock check did not judge
+                  timing reads 0.24 to 0.25 ns of slew on that net at
+                  the slow corner, over the 150 ps that section 14.3
+                  sets for every pin of the tree, gates included
+   DR-62 medium   The count-based total of section 14.2 must meet     An own check runs the power breakdown with the    lp-power on the sign-off's power run, run
+                  85 mW, but no check computes it or fails on it. The simulator's access counts on the sign-off's power 14, failing on a limit below the counted
+                  power run rates the macros at about 3 mW from       run and fails over 85 mW, and the respin's record total
+                  independent pin duties against about 15 mW counted, gives both totals
+                  so the figure that the sign-off holds to the limit
+                  is about 12 mW low
+   DR-63 low      With the capture gates' enable held open, or with   lp-power holds each gate's GCLK pulses and the    lp-power, run 14. It failed on both
+                  the write pins' hold removed, all 12 runs of the    flops behind it to its group's loads, and each    changes, made by hand in a copy of the
+                  locked testbench pass (simulator, mutants made by   macro's A_WEN, A_DIN and A_BM to two toggles a    RTL, while the bench passed
+                  hand), since A_DOUT holds between reads and a macro write, in the sign-off's activity and the duty
+                  ignores A_DIN and A_BM without a write. Either      run
+                  change loses power (about 4 and 12 mW) and no check
+                  fails
+   DR-64 low      The trial layout's clock tree stage resized the     None. The chains are stitched once, before the    The floorplan check and check-scan, which
+                  isolation hold from sg13g2_sdfrbpq_2 to             tree stage, and no later stage or fix restitches  take the hold by name as the one flop
+                  sg13g2_sdfrbpq_1 (cts.def), the master that the     them. A dont_touch flop stops the tree builder,   outside the chains, on the final layout
+                  scan swap and stitching take, which section 12.2    and a resized multiplexer keeps its function      and netlist, run 14
+                  relies on to keep it out of the chains. A later
+                  restitch would take it in and bring DR-33 back.
+                  u_power_ctrl.u_iso_select is not protected either
+   DR-65 low      Section 14.6 says that the sign-off configuration   The configuration plants the fault in the final   The sign-off's faults check, with
+                  carries a planted fault for the gates (a test       netlist (the 58 gates' SCE tied low), and check-  check-scan on the planted netlist, run 14
+                  enable tied low) that check-scan must catch. It     scan must fail on it
+                  carries only release 1.3's fault, and a tied test
+                  enable changes nothing while scan_en is 0, so only
+                  a scan simulation of a laid-out netlist can show it
+   ===== ======== =================================================== ================================================= ===========================================
+
+No fault was found in the gate enables. All 58 meet setup at the slow
+corner, the least by 1.51 ns at the pass-2 gates (slot_end from
+cycle_sel[15] to all 14 banks, 1.92 ns in the plan) and the beat gates'
+enables from the band by 3.35 ns, and hold at the fast corner by 0.47 ns at
+least (read_q into the capture gates, 0.46 ns in the plan). The gated
+registers carry the least hold margin of the trial, +0.08 ns at the fast
+corner in the ECO stage's report (into z_pass1 from a beat register and into
+x1_read from an output row). By estimate
+one beat register of z_in reads -0.054 ns from the feed, which the
+sign-off's hold at the fast corner must decide. With VDD_SW off the gates
+are unpowered with their registers. At power-up the branch stays low while
+pc_clk_en is low, so each latch takes its enable, which the canceller's
+reset holds at 0, and for the beat gates the feed's flush while isolation is
+on. check-xctrl found no unknown control output after reset (34 of 34
+records matched). In func_off the gates lie on the stopped branch. In shift
+scan_en opens every gate, and the gated registers' scan inputs hold by
++0.024 ns at least (estimate). In capture the functional enable decides, and
+at scan exit a latch that is closed while clk is high keeps the edges of
+scan_en and scan_mode off the gated clocks. The BIST compare reads
+capture_q, whose gate opens on read_q after each BIST read as before, and
+the bench run bist passes. The macro clocks are not gated. Every enable is
+inactive in reset, so the first access after each reset is a functional
+load, which the bench runs resets and power cover. Synthesis inferred no
+gate, and the 58 gates are instances in the RTL and the netlist alike, so
+an equivalence proof sees the same cells on both sides (not run). Of the
+stuck-open enable
+mutants, those of the pass-2, beat, pass-1, z_pass2 and x1_write gates fail
+11 of the 12 runs, and that of the output rows fails both backpressure runs.
+The peak window is the workload's, as before. In the trial netlist iso_n is
+the AND of the multiplexer and the isolation hold, and the hold stays out of
+every chain by its tied scan enable. VDD_SW carried 76.2 mW and read 1.17%
+in release 1.3. At about 43 mW counted on that rail, the respin's drop is
+estimated at about 0.7%, although the sign-off's figure will rest on the
+power run's lower macro current (DR-62). Not run in this review: the
+sign-off's timing, power, IR drop, gate-level simulation, mutants and
+equivalence, and check-iso, check-scan, check-bist, the hold screen and
+check-spares on any layout.
+
+12. Consequences
 ================
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms
