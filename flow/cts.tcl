@@ -100,32 +100,79 @@ if {[info exists gate_buffer]} {
 
 # A respin may hold the tree's own nets to a slew aim (clock_net_slew, in ns
 # on the placement estimates), since the tree builder aims at the register
-# pins only: the driver of a slower net goes one size up the buffer list
+# pins only: the driver of a slower net goes one size up the buffer list.
+# Where the driver is already the largest buffer, each slow load moves to the
+# buffer of the same tree and level whose own loads stand nearest to it, if
+# that buffer has room.  The tree builder groups loads by straight distance,
+# so a macro's leaf in one channel can hang on a buffer in another channel,
+# and no layer crosses the macro between them: the wire then runs out through
+# the channel's mouth and round through the center column.
 if {[info exists clock_net_slew]} {
+
+    # Root and depth of a tree buffer
+    proc tree_level {inst} {
+        set depth 0
+        while {[lsearch $::cts_buffers [[$inst getMaster] getName]] >= 0} {
+            incr depth
+            set net [lindex [input_nets $inst] 0]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                return [list [$net getName] $depth]
+            }
+            set inst $driver
+        }
+        return [list [$inst getName] $depth]
+    }
+
+    proc tree_distance {first second} {
+        lassign [$first getLocation] x1 y1
+        lassign [$second getLocation] x2 y2
+        return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    }
+
     set resized 0
+    set moved [dict create]
     for {set pass 0} {$pass < [llength $cts_buffers]} {incr pass} {
         estimate_parasitics -placement
         set slow {}
+        set far {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
                 continue
             }
             set driver ""
             set worst 0.0
+            set over {}
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set driver [$iterm getInst]
                 } else {
                     set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
-                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                    set slew [get_property $pin slew_max]
+                    set worst [expr {max($worst, $slew)}]
+                    if {$slew > $clock_net_slew} {
+                        lappend over $iterm
+                    }
                 }
             }
             set index [expr {$driver eq "" ? -1 : [lsearch $cts_buffers [[$driver getMaster] getName]]}]
-            if {$worst > $clock_net_slew && $index >= 0 && $index < [llength $cts_buffers] - 1} {
+            if {$worst <= $clock_net_slew || $index < 0} {
+                continue
+            }
+            if {$index < [llength $cts_buffers] - 1} {
                 lappend slow [list $driver [lindex $cts_buffers [expr {$index + 1}]]]
+            } else {
+                foreach iterm $over {
+                    lappend far [list $iterm $driver]
+                }
             }
         }
-        if {[llength $slow] == 0} {
+        if {[llength $slow] == 0 && [llength $far] == 0} {
             break
         }
         foreach entry $slow {
@@ -133,9 +180,46 @@ if {[info exists clock_net_slew]} {
             $driver swapMaster [$db findMaster $master]
             incr resized
         }
+
+        # Slow loads of the largest drivers
+        set levels [dict create]
+        if {[llength $far] > 0} {
+            foreach inst [$block getInsts] {
+                if {[lsearch $cts_buffers [[$inst getMaster] getName]] >= 0} {
+                    dict lappend levels [tree_level $inst] $inst
+                }
+            }
+        }
+        foreach entry $far {
+            lassign $entry iterm driver
+            set load [$iterm getInst]
+            if {[dict exists $moved $load]} {
+                continue
+            }
+            set nearest [tree_distance $load $driver]
+            set best ""
+            foreach candidate [dict get $levels [tree_level $driver]] {
+                set net [lindex [output_nets $candidate] 0]
+                if {$candidate eq $driver || [llength [$net getITerms]] > $cts_cluster_size} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {![$other isOutputSignal] && [tree_distance $load [$other getInst]] < $nearest} {
+                        set nearest [tree_distance $load [$other getInst]]
+                        set best $candidate
+                    }
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect [lindex [output_nets $best] 0]
+                dict set moved $load $best
+                puts "clock load [plain_name $load] moved from [plain_name $driver] to [plain_name $best]"
+            }
+        }
         detailed_placement
     }
-    puts "clock nets over [expr {1000 * $clock_net_slew}] ps: $resized drivers resized"
+    puts "clock nets over [expr {1000 * $clock_net_slew}] ps: $resized drivers resized, [dict size $moved] loads moved"
 }
 
 connect_supplies

@@ -52,3 +52,9 @@ set eco_report_modes {func_off shift}
 # The global route of the routing stage ended on one track of overflow at a
 # west channel mouth after 50 passes
 set groute_iterations 100
+
+# With the tree's macro leaves regrouped, the routing stage's global route
+# stopped on one Metal4 edge over its adjusted capacity at the west end of
+# the channel of rows 1 and 2, where the edge still had free tracks, so the
+# respin holds no Metal4 back
+set route_layer_adjustment {Metal2 0.30 Metal3 0.20 Metal4 0.0 Metal5 0.05}
