@@ -94,3 +94,22 @@ sesia_vec_eco3,setup_slack_ns,0.767894
 sesia_vec_eco3,synth_cells,41609
 sesia_vec_eco3,timed_endpoints,37930
 sesia_vec_eco3,wire_length_um,4.7016e+06
+sesia_vec_lp,bench_peak_end_ns,322903
+sesia_vec_lp,bench_peak_start_ns,244475
+sesia_vec_lp,bench_symbol_cycles,9243
+sesia_vec_lp,bench_tone_cycles,18
+sesia_vec_lp,bench_tone_latency,57
+sesia_vec_lp,cell_area_um2,780292
+sesia_vec_lp,core_area_um2,3.77858e+06
+sesia_vec_lp,die_area_um2,3.86351e+06
+sesia_vec_lp,die_aspect,1.26682
+sesia_vec_lp,excepted_endpoints,20
+sesia_vec_lp,exceptions,12
+sesia_vec_lp,hold_slack_ns,0.058259
+sesia_vec_lp,max_delays_ns,55.1773
+sesia_vec_lp,period_ns,8.5106
+sesia_vec_lp,power_mw,56.0575
+sesia_vec_lp,setup_slack_ns,0.641822
+sesia_vec_lp,synth_cells,34177
+sesia_vec_lp,timed_endpoints,38046
+sesia_vec_lp,wire_length_um,4.51388e+06

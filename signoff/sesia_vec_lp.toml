@@ -116,3 +116,4 @@ name    = "lp_gate_test_enable"
 build   = "bash tests/faults/lp_gate_test_enable.sh"
 command = "make lp-scan"
 says    = "58 group clock gates with SCE not driven from scan_en"
+needs   = ["build/lp/final.v"]
