@@ -1413,9 +1413,14 @@ about 0.95 ns earlier, one level below the branch root. On the trial layout
 the worst enable had 1.92 ns of setup slack at the slow corner (the shift
 enable of the pass-2 gates, which crosses the die to all 14 banks) and the
 least hold slack was 0.46 ns at the fast corner. The tree is built through
-the gates to 150 ps of slew at the slow corner at every clock pin, gates
-included; a gate's subtree is balanced against the branch by the tree
+the gates to 150 ps of slew at the slow corner at every pin of the tree,
+gates included. A gate's subtree is balanced against the branch by the tree
 builder, and the clock check reports skew by branch and group.
+u_clock_gate keeps its site in the band, and a buffer of its own beside it
+(sg13g2_buf_8) drives the wire to the first buffer of the switched branch,
+which the gate alone drove at 261 ps of slew (design review, DR-61). The
+tree stage takes each tree net whose slew reads over 110 ps on the placement
+estimate one buffer size up.
 
 While VDD_SW is off the gates are unpowered with the rest of the
 canceller. At power-up the latches open with clk low and take their enable,
@@ -1447,10 +1452,24 @@ pins and pin order equal its final layout's. On the trial layout the
 channel mouths carry 71 to 93% of their usable tracks (release 1.0: 91% at
 most), and the utilization is 48% against 50% in release 1.0.
 
-The spare clusters of section 11 are placed with the design, before global
-placement, with names that begin lp_spare, so that every cell of either domain
-lies within 150 um of a complete cluster of its own domain, the band's ends
-included, in at most 3% of the standard-cell area.
+The spare clusters of section 11 are placed with the design, after the last
+global placement and before legalization, with names that begin ``lp_spare_``.
+They cannot go in earlier, because the scan stage after the first placement
+stitches every scan flop of the design into a chain and the tie repair would
+rewire their inputs. The planner (respin/lp/spare_sites.py) covers every
+site of each domain's rows, not only the cells placed so far, so the buffers
+that the tree and repair stages add later are in reach as well. Every site
+lies within 147 um (the 150 um reach less a margin of 3 um) of a complete
+cluster of its own domain, the band's ends included, and the clusters take
+at most 3% of the standard-cell area. The planner tries a greedy cover, one
+row of clusters through the middle of the domain and a lattice of diamonds
+at several pitches and offsets, fills each with clusters where sites are
+left uncovered, drops redundant clusters and keeps the trial with the
+fewest.
+
+A spare flop of a later fix must be clocked from a net of its domain's
+branch above the group gates. Behind a gate it would load only when that
+group loads (design review, DR-60).
 
 14.6 Checks
 -----------
@@ -1463,6 +1482,43 @@ and group, the scan shift of all 24 chains, check-iso, check-iso-scan
 spare report in both domains, the screen of the hold, and the final
 netlist's equivalence with the respin's patched RTL with scan_mode free.
 The sign-off configuration signoff/sesia_vec_lp.toml keeps release 1.3's
-ports, pins, pin order and outline frozen against its final DEF and
-carries release 1.3's planted fault, with one for the gates (a test enable
-tied low) that check-scan must catch.
+ports, pins, pin order and outline frozen against its final DEF. It carries
+release 1.3's planted fault, applied after the respin's patch, and one for
+the gates, whose test enables it ties low in the final netlist, so that
+check-scan must fail (design review, DR-65).
+
+14.7 As built
+-------------
+
+Release 2.0 was built and signed off as run 14 (final DEF adf9d844a5666367).
+Its cell count, power and clock figures are given below beside release
+1.3's (run 12).
+
+.. table:: Release 2.0 against release 1.3
+
+   ====================================== =================== ===================
+   Figure                                 Release 1.3         Release 2.0
+   ====================================== =================== ===================
+   Cells after synthesis                  41,609              34,177
+   Placed cells, spares aside             49,000              41,628
+   Standard-cell area                     834,713 um2         780,292 um2
+   Utilization, with and without spares   52.9%, 51.6%        49.5%, 48.2%
+   Clock gates                            1                   59
+   Clock tree buffers                     1,059               1,177
+   Mean clk arrival, slow corner          1.673 ns            1.883 ns
+   Skew, both clk branches, slow corner   0.166 ns            0.144 ns
+   Power at the peak window, signed off   97.80 mW            56.06 mW
+   Power with counted macro accesses      99.71 mW            68.11 mW
+   Clock network, registers,              13.54, 37.76,       8.42, 26.65,
+   combinational, macros (mW)             19.88, 26.62        18.10, 2.89
+   VDD and VDD_SW (mW)                    21.62, 76.18        21.74, 34.32
+   Static IR drop, VDD_SW                 1.17%               0.61%
+   ====================================== =================== ===================
+
+The registers draw 26.7 mW against about 24 in the plan of section 14.2,
+because the gated output rows and tone lines still see their shared data
+buses toggle in every cycle. The other groups came within 1.1 mW of it. The
+setup slack of func at the slow corner is +0.642 ns and the least hold
+slack +0.058 ns at the fast corner. The gate enables and the trees behind
+the gates are as section 14.3 gives them, and the clock check holds every
+pin of the trees, gates included, to 139.6 ps at the slow corner.

@@ -238,3 +238,90 @@ scan arm of the enable (scan_mode stuck at 1 or 0, the pin inverted) shows
 only in scan mode, where the RTL ties the canceller's scan outputs low, so
 only the netlist checks reach it. The draw over all modules caught 27 of 30
 mutants and 17 of 20 in control logic, as before the change.
+
+7. Low-power respin
+===================
+
+Release 2.0 keeps the locked testbench and its cases. The respin's
+sign-off runs them on its patched sources (build/lp/src, as ``make lp-src``
+writes it), whose bench and model are release 1.3's. New tests of the
+respin are in new files.
+
+7.1 Extra bench
+---------------
+
+tests/lp/zero_resume_tb.sv drives the top level directly. It queues
+canceller tones at the output with sym_out_ready low, hits them with a
+rst_n pulse (``+event=reset``) or a full power cycle (``+event=power``),
+then lets the queued zeroed tones leave while new tones enter the
+canceller that has come back. Every beat is checked against the kind of
+record it must be (exact, zeroed or status). It is the extra bench of the
+respin's configuration, so the sign-off's coverage and mutant checks run it
+with the locked bench, but not at a release.
+
+7.2 Mutants
+-----------
+
+The sign-off's draw on the patched RTL left the four survivors below on
+the trial layout's run. Each was read against the RTL.
+
+.. table:: Surviving mutants of the respin's draw
+
+   ====== ========= ======================================== ==============================================================
+   Mutant Draw      Change                                   Reading
+   ====== ========= ======================================== ==============================================================
+   20     all       u_accum.first_valid loses its reset      Every reset of the canceller spans at least one clk edge, at
+                    (row_accum.sv)                           which first_valid loads lower_valid_s3 & lower_end_s3, and the
+                                                             same reset holds both at 0. The reset value is therefore always
+                                                             loaded before release, and no port shows the change.
+   98     control   '~bist_busy' stuck at 1 in beat_admit    A BIST starts only with the feed empty and the canceller idle,
+                    (slot_sched.sv)                          and ready stays low until it ends, so the feed holds no first
+                                                             beat for a stray admit to release.
+   106    control   The first mark place read as empty when  A new mark then takes the first place even when it is held,
+                    a new mark arrives (write_queue.sv)      and the older mark is lost. No run of either bench shows it at
+                                                             a port. The reading that tone_mark and mark_pop never come in
+                                                             one cycle covers only part of the cases, so this survivor
+                                                             stays a listed weakness with no test that kills it.
+   109    control   'zero_count_q != 4'd0' stuck at 0 in     Killed by the extra bench, which leaves zeroed tones queued at
+                    head_zeroed (path_ctrl.sv)               the output across a reset and a power cycle.
+   ====== ========= ======================================== ==============================================================
+
+7.3 Project checks
+------------------
+
+``make lp-own`` runs the respin's own checks on its final layout and
+netlist (build/lp), each step even when an earlier one fails. The steps
+are listed below. Each new or changed check was seen to fail on the bad
+input given.
+
+.. table:: Own checks of the respin
+
+   ================ ================================================ ================================================
+   Target           Check                                            Bad input and failure
+   ================ ================================================ ================================================
+   lp-floorplan     Floorplan, domains and chains, the isolation     The hold renamed and two west pins swapped:
+                    hold as the one unchained flop, outline, pins    the exception not found, one flop outside every
+                    and pin order against release 1.3's final DEF    chain, two pins moved, the west order differs
+   lp-tm2           TopMetal2 spacing                                As release 1.0's check
+   lp-clocks        Skew by branch and group, and slew at every pin  The roots of the group gates' trees on the
+                    of the trees, gates included, at both corners,   smallest buffer: skew 0.608 ns, 133 pins over
+                    modes func and shift                             150 ps
+   lp-spare-clock   A fix's spare flop hung above the group gates    The flop hung behind the pass-1 gate
+                    passes the clock check
+   lp-scan          Scan shift of all 24 chains, each group gate's   One link of chain 7 cut; a wrong exception
+                    test enable traced to scan_en, the hold out of   name; the hold's scan enable on scan_en
+                    every chain with its scan pins tied low
+   lp-iso           Clamps with every switched output unknown        As release 1.0's check
+   lp-iso-scan      Cases A to F of the clamps in scan               As release 1.3's check
+   lp-bist          Netlist BIST of all 14 macros                    As release 1.0's check
+   lp-xctrl         Four-state run of the patched RTL                As release 1.0's check
+   lp-spares        Spare clusters complete and tied, reach 150 um   Cluster s00 taken out: cells beyond the reach
+                    in both domains, 3% of the cell area
+   lp-equivalence   Final netlist against the patched RTL with       Release 1.3's final netlist: not equivalent
+                    scan_en at 0 and scan_mode free                  at g_bank[0] A_BM[15]
+   lp-hold-screen   Scan test step of the isolation hold (section    The hold's output stuck at isolation off:
+                    14.4 of the specification)                       chains 0 to 17 read 3ffff, expected 0
+   lp-power         Count-based power against the limit, gate        One gate's GCLK at the clock rate and release
+                    pulses against their groups' loads, macro write  1.3's shared write pins: 30 failures; a limit of
+                    pins against their writes                        60 mW fails the total
+   ================ ================================================ ================================================
