@@ -263,7 +263,8 @@ with the locked bench, but not at a release.
 -----------
 
 The sign-off's draw on the patched RTL left the four survivors below on
-the trial layout's run. Each was read against the RTL.
+the trial layout's run and the whole sign-off of run 14 (survivor 109 only
+without the extra bench). Each was read against the RTL.
 
 .. table:: Surviving mutants of the respin's draw
 
@@ -277,14 +278,27 @@ the trial layout's run. Each was read against the RTL.
    98     control   '~bist_busy' stuck at 1 in beat_admit    A BIST starts only with the feed empty and the canceller idle,
                     (slot_sched.sv)                          and ready stays low until it ends, so the feed holds no first
                                                              beat for a stray admit to release.
-   106    control   The first mark place read as empty when  A new mark then takes the first place even when it is held,
-                    a new mark arrives (write_queue.sv)      and the older mark is lost. No run of either bench shows it at
-                                                             a port. The reading that tone_mark and mark_pop never come in
-                                                             one cycle covers only part of the cases, so this survivor
-                                                             stays a listed weakness with no test that kills it.
+   106    control   The second mark place keeps its old tone The changed assignment is taken only when a mark arrives while
+                    when a second mark is written            another is pending, which never happens. A first beat is
+                    (write_queue.sv)                         admitted only with z_in empty (slot_sched.sv), z_in empties
+                                                             only at start_pass1, which needs the tone's read, and that
+                                                             read pops the tone's mark; the feed presents a first beat
+                                                             only with beat_admit. ``make lp-mark-proof`` proves it.
    109    control   'zero_count_q != 4'd0' stuck at 0 in     Killed by the extra bench, which leaves zeroed tones queued at
                     head_zeroed (path_ctrl.sv)               the output across a reset and a power cycle.
    ====== ========= ======================================== ==============================================================
+
+``make lp-mark-proof`` runs a property proof (abc pdr) on the scheduler and
+the write queue beside a copy of the queue with mutant 106's line taken
+out, with every other canceller input free but for the feed's two rules (a
+first beat only with beat_admit, a write only with wr_room and never with a
+beat). It holds every output of the two equal and at most one mark
+pending, in about 100 s. Its bad input drops the beat_admit rule, and a
+second mark then arrives at the second step. The proof covers those two
+modules and the feed's rules, not the whole design. It also shows that the
+second mark place is never used, although section 5.2 of the specification
+allows two tones marked and unread at once, so mutants in that logic
+cannot be caught at the ports either.
 
 7.3 Project checks
 ------------------

@@ -160,3 +160,29 @@ lp-own:
 	done; \
 	printf "$$times"; \
 	echo "lp-own: $$failed of $(words $(LP_OWN)) steps failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
+
+# ============================================================================
+# Proof of a surviving mutant
+# ============================================================================
+
+# Mutant 106 of the sign-off's draw leaves the second mark place's tone
+# unwritten.  The proof runs the scheduler and write queue against a copy
+# with that line taken out, the other canceller inputs free but for the
+# feed's rules, and holds their outputs equal and at most one mark pending.
+# BAD=1 drops the rule that a first beat comes only with beat_admit, and
+# must fail.
+LP_MARK_DIR ?= build/mark_proof
+
+.PHONY: lp-mark-proof
+lp-mark-proof: $(LP_SRC)/.patched
+	@rm -rf $(LP_MARK_DIR) && mkdir -p $(LP_MARK_DIR)
+	@cp $(LP_SRC)/rtl/slot_sched.sv $(LP_SRC)/rtl/write_queue.sv tests/lp/mark_proof/miter.sv \
+	    tests/lp/mark_proof/mark_proof.sby $(LP_MARK_DIR)/
+	@sed -e 's/^module write_queue #(/module write_queue_mutant #(/' -e '/mark_tone_next\[1\] *= mark_tone;/d' \
+	    $(LP_SRC)/rtl/write_queue.sv > $(LP_MARK_DIR)/write_queue_mutant.sv
+	@test $$(( $$(wc -l < $(LP_SRC)/rtl/write_queue.sv) - $$(wc -l < $(LP_MARK_DIR)/write_queue_mutant.sv) )) -eq 1 \
+	    || { echo "FAIL lp-mark-proof: the mutant's line was not found once in write_queue.sv"; exit 1; }
+	@cd $(LP_MARK_DIR) && timeout 1200 sby -f mark_proof.sby $(if $(BAD),bad,prove) > sby.log 2>&1 \
+	    && echo "PASS lp-mark-proof: $(if $(BAD),bad task passed,mutant 106 equal to the write queue at every output)" \
+	    || { grep -h "returned\|DONE" sby.log | tail -2; \
+	         echo "FAIL lp-mark-proof: $(if $(BAD),bad task failed as it must,no proof), log $(LP_MARK_DIR)/sby.log"; exit 1; }
