@@ -320,4 +320,292 @@ lanes' products and the accumulate stages have no enable.
 
 Nothing in this section was changed or re-run on the layout: the power and
 activity are the sign-off's, and only the simulator run of the workload was
-made here.
+made here. The two commands above were run at commit 35ddbc1; the monitor
+has since been moved to the respin's names (section 4).
+
+2. Fixes
+========
+
+The plan (Sesia-VEC implementation specification, section 14) puts one fix
+at each cause of section 1. The RTL changes are one patch,
+respin/lp/rtl.patch, on release 1.3's sources.
+
+.. table:: Causes and fixes by group
+
+   ============= ================================================ ====================================================
+   Group         Cause in release 1.3                             Fix in release 2.0
+   ============= ================================================ ====================================================
+   Registers     3,584 capture, pass-2, tone and output-row flops 58 kit clock gates (sg13g2_slgcp_1) through the
+                 clocked in every cycle, loading in at most 5.6%  clock_gate wrapper, with the enables that the RTL
+                 of them through enable multiplexers              knows; the enable multiplexers go
+   Clock network The gated branch's 831 buffers toggle in every   The trees behind the gates toggle at their groups'
+                 cycle down to every leaf                         load duty
+   Macros        A_DIN and A_BM shared by all 14 macros, toggling Each bank's write select drives its A_WEN and
+                 in 83% and 81% of cycles; A_WEN the shared       gates its data and slot bits to zero before they
+                 write_fire                                       spread over A_DIN and A_BM
+   Combinational Enable multiplexers and the buffers that drive   Synthesis without the multiplexers: 34,177 cells
+                 them                                             against 41,609
+   ============= ================================================ ====================================================
+
+ECO 3's isolation select also became the kit's multiplexer
+(u_power_ctrl.u_iso_select), since synthesis had merged it with the hold's
+AND into terms that kept a path from the pc_iso_en pin into the write
+queue.
+
+3. Layout
+=========
+
+The layout is the release flow (flow/) on the respin's netlist with the
+settings of respin/lp/settings.tcl, which reach the flow through variables
+that are unset for every other release. ``make lp-final`` builds it from
+synthesis to GDS in about 4 minutes with 8 threads, saving a database after
+each stage. Ideas were judged on the placement and on the tree stage's
+estimates, and then on the routed and extracted layout. Each problem found
+and its fix are given below.
+
+.. table:: Layout problems and fixes
+
+   ================================================ ======================================================
+   Problem, read on the trial layouts               Fix (setting or hook)
+   ================================================ ======================================================
+   The spare planner covered the cells at global    The planner covers every site of each domain's rows
+   placement: 145 clusters, 3.28% of the cell area, with the fewest clusters of a greedy cover, a middle
+   and 58 buffers added later beyond 150 um         row and lattices of diamonds (spare_script)
+   u_clock_gate drove the wire across the band to   A buffer of its own beside it (gate_buffer,
+   the switched branch alone: 261 ps of slew        sg13g2_buf_8)
+   Tree nets between the builder's own buffers at   Drivers of nets over 110 ps on the placement
+   up to 180 ps                                     estimate go one size up (clock_net_slew)
+   Macro clock leaves of g_bank[1], [4] and [10]    A slow load of a largest buffer moves to the
+   hung on level-8 buffers in the next channel:     same-level buffer whose loads stand nearest to it
+   169 ps at their inputs                           (clock_net_slew)
+   Hold at the SRAM inputs repaired on placement    Hold repair in the tree stage on a trial global
+   estimates that read up to 0.31 ns optimistic     route's wires (cts_hold_parasitics), SRAM margin
+                                                    0.15 ns
+   One Metal4 edge over its adjusted capacity at    No Metal4 capacity held back (route_layer_adjustment)
+   the west end of the channel of rows 1 and 2
+   Port buffers pushed out of the band's hold       Hold columns 10 sites wider (port_hold_column)
+   columns by the ends' spare clusters
+   ================================================ ======================================================
+
+Two runs of ``make lp-final`` into two folders gave equal final files. The
+global route of the routing stage ends with no overflow, the router with no
+violation and no antenna left. With the respin's flow edits in place,
+releases 1.0 to 1.4 rebuild to final files equal to runs 9 to 13.
+
+4. Sign-off
+===========
+
+``make lp-release SIGNOFF_ARGS=--record`` on the working build of d5f27c0
+(final DEF adf9d844a5666367) ran the whole sign-off, the own checks, the
+views with their read-back checks and the release bars. Every check of the
+sign-off passed but faults: the copy in which the gates' fault is planted
+held no final netlist, so check-scan failed without the fault as well. The
+configuration now names that file as needed (decb1e7), and the faults
+check then passed both faults. The own checks passed (lp-own: 0 of 13
+steps failed), the views were read back (check-views: 0 failed), and the
+release bars, which ran with the corrected configuration, gave SIGNOFF
+PASS (32 passed; not applicable: rebuilt, levels). The run's figures are
+in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 807 s
+   PASS  ir           3 of 3 items passed, 902 s
+   PASS  drc          3 of 3 items passed, 2656 s
+   PASS  goals        7 of 7 items passed, 0 s
+   total     56.06 mW on the run test=workload,seed=1,cases=, mode func, corner typ_1p20V_25C
+   drop/VDD_SW  0.61242 % (at most 1.6), 7.35 mV at u_canceller/_25670_ (803.785, 581.785)
+   frozen ports, pins, pin_order, outline: 0 changes
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   PASS  faults       2 of 2 items passed, 68 s
+
+The power run's notes say that glitch power is left out and that the
+activity is counted from 244,475 to 322,903 ns. The RTL check's note says
+that 357 of 23,796 compare points (the lanes' products) rest on 20,000
+random cycles; the project's own equivalence (lp-equivalence) proves the
+final netlist against the patched RTL in full.
+
+4.1 Power
+---------
+
+The power run gives 56.06 mW at the peak window, against 97.80 mW for
+release 1.3. The power run charges the macros' A_CLK from independent pin
+duties, which with a write select per bank credits the writes with 0.77 mW
+against 7.31 mW by count. By the counted accesses of the duty run (``make
+lp-power-duty``, the simulator on the patched RTL, 7,168 reads and 7,165
+writes in the window) the macros draw 14.93 mW and the total is 68.11 mW.
+Both meet 85 mW; ``make lp-power`` holds the counted total to the limit.
+
+.. table:: Power by group before and after (typical corner, peak window, mW)
+
+   ============================================== =========== =========== ============
+   Group                                          Release 1.3 Release 2.0 Plan
+   ============================================== =========== =========== ============
+   Clock network                                  13.54       8.42        about 9
+   Registers                                      37.76       26.65       about 24
+   Combinational                                  19.88       18.10       about 17
+   Macros, as signed off                          26.62       2.89        about 3
+   Total, as signed off                           97.80       56.06       about 53
+   Macros, by counted accesses                    28.54       14.93       about 15
+   Total, by counted accesses                     99.71       68.11       about 65
+   ============================================== =========== =========== ============
+
+The registers miss the plan by 2.6 mW. The gated output rows and tone
+lines still draw 1.25 and 0.68 mW at load duties of 0.028 and 0.056,
+because their data inputs see the shared row and line buses toggle in
+every cycle. The clock network's gated branch above the gates takes 4.24
+mW, the 665 buffers behind the gates 0.49 mW and the 58 gates 0.13 mW.
+
+.. table:: Power by rail (mW)
+
+   ====== =========== ===========
+   Rail   Release 1.3 Release 2.0
+   ====== =========== ===========
+   VDD    21.62       21.74
+   VDD_SW 76.18       34.32
+   ====== =========== ===========
+
+.. table:: The 58 gates by kind
+
+   ======================================== ===== =========== ============ ============
+   Gates                                    Count Enable duty Tree buffers Flops behind
+   ======================================== ===== =========== ============ ============
+   u_out.g_tag[*].g_row[*].u_gate           16    0.0277      105          512
+   u_store.g_bank[*].u_bank.u_capture_gate  14    0.0556      173          896
+   u_store.g_bank[*].u_bank.u_pass2_gate    14    0.0554      167          896
+   u_tones.g_beat[*].u_gate                 4     0.0556      48           256
+   u_tones.g_line[*].u_gate                 8     0.0556      52           256
+   u_tones.u_pass1_gate                     1     0.0556      40           256
+   u_tones.u_pass2_gate                     1     0.0554      80           512
+   ======================================== ===== =========== ============ ============
+
+Every gate's GCLK pulses in the sign-off's activity equal its group's loads
+in the duty run, and every macro's A_WEN and busiest A_DIN and A_BM bits
+toggle at most twice a write (640 to 768, 430 to 482 and 256 toggles for
+511 or 512 writes). The tables of this section were written by ``make
+lp-power-tables`` from the sign-off folder and the duty run.
+
+5. Before and after
+===================
+
+The table compares release 1.3 (run 12) with release 2.0. Slacks are the
+sign-off's, on the extracted layout; TNS is 0 in every mode and corner of
+both, since every slack is positive.
+
+.. table:: Release 1.3 and release 2.0
+
+   ========================================= ======================== ========================
+   Figure                                    Release 1.3 (run 12)     Release 2.0 (run 14)
+   ========================================= ======================== ========================
+   Power at the peak window, as signed off   97.80 mW                 56.06 mW
+   Power, by counted macro accesses          99.71 mW                 68.11 mW
+   Static IR drop: VDD, VDD_SW, VSS          0.54%, 1.17%, 0.89%      0.51%, 0.61%, 0.69%
+   VDD_SW share of the 2% at 1.25 x peak     73% (6.45 mV left)       38% (14.81 mV left)
+   Setup, slow: func, func_off, shift (ns)   +0.768, +1.028, +15.823  +0.642, +0.642, +15.700
+   Setup, typical (ns)                       +2.224, +2.273, +17.019  +2.395, +2.414, +16.970
+   Setup, fast (ns)                          +2.803, +2.803, +17.695  +2.821, +2.821, +17.675
+   Hold, slow (ns)                           +0.310, +0.310, +0.310   +0.240, +0.240, +0.240
+   Hold, typical (ns)                        +0.174, +0.174, +0.174   +0.127, +0.127, +0.127
+   Hold, fast (ns)                           +0.092, +0.092, +0.092   +0.058, +0.058, +0.058
+   Cells after synthesis                     41,609                   34,177
+   Placed cells, spares aside                49,000                   41,628
+   Standard-cell area                        834,713 um2              780,292 um2
+   Utilization, with and without spares      52.9%, 51.6%             49.5%, 48.2%
+   Clock gates                               1                        59
+   Clock tree buffers                        1,059                    1,177
+   Signal wire length                        4,701,597 um             4,513,882 um
+   Spare clusters, band and switched         22 and 97 complete       25 and 87
+   Spare area                                2.56%                    2.56%
+   Worst spare reach, band and switched      158.34 and 149.82 um     146.76 and 146.94 um
+   Clock pin slew, slow and fast             102.7 and 45.6 ps        108.2 and 48.0 ps
+   Worst tree pin slew, slow                 202.4 ps (not judged)    139.6 ps (limit 150)
+   Mean clk arrival, slow and fast           1.673 and 0.745 ns       1.883 and 0.830 ns
+   ========================================= ======================== ========================
+
+Placed cells and tree buffers were counted in both final DEFs by the same
+rule (no fill, tap or decap cell, no macro); release 1.3's band reach is
+after ECO 3 used cluster b18, and its ends were held to 220 um by plan.
+The clock figures of both columns are the project's clock check of today
+on each final layout (mode func, extracted). Run 12 read release 1.3's
+clock pin slew as 96.8 and 42.1 ps, before the check read the canceller's
+flat net names with their wires, and did not judge the tree's own pins;
+its worst, 202.4 ps, is the clock gate's output wire (design review,
+DR-61).
+The setup slack of func at the slow corner moved from the macros' reads to
+the output merge (u_bypass.write_ptr_q to u_out_merge.port_data_q[23]).
+The least hold slack is a through-bus input at the fast corner. The clock
+arrives later than in release 1.3 (mean 1.883 against 1.673 ns at the slow
+corner), since the gated branch is one gate and up to two buffer levels
+deeper; the port budgets count from the mean arrival, and the models carry
+it (integration notes, section 15).
+
+6. Own checks
+=============
+
+``make lp-own`` ran every step on the final layout and netlist in 488 s,
+and none failed (lp-own: 0 of 13 steps failed). Lines from its log:
+
+.. code-block:: text
+
+   pins against build/eco3/final.def: 710 of 710, 0 missing, 0 added, 0 moved; order of east 325, south 57, west 325
+   outside every chain by exception: u_power_ctrl.u_iso_hold sg13g2_sdfrbpq_1, isolation hold, kept out of the chains ...
+   6497 of 6497 flip-flops in 24 chains, 351 shifts on each clock
+   slow   tree       2368    139.6    150.0  clkbuf_1_0_0_txclk/A
+   clk    gated          slow    3584     9-11    1.818    1.892    1.978    0.160    0.300
+   spare area: 19510.2 um2, 2.56% of the design's 760781.5 um2 of standard cells (limit 3.0%)
+   worst reach switched elsewhere: 146.94 um over 35328 cells (limit 150 um)
+   PASS lp-equivalence: build/lp/final.v equal to the respin's patched RTL with scan_mode free
+   pin_fallen            00000        0  ok, pc_iso_en low, the hold keeps the clamps closed
+   PASS lp-power: count-based total 68.106 mW (signed off 56.057 mW), 58 gates within their groups' loads, ...
+
+Each new or changed check was seen to fail on its bad input (Sesia-VEC
+verification plan, section 7.3). The views of the layout were built and
+read back by ``make lp-check-views``: the abstract's pins and the nine
+models agree with the layout, the power intent with the regions and the
+netlist view with the patched RTL. The abstract's pins equal release 1.3's
+shape for shape; only their antenna figures differ, since they follow the
+routing inside.
+
+7. Clean checkout
+=================
+
+A clean checkout of decb1e7, with an empty build folder, built releases
+1.0 to 1.4 to their final files (``make final eco1-final eco2-final
+eco3-final grade133-final``) and then ran ``make lp-release`` in 5,833 s in
+all. The whole sign-off gave SIGNOFF PASS (31 passed; not applicable:
+lock, rebuilt, levels), lp-own passed all 13 steps in 620 s, check-views
+failed none, and the release bars gave SIGNOFF PASS (lp-release: 0 of 3
+steps failed). The lock is not applicable there, since the checkout has
+no specification lock beside it; the working build's run passed it. The
+figures equal the working build's (power 56.0575 mW, setup +0.6418 ns,
+hold +0.0583 ns). The final files are given below (first 16 hex digits of
+their SHA-256).
+
+.. table:: Final files from the clean checkout of decb1e7
+
+   ======= === ================ ================ ================
+   Release Run final.def        final.v          sesia_vec.gds
+   ======= === ================ ================ ================
+   1.0     9   2a236c98057a4456 1ef1c4578b57bcf0 eda4687a87d15ab4
+   1.1     10  80b0796c6615d7a0 4105635f20962d7b 6f4e6e412024ca1d
+   1.2     11  9490f539eb12044d 9fbace90c24fdf0f 172d5e005255972e
+   1.3     12  f8011638f996c777 c03abef8e055b190 ee0b0d96ebe46aee
+   1.4     13  7268f96e5b0de37d b7193c7779623555 654f7655a054c4f3
+   2.0     14  adf9d844a5666367 eaa9d84b214253e7 613cebe545509d26
+   ======= === ================ ================ ================
+
+Releases 1.0 to 1.4 equal runs 9 to 13, and release 2.0 equals the working
+build of this record. ``bash .ci/run`` on a fresh clone of 49472d7 with an
+empty HOME passed in 11 min 22 s (ci: 10 passed, 0 failed, ci-lp among
+them).
+
+8. Not run or open
+==================
+
+Glitch power is left out of both power figures. The sign-off's RTL check
+rests 357 compare points on random cycles, which the own equivalence
+covers. Mutants 20, 98 and 106 survive the locked bench and the extra
+bench; no port sequence shows them (verification plan, section 7.2), and a
+property proof of mutant 106 on the scheduler and write queue
+(``make lp-mark-proof``) was added after the release commit. The DRC deck's density rules were not run, as in every
+release.

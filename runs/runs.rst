@@ -21,7 +21,9 @@ Run 11 added spare cells to release 1.1's layout and changed no source; its
 area includes the 20,842 um2 of spares. Run 12 rewired three of those
 spares on metal only for the isolation hold of ECO 3, whose sources carry
 its patch (DR-33). Run 13 closed release 1.3's layout at 7.5 ns, the 133
-MHz grade, with no change of function; its WNS is at that period. Run 7's slack is
+MHz grade, with no change of function; its WNS is at that period. Run 14
+laid out release 1.3's sources anew with clock gates and per-bank write
+pins, release 2.0 at 56.1 mW; its area includes 19,510 um2 of spares. Run 7's slack is
 the placed timing of the frozen outline at the trial global route, with
 ideal clocks.
 
@@ -43,6 +45,7 @@ ideal clocks.
    11  ECO 2 spare cells, release 1.2  release, PASS  +0.768   0        +0.092    0        0   834,713    r11_eco2.rst
    12  ECO 3 isolation hold, 1.3       release, PASS  +0.768   0        +0.092    0        0   834,713    r12_eco3.rst
    13  133 MHz grade, release 1.4      release, PASS  +0.047   0        +0.092    0        0   839,309    r13_grade133.rst
+   14  Low-power respin, release 2.0   release, PASS  +0.642   0        +0.058    0        0   780,292    r14_lp.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.

@@ -10,6 +10,10 @@ bypass, the link logic and a 256-bit through bus on its own 150 MHz clock stay
 on the always-on supply. A 133.3 MHz grade of the same block, release 1.4,
 is release 1.3's layout closed at 7.5 ns by a timing ECO: the same function,
 outline, pins and pin order, and every other limit of the specification.
+Release 2.0 is a new layout of release 1.3 at lower power, with clock gates
+on the canceller's register groups and each macro's write pins held still
+between its own writes: 56.1 mW at the peak window against 97.8 mW, with
+the same function, clocks, outline, pins and pin order at 117.5 MHz.
 
 ![Placed layout](doc/images/layout.png)
 
@@ -21,6 +25,7 @@ lanes, and the always-on band along the south edge.
 
 | Release | Commit | Run | What it closed |
 |---|---|---|---|
+| 2.0 | decb1e7 | 14 | The low-power respin: a new layout from synthesis of release 1.3's sources with 58 register-group clock gates and per-bank write pins, 56.1 mW at the peak window (68.1 mW with the macros charged by counted accesses) against 97.8 mW, pin-compatible with release 1.3 and signed off in every mode with its own configuration (signoff/sesia_vec_lp.toml) |
 | 1.4 | 4408ca0 | 13 | The 133 MHz grade: release 1.3's layout closed at 7.5 ns by clocking the 896 macro capture registers 0.36 ns late, sizing and hold cells, signed off in every mode with its own configuration (signoff/sesia_vec_133.toml) |
 | 1.3 | c202f3a | 12 | ECO 3 on release 1.2's layout with three of its spare cells and metal only: the isolation hold keeps the clamps closed through scan exit with VDD_SW off, with or without a capture edge (design review, DR-33) |
 | 1.2 | 5ebd49f | 11 | ECO 2 on release 1.1's layout: 120 clusters of spare cells (1,606 cells, 2.56% of the cell area) on fill sites, for fixes that change metal masks only |
@@ -115,7 +120,70 @@ from the working build whose final DEF equals run 11's (9490f539eb12044d),
 with each spare cluster marked, red in the band and blue in the switched
 region. The commits after 5ebd49f change only documents and run records.
 
+Release 2.0 is the low-power respin (Sesia-VEC implementation
+specification, section 14). Its sources are release 1.3's with one more
+patch (respin/lp/rtl.patch, applied by `make lp-src` to a copy under
+build/lp/src): 58 kit clock gates through the clock_gate wrapper on the
+capture and pass-2 words of each bank, the beats, passes and lines of the
+tone registers and the 16 rows of the output buffer, with scan_en as their
+test enable; each bank's write select on its own A_WEN and gating its
+write data and mask; and the isolation select as the kit's multiplexer.
+It is laid out anew by the release flow with the respin's settings
+(respin/lp/settings.tcl), which the flow takes by variable, so releases
+1.0 to 1.4 rebuild unchanged. Its configuration is
+signoff/sesia_vec_lp.toml with the locked limits of that name, which keeps
+release 1.3's ports, pins, pin order and outline frozen; its own checks are
+`make lp-own`. The isolation hold stays out of every chain as a stated
+exception, and a scan test step screens it (DR-45, DR-46). Run 14 built
+all six releases from a clean checkout of decb1e7 (runs/r14_lp.rst):
+`make lp-release` ran the respin's whole sign-off (SIGNOFF PASS) with the
+project's own checks, the views of its layout with their read-back checks,
+and the release bars on signoff/sesia_vec_lp.toml (SIGNOFF PASS), and the
+final DEF, netlist and GDS of releases 1.0 to 1.4 equalled those of runs 9
+to 13. Release 2.0's final DEF, netlist and GDS are adf9d844a5666367,
+eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change
+only documents and run records, and add a proof of a surviving mutant
+(`make lp-mark-proof`).
+
+![The low-power release's layout](doc/images/lp.png)
+
+The picture shows release 2.0's final layout, drawn by `make lp-picture`
+from the working build of run 14 (final DEF adf9d844a5666367), with the 58
+register-group clock gates red (in the center column, beside the tone
+registers and the output buffer, and at the macro channels' mouths), the
+canceller's clock gate black in the band, and the spare clusters green in
+the switched region and blue in the band.
+
 ## Targets and results
+
+### The low-power release (release 2.0)
+
+The table gives each target of release 2.0 with the figure of run 14's
+whole sign-off, in the working build and again on the clean checkout of
+decb1e7 with equal figures, and the check that measured it.
+Targets that the respin shares with release 1.3 and that read the same
+(throughput and latency in cycles, outline, coverage) are in the next
+table. Everything in it is signed off.
+
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Power at the peak window of the locked workload | at most 85 mW | 56.06 mW (97.80 mW for release 1.3) | sign-off power and goals |
+| The same with the macros charged by counted reads and writes | at most 85 mW | 68.11 mW | lp-power |
+| clk setup, slow corner, extracted, func, func_off, shift | 8.5106 ns, 40 ns in shift | WNS +0.642, +0.642, +15.700 ns, TNS 0 | sign-off slack |
+| Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.058 ns (fast, every mode) | sign-off slack |
+| Static IR drop at the peak window | 1.6% on each rail | VDD 0.51%, VDD_SW 0.61%, VSS 0.69% | sign-off ir |
+| DRC, LVS, antennas, router checks | none | 0 (extra rules included), clean, 0, 0 | sign-off drc, lvs, antenna, routing |
+| Ports, pins, pin order and outline of release 1.3 | unchanged | 0 changes; the abstract's 710 pins equal shape for shape | sign-off frozen, lp-floorplan |
+| Clock slew at every pin of the trees, gates included, slow and fast | 150 ps | 139.6 ps, 93.1 ps (register clock pins 108.2, 48.0 ps) | lp-clocks |
+| Skew by group, slow corner | 0.3 ns | at most 0.160 ns (registers behind the group gates) | lp-clocks |
+| Scan | every flop chained but stated exceptions | 6,497 of 6,497 in 24 chains; the isolation hold alone outside, with its reason; all 58 gates' test enables on scan_en | lp-scan, lp-floorplan |
+| Isolation hold screen | a hold stuck at isolation off fails | clamps hold from the pin's fall to the next edge | lp-hold-screen |
+| Spare clusters: reach in both domains, area | 150 um, at most 3% | 146.76 um band, 146.94 um switched, 2.56% (25 and 87 clusters) | lp-spares |
+| Cells after synthesis | ceiling 62,000 | 34,177 (41,609 for release 1.3) | sign-off size |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 96.7%, 90% (85% by the locked bench alone) | sign-off mutants |
+| Final netlist against the respin's patched RTL with scan_mode free | equal | equal | lp-equivalence |
+| Isolation, BIST and four-state checks | as release 1.3 | check-iso and cases A to F pass; BIST of all 14 macros passes; no unknown control output | lp-iso, lp-iso-scan, lp-bist, lp-xctrl |
+| Hand-off views read back | each view agrees with the layout | abstract, 9 models, power intent and netlist pass | lp-check-views |
 
 ### The 117.5 MHz grade (release 1.3)
 
@@ -202,6 +270,14 @@ isolation hold, and its sources carry the change as a patch on top of ECO
 1's. The 133 MHz grade (release 1.4) changes no source and no function:
 it is release 1.3's layout after a timing ECO, with its own constraints,
 configuration and locked limits, and both grades build from one checkout.
+Release 2.0 is a new layout from synthesis of release 1.3's sources with
+the respin's patch, by the release flow with the respin's settings; every
+release builds from the same checkout, and releases 1.0 to 1.4 rebuild to
+the final files of runs 9 to 13.
+
+Release 2.0 has no open item: every target of its table is met and signed
+off, and nothing stands in a pending list. What was left unchecked or
+found weak is listed with the other releases' below.
 
 Open item of release 1.4: the plan meant the grade to hold at the kit's
 newer Liberty (revision 0.1.4) as well as at the sign-off's (0.1.3). On the
@@ -242,15 +318,42 @@ Known weaknesses, none of which fails a check:
   nets g133_ofs_clk_*.
 - Release 1.3's hold flop is in no scan chain and, outside scan mode,
   equals pc_iso_q, so a manufacturing defect that keeps it at isolation off
-  is not screened by scan or by a functional test (DR-45). Remaining spare
+  is not screened by scan or by a functional test (DR-45). Release 2.0
+  screens it with a scan test step that the integrator must run
+  (Sesia-VEC implementation specification, section 14.4, and
+  lp-hold-screen); releases 1.3 and 1.4 have the same logic and can use
+  the same step. Remaining spare
   flops have the same clocking limit as before: most leaf nets carry the
   fanout limit of 8, so a fix hangs the cluster's buffer one level above the
   leaves (DR-39). A fix that adds a clamp must extend the power intent and
   the netlist checks of isolation, which count 102 clamps (DR-40).
-- An implementation built from release 1.3's sources would keep the hold
-  flop (sg13g2_sdfrbpq_2) out of the chains, but the project's floorplan and
-  scan checks would count it as an unchained scan flop and fail (DR-46); no
-  layout was built from those sources.
+- Release 2.0, the first layout built from release 1.3's sources, keeps
+  the hold flop out of the chains as a stated exception that the floorplan
+  and scan checks take by name with its reason (DR-46). Its tree stage
+  resized the hold to sg13g2_sdfrbpq_1; no stage after the scan stage
+  restitches the chains (DR-64).
+- Release 2.0's power run charges the macros from independent pin duties
+  and credits their writes with 0.77 mW against 7.31 mW by count, so the
+  signed-off 56.06 mW is 12 mW below the count-based 68.11 mW. Both meet
+  85 mW; lp-power holds the counted total, each gate's pulses and each
+  macro's write pins. Glitch power is left out of both. VDD_SW's drop at
+  the counted power was estimated (about 0.83%), not run.
+- Release 2.0's registers draw 26.7 mW against about 24 mW in the plan:
+  the gated output rows and tone lines still see their shared data buses
+  toggle in every cycle.
+- Release 2.0's clock arrives 0.21 ns later than release 1.3's at the slow
+  corner (mean 1.883 ns), so its models differ from release 1.3's in every
+  clocked arc (integration notes, section 15). Its worst tree pin and gate
+  pin read 139.6 and 139.0 ps, about 10 ps under the limit. Its spare flops
+  must be hung above the group gates and one level above the leaves
+  (DR-60).
+- In the draw of release 2.0's patched RTL, three mutants survive that no
+  port shows (Sesia-VEC verification plan, section 7.2): mutant 106 of the
+  write queue's second mark place, which a property proof on the scheduler
+  and the queue shows is never used (`make lp-mark-proof`, not part of
+  the sign-off or CI), and mutants 20 and 98, argued from the RTL. The
+  sign-off's RTL check rests 357 compare points of the lanes' products on
+  random cycles, which the project's own equivalence proves in full.
 - ECO 2's and ECO 3's layout stages hold the nets near the routed ones as
   fixed copies of their wires, a method of the project's own
   (eco/eco2/hold.tcl); the sign-off's routing, DRC and LVS checks found the
@@ -306,8 +409,11 @@ design, bench, coverage and mutant checks, the same model, case, lock, design
 and bench checks on ECO 1's patched copy, the lock and description of ECO 2's
 configuration, the lock, design and bench checks on ECO 3's patched copy,
 the lock, design and bench checks of the 133 MHz grade (every bench run at
-7.5 ns), the bench at five and eight lanes, and the flow through global placement with
-equivalence to the RTL, early sign-off and the floorplan check. `.ci/run`
+7.5 ns), the bench at five and eight lanes, the flow through global placement with
+equivalence to the RTL, early sign-off and the floorplan check, and for
+release 2.0 its lock, design and bench checks and its flow through global
+placement with the equivalence of that netlist and the early sign-off
+(`make ci-lp`). `.ci/run`
 installs what it needs and runs it. `make signoff` builds every stage to the
 GDS and runs the whole sign-off and the project's own checks, `make views
 check-views` builds the hand-off views and reads them back, and `make release`
@@ -323,7 +429,13 @@ grade133-final` runs the ECO's stages, `make grade133-signoff` (the
 sign-off and `make grade133-own`), `make grade133-views
 grade133-check-views` and `make grade133-release` sign it off, build its
 views and run the release bars on signoff/sesia_vec_133.toml, and `make
-grade133-picture` draws its changed cells.
+grade133-picture` draws its changed cells. For release 2.0, `make lp-src`
+patches its sources, `make lp-final` lays them out, `make lp-signoff` runs
+the whole sign-off on signoff/sesia_vec_lp.toml and the own checks (`make
+lp-own`, with `make lp-power` for the counted power and the gates),
+`make lp-views lp-check-views` builds and reads back its views, `make
+lp-release` runs all of them and the release bars, and `make lp-picture`
+draws its gates and spares.
 
 | Folder | Contents |
 |---|---|
@@ -331,11 +443,12 @@ grade133-picture` draws its changed cells.
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | Self-checking testbench |
 | model/ | Reference model and the generators of tests/cases/ and tests/sim_cases/ |
-| tests/ | Vector cases, the benches of the project's own simulation checks, and the planted faults of ECO 1 and ECO 3 |
+| tests/ | Vector cases, the benches of the project's own simulation checks, the planted faults of ECO 1, ECO 3 and the respin, and the respin's extra bench and spare-clock tables (tests/lp/) |
 | constraints/, upf/ | Timing constraints of the three modes (the 133 MHz grade's in constraints/grade133/), power intent |
 | flow/ | Floorplan, grid, scan, placement, clock-tree, routing and ECO scripts, and the settings of the outline attempts (variants/) |
+| respin/ | The low-power respin (release 2.0): its RTL patch, layout settings, spare planner, own checks, duty run and make includes |
 | eco/ | ECO 1: the patches to the sources, its layout stages and make include; ECO 2: the spare plan's generator and table, its layout stages and make include; ECO 3: its patch, its table of connections, its layout stages and make include; grade133: the 133 MHz grade's baseline timing and classes, offset windows, layout stages, last-path and branch tables, and make include |
 | scripts/ | The project's own checks, pictures and the GDS merge |
 | tools/ | Tool include, synthesis script, simulator settings and equivalence job |
-| signoff/ | Sign-off configurations of release 1.0, ECOs 1 to 3 and the 133 MHz grade, and the locked limits of both grades |
+| signoff/ | Sign-off configurations of release 1.0, ECOs 1 to 3, the 133 MHz grade and the low-power respin, and the locked limits of each |
 | runs/ | Table of runs and a record of each run that decided something |
