@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
 # tools.mk - tool names, synthesis and equivalence recipes
 # ----------------------------------------------------------------------------
-# Targets:   synth (RTL to $(SYNTH_NETLIST) and $(SYNTH_CELLS)), eqcheck NETLIST=FILE
+# Targets:   synth (RTL to $(SYNTH_NETLIST) and $(SYNTH_CELLS)), equivalence NETLIST=FILE
 # Variables: SYNTH, PNR, SIM, EQUIV (tool commands), RTL, SYNTH_NETLIST, SYNTH_CELLS,
 #            EQUIV_RTL, EQUIV_HINTS and EQUIV_CONSTANTS (reference and held inputs of eqcheck)
-# Outputs:   build/synth (netlist, stages, reports), build/eqcheck (job, report, log)
+# Outputs:   build/synth (netlist, stages, reports), build/equivalence (job, report, log)
 
 # Tools
 SYNTH ?= gatesyn
@@ -52,13 +52,13 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(wildcard constraints/*.sdc)
 # The checker refuses paths through a link and inputs in its own folder, so the
 # job runs in the real build folder with its inputs one level down.
 NETLIST         ?= $(SYNTH_NETLIST)
-EQUIV_DIR        = $(shell mkdir -p build && realpath build)/eqcheck
+EQUIV_DIR        = $(shell mkdir -p build && realpath build)/equivalence
 EQUIV_HINTS      = $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages)
 EQUIV_CONSTANTS ?= scan_en=0 scan_mode=0
 EQUIV_RTL       ?= $(RTL)
 
-.PHONY: eqcheck
-eqcheck: $(NETLIST)
+.PHONY: equivalence
+equivalence: $(NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top sesia_vec --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
