@@ -154,7 +154,7 @@ ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory synth groute || exit 1; \
 	failed=0; \
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW)/place.v || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW)/place.v || failed=$$((failed + 1)); \
 	signoff run signoff/sesia_vec.toml --early $(FLOW)/place.def --out $(EARLY_DIR) -j 8 || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-floorplan || failed=$$((failed + 1)); \
 	echo "ci-flow: $$failed of 3 checks failed after $$(( $$(date +%s) - start )) s"; \
@@ -504,7 +504,7 @@ check-views: views
 	done; \
 	$(PYTHON) scripts/check_upf_regions.py --upf $(VIEWS)/sesia_vec.upf --def $(FLOW)/final.def \
 	    --settings flow/settings.tcl | tail -1 || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(VIEWS)/sesia_vec.v > $(VIEW_WORK)/equivalence.log 2>&1 \
+	$(MAKE) --no-print-directory equivalence NETLIST=$(VIEWS)/sesia_vec.v > $(VIEW_WORK)/equivalence.log 2>&1 \
 	    && echo "PASS netlist view equal to the RTL (log $(VIEW_WORK)/equivalence.log)" \
 	    || { echo "FAIL netlist view against the RTL, see $(VIEW_WORK)/equivalence.log"; failed=$$((failed + 1)); }; \
 	echo "check-views: $$failed failed"; test $$failed -eq 0

@@ -132,10 +132,10 @@ eco1-signoff:
 # ECO1_PROVED names another netlist, such as release 1.0's, on which the
 # proof must fail.
 ECO1_PROVED ?= $(ECO1)/final.v
-ECO1_PROOF   = $(ECO1)/eqcheck_scan$(if $(filter $(ECO1)/final.v,$(ECO1_PROVED)),,_other)
+ECO1_PROOF   = $(ECO1)/equivalence_scan$(if $(filter $(ECO1)/final.v,$(ECO1_PROVED)),,_other)
 
 eco1-equivalence: $(ECO1_PROVED) $(ECO1_SRC)/.patched $(ECO1)/synth/sesia_vec.v
-	@$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO1_PROVED) $(ECO1_EQUIV_VARS) \
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1_PROVED) $(ECO1_EQUIV_VARS) \
 	    EQUIV_DIR=$(shell realpath -m $(ECO1_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(ECO1_PROOF).log 2>&1 \
 	    && echo "PASS eco1-equivalence: $(ECO1_PROVED) equal to the patched RTL with scan_mode free" \
 	    || { tail -5 $(ECO1_PROOF).log; echo "FAIL eco1-equivalence: $(ECO1_PROVED), see $(ECO1_PROOF).log"; exit 1; }

@@ -58,10 +58,10 @@ $(ECO3)/synth/sesia_vec.v: $(call eco3_stamps,$(ECO3_RTL) $(SDC_FILES) tools/syn
 # and scan_mode free.  ECO3_PROVED names another netlist, such as release
 # 1.2's, on which the proof must fail.
 ECO3_PROVED ?= $(ECO3)/final.v
-ECO3_PROOF   = $(ECO3)/eqcheck_scan$(if $(filter $(ECO3)/final.v,$(ECO3_PROVED)),,_other)
+ECO3_PROOF   = $(ECO3)/equivalence_scan$(if $(filter $(ECO3)/final.v,$(ECO3_PROVED)),,_other)
 
 eco3-equivalence: $(ECO3_PROVED) $(ECO3_SRC)/.patched $(ECO3)/synth/sesia_vec.v
-	@$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO3_PROVED) $(ECO3_EQUIV_VARS) \
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO3_PROVED) $(ECO3_EQUIV_VARS) \
 	    EQUIV_DIR=$(shell realpath -m $(ECO3_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(ECO3_PROOF).log 2>&1 \
 	    && echo "PASS eco3-equivalence: $(ECO3_PROVED) equal to the patched RTL with scan_mode free" \
 	    || { tail -5 $(ECO3_PROOF).log; echo "FAIL eco3-equivalence: $(ECO3_PROVED), see $(ECO3_PROOF).log"; exit 1; }

@@ -163,12 +163,12 @@ G133_OWN  := check-spares check-tm2 sim-checks check-iso-scan
 G133_VARS := OWN_NETLIST=$(G133)/final.v DEF=$(G133)/final.def SPARES_DEF=$(G133)/final.def \
              XCTRL_NETLIST="$(ECO3_RTL)" SPARE_PATTERN='eco2_spare_' SPARE_PLAN=$(ECO3_PLAN) \
              OWN_DIR=$(G133)/owncheck LAYOUT_CHECK_DIR=$(G133)/layout_checks
-G133_PROOF = $(G133)/eqcheck_scan
+G133_PROOF = $(G133)/equivalence_scan
 
 .PHONY: grade133-signoff grade133-own grade133-equivalence grade133-clocks grade133-views grade133-check-views grade133-release
 
 grade133-equivalence: $(G133)/final.v $(ECO3_SRC)/.patched $(ECO3)/synth/sesia_vec.v
-	@$(MAKE) --no-print-directory eqcheck NETLIST=$(G133)/final.v $(ECO3_EQUIV_VARS) \
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(G133)/final.v $(ECO3_EQUIV_VARS) \
 	    EQUIV_DIR=$(shell realpath -m $(G133_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(G133_PROOF).log 2>&1 \
 	    && echo "PASS grade133-equivalence: $(G133)/final.v equal to release 1.3's patched RTL with scan_mode free" \
 	    || { tail -5 $(G133_PROOF).log; echo "FAIL grade133-equivalence: see $(G133_PROOF).log"; exit 1; }

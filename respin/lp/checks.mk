@@ -134,11 +134,11 @@ lp-spares: $(LP_OWN_DEF)
 # free.  LP_PROVED names another netlist, such as release 1.3's, on which
 # the proof must fail.
 LP_PROVED ?= $(LP_OWN_NETLIST)
-LP_PROOF   = $(LP_OWN_DIR)/eqcheck_scan$(if $(filter $(LP_OWN_NETLIST),$(LP_PROVED)),,_other)
+LP_PROOF   = $(LP_OWN_DIR)/equivalence_scan$(if $(filter $(LP_OWN_NETLIST),$(LP_PROVED)),,_other)
 
 lp-equivalence: $(LP_PROVED) $(LP_SRC)/.patched $(LP_SYNTH)
 	@mkdir -p $(LP_OWN_DIR)
-	@$(MAKE) --no-print-directory eqcheck NETLIST=$(LP_PROVED) EQUIV_RTL="$(LP_RTL)" EQUIV_HINTS="--stages $(LP)/synth/stages" \
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(LP_PROVED) EQUIV_RTL="$(LP_RTL)" EQUIV_HINTS="--stages $(LP)/synth/stages" \
 	    EQUIV_DIR=$(shell realpath -m $(LP_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(LP_PROOF).log 2>&1 \
 	    && echo "PASS lp-equivalence: $(LP_PROVED) equal to the respin's patched RTL with scan_mode free" \
 	    || { tail -5 $(LP_PROOF).log; echo "FAIL lp-equivalence: $(LP_PROVED), see $(LP_PROOF).log"; exit 1; }

@@ -123,7 +123,7 @@ ci-lp:
 	$(MAKE) --no-print-directory lp-src || exit 1; \
 	signoff run $(LP_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_lp || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory lp-groute || exit 1; \
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(LP)/place.v $(LP_EQUIV_VARS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory equivalence NETLIST=$(LP)/place.v $(LP_EQUIV_VARS) || failed=$$((failed + 1)); \
 	signoff run $(LP_CONFIG) --early $(LP)/place.def --out $(LP_EARLY) -j 8 || failed=$$((failed + 1)); \
 	echo "ci-lp: $$failed of 3 checks failed"; test $$failed -eq 0
 include respin/lp/checks.mk
