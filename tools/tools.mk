@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Targets:   synth (RTL to $(SYNTH_NETLIST) and $(SYNTH_CELLS)), equivalence NETLIST=FILE
 # Variables: SYNTH, PNR, SIM, EQUIV (tool commands), RTL, SYNTH_NETLIST, SYNTH_CELLS,
-#            EQUIV_RTL, EQUIV_HINTS and EQUIV_CONSTANTS (reference and held inputs of eqcheck)
+#            EQUIV_DIR, EQUIV_RTL, EQUIV_HINTS and EQUIV_CONSTANTS (folder, reference and
+#            held inputs of eqcheck)
 # Outputs:   build/synth (netlist, stages, reports), build/equivalence (job, report, log)
 
 # Tools
@@ -35,7 +36,7 @@ $(SYNTH_CELLS): $(SYNTH_NETLIST)
 
 # Recipe of one synthesis: $(call synthesize,FOLDER,SOURCES)
 define synthesize
-	rm -rf $(1)
+	$(call remove_folder,$(1))
 	mkdir -p $(1)
 	$(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
@@ -50,19 +51,22 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(wildcard constraints/*.sdc)
 # ============================================================================
 
 # The checker refuses paths through a link and inputs in its own folder, so the
-# job runs in the real build folder with its inputs one level down.
+# job runs in the real path of EQUIV_DIR with its inputs one level down.  Only
+# build/ itself may be a link: the folder is removed by its own path, and a
+# link below build/ is refused rather than followed.
 NETLIST         ?= $(SYNTH_NETLIST)
-EQUIV_DIR        = $(shell mkdir -p build && realpath build)/equivalence
+EQUIV_DIR       ?= build/equivalence
+EQUIV_RUN        = $(shell realpath -m $(EQUIV_DIR))
 EQUIV_HINTS      = $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages)
 EQUIV_CONSTANTS ?= scan_en=0 scan_mode=0
 EQUIV_RTL       ?= $(RTL)
 
 .PHONY: equivalence
 equivalence: $(NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+	$(call remove_folder,$(EQUIV_DIR))
+	mkdir -p $(EQUIV_RUN)/in
 	$(SYNTH) ref --top sesia_vec --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL)
-	python3 tools/eqcheck_job.py --netlist $(NETLIST) --run $(EQUIV_DIR) --lib $(CELL_LIB) --lib $(SRAM_LIB) \
-	    --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_HINTS) $(addprefix --constant ,$(EQUIV_CONSTANTS))
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+	    --findings $(EQUIV_RUN)/in/findings.txt -o $(EQUIV_RUN)/in/ref.v $(EQUIV_RTL)
+	python3 tools/eqcheck_job.py --netlist $(NETLIST) --run $(EQUIV_RUN) --lib $(CELL_LIB) --lib $(SRAM_LIB) \
+	    --findings $(EQUIV_RUN)/in/findings.txt $(EQUIV_HINTS) $(addprefix --constant ,$(EQUIV_CONSTANTS))
+	cd $(EQUIV_RUN) && $(EQUIV) --config job.yaml
