@@ -12,6 +12,10 @@ export FLOW_HOME
 OPENROAD ?= openroad
 PYTHON   ?= python3
 
+# A recipe removes only its own folder below build/, by its exact path, and
+# the helper refuses a path that is or passes through a symbolic link.
+remove_folder = $(PYTHON) scripts/work_folder.py $(1)
+
 # A variant (VARIANT=name) lays out the same netlist with the settings of
 # flow/variants/name.tcl on top of flow/settings.tcl, in a folder of its own.
 VARIANT   ?=
@@ -161,7 +165,8 @@ ci-flow:
 	test $$failed -eq 0
 
 flow-clean:
-	rm -rf $(HASHES) $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.guide $(FLOW)/*.v
+	$(call remove_folder,$(HASHES))
+	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.guide $(FLOW)/*.v
 
 FORCE:
 
@@ -188,7 +193,7 @@ ci-model:
 
 # The committed vector files must be what the generator writes.
 ci-cases:
-	rm -rf $(CI_DIR)/cases
+	$(call remove_folder,$(CI_DIR)/cases)
 	$(PYTHON) model/gen_cases.py --output $(CI_DIR)/cases
 	diff -r --exclude=README.rst tests/cases $(CI_DIR)/cases
 
@@ -200,7 +205,7 @@ ci-signoff:
 ci-eco1:
 	$(MAKE) --no-print-directory eco1-src
 	cd build/eco1/src && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
-	rm -rf $(CI_DIR)/eco1_cases
+	$(call remove_folder,$(CI_DIR)/eco1_cases)
 	$(PYTHON) build/eco1/src/model/gen_cases.py --output $(CI_DIR)/eco1_cases
 	diff -r --exclude=README.rst build/eco1/src/tests/cases $(CI_DIR)/eco1_cases
 	signoff run signoff/sesia_vec_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco1

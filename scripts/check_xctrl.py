@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 import simcheck
+import work_folder
 
 NAME = "check-xctrl"
 CONTROL = ("sym_in_ready", "sym_out_valid", "sym_out_type", "scan_out", "tb_out_valid")
@@ -20,7 +21,10 @@ BAD_LINE = "      port_type_q   <= 2'd0;\n"
 
 def bad_copy(sources, work):
     folder = work / "bad" / "rtl"
-    shutil.rmtree(folder, ignore_errors=True)
+    try:
+        work_folder.remove(folder)
+    except work_folder.Refused as error:
+        simcheck.fail_early(NAME, f"the bad copy's folder is refused: {error}")
     folder.mkdir(parents=True)
     copies = []
     for source in sources:

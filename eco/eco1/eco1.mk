@@ -37,7 +37,7 @@ eco1_stamps = $(addprefix $(ECO1_HASHES)/,$(addsuffix .sha256,$(1)))
 ECO1_SOURCES := $(shell find $(ECO1_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
 $(ECO1_SRC)/.patched: $(call eco1_stamps,$(ECO1_PATCHES) $(ECO1_SOURCES) eco/eco1/design.py)
-	rm -rf $(ECO1_SRC)
+	$(call remove_folder,$(ECO1_SRC))
 	mkdir -p $(ECO1_SRC)
 	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
@@ -136,7 +136,7 @@ ECO1_PROOF   = $(ECO1)/equivalence_scan$(if $(filter $(ECO1)/final.v,$(ECO1_PROV
 
 eco1-equivalence: $(ECO1_PROVED) $(ECO1_SRC)/.patched $(ECO1)/synth/sesia_vec.v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1_PROVED) $(ECO1_EQUIV_VARS) \
-	    EQUIV_DIR=$(shell realpath -m $(ECO1_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(ECO1_PROOF).log 2>&1 \
+	    EQUIV_DIR=$(ECO1_PROOF) EQUIV_CONSTANTS="scan_en=0" > $(ECO1_PROOF).log 2>&1 \
 	    && echo "PASS eco1-equivalence: $(ECO1_PROVED) equal to the patched RTL with scan_mode free" \
 	    || { tail -5 $(ECO1_PROOF).log; echo "FAIL eco1-equivalence: $(ECO1_PROVED), see $(ECO1_PROOF).log"; exit 1; }
 

@@ -36,7 +36,7 @@ eco3_stamps = $(addprefix $(ECO3_HASHES)/,$(addsuffix .sha256,$(1)))
 # ============================================================================
 
 $(ECO3_SRC)/.patched: $(call eco3_stamps,$(ECO3_PATCHES) $(ECO1_SOURCES) eco/eco1/design.py)
-	rm -rf $(ECO3_SRC)
+	$(call remove_folder,$(ECO3_SRC))
 	mkdir -p $(ECO3_SRC)
 	cp -r $(ECO1_COPIED) $(ECO3_SRC)/
 	for patch in $(ECO3_PATCHES); do patch -p1 -s -d $(ECO3_SRC) < $$patch || exit 1; done
@@ -62,7 +62,7 @@ ECO3_PROOF   = $(ECO3)/equivalence_scan$(if $(filter $(ECO3)/final.v,$(ECO3_PROV
 
 eco3-equivalence: $(ECO3_PROVED) $(ECO3_SRC)/.patched $(ECO3)/synth/sesia_vec.v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO3_PROVED) $(ECO3_EQUIV_VARS) \
-	    EQUIV_DIR=$(shell realpath -m $(ECO3_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(ECO3_PROOF).log 2>&1 \
+	    EQUIV_DIR=$(ECO3_PROOF) EQUIV_CONSTANTS="scan_en=0" > $(ECO3_PROOF).log 2>&1 \
 	    && echo "PASS eco3-equivalence: $(ECO3_PROVED) equal to the patched RTL with scan_mode free" \
 	    || { tail -5 $(ECO3_PROOF).log; echo "FAIL eco3-equivalence: $(ECO3_PROVED), see $(ECO3_PROOF).log"; exit 1; }
 

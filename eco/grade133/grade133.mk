@@ -169,7 +169,7 @@ G133_PROOF = $(G133)/equivalence_scan
 
 grade133-equivalence: $(G133)/final.v $(ECO3_SRC)/.patched $(ECO3)/synth/sesia_vec.v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(G133)/final.v $(ECO3_EQUIV_VARS) \
-	    EQUIV_DIR=$(shell realpath -m $(G133_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(G133_PROOF).log 2>&1 \
+	    EQUIV_DIR=$(G133_PROOF) EQUIV_CONSTANTS="scan_en=0" > $(G133_PROOF).log 2>&1 \
 	    && echo "PASS grade133-equivalence: $(G133)/final.v equal to release 1.3's patched RTL with scan_mode free" \
 	    || { tail -5 $(G133_PROOF).log; echo "FAIL grade133-equivalence: see $(G133_PROOF).log"; exit 1; }
 

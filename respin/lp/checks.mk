@@ -139,7 +139,7 @@ LP_PROOF   = $(LP_OWN_DIR)/equivalence_scan$(if $(filter $(LP_OWN_NETLIST),$(LP_
 lp-equivalence: $(LP_PROVED) $(LP_SRC)/.patched $(LP_SYNTH)
 	@mkdir -p $(LP_OWN_DIR)
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(LP_PROVED) EQUIV_RTL="$(LP_RTL)" EQUIV_HINTS="--stages $(LP)/synth/stages" \
-	    EQUIV_DIR=$(shell realpath -m $(LP_PROOF)) EQUIV_CONSTANTS="scan_en=0" > $(LP_PROOF).log 2>&1 \
+	    EQUIV_DIR=$(LP_PROOF) EQUIV_CONSTANTS="scan_en=0" > $(LP_PROOF).log 2>&1 \
 	    && echo "PASS lp-equivalence: $(LP_PROVED) equal to the respin's patched RTL with scan_mode free" \
 	    || { tail -5 $(LP_PROOF).log; echo "FAIL lp-equivalence: $(LP_PROVED), see $(LP_PROOF).log"; exit 1; }
 
@@ -175,7 +175,7 @@ LP_MARK_DIR ?= build/mark_proof
 
 .PHONY: lp-mark-proof
 lp-mark-proof: $(LP_SRC)/.patched
-	@rm -rf $(LP_MARK_DIR) && mkdir -p $(LP_MARK_DIR)
+	@$(call remove_folder,$(LP_MARK_DIR)) && mkdir -p $(LP_MARK_DIR)
 	@cp $(LP_SRC)/rtl/slot_sched.sv $(LP_SRC)/rtl/write_queue.sv tests/lp/mark_proof/miter.sv \
 	    tests/lp/mark_proof/mark_proof.sby $(LP_MARK_DIR)/
 	@sed -e 's/^module write_queue #(/module write_queue_mutant #(/' -e '/mark_tone_next\[1\] *= mark_tone;/d' \

@@ -34,7 +34,7 @@ lp_stamps = $(addprefix $(LP_HASHES)/,$(addsuffix .sha256,$(1)))
 # ============================================================================
 
 $(LP_SRC)/.patched: $(call lp_stamps,$(LP_PATCHES) $(ECO1_SOURCES) eco/eco1/design.py)
-	rm -rf $(LP_SRC)
+	$(call remove_folder,$(LP_SRC))
 	mkdir -p $(LP_SRC)
 	cp -r $(ECO1_COPIED) $(LP_SRC)/
 	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_SRC) < $$patch || exit 1; done
