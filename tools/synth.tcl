@@ -15,7 +15,7 @@ set_thread_count 4
 
 # Libraries: the slow corner of the cells first, since the first file sets the units
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram [expr {[info exists env(SRAM_MASTER)] ? $env(SRAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 

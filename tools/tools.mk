@@ -16,7 +16,8 @@ EQUIV ?= eqcheck
 # Kit views of synthesis and equivalence
 KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB  := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIB     = $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 # Sources, packages first
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
