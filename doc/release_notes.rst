@@ -1,0 +1,722 @@
+.. ============================================================================
+.. release_notes.rst - releases of the block and how each was built
+.. ============================================================================
+
+=======================
+Sesia-VEC release notes
+=======================
+
+Sesia-VEC is the upstream crosstalk canceller of an eight-line VDSL2
+vectoring processor, one flat block in IHP SG13G2 with the canceller on a
+supply that the board switches off (Sesia-VEC implementation specification,
+section 1). All of its releases build from one checkout. Releases 1.1 to 1.4
+are ECOs on the routed layout of the release before them, and release 2.0 is
+a new layout from synthesis of release 1.3's sources. Each release was made
+from a clean checkout of its release commit, and runs 11 to 14 rebuilt the
+earlier releases to the same final files.
+
+The releases, their commits, runs and sign-off configurations are listed
+below, newest first. Each configuration has locked limits of the same name.
+
+.. table:: Releases
+
+   ======= ======= === ============================ ==================================================
+   Release Commit  Run Configuration                Built from
+   ======= ======= === ============================ ==================================================
+   2.0     decb1e7 14  signoff/sesia_vec_lp.toml    Release 1.3's sources with the respin's patch,
+                                                    laid out anew
+   1.4     4408ca0 13  signoff/sesia_vec_133.toml   Release 1.3's routed layout, by a timing ECO
+   1.3     c202f3a 12  signoff/sesia_vec_eco3.toml  Release 1.2's routed layout, by ECO 3
+   1.2     5ebd49f 11  signoff/sesia_vec_eco2.toml  Release 1.1's routed layout, by ECO 2
+   1.1     c13a43b 10  signoff/sesia_vec_eco1.toml  Release 1.0's routed layout, by ECO 1
+   1.0     7d3c187 9   signoff/sesia_vec.toml       The RTL frozen at commit 0730546
+   ======= ======= === ============================ ==================================================
+
+Final files are given by the first 16 hex digits of their SHA-256, as the
+record of run 14, section 7, lists them for all six releases.
+
+1. Release 2.0, low-power respin
+================================
+
+1.1 Change
+----------
+
+Release 2.0 is release 1.3 at lower power (Sesia-VEC implementation
+specification, section 14). It has the same function, clocks, outline, pins
+and pin order at 117.5 MHz, so it is pin-compatible with release 1.3, and
+draws 56.1 mW at the peak window (68.1 mW with the macros charged by counted
+accesses) against 97.8 mW.
+
+Its sources are release 1.3's with one more patch (respin/lp/rtl.patch),
+which ``make lp-src`` applies to a copy under build/lp/src. The patch adds
+58 kit clock gates through the clock_gate wrapper, on the capture and pass-2
+words of each bank, the beats, passes and lines of the tone registers and
+the 16 rows of the output buffer, with scan_en as their test enable. Each
+bank's write select drives its own A_WEN and gates its write data and mask,
+and the isolation select is the kit's multiplexer.
+
+The block is laid out anew from synthesis by the release flow with the
+respin's settings (respin/lp/settings.tcl). The flow takes them by variable,
+so releases 1.0 to 1.4 rebuild unchanged. The isolation hold stays out of
+every chain as a stated exception, and a scan test step screens it (design
+review, DR-45 and DR-46).
+
+.. figure:: images/lp.png
+   :width: 90%
+
+   Release 2.0's final layout, drawn by ``make lp-picture`` from the working
+   build of run 14 (final DEF adf9d844a5666367). The 58 register-group clock
+   gates are red, in the center column beside the tone registers and the
+   output buffer, and at the macro channels' mouths. The canceller's clock
+   gate is black in the band, and the spare clusters are green in the
+   switched region and blue in the band.
+
+1.2 Build and sign-off
+----------------------
+
+The configuration is signoff/sesia_vec_lp.toml with the locked limits of
+that name, which keeps release 1.3's ports, pins, pin order and outline
+frozen. ``make lp-final`` lays the patched sources out, ``make lp-signoff``
+runs the whole sign-off and the respin's own checks (``make lp-own``, with
+``make lp-power`` for the counted power and the gates), ``make lp-views
+lp-check-views`` builds and reads back the views, and ``make lp-release``
+runs all of them and the release bars. ``make lp-picture`` draws the gates
+and spares.
+
+Run 14 built all six releases from a clean checkout of decb1e7. ``make
+lp-release`` ran the respin's whole sign-off (SIGNOFF PASS) with the
+project's own checks, the views of its layout with their read-back checks,
+and the release bars on signoff/sesia_vec_lp.toml (SIGNOFF PASS). The final
+DEF, netlist and GDS of releases 1.0 to 1.4 equalled those of runs 9 to 13.
+Release 2.0's final DEF, netlist and GDS are adf9d844a5666367,
+eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change only
+documents and run records, and add a proof of a surviving mutant (``make
+lp-mark-proof``).
+
+1.3 Targets and results
+-----------------------
+
+The table gives each target of release 2.0 with the figure of run 14's whole
+sign-off, in the working build and again on the clean checkout of decb1e7
+with equal figures, and the check that measured it. Targets that the respin
+shares with release 1.3 and that read the same (throughput and latency in
+cycles, outline, coverage) are in section 3.3. Everything in the table is
+signed off.
+
+.. table:: Targets of release 2.0 (run 14)
+
+   ======================================================== ============================ ========================================== ========================
+   Target                                                   Limit                        Measured                                   Check
+   ======================================================== ============================ ========================================== ========================
+   Power at the peak window of the locked workload          at most 85 mW                56.06 mW (97.80 mW for release 1.3)        sign-off power and goals
+   Power with the macros charged by counted accesses        at most 85 mW                68.11 mW                                   lp-power
+   clk setup, slow corner, extracted, func, func_off, shift 8.5106 ns, 40 ns in shift    WNS +0.642, +0.642, +15.700 ns, TNS 0      sign-off slack
+   Hold, slow, typical and fast corners, every mode         no negative slack            worst +0.058 ns (fast, every mode)         sign-off slack
+   Static IR drop at the peak window                        1.6% on each rail            VDD 0.51%, VDD_SW 0.61%, VSS 0.69%         sign-off ir
+   DRC, LVS, antennas, router checks                        none                         0 (extra rules included), clean, 0, 0      sign-off drc, lvs,
+                                                                                                                                    antenna, routing
+   Ports, pins, pin order and outline of release 1.3        unchanged                    0 changes, and the abstract's 710 pins     sign-off frozen,
+                                                                                         equal shape for shape                      lp-floorplan
+   Clock slew at every tree pin, gates included             150 ps                       139.6 ps, 93.1 ps at the slow and fast     lp-clocks
+                                                                                         corners (register clock pins 108.2, 48.0
+                                                                                         ps)
+   Skew by group, slow corner                               0.3 ns                       at most 0.160 ns (registers behind the     lp-clocks
+                                                                                         group gates)
+   Scan                                                     every flop chained but       6,497 of 6,497 in 24 chains, the isolation lp-scan, lp-floorplan
+                                                            stated exceptions            hold alone outside with its reason, all 58
+                                                                                         gates' test enables on scan_en
+   Isolation hold screen                                    a hold stuck at isolation    clamps hold from the pin's fall to the     lp-hold-screen
+                                                            off fails                    next edge
+   Spare clusters, reach in both domains and area           150 um, at most 3%           146.76 um band, 146.94 um switched, 2.56%  lp-spares
+                                                                                         (25 and 87 clusters)
+   Cells after synthesis                                    ceiling 62,000               34,177 (41,609 for release 1.3)            sign-off size
+   Mutants caught, all and control                          85% of 30, 70% of 20         96.7%, 90% (85% by the locked bench alone) sign-off mutants
+   Final netlist against the patched RTL, scan_mode free    equal                        equal                                      lp-equivalence
+   Isolation, BIST and four-state checks                    as release 1.3               check-iso and cases A to F pass, BIST of   lp-iso, lp-iso-scan,
+                                                                                         all 14 macros passes, no unknown control   lp-bist, lp-xctrl
+                                                                                         output
+   Hand-off views read back                                 each view agrees with the    abstract, 9 models, power intent and       lp-check-views
+                                                            layout                       netlist pass
+   ======================================================== ============================ ========================================== ========================
+
+1.4 Open items and weaknesses
+-----------------------------
+
+Release 2.0 has no open item. Every target of its table is met and signed
+off, and nothing stands in a pending list. The weaknesses below fail no
+check.
+
+Release 2.0 is the first layout built from release 1.3's sources. It keeps
+the hold flop out of the chains as a stated exception, which the floorplan
+and scan checks take by name with its reason (DR-46). Its tree stage resized
+the hold to sg13g2_sdfrbpq_1, and no stage after the scan stage restitches
+the chains (DR-64). The hold is screened by a scan test step that the
+integrator must run (Sesia-VEC implementation specification, section 14.4,
+and lp-hold-screen).
+
+The power run charges the macros from independent pin duties and credits
+their writes with 0.77 mW against 7.31 mW by count, so the signed-off 56.06
+mW is 12 mW below the count-based 68.11 mW. Both meet 85 mW, and lp-power
+holds the counted total, each gate's pulses and each macro's write pins.
+Glitch power is left out of both. VDD_SW's drop at the counted power was
+estimated (about 0.83%) and not run (Sesia-VEC integration notes, section
+15.3).
+
+The registers draw 26.7 mW against about 24 mW in the plan, because the
+gated output rows and tone lines still see their shared data buses toggle in
+every cycle (Sesia-VEC implementation specification, section 14.7).
+
+The clock arrives 0.21 ns later than release 1.3's at the slow corner (mean
+1.883 ns), so the timing models differ from release 1.3's in every clocked
+arc (Sesia-VEC integration notes, section 15). The worst tree pin and gate
+pin read 139.6 and 139.0 ps, about 10 ps under the limit. A spare flop must
+be hung above the group gates and one level above the leaves (DR-60).
+
+In the mutant draw of the patched RTL, three mutants survive that no port
+shows (Sesia-VEC verification plan, section 7.2). A property proof on the
+scheduler and the write queue shows that the second mark place of mutant 106
+is never used (``make lp-mark-proof``, part of neither the sign-off nor CI),
+and mutants 20 and 98 are argued from the RTL. The sign-off's RTL check
+rests 357 compare points of the lanes' products on random cycles, which the
+project's own equivalence proves in full.
+
+2. Release 1.4, 133 MHz grade
+=============================
+
+2.1 Change
+----------
+
+Release 1.4 is the 133.3 MHz grade of the same block (Sesia-VEC
+implementation specification, section 13). It is release 1.3's routed layout
+closed at 7.5 ns by a timing ECO under eco/grade133/, with the same
+function, outline, pins and pin order, and every other limit of the
+specification.
+
+The ECO puts a delay cell and a buffer before the clock pins of the 896
+macro capture registers on each of their 129 leaf nets. They are then
+clocked 0.36 ns after the rest of the canceller at the slow corner, so that
+the macros' read has the cycle. The ECO also sizes up 219 cells in the
+lanes, the accumulator, the output merge and the scheduler, puts a buffer on
+ECO 3's long iso_n branch and adds ten hold cells. No cell was removed, no
+start cell moved but resized ones, and registers keep their cells and names.
+The function is release 1.3's, so the grade's sources and synthesis are
+release 1.3's.
+
+.. figure:: images/grade133.png
+   :width: 90%
+
+   Release 1.4's final layout, drawn by ``make grade133-picture`` from the
+   working build of run 13, with the cells that the ECO added or resized
+   marked. The clock offset cells are red (in the macro channels, next to
+   the capture registers), the hold cells and the branch buffer blue and
+   green, and the resized cells orange (the lanes and the accumulator in the
+   upper center column).
+
+2.2 Build and sign-off
+----------------------
+
+The grade's constraints are in constraints/grade133/, and its configuration
+is signoff/sesia_vec_133.toml with the locked limits of that name. ``make
+grade133-baseline`` times release 1.3's layout at 7.5 ns by class, ``make
+grade133-final`` runs the ECO's stages, and ``make grade133-signoff`` runs
+the sign-off and ``make grade133-own``. ``make grade133-views
+grade133-check-views`` builds and reads back the views, ``make
+grade133-release`` runs all of them and the release bars on
+signoff/sesia_vec_133.toml, and ``make grade133-picture`` draws the changed
+cells.
+
+Run 13 built all five releases from a clean checkout of 4408ca0. ``make
+grade133-release`` ran the grade's whole sign-off (SIGNOFF PASS) with the
+project's own checks, the views of its layout with their read-back checks,
+and the release bars on signoff/sesia_vec_133.toml (SIGNOFF PASS). The final
+DEF, netlist and GDS of releases 1.0 to 1.3 equalled those of runs 9 to 12.
+Release 1.4's final DEF, netlist and GDS are 7268f96e5b0de37d,
+b7193c7779623555 and 654f7655a054c4f3. The commits after 4408ca0 change only
+documents and run records.
+
+2.3 Targets and results
+-----------------------
+
+The table gives each target of the grade with the figure of run 13's whole
+sign-off in the working build, before the release commit 4408ca0, whose
+clean checkout gave the same final files and passed again, and the check
+that measured it. Targets that the grade shares with release 1.3 and that
+the ECO cannot move (outline, throughput and latency in cycles, coverage,
+mutants) read as in section 3.3. Everything in the table is signed off.
+
+.. table:: Targets of release 1.4 (run 13)
+
+   ======================================================= ============================ ========================================== ========================
+   Target                                                  Limit                        Measured                                   Check
+   ======================================================= ============================ ========================================== ========================
+   clk setup, slow corner, extracted                       7.5 ns period                WNS +0.047 ns (func), +0.048 ns            sign-off slack
+                                                                                        (func_off), TNS 0
+   txclk and shift setup, slow corner                      6.6667 ns, 40 ns             met (shift +15.8 ns)                       sign-off slack
+   Hold, slow, typical and fast corners, every mode        no negative slack            worst +0.092 ns (fast, every mode)         sign-off slack
+   Port budgets                                            sym_in 3.4, sym_out 4.25, tb met, with eight capture registers on scan  sign-off slack, clocks
+                                                           3.0 ns, ``pc_`` and          port paths listed as clocked apart
+                                                           ``scan_`` 3.75 ns
+   Static IR drop at the peak window at 7.5 ns             1.6% on each rail            VDD 0.56%, VDD_SW 1.35%, VSS 0.96%         sign-off ir
+   DRC, LVS, antennas, router checks                       none                         0 (extra rules included), clean, 0, 0      sign-off drc, lvs,
+                                                                                                                                   antenna, routing
+   Die area, aspect                                        3,864,000 um2, 1.2 to 1.4    release 1.3's outline, 3,863,507 um2,      sign-off goals
+                                                                                        1.267
+   Tone period, tone latency, symbol at 7.5 ns             19, 64, 14,687 cycles        18, 57, 9,243                              sign-off goals
+   ECO changes: added, removed, moved, resized, routed     at most 350, 0, 250, 250,    269, 0, 94, 219, 1,127, with ports, pins,  sign-off frozen and
+                                                           1,500                        pin order, outline and logic kept          goals
+   Capture registers' clock offset, slow and fast          0.30 to 0.50 ns, 0.12 to     +0.360 ns, +0.158 ns, every other group    check-clocks with
+                                                           0.22 ns                      within 0.3 ns, clock pin slew 96.8 ps      eco/grade133/offsets.tsv
+   Power at the peak window                                                             110.3 mW at 7.5 ns (97.8 mW at 8.5106 ns)  sign-off power
+   Final netlist against 1.3's patched RTL, scan_mode free equal                        equal                                      grade133-equivalence
+   Scan, isolation, BIST and spare checks                  as release 1.3               all 24 chains shift, check-iso and cases A sim-checks,
+                                                                                        to F pass, BIST of all 14 macros passes,   check-iso-scan,
+                                                                                        every spare but ECO 3's three on its ties  check-spares
+   Hand-off views read back                                each view agrees with the    abstract, 9 models (within 29.7 ps), power grade133-check-views
+                                                           layout                       intent and netlist pass
+   ======================================================= ============================ ========================================== ========================
+
+2.4 Open items and weaknesses
+-----------------------------
+
+The plan meant the grade to hold at the kit's newer Liberty (revision 0.1.4)
+as well as at the sign-off's (0.1.3). On the sign-off's parasitics with the
+kit's Liberty, five endpoints of the output merge miss 7.5 ns. They are
+u_bypass.read_ptr_q into port_data_q[52] by 0.111 ns (a221oi_1 and o21ai_1
+stages on long wires, which have no larger drive in the library) and four
+from sym_out_ready by up to 0.012 ns. The layout stages' own extraction read
+them up to 0.25 ns better, so the repair left them. The sign-off, with its
+Liberty, reads +0.047 ns (the record of run 13, section 6). This is the
+grade's open item.
+
+The worst setup slack is +0.047 ns at the sign-off's slow corner, on the
+output merge's paths above. The offset cells are sg13g2_dlygate4sd1_1 cells,
+held to the same 5% derate as every other cell, and the kit gives no
+statistical data for them. DR-51 to DR-58 list the grade's review and run
+findings (Sesia-VEC design review, section 10). The layout tool's extraction
+read band paths up to 0.25 ns better than the sign-off's, and the last-path
+stage takes its endpoints from a sign-off run by hand
+(eco/grade133/last_paths.tsv).
+
+Eight capture registers on scan port paths are exempt from the sign-off's
+port-register skew limit. The mean clock arrival that every port budget
+counts from lies 0.055 ns later at the slow corner than it would without the
+offset (Sesia-VEC integration notes, section 14). A spare flop must not hang
+on the grade's delayed clock nets ``g133_ofs_clk_*``.
+
+3. Release 1.3, ECO 3, isolation hold
+=====================================
+
+3.1 Change
+----------
+
+Release 1.3 is ECO 3 on release 1.2's layout, made with three of its spare
+cells and metal only. The isolation hold keeps the clamps closed through
+scan exit with VDD_SW off, with or without a capture edge (design review,
+DR-33). The requirement and plan are in Sesia-VEC implementation
+specification, section 12.
+
+The spare flop, buffer and AND gate of band cluster b18 were rewired on
+Metal1 to Metal5. The flop follows pc_iso_en outside every scan chain, and
+the AND gate keeps the clamps' enable low while it holds isolation on. No
+cell was added, removed, moved or resized, the base layers are release
+1.2's, and ten nets were routed with every nearby net held. The sources are
+release 1.1's with ECO 3's patch on top (eco/eco3/rtl.patch, applied by
+``make eco3-src``), which stacks on ECO 1's patch.
+
+.. figure:: images/eco3.png
+   :width: 90%
+
+   Close-up of ECO 3. The ten nets that ECO 3 routed are thick where new and
+   dashed where release 1.2's wires were taken off, with the three used
+   spares, the multiplexer and pc_iso_q outlined. The long branch of iso_n
+   to tree_354 is clipped at the east edge. ``make eco3-picture`` drew it
+   from the working build, whose final DEF equals run 12's
+   (f8011638f996c777).
+
+3.2 Build and sign-off
+----------------------
+
+The eco3 targets (``make eco3-signoff``, ``make eco3-views
+eco3-check-views`` and ``make eco3-release``) sign off ECO 3's layout on
+signoff/sesia_vec_eco3.toml, build its views and run the release bars.
+
+Run 12 built all four releases from a clean checkout of c202f3a. ``make
+eco3-release`` ran the ECO's whole sign-off (SIGNOFF PASS) with the
+project's own checks, the views of the ECO's layout with their read-back
+checks, and the release bars on signoff/sesia_vec_eco3.toml (SIGNOFF PASS).
+The final DEF, netlist and GDS of releases 1.0, 1.1 and 1.2 equalled those
+of runs 9, 10 and 11. Release 1.3's final DEF, netlist and GDS are
+f8011638f996c777, c03abef8e055b190 and ee0b0d96ebe46aee. The commits after
+c202f3a change only documents and run records.
+
+3.3 Targets and results
+-----------------------
+
+The table gives each target of the 117.5 MHz grade with the figure of run 12
+(release 1.3) and the check that measured it. Everything in it is signed
+off, and nothing is pending. The spare figures are held to the plans of
+Sesia-VEC implementation specification, sections 11 and 12, whose misses are
+listed in sections 3.4 and 4.4.
+
+.. table:: Targets of release 1.3 (run 12)
+
+   ===================================================== ============================ ========================================== ========================
+   Target                                                Limit                        Measured                                   Check
+   ===================================================== ============================ ========================================== ========================
+   clk setup, slow corner, extracted                     8.5106 ns period             WNS +0.768 ns, TNS 0                       sign-off slack
+   txclk and shift setup, slow corner                    6.6667 ns, 40 ns             met (shift +15.8 ns)                       sign-off slack
+   Hold, slow, typical and fast corners, every mode      no negative slack            worst +0.092 ns (func and shift, fast)     sign-off slack
+   Static IR drop at the peak window                     1.6% on each rail            VDD 0.54%, VDD_SW 1.17%, VSS 0.89%         sign-off ir
+   DRC, LVS, antennas, router checks                     none                         0 (extra rules included), clean, 0, 0      sign-off drc, lvs,
+                                                                                                                                 antenna, routing
+   Die area                                              at most 3,864,000 um2        3,863,507 um2 (2,212.32 x 1,746.36 um)     sign-off goals
+   Aspect ratio, die width over height                   1.2 to 1.4                   1.267                                      sign-off goals
+   Utilization (cells over core less macros and halos)   52% at freeze                52.9% with the spares, 51.6% without       floorplan check
+   Tone period at the output, peak symbol                at most 19 cycles            18                                         sign-off goals
+   Tone latency                                          at most 64 cycles            57                                         sign-off goals
+   Symbol of 512 tones                                   at most 14,687 cycles        9,243                                      sign-off goals
+   Cells after synthesis                                 about 31,000 planned,        41,612 at seven lanes (41,609 for ECO 3's  sign-off size
+                                                         ceiling 62,000               patched RTL)
+   Line and branch coverage                              90%, 90%                     99.0%, 97.7%                               sign-off coverage
+   Mutants caught, all and control                       85% of 30, 70% of 20         93%, 85% (ECO 3's patched RTL)             sign-off mutants
+   ECO 3 changes: added, removed, moved, resized, routed 0, 0, 0, 0, at most 10       0, 0, 0, 0, 10, with base layers and clock sign-off frozen and
+                                                                                      tree kept but for the two used spares      goals
+   ECO 2 changes (run 11)                                at most 1,606, 0, 0, 0, 383  1,606, 0, 0, 0, 383 (the tie nets, no net  sign-off frozen and
+                                                                                      of the design changed)                     goals
+   Spare clusters, complete, by domain                   23 band, 97 switched         22 (b18 used by ECO 3), 97, every other    check-spares
+                                                                                      spare input on its tie, every pin of ECO
+                                                                                      3's table on its net
+   Spare area                                            at most 3% of the cell area  20,842 um2, 2.56%                          check-spares
+   Reach from a cell to a complete cluster of its domain 150 um, 220 um at the band's 149.82 um switched, 213.96 um at the       check-spares
+                                                         ends (plan)                  band's ends, 149.70 um in the band before
+                                                                                      ECO 3 and 158.34 um after it (reported)
+   Power at the peak window                                                           97.8 mW                                    sign-off power
+   Clock pin slew, slow and fast corners                 150 ps                       96.8 ps, 42.1 ps                           check-clocks
+   Netlist run, switched outputs unknown, isolation on   no unknown into the band     0 unknown cycles, 102 clamps held, 91 of   check-iso
+                                                                                      91 records
+   Isolation in scan shift, capture and scan exit        every clamp at 0, no unknown cases A to F pass (releases 1.1 and 1.2    check-iso-scan
+                                                         output, no clamp change      fail D to F)
+   Final netlist against the patched RTL, scan_mode free equal                        equal (release 1.2's netlist: no proof,    eco3-equivalence
+                                                                                      exit 2)
+   Netlist BIST of all 14 macros                         every macro passes           10,245 cycles, bist_fail 0000              check-bist
+   Scan shift of all 24 chains                           every chain shifts           all 24, the hold flop and the 119 unused   check-scan
+                                                                                      spare flops in none
+   Hand-off views read back                              each view agrees with the    abstract, 9 models, power intent and       check-views
+                                                         layout                       netlist pass
+   ===================================================== ============================ ========================================== ========================
+
+check-iso-scan repeats the isolation run in scan shift, capture and scan
+exit with and without a capture edge, with rst_n high and low, with pulses
+on pc_iso_en between clk edges, and with the canceller's chains through open
+clamps.
+
+3.4 Open items and weaknesses
+-----------------------------
+
+ECO 3 used cluster b18, which is then no longer complete, so 34 band cells
+between x = 965 and 1,196 um lie beyond the intended reach of 150 um from a
+complete cluster, the worst 158.34 um (check-spares with the fix's table,
+design review, DR-49). This is the release's open item.
+
+The hold flop is in no scan chain and, outside scan mode, equals pc_iso_q,
+so a manufacturing defect that keeps it at isolation off is not screened by
+scan or by a functional test (DR-45). Release 2.0 screens it with a scan
+test step that the integrator must run (Sesia-VEC implementation
+specification, section 14.4), and releases 1.3 and 1.4 have the same logic
+and can use the same step.
+
+The test program must hold pc_iso_en still while scan_mode is high (DR-34).
+In release 1.3 a low pulse between two clk edges opens no clamp and no
+capture edge is needed before scan_mode falls, so DR-33 is closed. A low
+pulse across a clk edge, however, opens the clamps until the pin rises and
+leaves the hold released until a later edge samples the pin high, so
+scan_mode must not fall before that edge (DR-47). Releases 1.1 and 1.2 still
+need the capture edge, and their targets report check-iso-scan's cases D to
+F as a listed miss (Sesia-VEC integration notes, section 9).
+
+ECO 3 routes each of its ten nets again as a whole, so ``_3340_``,
+``tree_49_net``, ``clknet_10_7__f_clk`` and ``iso_n`` took new paths. Its
+layout stages hold the nearby nets as ECO 2's do (section 4.4).
+
+Mutants survive that no port shows in any legal sequence (the record of run
+3 and Sesia-VEC verification plan, section 6). Five are in the draw of ECO
+3's patched RTL, one of them on the clamps' enable (``~pc_iso_q`` stuck at
+1). With the hold, that mutant differs from the design only in the first
+cycle after a scan exit, and the netlist checks of isolation test the clamps
+instead.
+
+4. Release 1.2, ECO 2, spare cells
+==================================
+
+4.1 Change
+----------
+
+Release 1.2 is ECO 2 on release 1.1's layout. It adds 120 clusters of spare
+cells (1,606 cells, 2.56% of the cell area) on fill sites, for fixes that
+change metal masks only, 23 in the always-on band and 97 in the switched
+region. Their tie nets were routed while every nearby net of the design was
+held. No cell of the design moved, changed size or changed its wiring, and
+no function changed, so release 1.2's sources are release 1.1's and ECO 2
+changes no source. The plan is in Sesia-VEC implementation specification,
+section 11, and Sesia-VEC integration notes, section 13, say how a
+metal-only fix uses the spares.
+
+.. figure:: images/spares.png
+   :width: 90%
+
+   Spare clusters of release 1.2. The final layout was drawn by ``make
+   eco2-picture`` from the working build whose final DEF equals run 11's
+   (9490f539eb12044d), with each spare cluster marked, red in the band and
+   blue in the switched region.
+
+4.2 Build and sign-off
+----------------------
+
+``make eco2-signoff``, ``make eco2-views eco2-check-views`` and ``make
+eco2-release`` sign off ECO 2's layout on signoff/sesia_vec_eco2.toml, build
+and read back its views, and run the release bars. ``make eco2-plan`` writes
+the plan's table again and compares it, ``make check-spares`` gives the
+spare report, and ``make eco2-picture`` draws the clusters.
+
+Run 11 built all three releases from a clean checkout of 5ebd49f. ``make
+eco2-release`` ran the ECO's whole sign-off (SIGNOFF PASS) with the
+project's own checks and the spare report, the views of the ECO's layout
+with their read-back checks, and the release bars on
+signoff/sesia_vec_eco2.toml (SIGNOFF PASS). The final DEF, netlist and GDS
+of releases 1.0 and 1.1 equalled those of runs 9 and 10. Release 1.2's final
+DEF, netlist and GDS are 9490f539eb12044d, 9fbace90c24fdf0f and
+172d5e005255972e. The commits after 5ebd49f change only documents and run
+records.
+
+4.3 Targets and results
+-----------------------
+
+The main figures of run 11 are listed below, from the sign-off on the
+extracted layout with 5% derates (the record of run 11, section 4). The
+spare figures are those of section 3.3 before ECO 3.
+
+.. table:: Targets of release 1.2 (run 11)
+
+   ===================================================== ============================ ========================================== ========================
+   Target                                                Limit                        Measured                                   Check
+   ===================================================== ============================ ========================================== ========================
+   clk setup, slow corner: func, func_off, shift         8.5106 ns, 40 ns in shift    +0.768, +1.028, +15.823 ns                 sign-off slack
+   Hold, fast corner: func, func_off, shift              no negative slack            +0.092, +0.092, +0.092 ns                  sign-off slack
+   Static IR drop: VDD, VDD_SW, VSS                      1.6% on each rail            0.54%, 1.17%, 0.89%                        sign-off ir
+   Power at the peak window                                                           97.79 mW                                   sign-off power
+   Utilization (floorplan check)                         52% at freeze                52.9%, 51.6% without spares                floorplan check
+   ECO 2 changes: added, removed, moved, resized, routed at most 1,606, 0, 0, 0, 383  1,606, 0, 0, 0, 383 (the tie nets, no net  sign-off frozen and
+                                                                                      of the design changed)                     goals
+   Spare area                                            at most 3% of the cell area  20,842 um2, 2.56%                          check-spares
+   Scan exit with VDD_SW off                             cases A to F                 A to C pass, D to F fail as a listed miss  check-iso-scan
+                                                                                      (DR-33, DR-34)
+   ===================================================== ============================ ========================================== ========================
+
+4.4 Open items and weaknesses
+-----------------------------
+
+The band's two ends miss the intended reach of 150 um from every cell to a
+complete spare cluster. Their cells fill the rows, so no free site lies near
+enough without moving cells, which ECO 2 must not. The plan gives them 220
+um, and 504 cells at the west end and 98 at the east end lie beyond 150 um,
+the worst 213.96 um away (Sesia-VEC implementation specification, section
+11.3, and design review, DR-44). This is the release's open item.
+
+Spare flops have a clocking limit. Most leaf nets carry the fanout limit of
+8, so a fix hangs the cluster's buffer one level above the leaves (DR-39). A
+fix that adds a clamp must extend the power intent and the netlist checks of
+isolation, which count 102 clamps (DR-40). Sesia-VEC integration notes,
+section 13, give the method.
+
+ECO 2's and ECO 3's layout stages hold the nets near the routed ones as
+fixed copies of their wires, a method of the project's own
+(eco/eco2/hold.tcl). The sign-off's routing, DRC and LVS checks found the
+results clean.
+
+5. Release 1.1, ECO 1, clamps in scan mode
+==========================================
+
+5.1 Change
+----------
+
+Release 1.1 is ECO 1 on release 1.0's layout. In scan mode the isolation
+clamps follow the pc_iso_en pin, so scan test may run with VDD_SW off
+(design review, DR-28). The routed layout of release 1.0 takes one
+multiplexer in place of the OR gate that drove the clamps' enable, and two
+hold cells from repair in func_off, where release 1.0 repaired in func only.
+The sources are release 1.0's with the patches in eco/eco1/, which ``make
+eco1-src`` applies to a copy under build/eco1/src. ECO 1 changes one line of
+the RTL through a patch.
+
+5.2 Build and sign-off
+----------------------
+
+``make eco1-signoff``, ``make eco1-views eco1-check-views`` and ``make
+eco1-release`` sign off ECO 1's layout, build and read back its views, and
+run the release bars.
+
+Run 10 built both releases from a clean checkout of c13a43b. ``make
+eco1-release`` ran the ECO's whole sign-off (SIGNOFF PASS, the kit's extra
+DRC rules included) with the project's own checks, the views of the ECO's
+layout with their read-back checks, and the sign-off command's release bars
+on signoff/sesia_vec_eco1.toml (SIGNOFF PASS). On the same checkout ``make
+signoff`` signed off release 1.0 as run 9 did, from sources that ECO 1
+leaves unchanged. Release 1.1's final DEF, netlist and GDS are
+80b0796c6615d7a0, 4105635f20962d7b and 6f4e6e412024ca1d. The commits after
+c13a43b change only documents and run records. The views are not committed,
+and the records of runs 9 and 10 give how they were built and checked.
+
+5.3 Targets and results
+-----------------------
+
+The main figures of run 10 are listed below, from the sign-off on the
+extracted layout with 5% derates (the record of run 10, section 5).
+
+.. table:: Targets of release 1.1 (run 10)
+
+   ============================================= ============================ ========================================== ========================
+   Target                                        Limit                        Measured                                   Check
+   ============================================= ============================ ========================================== ========================
+   clk setup, slow corner: func, func_off, shift 8.5106 ns, 40 ns in shift    +0.768, +1.028, +15.823 ns                 sign-off slack
+   Hold, fast corner: func, func_off, shift      no negative slack            +0.091, +0.092, +0.091 ns                  sign-off slack
+   Static IR drop: VDD, VDD_SW, VSS              1.6% on each rail            0.54%, 1.17%, 0.89%                        sign-off ir
+   Power at the peak window                                                   97.8 mW                                    sign-off power
+   Mutants caught, all and control               85% of 30, 70% of 20         90%, 85%                                   sign-off mutants
+   ECO 1 changes: added, removed, moved, routed  at most 7, 15, 0, 16         3, 1, 0, 8                                 sign-off frozen and
+                                                                                                                         goals
+   Scan exit with VDD_SW off                     cases A to F                 A to C pass, D to F fail as a listed miss  check-iso-scan
+                                                                              (DR-33, DR-34)
+   ============================================= ============================ ========================================== ========================
+
+5.4 Open items and weaknesses
+-----------------------------
+
+Release 1.1's hand-off power intent listed ECO 1's new fill cells among the
+switched domain's elements, which the netlist does not hold. The generator
+now skips fill by master (DR-43). Release 1.1's views were not built again.
+
+Four ends stay under the ECO's hold margin of 0.08 ns on the layout tool's
+extraction, where the repair found no free site (two through-bus inputs,
+scan_out[19] and scan_out[20]). The sign-off reads at least +0.091 ns (the
+record of run 10, section 3). Releases 1.2 and 1.3 keep them.
+
+6. Release 1.0
+==============
+
+6.1 Design
+----------
+
+Release 1.0 is the specification's outline and targets, signed off in every
+mode, with the hand-off views. The RTL was frozen at commit 0730546, and
+release 1.0's sources stay as they were. The outline was sized again after
+the freeze to the specification's goals, with the RTL unchanged. It has a
+band of 40 rows, macro channels of 16 rows between pin edges and 8 under row
+0, and a center column of 613.20 um (the record of run 7). An ECO stage
+repairs the routed database to margins on the layout tool's own extraction,
+which now uses the technology LEF's cut resistances as the sign-off does.
+The hand-off views are described, with their limits, in Sesia-VEC
+integration notes, section 2.
+
+The canceller has seven lanes (Sesia-VEC implementation specification,
+section 3.4). Flat synthesis gave 40,803 cells at five lanes, 43,698 at six
+and 51,860 at eight. Five lanes gave 78 cycles of latency in the bench, and
+six lanes about 65 by the canceller's own measurement plus the band's
+cycles, so seven is the smallest lane count that meets 64 cycles, and no
+legal choice comes near the planned 31,000 cells.
+
+.. figure:: images/layout.png
+   :width: 90%
+
+   Placed layout of runs 8 to 12, which share their placement. It shows the
+   two macro columns, the center column with the lanes, and the always-on
+   band along the south edge.
+
+The maps of the static drop of each rail and the trial route's congestion
+map, which has no overflow left, are shown below. They are from run 8's
+layout, which runs 9 to 12 keep but for the hold cells, ECO 1's multiplexer,
+ECO 2's spares and ECO 3's ten nets.
+
+.. figure:: images/ir_VDD.png
+   :width: 90%
+
+   Static IR drop of VDD (run 8).
+
+.. figure:: images/ir_VDD_SW.png
+   :width: 90%
+
+   Static IR drop of VDD_SW (run 8).
+
+.. figure:: images/ir_VSS.png
+   :width: 90%
+
+   Static IR drop of VSS (run 8).
+
+.. figure:: images/congestion.png
+   :width: 90%
+
+   Congestion of the trial route, without overflow (run 8).
+
+6.2 Build and sign-off
+----------------------
+
+``make signoff`` builds every stage to the GDS and runs the whole sign-off
+and the project's own checks, ``make views check-views`` builds the hand-off
+views and reads them back, and ``make release`` runs all of them and the
+sign-off command's release bars on signoff/sesia_vec.toml.
+
+Run 9 made the release on a clean checkout of 7d3c187. The three steps of
+``make release`` passed, the whole sign-off and the release bars each with
+SIGNOFF PASS (the record of run 9). Release 1.0's final DEF, netlist and GDS
+are 2a236c98057a4456, 1ef1c4578b57bcf0 and eda4687a87d15ab4.
+
+6.3 Targets and results
+-----------------------
+
+The main figures of run 9 are listed below, from the release run's timing of
+the extracted layout with 5% derates (the record of run 9, section 2).
+
+.. table:: Targets of release 1.0 (run 9)
+
+   ============================================= ============================ ========================================== ========================
+   Target                                        Limit                        Measured                                   Check
+   ============================================= ============================ ========================================== ========================
+   clk setup, slow corner: func, func_off, shift 8.5106 ns, 40 ns in shift    +0.768, +1.028, +15.824 ns                 sign-off slack
+   Hold, fast corner: func, func_off, shift      no negative slack            +0.081, +0.053, +0.081 ns                  sign-off slack
+   Static IR drop: VDD, VDD_SW, VSS              1.6% on each rail            0.54%, 1.17%, 0.89%                        sign-off ir
+   Router violations, DRC markers, LVS           none                         0, 0 (extra rules included), clean         sign-off routing, drc,
+                                                                                                                         lvs
+   Die area, aspect ratio                        at most 3,864,000 um2, 1.2   3,863,507 um2, 1.267                       sign-off goals
+                                                 to 1.4
+   Utilization                                   52% at freeze                51.6%                                      floorplan check
+   Tone period, tone latency, symbol             19, 64, 14,687 cycles        18, 57, 9,243                              sign-off goals
+   Cells after synthesis                         ceiling 62,000               41,612                                     sign-off size
+   Line and branch coverage                      90%, 90%                     99.0%, 98.0%                               sign-off coverage
+   Mutants caught, all and control               85% of 30, 70% of 20         90%, 80%                                   sign-off mutants
+   Power at the peak window                                                   97.8 mW (macros 26.6 mW, clock 13.5 mW)    sign-off power
+   Clock pin slew, slow and fast                 150 ps                       96.8 ps, 42.1 ps                           check-clocks
+   TopMetal2 wide-line spacing (TM2.bR)          5 um                         least gap 6.000 um, 0 violations           check-tm2
+   Netlist BIST of all 14 macros                 every macro passes           10,245 cycles, bist_fail 0000              check-bist
+   Hand-off views read back                      each view agrees with the    abstract, 9 models (worst 29.7 ps on       check-views
+                                                 layout                       tx_rst_n, slow), power intent and netlist
+                                                                              pass
+   ============================================= ============================ ========================================== ========================
+
+6.4 Open items and weaknesses
+-----------------------------
+
+The weaknesses below were found on release 1.0's layout. The density rules
+were not run in any release (the record of run 14, section 8).
+
+The TopMetal2 straps cover 20% of the switched region against a minimum
+density of 25% in the technology LEF (DR-27), which the chip's fill must
+take (Sesia-VEC integration notes, section 2.1).
+
+The worst channel mouths carry 91% of their usable tracks, and 15-row
+channels overflowed, so the channels have little room for growth (Sesia-VEC
+implementation specification, section 8.5).
+
+The timing models' rst_n and tx_rst_n arcs lie within 30 ps of the block's
+own timing, the other arcs within 5 ps. The views' parasitics give port
+slacks within 36 ps of the layout's (release 1.3, typical corner, shift).
+The fast SRAM model is characterized at -55 C against -40 C for the cells
+(Sesia-VEC integration notes, section 2.1).
