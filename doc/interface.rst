@@ -199,7 +199,7 @@ configuration word and every tone ahead of it. The pages are listed below.
    0    [3]      bist_done
    0    [4]      path of the last tone framed: 1 canceller, 0 bypass
    0    [15:8]   mask
-   0    [29:16]  bist_fail, one bit per macro
+   0    [29:16]  bist_fail, one bit per macro (per slice in release 3.0, section 6.4)
    0    [47:32]  flags (table below)
    1    [15:0]   counter dropped_code3
    1    [31:16]  counter framing
@@ -314,6 +314,14 @@ Both hold until the next BIST_START, rst_n or pc_rst_n, and read 0 while
 isolation is on, so a result read before isolation reads again after it
 unless pc_rst_n was asserted in between. A run takes 10,245 clk cycles. The store's contents are lost, so the host reloads
 the coefficients after BIST.
+
+Release 3.0 holds the coefficients in seven macros of 1024 words, two
+coefficient slices to a macro (slice m and slice m + 7 in macro m, where
+slice s holds terms 4s to 4s + 3). BIST_START then tests all seven at once,
+and a run takes 20,485 clk cycles, longer than one symbol, so tones take the
+bypass about twice as long as in release 2.0 and bist_done rises 10,240
+cycles later. bist_fail keeps one bit per slice, and a failing macro m sets
+both bit m and bit m + 7. Everything else in this section holds as stated.
 
 7. Clocks and resets
 ====================

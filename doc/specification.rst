@@ -46,6 +46,10 @@ The main figures are listed below.
    Outline (frozen)           core 2,192.16 x 1,723.68 um, die 2,212.32 x 1,746.36 um
    ========================== ================================================
 
+Release 3.0 (section 15) holds the same coefficients in seven
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros, two slices to a macro, on a smaller
+outline. Its other figures are those of the table.
+
 2. Data formats
 ===============
 
@@ -265,10 +269,14 @@ Writes follow stream order. A tone uses all coefficient writes taken before
 its first beat and none taken after it. Configuration words are accepted only
 between tones, as Sesia-VEC block interface, section 4.1 states. Writes wait
 in a queue of eight entries and land in cycles without a read. Taking a first
-beat marks its tone, and at most two tones are marked and unread at once. A
-tone is read only when the writes ahead of it have landed. A write behind a
-marked, unread tone with the same index waits until that tone is read, which
-is at most a few cycles. A first beat is not admitted while the queue holds
+beat marks its tone, and at most one tone is marked and unread at once. A
+first beat is admitted only with z_in empty, z_in empties only when its tone's
+slot starts, and that slot waits for the tone's read, which clears the mark.
+The write queue of releases 1.0 to 2.0 keeps a second mark place, which a
+property proof shows is never used (Sesia-VEC verification plan, section 7.2),
+and release 3.0 removes it (section 15.1). A tone is read only when the
+writes ahead of it have landed. A write behind a marked, unread tone with the
+same index waits until that tone is read, which is at most a few cycles. A first beat is not admitted while the queue holds
 more writes than can land before its read. The band refuses writes during BIST
 and while ready is clear, and none reach the store then.
 
@@ -1522,3 +1530,579 @@ setup slack of func at the slow corner is +0.642 ns and the least hold
 slack +0.058 ns at the fast corner. The gate enables and the trees behind
 the gates are as section 14.3 gives them, and the clock check holds every
 pin of the trees, gates included, to 139.6 ps at the slow corner.
+
+15. Seven-macro derivative
+==========================
+
+Release 3.0 is release 2.0 with its coefficient store in seven
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros in place of fourteen
+RM_IHPSG13_1P_512x64_c2_bm_bist, two coefficient slices to a macro, on an
+outline sized again for 52% utilization. Function, ports, register map,
+clocks, modes, power domains, throughput, tone latency, port budgets and the
+IR drop and power limits are those of release 2.0. Its level is sesia_vec_m7,
+configured in signoff/sesia_vec_m7.toml with the locked limits of
+signoff/sesia_vec_m7.limits.toml (die area at most 3,520,000 um2, aspect ratio
+1.2 to 1.4, 85 mW at the peak window, 1.6% static IR drop). It is a new layout
+from synthesis, built from release 2.0's sources (make lp-src) and one more
+patch, derivative/m7/rtl.patch, which make m7-src applies to a copy. This
+section is its plan, written before the layout that is signed off.
+
+The 1024x64 macro is 784.48 um wide, as wide as the 512x64, and 336.46 um
+tall, so the seven macros take 1,847,623 um2 against 2,101,434 um2 for the
+fourteen, 12% less. The changes against release 2.0 are listed below.
+
+.. table:: Release 3.0 against release 2.0
+
+   ================================== ====================== ==========================
+   Item                               Release 2.0            Release 3.0
+   ================================== ====================== ==========================
+   Coefficient macros                 14 x 512x64            7 x 1024x64
+   Macro area                         2,101,434 um2          1,847,623 um2
+   Reads of a tone                    each macro once        each macro twice, in
+                                                             consecutive cycles
+   A_CLK to A_DOUT, slow corner       6.31 to 6.73 ns        7.16 to 7.58 ns
+   Capture registers' clock           on the balanced tree   0.30 to 0.50 ns late at
+                                                             the slow corner
+   Mark places in the write queue     2, one of them used    1
+   BIST run                           10,245 clk cycles      20,485 clk cycles
+   Die area limit                     3,864,000 um2          3,520,000 um2
+   ================================== ====================== ==========================
+
+15.1 Store
+----------
+
+Term k (0 to 55) lives in slice s = k/4 as before, in bits 16(k mod 4) to 16(k
+mod 4) + 15 of the slice's 64-bit word. Slice s is held by macro m = s mod 7
+at the word address {s/7, tone index}, so A_ADDR[9] selects a half of the
+macro. The low half of macro m holds slice m and its high half slice m + 7, as
+listed below. The macros sit behind the new wrapper sram_1024x64, and the
+banks are g_bank[0] to g_bank[6].
+
+.. table:: Slices by macro
+
+   ===== ====================== ======================= ======================
+   Macro Low half, A_ADDR[9] 0  High half, A_ADDR[9] 1  Terms
+   ===== ====================== ======================= ======================
+   0     slice 0                slice 7                 0 to 3, 28 to 31
+   1     slice 1                slice 8                 4 to 7, 32 to 35
+   2     slice 2                slice 9                 8 to 11, 36 to 39
+   3     slice 3                slice 10                12 to 15, 40 to 43
+   4     slice 4                slice 11                16 to 19, 44 to 47
+   5     slice 5                slice 12                20 to 23, 48 to 51
+   6     slice 6                slice 13                24 to 27, 52 to 55
+   ===== ====================== ======================= ======================
+
+Pass 1 issues the terms in order, so slices 0 to 6 (terms 0 to 27) are needed
+first and slices 7 to 13 only from term 28 on. All seven macros are read twice
+per tone. rd_go, with release 2.0's timing, reads the low halves at {0, tone},
+and the next cycle reads the high halves at {1, tone} with the tone held from
+the rd_go cycle. Each half of a macro has its own 64 capture registers behind
+a clock gate of its own, enabled by a read of that half in the cycle before,
+so the low words load at the end of the cycle after rd_go and the high words
+one cycle later. Both groups load the pass-2 registers on shift. coef_p1 and
+coef_p2 keep their 896-bit layout by slice, so operand_sel and everything
+after it are unchanged.
+
+The cycles around a tone's slot at seven lanes are listed below for a
+full-rate stream, in which the read comes as early as the scheduler allows.
+The capture registers load 0.30 to 0.50 ns after the edges named (section
+15.2).
+
+.. table:: A tone's reads and slot at seven lanes
+
+   ================== ====================== =============================== ===========================
+   Cycle              Macros                 Capture and pass-2 registers    Terms selected by S1
+   ================== ====================== =============================== ===========================
+   Slot n-1, 12       free for a write       as loaded                       pass 2 of tone n-2, while
+                                                                             the first beat of tone n
+                                                                             is taken and marked
+   Slot n-1, 14       low read, {0, n}       as loaded                       pass 2 of tone n-2
+   (T-2, rd_go)
+   Slot n-1, 15       high read, {1, n}      at the end, the low words take  pass 2 of tone n-2
+   (T-1)                                     slices 0 to 6 of tone n, and
+                                             the pass-2 registers take tone
+                                             n-1's words (shift)
+   Slot n, 0          free for a write       at the end, the high words take terms 0 to 6 of tone n
+                                             slices 7 to 13 of tone n
+   Slot n, 1 to 3     free for writes        as loaded                       terms 7 to 27
+   Slot n, 4          free for a write       as loaded                       terms 28 to 34, the first
+                                                                             from a high word
+   Slot n, 5 to 7     free for writes        as loaded                       terms 35 to 55
+   Slot n, 8 to 13    free for writes        capture words no longer read    pass 2 of tone n-1
+   Slot n, 14 and 15  reads of tone n+1      as in slot n-1                  pass 2 of tone n-1
+   ================== ====================== =============================== ===========================
+
+Term 28, the first term of slice 7, is stream position 28. S1 selects it in
+slot cycle floor(28 / LANES), that is cycle 5 at five lanes, cycle 4 at six
+and seven lanes and cycle 3 at eight. capture_busy allows rd_go in a pass-1
+slot only in its last two cycles, and a slot starts only a cycle after its
+tone's read has been registered, so a tone's slot starts two cycles after
+rd_go at the earliest. Its low words then load at the start of slot cycle 0
+and its high words at the start of cycle 1, three cycles before their first
+use at seven lanes, two at eight lanes and four at five. A slot that starts
+later finds both groups loaded earlier in relation to it. No capture
+overwrites a word still in use. The last pass-1 term is selected in slot cycle
+ceil(56 / LANES) - 1 (cycle 7 at seven lanes, at most T - 3 at every lane
+count), the low words of the next tone load at the edge at which shift moves
+the present ones to the pass-2 registers, which take the old words, and the
+high words load one edge after that.
+
+A write takes one free cycle of the macros and never either read cycle. The
+write queue takes the rule as an input, read_busy, high in the rd_go cycle and
+in the cycle of the high read, so that it does not rest on the registered
+ready, which in release 2.0 already kept the cycle after rd_go free of writes.
+A write to term k goes to macro (k/4) mod 7 at the address {(k/4)/7, tone}
+with the byte mask of slot k mod 4, through that macro's own A_WEN, with the
+data and mask of the other macros held at zero as in release 2.0 (section
+14.2). A tone therefore leaves T - 2 = 14 cycles free for writes at seven
+lanes, against at most T - 4 = 12 configuration words that a slot's link
+cycles can carry. During a line join of 14 writes a tone, at a tone period of
+18 cycles (section 3.3), 16 cycles are free, so the line-join rate is kept.
+The ordering rules of section 5.2 and design review item DR-1 are unchanged. A
+tone is read only when the writes ahead of it have landed, and a write to the
+index of a marked, unread tone waits for its read. Since no write lands in the
+cycle of the high read, a write that follows a tone in the stream misses the
+tone's high words as well as its low ones.
+
+A first beat is admitted only with z_in empty, which needs the previous tone's
+slot to have started, and that slot needs the previous tone's read, which
+clears its mark (section 5.2). The second mark place of the write queue is
+therefore never used, as the property proof of release 2.0's mutant 106 shows
+(make lp-mark-proof, Sesia-VEC verification plan, section 7.2). Release 3.0
+removes it, so the queue has one mark place and each entry one bit for the
+marked tone ahead of it. An immediate assertion in the queue's register block
+requires that a mark arrives only while the place is empty or freed by the
+same cycle's read, so any simulation of the RTL flags a second mark.
+
+15.2 Read timing
+----------------
+
+Release 1.3 reads the macros in one cycle. The capture register loads A_DOUT
+at the end of the cycle after the read, through the enable multiplexer of its
+bank, with 0.768 ns of setup slack at the slow corner (run 12). The 512x64's
+slow Liberty gives 6.31 to 6.73 ns from A_CLK to A_DOUT over its table. In
+release 2.0 the capture groups' clock gates replaced the multiplexer, and the
+read has 1.032 ns (run 14, g_bank[11] A_DOUT[35] into its capture register).
+The 1024x64's slow Liberty (RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C,
+cell_rise and cell_fall of A_DOUT) gives 7.16 to 7.58 ns over input slews of 8
+to 595 ps and loads of 0.8 to 64 fF, 0.86 ns more than the 512x64 at every
+point of the table. At the slew of the macro's clock pin (78 ps) and the load
+of two capture registers and their wire (about 10 fF) it gives 7.333 ns, which
+is 7.700 ns with the late derate, against 6.781 ns in release 2.0.
+
+On release 1.3's path the read would miss by 0.15 ns (0.768 - 0.919). On
+release 2.0's path it would meet by 0.11 ns. That margin holds only while the
+capture clocks and the macros' clocks stay balanced. In release 2.0 both
+arrive at 1.84 ns before derates, and the 0.18 ns between them in the check is
+the derate alone. The skew of release 2.0's clk branches is 0.144 ns at the
+slow corner, more than the margin, so a new tree can lose it.
+
+Two fixes were considered. A clock offset on the capture registers keeps the
+single-cycle read and every schedule of section 15.1, and costs intended skew,
+hold cells at the capture registers' scan inputs and about 0.5 ns on the paths
+that the capture registers launch. A two-cycle read under a multicycle path
+needs no skew, but each read then holds the macros for two cycles, four a
+tone, which leaves T - 4 = 12 cycles for writes against 12 link words at full
+rate and 14 against 14 writes during a line join, with no margin in either. It
+would also need rd_go one cycle earlier, a new capture_busy rule and a timing
+exception. The offset is chosen.
+
+The capture registers (896, two groups of 64 in each bank) are clocked later
+than the macros and the rest of the canceller. The offset is built after the
+tree stage at the output of each of the 14 capture gates, ahead of the subtree
+that the tree builder hung there, so that the gates keep their place on the
+balanced tree and their enables keep the timing that the tree was built with.
+By the Liberty tables one delay cell sg13g2_dlygate4sd1_1 that drives the
+subtree's root (10 to 20 fF) gives 0.28 to 0.32 ns at the slow corner with 81
+to 141 ps of slew, and the gate, which then drives only the delay cell, gets a
+little faster. On a trial layout one cell gave 0.22 ns, below the window. Two
+delay cells in series are therefore placed behind each gate, 28 in all. The
+windows that the clock check holds are listed below.
+
+.. table:: Planned clock offset of the capture registers
+
+   ======= =============== ===============
+   Corner  Planned offset  Window (check)
+   ======= =============== ===============
+   slow    0.40 ns         0.30 to 0.50 ns
+   typical 0.25 ns         none
+   fast    0.16 ns         0.12 to 0.22 ns
+   ======= =============== ===============
+
+The setup budget of the read at the slow corner in func is given below line by
+line. The clock arrivals are release 2.0's, and the derates are those of
+section 6.
+
+.. table:: Setup budget of the macro read, slow corner (ns)
+
+   ================================================ =========== =========== ===========
+   Item                                             Release 2.0 Release 3.0 Release 3.0
+                                                                no offset   0.40 ns
+   ================================================ =========== =========== ===========
+   Macro A_CLK arrival, late                        1.935       1.935       1.935
+   A_CLK to A_DOUT x 1.05                           6.781       7.700       7.700
+   Wire to the D pin                                0.001       0.001       0.001
+   Data arrival                                     8.716       9.636       9.636
+   Clock period                                     8.511       8.511       8.511
+   Capture clock arrival, early                     1.752       1.752       1.752
+   Offset x 0.95                                    0           0           0.380
+   Reconvergence pessimism removed                  0.064       0.064       0.064
+   Setup uncertainty                                -0.255      -0.255      -0.255
+   Setup time of the capture register               -0.324      -0.324      -0.324
+   Data required                                    9.748       9.748       10.128
+   Slack                                            +1.032      +0.112      +0.492
+   ================================================ =========== =========== ===========
+
+Over the window the expected slack is +0.40 ns (0.30 ns) to +0.59 ns (0.50
+ns). The paths that the capture registers launch take the offset with the late
+derate, at most 0.525 ns at the top of the window. Their slacks are given
+below. The BIST compare reads only the low capture registers (section 15.3),
+so it gains no stage.
+
+.. table:: Paths from the capture registers, slow corner (ns)
+
+   ============================================ ============== ==============
+   Endpoint                                     Release 2.0    Release 3.0,
+                                                               expected
+   ============================================ ============== ==============
+   operand_sel's S1 registers (lane_coef)       +3.903         about +3.4
+   Pass-2 registers                             +5.252         about +4.7
+   BIST compare (mismatch_q)                    +2.710         about +2.2
+   ============================================ ============== ==============
+
+Hold into the capture registers is checked at the fast corner. The fast
+Liberty's least A_CLK to A_DOUT is 2.64 ns for the 1024x64 (2.32 ns for the
+512x64), 2.51 ns with the early derate, against an offset of at most 0.22 ns
+there, 0.23 ns with the late derate. Release 2.0's least hold slack at a
+capture D pin is 2.160 ns, and with the slower macro and the offset it comes
+to about 2.24 ns. The low words load at the edge at which the macros sample
+the high read, and the high words at the edge at which a write of the next
+cycle is sampled, and in both cases the old A_DOUT stays for at least 2.51 ns.
+The scan inputs are the hold risk. Release 2.0's least hold slack at a capture
+register's scan input is 0.127 ns (capture_q[0] of g_bank[8]), which the
+offset takes to about -0.1 ns, so hold repair puts cells at every capture scan
+input whose driver is not delayed (design review, DR-52).
+
+Two consequences reach beyond the capture registers, as in release 1.4
+(section 13.2). The port budgets count from the mean clock arrival of the clk
+registers, which the offset moves by about 896 / 5,961 x 0.40 = 0.06 ns at the
+slow corner, and input setup and output hold lose that much (DR-53). A capture
+register at the start or end of a chain would lie on a scan port's path, which
+the sign-off holds to 0.5 ns of the mean arrival, so the scan stitching keeps
+capture registers out of the first and last place of every chain. Release 1.4
+listed such registers in its configuration instead (DR-51). The project's
+clock check takes the capture registers as a group of their own. Their mean
+arrival less the mean of the other switched registers must lie in the window
+above at each corner, and their own skew within 0.3 ns. Every other group and
+both clk branches hold to release 2.0's limits.
+
+15.3 BIST
+---------
+
+mbist runs March C- on all seven macros at once over 1024 words, with the six
+elements and two backgrounds of section 5.3 and a 10-bit address (parameter
+ADDRESS_WIDTH). That is 20 accesses per address over both backgrounds, 20,480
+cycles, and a quiet cycle on each side of both changes of A_BIST_EN and the
+drain cycle bring a run to 20,485 clk cycles. The RTL's controller gives
+exactly this count in simulation, as release 2.0's gives 10,245. Every BIST
+read lands in the low capture registers, whatever its address, and the compare
+stays registered.
+
+bist_fail keeps one bit per coefficient slice, so bits [29:16] of status page
+0 and the register map are unchanged. A failing macro m sets bits m and m + 7
+of bist_fail, so a pair of bits seven apart points at one macro. At the ports
+a run looks as in release 2.0 but twice as long. bist_busy stays high for
+20,485 cycles (174.3 us at 117.5 MHz), longer than one symbol of 14,687
+cycles, where release 2.0's 87.2 us fitted in one. Tones take the bypass for
+that time, and bist_done rises 10,240 cycles later than in release 2.0.
+
+The reference model waits for a run with a drain of BIST_DRAIN_CYCLES, which
+release 3.0's copy of the model raises from 11,000 to 22,000. The cases that
+make m7-src generates with it differ from release 2.0's only in the drain
+record of the bist and refused cases, and their expected outputs are
+unchanged. The locked testbench must run on the copy unchanged and give
+release 2.0's figures (tone_cycles 18, tone_latency 57, symbol_cycles 9,243),
+since the schedule of section 15.1 moves no tone. The netlist BIST check runs
+all seven macros.
+
+15.4 Floorplan
+--------------
+
+Seven macros in two columns need four rows in one of them, 1,345.84 um of
+macros, and that column sets the core height with the band and its channels (a
+column of five would take 1,682 um of macros alone). The west column holds
+banks 0 to 3 and the east column banks 4 to 6, both flush with their core
+edges. In the west column the rows pair MX below R0, so row 0 turns its back
+to the band, row 3 its back to the north edge, and the pin edges of rows 0 and
+1 and of rows 2 and 3 face each other across two shared channels. That is the
+least height for four macros with pins on one edge. The east column leaves its
+row 1 empty. Bank 4 (row 0, MX) and bank 5 (row 2, R0) then read into an open
+area of 789 x 420 um that joins the center column over its whole height and
+has no mouth, and the lanes and the operand logic spread into it. Bank 6 (row
+3, R0) faces bank 5's back across a channel of its own. Read data of all seven
+macros runs from the west and east toward the center column, 438.0 um wide
+between the halos, where the lanes, the schedule, the z and x1 registers, the
+pass-2 registers and the output buffer sit and x fans out. Each bank's 128
+capture registers stand in four rows of 32 next to its pin edge, every bit
+under its A_DOUT pin, placed at the floorplan. Each macro has a 5 um halo on
+every side. The macros of the trial layout are listed below, in die
+coordinates.
+
+.. table:: Macros of release 3.0
+
+   ==== =========== ====================== =========== ===================================
+   Bank Column, row Lower-left corner (um) Orientation Pin edge faces
+   ==== =========== ====================== =========== ===================================
+   0    west, 0     10.08, 167.54          MX          north, channel shared with bank 1
+   1    west, 1     10.08, 583.38          R0          south, channel shared with bank 0
+   2    west, 2     10.08, 924.84          MX          north, channel shared with bank 3
+   3    west, 3     10.08, 1,340.68        R0          south, channel shared with bank 2
+   4    east, 0     1,242.56, 167.54       MX          north, open area shared with bank 5
+   5    east, 2     1,242.56, 924.84       R0          south, open area shared with bank 4
+   6    east, 3     1,242.56, 1,340.68     R0          south, channel to bank 5's back
+   ==== =========== ====================== =========== ===================================
+
+The vertical budget of the west column, which sets the core height, is listed
+below.
+
+.. table:: Vertical budget of release 3.0
+
+   ================================================= ==================
+   Item                                              Height (um)
+   ================================================= ==================
+   Always-on band                                    151.20 (40 rows)
+   Gap between the band and row 0's back (halo)      5.00
+   Four macro rows, 4 x 336.46                       1,345.84
+   Two channels between pin edges, halos included    2 x 79.38 (21 rows)
+   Back-to-back gap between rows 1 and 2             5.00
+   North halo of row 3 and rounding to whole rows    8.74
+   Core height                                       1,674.54 (443 rows)
+   ================================================= ==================
+
+A channel of 79.38 um offers 189 horizontal tracks on each of Metal3 and
+Metal5. The global routes of the derivative hold back 0.25 of Metal2, 0.10 of
+Metal3 and none of Metal4 and Metal5, which leaves 359 usable tracks at a
+mouth. On the trial layout the routing stage's global route takes 297 and 292
+nets across the two west mouths (83% and 81%) and 203 across bank 6's (57%),
+and 1,125 across the open area's edge with the center column, 59% of its 1,904
+tracks. About 210 of a west mouth's nets are capture outputs, about 50 the
+channel trees of the shared macro nets (section 8.3), and the rest clock,
+gate, scan, hold and spare tie nets. With release 2.0's shares (0.20 of
+Metal3, 0.05 of Metal5) a first arrangement with the east row 2 empty
+overflowed by 146 tracks at the trial route.
+
+The always-on band is release 2.0's, 40 rows (151.20 um) along the full width
+of the south edge, with the side pins within it. The pin sides, layers and
+order equal those of release 2.0's final layout, with 325 pins on each of the
+west and east edges on Metal3 and Metal5 at the same heights, and 57 on the
+south edge on Metal2 and Metal4, spread over the narrower core with the scan
+pins below their chains and the clock, reset, power-control and test pins in
+the middle. The switched region is everything above the band, from y = 162.54
+um to the core's north edge.
+
+The outline follows from the stack. The core height is 1,674.54 um and the die
+adds 21 sites (10.08 um) on the west and east and 3 rows (11.34 um) on the
+south and north, as in release 2.0. The width is the least that keeps the
+aspect ratio at 1.2 or more. The resulting figures are listed below.
+
+.. table:: Outline of release 3.0
+
+   ============================================ ==================================
+   Figure                                       Trial layout
+   ============================================ ==================================
+   Core                                         2,016.96 x 1,674.54 um, 3,377,480 um2
+   Die                                          2,037.12 x 1,697.22 um
+   Die area                                     3,457,471 um2 (limit 3,520,000)
+   Aspect ratio, die width over height          1.2003 (limits 1.2 to 1.4)
+   Macros and halos                             1,910,715 um2
+   Area for standard cells                      1,466,765 um2
+   Standard-cell area, final                    759,161 um2
+   Utilization                                  51.8% (goal 52% within 1 point)
+   ============================================ ==================================
+
+The die is 10.5% smaller than release 2.0's 3,863,507 um2 and 1.8% under the
+ceiling. The 52% goal and an aspect ratio of about 1.3 cannot both hold with
+this stack. At 52% and 1.3 the die would be about 1,631 um tall, which leaves
+about 2 x 12.7 rows for the two west channels against the 2 x 19 rows that
+their 292 to 297 nets need even at the derivative's routing shares. The
+outline therefore stands at the aspect limit of 1.2, where one site less of
+width fails it, and the utilization comes to 51.8%. This is an open item of
+the derivative. A smaller cell area can no longer shrink the outline, and the
+utilization then falls below the goal.
+
+The grid follows section 9 with the derivative's outline. TopMetal1 pairs (6
+um wide, 4 um apart) run north to south at a pitch of 75.6 um from 20 um
+inside the core's west edge, 27 pairs, VDD_SW and VSS over the switched region
+and VDD and VSS over the band, with VSS joined across the band edge. TopMetal2
+pairs (10 um wide, 6 um apart) run east to west at a pitch of 100 um, which
+leaves 74 um between pairs. In the band the VDD straps are centred at y =
+31.34 and 131.34 um with VSS 16 um above. In the switched region VDD_SW runs
+from y = 191.34 to 1,591.34 um every 100 um with VSS 16 um above, and the last
+pair ends 63.5 um below the north taps. The 1024x64 is taller than the 512x64,
+so each macro takes four Metal5 pairs (2 um wide, 8 um apart, pitch 100 um) in
+place of two. Over an R0 macro they are centred at 15, 115, 215 and 315 um
+from its south edge with VSS 10 um above each, so the first VDD_SW strap
+crosses the short VDD! pins (0 to 38.8 um) and the others the VDDARRAY! pins.
+Over an MX macro VSS comes first at 9.46 um and VDD_SW at 19.46 um and each
+100 um higher, so that the strap at 319.46 um crosses the mirrored VDD! pins.
+TopMetal2 lines keep the 5 um of TM2.bR where they run side by side (6 um
+within a pair, 74 um between pairs), and the taps keep 5 um from every strap
+that they do not join. The supply taps are listed below, each 20 um wide over
+the end of a TopMetal1 strap and running 21.34 um in from the die edge.
+
+.. table:: Supply taps of release 3.0 (centres, um)
+
+   ====== ====== ====== ==================================
+   Edge   Net    Taps   x of the centres
+   ====== ====== ====== ==================================
+   North  VDD_SW 4      256.88, 786.08, 1,239.68, 1,768.88
+   North  VSS    3      342.48, 1,022.88, 1,703.28
+   South  VDD    4      256.88, 786.08, 1,239.68, 1,768.88
+   South  VSS    3      342.48, 1,022.88, 1,703.28
+   ====== ====== ====== ==================================
+
+On the trial layout, with the flow's own extraction, every mode meets setup
+and hold at both corners. The reads have +0.449 to +0.542 ns of setup slack at
+the slow corner and +2.26 ns or more of hold slack at the fast corner, and the
+paths that the capture registers launch +2.75 ns or more. The capture
+registers arrive 0.478 ns after the other switched registers at the slow
+corner and 0.189 ns at the fast one, within both windows, and no clock pin
+reads over 124 ps of slew at the slow corner.
+
+15.5 Power and IR drop
+----------------------
+
+The expected power is taken from release 2.0's figures at the peak window (run
+14, 9,216 clk cycles, 78,428 ns) with the macros charged by their counted
+accesses at the 1024x64's energies. The typical Liberty
+(RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C) gives 91.83 pJ a read and
+110.92 pJ a write on A_CLK, against 68.90 pJ and 80.02 pJ for the 512x64, and
+792 nW of leakage a macro, against 396 nW. A tone still takes 14 reads (seven
+macros twice) and the workload's line join 14 writes, so the window holds
+7,168 reads and 7,165 writes as in release 2.0. The reads then draw 8.39 mW
+and the writes 10.13 mW. The other macro pins draw about 1.34 mW, which is
+release 2.0's 1.32 mW with the 1024x64's 1.5% higher data pin energy, because
+half as many macros now take twice the writes each and the write pins toggle
+as often in all. Leakage is the same 5.5 uW. The groups are listed below
+against 85 mW.
+
+.. table:: Expected power at the peak window, typical corner (mW)
+
+   =================================== =========== ============ ==============================================
+   Group                               Release 2.0 Release 3.0  Basis
+                                       (run 14)    expected
+   =================================== =========== ============ ==============================================
+   Clock network                       8.42        about 8.4    the same 58 group gates, the clock pins of 7
+                                                                macros in place of 14, 28 delay cells at their
+                                                                groups' load duty of 0.056
+   Registers                           26.65       about 26.6   6,477 flops at synthesis against 6,498, in the
+                                                                same gated groups
+   Combinational                       18.10       about 18     33,165 cells at synthesis against 34,191, and
+                                                                half as many macro loads on the shared nets
+   Macros, by counted accesses         14.93       about 19.9   reads 8.39, writes 10.13, other pins 1.34
+   Total, by counted accesses          68.11       about 73     limit 85
+   Macros, as the power run charges    2.89        about 5.4    A_CLK from independent pin duties (A_MEN
+   them                                                         0.222, A_WEN and A_REN 0.111 a macro), 4.0,
+                                                                and other pins 1.34
+   Total, as the power run charges     56.06       about 59     limit 85
+   =================================== =========== ============ ==============================================
+
+The counted total leaves about 12 mW to the limit. The sign-off's power_mw is
+the figure held to the limit, and the count-based total of the same run must
+meet 85 mW as well, as in release 2.0 (section 14.2).
+
+The drop on VDD_SW is estimated from release 2.0's sign-off (0.612% at 34.32
+mW on the rail) in proportion to the rail's current, with the grid of section
+15.4. The macros' extra power is all on VDD_SW, so the rail carries about 36.8
+mW at the power run's figure and about 51.3 mW with the macros' counted
+accesses. The estimates are listed below, with the share of the 2% at 1.25
+times peak power as Sesia-VEC integration notes, section 4, defines it.
+
+.. table:: VDD_SW drop, estimated (linear in current, not run)
+
+   ============================== =========== ============= ================= ============= ====================
+   Power basis                    VDD_SW (mW) Drop at peak  Drop at 1.25 x    Share of the  Left to the chip's
+                                                            peak              2%            grid
+   ============================== =========== ============= ================= ============= ====================
+   Release 2.0, signed off        34.32       0.61%         0.77% (9.19 mV)   38%           14.81 mV
+   Release 3.0, power run         about 36.8  about 0.66%   0.82% (9.85 mV)   41%           14.15 mV
+   Release 3.0, counted accesses  about 51.3  about 0.92%   1.14% (13.73 mV)  57%           10.27 mV
+   ============================== =========== ============= ================= ============= ====================
+
+The estimate assumes the drop scales with the rail's current alone. The die is
+49 um shorter and 175 um narrower than release 2.0's, which shortens the paths
+from the taps, and each macro draws about twice the current of a 512x64
+through four Metal5 pairs in place of two. The sign-off's IR run on the
+derivative's layout replaces these figures.
+
+15.6 Clock gates, spares and scan
+---------------------------------
+
+The clock gates are release 2.0's 58 group gates and u_clock_gate. Each bank
+has four: the low and high capture gates and the low and high pass-2 gates, 28
+in the seven banks as in release 2.0's fourteen. The tone, line, pass and
+output-row gates are unchanged. The 14 capture gates carry the offset of
+section 15.2 behind them. Every gate lies in u_canceller and in the switched
+domain, with scan_en as its test enable.
+
+The spare clusters follow section 14.5. They are placed with the design after
+the last global placement, every site lies within the 150 um reach of a
+complete cluster of its own domain in both domains, the band's ends included,
+and the clusters take at most 3% of the standard-cell area. On the trial
+layout release 2.0's planner places 89 clusters (24 in the band and 65 in the
+switched region), 2.09% of the cell area, with a worst reach of 145.56 um in
+the band and 146.88 um in the switched region. A spare flop of a later fix is
+clocked from its domain's branch above the group gates, and never from a net
+behind the offset cells.
+
+The scan chains stay within one domain and one clock, 24 as before, with no
+capture register at either end of a chain (section 15.2). The isolation hold
+stays the one scan flop outside every chain, as the stated exception of
+section 14.4.
+
+The first synthesis of the derivative gives 33,165 cells with its seven
+macros, 31,740 without buffers and ties, with 6,477 flops and 59 clock gates.
+That is 7% above the planned 31,000 and about half the configuration's ceiling
+of 62,000. Release 2.0's synthesis gives 34,191 by the same count (34,177
+without its 14 macros, section 14.7).
+
+15.7 Checks
+-----------
+
+The derivative's own checks run on its final layout and netlist as release
+2.0's do (section 14.6), with its own figures. They are listed below.
+
+* The floorplan check with the outline of section 15.4, utilization, macro
+  keep-outs and orientations, the isolation hold's exception, and pin sides
+  and pin order against release 2.0's final DEF
+* TopMetal2 spacing (TM2.bR)
+* Clock slew at every pin of the trees, gates and offset cells included, at
+  the slow and fast corners in each mode
+* Skew by branch and group, with the capture registers as a group of their
+  own held to the offset windows of section 15.2
+* The scan shift of all 24 chains, each gate's test enable traced to
+  scan_en, and no capture register at the end of a chain
+* check-iso, and check-iso-scan with cases A to F
+* The netlist BIST of all seven macros (20,485 cycles, bist_fail 0)
+* The four-state run of the patched RTL
+* The spare report in both domains
+* The screen of the isolation hold (section 14.4)
+* Counted power against 85 mW, with gate pulses against their groups'
+  loads, each macro's write pins against its writes, and two reads a tone
+  on every macro
+* Equivalence of the final netlist with the derivative's patched RTL, with
+  scan_en at 0 and scan_mode free
+
+The sign-off configuration signoff/sesia_vec_m7.toml carries release 2.0's
+planted faults, applied after the derivative's patch (release 1.3's isolation
+fault, which the bench must catch, and the group gates' test enables tied low,
+which the scan check must catch), and one on the store. That one holds
+A_ADDR[9] of the high read at 0, the slice select of the high half, so that
+the high capture registers take the low words again and every tone with a
+nonzero term from 28 to 55 leaves the canceller wrong, which the bench must
+catch.
+
+15.8 As built
+-------------
+
+The figures of release 3.0 as built follow its release run.
