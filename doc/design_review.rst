@@ -552,7 +552,69 @@ sign-off's timing, power, IR drop, gate-level simulation, mutants and
 equivalence, and check-iso, check-scan, check-bist, the hold screen and
 check-spares on any layout.
 
-12. Consequences
+12. Seven-macro derivative
+==========================
+
+The plan of the seven-macro derivative (Sesia-VEC implementation
+specification, section 15), with the store, canceller pipeline, BIST, scan,
+power and floorplan sections and the requirements, was reviewed against the
+derivative's RTL patch, its locked limits, the 1024x64 macro's views and a
+trial layout, before the layout that is signed off. The read path was budgeted
+from the slow and fast Liberty tables and compared with the trial layout's
+timing. The schedule of the two reads and the writes was worked cycle by
+cycle at five, seven and eight lanes, and 27 stress runs made with the
+reference model (400 tones each, 0 to 20 writes around each tone, random gaps
+and backpressure) matched the model at each lane count. A monitor on the
+seven macros' pins counted every change of A_BIST_EN with all enables low in
+the cycle before and after. The trial layout's scan chains, gate test enables
+and isolation crossings were traced on its DEF. The locked bench's 12 runs
+were repeated with 48 mutants of the slice, half, address, write select and
+mark logic, made by hand in a copy of the patched RTL. The faults found are
+listed below.
+
+.. table:: Seven-macro derivative faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-66 medium   Twelve capture registers of banks 0 and 4 stand     The scan stitching keeps every flop of the        m7-chain-ends on the final layout, which
+                  first or last in a chain of the trial layout        capture pattern out of the first and the last     failed on the trial layout, and the
+                  (chains 0, 1 and 13 to 17), so they sit on scan     place of each chain (setting scan_end_exclude),   sign-off's clocks and slack without any
+                  port paths. Their clock arrives 0.42 to 0.55 ns     and the configuration names no offset register    offset exception, run 15
+                  after the mean of the port registers at the slow
+                  corner, beyond the port-register skew of 0.5 ns,
+                  which section 15.2 keeps free of exceptions
+   DR-67 low      No bench run makes a macro fail its BIST, so a      An extra bench runs BIST with one macro's read    The sign-off's extra benches and mutants,
+                  status bit of one slice stuck at 0 passes all 12    data failing on one bit, selected by plusarg,     run 15
+                  runs of the locked testbench (two mutants made by   and requires exactly bits m and m+7 of bist_fail
+                  hand, one low and one high copy), and the rule
+                  that a failing macro sets both its slices' bits is
+                  never observed
+   DR-68 low      In every locked run and every stress run the write  None in the RTL: the ordering rules of DR-1 stay  A property proof of the invariant on the
+                  queue held at most one write, never a write behind  as release 2.0 has them. Configuration words      scheduler, parser and queue where it
+                  a marked tone, and no tone was read with a write    are taken between tones and a tone's read comes   finishes; otherwise the mutants there stay
+                  queued: words are taken only between tones, and a   before its third beat, so the rules guard         listed survivors (Sesia-VEC verification
+                  tone's read comes before its third beat. The        orders that the link does not produce. The        plan, section 8)
+                  ahead bit, head_blocked and the admission slack     plan states the invariant (section 15.1)
+                  never act, so eleven mutants there survive every
+                  bench
+   ===== ======== =================================================== ================================================= ===========================================
+
+No fault was found in the read path. With A_CLK to A_DOUT of 7.333 ns at the
+slow corner (78 ps clock slew, 10 fF), derated by 5%, and the capture offset,
+the budget gives +0.492 ns at an offset of 0.40 ns, and the trial layout read
++0.449 to +0.542 ns by bank. Hold at the fast corner keeps more than 2.2 ns,
+and the paths from the delayed capture registers meet setup by 2.75 ns and
+hold by 0.137 ns at least. The high words load two to four cycles before
+their first use, no write takes either read cycle, a pending high read is
+cleared by the canceller's reset, and a BIST start waits for the registered
+idle and cannot fall in a read cycle. The channel mouths of the trial layout
+carry 297 and 292 nets against 359 usable tracks, and the die is 3,457,471
+um2 at an aspect of 1.2003, with 51.8% utilization. Exactly 102 loads
+outside the switched region are driven from inside it, each the A pin of a
+clamp.
+
+13. Consequences
 ================
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms
