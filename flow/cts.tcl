@@ -98,6 +98,14 @@ if {[info exists gate_buffer]} {
     detailed_placement
 }
 
+# A derivative may change the built tree by scripts of its own (tree_scripts),
+# in turn, ahead of the slew aim and timing repair
+if {[info exists tree_scripts]} {
+    foreach script $tree_scripts {
+        source $script
+    }
+}
+
 # A respin may hold the tree's own nets to a slew aim (clock_net_slew, in ns
 # on the placement estimates), since the tree builder aims at the register
 # pins only: the driver of a slower net goes one size up the buffer list.

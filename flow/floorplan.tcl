@@ -11,18 +11,23 @@ source [file join [file dirname [info script]] load.tcl]
 set core_width [expr {ceil((2 * $macro_width + 2 * $halo + $center_width) / $site_width) * $site_width}]
 set band_height [expr {$band_rows * $row_height}]
 set channel_south [expr {$channel_rows_south * $row_height}]
-set channel_shared [expr {$channel_rows_shared * $row_height}]
 
-# Macro rows from the south: back to back after R0, facing after MX
-set stack [expr {$band_height + $channel_south}]
+# Macro rows from the south: back to back after R0, facing after MX.  A
+# first row in MX turns its back to the band and keeps one gap from it.  The
+# shared channels take their heights from channel_rows_shared in turn, the
+# last value for the rest.
+set stack [expr {$band_height + ([lindex $macro_orients 0] eq "MX" ? $back_gap : $channel_south)}]
 set macro_rows_y {}
+set shared_index 0
 foreach orient $macro_orients {
     lappend macro_rows_y $stack
     set stack [expr {$stack + $macro_height}]
     if {$orient eq "R0"} {
         set stack [expr {$stack + $back_gap}]
     } else {
-        set stack [expr {$stack + $channel_shared}]
+        set rows [lindex $channel_rows_shared [expr {min($shared_index, [llength $channel_rows_shared] - 1)}]]
+        set stack [expr {$stack + $rows * $row_height}]
+        incr shared_index
     }
 }
 set core_height [expr {ceil($stack / $row_height - 1e-6) * $row_height}]
@@ -64,15 +69,34 @@ odb::dbBox_create $switched [um $core_lx] [um $band_top] [um $core_ux] [um $core
 # Macros
 # ============================================================================
 
-# Banks 0 to 6 in the west column and 7 to 13 in the east one, from the south
+# Banks by column and row from the south (macro_columns), each column flush
+# with its core edge.  A column may turn its macros otherwise than the stack
+# (column_orients), on the stack's rows.
+set slots {}
+set side_orients {}
+dict for {side banks} $macro_columns {
+    set orients [expr {[dict exists $column_orients $side] ? [dict get $column_orients $side] : $macro_orients}]
+    dict set side_orients $side $orients
+    set row 0
+    foreach bank $banks {
+        if {$bank ne "-"} {
+            dict set slots $bank [list $side $row]
+        }
+        incr row
+    }
+}
+
 set macros {}
 foreach inst [$block getInsts] {
     if {![regexp $macro_pattern [plain_name $inst] -> bank]} {
         continue
     }
-    set row [expr {$bank % $macros_per_column}]
-    set orient [lindex $macro_orients $row]
-    if {$bank < $macros_per_column} {
+    if {![dict exists $slots $bank]} {
+        error "macro $bank has no place in macro_columns"
+    }
+    lassign [dict get $slots $bank] side row
+    set orient [lindex [dict get $side_orients $side] $row]
+    if {$side eq "west"} {
         set x $core_lx
     } else {
         set x [expr {$core_ux - $macro_width}]
@@ -87,8 +111,8 @@ foreach inst [$block getInsts] {
     }
     dict set macros $bank $inst
 }
-if {[dict size $macros] != 2 * $macros_per_column} {
-    error "found [dict size $macros] macros, expected [expr {2 * $macros_per_column}]"
+if {[dict size $macros] != [dict size $slots]} {
+    error "found [dict size $macros] macros, expected [dict size $slots]"
 }
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -100,14 +124,19 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Soft blockages over the channels keep the global placer from filling them
 # with center logic, whose wires would crowd the channel mouths.  Only the
 # capture registers (fixed below) and cells that legalization puts there
-# stay in them.
+# stay in them.  A pin edge that faces an empty row opens onto placement
+# area and gets no blockage.
 set channel_blockages 0
-foreach {west_x east_x} [list $core_lx [expr {$core_lx + $macro_width + $halo}] \
-        [expr {$core_ux - $macro_width - $halo}] $core_ux] {
+foreach {side west_x east_x} [list west $core_lx [expr {$core_lx + $macro_width + $halo}] \
+        east [expr {$core_ux - $macro_width - $halo}] $core_ux] {
     set bottom $band_top
-    foreach row_y $macro_rows_y orient $macro_orients {
+    foreach row_y $macro_rows_y orient [dict get $side_orients $side] bank [dict get $macro_columns $side] {
         set y0 [expr {$core_ly + $row_y}]
-        if {$orient eq "R0"} {
+        if {$bank eq "-"} {
+            set bottom ""
+            continue
+        }
+        if {$orient eq "R0" && $bottom ne ""} {
             set blockage [odb::dbBlockage_create $block [um $west_x] [um $bottom] [um $east_x] [um $y0]]
             $blockage setSoft
             incr channel_blockages
@@ -121,9 +150,10 @@ puts "channel blockages: $channel_blockages"
 # Capture registers
 # ============================================================================
 
-# Each bank's capture register sits in the two rows next to its macro's pin
-# edge, every bit below or above its read-data pin.  Widths count the scan
-# twin, which replaces the flop after this stage.
+# Each bank's capture registers sit in the capture_rows rows next to its
+# macro's pin edge, every bit below or above its read-data pin, the rows
+# taken in turn.  Widths count the scan twin, which replaces the flop after
+# this stage.  The bit is the pattern's last group.
 set row_orient {}
 foreach placement_row [$block getRows] {
     dict set row_orient [lindex [$placement_row getOrigin] 1] [$placement_row getOrient]
@@ -131,8 +161,9 @@ foreach placement_row [$block getRows] {
 
 set captures {}
 foreach inst [$block getInsts] {
-    if {[regexp $capture_pattern [plain_name $inst] -> bank - bit]} {
-        dict lappend captures $bank [list $bit $inst]
+    set groups [regexp -inline $capture_pattern [plain_name $inst]]
+    if {[llength $groups] > 0} {
+        dict lappend captures [lindex $groups 1] [list [lindex $groups end] $inst]
     }
 }
 
@@ -144,10 +175,14 @@ dict for {bank bits} $captures {
     set core_y0 [um $core_ly]
     if {[$macro getOrient] eq "R0"} {
         set first [expr {$core_y0 + (([$box yMin] - [um $halo] - $core_y0) / $row_pitch - 1) * $row_pitch}]
-        set rows_y [list $first [expr {$first - $row_pitch}]]
+        set step [expr {-$row_pitch}]
     } else {
         set first [expr {$core_y0 + (([$box yMax] + [um $halo] - $core_y0 + $row_pitch - 1) / $row_pitch) * $row_pitch}]
-        set rows_y [list $first [expr {$first + $row_pitch}]]
+        set step $row_pitch
+    }
+    set rows_y {}
+    for {set lane 0} {$lane < $capture_rows} {incr lane} {
+        lappend rows_y [expr {$first + $lane * $step}]
     }
 
     set ordered {}
@@ -159,11 +194,11 @@ dict for {bank bits} $captures {
     }
     set ordered [lsort -integer -index 0 $ordered]
 
-    set next_x [list [um $core_lx] [um $core_lx]]
+    set next_x [lrepeat $capture_rows [um $core_lx]]
     set index 0
     foreach entry $ordered {
         lassign $entry pin_x inst
-        set lane [expr {$index % 2}]
+        set lane [expr {$index % $capture_rows}]
         set master [$inst getMaster]
         set width [$master getWidth]
         if {[dict exists $scan_map [$master getName]]} {

@@ -93,9 +93,16 @@ set margin_rows   3
 set utilization_target     52.0
 set utilization_tolerance  5.0
 
-# Macro rows from the south, the same in both columns
+# Macro rows from the south, the same in both columns unless a column turns
+# its own (column_orients), and the banks of each column from the south ("-"
+# leaves a row empty)
 set macro_orients {R0 MX R0 MX R0 MX R0}
 set macros_per_column 7
+set macro_columns {west {0 1 2 3 4 5 6} east {7 8 9 10 11 12 13}}
+set column_orients {}
+
+# Rows of capture registers at each pin edge
+set capture_rows  2
 
 # Instances found by query (separators of flat names may be "." or "/")
 set switched_prefix  u_canceller

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# settings.tcl - layout settings of the seven-macro derivative
+# ----------------------------------------------------------------------------
+
+# Release 2.0's own settings come first, so that the derivative follows its
+# spares, clock tree and routing as they stand; only what the larger macro
+# and the new outline change is set again below.
+source [file join [file dirname [info script]] .. .. respin lp settings.tcl]
+
+# ============================================================================
+# Kit and libraries
+# ============================================================================
+
+set sram_master  RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_lef     $platform/lef/$sram_master.lef
+lset slow_libs 1 $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+lset typ_libs  1 $kit_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib
+lset fast_libs 1 $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set macro_width   784.48
+set macro_height  336.46
+
+# Banks 0 to 3 in the west column, pin edges in facing pairs (MX below R0)
+# across two shared channels.  The east column leaves its second row empty
+# and turns bank 5 to face south, so that banks 4 and 5 face each other
+# across 420 um of open placement area, and bank 6 alone faces bank 5's back
+# across the upper channel.
+set macro_orients   {MX R0 MX R0}
+set macro_columns   {west {0 1 2 3} east {4 - 5 6}}
+set column_orients  {east {MX - R0 R0}}
+
+# Channels between facing pin edges: 21 rows (79.38 um) each is what the
+# die area and aspect goals leave the west column's two channels, for about
+# 295 nets across each mouth (section Routing)
+set channel_rows_shared  {21 21}
+
+# Core width: 2 x 784.48 + 2 x 5 + 438.0 = 2016.96 um (4,202 sites), the
+# narrowest whose die keeps 1.2 to 1 at the stack's height of 443 rows
+set center_width  438.0
+
+# 128 capture registers per bank, four rows of 32 under the 64 read-data pins
+set capture_rows     4
+set capture_pattern  {g_bank\[([0-9]+)\][./]u_bank[./]capture_(low|high)_q(_reg)?\[([0-9]+)\]}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Metal5 straps over the 1024x64 macro: R0 keeps 15 um (VDD_SW over the short
+# VDD! pins, 0 to 38.8 um).  MX takes VSS first from 9.46 um, so that the
+# last VDD_SW strap, at 319.46 um, crosses the mirrored short VDD! pins
+# (297.6 to 336.5 um) and the others VDDARRAY! (up to 291.0 um).
+set m5_offset_r0   15.0
+set m5_offset_mx   9.46
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The narrower band left the txclk root driving four buffers up to 900 um
+# away at 208 ps (extracted, slow corner), so no wire of the tree may run
+# further than 400 um between its cells
+set cts_options  {-distance_between_buffers 400}
+
+# Scripts on the built tree: each register group gate gets its first buffer
+# beside it, then the capture groups their clock offset
+set tree_scripts [list \
+    [file join [file dirname [info script]] gate_roots.tcl] \
+    [file join [file dirname [info script]] offsets.tcl]]
+
+# The 1024x64 read (A_CLK to A_DOUT up to 7.58 ns at the slow corner) does
+# not fit the cycle, so each capture clock gate drives its registers'
+# subtree through two delay cells.  One dlygate4sd1_1 gave 0.216 ns at the
+# slow corner, under the 0.30 to 0.50 ns wanted.
+set offset_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Shares held back in both global routes.  The channel mouths between pin
+# edges carry up to 297 nets in 21 rows, which the release's shares (0.20 on
+# Metal3, 0.05 on Metal5) leave 331 tracks for; these leave 359.  Metal2 at
+# 0.30 left one vertical edge a track over at bank 5's east corner.
+set route_layer_adjustment {Metal2 0.25 Metal3 0.10 Metal4 0.0 Metal5 0.0}
+set trial_layer_adjustment $route_layer_adjustment
