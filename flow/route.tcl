@@ -26,6 +26,13 @@ proc check_overflow {step} {
     }
 }
 
+# Overflow markers that the clock tree stage's trial route left in the
+# database would be written into this route's report even when it ends
+# clean, so they are removed first.
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
 file delete $results/route_congestion.rpt
 global_route -verbose \
     -congestion_iterations $groute_iterations \

@@ -158,6 +158,129 @@ foreach {group range} [list switched $switched_chains band $band_chains tx $tx_c
 }
 
 # ============================================================================
+# Chain ends
+# ============================================================================
+
+# Flops of scan_end_exclude never start or end a chain.  An excluded end
+# gives its place to the nearest other flop of its chain.  A chain with no
+# such flop borrows the nearest one from the closest chain of its group and
+# gives back its own member nearest to it, which the lender stitches next
+# to its nearest member, so every chain keeps its length.
+proc end_flop {flop tail} {
+    set name [plain_name $flop]
+    expr {![regexp $::scan_end_exclude $name] && !($tail && [regexp $::sync_first_pattern $name])}
+}
+
+proc nearest {order indices point} {
+    lassign $point x y
+    set best ""
+    foreach index $indices {
+        lassign [[lindex $order $index] getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+if {$scan_end_exclude ne ""} {
+    foreach range [list $switched_chains $band_chains $tx_chains] {
+        lassign $range first last
+
+        # Own flops first
+        set short {}
+        set short_chains {}
+        for {set chain $first} {$chain <= $last} {incr chain} {
+            set order [dict get $chains $chain]
+            foreach tail {0 1} {
+                set end [expr {$tail ? [llength $order] - 1 : 0}]
+                if {[end_flop [lindex $order $end] $tail]} {
+                    continue
+                }
+                set indices {}
+                for {set index $tail} {$index < [llength $order]} {incr index} {
+                    if {[end_flop [lindex $order $index] $tail]} {
+                        lappend indices $index
+                    }
+                }
+                if {$indices eq ""} {
+                    lappend short $chain $tail
+                    lappend short_chains $chain
+                    continue
+                }
+                set index [nearest $order $indices [[lindex $order $end] getLocation]]
+                set flop [lindex $order $index]
+                set order [lreplace $order $index $index]
+                if {$tail} {
+                    lappend order $flop
+                } else {
+                    set order [linsert $order 0 $flop]
+                }
+                puts "scan chain $chain: [expr {$tail ? "last" : "first"}] place taken by [plain_name $flop]"
+            }
+            dict set chains $chain $order
+        }
+
+        # Borrowed flops
+        foreach {chain tail} $short {
+            set order [dict get $chains $chain]
+            set end [expr {$tail ? [llength $order] - 1 : 0}]
+            set point [[lindex $order $end] getLocation]
+            set others {}
+            for {set other $first} {$other <= $last} {incr other} {
+                if {[lsearch -exact $short_chains $other] < 0} {
+                    lappend others [list [expr {abs($other - $chain)}] $other]
+                }
+            }
+            set lender ""
+            foreach other [lmap entry [lsort -integer -index 0 $others] {lindex $entry 1}] {
+                set lent [dict get $chains $other]
+                set indices {}
+                for {set index 1} {$index < [llength $lent] - 1} {incr index} {
+                    if {[end_flop [lindex $lent $index] $tail]} {
+                        lappend indices $index
+                    }
+                }
+                if {$indices ne ""} {
+                    set lender $other
+                    break
+                }
+            }
+            if {$lender eq ""} {
+                error "scan chain $chain finds no flop for its [expr {$tail ? "last" : "first"}] place"
+            }
+            set index [nearest $lent $indices $point]
+            set flop [lindex $lent $index]
+            set lent [lreplace $lent $index $index]
+
+            set excluded {}
+            for {set index 0} {$index < [llength $order]} {incr index} {
+                if {[regexp $scan_end_exclude [plain_name [lindex $order $index]]]} {
+                    lappend excluded $index
+                }
+            }
+            set index [nearest $order $excluded [$flop getLocation]]
+            set given [lindex $order $index]
+            set order [lreplace $order $index $index]
+            if {$tail} {
+                lappend order $flop
+            } else {
+                set order [linsert $order 0 $flop]
+            }
+
+            set index [nearest $lent [lsearch -all $lent *] [$given getLocation]]
+            set lent [linsert $lent [expr {min($index + 1, [llength $lent] - 1)}] $given]
+            dict set chains $chain $order
+            dict set chains $lender $lent
+            puts "scan chain $chain: [expr {$tail ? "last" : "first"}] place taken by [plain_name $flop]\
+                of chain $lender, which takes [plain_name $given]"
+        }
+    }
+}
+
+# ============================================================================
 # Stitching
 # ============================================================================
 

@@ -245,6 +245,10 @@ set scan_gate_pattern  {^u_scan_gate\[([0-9]+)\].*u_and$}
 # A synchronizer's first stage must not end a chain
 set sync_first_pattern {sync_q(_reg)?\[0\]}
 
+# Flops whose names match this expression neither start nor end a chain
+# (empty for none)
+set scan_end_exclude   {}
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -10,7 +10,7 @@ M7_SCRIPTS   := $(sort $(wildcard respin/lp/*.tcl respin/lp/*.py)) derivative/m7
 M7_FLOW_VARS  = FLOW=$(M7) FLOW_NETLIST=$(M7_SYNTH) RESPIN_SETTINGS=$(M7_SETTINGS) \
                 RESPIN_SCRIPTS="$(M7_SCRIPTS)" SRAM_NAME=$(M7_MACRO)
 
-.PHONY: m7-place m7-groute m7-final m7-picture m7-read-paths m7-mouths
+.PHONY: m7-place m7-groute m7-final m7-picture m7-read-paths m7-mouths m7-chain-ends
 
 m7-place: $(M7_SYNTH)
 	@$(MAKE) --no-print-directory place $(M7_FLOW_VARS)
@@ -42,3 +42,17 @@ $(M7)/read_paths.rpt: $(call m7_stamps,$(M7)/eco.odb derivative/m7/read_paths.tc
 m7-mouths:
 	$(PYTHON) derivative/m7/mouths.py --def $(M7)/cts.def --guide $(M7)/route.guide \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(M7_MACRO).lef --shares "Metal3 0.10 Metal5 0.0"
+
+# No capture register first or last in a scan chain, traced on the final
+# layout.  The bad layout gives the first flop of chain 0 the name of one of
+# the chain's capture registers and the register its name, which must fail.
+M7_CHAIN_DEF  ?= $(M7)/final.def
+M7_CHAIN_BAD  := $(M7)/chain_ends_bad.def
+M7_CHAIN_ARGS  = --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(M7_MACRO).lef \
+                 --settings flow/settings.tcl --settings respin/lp/settings.tcl --settings $(M7_SETTINGS)
+
+$(M7_CHAIN_BAD): $(M7_CHAIN_DEF) derivative/m7/chain_ends.py
+	$(PYTHON) derivative/m7/chain_ends.py --def $(M7_CHAIN_DEF) $(M7_CHAIN_ARGS) --write-bad $@
+
+m7-chain-ends: $(if $(BAD),$(M7_CHAIN_BAD))
+	@$(PYTHON) derivative/m7/chain_ends.py --def $(if $(BAD),$(M7_CHAIN_BAD),$(M7_CHAIN_DEF)) $(M7_CHAIN_ARGS)

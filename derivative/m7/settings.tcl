@@ -58,6 +58,15 @@ set m5_offset_r0   15.0
 set m5_offset_mx   9.46
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+# The capture registers are clocked behind their offset cells, and a port
+# register's skew is held to the mean clock arrival, so no capture register
+# may start or end a chain
+set scan_end_exclude  $capture_pattern
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
