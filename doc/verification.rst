@@ -271,13 +271,17 @@ without the extra bench). Each was read against the RTL.
    ====== ========= ======================================== ==============================================================
    Mutant Draw      Change                                   Reading
    ====== ========= ======================================== ==============================================================
-   20     all       u_accum.first_valid loses its reset      Every reset of the canceller spans at least one clk edge, at
-                    (row_accum.sv)                           which first_valid loads lower_valid_s3 & lower_end_s3, and the
-                                                             same reset holds both at 0. The reset value is therefore always
-                                                             loaded before release, and no port shows the change.
+   20     all       u_accum.first_valid loses its reset      A canceller reset can end without a clk edge, when rst_n is
+                    (row_accum.sv)                           released with pc_clk_en low or pc_rst_n is released with the
+                                                             clock stopped. The power sequence starts the gated clock only
+                                                             while pc_rst_n is asserted, so the next edge still falls in
+                                                             reset. At that edge the old first_valid writes row 0 into x1
+                                                             line 0, which every pass-1 slot writes again before x1_read
+                                                             takes it. ``make lp-first-valid-proof`` proves it.
    98     control   '~bist_busy' stuck at 1 in beat_admit    A BIST starts only with the feed empty and the canceller idle,
                     (slot_sched.sv)                          and ready stays low until it ends, so the feed holds no first
-                                                             beat for a stray admit to release.
+                                                             beat for a stray admit to release. ``make lp-admit-proof``
+                                                             proves it.
    106    control   The second mark place keeps its old tone The changed assignment is taken only when a mark arrives while
                     when a second mark is written            another is pending, which never happens. A first beat is
                     (write_queue.sv)                         admitted only with z_in empty (slot_sched.sv), z_in empties
@@ -299,6 +303,37 @@ modules and the feed's rules, not the whole design. It also shows that the
 second mark place is never used, although section 5.2 of the specification
 allows two tones marked and unread at once, so mutants in that logic
 cannot be caught at the ports either.
+
+``make lp-mutant-proofs`` runs the proofs of the three surviving mutants,
+outside the sign-off and CI. ``make lp-admit-proof`` and ``make
+lp-first-valid-proof`` read the whole patched design in functional mode,
+with empty SRAM macros and functional models of the kit cells, and one
+proof step is one clk cycle. The mutated module and the modules that read
+its changed output are instantiated a second time beside the real ones,
+fed from the design's own nets, and the proof (abc pdr) holds every output
+of the copies equal to the real ones in every cycle. Nets that reach both
+copies alike are left free. Each proof also covers a state in which the
+mutant's change is taken, and each fails on its bad input. The proofs
+cover the RTL, not the netlist or scan. They are listed below with the
+times of one run on a loaded machine.
+
+.. table:: Proofs of the surviving mutants
+
+   ==================== ====== ============================== ==================================== ======= ==========================================
+   Target               Mutant Copies beside the design       Assumption on the pins               Time    Bad input and failure
+   ==================== ====== ============================== ==================================== ======= ==========================================
+   lp-mark-proof        106    Scheduler and write queue      None, the feed's rules are assumed   105 s   No admission rule: second mark, step 2
+   lp-admit-proof       98     Scheduler, feed and its clamp  pc_clk_en high while pc_iso_en low   11 s    bist_busy free: the feeds differ, step 7
+   lp-first-valid-proof 20     Accumulator, row finish units  pc_clk_en rises only while pc_rst_n  864 s   pc_clk_en may rise with pc_rst_n high:
+                               and operand registers          is held low                                  accum_busy differs out of reset, step 5
+   ==================== ====== ============================== ==================================== ======= ==========================================
+
+For mutant 20 the output buffer and the scheduler read first_valid only
+through row_write and accum_busy. The proof holds both equal at every clock
+edge, accum_busy only out of reset, since the idle register is held in
+reset. The assumption of mutant 98's proof is not shown to be needed,
+because a failure without it would take a whole BIST run of 10,245 cycles.
+The sign-off's mutant figures still count the three as survivors.
 
 7.3 Project checks
 ------------------
