@@ -53,3 +53,4 @@ $(M7_SYNTH): $(call m7_stamps,$(M7_RTL) $(SDC_FILES) tools/synth.tcl)
 -include derivative/m7/layout.mk
 -include derivative/m7/checks.mk
 -include derivative/m7/signoff.mk
+-include derivative/m7/proofs.mk
