@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+if {[info exists ::env(RESPIN_SETTINGS)] && $::env(RESPIN_SETTINGS) ne ""} {
+    source $::env(RESPIN_SETTINGS)
+}
 set_thread_count 4
 
 set view    $::env(VIEW)

@@ -11,6 +11,7 @@ import simcheck
 
 NAME = "check-bist"
 MACROS = 14
+FAIL_BITS = 14
 CORE_MODEL = "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 DOUT_LINE = "assign A_DOUT=  dr_r;"
 
@@ -69,13 +70,19 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True, help="placed, routed or synthesized netlist")
     parser.add_argument("--bad-macro", type=int, default=BAD_MACRO, help="macro with the stuck bit")
     parser.add_argument("--bad-bit", type=int, default=BAD_BIT, help="stuck read data bit")
+    parser.add_argument("--stall-limit", type=int,
+                        help="cycles without an output record that the bench allows, for a longer BIST run")
+    parser.add_argument("--macros", type=int, default=MACROS,
+                        help="macros of the store, whose slices share bist_fail bits by index modulo this count")
     options = parser.parse_args()
     work = options.work
     work.mkdir(parents=True, exist_ok=True)
     if not options.netlist.exists():
         simcheck.fail_early(NAME, f"{options.netlist} does not exist")
+    if not 0 <= options.bad_macro < options.macros:
+        simcheck.fail_early(NAME, f"the bad macro {options.bad_macro} is not one of the {options.macros} macros")
 
-    stimulus, expected = simcheck.fresh_cases(NAME, work, ["bist"])
+    stimulus, expected = simcheck.fresh_cases(NAME, work, ["bist"], options.cases_root)
     details = []
     if options.bad:
         cores = [model for model in options.sram_models if model.name == CORE_MODEL]
@@ -94,7 +101,8 @@ def main():
     log = work / ("bad.log" if options.bad else "run.log")
     status, seconds, text = simcheck.simulate(
         options, files, "stream_tb", log, defines=[f'STREAM_FORCES="{probes}"'],
-        plusargs=[f"+in={stimulus}", f"+out={expected}", "+check_data", "+unknown_noted"])
+        plusargs=[f"+in={stimulus}", f"+out={expected}", "+check_data", "+unknown_noted"]
+        + ([f"+stall_limit={options.stall_limit}"] if options.stall_limit else []))
 
     pages = [line for line in simcheck.bench_lines(text, "STREAM STATUS ") if " page 0: " in line]
     fields = []
@@ -110,7 +118,8 @@ def main():
         when = "before BIST_START" if number == 0 else "after the run"
         failing = []
         if re.fullmatch(r"[0-9a-f]{4}", fail):
-            failing = [str(macro) for macro in range(MACROS) if int(fail, 16) >> macro & 1]
+            failing = sorted({bit % options.macros for bit in range(FAIL_BITS) if int(fail, 16) >> bit & 1})
+            failing = [str(macro) for macro in failing]
         details.append(f"status page 0 {when}: bist_done {done}, bist_fail {fail}"
                        + (f" (macro {', '.join(failing)} failing)" if failing else ""))
     details.append(f"BIST busy for {bist.get('busy_cycles', '?')} clk cycles from cycle {bist.get('busy_from', '?')}, "

@@ -27,6 +27,11 @@ def main():
     parser.add_argument("--offsets", metavar="TABLE", help="register groups clocked apart on purpose, with their windows")
     parser.add_argument("--group-gates", metavar="REGEX", help="clock gates of register groups, whose registers form a group")
     parser.add_argument("--tree-slew", action="store_true", help="hold every pin of the trees to the clock pin slew limit")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="layout settings read after flow/settings.tcl, such as a derivative's")
+    parser.add_argument("--corners", default="slow fast", help="corners of the arrivals and slews: slow, typ and fast")
+    parser.add_argument("--stopped-branch", action="store_true",
+                        help="the mode stops the switched branch at u_clock_gate (func_off): no clock behind it")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -40,6 +45,11 @@ def main():
         return 1
     if args.offsets and not Path(args.offsets).is_file():
         print(f"FAIL no table of offsets {args.offsets}")
+        print(VERDICT + "FAIL")
+        return 1
+    missing = [path for path in args.settings if not Path(path).is_file()]
+    if missing:
+        print(f"FAIL no settings {' '.join(missing)}")
         print(VERDICT + "FAIL")
         return 1
     if args.used and not args.spares:
@@ -57,9 +67,15 @@ def main():
     environment.pop("CLOCK_OFFSETS", None)
     environment.pop("CLOCK_GROUP_GATES", None)
     environment.pop("CLOCK_TREE_SLEW", None)
+    environment.pop("CLOCK_SETTINGS", None)
+    environment.pop("CLOCK_CORNERS", None)
+    environment.pop("CLOCK_STOPPED", None)
+    settings = " ".join(str(Path(path).resolve()) for path in args.settings) or None
     for name, value in (("CLOCK_SKEW_LIMIT", args.skew_limit), ("CLOCK_BRANCH_LIMIT", args.branch_limit),
                         ("CLOCK_OFFSETS", args.offsets), ("CLOCK_GROUP_GATES", args.group_gates),
-                        ("CLOCK_TREE_SLEW", "1" if args.tree_slew else None),
+                        ("CLOCK_TREE_SLEW", "1" if args.tree_slew else None), ("CLOCK_SETTINGS", settings),
+                        ("CLOCK_CORNERS", None if args.corners == "slow fast" else args.corners),
+                        ("CLOCK_STOPPED", "1" if args.stopped_branch else None),
                         ("SPARES", args.spares), ("SPARE_PLAN", args.used)):
         if value is not None:
             environment[name] = value

@@ -99,7 +99,7 @@ def main():
     if not options.netlist.exists():
         simcheck.fail_early(NAME, f"{options.netlist} does not exist")
 
-    stimulus, expected = simcheck.fresh_cases(NAME, work, ["iso"])
+    stimulus, expected = simcheck.fresh_cases(NAME, work, ["iso"], options.cases_root)
     powers = power_records(stimulus)
     if not powers or any(record != ISOLATED for record in powers):
         simcheck.fail_early(NAME, f"the iso case must hold isolation, clock off and pc_rst_n low, has {powers}")

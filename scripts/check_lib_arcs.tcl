@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+if {[info exists ::env(RESPIN_SETTINGS)] && $::env(RESPIN_SETTINGS) ne ""} {
+    source $::env(RESPIN_SETTINGS)
+}
 
 # A timing-only session (sta) has no thread setting.
 if {[info commands set_thread_count] ne ""} {

@@ -23,6 +23,9 @@ NAME = "lp-power"
 # and not by the other, hence two pulses or toggles of slack over the window.
 WINDOW_SLACK = 2
 
+# The gate of pass 1's operand registers, which loads once a tone
+PASS1_GATE = "u_canceller/u_tones.u_pass1_gate.u_cell"
+
 
 def fail(message):
     print(f"FAIL {NAME}: {message}")
@@ -79,6 +82,7 @@ def write_bad(breakdown, duty, source, out):
 
 
 def main():
+    global NAME
     parser = argparse.ArgumentParser(description="Counted power, gate pulses and macro write pins of the respin")
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off output folder")
     parser.add_argument("--activity", type=Path, help="activity in place of the folder's own")
@@ -86,7 +90,11 @@ def main():
     parser.add_argument("--limits", required=True, type=Path)
     parser.add_argument("--macro-lib", required=True, type=Path)
     parser.add_argument("--write-bad", type=Path, help="write the bad activity here and stop")
+    parser.add_argument("--name", default=NAME, help="name of the check in its verdict, such as a derivative's")
+    parser.add_argument("--reads-per-tone", type=int,
+                        help="reads of every macro for each tone that starts pass 1 in the window")
     args = parser.parse_args()
+    NAME = args.name
 
     report_path = args.signoff / "report.json"
     activity = args.activity or args.signoff / "activity" / "activity.tcl"
@@ -187,6 +195,22 @@ def main():
     print(f"gated register groups: {len(gated_groups)}, {len(loose)} of their flops clocked elsewhere")
     for name in loose[:10]:
         failures.append(f"{name} of a gated group is not clocked behind its gate")
+
+    # Reads of each macro against the tones of the window, each tone's pass 1
+    # counted by its gate's loads
+    if args.reads_per_tone:
+        tones = duty.loads.get(PASS1_GATE)
+        if tones is None:
+            failures.append(f"{PASS1_GATE} has no load count in the duty run, so the tones are not counted")
+        else:
+            reads = {bank: duty.states(bank)[(1, 0, 1)] for bank in sorted(duty.banks)}
+            wanted = args.reads_per_tone * tones
+            print(f"reads: {min(reads.values())} to {max(reads.values())} a macro over the window's {tones} tones, "
+                  f"against {args.reads_per_tone} a tone")
+            for bank, count in reads.items():
+                if abs(count - wanted) > args.reads_per_tone * WINDOW_SLACK:
+                    failures.append(f"macro of bank {bank}: {count} reads for {tones} tones, "
+                                    f"not {args.reads_per_tone} a tone")
 
     # (c) Write pins against each macro's own writes
     banks = {int(re.search(r"g_bank\[(\d+)\]", macro).group(1)) for macro in split["macros"]}

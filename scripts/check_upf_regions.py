@@ -136,6 +136,10 @@ def main():
     # Inputs
     try:
         settings = read_settings(args.settings)
+
+        # A respin's or derivative's settings on top, as the layout stages read them
+        if os.environ.get("RESPIN_SETTINGS"):
+            settings = read_settings(os.environ["RESPIN_SETTINGS"], settings)
         lefs = [expand(settings[key], settings) for key in ("cell_lef", "sram_lef")]
         masters = read_lef(lefs)
         upf = read_upf(args.upf)

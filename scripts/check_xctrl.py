@@ -55,7 +55,7 @@ def main():
     if options.bad and not any(source.name == BAD_FILE for source in options.design):
         simcheck.fail_early(NAME, f"the bad input is a copy of the RTL, and {BAD_FILE} is not among the sources")
 
-    stimulus, expected = simcheck.fresh_cases(NAME, work, ["xctrl"])
+    stimulus, expected = simcheck.fresh_cases(NAME, work, ["xctrl"], options.cases_root)
     design = bad_copy(options.design, work) if options.bad else options.design
     files = simcheck.write_file_list(options, work / "files.f", design + [simcheck.ROOT / "tests" / "stream_tb.sv"])
     log = work / ("bad.log" if options.bad else "run.log")

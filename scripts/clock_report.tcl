@@ -4,6 +4,13 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
+# A derivative's own settings on top (CLOCK_SETTINGS, a list of files)
+if {[info exists ::env(CLOCK_SETTINGS)]} {
+    foreach file $::env(CLOCK_SETTINGS) {
+        source $file
+    }
+}
+
 # ============================================================================
 # Limits
 # ============================================================================
@@ -23,8 +30,9 @@ set branch_skew_limit  0.3
 
 # The sign-off holds clock pin slews to 150 ps at the typical corner; this
 # check holds the clock pins of registers and macros to the same at the slow
-# and fast corners, and reports the slews inside the trees.  CLOCK_TREE_SLEW
-# holds every pin of the trees to it as well, buffers and gates included.
+# and fast corners (and the typical one where CLOCK_CORNERS names it), and
+# reports the slews inside the trees.  CLOCK_TREE_SLEW holds every pin of the
+# trees to it as well, buffers and gates included.
 set clock_slew_limit   0.150
 set notes {}
 foreach {variable name} {group_skew_limit CLOCK_SKEW_LIMIT branch_skew_limit CLOCK_BRANCH_LIMIT} {
@@ -37,6 +45,11 @@ foreach {variable name} {group_skew_limit CLOCK_SKEW_LIMIT branch_skew_limit CLO
         lappend notes "$name $::env($name) ignored, since the limit of [set $variable] ns can only be tightened"
     }
 }
+
+# A mode whose constraints hold u_clock_gate's enable at 0 (func_off) stops
+# the switched branch (CLOCK_STOPPED): every clock pin behind the gate must
+# then have no arrival, and only the band and through-bus trees are timed.
+set stopped [expr {[info exists ::env(CLOCK_STOPPED)] && $::env(CLOCK_STOPPED)}]
 
 # Intended offsets (CLOCK_OFFSETS, a table of register groups with their
 # patterns and windows): each group leaves the switched group, its mean
@@ -85,8 +98,18 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-define_corners slow fast
-foreach corner {slow fast} {
+
+# Corners: slow and fast, and the typical one where CLOCK_CORNERS names it.
+# Skew limits and offset windows are judged at slow and fast only.
+set corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : {slow fast}}]
+if {[llength [lmap corner $corners {expr {$corner in {slow typ fast} ? [continue] : $corner}}]] ||
+    "slow" ni $corners || "fast" ni $corners} {
+    puts "FAIL corners $corners: slow and fast are needed, and typ is the only other"
+    puts "check-clocks: FAIL"
+    exit 1
+}
+define_corners {*}$corners
+foreach corner $corners {
     foreach lib [set ${corner}_libs] {
         read_liberty -corner $corner $lib
     }
@@ -294,7 +317,14 @@ set groups [dict create]
 set strays [dict create]
 set clock_pin_of [dict create]
 set used_count 0
-set expected_macros [expr {2 * $macros_per_column}]
+if {[info exists macro_columns]} {
+    set expected_macros 0
+    dict for {side banks} $macro_columns {
+        incr expected_macros [llength [lsearch -all -inline -not -exact $banks -]]
+    }
+} else {
+    set expected_macros [expr {2 * $macros_per_column}]
+}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
@@ -393,13 +423,23 @@ foreach entry $offset_groups {
     lappend order "clk offset:[lindex $entry 0]"
 }
 set branch_times [dict create]
-foreach corner {slow fast} {
+foreach corner $corners {
     set limited [expr {$corner eq $limit_corner}]
     foreach key $order {
         lassign $key clock group
         if {![dict exists $groups $key]} {
             if {$limited} {
                 lappend failures "no clock pins in group $group"
+            }
+            continue
+        }
+        if {$stopped && $clock eq "clk" && $group ne "always_on"} {
+            set running [lmap entry [dict get $groups $key] {
+                expr {[arrival [lindex $entry 0] $corner] eq "" ? [continue] : [get_full_name [lindex $entry 0]]}}]
+            puts [format "%-6s %-14s %-6s %5d %8s  stopped, %d with an arrival" $clock $group $corner \
+                [llength [dict get $groups $key]] "" [llength $running]]
+            if {[llength $running]} {
+                lappend failures "$clock $group: [llength $running] clock pins behind the stopped gate have an arrival at $corner, first [lindex $running 0]"
             }
             continue
         }
@@ -450,8 +490,11 @@ foreach corner {slow fast} {
         }
     }
 
-    # Offset groups against the switched group, at both corners
+    # Offset groups against the switched group, at the slow and fast corners
     foreach entry $offset_groups {
+        if {$corner ni {slow fast} || $stopped} {
+            break
+        }
         lassign $entry name - slow_min slow_max fast_min fast_max
         set low [set ${corner}_min]
         set high [set ${corner}_max]
@@ -604,6 +647,19 @@ foreach pin $tree_pins {
     }
 }
 
+# Pins behind a stopped gate have no slew to judge
+if {$stopped} {
+    set running_pins {}
+    foreach pin $tree_pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [lindex [net_root $net] 0] ne "gate"} {
+            lappend running_pins $pin
+        }
+    }
+    puts "clock tree pins behind the stopped gate, not timed: [expr {[llength $tree_pins] - [llength $running_pins]}]"
+    set tree_pins $running_pins
+}
+
 # Both clock pins of every gate must be in the trees
 if {$group_gates ne ""} {
     set gate_pins 0
@@ -628,7 +684,7 @@ if {$group_gates ne ""} {
 
 puts ""
 puts [format "%-6s %-9s %5s %8s %8s  %s" corner pins count "max ps" "limit ps" "worst pin"]
-foreach corner {slow fast} {
+foreach corner $corners {
     set worst [dict create]
     set over [dict create]
     set over_pins {}

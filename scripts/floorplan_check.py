@@ -29,8 +29,9 @@ class Check:
 
 
 # Settings
-def read_settings(path):
-    values = {}
+def read_settings(path, values=None):
+    """One "set name value" each, on top of the values of earlier files, if any."""
+    values = dict(values or {})
     text = open(path).read()
     # Continuation lines joined, braces balanced, then one "set name value" each
     text = re.sub(r"\\\n\s*", " ", text)
@@ -184,10 +185,39 @@ def union_area(boxes):
     return area
 
 
+def macro_columns(settings):
+    """Banks of each column from the south, "-" for an empty row."""
+    if "macro_columns" in settings:
+        return [(side, banks.split()) for side, banks in re.findall(r"(\w+)\s+\{([^}]*)\}", settings["macro_columns"])]
+    per_column = int(settings["macros_per_column"])
+    return [("west", [str(bank) for bank in range(per_column)]),
+            ("east", [str(bank) for bank in range(per_column, 2 * per_column)])]
+
+
+def row_places(settings, orients, shared, units):
+    """Height of each macro row above the core's south edge, in database units, as the floorplan stacks them."""
+    row_height = float(settings["row_height"])
+    back_gap = float(settings["back_gap"])
+    stack = int(settings["band_rows"]) * row_height
+    stack += back_gap if orients[0] == "MX" else int(settings["channel_rows_south"]) * row_height
+    places = []
+    pair = 0
+    for orient in orients:
+        places.append(round(stack * units))
+        stack += float(settings["macro_height"])
+        if orient == "R0":
+            stack += back_gap
+        else:
+            stack += shared[min(pair, len(shared) - 1)] * row_height
+            pair += 1
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings, then any respin's or derivative's on top, in the order that the flow reads them")
     parser.add_argument("--limits", required=True, help="locked limits with the outline goals")
     parser.add_argument("--spare-pattern", help="spare and tie cells (glob), counted apart and kept out of the chains")
     parser.add_argument("--used", metavar="PLAN", help="rewire table of a fix, whose spare flops stay out of the chains")
@@ -196,11 +226,17 @@ def main():
     parser.add_argument("--group-gates", metavar="REGEX",
                         help="clock gates of register groups, traced through their CLK pin to the branch above")
     parser.add_argument("--pins-from", metavar="DEF", help="layout whose outline, pins and pin order must be kept")
+    parser.add_argument("--utilization-tolerance", type=float, metavar="POINTS",
+                        help="tighter drift of the utilization from the settings' target")
+    parser.add_argument("--pin-order-from", metavar="DEF",
+                        help="layout on another outline whose ports, pin layers, edges and order must be kept")
     args = parser.parse_args()
 
     check = Check()
-    settings = read_settings(args.settings)
-    need = ["macro_width", "macro_height", "halo", "macro_orients", "macros_per_column", "band_rows", "row_height",
+    settings = {}
+    for path in args.settings:
+        settings = read_settings(path, settings)
+    need = ["macro_width", "macro_height", "halo", "macro_orients", "back_gap", "band_rows", "row_height",
             "channel_rows_south", "channel_rows_shared", "switched_prefix", "macro_pattern", "west_pins", "east_pins",
             "side_pin_layers", "side_pin_slots", "side_pin_period", "south_pin_layers", "track_y_pitch", "signal_layers", "clock_layers", "switched_chains",
             "band_chains", "tx_chains", "max_chain_length", "sync_first_pattern", "scan_map", "clamp_pattern",
@@ -255,9 +291,12 @@ def main():
         match = re.search(settings["macro_pattern"], name)
         if match:
             macros[int(match.group(1))] = (name, component)
-    per_column = int(settings["macros_per_column"])
     orients = words(settings["macro_orients"])
-    check.expect(sorted(macros) == list(range(2 * per_column)), f"macro banks found: {sorted(macros)}")
+    columns = macro_columns(settings)
+    column_orients = dict(re.findall(r"(\w+)\s+\{([^}]*)\}", settings.get("column_orients", "")))
+    turns = {side: words(column_orients[side]) if side in column_orients else orients for side, _ in columns}
+    slots = {int(bank): (side, row) for side, banks in columns for row, bank in enumerate(banks) if bank != "-"}
+    check.expect(sorted(macros) == sorted(slots), f"macro banks found: {sorted(macros)}")
     pins_low = all(r[1] < 1.0 for d, u, rects in masters[settings["sram_master"]]["pins"].values()
                    if u == "SIGNAL" for r in rects)
     check.expect(pins_low, "macro signal pins are not all on the bottom edge of the view")
@@ -265,32 +304,74 @@ def main():
     for bank, (name, component) in macros.items():
         box = bbox(component, masters, units)
         boxes[bank] = box
-        row = bank % per_column
+        if bank not in slots:
+            continue
+        side, row = slots[bank]
         orient = ORIENT.get(component["place"][2], component["place"][2])
-        check.expect(orient == orients[row], f"macro {bank}: orientation {orient}, plan {orients[row]}")
-        if bank < per_column:
+        check.expect(orient == turns[side][row], f"macro {bank}: orientation {orient}, plan {turns[side][row]}")
+        if side == "west":
             check.expect(box[0] == core[0], f"macro {bank} not flush with the west core edge")
         else:
             check.expect(box[2] == core[2], f"macro {bank} not flush with the east core edge")
         check.expect(core[1] <= box[1] and box[3] <= core[3], f"macro {bank} outside the core")
         check.expect(box[1] >= band_top, f"macro {bank} reaches into the always-on band")
-    for column in (0, per_column):
-        bank_rows = [boxes.get(column + row) for row in range(per_column)]
-        if None in bank_rows:
+
+    # Pin edges: R0 faces south, MX north.  Row 0 faces south into its own
+    # channel or turns its back to the band, each MX row faces the R0 row
+    # above it across a shared channel, and a row above an empty one stands
+    # where the plan's stack puts it.  A column that turns its macros
+    # otherwise than the stack keeps the stack's rows, and each pin edge of
+    # it faces at least a channel of free core.
+    row_height = um(settings["row_height"])
+    shared = [int(rows) for rows in words(settings["channel_rows_shared"])]
+    faces = ["south" if o == "R0" else "north" for o in orients]
+    planned = row_places(settings, orients, shared, units)
+    least_channel = min([int(settings["channel_rows_south"])] + shared) * row_height
+    for side, banks in columns:
+        bank_rows = [boxes.get(int(bank)) if bank != "-" else None for bank in banks]
+        placed = [box for box in bank_rows if box is not None]
+        if len(placed) != len([bank for bank in banks if bank != "-"]):
             continue
-        check.expect(all(bank_rows[r][1] < bank_rows[r + 1][1] for r in range(per_column - 1)),
-                     f"macro rows of column {column} not in bank order from the south")
-        # Pin edges: R0 faces south, MX north; each MX row faces the R0 row above it
-        faces = ["south" if o == "R0" else "north" for o in orients]
-        check.expect(faces[0] == "south", "row 0 does not face south")
-        check.expect(bank_rows[0][1] - band_top == int(settings["channel_rows_south"]) * um(settings["row_height"]),
-                     f"column {column}: row 0 channel is {(bank_rows[0][1] - band_top) / units} um")
-        for row in range(1, per_column - 1, 2):
-            check.expect(faces[row] == "north" and faces[row + 1] == "south",
-                         f"rows {row} and {row + 1} do not face each other")
-            gap = bank_rows[row + 1][1] - bank_rows[row][3]
-            check.expect(gap == int(settings["channel_rows_shared"]) * um(settings["row_height"]),
-                         f"column {column}: channel of rows {row}/{row + 1} is {gap / units} um")
+        label = banks[0]
+        check.expect(all(a[1] < b[1] for a, b in zip(placed, placed[1:])),
+                     f"macro rows of column {label} not in bank order from the south")
+        if turns[side] != orients:
+            for row, (bank, box) in enumerate(zip(banks, bank_rows)):
+                if box is None:
+                    continue
+                check.expect(box[1] == core[1] + planned[row],
+                             f"column {label}: row {row} at {(box[1] - core[1]) / units} um above the core "
+                             f"edge, plan {planned[row] / units} um")
+                if turns[side][row] == "R0":
+                    below = [other[3] for other in placed if other[3] <= box[1]]
+                    free = box[1] - max(below + [band_top])
+                else:
+                    above = [other[1] for other in placed if other[1] >= box[3]]
+                    free = min(above + [core[3]]) - box[3]
+                check.expect(free >= least_channel, f"macro {bank}: its pin edge faces {free / units} um of core, "
+                                                    f"less than a channel of {least_channel / units} um")
+            continue
+        check.expect(faces[0] == "south" or orients[0] == "MX", "row 0 neither faces south nor turns its back to the band")
+        first_gap = int(settings["channel_rows_south"]) * row_height if faces[0] == "south" else um(settings["back_gap"])
+        if bank_rows[0] is not None:
+            check.expect(bank_rows[0][1] - band_top == first_gap,
+                         f"column {label}: row 0 channel is {(bank_rows[0][1] - band_top) / units} um")
+        pair = 0
+        for row in range(len(orients) - 1):
+            if faces[row] != "north":
+                continue
+            check.expect(faces[row + 1] == "south", f"rows {row} and {row + 1} do not face each other")
+            if bank_rows[row] is not None and bank_rows[row + 1] is not None:
+                gap = bank_rows[row + 1][1] - bank_rows[row][3]
+                channel = shared[min(pair, len(shared) - 1)]
+                check.expect(gap == channel * row_height,
+                             f"column {label}: channel of rows {row}/{row + 1} is {gap / units} um")
+            pair += 1
+        for row in range(1, len(orients)):
+            if bank_rows[row] is not None and bank_rows[row - 1] is None:
+                check.expect(bank_rows[row][1] == core[1] + planned[row],
+                             f"column {label}: row {row} at {(bank_rows[row][1] - core[1]) / units} um above the core "
+                             f"edge, plan {planned[row] / units} um")
     for a in boxes:
         for b in boxes:
             if a < b:
@@ -346,8 +427,11 @@ def main():
         check.expect(spare_area > 0, f"no cell matches the spare pattern {args.spare_pattern}")
         print(f"utilization without spares {100.0 * (cell_area - spare_area) / free:.1f} %"
               f" ({cell_area - spare_area:.0f} um2; spares {spare_area:.0f} um2, {100.0 * spare_area / free:.2f} points)")
-    check.expect(abs(utilization - target) <= float(settings["utilization_tolerance"]),
-                 f"utilization {utilization:.1f} % is off the plan's {target} %")
+    tolerance = float(settings["utilization_tolerance"])
+    if args.utilization_tolerance is not None:
+        tolerance = min(tolerance, args.utilization_tolerance)
+    check.expect(abs(utilization - target) <= tolerance,
+                 f"utilization {utilization:.1f} % is off the plan's {target} % by more than {tolerance:g} points")
 
     # ------------------------------------------------------------------------
     # Pins: sides, band, layers, spacing
@@ -613,6 +697,8 @@ def main():
 
     if args.pins_from:
         compare_pins(check, design, read_def(args.pins_from), args.pins_from)
+    if args.pin_order_from:
+        compare_pin_order(check, design, read_def(args.pin_order_from), args.pin_order_from)
     return report(check)
 
 
@@ -649,6 +735,52 @@ def compare_pins(check, design, kept, path):
         check.expect(now.get(side) == before.get(side), f"pin order of the {side} edge differs from {path}")
     print(f"pins against {path}: {len(pins)} of {len(old)}, {len(missing)} missing, {len(added)} added, "
           f"{len(moved)} moved; order of " + ", ".join(f"{side} {len(names)}" for side, names in sorted(now.items())))
+
+
+# Ports, pin layers, edges and order against a layout on another outline
+def compare_pin_order(check, design, kept, path):
+    pins, old = design["pins"], kept["pins"]
+    missing = sorted(set(old) - set(pins))
+    added = sorted(set(pins) - set(old))
+    check.expect(not missing, f"{len(missing)} pins of {path} missing, such as {missing[:3]}")
+    check.expect(not added, f"{len(added)} pins not in {path}, such as {added[:3]}")
+
+    def edges(table, die):
+        sides = {}
+        for name, pin in table.items():
+            for layer, box in pin["shapes"]:
+                side = ("west" if box[0] == die[0] else "east" if box[2] == die[2] else
+                        "south" if box[1] == die[1] else "north" if box[3] == die[3] else "none")
+                along = box[1] + box[3] if side in ("west", "east") else box[0] + box[2]
+                sides.setdefault(name, []).append((side, layer, along))
+        return sides
+
+    now, before = edges(pins, design["die"]), edges(old, kept["die"])
+    common = sorted(set(pins) & set(old))
+    turned = [name for name in common if pins[name]["direction"] != old[name]["direction"]
+              or pins[name]["use"] != old[name]["use"]]
+    check.expect(not turned, f"{len(turned)} pins with another direction or use than in {path}, such as {turned[:3]}")
+    moved = [name for name in common
+             if sorted((side, layer) for side, layer, _ in now.get(name, []))
+             != sorted((side, layer) for side, layer, _ in before.get(name, []))]
+    check.expect(not moved, f"{len(moved)} pins on another edge or layer than in {path}, such as {moved[:3]}")
+
+    # Order along each edge, signal pins only
+    def order(table, sides):
+        result = {}
+        for name in sorted(sides):
+            if table[name]["use"] != "SIGNAL":
+                continue
+            for side, _, along in sides[name]:
+                result.setdefault(side, []).append((along, name))
+        return {side: [name for _, name in sorted(items)] for side, items in result.items()}
+
+    now_order, before_order = order(pins, now), order(old, before)
+    for side in sorted(set(now_order) | set(before_order)):
+        check.expect(now_order.get(side) == before_order.get(side), f"pin order of the {side} edge differs from {path}")
+    print(f"pins against {path} on its own outline: {len(pins)} of {len(old)}, {len(missing)} missing, "
+          f"{len(added)} added, {len(moved)} on another edge or layer; order of "
+          + ", ".join(f"{side} {len(names)}" for side, names in sorted(now_order.items())))
 
 
 def report(check):

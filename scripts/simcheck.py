@@ -28,6 +28,8 @@ def arguments(description):
     parser.add_argument("--sram-models", nargs="+", required=True, type=Path, help="SRAM models")
     parser.add_argument("--model-define", action="append", default=[], help="define that the kit's models need")
     parser.add_argument("--work", type=Path, required=True, help="scratch folder of the check")
+    parser.add_argument("--cases-root", type=Path, default=ROOT,
+                        help="source tree whose tests/sim_cases and model/gen_sim_cases.py give the cases")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--bad", action="store_true", help="run on the check's bad input")
     return parser
@@ -38,21 +40,24 @@ def fail_early(name, message):
     sys.exit(1)
 
 
-def fresh_cases(name, work, cases):
+def fresh_cases(name, work, cases, root=ROOT):
     """The committed cases must be what the generator writes now."""
     out = work / "cases"
     out.mkdir(parents=True, exist_ok=True)
-    result = subprocess.run([sys.executable, str(GENERATOR), "--output", str(out)] + cases,
+    root = Path(root).resolve()
+    result = subprocess.run([sys.executable, str(root / GENERATOR.relative_to(ROOT)), "--output", str(out)] + cases,
                             capture_output=True, text=True)
     if result.returncode != 0:
         fail_early(name, f"case generator failed: {result.stderr.strip().splitlines()[-1:]}")
+    folder = root / CASES.relative_to(ROOT)
     for case in cases:
         for suffix in (".in.hex", ".out.hex"):
-            committed = CASES / f"{case}{suffix}"
+            committed = folder / f"{case}{suffix}"
             if not committed.exists() or not filecmp.cmp(committed, out / f"{case}{suffix}", shallow=False):
-                fail_early(name, f"{committed.relative_to(ROOT)} differs from the generator's output "
-                                 f"(python3 model/gen_sim_cases.py)")
-    return [CASES / f"{case}{suffix}" for case in cases for suffix in (".in.hex", ".out.hex")]
+                shown = committed.relative_to(ROOT) if committed.is_relative_to(ROOT) else committed
+                fail_early(name, f"{shown} differs from the generator's output "
+                                 f"(python3 model/gen_sim_cases.py in {root})")
+    return [folder / f"{case}{suffix}" for case in cases for suffix in (".in.hex", ".out.hex")]
 
 
 def write_file_list(options, path, sources):

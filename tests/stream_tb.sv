@@ -76,6 +76,7 @@ module stream_tb;
   string       out_path;
   int unsigned seed;
   int          ready_percent;
+  int          stall_limit;
   bit          idle_unknown;
   bit          check_data;
   bit          unknown_noted;
@@ -331,8 +332,8 @@ module stream_tb;
     if (sym_out_valid === 1'b1 && sym_out_ready) begin
       check_output(sym_out_type, sym_out_data);
     end
-    if (cycle - progress > STALL_LIMIT) begin
-      fail($sformatf("no progress for %0d cycles, %0d of %0d records received", STALL_LIMIT, exp_ptr, expect_count));
+    if (cycle - progress > stall_limit) begin
+      fail($sformatf("no progress for %0d cycles, %0d of %0d records received", stall_limit, exp_ptr, expect_count));
       finish_run();
     end
   endtask
@@ -437,6 +438,7 @@ module stream_tb;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 100;
+    if (!$value$plusargs("stall_limit=%d", stall_limit)) stall_limit = STALL_LIMIT;
     idle_unknown  = $test$plusargs("idle_unknown");
     check_data    = $test$plusargs("check_data");
     unknown_noted = $test$plusargs("unknown_noted");

@@ -54,3 +54,4 @@ $(M7_SYNTH): $(call m7_stamps,$(M7_RTL) $(SDC_FILES) tools/synth.tcl)
 -include derivative/m7/checks.mk
 -include derivative/m7/signoff.mk
 -include derivative/m7/proofs.mk
+-include tests/m7/benches.mk

@@ -8,7 +8,8 @@
 # simulator templates (tools/sim.mk), which run the kit's cell and SRAM
 # models.  Without SIM_COMMAND the open simulator runs instead, with the
 # functional models of cells.sv, because the kit's cell models stall the
-# bench there.
+# bench there.  DUTY_SRAM names another macro of the kit and DUTY_PROBES
+# another counting module, for a derivative with another store.
 set -e -o pipefail
 
 sources=$(cd "$1" && pwd)
@@ -20,7 +21,9 @@ shift 4
 
 here=$(cd "$(dirname "$0")" && pwd)
 kit=${KIT_REF:-/opt/pdk/ihp-sg13g2/libs.ref}
-sram_models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+sram=${DUTY_SRAM:-RM_IHPSG13_1P_512x64_c2_bm_bist}
+probes=$(realpath "${DUTY_PROBES:-$here/enable_duty.sv}")
+sram_models="$kit/sg13g2_sram/verilog/$sram.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 cell_models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -35,7 +38,7 @@ rm -f "$work/run.log"
 if [ -n "$SIM_COMMAND" ]; then
     {
         echo "$sources_list"
-        echo "$here/enable_duty.sv"
+        echo "$probes"
         for model in $sram_models $cell_models; do
             echo "${SIM_LIBRARY//\{file\}/$model}"
         done
@@ -52,7 +55,7 @@ else
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
         --x-initial unique --x-assign unique \
         --top-module sesia_vec_tb -Mdir "$work/obj" -o vsim -j 4 --build-jobs 4 \
-        $sram_models "$here/cells.sv" $sources_list "$here/enable_duty.sv" > "$work/build.log" 2>&1
+        $sram_models "$here/cells.sv" $sources_list "$probes" > "$work/build.log" 2>&1
     cd "$sources"
     "$work/obj/vsim" $plusargs > "$work/run.log" 2>&1
 fi
