@@ -584,11 +584,11 @@ listed below.
                   after the mean of the port registers at the slow
                   corner, beyond the port-register skew of 0.5 ns,
                   which section 15.2 keeps free of exceptions
-   DR-67 low      No bench run makes a macro fail its BIST, so a      An extra bench runs BIST with one macro's read    The sign-off's extra benches and mutants,
-                  status bit of one slice stuck at 0 passes all 12    data failing on one bit, selected by plusarg,     run 15
-                  runs of the locked testbench (two mutants made by   and requires exactly bits m and m+7 of bist_fail
-                  hand, one low and one high copy), and the rule
-                  that a failing macro sets both its slices' bits is
+   DR-67 low      No bench run makes a macro fail its BIST, so a      The derivative's own pin bench runs BIST with a   m7-tb in m7-own (tests/m7/benches.mk), run
+                  status bit of one slice stuck at 0 passes all 12    read-data bit of one macro forced, in each        15. The sign-off's benches plant no macro
+                  runs of the locked testbench (two mutants made by   macro and both halves, and requires exactly bits  fault, so its mutant figures still count
+                  hand, one low and one high copy), and the rule      m and m+7 of bist_fail; its bad input             such a mutant as a survivor
+                  that a failing macro sets both its slices' bits is  (one_fail_bit) fails
                   never observed
    DR-68 low      In every locked run and every stress run the write  None in the RTL: the ordering rules of DR-1 stay  A property proof of the invariant on the
                   queue held at most one write, never a write behind  as release 2.0 has them. Configuration words      scheduler, parser and queue where it
@@ -609,7 +609,7 @@ hold by 0.137 ns at least. The high words load two to four cycles before
 their first use, no write takes either read cycle, a pending high read is
 cleared by the canceller's reset, and a BIST start waits for the registered
 idle and cannot fall in a read cycle. The channel mouths of the trial layout
-carry 297 and 292 nets against 359 usable tracks, and the die is 3,457,471
+carry 297 and 292 nets against 359 usable tracks, and the die is 3,457,441
 um2 at an aspect of 1.2003, with 51.8% utilization. Exactly 102 loads
 outside the switched region are driven from inside it, each the A pin of a
 clamp.
