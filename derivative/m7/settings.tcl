@@ -75,11 +75,18 @@ set scan_end_exclude  $capture_pattern
 # further than 400 um between its cells
 set cts_options  {-distance_between_buffers 400}
 
-# Scripts on the built tree: each register group gate gets its first buffer
-# beside it, then the capture groups their clock offset
+# Scripts on the built tree: input buffers and clock roots beside their
+# pins, each register group gate's first buffer beside it, then the capture
+# groups' clock offset
 set tree_scripts [list \
+    [file join [file dirname [info script]] port_buffers.tcl] \
     [file join [file dirname [info script]] gate_roots.tcl] \
     [file join [file dirname [info script]] offsets.tcl]]
+
+# An input buffer or first clock tree cell farther than this from its pin
+# is brought into the band beside it (the band is 151 um high, and release
+# 2.0's buffers stood 163 um from their pins)
+set port_reach  200.0
 
 # The 1024x64 read (A_CLK to A_DOUT up to 7.58 ns at the slow corner) does
 # not fit the cycle, so each capture clock gate drives its registers'
