@@ -113,3 +113,22 @@ sesia_vec_lp,setup_slack_ns,0.641822
 sesia_vec_lp,synth_cells,34177
 sesia_vec_lp,timed_endpoints,38046
 sesia_vec_lp,wire_length_um,4.51388e+06
+sesia_vec_m7,bench_peak_end_ns,322903
+sesia_vec_m7,bench_peak_start_ns,244475
+sesia_vec_m7,bench_symbol_cycles,9243
+sesia_vec_m7,bench_tone_cycles,18
+sesia_vec_m7,bench_tone_latency,57
+sesia_vec_m7,cell_area_um2,761057
+sesia_vec_m7,core_area_um2,3.37748e+06
+sesia_vec_m7,die_area_um2,3.45744e+06
+sesia_vec_m7,die_aspect,1.20027
+sesia_vec_m7,excepted_endpoints,20
+sesia_vec_m7,exceptions,12
+sesia_vec_m7,hold_slack_ns,0.086533
+sesia_vec_m7,max_delays_ns,55.1773
+sesia_vec_m7,period_ns,8.5106
+sesia_vec_m7,power_mw,58.7172
+sesia_vec_m7,setup_slack_ns,0.422745
+sesia_vec_m7,synth_cells,33158
+sesia_vec_m7,timed_endpoints,34945
+sesia_vec_m7,wire_length_um,4.02657e+06
