@@ -1004,3 +1004,230 @@ included. A fix uses them as section 13 says, with one rule more: a spare
 flop is hung on a clock net of its domain's branch above the group gates
 and one level above the leaves. Behind a group gate it would load only
 when that group loads, which the clock check fails (design review, DR-60).
+
+16. Seven-macro release
+=======================
+
+Release 3.0 is release 2.0 with its coefficient store in seven
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros in place of fourteen 512x64, two
+coefficient slices to a macro, on an outline of its own (Sesia-VEC
+implementation specification, section 15). Its ports, pin order on each
+edge, clocks, port budgets, power sequence and register map are release
+2.0's, so a chip can take it in release 2.0's place after placing the
+smaller block anew. Everything above holds for it unless this section says
+otherwise. Its views are built by ``make m7-views`` under build/m7/views/,
+with the constraints of release 2.0, and read back by ``make
+m7-check-views``. The figures are those of run 15.
+
+16.1 Outline and pins
+---------------------
+
+The outline is sized for 52% utilization around a column of four macros,
+and stands at the locked minimum aspect ratio. Both outlines are given below.
+
+.. table:: Outlines of releases 2.0 and 3.0
+
+   ========================== ======================== ========================
+   Figure                     Release 2.0              Release 3.0
+   ========================== ======================== ========================
+   Die                        2,212.32 x 1,746.36 um   2,037.12 x 1,697.22 um
+   Core                       2,192.16 x 1,723.68 um   2,016.96 x 1,674.54 um
+   Die area                   3,863,507 um2            3,457,441 um2
+   Aspect ratio, width/height 1.267                    1.2003
+   Always-on band             40 rows, 151.20 um       40 rows, 151.20 um
+   Signal pins                707                      707
+   ========================== ======================== ========================
+
+The 325 west pins keep their positions. The 325 east pins keep their heights
+and lie 175.20 um further west with the die edge. The 57 south pins keep
+their order and layers and are spread over the narrower core, from x = 66.24
+to 1,971.36 um against 71.04 to 2,141.76 um, with the scan pins below their
+chains and the clock, reset, power-control and test pins in the middle (x =
+1,014.24 to 1,021.92 um against 1,102.08 to 1,109.76 um). The sign-off holds
+the ports and the pin order on each edge to release 2.0's final layout, and
+the positions are given by the pins view (sesia_vec.pins).
+
+The supply taps keep the nets, edges, sizes and counts of section 3 and follow
+the TopMetal1 pitch from the narrower core. Their centres are listed below.
+
+.. table:: Supply taps on TopMetal2, release 3.0
+
+   ====== ===== ==================================== =============
+   Net    Edge  Centres x (um)                       Centre y (um)
+   ====== ===== ==================================== =============
+   VDD    South 256.88, 786.08, 1,239.68, 1,768.88   10.67
+   VSS    South 342.48, 1,022.88, 1,703.28           10.67
+   VDD_SW North 256.88, 786.08, 1,239.68, 1,768.88   1,686.55
+   VSS    North 342.48, 1,022.88, 1,703.28           1,686.55
+   ====== ===== ==================================== =============
+
+16.2 Macros and BIST
+--------------------
+
+Each macro is 784.48 x 336.46 um with a 5 um halo, and bank m's macro is
+u_canceller/u_store.g_bank[m].u_bank.u_sram.u_macro. It holds coefficient
+slices m and m + 7 in its low and high halves. The macros are placed as
+below, in die coordinates.
+
+.. table:: Macros of release 3.0
+
+   ==== ====================== =========== ==================================
+   Bank Lower-left corner (um) Orientation Pin edge faces
+   ==== ====================== =========== ==================================
+   0    10.08, 167.54          MX          north, channel shared with bank 1
+   1    10.08, 583.38          R0          south, channel shared with bank 0
+   2    10.08, 924.84          MX          north, channel shared with bank 3
+   3    10.08, 1,340.68        R0          south, channel shared with bank 2
+   4    1,242.56, 167.54       MX          north, open area shared with bank 5
+   5    1,242.56, 924.84       R0          south, open area shared with bank 4
+   6    1,242.56, 1,340.68     R0          south, channel of its own
+   ==== ====================== =========== ==================================
+
+A BIST run takes 20,485 clk cycles (174.3 us at 117.5 MHz) against 10,245 in
+release 2.0, longer than one symbol of 14,687 cycles. Tones take the bypass
+for that time, and bist_done rises 10,240 cycles later than in release 2.0.
+A failing macro m sets bits m and m + 7 of bist_fail (Sesia-VEC block
+interface, section 6.4). A test program that waits a fixed time for
+bist_done must allow for the longer run.
+
+16.3 Clock insertion delay by pin group
+---------------------------------------
+
+The capture registers of the seven banks (896) are clocked late on purpose,
+through two delay cells (m7_offset_0 to m7_offset_27) behind each of the 14
+capture clock gates, so that the slower read of the 1024x64 fits the cycle.
+No capture register starts or ends a scan chain, so no scan port path sees
+the offset (design review, DR-66), and the sign-off names no register as
+clocked apart. The figures below are those of the project's clock check on
+the final layout (extracted parasitics, mode func).
+
+.. table:: Clock insertion delay and skew, releases 2.0 and 3.0
+
+   ===== ======================= ======= ===== ====================== ======== ====================== ========
+   Clock Sinks                   Release Pins  Slow, min to max       Slow     Fast, min to max       Fast
+                                               (mean), ns             skew, ns (mean), ns             skew, ns
+   ===== ======================= ======= ===== ====================== ======== ====================== ========
+   clk   Always-on registers     2.0     832   1.843 to 1.928 (1.881) 0.084    0.797 to 0.823 (0.810) 0.026
+   clk   Always-on registers     3.0     832   2.066 to 2.144 (2.108) 0.079    0.865 to 0.904 (0.886) 0.039
+   clk   Switched registers,     2.0     1,566 1.784 to 1.936 (1.865) 0.152    0.802 to 0.857 (0.830) 0.055
+         not gated
+   clk   Switched registers,     3.0     1,545 2.060 to 2.207 (2.133) 0.147    0.899 to 0.981 (0.937) 0.082
+         not gated
+   clk   Registers behind the    2.0     3,584 1.818 to 1.978 (1.892) 0.160    0.802 to 0.878 (0.835) 0.076
+         group gates
+   clk   Registers behind the    3.0     2,688 1.994 to 2.205 (2.134) 0.211    0.876 to 0.966 (0.934) 0.091
+         group gates, capture
+         registers aside
+   clk   Capture registers       3.0     896   2.532 to 2.692 (2.609) 0.160    1.098 to 1.159 (1.130) 0.062
+   clk   SRAM macros             2.0     14    1.796 to 1.891 (1.850) 0.096    0.816 to 0.846 (0.831) 0.030
+   clk   SRAM macros             3.0     7     2.100 to 2.192 (2.162) 0.092    0.929 to 0.960 (0.951) 0.031
+   txclk All registers           2.0     516   0.798 to 0.843 (0.814) 0.045    0.367 to 0.400 (0.378) 0.033
+   txclk All registers           3.0     516   0.990 to 1.022 (1.008) 0.032    0.431 to 0.452 (0.442) 0.021
+   ===== ======================= ======= ===== ====================== ======== ====================== ========
+
+The capture registers' mean lies 0.476 ns after the other switched
+registers' at the slow corner and 0.193 ns after it at the fast one, inside
+the windows of 0.30 to 0.50 ns and 0.12 to 0.22 ns. The mean clk arrival of
+all registers is 2.202 ns at the slow corner and 0.958 ns at the fast one,
+0.32 and 0.13 ns later than release 2.0's, of which the offset makes 0.072
+and 0.030 ns. The models carry it, so a chip timed with release 2.0's models
+must take release 3.0's anew. The sign-off's port registers on clk lie
+within 0.193 ns of their mean (2.122 ns at the slow corner), against the
+limit of 0.5 ns. The largest slew is 133.1 ps at a pin of the trees and
+104.2 ps at a sink's clock pin at the slow corner (46.7 ps at the fast one).
+The txclk tree starts at a buf_16 root beside the txclk pin in the band.
+
+16.4 Power and IR drop share
+----------------------------
+
+The sign-off takes 58.7 mW at the peak window for release 3.0 against 56.1
+mW for release 2.0, and the derivative's own check counts 73.2 mW when the
+macros are charged by their counted reads and writes. VDD_SW carries 37.0 mW
+against 34.3 mW, and VDD 21.8 mW against 21.7 mW. The drops below are those of
+the sign-off's static IR run at the power it computed, read as section 4.
+
+.. table:: IR drop share by rail, releases 2.0 and 3.0
+
+   ====== ======= ============ =================== =============== =======================
+   Rail   Release Drop at peak Drop at 1.25 x peak Share of the 2% Left to the chip's grid
+   ====== ======= ============ =================== =============== =======================
+   VDD    2.0     0.51%        0.64% (7.65 mV)     32%             1.36% (16.35 mV)
+   VDD    3.0     0.50%        0.62% (7.46 mV)     31%             1.38% (16.54 mV)
+   VDD_SW 2.0     0.61%        0.77% (9.19 mV)     38%             1.23% (14.81 mV)
+   VDD_SW 3.0     0.69%        0.87% (10.40 mV)    43%             1.13% (13.60 mV)
+   VSS    2.0     0.69%        0.86% (10.35 mV)    43%             1.14% (13.65 mV)
+   VSS    3.0     0.72%        0.90% (10.80 mV)    45%             1.10% (13.20 mV)
+   ====== ======= ============ =================== =============== =======================
+
+The power run charges the macros from independent pin duties, which for
+release 3.0 is 14.5 mW below their counted accesses, all of it on VDD_SW.
+With the counted 19.9 mW of the macros the rail carries about 51.5 mW, and
+its drop scales to about 0.97% at peak and 1.21% at 1.25 times peak, which
+leaves the chip's grid about 9.5 mV. That estimate is linear in the current
+and was not run.
+
+16.5 Spare cells
+----------------
+
+Release 3.0 has its own 88 spare clusters, 24 in the band and 64 in the
+switched region, named as in section 15.4, with their sites in
+build/m7/spares.tsv. Every cell of either domain lies within 144.66 um (band)
+and 146.94 um (switched region) of a complete cluster of its own domain. A
+fix uses them as section 15.4 says. A spare flop must not hang behind the
+offset cells either, since it would then be clocked with the capture
+registers, about 0.48 ns late at the slow corner (Sesia-VEC implementation
+specification, section 15.6).
+
+16.6 Views
+----------
+
+The views are those of section 2, made from the derivative's final layout
+with the 1024x64's Liberty and LEF, and with the derivative's patched RTL as
+the reference of the netlist's equivalence. ``make m7-check-views`` runs the
+read-back checks of section 2.2 on them. On the layout of commit 3f002b9 the
+abstract's pins, the power intent and the netlist passed, and seven of the
+nine models missed the layout's port timing: scan_in[14] by 58.4 ps of setup
+at the slow corner against 20 ps, and tx_rst_n by 51.7 ps in func_off
+against 50 ps. The final layout moves every input port buffer that stood
+over 200 um from its pin into the band beside it, and gives txclk a buf_16
+root there. Its views pass every read-back check. The largest difference
+left is that of rst_n, +28.5 ps of setup at the slow corner against 50 ps,
+and the shift models lie within 7.2 ps of the layout.
+
+The table below was made from release 3.0's views by the command::
+
+   python3 scripts/lib_port_table.py build/m7/views/sesia_vec_slow_func.lib \
+       build/m7/views/sesia_vec_typ_func.lib build/m7/views/sesia_vec_fast_func.lib
+
+Its entries are read as those of section 8. Against release 2.0's (section
+15.2), the clock-to-output delays and the hold constraints grow with the
+later clock (symbol output 5.316 against 5.168 ns at the slow corner), and
+the setup constraints of the symbol and power-control ports shrink. The
+power-control setup is negative at the slow corner (-0.033 ns).
+
+.. Generated by scripts/lib_port_table.py from build/m7/views/sesia_vec_slow_func.lib, build/m7/views/sesia_vec_typ_func.lib, build/m7/views/sesia_vec_fast_func.lib.
+
+.. table:: Worst port timing by interface, release 3.0
+
+   ============= ========= ========= ========== ========= ====================
+   Interface     Model     Clock     Setup (ns) Hold (ns) Clock to output (ns)
+   ============= ========= ========= ========== ========= ====================
+   Symbol input  slow_func clk       1.020      1.670     5.474
+   Symbol input  typ_func  clk       0.579      1.172     3.461
+   Symbol input  fast_func clk       0.312      0.872     2.282
+   Symbol output slow_func clk       1.031      1.961     5.316
+   Symbol output typ_func  clk       0.624      1.326     3.363
+   Symbol output fast_func clk       0.376      0.957     2.215
+   Through bus   slow_func txclk     0.653      1.064     3.695
+   Through bus   typ_func  txclk     0.388      0.731     2.365
+   Through bus   fast_func txclk     0.247      0.524     1.562
+   Power control slow_func clk       -0.033     2.131     none
+   Power control typ_func  clk       0.092      1.420     none
+   Power control fast_func clk       0.091      1.002     none
+   Scan          slow_func clk txclk 0.578      2.219     none
+   Scan          typ_func  clk txclk 0.349      1.473     none
+   Scan          fast_func clk txclk 0.213      1.036     none
+   Resets        slow_func clk txclk 1.988      none      none
+   Resets        typ_func  clk txclk 1.241      none      none
+   Resets        fast_func clk txclk 0.820      none      none
+   ============= ========= ========= ========== ========= ====================

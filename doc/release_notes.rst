@@ -10,10 +10,11 @@ Sesia-VEC is the upstream crosstalk canceller of an eight-line VDSL2
 vectoring processor, one flat block in IHP SG13G2 with the canceller on a
 supply that the board switches off (Sesia-VEC implementation specification,
 section 1). All of its releases build from one checkout. Releases 1.1 to 1.4
-are ECOs on the routed layout of the release before them, and release 2.0 is
-a new layout from synthesis of release 1.3's sources. Each release was made
-from a clean checkout of its release commit, and runs 11 to 14 rebuilt the
-earlier releases to the same final files.
+are ECOs on the routed layout of the release before them, release 2.0 is a
+new layout from synthesis of release 1.3's sources, and release 3.0 a new
+layout of release 2.0's sources with seven larger macros on an outline of its
+own. Each release was made from a clean checkout of its release commit, and
+runs 11 to 15 rebuilt the earlier releases to the same final files.
 
 The releases, their commits, runs and sign-off configurations are listed
 below, newest first. Each configuration has locked limits of the same name.
@@ -23,6 +24,8 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================ ==================================================
    Release Commit  Run Configuration                Built from
    ======= ======= === ============================ ==================================================
+   3.0     0373b57 15  signoff/sesia_vec_m7.toml    Release 2.0's sources with the derivative's
+                                                    patch, laid out anew on its own outline
    2.0     decb1e7 14  signoff/sesia_vec_lp.toml    Release 1.3's sources with the respin's patch,
                                                     laid out anew
    1.4     4408ca0 13  signoff/sesia_vec_133.toml   Release 1.3's routed layout, by a timing ECO
@@ -33,12 +36,167 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================ ==================================================
 
 Final files are given by the first 16 hex digits of their SHA-256, as the
-record of run 14, section 7, lists them for all six releases.
+record of run 15, section 7, lists them for all seven releases.
 
-1. Release 2.0, low-power respin
-================================
+1. Release 3.0, seven-macro derivative
+======================================
 
 1.1 Change
+----------
+
+Release 3.0 is release 2.0 with its coefficient store in seven
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros in place of fourteen 512x64, two
+coefficient slices to a macro (Sesia-VEC implementation specification,
+section 15). It has release 2.0's function, ports, pin order on each edge,
+clocks and limits at 117.5 MHz, on a die of 3,457,441 um2, 10.5% smaller
+than release 2.0's. It draws 58.7 mW at the peak window (73.2 mW with the
+macros charged by counted accesses) against 56.1 mW.
+
+Its sources are release 2.0's with one more patch (derivative/m7/rtl.patch),
+which ``make m7-src`` applies to a copy under build/m7/src. The patch puts
+the larger macro behind the wrapper sram_1024x64. Each macro is read twice a
+tone, the low half at rd_go and the high half in the next cycle, into capture
+words of its own behind clock gates of their own, and no write takes either
+read cycle. The write queue keeps one mark place, and BIST runs over 1024
+words in 20,485 cycles. The copy's model waits 22,000 cycles after a BIST
+start, so the copy's cases are written again with it.
+
+The block is laid out anew from synthesis by the release flow with release
+2.0's settings and the derivative's (derivative/m7/settings.tcl), which the
+flow takes by variable, so releases 1.0 to 2.0 rebuild unchanged. Banks 0 to
+3 stand in a west column and banks 4 to 6 in an east column, where banks 4
+and 5 read into an open area beside the center column. The 1024x64's read is
+0.86 ns slower at the slow corner, so the 896 capture registers are clocked
+0.30 to 0.50 ns late there by two delay cells behind each of the 14 capture
+gates, and none of them starts or ends a scan chain (design review, DR-66).
+
+.. figure:: images/m7.png
+   :width: 90%
+
+   Release 3.0's final layout, drawn by ``make m7-picture`` from the working
+   build of run 15 (final DEF aea80178ac457cef). The seven macros are grey,
+   four in the west column and three in the east one. The 58 register-group
+   clock gates are red, the canceller's clock gate is black in the band, and
+   the spare clusters are green in the switched region and blue in the band.
+
+1.2 Build and sign-off
+----------------------
+
+The configuration is signoff/sesia_vec_m7.toml with the locked limits of
+that name (die area at most 3,520,000 um2, aspect ratio 1.2 to 1.4, 85 mW,
+1.6% static IR drop), which keeps release 2.0's ports and pin order frozen.
+``make m7-final`` lays the patched sources out, ``make m7-signoff`` runs the
+whole sign-off and the derivative's own checks (``make m7-own``, with ``make
+m7-power`` for the counted power and the gates), ``make m7-views
+m7-check-views`` builds and reads back the views, and ``make m7-release``
+runs all of them and the release bars. ``make m7-picture`` draws the gates
+and spares, and ``make m7-queue-proof`` proves the write queue's invariant
+outside the sign-off and CI. CI runs the derivative's lock, design and bench
+checks and its flow through global placement (``make ci-m7``).
+
+On the layout of commit 3f002b9 the whole sign-off of run 15's working build
+passed every check but its record, since runs/signoff.csv had no row of the
+level yet, and the own checks passed. The views' port read-back then failed
+on five scan inputs, whose port buffers stood far from their pins, and on
+tx_rst_n, whose arc ran from a txclk pin that drove a long wire. Commit
+96b9550 moves those buffers into the band beside their pins and gives txclk
+a root there, and the release commit 0373b57 records the figures of that
+final layout.
+
+Run 15 made the release from a clean checkout of 0373b57. ``make
+m7-release`` built release 2.0's final files and the derivative's, and ran
+the whole sign-off (SIGNOFF PASS) with the derivative's own checks (14 of 14
+steps), the views of its layout with their read-back checks (none failed),
+and the release bars on signoff/sesia_vec_m7.toml (SIGNOFF PASS). A second
+clean checkout of 0373b57 built releases 1.0 to 2.0 to the final files of
+runs 9 to 14. Release 3.0's final DEF, netlist and GDS are aea80178ac457cef,
+89b40aa9ef5741c0 and 60598a23edafac97.
+
+1.3 Targets and results
+-----------------------
+
+The table gives each target of release 3.0 with the figure of run 15's
+release run on a clean checkout of 0373b57, whose sign-off figures equal the
+recording run's on the working build, and the check that measured it. Targets that
+the derivative shares with release 2.0 and that read the same (throughput
+and latency in cycles, the isolation and four-state checks) are in section
+2.3.
+
+.. table:: Targets of release 3.0 (run 15)
+
+   ======================================================== ============================ ========================================== ========================
+   Target                                                   Limit                        Measured                                   Check
+   ======================================================== ============================ ========================================== ========================
+   Die area, aspect ratio                                   at most 3,520,000 um2, 1.2   3,457,441 um2 (2,037.12 x 1,697.22 um),    sign-off goals,
+                                                            to 1.4                       1.2003                                     m7-floorplan
+   Utilization of the core less macros and halos            52% within one point         51.9%                                      m7-floorplan
+   Power at the peak window of the locked workload          at most 85 mW                58.72 mW (56.06 mW for release 2.0)        sign-off power and goals
+   Power with the macros charged by counted accesses        at most 85 mW                73.24 mW                                   m7-power
+   clk setup, slow corner, extracted, func, func_off, shift 8.5106 ns, 40 ns in shift    WNS +0.423, +0.781, +16.028 ns, TNS 0      sign-off slack
+   Hold, slow, typical and fast corners, every mode         no negative slack            worst +0.087 ns (func_off, fast)           sign-off slack
+   Static IR drop at the peak window                        1.6% on each rail            VDD 0.50%, VDD_SW 0.69%, VSS 0.72%         sign-off ir
+   DRC, LVS, antennas, router checks                        none                         0 (extra rules included), clean, 0, 0      sign-off drc, lvs,
+                                                                                                                                    antenna, routing
+   Ports and pin order of release 2.0                       unchanged                    0 changes, 707 signal pins on their edges  sign-off frozen,
+                                                                                         and layers                                 m7-floorplan
+   Capture clock offset, slow and fast corners              0.30 to 0.50 ns, 0.12 to     +0.476 ns, +0.193 ns                       m7-clocks
+                                                            0.22 ns
+   Clock slew at every tree pin, gates and delay cells      150 ps                       133.1 ps, 64.9 ps at the slow and fast     m7-clocks
+   included                                                                              corners
+   Skew by group, slow corner                               0.3 ns                       at most 0.211 ns (registers behind the     m7-clocks
+                                                                                         group gates), 0.160 ns (capture group)
+   Scan                                                     every flop chained but       6,476 of 6,476 in 24 chains, no capture    m7-scan, m7-chain-ends
+                                                            stated exceptions            register at a chain end, the isolation
+                                                                                         hold alone outside
+   Memory BIST of the final netlist                         every macro passes           7 of 7, 20,485 cycles                      m7-bist
+   Spare clusters, reach in both domains and area           150 um, at most 3%           144.66 um band, 146.94 um switched, 2.07%  m7-spares
+                                                                                         (24 and 64 clusters)
+   Cells after synthesis                                    ceiling 62,000               33,158 (34,177 for release 2.0)            sign-off size
+   Line and branch coverage                                 90%, 90%                     99.9%, 98.3%                               sign-off coverage
+   Mutants caught, all and control                          85% of 30, 70% of 20         96.7%, 90%                                 sign-off mutants
+   Final netlist against the patched RTL, scan_mode free    equal                        equal                                      m7-equivalence
+   Hand-off views read back                                 each view agrees with the    abstract, 9 models, power intent and       m7-check-views
+                                                            layout                       netlist pass
+   ======================================================== ============================ ========================================== ========================
+
+1.4 Open items and weaknesses
+-----------------------------
+
+The outline stands at an aspect ratio of 1.2003, the locked minimum, against
+a rectangle about 1.3 times as wide as tall. At 52% and 1.3 the die would be
+about 1,631 um tall, which leaves about 2 x 12.7 rows for the west column's
+two channels against the 2 x 19 rows that their nearly 300 nets need. This
+is the release's open item (the record of run 15, section 6).
+
+The power run charges the macros from independent pin duties, 14.5 mW below
+their counted accesses, so the signed-off 58.72 mW is below the count-based
+73.24 mW. Both meet 85 mW, and m7-power holds the counted total. VDD_SW's
+drop at the counted power was estimated at about 0.97% and not run
+(Sesia-VEC integration notes, section 16.4). Glitch power is left out.
+
+The capture offset stands 24 ps under its window's top at the slow corner and
+27 ps under it at the fast one, and the read into the capture registers has
++0.423 ns of setup slack. The clock arrives 0.32 ns later than release 2.0's
+at the slow corner (mean 2.202 ns), 0.072 ns of it from the offset, so the
+timing models differ from release 2.0's in every clocked arc (Sesia-VEC
+integration notes, section 16.3). The flow repairs hold in func only, and
+shift hold reads +0.023 ns at the fast corner on the flow's extraction, with
+scan_out[19] the worst end, which reads +0.140 ns at sign-off.
+
+Three mutants of the draw survive that no port shows (Sesia-VEC verification
+plan, section 8.4). Mutants 20 and 100 are release 2.0's survivors, whose
+proofs ran on release 2.0's RTL, and mutant 96 is caught by the pin bench
+m7_pins_tb, which is not a sign-off bench. The BIST fault of DR-67 also runs
+only in that bench. The write queue's ordering logic never acts, which ``make
+m7-queue-proof`` proves (DR-68). Its covers show that a pulse on pc_iso_en
+alone, outside the specification's power sequences, can leave a partly
+received tone in the canceller. The density rules of the DRC deck were not
+run.
+
+2. Release 2.0, low-power respin
+================================
+
+2.1 Change
 ----------
 
 Release 2.0 is release 1.3 at lower power (Sesia-VEC implementation
@@ -71,7 +229,7 @@ review, DR-45 and DR-46).
    gate is black in the band, and the spare clusters are green in the
    switched region and blue in the band.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp.toml with the locked limits of
@@ -93,14 +251,14 @@ eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change only
 documents and run records, and add a proof of a surviving mutant (``make
 lp-mark-proof``).
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The table gives each target of release 2.0 with the figure of run 14's whole
 sign-off, in the working build and again on the clean checkout of decb1e7
 with equal figures, and the check that measured it. Targets that the respin
 shares with release 1.3 and that read the same (throughput and latency in
-cycles, outline, coverage) are in section 3.3. Everything in the table is
+cycles, outline, coverage) are in section 4.3. Everything in the table is
 signed off.
 
 .. table:: Targets of release 2.0 (run 14)
@@ -139,7 +297,7 @@ signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 Release 2.0 has no open item. Every target of its table is met and signed
@@ -180,10 +338,10 @@ and mutants 20 and 98 are argued from the RTL. The sign-off's RTL check
 rests 357 compare points of the lanes' products on random cycles, which the
 project's own equivalence proves in full.
 
-2. Release 1.4, 133 MHz grade
+3. Release 1.4, 133 MHz grade
 =============================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 is the 133.3 MHz grade of the same block (Sesia-VEC
@@ -212,7 +370,7 @@ release 1.3's.
    green, and the resized cells orange (the lanes and the accumulator in the
    upper center column).
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The grade's constraints are in constraints/grade133/, and its configuration
@@ -234,7 +392,7 @@ Release 1.4's final DEF, netlist and GDS are 7268f96e5b0de37d,
 b7193c7779623555 and 654f7655a054c4f3. The commits after 4408ca0 change only
 documents and run records.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The table gives each target of the grade with the figure of run 13's whole
@@ -242,7 +400,7 @@ sign-off in the working build, before the release commit 4408ca0, whose
 clean checkout gave the same final files and passed again, and the check
 that measured it. Targets that the grade shares with release 1.3 and that
 the ECO cannot move (outline, throughput and latency in cycles, coverage,
-mutants) read as in section 3.3. Everything in the table is signed off.
+mutants) read as in section 4.3. Everything in the table is signed off.
 
 .. table:: Targets of release 1.4 (run 13)
 
@@ -275,7 +433,7 @@ mutants) read as in section 3.3. Everything in the table is signed off.
                                                            layout                       intent and netlist pass
    ======================================================= ============================ ========================================== ========================
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 The plan meant the grade to hold at the kit's newer Liberty (revision 0.1.4)
@@ -303,10 +461,10 @@ counts from lies 0.055 ns later at the slow corner than it would without the
 offset (Sesia-VEC integration notes, section 14). A spare flop must not hang
 on the grade's delayed clock nets ``g133_ofs_clk_*``.
 
-3. Release 1.3, ECO 3, isolation hold
+4. Release 1.3, ECO 3, isolation hold
 =====================================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 is ECO 3 on release 1.2's layout, made with three of its spare
@@ -333,7 +491,7 @@ release 1.1's with ECO 3's patch on top (eco/eco3/rtl.patch, applied by
    from the working build, whose final DEF equals run 12's
    (f8011638f996c777).
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The eco3 targets (``make eco3-signoff``, ``make eco3-views
@@ -349,14 +507,14 @@ of runs 9, 10 and 11. Release 1.3's final DEF, netlist and GDS are
 f8011638f996c777, c03abef8e055b190 and ee0b0d96ebe46aee. The commits after
 c202f3a change only documents and run records.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table gives each target of the 117.5 MHz grade with the figure of run 12
 (release 1.3) and the check that measured it. Everything in it is signed
 off, and nothing is pending. The spare figures are held to the plans of
 Sesia-VEC implementation specification, sections 11 and 12, whose misses are
-listed in sections 3.4 and 4.4.
+listed in sections 4.4 and 5.4.
 
 .. table:: Targets of release 1.3 (run 12)
 
@@ -410,7 +568,7 @@ exit with and without a capture edge, with rst_n high and low, with pulses
 on pc_iso_en between clk edges, and with the canceller's chains through open
 clamps.
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 ECO 3 used cluster b18, which is then no longer complete, so 34 band cells
@@ -436,7 +594,7 @@ F as a listed miss (Sesia-VEC integration notes, section 9).
 
 ECO 3 routes each of its ten nets again as a whole, so ``_3340_``,
 ``tree_49_net``, ``clknet_10_7__f_clk`` and ``iso_n`` took new paths. Its
-layout stages hold the nearby nets as ECO 2's do (section 4.4).
+layout stages hold the nearby nets as ECO 2's do (section 5.4).
 
 Mutants survive that no port shows in any legal sequence (the record of run
 3 and Sesia-VEC verification plan, section 6). Five are in the draw of ECO
@@ -445,10 +603,10 @@ Mutants survive that no port shows in any legal sequence (the record of run
 cycle after a scan exit, and the netlist checks of isolation test the clamps
 instead.
 
-4. Release 1.2, ECO 2, spare cells
+5. Release 1.2, ECO 2, spare cells
 ==================================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 is ECO 2 on release 1.1's layout. It adds 120 clusters of spare
@@ -469,7 +627,7 @@ metal-only fix uses the spares.
    (9490f539eb12044d), with each spare cluster marked, red in the band and
    blue in the switched region.
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 ``make eco2-signoff``, ``make eco2-views eco2-check-views`` and ``make
@@ -488,12 +646,12 @@ DEF, netlist and GDS are 9490f539eb12044d, 9fbace90c24fdf0f and
 172d5e005255972e. The commits after 5ebd49f change only documents and run
 records.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The main figures of run 11 are listed below, from the sign-off on the
 extracted layout with 5% derates (the record of run 11, section 4). The
-spare figures are those of section 3.3 before ECO 3.
+spare figures are those of section 4.3 before ECO 3.
 
 .. table:: Targets of release 1.2 (run 11)
 
@@ -512,7 +670,7 @@ spare figures are those of section 3.3 before ECO 3.
                                                                                       (DR-33, DR-34)
    ===================================================== ============================ ========================================== ========================
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 The band's two ends miss the intended reach of 150 um from every cell to a
@@ -533,10 +691,10 @@ fixed copies of their wires, a method of the project's own
 (eco/eco2/hold.tcl). The sign-off's routing, DRC and LVS checks found the
 results clean.
 
-5. Release 1.1, ECO 1, clamps in scan mode
+6. Release 1.1, ECO 1, clamps in scan mode
 ==========================================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 is ECO 1 on release 1.0's layout. In scan mode the isolation
@@ -548,7 +706,7 @@ The sources are release 1.0's with the patches in eco/eco1/, which ``make
 eco1-src`` applies to a copy under build/eco1/src. ECO 1 changes one line of
 the RTL through a patch.
 
-5.2 Build and sign-off
+6.2 Build and sign-off
 ----------------------
 
 ``make eco1-signoff``, ``make eco1-views eco1-check-views`` and ``make
@@ -566,7 +724,7 @@ leaves unchanged. Release 1.1's final DEF, netlist and GDS are
 c13a43b change only documents and run records. The views are not committed,
 and the records of runs 9 and 10 give how they were built and checked.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The main figures of run 10 are listed below, from the sign-off on the
@@ -588,7 +746,7 @@ extracted layout with 5% derates (the record of run 10, section 5).
                                                                               (DR-33, DR-34)
    ============================================= ============================ ========================================== ========================
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
 Release 1.1's hand-off power intent listed ECO 1's new fill cells among the
@@ -600,10 +758,10 @@ extraction, where the repair found no free site (two through-bus inputs,
 scan_out[19] and scan_out[20]). The sign-off reads at least +0.091 ns (the
 record of run 10, section 3). Releases 1.2 and 1.3 keep them.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Design
+7.1 Design
 ----------
 
 Release 1.0 is the specification's outline and targets, signed off in every
@@ -656,7 +814,7 @@ ECO 2's spares and ECO 3's ten nets.
 
    Congestion of the trial route, without overflow (run 8).
 
-6.2 Build and sign-off
+7.2 Build and sign-off
 ----------------------
 
 ``make signoff`` builds every stage to the GDS and runs the whole sign-off
@@ -669,7 +827,7 @@ Run 9 made the release on a clean checkout of 7d3c187. The three steps of
 SIGNOFF PASS (the record of run 9). Release 1.0's final DEF, netlist and GDS
 are 2a236c98057a4456, 1ef1c4578b57bcf0 and eda4687a87d15ab4.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The main figures of run 9 are listed below, from the release run's timing of
@@ -701,7 +859,7 @@ the extracted layout with 5% derates (the record of run 9, section 2).
                                                                               pass
    ============================================= ============================ ========================================== ========================
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
 The weaknesses below were found on release 1.0's layout. The density rules

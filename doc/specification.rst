@@ -1674,6 +1674,16 @@ marked tone ahead of it. An immediate assertion in the queue's register block
 requires that a mark arrives only while the place is empty or freed by the
 same cycle's read, so any simulation of the RTL flags a second mark.
 
+The write queue holds at most one write, and never a write behind a marked
+tone (design review, DR-68). A configuration word is taken only between
+tones, and a tone's read comes before its third beat can be taken, while a
+queued write lands in the next cycle because no read falls in it. The ahead
+bit, head_blocked and the admission slack therefore never act, and the
+ordering rules of section 5.2 guard orders that the link does not produce.
+They stay in the RTL as release 2.0 has them. ``make m7-queue-proof`` proves
+the invariant on the derivative's patched RTL by k-induction (Sesia-VEC
+verification plan, section 8.5).
+
 15.2 Read timing
 ----------------
 
@@ -1912,7 +1922,7 @@ aspect ratio at 1.2 or more. The resulting figures are listed below.
    ============================================ ==================================
    Core                                         2,016.96 x 1,674.54 um, 3,377,480 um2
    Die                                          2,037.12 x 1,697.22 um
-   Die area                                     3,457,471 um2 (limit 3,520,000)
+   Die area                                     3,457,441 um2 (limit 3,520,000)
    Aspect ratio, die width over height          1.2003 (limits 1.2 to 1.4)
    Macros and halos                             1,910,715 um2
    Area for standard cells                      1,466,765 um2
@@ -2105,4 +2115,50 @@ catch.
 15.8 As built
 -------------
 
-The figures of release 3.0 as built follow its release run.
+Release 3.0 was laid out and signed off as run 15, on the final layout of
+the release commit 0373b57 (final DEF aea80178ac457cef). Its figures are
+given below against
+the plan of sections 15.2 to 15.6. The sign-off's figures are at the slow
+corner with extracted parasitics, and the clock offsets are those of the
+project's clock check.
+
+.. table:: Release 3.0 against its plan
+
+   ========================================== ========================= =========================
+   Figure                                     Plan                      As built
+   ========================================== ========================= =========================
+   Die                                        2,037.12 x 1,697.22 um    2,037.12 x 1,697.22 um
+   Die area, aspect ratio                     3,457,441 um2, 1.2003     3,457,441 um2, 1.2003
+   Utilization                                51.8%                     51.9% (761,057 um2)
+   Cells after synthesis                      33,165 with the macros    33,158 without them
+   Nets at the west mouths, share of tracks   297 and 292, 83% and 81%  299 and 291, 83% and 81%
+   Nets at bank 6's mouth                     203, 57%                  208, 58%
+   Capture offset, slow and fast corners      0.40 and 0.16 ns          0.476 and 0.193 ns
+   Read setup slack, slow corner              +0.40 to +0.59 ns         +0.423 ns
+   Read hold slack, fast corner               about +2.24 ns            +2.283 ns
+   Setup from the capture registers, slow     about +2.2 ns at least    +2.504 ns at least
+   Power at the peak window, power run        about 59 mW               58.72 mW
+   Macros as the power run charges them       about 5.4 mW              5.33 mW
+   Macros by counted accesses                 about 19.9 mW             19.86 mW
+   Power with counted macro accesses          about 73 mW               73.24 mW
+   Clock network, registers, combinational    about 8.4, 26.6, 18 mW    9.18, 27.49, 16.72 mW
+   VDD_SW at the power run, its drop          about 36.8 mW, 0.66%      36.96 mW, 0.69%
+   VDD_SW share of the 2% at 1.25 x peak      41%                       43%
+   BIST run                                   20,485 clk cycles         20,485 clk cycles
+   Spare clusters, band and switched          24 and 65, 2.09%          24 and 64, 2.07%
+   Spare reach, band and switched             145.56 and 146.88 um      144.66 and 146.94 um
+   Worst clock tree pin slew, slow corner     150 ps at most            133.1 ps
+   ========================================== ========================= =========================
+
+The outline is the one planned. The capture offset lies 24 ps under the top of
+its window at the slow corner and 27 ps under it at the fast one. The read
+meets setup by +0.423 ns (g_bank[3], A_DOUT[37] into capture_high_q[37]), at
+the low end of the planned range, because the earliest capture register sets
+it. Bank 3's high capture registers are clocked from 2.532 ns at the slow
+corner, against a mean of 2.609 ns for the group. The clock network draws 0.8
+mW more than planned, in the gated branch above the group gates (4.61 against
+4.24 mW in release 2.0) and in the ungated and txclk trees (3.88 against 3.55
+mW), and the combinational logic 1.3 mW less. Both power totals came within
+0.5 mW of the plan. The plan's spare and mouth figures came from the trial
+layout, which was built again from the floorplan stage for the chain ends of
+DR-66.

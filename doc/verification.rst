@@ -374,3 +374,243 @@ input given.
                     pulses against their groups' loads, macro write  1.3's shared write pins: 30 failures; a limit of
                     pins against their writes                        60 mW fails the total
    ================ ================================================ ================================================
+
+8. Seven-macro derivative
+=========================
+
+Release 3.0 keeps the locked testbench. The derivative's sign-off runs it on
+the derivative's patched sources (build/m7/src, as ``make m7-src`` writes it),
+whose bench is release 2.0's and whose model and cases are written again
+after the patch. New tests of the derivative are in new files under
+tests/m7/.
+
+8.1 Locked bench and cases
+--------------------------
+
+The derivative's copy of the model waits 22,000 cycles after a BIST start
+(BIST_DRAIN_CYCLES, 11,000 in release 2.0), since a run over 1024 words takes
+20,485 cycles. ``make m7-src`` writes tests/cases and tests/sim_cases again
+in the copy with that model. Three records differ from release 2.0's, each
+the cycle count of a DRAIN record, and every expected output file is
+unchanged. They are listed below.
+
+.. table:: Case records that differ from release 2.0's
+
+   ============================ ==== ==================== ====================
+   File                         Line Release 2.0          Release 3.0
+   ============================ ==== ==================== ====================
+   tests/cases/bist.in.hex      1007 03000000006300002af8 030000000063000055f0
+   tests/cases/refused.in.hex   1040 03000000006e00002af8 03000000006e000055f0
+   tests/sim_cases/bist.in.hex  14   03000000000200002af8 030000000002000055f0
+   ============================ ==== ==================== ====================
+
+The twelve runs of section 2 pass on the derivative's RTL and on its
+synthesized and final netlists, and the workload gives the figures of
+section 3 unchanged (tone_cycles 18, tone_latency 57, symbol_cycles 9,243),
+since the schedule of the two reads moves no tone.
+
+8.2 Extra bench
+---------------
+
+tests/m7/m7_store_tb.sv drives the top level directly and judges the
+derivative's store at the ports, from Sesia-VEC block interface and the
+specification's slice map. It is an extra bench of the derivative's
+configuration beside release 2.0's zero_resume_tb, so the sign-off's coverage
+and mutant checks run it with the locked bench. Its runs are listed below.
+
+.. table:: Runs of m7_store_tb
+
+   ============================= ==============================================================
+   Plusargs                      Content
+   ============================= ==============================================================
+   +test=map                     A symbol of 512 tones, each loaded through the canceller so
+                                 that every term comes from its own slice and half, then again
+                                 with the output stalled in about a third of the cycles
+   +test=join                    A line join at full rate: after each tone, writes to its own
+                                 index and to the next, alternating between the low and high
+                                 half of one macro, the last landing in the cycle before the
+                                 next tone's two reads
+   +test=random                  Short symbols with random writes to the tone's own, the next
+                                 and other indices, gaps, mask writes, status words and stalls
+   +test=bist                    BIST behind canceller tones and queued writes, with bypass
+                                 tones, refused writes, an enable and a start behind it, then
+                                 alone with its end found to the cycle (20,485), and the store
+                                 reloaded after it
+   +test=resets +reset=rst_n     The reset at each offset from a first beat in a stream of tones
+   +test=resets +reset=pc_rst_n  and writes, with the first word after its release taken in the
+   +test=resets +reset=power     first cycle that accepts it (power: the full power sequence)
+   ============================= ==============================================================
+
+8.3 Pin bench and planted faults
+--------------------------------
+
+tests/m7/m7_pins_tb.sv runs m7_store_tb and watches the seven macros' pins.
+It requires that a low read of all seven macros is followed by the high read
+of the same tone in the next cycle, that no macro writes in either read
+cycle, that each write reaches the macro, half and byte lanes of its term,
+that the write pins of the other macros stay still, that no macro is enabled
+while the canceller is in reset, that every enable is low around each change
+of A_BIST_EN, that BIST reaches every word, and that each capture word loads
+only at the edge after a read of its half. The last rule covers a fault that
+no port shows, because A_DOUT holds between reads. ``+fault_macro=M`` sticks
+one read data bit of macro M during BIST, and the port bench then expects
+bits M and M + 7 of bist_fail alone (DR-67).
+
+The benches are in tests/m7/benches.mk, which the Makefile includes. ``make
+m7-tb`` runs both in Verilator, the pin bench also at five, six and eight
+lanes and with the fault in each macro in turn, ``m7-tb-sim`` runs both in the
+simulator, and ``m7-tb-bad`` plants the faults below in a copy of the patched
+RTL, each of which must fail the runs that it names.
+
+.. table:: Planted faults of the derivative's benches
+
+   ================================== ================================================ ==========================================
+   Fault                              Change                                           Failure
+   ================================== ================================================ ==========================================
+   tests/m7/faults/                   The high capture words load in every cycle but   m7_pins_tb map and join: capture words
+   capture_every_cycle.patch          the one after a high read                        loaded 100 and 9,423 times for 100 reads
+   tests/m7/faults/                   A word taken at the first edge after pc_rst_n    m7_store_tb resets, pc_rst_n: status
+   first_word_refused.patch           rises is judged with the canceller in reset      word differs at record 16
+   tests/m7/faults/one_fail_bit.patch A failing macro sets the bit of its low slice    m7_pins_tb bist, fault in macro 4:
+                                      only                                             bist_fail 0010, expected 0810
+   tests/m7/faults/                   The pending high read survives a canceller       m7_pins_tb, all three resets: macros
+   pending_high_read.patch            reset                                            enabled while the canceller is in reset
+   tests/faults/m7_slice_stuck.patch  The high read addresses the low half             m7_store_tb, all seven runs: wrong
+                                                                                       beat at record 0 or 4
+   +plant=write_in_read               A_WEN of macro 3 raised in the high read of the  m7_pins_tb join: write in a read cycle
+                                      fortieth tone, at the pins
+   ================================== ================================================ ==========================================
+
+The sign-off configuration carries three faults, each applied after the
+derivative's patch. The store fault above must fail the locked bench, and in
+the sign-off of run 15 it failed the workload run at 244,809 ns, early in the
+peak symbol. The isolation fault of releases 1.3 and 2.0 (clamps that follow
+the pc_iso_en pin outside scan mode) failed the power run, and the group
+gates' test enables tied low in the final netlist failed ``make m7-scan``.
+
+8.4 Mutants
+-----------
+
+The sign-off's draw on the derivative's patched RTL caught 29 of 30 mutants
+and 18 of 20 in control logic, with and without the extra benches, and set
+aside mutants 1, 14, 19 and 21 by rule. The survivors were read against the
+RTL and are listed below.
+
+.. table:: Surviving mutants of the derivative's draw
+
+   ====== ========= ============================================ ==============================================================
+   Mutant Draw      Change                                       Reading
+   ====== ========= ============================================ ==============================================================
+   20     all       u_accum.first_valid loses its reset          Release 2.0's survivor 20 on the same line of a file that the
+                    (row_accum.sv)                               derivative does not change (section 7.2)
+   96     control   high_read_q of bank 4 takes the inverted     The high capture words load in every cycle but the one after
+                    read_high_q (coef_bank.sv)                   a high read. A_DOUT of the kit's model holds until the next
+                                                                 read, so they still take the high word one edge late, two or
+                                                                 more cycles before term 28 is selected. The pin bench fails
+                                                                 on the same change (capture_every_cycle)
+   100    control   '~bist_busy' stuck at 1 in beat_admit        Release 2.0's survivor 98 on the same line of a file that
+                    (slot_sched.sv)                              the derivative does not change (section 7.2)
+   ====== ========= ============================================ ==============================================================
+
+``make lp-first-valid-proof`` and ``make lp-admit-proof`` prove mutants 20
+and 98 on release 2.0's patched design. They were not run on the
+derivative's, whose BIST run is twice as long. The sign-off still counts the
+three as survivors. The design review's 48 mutants of the slice, half,
+address, write select and mark logic, drawn by hand, left eleven survivors in
+the write queue's ordering logic, which the proof of section 8.5 shows to be
+equivalent, and two in bist_fail, of the kind that the pin bench's BIST fault
+catches (one_fail_bit).
+
+8.5 Write-queue proof
+---------------------
+
+``make m7-queue-proof`` proves, by k-induction of depth 8 on the derivative's
+patched RTL, that the write queue never holds more than one write, that no
+entry ever has its ahead bit set, and that no write is queued while a tone is
+marked (DR-68). The model is the whole top level with the configuration
+parser, the canceller feed, path and power control, the scheduler, the write
+queue with its read logic and the BIST controller. The input port, the
+registers, the bypass, the output merge, the through bus, the datapath and
+the macros are cut, so their outputs may take any value. The only assumptions
+are the reset at the start and two rules of the power sequence at the ports:
+pc_clk_en is high while pc_iso_en is low, and after pc_clk_en has been low,
+pc_iso_en stays high until pc_rst_n has been asserted. Eight covers are
+reached, among them a write that lands two cycles after a tone's read and a
+first beat admitted in slot cycle 12. The bad input (``BAD=1``) lets the
+parser take configuration words inside a tone, and the queue then holds two
+writes at step 9.
+
+Because the ahead bit is never set, every mutant that only changes how that
+bit is written, cleared or used is equivalent to the RTL (head_behind,
+head_blocked, the mark tone kept for the comparison, and the head_behind term
+of rd_ok). The same holds for the mutant that drops the queue-level term of
+rd_ok, because no write is queued while a tone is marked. The invariants also
+settle the mutants that drop the mark term of rd_ok, the mark_valid_q term of
+mark_pop, the rd_go term of ready_q or of idle_q, either half of read_busy in
+write_fire, and access_allow in read_low. The admission slack never holds
+back a tone, because at most two writes are ever pending, so mutants that
+raise the slack or remove its term are equivalent too. A slack below two is
+not settled, and neither is a read delayed by one more cycle, which keeps the
+invariant and must be judged at the ports.
+
+The proof covers seven lanes, an eight-entry queue and the functional modes
+only. It takes about 15 s (prove 2 s, cover 12 s, bad 1 s) and runs outside
+the sign-off and CI. A cover shows that a pulse on pc_iso_en alone, outside
+the power sequences of the specification, can leave a partly received tone in
+the canceller, after which later first beats wait in the feed. Liveness is
+not proved.
+
+8.6 Project checks
+------------------
+
+``make m7-own`` runs the derivative's own checks (derivative/m7/checks.mk,
+with m7-chain-ends from derivative/m7/layout.mk) on its final layout and
+netlist, each step even when an earlier one fails, and then the benches of
+section 8.3 (m7-tb). ``make m7-signoff`` runs them after the sign-off. The
+steps on the layout and netlist are listed below. Each was run with
+``BAD=1`` on the bad input given and failed, and m7-tb's bad inputs are the
+planted faults of section 8.3.
+
+.. table:: Own checks of the derivative
+
+   ================ ================================================ ================================================
+   Target           Check                                            Bad input and failure
+   ================ ================================================ ================================================
+   m7-floorplan     Outline, utilization within one point of 52%,    The hold renamed and two west pins swapped: the
+                    keep-outs, macro rows, domains and chains, the   exception not found, one flop outside every
+                    isolation hold as the one unchained flop, pin    chain, two pins moved, the west order differs
+                    edges and order against release 2.0's final DEF
+   m7-tm2           TopMetal2 spacing (TM2.bR)                       The first strap widened to 16 um: VDD and VSS
+                                                                     3.000 um apart over 2,016.96 um
+   m7-clocks        Slew at every pin of the trees, gates and delay  The layout before routing with each delay cell
+                    cells included, at three corners, skew by branch a smallest buffer: branch skew 0.310 ns, offset
+                    and group, the capture group's offset in its     +0.113 ns at the fast corner, two tree pins
+                    window, in func, func_off and shift              over 150 ps
+   m7-scan          Scan shift of all 24 chains, each group gate's   One link of chain 7 cut: the chain stops after
+                    test enable traced to scan_en, the hold out of   142 flops, 6,333 of 6,476 shifted
+                    every chain
+   m7-chain-ends    No capture register first or last in a chain     A capture register named as chain 0's first
+                    (DR-66)                                          flop: one fault
+   m7-iso           Clamps with every switched output unknown        One clamp held open: its output unknown
+   m7-iso-scan      Cases A to F of the clamps in scan               The scan_mode input of the isolation enable's
+                                                                     gate tied low: case B fails. The hold tied off
+                                                                     (``BAD_HOLD=1``): clamps change in cases D to F
+   m7-bist          Netlist BIST of all seven macros over 20,485     One stuck bit in macro 5's model: bist_fail
+                    cycles                                           1020, bits 5 and 12
+   m7-xctrl         Four-state run of the patched RTL                A control register without its reset: three
+                                                                     unknown cycles on sym_out_type
+   m7-hold-screen   Scan test step of the isolation hold             The hold's output stuck at isolation off:
+                    (specification, section 14.4)                    chains 0 to 17 read 3ffff, expected 0
+   m7-spares        Spare clusters complete and tied, reach 150 um   One cluster dropped: 19 failures, cells beyond
+                                                                     the reach
+                    in both domains, 3% of the cell area
+   m7-equivalence   Final netlist against the patched RTL with       A_ADDR[9] of the first macro tied low: not
+                    scan_en at 0 and scan_mode free                  equivalent at that pin
+   m7-power         Count-based power against 85 mW, gate pulses     One gate's GCLK at the clock rate and release
+                    against their groups' loads, two reads a tone    1.3's shared write pins: 16 failures, 78.9 mW
+                    on every macro, write pins against their writes
+   ================ ================================================ ================================================
+
+In the release run of run 15 all 14 steps passed in 593 s. derivative/m7/
+read_paths.tcl (``make m7-read-paths``) and mouths.py (``make m7-mouths``)
+report the read paths, clock groups and channel mouths and judge nothing.

@@ -13,19 +13,22 @@ slack at the fast corner, overflow that of the routing stage's global route
 (of the trial route up to run 4), DRC the sign-off deck's markers, and area
 the standard-cell area without fill.
 
-The RTL was frozen at commit 0730546, after run 5. From then on an RTL change
-needs a reason from a report, a review or a failing test, recorded here.
-Runs 7 and 8 changed the outline and the flow, not the RTL. Run 10 changed
-one line of the RTL by a patch of ECO 1 (DR-28), on release 1.0's layout.
-Run 11 added spare cells to release 1.1's layout and changed no source; its
-area includes the 20,842 um2 of spares. Run 12 rewired three of those
-spares on metal only for the isolation hold of ECO 3, whose sources carry
-its patch (DR-33). Run 13 closed release 1.3's layout at 7.5 ns, the 133
-MHz grade, with no change of function; its WNS is at that period. Run 14
+The RTL was frozen at commit 0730546, after run 5. From then on an RTL
+change needs a reason from a report, a review or a failing test, recorded
+here. Runs 7 and 8 changed the outline and the flow, not the RTL. Run 10
+changed one line of the RTL by a patch of ECO 1 (DR-28), on release 1.0's
+layout. Run 11 added spare cells to release 1.1's layout and changed no
+source; its area includes the 20,842 um2 of spares. Run 12 rewired three of
+those spares on metal only for the isolation hold of ECO 3, whose sources
+carry its patch (DR-33). Run 13 closed release 1.3's layout at 7.5 ns, the
+133 MHz grade, with no change of function; its WNS is at that period. Run 14
 laid out release 1.3's sources anew with clock gates and per-bank write
-pins, release 2.0 at 56.1 mW; its area includes 19,510 um2 of spares. Run 7's slack is
-the placed timing of the frozen outline at the trial global route, with
-ideal clocks.
+pins, release 2.0 at 56.1 mW; its area includes 19,510 um2 of spares. Run 15
+laid release 2.0's sources out anew with seven 1024x64 macros on a smaller
+outline, release 3.0, at 58.7 mW. Its row gives the release run on a clean
+checkout of 0373b57, and its area includes 15,401 um2 of spares. Run 7's
+slack is the placed timing of the frozen outline at the trial global route,
+with ideal clocks.
 
 .. table:: Runs
 
@@ -46,6 +49,7 @@ ideal clocks.
    12  ECO 3 isolation hold, 1.3       release, PASS  +0.768   0        +0.092    0        0   834,713    r12_eco3.rst
    13  133 MHz grade, release 1.4      release, PASS  +0.047   0        +0.092    0        0   839,309    r13_grade133.rst
    14  Low-power respin, release 2.0   release, PASS  +0.642   0        +0.058    0        0   780,292    r14_lp.rst
+   15  Seven macros, release 3.0       release, PASS  +0.423   0        +0.087    0        0   761,057    r15_m7.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.
