@@ -2162,3 +2162,214 @@ mW), and the combinational logic 1.3 mW less. Both power totals came within
 0.5 mW of the plan. The plan's spare and mouth figures came from the trial
 layout, which was built again from the floorplan stage for the chain ends of
 DR-66.
+
+16. Tapeout database
+====================
+
+Release 2.1 is release 2.0's routed layout (section 14) with metal and
+front-end fill added, held to the kit's density rules, and signed off with the
+macros' counted power in the power and IR checks. Cells, wiring, ports, pins,
+outline and function are release 2.0's, and so is every limit. Its level is
+sesia_vec_lp_fill, whose locked limits are release 2.0's with the density
+rules on.
+
+16.1 Density before fill
+------------------------
+
+The sign-off's DRC was run with the density rules on release 2.0's unfilled
+GDS, as built by make lp-final (final DEF adf9d844a5666367). The deck counts
+each layer's drawing, filler and, for Activ, mask shapes over the die
+(3,863,507 um2), with the SRAM macros' own shapes as the merged GDS holds
+them, and less any slit. Its windows are 800 um squares at a step of 400 um,
+with one more row and column flush with the die's top and right edges, 20 in
+all. The figures are listed below, with the lowest window of each layer.
+
+.. table:: Density of release 2.0's GDS against the kit's rules
+
+   ========= ======= =========== ============== ========== ============================
+   Layer     Global  Global rule Lowest window  Window     Failing rules (windows)
+                     (%)         (%)            rule (%)
+   ========= ======= =========== ============== ========== ============================
+   Activ     33.45%  35 to 55    32.51          25 to 65   AFil.g
+   GatPoly   21.12%  15 or more  19.35          none       none
+   Metal1    31.71%  35 to 60    28.72          25 to 75   M1.j
+   Metal2    24.36%  35 to 60    14.11          25 to 75   M2.j, M2Fil.h (9)
+   Metal3    29.40%  35 to 60    19.42          25 to 75   M3.j, M3Fil.h (4)
+   Metal4    31.65%  35 to 60    20.70          25 to 75   M4.j, M4Fil.h (2)
+   Metal5    10.24%  35 to 60    7.50           25 to 75   M5.j, M5Fil.h (20)
+   TopMetal1 15.52%  25 to 70    14.78          none       TM1.c
+   TopMetal2 20.58%  25 to 70    19.75          none       TM2.c
+   ========= ======= =========== ============== ========== ============================
+
+No window is over its maximum and no plate needs a slit (Slt.i). The macros
+(784.48 x 191.34 um, 54% of the die) hold 35% Activ, 20% GatPoly and 38 to
+48% of Metal1 to Metal4 of their own area and nothing above Metal4, so
+Metal5 and both top metals are short over the whole die. The windows that fail
+on Metal2 to Metal4 are those over the center column, where the lanes and
+the operand registers use few long wires on these layers.
+
+16.2 Fill
+---------
+
+The metal fill is made by the layout tool on the routed database, as the
+last stage, and stands in the database (DEF FILLS) and in the GDS on the
+filler datatype (22). The sign-off's routing trace then reads it, so that a
+fill shape that touches a wire, a pin or a macro's obstruction is a short,
+and an ECO can remove and add fill with the same tool. The fill's shapes and
+keep-outs are listed below.
+
+.. table:: Metal fill shapes and keep-outs
+
+   ===================== =============== ============== ================= ===========================
+   Layers                Shape (um)      Between fill   From other metal  Not over
+                                         (um)           of the layer (um)
+   ===================== =============== ============== ================= ===========================
+   Metal1 to Metal5      1 to 5 wide     1.0            1.0               the macros on Metal1 to
+                                                                          Metal4 (their obstruction)
+   TopMetal1             5 to 10 wide    3.0            5.0               nothing
+   TopMetal2             5 wide          3.0            5.0               nothing
+   ===================== =============== ============== ================= ===========================
+
+The kit's minimum fill spacing is 0.42 um on Metal1 to Metal5 (MnFil.b and
+MnFil.c) and 3 um on the top metals (TMnFil.b). Fill keeps 1.0 um from
+signal metal, so that its coupling stays small (section 16.5), and a margin
+of 1 um from the die edge, so that the chip's own fill next to the block
+keeps its spacing. The pins at the die edge are metal of the layer, so fill
+keeps the same distance from them. The macros are black boxes to the layout
+tool beyond their obstruction on Metal1 to Metal4, and their GDS has nothing
+above Metal4, so fill over them on Metal5 and the top metals meets nothing
+but the macro grid.
+
+The front-end fill (Activ, and GatPoly if needed) is added to the GDS alone,
+because these layers are not in the layout tool's technology and the tool
+does not fill them. The sign-off allows fill in the design's top cell only
+and no device layer over a cell, so the Activ filler lies outside every cell
+instance, fill cells included, with the kit's spacings: 0.42 um to Activ
+(AFil.c1), 1.1 um to GatPoly and Cont (AFil.c), 1 um to NWell (AFil.d),
+squares of 1 to 5 um at 0.42 um or more apart (AFil.a, a1 and b). GatPoly
+is at 21% and needs no fill.
+
+16.3 Activ where rows are full
+------------------------------
+
+Every row is full of cells and the kit's plain fill cells, which hold Activ
+of their own (28% of an sg13g2_fill_8). Activ filler can only go where no
+cell stands: the 5 um halos around the macros, the 10.08 and 11.34 um between
+core and die, and row ends. This free area is 199,400 um2, of which 121,700
+um2 lies 1.1 um or more from every cell. Filled at the kit's pattern it gives
+about 55,000 to 80,000 um2 of Activ against the 60,400 um2 that lift the
+global density to 35%. That is at the limit, so the plan holds a second step
+that it takes only if the first leaves Activ under 35.3%.
+
+In the second step plain fill cells sg13g2_fill_8 become decap cells
+sg13g2_decap_8 of the same footprint, whose Activ is 6.36 um2 against 5.33,
+so that each swap adds 1.03 um2 (up to 45,000 um2 over the 43,996 fill_8
+cells). A decap's Metal1 covers 43% of its area against 18% for a fill cell,
+so a swap is made only where no Metal1 wire, via or pin of a net lies within
+0.18 um (M1.b) of the decap's Metal1, and the DRC then judges every swap.
+Decap cells carry no signal and change no timing beyond their Metal1's
+coupling, which the spacing bounds. Their leakage is 0.8 nW each at the
+typical corner. The swaps change cells, so [frozen] lists them as an exception
+to base_layers, with that reason.
+
+16.4 TopMetal2
+--------------
+
+The TopMetal2 straps cover 20% of the switched region, under the kit's global
+minimum of 25% (TM2.c, DR-27). TopMetal2 fill between the strap pairs lifts
+the global density above 25%. The straps are 10 um wide, so rule TM2.bR asks
+5 um between a strap and any TopMetal2 line that runs beside it for over 50
+um. Fill shapes are 5 um wide and shorter than 50 um, so the rule does not
+bind between fill shapes, but fill keeps the 5 um from every strap and tap
+anyway, so that a merged row of fill can never break it. The project's
+TopMetal2 check measures this with the fill included.
+
+16.5 Timing with the fill
+-------------------------
+
+The sign-off extracts parasitics from the database afresh. Whether its
+extraction sees the DEF's fill is measured, not assumed: the project's own
+timing check extracts release 2.1's database twice with the sign-off's rules
+and corner scaling, once with the fill left out and once with every fill
+shape made part of VSS. Fill that is grounded loads each neighbouring wire
+more than floating fill does, so the second run bounds the fill's effect from
+above. Both runs time func, func_off and shift at the slow, typical and fast
+corners, and the check fails on a negative slack with the grounded fill or
+when the grounded fill adds no capacitance.
+
+Fill keeps 1.0 um from wires of its own layer, over five times the minimum
+spacing, and most of its capacitance is to the layers above and below. Release
+2.0's total net capacitance is about 820 pF. The plan expects the grounded
+fill to add a few percent of it and to cost the worst setup path at the slow
+corner (+0.642 ns in func, run 14) less than 0.1 ns. Hold slack grows with
+added capacitance on most paths, and the worst hold (+0.058 ns, fast corner)
+is on short paths with little wire, so it is expected to move by a few
+picoseconds.
+
+16.6 Macro power
+----------------
+
+The sign-off's power run charges each macro's A_CLK energy from its pins'
+duties taken as independent, which gives the 14 macros 2.885 mW over the peak
+window in release 2.0, against 14.934 mW from their counted reads and writes
+(section 14.1). The difference, 12.049 mW, is charged by [power] macro_mw,
+which adds a figure to each macro instance. The counted accesses are even over
+the banks (512 reads each, and 511 or 512 writes), so each instance gets the
+mean, 0.861 mW, rounded up. A trial of the sign-off's power and IR checks on
+release 2.0's layout with that setting gave the figures below.
+
+.. table:: Power and IR drop with the counted macro power (trial on release 2.0's layout)
+
+   ============================ =========== ===========================
+   Figure                       Release 2.0 With the counted macro power
+                                (run 14)
+   ============================ =========== ===========================
+   Total at the peak window     56.06 mW    68.11 mW (limit 85)
+   Macros                       2.89 mW     14.94 mW
+   VDD rail                     21.74 mW    21.74 mW
+   VDD_SW rail                  34.32 mW    46.37 mW
+   Drop on VDD                  0.51%       0.51%
+   Drop on VDD_SW               0.61%       0.76%
+   Drop on VSS                  0.69%       0.75%
+   VDD_SW share of the 2%       38%         48% (12.55 mV left)
+   ============================ =========== ===========================
+
+The share is the drop at 1.25 times the peak power over the 2% of the
+specification, as Sesia-VEC integration notes, section 4, defines it. The
+fill carries no current and changes neither figure.
+
+16.7 Metal-only ECOs after fill
+-------------------------------
+
+The fill is the database's last stage, and the unfilled routed database
+stays the base of every ECO. A metal-only ECO removes the fill in the changed
+region and a margin of 10 um around it, makes its change and routes, fills
+that region again with the same rules, and streams and fills the GDS again.
+The spare clusters stay reachable, because fill lies only where no wire is
+and an ECO removes it before it routes. A fill stage that runs again on the
+whole unfilled database gives the same fill, since the rules and the
+database fix it.
+
+16.8 Checks
+-----------
+
+The sign-off configuration signoff/sesia_vec_lp_fill.toml judges the filled
+layout with release 2.0's modes, constraints, macros, inserted scan,
+crossings and power sources, with [power] macro_mw of section 16.6 and the
+density rules. Its [frozen] table keeps release 2.0's netlist, placement,
+base layers, clock tree, ports, pins, pin order and outline against release
+2.0's final DEF, and its goals hold cells added, removed, moved and resized
+and nets rerouted at zero. It carries release 2.0's planted faults and one
+for the fill, TopMetal2 fill with no keep-out beside a strap, which the
+TopMetal2 check must catch.
+
+The project's own checks on the filled layout are listed below.
+
+* The floorplan check, as in release 2.0
+* TopMetal2 spacing with the fill included: TM2.bR on the grid, and 5 um from
+  each fill shape to every other TopMetal2 shape and 3 um between fill shapes
+* The timing with the grounded fill of section 16.5
+* The filled layout's DEF and netlist against release 2.0's, so that the
+  netlist checks of release 2.0 stand for release 2.1
+* The hand-off views read back, the abstract's pins against the filled GDS
+  among them
