@@ -512,14 +512,29 @@ RTL and are listed below.
                     (slot_sched.sv)                              the derivative does not change (section 7.2)
    ====== ========= ============================================ ==============================================================
 
-``make lp-first-valid-proof`` and ``make lp-admit-proof`` prove mutants 20
-and 98 on release 2.0's patched design. They were not run on the
-derivative's, whose BIST run is twice as long. The sign-off still counts the
-three as survivors. The design review's 48 mutants of the slice, half,
-address, write select and mark logic, drawn by hand, left eleven survivors in
-the write queue's ordering logic, which the proof of section 8.5 shows to be
-equivalent, and two in bist_fail, of the kind that the pin bench's BIST fault
-catches (one_fail_bit).
+The proofs of section 7.2 are also run on the derivative's patched design
+(build/m7/src), with the same miters, assumptions and tasks and an empty
+1024x64 macro. ``make m7-admit-proof`` proves mutant 100 and ``make
+m7-first-valid-proof`` proves mutant 20, and ``make m7-mutant-proofs`` runs
+both. Both pass, as on release 2.0's patched design, and each bad input fails
+at the same step as there. The times of one run on a loaded machine are
+listed below beside release 2.0's.
+
+.. table:: Proofs of survivors 20 and 100 on the derivative's RTL
+
+   ==================== ====== ====== ============ ============ =======================================
+   Target               Mutant Result Time (3.0)   Time (2.0)   Bad input and failure
+   ==================== ====== ====== ============ ============ =======================================
+   m7-admit-proof       100    Proved 12 s         11 s         bist_busy free: the feeds differ, step 7
+   m7-first-valid-proof 20     Proved 721 s        864 s        pc_clk_en may rise with pc_rst_n high:
+                                                                accum_busy differs out of reset, step 5
+   ==================== ====== ====== ============ ============ =======================================
+
+The sign-off still counts the three as survivors. The design review's 48
+mutants of the slice, half, address, write select and mark logic, drawn by
+hand, left eleven survivors in the write queue's ordering logic, which the
+proof of section 8.5 shows to be equivalent, and two in bist_fail, of the kind
+that the pin bench's BIST fault catches (one_fail_bit).
 
 8.5 Write-queue proof
 ---------------------

@@ -43,3 +43,38 @@ else
 	    || { grep -h "Unreached\|DONE" $(M7_QUEUE_DIR)/cover.log | tail -3; \
 	         echo "FAIL m7-queue-proof: a cover was not reached, log $(M7_QUEUE_DIR)/cover.log"; exit 1; }
 endif
+
+# ============================================================================
+# Mutants 20 and 100 on the derivative's RTL
+# ============================================================================
+
+# Release 2.0's proofs of its mutants 20 and 98 (respin/lp/checks.mk), run
+# on the derivative's patched sources with the 1024x64 macro left empty.
+# Mutant 100 of the derivative's draw is release 2.0's 98.  BAD=1 reaches
+# the inner make and runs each bad task, which must fail.
+M7_ADMIT_DIR       ?= build/mutant_proofs_m7/admit
+M7_FIRST_VALID_DIR ?= build/mutant_proofs_m7/first_valid
+M7_PROOF_VARS       = LP_PROOF_SRC=$(M7_SRC) LP_PROOF_RTL="$(M7_RTL)" LP_PROOF_PREFIX=m7 \
+                      LP_PROOF_BOX=tests/m7/mutant_proofs/sram_box.sv
+
+.PHONY: m7-admit-proof m7-first-valid-proof m7-mutant-proofs
+
+m7-admit-proof: $(M7_SRC)/.patched
+	@$(MAKE) --no-print-directory lp-admit-proof $(M7_PROOF_VARS) LP_ADMIT_DIR=$(M7_ADMIT_DIR) LP_ADMIT_MUTANT=100
+
+m7-first-valid-proof: $(M7_SRC)/.patched
+	@$(MAKE) --no-print-directory lp-first-valid-proof $(M7_PROOF_VARS) LP_FIRST_VALID_DIR=$(M7_FIRST_VALID_DIR) \
+	    LP_FIRST_VALID_MUTANT=20
+
+# Both proofs, each even when the other failed
+M7_MUTANT_PROOFS := m7-admit-proof m7-first-valid-proof
+
+m7-mutant-proofs:
+	@failed=0; times=""; \
+	for step in $(M7_MUTANT_PROOFS); do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step && verdict=PASS || { verdict=FAIL; failed=$$((failed + 1)); }; \
+	    times="$$times$$(printf '%-22s %-4s %5d s' $$step $$verdict $$(( $$(date +%s) - begin )))\n"; \
+	done; \
+	printf "$$times"; \
+	echo "m7-mutant-proofs: $$failed of $(words $(M7_MUTANT_PROOFS)) proofs failed"; test $$failed -eq 0

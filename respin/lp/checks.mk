@@ -196,10 +196,20 @@ lp-mark-proof: $(LP_SRC)/.patched
 LP_ADMIT_DIR       ?= build/mutant_proofs/admit
 LP_FIRST_VALID_DIR ?= build/mutant_proofs/first_valid
 
+# Sources, macro box and names of the proofs
+# The derivative's targets run these two proofs again with their own values
+# (derivative/m7/proofs.mk), since its mutant numbers and macro differ.
+LP_PROOF_SRC          ?= $(LP_SRC)
+LP_PROOF_RTL          ?= $(LP_RTL)
+LP_PROOF_BOX          ?= tests/lp/mutant_proofs/sram_box.sv
+LP_PROOF_PREFIX       ?= lp
+LP_ADMIT_MUTANT       ?= 98
+LP_FIRST_VALID_MUTANT ?= 20
+
 # Work folder with the patched RTL, its file list and the kit cell models
-lp_proof_folder = $(call remove_folder,$(1)) && mkdir -p $(1)/rtl && cp $(LP_RTL) $(1)/rtl/ && \
-                  printf 'rtl/%s\n' $(notdir $(LP_RTL)) > $(1)/rtl.f && \
-                  cp respin/lp/cells.sv tests/lp/mutant_proofs/sram_box.sv $(addprefix tests/lp/mutant_proofs/,$(2)) $(1)/
+lp_proof_folder = $(call remove_folder,$(1)) && mkdir -p $(1)/rtl && cp $(LP_PROOF_RTL) $(1)/rtl/ && \
+                  printf 'rtl/%s\n' $(notdir $(LP_PROOF_RTL)) > $(1)/rtl.f && \
+                  cp respin/lp/cells.sv $(LP_PROOF_BOX) $(addprefix tests/lp/mutant_proofs/,$(2)) $(1)/
 
 # Verdict of one proof: $(1) target, $(2) folder, $(3) what a pass shows
 lp_proof_verdict = && echo "PASS $(1): $(if $(BAD),bad task passed,$(3))" \
@@ -210,30 +220,30 @@ lp_proof_verdict = && echo "PASS $(1): $(if $(BAD),bad task passed,$(3))" \
 
 # Mutant 98 drops ~bist_busy from beat_admit in the scheduler.  The proof
 # assumes pc_clk_en high whenever pc_iso_en is low.
-lp-admit-proof: $(LP_SRC)/.patched
+lp-admit-proof: $(LP_PROOF_SRC)/.patched
 	@$(call lp_proof_folder,$(LP_ADMIT_DIR),admit_miter.sv admit.sby)
 	@sed -e 's/^module slot_sched #(/module slot_sched_mutant #(/' \
 	    -e "s/beat_admit <= ~bist_start & ~bist_busy &/beat_admit <= ~bist_start \& 1'b1 \&/" \
-	    $(LP_SRC)/rtl/slot_sched.sv > $(LP_ADMIT_DIR)/slot_sched_mutant.sv
+	    $(LP_PROOF_SRC)/rtl/slot_sched.sv > $(LP_ADMIT_DIR)/slot_sched_mutant.sv
 	@test $$(grep -c "beat_admit <= ~bist_start & 1'b1 &" $(LP_ADMIT_DIR)/slot_sched_mutant.sv) -eq 1 \
-	    || { echo "FAIL lp-admit-proof: the mutant's term was not found once in slot_sched.sv"; exit 1; }
+	    || { echo "FAIL $(LP_PROOF_PREFIX)-admit-proof: the mutant's term was not found once in slot_sched.sv"; exit 1; }
 	@cd $(LP_ADMIT_DIR) && timeout 1200 sby -j 2 -f admit.sby $(if $(BAD),bad,prove cover) > sby.log 2>&1 \
-	    $(call lp_proof_verdict,lp-admit-proof,$(LP_ADMIT_DIR),mutant 98 equal to the scheduler and feed at every output)
+	    $(call lp_proof_verdict,$(LP_PROOF_PREFIX)-admit-proof,$(LP_ADMIT_DIR),mutant $(LP_ADMIT_MUTANT) equal to the scheduler and feed at every output)
 
 # Mutant 20 takes the reset from u_accum.first_valid.  The proof assumes
 # that pc_clk_en rises only while pc_rst_n is held low.
-lp-first-valid-proof: $(LP_SRC)/.patched
+lp-first-valid-proof: $(LP_PROOF_SRC)/.patched
 	@$(call lp_proof_folder,$(LP_FIRST_VALID_DIR),first_valid_miter.sv first_valid.sby)
 	@sed -e 's/^module row_accum #(/module row_accum_mutant #(/' \
 	    -e "/^      first_valid <= 1'b0;\$$/d" \
 	    -e '/^      first_valid <= lower_valid_s3 & lower_end_s3;$$/d' \
 	    -e '/^  assign finish_valid = /i\  always_ff @(posedge clk) first_valid <= lower_valid_s3 \& lower_end_s3;\n' \
-	    $(LP_SRC)/rtl/row_accum.sv > $(LP_FIRST_VALID_DIR)/row_accum_mutant.sv
+	    $(LP_PROOF_SRC)/rtl/row_accum.sv > $(LP_FIRST_VALID_DIR)/row_accum_mutant.sv
 	@test $$(grep -c 'first_valid <=' $(LP_FIRST_VALID_DIR)/row_accum_mutant.sv) -eq 1 \
 	    && test $$(grep -c '^  always_ff @(posedge clk) first_valid <=' $(LP_FIRST_VALID_DIR)/row_accum_mutant.sv) -eq 1 \
-	    || { echo "FAIL lp-first-valid-proof: first_valid's two lines were not found once in row_accum.sv"; exit 1; }
+	    || { echo "FAIL $(LP_PROOF_PREFIX)-first-valid-proof: first_valid's two lines were not found once in row_accum.sv"; exit 1; }
 	@cd $(LP_FIRST_VALID_DIR) && timeout 3600 sby -j 2 -f first_valid.sby $(if $(BAD),bad,prove cover) > sby.log 2>&1 \
-	    $(call lp_proof_verdict,lp-first-valid-proof,$(LP_FIRST_VALID_DIR),mutant 20 equal to the accumulator and operand registers at every output)
+	    $(call lp_proof_verdict,$(LP_PROOF_PREFIX)-first-valid-proof,$(LP_FIRST_VALID_DIR),mutant $(LP_FIRST_VALID_MUTANT) equal to the accumulator and operand registers at every output)
 
 # All three proofs, each even when an earlier one failed
 LP_MUTANT_PROOFS := lp-mark-proof lp-admit-proof lp-first-valid-proof

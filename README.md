@@ -96,9 +96,10 @@ Each release is built and signed off by the make targets below.
 check-spares` gives the spare report, `make grade133-baseline` times release
 1.3's layout at 7.5 ns by class, and `make lp-power` and `make m7-power`
 check the counted power and gates of releases 2.0 and 3.0. `make
-m7-queue-proof` proves release 3.0's write-queue invariant, outside the
-sign-off and CI. `make eco2-picture`, `eco3-picture`, `grade133-picture`,
-`lp-picture` and `m7-picture` draw the pictures of the release notes.
+m7-queue-proof` proves release 3.0's write-queue invariant and `make
+m7-mutant-proofs` its survivors 20 and 100, outside the sign-off and CI.
+`make eco2-picture`, `eco3-picture`, `grade133-picture`, `lp-picture` and
+`m7-picture` draw the pictures of the release notes.
 
 | Folder | Contents |
 |---|---|
@@ -147,7 +148,7 @@ Known weaknesses, none of which fails a check:
   spare flop may hang behind the group gates or the offset cells
   (integration notes, sections 15 and 16).
 - Three mutants of release 3.0's RTL survive that no port shows. Two are
-  release 2.0's survivors, proved on release 2.0's RTL, and one is caught
+  release 2.0's survivors, proved on both releases' RTL, and one is caught
   only by the pin bench, which also holds the BIST fault of DR-67 outside
   the sign-off (verification plan, section 8.4). The write queue's ordering
   logic never acts (`make m7-queue-proof`, DR-68), and an isolation pulse
