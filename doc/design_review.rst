@@ -614,7 +614,69 @@ um2 at an aspect of 1.2003, with 51.8% utilization. Exactly 102 loads
 outside the switched region are driven from inside it, each the A pin of a
 clamp.
 
-13. Consequences
+13. Tapeout database
+====================
+
+The plan of the tapeout database (Sesia-VEC implementation specification,
+section 16), with the floorplan, grid and power sections and the
+requirements, was reviewed before the fill stage was committed. The plan's
+metal fill rules were run with the layout tool's fill command on a copy of
+release 2.0's routed database and measured over the deck's 20 windows, the
+free area for Activ filler was measured from the cells' and macros' own
+shapes, a swap of every sg13g2_fill_8 for sg13g2_decap_8 was checked in a
+copy of release 2.0's GDS, the worst hold path of run 14 was traced through
+its clock branches, and one net's wiring was removed and the whole die
+filled again to test an ECO. The faults found are listed below.
+
+.. table:: Tapeout database faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-69 high     The plan's metal fill (1.0 um between fill and from The fill keeps 0.42 um between squares on Metal1  The sign-off's DRC with the density rules
+                  other metal) leaves Metal2 at 33.19% and Metal3 at  to Metal4, and 0.7 um from other metal on Metal2  on the filled layout, run 16
+                  33.95% global, under M2.j and M3.j (35%), and two   (section 16.2). Metal2 then reaches 38.69% with
+                  Metal2 windows of the center column at 22.8%,       its lowest window at 27.37%, and Metal3 37.01%
+                  under M2Fil.h (25%)
+   DR-70 medium   The second Activ step, sg13g2_decap_8 for           Dropped: the free area alone takes Activ to       The sign-off's DRC (AFil.g) on the filled
+                  sg13g2_fill_8, does not fit (3.36 against 3.84 um   36.18% (section 16.3). A later cell change        layout, with no cell changed (frozen
+                  wide), makes 41 pSD.b markers beside sg13g2_buf_8   would use two sg13g2_decap_4 a slot, ahead of     netlist, placement and base_layers), run
+                  and sg13g2_slgcp_1, and meets the Metal1 fill that  the metal fill, with every keep of [frozen]       16
+                  lies between the rails of all 43,996 fill_8 cells   excepted
+   DR-71 low      The free area is 210,068 um2, 160,903 um2 at 1.1 um The Activ filler keeps out of each cell's and     The sign-off's DRC (AFil rules) on the
+                  from every cell, not 199,400 and 121,700, and 3,867 macro's GDS bounding box, which holds its NWell   filled layout, run 16
+                  um2 of that still breaks AFil.c or AFil.d, since    and contacts, grown by 1.1 um, in squares of up
+                  NWell and contacts reach past the cells' edges      to 5 um at 0.42 um (section 16.3)
+   DR-72 medium   Grounded fill bounds each net's capacitance, not    The timing check also times each mode and corner  lp-fill-timing in lp-fill-own, run 16
+                  the slack: the worst hold path of run 14            with the unfilled parasitics for early paths and
+                  (tb_in_data[110] into stage1_data[110], +0.058 ns)  the grounded ones for late paths (section 16.5)
+                  rests on two txclk branches across the die, which
+                  floating fill can load unequally
+   DR-73 low      A 1 um margin from the die edge leaves the chip's   The fill keeps 3 um from the die edge on          The integration notes (section 17), and
+                  own top-metal fill only 1 um to the 3 um of         TopMetal1 and 5 um on TopMetal2, 1 um on Metal1   the sign-off's DRC of the block alone
+                  TMnFil.b and TMnFil.c, and the Activ filler had no  to Metal5 and on Activ. The integration notes
+                  margin                                              give the distance that the chip's fill must keep
+   DR-74 low      The plan bounds one side of a fill shape only; a    Every fill shape is a square of 1 to 5 um on      The sign-off's DRC, extra rules included,
+                  5 x 20 um TopMetal2 shape meets it and breaks       Metal1 to Metal5 and of 5 um on the top metals    on the filled layout, run 16
+                  TM2Fil.a1 (10 um)                                   (section 16.2)
+   DR-75 low      The ECO procedure keeps the unfilled database as    An ECO runs on the unfilled database and fills    Not covered: no ECO follows release 2.1
+                  the base and also removes fill in a changed region  the whole die again. In the test, 9 of 354,908
+                  that it does not define, while a spare can be 147   fill shapes changed, all within the rewired net's
+                  um from its loads                                   box (section 16.7)
+   ===== ======== =================================================== ================================================= ===========================================
+
+No fault was found in the windows' maxima (the highest after fill are 55.4%
+on Metal5 and under 50% elsewhere, against 75%), in TopMetal2 beside the
+straps (the kit's TM2.bR reads drawn TopMetal2 only, and the fill keeps 5 um
+against the kit's 3 um of TM2Fil.c), in the abstract (every layer blocked
+over the whole die, fill 1 um or more from the pins), in fill over the macros
+(their obstruction leaves no room for a 1 um square on Metal2 to Metal4, and
+they hold no Metal5), or in the macro power. [power] macro_mw adds 0.861 mW to
+each of the 14 instances on top of the 2.885 mW that the pin duties charge,
+14.939 mW in all, and the project's count-based check does not count it
+twice.
+
+14. Consequences
 ================
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

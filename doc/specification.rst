@@ -2215,39 +2215,45 @@ The metal fill is made by the layout tool on the routed database, as the
 last stage, and stands in the database (DEF FILLS) and in the GDS on the
 filler datatype (22). The sign-off's routing trace then reads it, so that a
 fill shape that touches a wire, a pin or a macro's obstruction is a short,
-and an ECO can remove and add fill with the same tool. The fill's shapes and
-keep-outs are listed below.
+and an ECO can remove and add fill with the same tool. Every fill shape is a
+square, and the sizes, spacings and margins are listed below.
 
 .. table:: Metal fill shapes and keep-outs
 
-   ===================== =============== ============== ================= ===========================
-   Layers                Shape (um)      Between fill   From other metal  Not over
-                                         (um)           of the layer (um)
-   ===================== =============== ============== ================= ===========================
-   Metal1 to Metal5      1 to 5 wide     1.0            1.0               the macros on Metal1 to
-                                                                          Metal4 (their obstruction)
-   TopMetal1             5 to 10 wide    3.0            5.0               nothing
-   TopMetal2             5 wide          3.0            5.0               nothing
-   ===================== =============== ============== ================= ===========================
+   ========= ============== ============ ================= ========== ===========================
+   Layer     Squares (um)   Between fill From other metal  From the   Not over
+                            (um)         of the layer (um) die edge
+                                                           (um)
+   ========= ============== ============ ================= ========== ===========================
+   Metal1    5, 3, 2 and 1  0.42         1.0               1.0        the macros (obstruction)
+   Metal2    5, 3, 2 and 1  0.42         0.7               1.0        the macros (obstruction)
+   Metal3    5, 3, 2 and 1  0.42         1.0               1.0        the macros (obstruction)
+   Metal4    5, 3, 2 and 1  0.42         1.0               1.0        the macros (obstruction)
+   Metal5    5, 3, 2 and 1  1.5          1.0               1.0        nothing
+   TopMetal1 5              3.0          3.0               3.0        nothing
+   TopMetal2 5              3.0          5.0               5.0        nothing
+   ========= ============== ============ ================= ========== ===========================
 
-The kit's minimum fill spacing is 0.42 um on Metal1 to Metal5 (MnFil.b and
-MnFil.c) and 3 um on the top metals (TMnFil.b). Fill keeps 1.0 um from
-signal metal, so that its coupling stays small (section 16.5), and a margin
-of 1 um from the die edge, so that the chip's own fill next to the block
-keeps its spacing. The pins at the die edge are metal of the layer, so fill
-keeps the same distance from them. The macros are black boxes to the layout
-tool beyond their obstruction on Metal1 to Metal4, and their GDS has nothing
-above Metal4, so fill over them on Metal5 and the top metals meets nothing
-but the macro grid.
+The kit allows fill squares of 1 to 5 um on Metal1 to Metal5 (MnFil.a1 and
+MnFil.a2) at 0.42 um from fill and from other metal (MnFil.b and MnFil.c),
+and of 5 to 10 um on the top metals (TMnFil.a and TMnFil.a1) at 3 um
+(TMnFil.b and TMnFil.c). Fill keeps 1.0 um from signal metal, over twice the
+kit's spacing, so that its coupling stays small (section 16.5). The center
+column's Metal2 wiring leaves too few such gaps, so Metal2 fill keeps 0.7 um
+(DR-69). Metal5 fill keeps 1.5 um between squares, because the macros leave
+that layer empty and at 0.42 um it reached 55% global and 66% in the east
+column's windows, more coupling than the 35% needs. TopMetal2 fill keeps 5
+um from the straps (section 16.4). The pins at the die edge are metal of
+their layer, so fill keeps the same distance from them. The macros are black
+boxes to the layout tool beyond their obstruction on Metal1 to Metal4, and
+their GDS has nothing above Metal4, so fill over them on Metal5 and the top
+metals meets nothing but the macro grid.
 
-The front-end fill (Activ, and GatPoly if needed) is added to the GDS alone,
-because these layers are not in the layout tool's technology and the tool
-does not fill them. The sign-off allows fill in the design's top cell only
+The front-end fill (Activ) is added to the GDS alone, because Activ is not in
+the layout tool's technology and the tool does not fill it. GatPoly is at
+21% and needs no fill. The sign-off allows fill in the design's top cell only
 and no device layer over a cell, so the Activ filler lies outside every cell
-instance, fill cells included, with the kit's spacings: 0.42 um to Activ
-(AFil.c1), 1.1 um to GatPoly and Cont (AFil.c), 1 um to NWell (AFil.d),
-squares of 1 to 5 um at 0.42 um or more apart (AFil.a, a1 and b). GatPoly
-is at 21% and needs no fill.
+instance, fill cells included.
 
 16.3 Activ where rows are full
 ------------------------------
@@ -2255,22 +2261,18 @@ is at 21% and needs no fill.
 Every row is full of cells and the kit's plain fill cells, which hold Activ
 of their own (28% of an sg13g2_fill_8). Activ filler can only go where no
 cell stands: the 5 um halos around the macros, the 10.08 and 11.34 um between
-core and die, and row ends. This free area is 199,400 um2, of which 121,700
-um2 lies 1.1 um or more from every cell. Filled at the kit's pattern it gives
-about 55,000 to 80,000 um2 of Activ against the 60,400 um2 that lift the
-global density to 35%. That is at the limit, so the plan holds a second step
-that it takes only if the first leaves Activ under 35.3%.
+core and die, and row ends. No cell is changed.
 
-In the second step plain fill cells sg13g2_fill_8 become decap cells
-sg13g2_decap_8 of the same footprint, whose Activ is 6.36 um2 against 5.33,
-so that each swap adds 1.03 um2 (up to 45,000 um2 over the 43,996 fill_8
-cells). A decap's Metal1 covers 43% of its area against 18% for a fill cell,
-so a swap is made only where no Metal1 wire, via or pin of a net lies within
-0.18 um (M1.b) of the decap's Metal1, and the DRC then judges every swap.
-Decap cells carry no signal and change no timing beyond their Metal1's
-coupling, which the spacing bounds. Their leakage is 0.8 nW each at the
-typical corner. The swaps change cells, so [frozen] lists them as an exception
-to base_layers, with that reason.
+The filler keeps out of each cell's and macro's GDS bounding box grown by 1.1
+um. The bounding box holds the NWell and contacts that reach past a cell's
+edge (0.39 and 0.08 um in the rows, 0.225 um below a macro), so the margin
+keeps AFil.c (1.1 um to GatPoly and Cont), AFil.d (1 um to NWell) and
+AFil.c1 (0.42 um to Activ). The filler is squares of up to 5 um at 0.42 um
+(AFil.a, AFil.a1 and AFil.b), and keeps 1 um from the die edge. The free
+area is about 210,000 um2, of which about 161,000 um2 lies 1.1 um or more
+from every cell, and the filler is expected to take Activ from 33.45% to
+about 36%, against the 35% of AFil.g. A second step that swapped fill cells
+for decap cells was dropped in review (DR-70).
 
 16.4 TopMetal2
 --------------
@@ -2279,32 +2281,41 @@ The TopMetal2 straps cover 20% of the switched region, under the kit's global
 minimum of 25% (TM2.c, DR-27). TopMetal2 fill between the strap pairs lifts
 the global density above 25%. The straps are 10 um wide, so rule TM2.bR asks
 5 um between a strap and any TopMetal2 line that runs beside it for over 50
-um. Fill shapes are 5 um wide and shorter than 50 um, so the rule does not
-bind between fill shapes, but fill keeps the 5 um from every strap and tap
-anyway, so that a merged row of fill can never break it. The project's
-TopMetal2 check measures this with the fill included.
+um. Fill squares are 5 um, so the rule does not bind between fill shapes, and
+the kit's TM2.bR reads drawn TopMetal2 only. Fill keeps the 5 um from every
+strap and tap anyway, against the kit's 3 um of TM2Fil.c, so that no reading
+of the rule with fill can fail. The project's TopMetal2 check measures this
+with the fill included.
 
 16.5 Timing with the fill
 -------------------------
 
-The sign-off extracts parasitics from the database afresh. Whether its
-extraction sees the DEF's fill is measured, not assumed: the project's own
-timing check extracts release 2.1's database twice with the sign-off's rules
-and corner scaling, once with the fill left out and once with every fill
-shape made part of VSS. Fill that is grounded loads each neighbouring wire
-more than floating fill does, so the second run bounds the fill's effect from
-above. Both runs time func, func_off and shift at the slow, typical and fast
-corners, and the check fails on a negative slack with the grounded fill or
-when the grounded fill adds no capacitance.
+The sign-off extracts parasitics from the DEF afresh, and its extraction does
+not see the DEF's fill. The filled layout's sign-off run reads +0.64182 ns of
+setup and +0.058259 ns of hold in func, release 2.0's figures to the last
+digit, and the open extractor that reads the DEF was seen to add no
+capacitance for 491,353 fill shapes, while it adds 20 pF for the same shapes
+made part of VSS. The layout tool's own extractor takes fill as floating
+metal.
 
-Fill keeps 1.0 um from wires of its own layer, over five times the minimum
-spacing, and most of its capacitance is to the layers above and below. Release
-2.0's total net capacitance is about 820 pF. The plan expects the grounded
-fill to add a few percent of it and to cost the worst setup path at the slow
-corner (+0.642 ns in func, run 14) less than 0.1 ns. Hold slack grows with
-added capacitance on most paths, and the worst hold (+0.058 ns, fast corner)
-is on short paths with little wire, so it is expected to move by a few
-picoseconds.
+The project's own timing check therefore extracts release 2.1's database
+twice with the hand-off parasitics' rules and corner scaling, once with the
+fill left out and once with every fill shape made part of VSS. Grounded fill
+loads each neighbouring wire more than floating fill does, so the second
+extraction bounds every net's capacitance from above. Slack depends on the
+difference between nets too, for example two clock branches that floating
+fill loads unequally (DR-72), so the check also times with the unfilled
+parasitics for early paths and the grounded ones for late paths. It times
+func, func_off and shift at the slow, typical and fast corners in all three
+cases, and fails on a negative slack with the fill or when the grounded fill
+adds no capacitance.
+
+Fill keeps 1.0 um (0.7 um on Metal2) from wires of its own layer, and most
+of its capacitance is to the layers above and below. Release 2.0's total net
+capacitance is about 800 pF on the layout tool's extraction. The plan
+expects the grounded fill to add about 5% of it, and to cost the worst setup
+path at the slow corner about 0.1 ns of the +0.64 ns of run 14. The bounded
+case takes a few tens of picoseconds of hold at the fast corner.
 
 16.6 Macro power
 ----------------
@@ -2312,7 +2323,7 @@ picoseconds.
 The sign-off's power run charges each macro's A_CLK energy from its pins'
 duties taken as independent, which gives the 14 macros 2.885 mW over the peak
 window in release 2.0, against 14.934 mW from their counted reads and writes
-(section 14.1). The difference, 12.049 mW, is charged by [power] macro_mw,
+(section 14.7). The difference, 12.049 mW, is charged by [power] macro_mw,
 which adds a figure to each macro instance. The counted accesses are even over
 the banks (512 reads each, and 511 or 512 writes), so each instance gets the
 mean, 0.861 mW, rounded up. A trial of the sign-off's power and IR checks on
@@ -2342,13 +2353,13 @@ fill carries no current and changes neither figure.
 -------------------------------
 
 The fill is the database's last stage, and the unfilled routed database
-stays the base of every ECO. A metal-only ECO removes the fill in the changed
-region and a margin of 10 um around it, makes its change and routes, fills
-that region again with the same rules, and streams and fills the GDS again.
-The spare clusters stay reachable, because fill lies only where no wire is
-and an ECO removes it before it routes. A fill stage that runs again on the
-whole unfilled database gives the same fill, since the rules and the
-database fix it.
+stays the base of every ECO. A metal-only ECO makes its change and routes on
+the unfilled database, and the fill stage then fills the whole die again with
+the same rules, and the GDS is streamed and filled again. A refill is local:
+with one net's wiring removed, 9 of 354,908 fill shapes changed, all within
+that net's box (DR-75). The ECO's [frozen] table starts from release 2.1's
+filled DEF and holds the layers that its change does not route on. The spare
+clusters stay reachable, because the ECO routes before any fill is there.
 
 16.8 Checks
 -----------
@@ -2359,7 +2370,10 @@ crossings and power sources, with [power] macro_mw of section 16.6 and the
 density rules. Its [frozen] table keeps release 2.0's netlist, placement,
 base layers, clock tree, ports, pins, pin order and outline against release
 2.0's final DEF, and its goals hold cells added, removed, moved and resized
-and nets rerouted at zero. It carries release 2.0's planted faults and one
+at zero. The sign-off counts the fill as one rerouted net (a copy of release
+2.0's DEF gives none, and one with its TopMetal2 fill alone gives one), so
+nets rerouted is held at one, and the own check of the DEF holds every net's
+wiring. It carries release 2.0's planted faults and one
 for the fill, TopMetal2 fill with no keep-out beside a strap, which the
 TopMetal2 check must catch.
 
@@ -2368,7 +2382,7 @@ The project's own checks on the filled layout are listed below.
 * The floorplan check, as in release 2.0
 * TopMetal2 spacing with the fill included: TM2.bR on the grid, and 5 um from
   each fill shape to every other TopMetal2 shape and 3 um between fill shapes
-* The timing with the grounded fill of section 16.5
+* The timing with the grounded and the bounded fill of section 16.5
 * The filled layout's DEF and netlist against release 2.0's, so that the
   netlist checks of release 2.0 stand for release 2.1
 * The hand-off views read back, the abstract's pins against the filled GDS
