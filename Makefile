@@ -539,4 +539,5 @@ include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
 include eco/grade133/grade133.mk
 include respin/lp/lp.mk
+include respin/fill/fill.mk
 include derivative/m7/m7.mk
