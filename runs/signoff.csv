@@ -113,6 +113,25 @@ sesia_vec_lp,setup_slack_ns,0.641822
 sesia_vec_lp,synth_cells,34177
 sesia_vec_lp,timed_endpoints,38046
 sesia_vec_lp,wire_length_um,4.51388e+06
+sesia_vec_lp_fill,bench_peak_end_ns,322903
+sesia_vec_lp_fill,bench_peak_start_ns,244475
+sesia_vec_lp_fill,bench_symbol_cycles,9243
+sesia_vec_lp_fill,bench_tone_cycles,18
+sesia_vec_lp_fill,bench_tone_latency,57
+sesia_vec_lp_fill,cell_area_um2,780292
+sesia_vec_lp_fill,core_area_um2,3.77858e+06
+sesia_vec_lp_fill,die_area_um2,3.86351e+06
+sesia_vec_lp_fill,die_aspect,1.26682
+sesia_vec_lp_fill,excepted_endpoints,20
+sesia_vec_lp_fill,exceptions,12
+sesia_vec_lp_fill,hold_slack_ns,0.058259
+sesia_vec_lp_fill,max_delays_ns,55.1773
+sesia_vec_lp_fill,period_ns,8.5106
+sesia_vec_lp_fill,power_mw,68.1115
+sesia_vec_lp_fill,setup_slack_ns,0.641822
+sesia_vec_lp_fill,synth_cells,34177
+sesia_vec_lp_fill,timed_endpoints,38046
+sesia_vec_lp_fill,wire_length_um,4.51388e+06
 sesia_vec_m7,bench_peak_end_ns,322903
 sesia_vec_m7,bench_peak_start_ns,244475
 sesia_vec_m7,bench_symbol_cycles,9243
