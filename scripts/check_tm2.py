@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_tm2.py - TopMetal2 wide-line spacing of a layout
+# check_tm2.py - TopMetal2 wide-line and fill spacing of a layout
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -24,10 +25,21 @@ RUN_LENGTH = 50.0
 # Pairs are looked for up to this gap, which bounds the least gap reported
 SEARCH = 100.0
 
-# Every shape is a rectangle: a wire segment, the TopMetal2 box of a via or a
-# pin box.  A shape's width is its shorter side.  Shapes of one net that touch
-# form one conductor and are never measured against each other.  Two shapes
-# of other conductors face each other where their boxes overlap in x or in y.
+# Fill of the FILLS section.  Every fill shape is at least 5.0 um wide (the
+# kit's TM2Fil.a) and keeps 3.0 um from other fill (TM2Fil.b).  It keeps
+# 5.0 um from every shape that is not fill, above the kit's 3.0 um, so that a
+# fill beside a wide strap meets TM2.bR whatever its own width and run.
+FILL_NET = "(fill)"
+FILL_WIDTH = 5.0
+FILL_TO_FILL = 3.0
+FILL_TO_OTHER = 5.0
+REPORTED = 20
+
+# Every shape is a rectangle: a wire segment, the TopMetal2 box of a via, a
+# pin box or a fill box.  A shape's width is its shorter side.  Shapes of one
+# net that touch form one conductor and are never measured against each
+# other, and all fill counts as one net of its own.  Two shapes of other
+# conductors face each other where their boxes overlap in x or in y.
 # The gap is the distance between the facing edges, and the parallel run is
 # the overlap of the two edges, summed over every pair of shapes that share
 # both edge lines, so that a strap drawn in pieces counts at its full length.
@@ -194,6 +206,8 @@ class Layout:
         self.read_pins(section(text, "PINS"))
         self.read_nets(section(text, "SPECIALNETS"), special=True)
         self.read_nets(section(text, "NETS"), special=False)
+        self.has_fills = bool(re.search(r"^FILLS\s", text, re.M))
+        self.read_fills(section(text, "FILLS"))
 
     def entries(self, body):
         for entry in body.split(";"):
@@ -208,11 +222,11 @@ class Layout:
         self.shapes.append((box, net, kind))
         self.counts[kind] += 1
 
-    def add_via(self, net, name, origin, orient="N"):
+    def add_via(self, net, name, origin, orient="N", kind="via"):
         if name not in self.vias:
             raise ReadError(f"{net}: via {name} is defined neither in the DEF nor in the LEF")
         for box in self.vias[name].get(LAYER, []):
-            self.add(net, "via", place(box, origin, orient))
+            self.add(net, kind, place(box, origin, orient))
 
     # ------------------------------------------------------------------------
     # Pins
@@ -256,6 +270,32 @@ class Layout:
                 if word == "PORT" and after_plus and pending:
                     raise ReadError(f"pin {words[1]}: {LAYER} port without a placement")
                 index += 1
+
+    # ------------------------------------------------------------------------
+    # Fill
+    # ------------------------------------------------------------------------
+    def read_fills(self, body):
+        for words in self.entries(body):
+            index = 3
+            while index + 1 < len(words) and words[index] == "+":
+                index += 3 if words[index + 1] == "MASK" else 2
+            if words[1] == "VIA":
+                while index < len(words) and words[index] == "(":
+                    at, index = point(words, index)
+                    self.add_via(FILL_NET, words[2], (int(at[0]), int(at[1])), kind="fill")
+                if index < len(words):
+                    raise ReadError(f"fill via {words[2]}: {' '.join(words[index:index + 6])} not understood")
+                continue
+            if words[1] != "LAYER":
+                raise ReadError(f"fill entry {' '.join(words[:6])} not understood")
+            if words[2] != LAYER:
+                continue
+            while index < len(words):
+                if words[index] != "RECT":
+                    raise ReadError(f"{LAYER} fill: {' '.join(words[index:index + 6])} not understood")
+                first, after = point(words, index + 1)
+                second, index = point(words, after)
+                self.add(FILL_NET, "fill", normal(first + second))
 
     # ------------------------------------------------------------------------
     # Wiring
@@ -419,6 +459,31 @@ def candidate_pairs(shapes, reach, cell):
                     yield pair
 
 
+def near_pairs(shapes, sources, reach, cell):
+    """Pairs of a source shape and any other shape whose boxes come within reach in x and in y."""
+    buckets = defaultdict(list)
+    for index, (box, _, _) in enumerate(shapes):
+        for column in range(int(box[0] // cell), int(box[2] // cell) + 1):
+            for row in range(int(box[1] // cell), int(box[3] // cell) + 1):
+                buckets[(column, row)].append(index)
+    seen = set()
+    for a in sources:
+        box = shapes[a][0]
+        for column in range(int((box[0] - reach) // cell), int((box[2] + reach) // cell) + 1):
+            for row in range(int((box[1] - reach) // cell), int((box[3] + reach) // cell) + 1):
+                for b in buckets.get((column, row), ()):
+                    if b == a:
+                        continue
+                    pair = (a, b) if a < b else (b, a)
+                    if pair in seen:
+                        continue
+                    seen.add(pair)
+                    other = shapes[b][0]
+                    if other[0] - box[2] <= reach and box[0] - other[2] <= reach \
+                            and other[1] - box[3] <= reach and box[1] - other[3] <= reach:
+                        yield pair
+
+
 def facing(a, b):
     """How two boxes face each other: (axis, lower edge, upper edge, run start, run end),
     "corner" where they face only diagonally, None where they touch or overlap."""
@@ -463,19 +528,21 @@ def covered(intervals):
     return total
 
 
-def measure(shapes, units):
+def width(box):
+    return min(box[2] - box[0], box[3] - box[1])
+
+
+def measure(shapes, owner, units):
     """Facing edges with a wide shape on either side, grouped by conductors and edge lines,
     and the overlaps of shapes of different nets."""
-    owner = conductors(shapes, units)
     wide = WIDE_WIDTH * units
     runs = defaultdict(list)
     overlaps = {}
-    for a, b in candidate_pairs(shapes, SEARCH * units, SEARCH * units):
+    sources = [index for index, (box, _, _) in enumerate(shapes) if width(box) > wide]
+    for a, b in sorted(near_pairs(shapes, sources, SEARCH * units, SEARCH * units)):
         if owner[a] == owner[b]:
             continue
         box_a, box_b = shapes[a][0], shapes[b][0]
-        if min(box_a[2] - box_a[0], box_a[3] - box_a[1]) <= wide and min(box_b[2] - box_b[0], box_b[3] - box_b[1]) <= wide:
-            continue
         edges = facing(box_a, box_b)
         pair = (min(owner[a], owner[b]), max(owner[a], owner[b]))
         if edges is None:
@@ -484,6 +551,35 @@ def measure(shapes, units):
         elif edges != "corner" and edges[2] - edges[1] <= SEARCH * units:
             runs[pair + edges[:3]].append((edges[3], edges[4], a, b))
     return runs, overlaps
+
+
+def box_distance(a, b):
+    dx = max(b[0] - a[2], a[0] - b[2], 0)
+    dy = max(b[1] - a[3], a[1] - b[3], 0)
+    return math.hypot(dx, dy)
+
+
+def measure_fill(shapes, owner, units):
+    """Fill narrower than its rule, and fill nearer than its rule to other fill or to other shapes,
+    each with the least width and gaps found."""
+    fills = [index for index, (_, net, _) in enumerate(shapes) if net == FILL_NET]
+    narrow = [index for index in fills if width(shapes[index][0]) < round(FILL_WIDTH * units)]
+    near = []
+    least = {"fill": None, "other": None}
+    reach = max(FILL_TO_FILL, FILL_TO_OTHER) * units
+    for a, b in near_pairs(shapes, fills, reach, 4 * reach):
+        both = shapes[a][1] == FILL_NET and shapes[b][1] == FILL_NET
+        if both and owner[a] == owner[b]:
+            continue
+        distance = box_distance(shapes[a][0], shapes[b][0])
+        kind = "fill" if both else "other"
+        if least[kind] is None or distance < least[kind][0]:
+            least[kind] = (distance, a, b)
+        if distance < (FILL_TO_FILL if both else FILL_TO_OTHER) * units:
+            near.append((distance, a, b))
+    near.sort()
+    narrowest = min((width(shapes[index][0]) for index in fills), default=None)
+    return fills, narrow, near, least, narrowest
 
 
 # ============================================================================
@@ -504,10 +600,46 @@ def nets_of(shapes, a, b):
     return " and ".join(nets) if len(nets) > 1 else f"{nets[0]} (same net)"
 
 
+def report_fill(shapes, owner, units):
+    """Fill rules; returns the number of violations."""
+    fills, narrow, near, least, narrowest = measure_fill(shapes, owner, units)
+    print(f"{len(fills)} {LAYER} fill shapes; fill is at least {FILL_WIDTH} um wide and keeps {FILL_TO_FILL} um "
+          f"from other fill and {FILL_TO_OTHER} um from every other {LAYER} shape")
+    failures = [f"fill {text_box(shapes[index][0], units)} is {width(shapes[index][0]) / units:.3f} um wide"
+                for index in narrow]
+    for distance, a, b in near:
+        fill, other = (a, b) if shapes[a][1] == FILL_NET else (b, a)
+        what = "fill" if shapes[other][1] == FILL_NET else f"{shapes[other][1]} {shapes[other][2]}"
+        failures.append(f"fill {text_box(shapes[fill][0], units)} is {distance / units:.3f} um "
+                        f"from {what} {text_box(shapes[other][0], units)}")
+    for message in failures[:REPORTED]:
+        print("FAIL " + message)
+    if len(failures) > REPORTED:
+        print(f"FAIL and {len(failures) - REPORTED} more")
+
+    def least_text(kind):
+        if least[kind] is None:
+            return f"none within {max(FILL_TO_FILL, FILL_TO_OTHER)} um"
+        distance, a, b = least[kind]
+        other = b if shapes[a][1] == FILL_NET else a
+        return f"{distance / units:.3f} um" + ("" if kind == "fill" else f" ({shapes[other][1]})")
+
+    if fills:
+        print(f"narrowest fill: {narrowest / units:.3f} um; least gap of fill to fill: {least_text('fill')}, "
+              f"to other shapes: {least_text('other')}")
+    print(f"{len(narrow)} narrow fill shapes, {len(near)} fill gaps under their rule")
+    return len(failures)
+
+
+def text_box(box, units):
+    return "(" + " ".join(f"{value / units:.3f}" for value in box) + ")"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="TopMetal2 wide-line spacing (TM2.bR) of a DEF")
+    parser = argparse.ArgumentParser(description="TopMetal2 wide-line spacing (TM2.bR) and fill spacing of a DEF")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--filled", action="store_true", help=f"the layout must carry {LAYER} fill in FILLS")
     args = parser.parse_args()
 
     try:
@@ -518,16 +650,22 @@ def main():
         print("check-tm2: FAIL")
         return 1
     shapes, units = layout.shapes, layout.units
-    print(f"{args.def_path}: {len(shapes)} {LAYER} shapes on {len({net for _, net, _ in shapes})} nets "
+    drawn = {net for _, net, _ in shapes if net != FILL_NET}
+    print(f"{args.def_path}: {len(shapes) - layout.counts['fill']} {LAYER} shapes on {len(drawn)} nets "
           f"({layout.counts['wire']} wires, {layout.counts['via']} via boxes, {layout.counts['pin']} pin boxes)")
     print(f"rule TM2.bR: lines wider than {WIDE_WIDTH} um keep {WIDE_SPACING} um apart "
           f"where they run side by side for more than {RUN_LENGTH} um")
-    if not shapes:
+    if not drawn:
         print(f"FAIL no {LAYER} shape in the layout")
         print("check-tm2: FAIL")
         return 1
+    if args.filled and not layout.counts["fill"]:
+        print(f"FAIL no {LAYER} fill in {args.def_path}" + ("" if layout.has_fills else ", which has no FILLS section"))
+        print("check-tm2: FAIL")
+        return 1
 
-    runs, overlaps = measure(shapes, units)
+    owner = conductors(shapes, units)
+    runs, overlaps = measure(shapes, owner, units)
     qualifying = []
     for key, members in runs.items():
         length = covered([(start, end) for start, end, _, _ in members]) / units
@@ -559,6 +697,9 @@ def main():
     else:
         print(f"least gap under the rule: no wide lines side by side within {SEARCH} um")
     print(f"{len(qualifying)} edge pairs within {SEARCH} um under the rule, {violations} violations")
+
+    if layout.counts["fill"]:
+        violations += report_fill(shapes, owner, units)
     print("check-tm2: " + ("FAIL" if violations else "PASS"))
     return 1 if violations else 0
 
