@@ -635,8 +635,8 @@ filled again to test an ECO. The faults found are listed below.
    ===== ======== =================================================== ================================================= ===========================================
    DR-69 high     The plan's metal fill (1.0 um between fill and from The fill keeps 0.42 um between squares on Metal1  The sign-off's DRC with the density rules
                   other metal) leaves Metal2 at 33.19% and Metal3 at  to Metal4, and 0.7 um from other metal on Metal2  on the filled layout, run 16
-                  33.95% global, under M2.j and M3.j (35%), and two   (section 16.2). Metal2 then reaches 38.69% with
-                  Metal2 windows of the center column at 22.8%,       its lowest window at 27.37%, and Metal3 37.01%
+                  33.95% global, under M2.j and M3.j (35%), and two   (section 16.2). Metal2 then reaches 38.20% with
+                  Metal2 windows of the center column at 22.8%,       its lowest window at 26.72%, and Metal3 36.08%
                   under M2Fil.h (25%)
    DR-70 medium   The second Activ step, sg13g2_decap_8 for           Dropped: the free area alone takes Activ to       The sign-off's DRC (AFil.g) on the filled
                   sg13g2_fill_8, does not fit (3.36 against 3.84 um   36.18% (section 16.3). A later cell change        layout, with no cell changed (frozen

@@ -1231,3 +1231,116 @@ power-control setup is negative at the slow corner (-0.033 ns).
    Resets        typ_func  clk txclk 1.241      none      none
    Resets        fast_func clk txclk 0.820      none      none
    ============= ========= ========= ========== ========= ====================
+
+17. Filled release
+==================
+
+Release 2.1 is release 2.0's layout with metal and front-end fill, held to
+the kit's density rules (Sesia-VEC implementation specification, section
+16). Its cells, wiring, ports, pins, outline, clocks, port budgets, power
+sequence and register map are release 2.0's, so everything said of release
+2.0 above holds for it unless this section says otherwise. Its views are
+built by ``make lp-fill-views`` under build/lp_fill/views/ and read back by
+``make lp-fill-check-views``. The figures are those of run 16.
+
+17.1 Fill at the block's edge
+-----------------------------
+
+The block is filled to the die edge, so the chip fills around it and not
+over it. The block's abstract blocks every layer over the whole die, as in
+release 2.0, and the chip's fill must keep out of the outline. The block's
+own fill keeps the distances below from the die edge, and the chip's fill
+and wires next to the block must keep the kit's spacing to it, which leaves
+the distances in the last column outside the outline.
+
+.. table:: Fill margins at the die edge
+
+   ============================ ==================== =================== ==========================
+   Layer                        Block's fill from    Kit's spacing to    Chip's fill and wires from
+                                the die edge (um)    fill (um)           the die edge (um)
+   ============================ ==================== =================== ==========================
+   Metal1 to Metal5             1.0                  0.42 (MnFil.b, c)   0 (any)
+   TopMetal1                    3.0                  3.0 (TM1Fil.b, c)   0 (any)
+   TopMetal2                    5.0                  3.0 (TM2Fil.b, c)   0 (any)
+   Activ                        1.0                  0.42 (AFil.b, c1)   0 (any)
+   ============================ ==================== =================== ==========================
+
+The pins at the die edge keep their access: fill keeps 1.0 um (0.7 um on
+Metal2) from every pin and wire of its layer, and 5 um from the TopMetal2
+supply taps.
+
+17.2 Density
+------------
+
+The GDS that the chip receives holds the block's fill in its top cell on the
+filler datatype (22). Each layer's density over the die, as the sign-off's
+density deck reads it, is listed below. Every 800 um window lies within the
+kit's window bounds.
+
+.. table:: Density of the filled block
+
+   ========= ======= ======================= ==============
+   Layer     Global  800 um windows          Fill (um2)
+   ========= ======= ======================= ==============
+   Activ     36.18%  35.49 to 37.01%         105,383
+   GatPoly   21.12%  19.35 to 22.91%         none
+   Metal1    37.45%  34.98 to 39.37%         221,477
+   Metal2    38.20%  26.72 to 43.89%         534,641
+   Metal3    36.08%  26.40 to 40.31%         258,175
+   Metal4    43.45%  30.29 to 48.89%         456,029
+   Metal5    42.21%  29.03 to 48.89%         1,235,045
+   TopMetal1 44.19%  43.80 to 45.04%         1,107,450
+   TopMetal2 44.69%  44.17 to 45.19%         931,625
+   ========= ======= ======================= ==============
+
+Metal3's lowest window (26.40% at 800, 800 um, against 25%) lies over the
+center column, so a later change that takes Metal3 wiring out there can break
+M3Fil.h. The TopMetal2 straps alone covered 20% of the switched region (DR-27),
+and the fill lifts every window above 44%.
+
+17.3 Parasitics and timing with the fill
+----------------------------------------
+
+The sign-off's extraction does not see the fill, so its slack is release
+2.0's. The hand-off parasitics come from the layout tool's extraction, which
+takes the fill as floating metal, so they differ from release 2.0's (the
+first net grows from 1.804 to 1.839 fF, for example). The project's timing
+check bounds the fill's effect: with every fill shape grounded the nets gain
+41.7 pF (5.2% of 795.5 pF), and with the unfilled parasitics for early paths
+and the grounded ones for late paths the worst slacks on the sign-off's
+Liberty are +0.495 ns of setup (func, slow corner) and +0.046 ns of hold
+(func, fast corner), 0.103 ns and 0.013 ns under the figures without fill.
+A chip that times the block with the hand-off parasitics sees the fill as
+floating, between the two.
+
+17.4 Power and IR drop share
+----------------------------
+
+The sign-off of release 2.1 charges each macro its counted reads and writes
+([power] macro_mw of 0.861 mW an instance), so its power at the peak window
+is 68.1 mW, all of the 12.05 mW added being on VDD_SW. VDD carries 21.7 mW
+and VDD_SW 46.4 mW. The drops below are those of the sign-off's static IR
+run at that power, read as section 4. They replace the linear estimate of
+section 15.3.
+
+.. table:: IR drop share by rail, releases 2.0 and 2.1
+
+   ====== ======= ============ =================== =============== =======================
+   Rail   Release Drop at peak Drop at 1.25 x peak Share of the 2% Left to the chip's grid
+   ====== ======= ============ =================== =============== =======================
+   VDD    2.0     0.51%        0.64% (7.65 mV)     32%             1.36% (16.35 mV)
+   VDD    2.1     0.51%        0.64% (7.65 mV)     32%             1.36% (16.35 mV)
+   VDD_SW 2.0     0.61%        0.77% (9.19 mV)     38%             1.23% (14.81 mV)
+   VDD_SW 2.1     0.76%        0.95% (11.45 mV)    48%             1.05% (12.55 mV)
+   VSS    2.0     0.69%        0.86% (10.35 mV)    43%             1.14% (13.65 mV)
+   VSS    2.1     0.75%        0.93% (11.20 mV)    47%             1.07% (12.80 mV)
+   ====== ======= ============ =================== =============== =======================
+
+17.5 ECOs after fill
+--------------------
+
+A metal-only ECO on release 2.1 runs on release 2.0's unfilled routed
+database, and the fill stage then fills the whole die again with the same
+rules (Sesia-VEC implementation specification, section 16.7). The chip must
+take the whole GDS and views of the ECO's release again, because the refill
+moves fill shapes next to every changed net.

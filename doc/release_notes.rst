@@ -11,37 +11,160 @@ vectoring processor, one flat block in IHP SG13G2 with the canceller on a
 supply that the board switches off (Sesia-VEC implementation specification,
 section 1). All of its releases build from one checkout. Releases 1.1 to 1.4
 are ECOs on the routed layout of the release before them, release 2.0 is a
-new layout from synthesis of release 1.3's sources, and release 3.0 a new
+new layout from synthesis of release 1.3's sources, release 3.0 a new
 layout of release 2.0's sources with seven larger macros on an outline of its
-own. Each release was made from a clean checkout of its release commit, and
-runs 11 to 15 rebuilt the earlier releases to the same final files.
+own, and release 2.1 release 2.0's layout with fill. Each release was made
+from a clean checkout of its release commit, and runs 11 to 16 rebuilt the
+earlier releases to the same final files.
 
 The releases, their commits, runs and sign-off configurations are listed
 below, newest first. Each configuration has locked limits of the same name.
 
 .. table:: Releases
 
-   ======= ======= === ============================ ==================================================
-   Release Commit  Run Configuration                Built from
-   ======= ======= === ============================ ==================================================
-   3.0     0373b57 15  signoff/sesia_vec_m7.toml    Release 2.0's sources with the derivative's
-                                                    patch, laid out anew on its own outline
-   2.0     decb1e7 14  signoff/sesia_vec_lp.toml    Release 1.3's sources with the respin's patch,
-                                                    laid out anew
-   1.4     4408ca0 13  signoff/sesia_vec_133.toml   Release 1.3's routed layout, by a timing ECO
-   1.3     c202f3a 12  signoff/sesia_vec_eco3.toml  Release 1.2's routed layout, by ECO 3
-   1.2     5ebd49f 11  signoff/sesia_vec_eco2.toml  Release 1.1's routed layout, by ECO 2
-   1.1     c13a43b 10  signoff/sesia_vec_eco1.toml  Release 1.0's routed layout, by ECO 1
-   1.0     7d3c187 9   signoff/sesia_vec.toml       The RTL frozen at commit 0730546
-   ======= ======= === ============================ ==================================================
+   ======= ======= === ============================== ==================================================
+   Release Commit  Run Configuration                  Built from
+   ======= ======= === ============================== ==================================================
+   2.1     40811fd 16  signoff/sesia_vec_lp_fill.toml Release 2.0's routed layout with metal and
+                                                      front-end fill
+   3.0     0373b57 15  signoff/sesia_vec_m7.toml      Release 2.0's sources with the derivative's
+                                                      patch, laid out anew on its own outline
+   2.0     decb1e7 14  signoff/sesia_vec_lp.toml      Release 1.3's sources with the respin's patch,
+                                                      laid out anew
+   1.4     4408ca0 13  signoff/sesia_vec_133.toml     Release 1.3's routed layout, by a timing ECO
+   1.3     c202f3a 12  signoff/sesia_vec_eco3.toml    Release 1.2's routed layout, by ECO 3
+   1.2     5ebd49f 11  signoff/sesia_vec_eco2.toml    Release 1.1's routed layout, by ECO 2
+   1.1     c13a43b 10  signoff/sesia_vec_eco1.toml    Release 1.0's routed layout, by ECO 1
+   1.0     7d3c187 9   signoff/sesia_vec.toml         The RTL frozen at commit 0730546
+   ======= ======= === ============================== ==================================================
 
 Final files are given by the first 16 hex digits of their SHA-256, as the
-record of run 15, section 7, lists them for all seven releases.
+record of run 16, section 7, lists them for all eight releases.
 
-1. Release 3.0, seven-macro derivative
-======================================
+1. Release 2.1, tapeout database of release 2.0
+===============================================
 
 1.1 Change
+----------
+
+Release 2.1 is release 2.0's routed layout with metal and front-end fill,
+held to the kit's density rules, and signed off with the macros' counted
+reads and writes in the power and IR checks (Sesia-VEC implementation
+specification, section 16). Its cells, wiring, ports, pins, outline and
+function are release 2.0's, and so is every limit but the density rules,
+which its locked limits add. It is the database that goes to the chip.
+
+The fill stage (flow/fill.tcl) runs on any release's routed database. The
+layout tool fills Metal1 to TopMetal2 with squares into the database, with
+the rules of respin/fill/metal_fill.json, and the GDS merge then adds Activ
+filler outside every cell, which the layout tool cannot draw. GatPoly needs
+no fill. Release 2.0's unfilled GDS met none of the global density rules but
+GatPoly's, and its Metal2 to Metal5 windows over the center column and on
+Metal5 everywhere fell under 25%. After fill every layer lies within its
+bounds, globally and in every 800 um window.
+
+.. figure:: images/lp_fill.png
+   :width: 90%
+
+   Release 2.1's filled layout, drawn by ``make lp-fill-picture`` from the
+   working build of run 16 (final DEF 254c4ccf26ba9864). TopMetal2 fill is
+   orange over the light blue Metal5 fill, the TopMetal2 straps and supply
+   taps are red, and the Activ filler is black, in the macros' halos and
+   along the die edge.
+
+.. figure:: images/lp_fill_corner.png
+   :width: 60%
+
+   The north-east corner of macro g_bank[0] at (794.56, 384.12 um), 80 um
+   across, where a TopMetal2 strap of VDD_SW passes (red), drawn by the same
+   command. Activ of the macro and the cells is light green, Metal4 fill
+   purple, Metal5 straps and fill blue, TopMetal2 fill orange, 5 um clear of
+   the strap, and the Activ filler dark green in the macro's halo.
+
+1.2 Build and sign-off
+----------------------
+
+The configuration is signoff/sesia_vec_lp_fill.toml with the locked limits of
+that name, which keeps release 2.0's netlist, placement, base layers, clock
+tree, ports, pins, pin order and outline frozen against release 2.0's final
+DEF. ``make lp-fill-final`` fills release 2.0's routed database (``make
+lp-final``), ``make lp-fill-signoff`` runs the whole sign-off and the own
+checks (``make lp-fill-own``), ``make lp-fill-views lp-fill-check-views``
+builds and reads back the views, and ``make lp-fill-release`` runs all of
+them and the release bars. ``make lp-fill-picture`` draws the layout. CI
+runs the level's lock and description (``make ci-lp-fill``).
+
+Release 2.0's unfilled GDS, judged by the same configuration with
+``-D layout=build/lp``, failed the DRC on 43 density markers and nothing
+else (the record of run 16, section 2). The review of the plan found the
+planned Metal2 and Metal3 fill too sparse (DR-69) and the Activ decap step
+unsound (DR-70), and both were fixed before the fill stage was committed. On
+the filled layout the sign-off counts the fill as one rerouted net, which a
+copy of release 2.0's DEF with its TopMetal2 fill alone showed, so that goal
+is one, and the own check of the DEF holds every net's wiring byte for byte.
+
+Run 16 made the release from a clean checkout of 40811fd. ``make
+lp-fill-release`` built releases 1.0 to 1.3 and 2.0 to their final files,
+filled release 2.0's layout, and ran the whole sign-off (SIGNOFF PASS) with
+the own checks (5 of 5 steps), the views of the filled layout with their
+read-back checks (none failed), and the release bars on
+signoff/sesia_vec_lp_fill.toml (SIGNOFF PASS). A second clean checkout of
+40811fd built releases 1.0 to 3.0 to the final files of runs 9 to 15.
+Release 2.1's final DEF and GDS are 254c4ccf26ba9864 and 37c2dc559b3681ee,
+and its netlist is release 2.0's, eaa9d84b214253e7.
+
+1.3 Targets and results
+-----------------------
+
+The table gives the targets that fill and the counted macro power can move,
+with the figure of run 16's release run on a clean checkout of 40811fd.
+Every other target reads as release 2.0's in section 3.3, since the cells and
+wiring are the same. Everything in the table is signed off.
+
+.. table:: Targets of release 2.1 (run 16)
+
+   ======================================================== ============================ ========================================== ========================
+   Target                                                   Limit                        Measured                                   Check
+   ======================================================== ============================ ========================================== ========================
+   Global density, Activ, GatPoly                           35 to 55%, 15% or more       36.18%, 21.12%                             sign-off drc (density)
+   Global density, Metal1 to Metal5                         35 to 60%                    37.45, 38.20, 36.08, 43.45, 42.21%         sign-off drc (density)
+   Global density, TopMetal1 and TopMetal2                  25 to 70%                    44.19%, 44.69%                             sign-off drc (density)
+   Density in every 800 um window, Activ and Metal1 to      25 to 65%, 25 to 75%         lowest 35.49% (Activ), 26.40% (Metal3)     sign-off drc (density)
+   Metal5
+   Power at the peak window, macros by counted accesses     at most 85 mW                68.11 mW (56.06 mW in release 2.0)         sign-off power and goals
+   Static IR drop at the peak window                        1.6% on each rail            VDD 0.51%, VDD_SW 0.76%, VSS 0.75%         sign-off ir
+   clk setup, slow corner, extracted, func, func_off, shift 8.5106 ns, 40 ns in shift    WNS +0.642, +0.642, +16.104 ns, TNS 0      sign-off slack
+   Hold, slow, typical and fast corners, every mode         no negative slack            worst +0.058 ns (fast)                     sign-off slack
+   The same with the fill grounded, and bounded             no negative slack            bounded: setup +0.495 ns, hold +0.046 ns   lp-fill-timing
+                                                                                         on the sign-off's Liberty, +0.388 and
+                                                                                         +0.031 ns on the kit's
+   DRC, LVS, antennas, router checks                        none                         0 (density and extra rules included),      sign-off drc, lvs,
+                                                                                         clean, 0, 0                                antenna, routing
+   Cells, placement, clock tree, ports, pins, outline       release 2.0's                0 changes; wiring byte-equal               sign-off frozen,
+                                                                                                                                    lp-fill-unchanged
+   TopMetal2 fill beside the straps                         5 um                         5.000 um, fill 3.000 um apart              lp-fill-tm2
+   Hand-off views read back                                 each view agrees with the    abstract, 9 models, power intent and       lp-fill-check-views
+                                                            layout                       netlist pass
+   ======================================================== ============================ ========================================== ========================
+
+1.4 Open items and weaknesses
+-----------------------------
+
+The sign-off's extraction does not see the fill, so its slack is release
+2.0's. The project's own timing check bounds the fill's effect, with every
+fill shape grounded and with unfilled early and grounded late parasitics, on
+the layout tool's extraction (Sesia-VEC implementation specification,
+section 16.5). Crosstalk between nets through the fill is not analysed. Metal3's
+lowest window (26.40%) stands close to its 25%, over the center column. The
+release bars leave out the kit's extra DRC rules for a block of over 10,000
+cells, and the whole sign-off ran them. Release 2.0's own checks that read
+only the netlist were not run again, since the filled netlist and DEF are
+held to release 2.0's. Glitch power is left out.
+
+2. Release 3.0, seven-macro derivative
+======================================
+
+2.1 Change
 ----------
 
 Release 3.0 is release 2.0 with its coefficient store in seven
@@ -79,7 +202,7 @@ gates, and none of them starts or ends a scan chain (design review, DR-66).
    clock gates are red, the canceller's clock gate is black in the band, and
    the spare clusters are green in the switched region and blue in the band.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7.toml with the locked limits of
@@ -112,7 +235,7 @@ clean checkout of 0373b57 built releases 1.0 to 2.0 to the final files of
 runs 9 to 14. Release 3.0's final DEF, netlist and GDS are aea80178ac457cef,
 89b40aa9ef5741c0 and 60598a23edafac97.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The table gives each target of release 3.0 with the figure of run 15's
@@ -120,7 +243,7 @@ release run on a clean checkout of 0373b57, whose sign-off figures equal the
 recording run's on the working build, and the check that measured it. Targets that
 the derivative shares with release 2.0 and that read the same (throughput
 and latency in cycles, the isolation and four-state checks) are in section
-2.3.
+3.3.
 
 .. table:: Targets of release 3.0 (run 15)
 
@@ -159,7 +282,7 @@ and latency in cycles, the isolation and four-state checks) are in section
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 The outline stands at an aspect ratio of 1.2003, the locked minimum, against
@@ -185,7 +308,7 @@ scan_out[19] the worst end, which reads +0.140 ns at sign-off.
 
 Three mutants of the draw survive that no port shows (Sesia-VEC verification
 plan, section 8.4). Mutants 20 and 100 are release 2.0's survivors, whose
-proofs ran on release 2.0's RTL, and mutant 96 is caught by the pin bench
+proofs pass on both releases' RTL, and mutant 96 is caught by the pin bench
 m7_pins_tb, which is not a sign-off bench. The BIST fault of DR-67 also runs
 only in that bench. The write queue's ordering logic never acts, which ``make
 m7-queue-proof`` proves (DR-68). Its covers show that a pulse on pc_iso_en
@@ -193,10 +316,10 @@ alone, outside the specification's power sequences, can leave a partly
 received tone in the canceller. The density rules of the DRC deck were not
 run.
 
-2. Release 2.0, low-power respin
+3. Release 2.0, low-power respin
 ================================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.0 is release 1.3 at lower power (Sesia-VEC implementation
@@ -229,7 +352,7 @@ review, DR-45 and DR-46).
    gate is black in the band, and the spare clusters are green in the
    switched region and blue in the band.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp.toml with the locked limits of
@@ -251,14 +374,14 @@ eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change only
 documents and run records, and add a proof of a surviving mutant (``make
 lp-mark-proof``).
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The table gives each target of release 2.0 with the figure of run 14's whole
 sign-off, in the working build and again on the clean checkout of decb1e7
 with equal figures, and the check that measured it. Targets that the respin
 shares with release 1.3 and that read the same (throughput and latency in
-cycles, outline, coverage) are in section 4.3. Everything in the table is
+cycles, outline, coverage) are in section 5.3. Everything in the table is
 signed off.
 
 .. table:: Targets of release 2.0 (run 14)
@@ -297,7 +420,7 @@ signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 Release 2.0 has no open item. Every target of its table is met and signed
@@ -338,10 +461,10 @@ and mutants 20 and 98 are argued from the RTL. The sign-off's RTL check
 rests 357 compare points of the lanes' products on random cycles, which the
 project's own equivalence proves in full.
 
-3. Release 1.4, 133 MHz grade
+4. Release 1.4, 133 MHz grade
 =============================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 is the 133.3 MHz grade of the same block (Sesia-VEC
@@ -370,7 +493,7 @@ release 1.3's.
    green, and the resized cells orange (the lanes and the accumulator in the
    upper center column).
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The grade's constraints are in constraints/grade133/, and its configuration
@@ -392,7 +515,7 @@ Release 1.4's final DEF, netlist and GDS are 7268f96e5b0de37d,
 b7193c7779623555 and 654f7655a054c4f3. The commits after 4408ca0 change only
 documents and run records.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table gives each target of the grade with the figure of run 13's whole
@@ -400,7 +523,7 @@ sign-off in the working build, before the release commit 4408ca0, whose
 clean checkout gave the same final files and passed again, and the check
 that measured it. Targets that the grade shares with release 1.3 and that
 the ECO cannot move (outline, throughput and latency in cycles, coverage,
-mutants) read as in section 4.3. Everything in the table is signed off.
+mutants) read as in section 5.3. Everything in the table is signed off.
 
 .. table:: Targets of release 1.4 (run 13)
 
@@ -433,7 +556,7 @@ mutants) read as in section 4.3. Everything in the table is signed off.
                                                            layout                       intent and netlist pass
    ======================================================= ============================ ========================================== ========================
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 The plan meant the grade to hold at the kit's newer Liberty (revision 0.1.4)
@@ -461,10 +584,10 @@ counts from lies 0.055 ns later at the slow corner than it would without the
 offset (Sesia-VEC integration notes, section 14). A spare flop must not hang
 on the grade's delayed clock nets ``g133_ofs_clk_*``.
 
-4. Release 1.3, ECO 3, isolation hold
+5. Release 1.3, ECO 3, isolation hold
 =====================================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 is ECO 3 on release 1.2's layout, made with three of its spare
@@ -491,7 +614,7 @@ release 1.1's with ECO 3's patch on top (eco/eco3/rtl.patch, applied by
    from the working build, whose final DEF equals run 12's
    (f8011638f996c777).
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 The eco3 targets (``make eco3-signoff``, ``make eco3-views
@@ -507,14 +630,14 @@ of runs 9, 10 and 11. Release 1.3's final DEF, netlist and GDS are
 f8011638f996c777, c03abef8e055b190 and ee0b0d96ebe46aee. The commits after
 c202f3a change only documents and run records.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table gives each target of the 117.5 MHz grade with the figure of run 12
 (release 1.3) and the check that measured it. Everything in it is signed
 off, and nothing is pending. The spare figures are held to the plans of
 Sesia-VEC implementation specification, sections 11 and 12, whose misses are
-listed in sections 4.4 and 5.4.
+listed in sections 5.4 and 6.4.
 
 .. table:: Targets of release 1.3 (run 12)
 
@@ -568,7 +691,7 @@ exit with and without a capture edge, with rst_n high and low, with pulses
 on pc_iso_en between clk edges, and with the canceller's chains through open
 clamps.
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 ECO 3 used cluster b18, which is then no longer complete, so 34 band cells
@@ -594,7 +717,7 @@ F as a listed miss (Sesia-VEC integration notes, section 9).
 
 ECO 3 routes each of its ten nets again as a whole, so ``_3340_``,
 ``tree_49_net``, ``clknet_10_7__f_clk`` and ``iso_n`` took new paths. Its
-layout stages hold the nearby nets as ECO 2's do (section 5.4).
+layout stages hold the nearby nets as ECO 2's do (section 6.4).
 
 Mutants survive that no port shows in any legal sequence (the record of run
 3 and Sesia-VEC verification plan, section 6). Five are in the draw of ECO
@@ -603,10 +726,10 @@ Mutants survive that no port shows in any legal sequence (the record of run
 cycle after a scan exit, and the netlist checks of isolation test the clamps
 instead.
 
-5. Release 1.2, ECO 2, spare cells
+6. Release 1.2, ECO 2, spare cells
 ==================================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 is ECO 2 on release 1.1's layout. It adds 120 clusters of spare
@@ -627,7 +750,7 @@ metal-only fix uses the spares.
    (9490f539eb12044d), with each spare cluster marked, red in the band and
    blue in the switched region.
 
-5.2 Build and sign-off
+6.2 Build and sign-off
 ----------------------
 
 ``make eco2-signoff``, ``make eco2-views eco2-check-views`` and ``make
@@ -646,12 +769,12 @@ DEF, netlist and GDS are 9490f539eb12044d, 9fbace90c24fdf0f and
 172d5e005255972e. The commits after 5ebd49f change only documents and run
 records.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The main figures of run 11 are listed below, from the sign-off on the
 extracted layout with 5% derates (the record of run 11, section 4). The
-spare figures are those of section 4.3 before ECO 3.
+spare figures are those of section 5.3 before ECO 3.
 
 .. table:: Targets of release 1.2 (run 11)
 
@@ -670,7 +793,7 @@ spare figures are those of section 4.3 before ECO 3.
                                                                                       (DR-33, DR-34)
    ===================================================== ============================ ========================================== ========================
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
 The band's two ends miss the intended reach of 150 um from every cell to a
@@ -691,10 +814,10 @@ fixed copies of their wires, a method of the project's own
 (eco/eco2/hold.tcl). The sign-off's routing, DRC and LVS checks found the
 results clean.
 
-6. Release 1.1, ECO 1, clamps in scan mode
+7. Release 1.1, ECO 1, clamps in scan mode
 ==========================================
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 is ECO 1 on release 1.0's layout. In scan mode the isolation
@@ -706,7 +829,7 @@ The sources are release 1.0's with the patches in eco/eco1/, which ``make
 eco1-src`` applies to a copy under build/eco1/src. ECO 1 changes one line of
 the RTL through a patch.
 
-6.2 Build and sign-off
+7.2 Build and sign-off
 ----------------------
 
 ``make eco1-signoff``, ``make eco1-views eco1-check-views`` and ``make
@@ -724,7 +847,7 @@ leaves unchanged. Release 1.1's final DEF, netlist and GDS are
 c13a43b change only documents and run records. The views are not committed,
 and the records of runs 9 and 10 give how they were built and checked.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The main figures of run 10 are listed below, from the sign-off on the
@@ -746,7 +869,7 @@ extracted layout with 5% derates (the record of run 10, section 5).
                                                                               (DR-33, DR-34)
    ============================================= ============================ ========================================== ========================
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
 Release 1.1's hand-off power intent listed ECO 1's new fill cells among the
@@ -758,10 +881,10 @@ extraction, where the repair found no free site (two through-bus inputs,
 scan_out[19] and scan_out[20]). The sign-off reads at least +0.091 ns (the
 record of run 10, section 3). Releases 1.2 and 1.3 keep them.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Design
+8.1 Design
 ----------
 
 Release 1.0 is the specification's outline and targets, signed off in every
@@ -814,7 +937,7 @@ ECO 2's spares and ECO 3's ten nets.
 
    Congestion of the trial route, without overflow (run 8).
 
-7.2 Build and sign-off
+8.2 Build and sign-off
 ----------------------
 
 ``make signoff`` builds every stage to the GDS and runs the whole sign-off
@@ -827,7 +950,7 @@ Run 9 made the release on a clean checkout of 7d3c187. The three steps of
 SIGNOFF PASS (the record of run 9). Release 1.0's final DEF, netlist and GDS
 are 2a236c98057a4456, 1ef1c4578b57bcf0 and eda4687a87d15ab4.
 
-7.3 Targets and results
+8.3 Targets and results
 -----------------------
 
 The main figures of run 9 are listed below, from the release run's timing of
@@ -859,7 +982,7 @@ the extracted layout with 5% derates (the record of run 9, section 2).
                                                                               pass
    ============================================= ============================ ========================================== ========================
 
-7.4 Open items and weaknesses
+8.4 Open items and weaknesses
 -----------------------------
 
 The weaknesses below were found on release 1.0's layout. The density rules

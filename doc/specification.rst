@@ -2387,3 +2387,35 @@ The project's own checks on the filled layout are listed below.
   netlist checks of release 2.0 stand for release 2.1
 * The hand-off views read back, the abstract's pins against the filled GDS
   among them
+
+16.9 As built
+-------------
+
+Release 2.1 was filled and signed off as run 16, on the layout of the release
+commit 40811fd (final DEF 254c4ccf26ba9864). Its figures are given below
+against the plan of sections 16.2 to 16.6.
+
+.. table:: Release 2.1 against its plan
+
+   ========================================== ========================= ==============================
+   Figure                                     Plan                      As built
+   ========================================== ========================= ==============================
+   Activ, global                              about 36%                 36.18% (105,383 um2 of filler)
+   Metal1 to Metal5, global                   35 to 60%                 37.45, 38.20, 36.08, 43.45 and
+                                                                        42.21%
+   Lowest 800 um window, Metal1 to Metal5     25% or more               34.98, 26.72, 26.40, 30.29 and
+                                                                        29.03%
+   TopMetal1 and TopMetal2, global            25 to 70%                 44.19% and 44.69%
+   Cells changed                              none                      none
+   Capacitance added by grounded fill         about 5%                  41.7 pF, 5.2%
+   Setup, func, slow, grounded fill           about +0.54 ns            +0.507 ns, +0.495 ns bounded
+   Hold, fast, bounded                        a few tens of ps less     +0.046 ns (+0.059 ns unfilled)
+   Power at the peak window                   68.11 mW                  68.11 mW
+   VDD_SW drop, share of the 2%               0.76%, 48%                0.76%, 48%
+   ========================================== ========================= ==============================
+
+The fill squares cover 4.74 mm2 of metal and the Activ filler 0.11 mm2. The
+sign-off's DRC with the density rules took 2,507 s on the working build
+against 2,340 s unfilled. The timing figures are those of the project's
+check on the sign-off's Liberty. Metal3's lowest window, over the center
+column, is the closest to its bound.

@@ -629,3 +629,42 @@ planted faults of section 8.3.
 In the release run of run 15 all 14 steps passed in 593 s. derivative/m7/
 read_paths.tcl (``make m7-read-paths``) and mouths.py (``make m7-mouths``)
 report the read paths, clock groups and channel mouths and judge nothing.
+
+9. Tapeout database
+===================
+
+Release 2.1 has release 2.0's RTL, netlist, cells and wiring, so release
+2.0's benches, mutants and netlist checks stand for it. What fill can break
+is checked on the filled layout by ``make lp-fill-own`` (respin/fill/
+checks.mk and timing.mk), each step even when an earlier one fails, and
+``make lp-fill-signoff`` runs it after the sign-off. The steps are listed
+below. Each was run with ``BAD=1`` on the bad input given and failed.
+
+.. table:: Own checks of the filled release
+
+   ================= ================================================ ================================================
+   Target            Check                                            Bad input and failure
+   ================= ================================================ ================================================
+   lp-fill-unchanged The filled netlist equal to release 2.0's, and   One component moved by ten sites: COMPONENTS
+                     the DEF's outline, components, pins, supplies    differs
+                     and nets equal entry by entry
+   lp-fill-floorplan Release 2.0's floorplan check on the filled DEF  The hold renamed and two west pins swapped:
+                                                                      4 failures
+   lp-fill-tm2       TM2.bR on the grid with the fill counted, every  One fill square moved to 1 um from a strap:
+                     TopMetal2 fill square 5 um wide, 3 um from other 1.000 um from VDD, 1.860 um from fill
+                     fill and 5 um from every other TopMetal2 shape
+   lp-fill-lef-pins  The abstract's pins against the filled GDS, with The GDS without the label of clk
+                     every pin shape and label
+   lp-fill-timing    Every mode and corner with the fill left out,    The layout with its fill dropped: the grounded
+                     grounded, and bounded by unfilled early and      fill adds 0.0000 pF
+                     grounded late parasitics; no negative slack with
+                     the fill, and the grounded fill must add
+                     capacitance
+   ================= ================================================ ================================================
+
+The sign-off configuration carries release 2.0's planted faults and one of
+its own, lp_fill_tm2_keepout, which moves one TopMetal2 fill square to 1 um
+from a strap and must fail the TopMetal2 check. The fill stage itself fails
+when the filled DEF less its FILLS or the netlist differs from release 2.0's,
+which a copy of release 2.0 with one component moved and one with one cell
+resized showed.

@@ -26,7 +26,10 @@ laid out release 1.3's sources anew with clock gates and per-bank write
 pins, release 2.0 at 56.1 mW; its area includes 19,510 um2 of spares. Run 15
 laid release 2.0's sources out anew with seven 1024x64 macros on a smaller
 outline, release 3.0, at 58.7 mW. Its row gives the release run on a clean
-checkout of 0373b57, and its area includes 15,401 um2 of spares. Run 7's
+checkout of 0373b57, and its area includes 15,401 um2 of spares. Run 16
+filled release 2.0's routed layout, release 2.1, signed off with the kit's
+density rules and the macros' counted power (68.1 mW); its slack is release
+2.0's, since the sign-off's extraction does not see the fill. Run 7's
 slack is the placed timing of the frozen outline at the trial global route,
 with ideal clocks.
 
@@ -50,6 +53,7 @@ with ideal clocks.
    13  133 MHz grade, release 1.4      release, PASS  +0.047   0        +0.092    0        0   839,309    r13_grade133.rst
    14  Low-power respin, release 2.0   release, PASS  +0.642   0        +0.058    0        0   780,292    r14_lp.rst
    15  Seven macros, release 3.0       release, PASS  +0.423   0        +0.087    0        0   761,057    r15_m7.rst
+   16  Fill of release 2.0, 2.1        release, PASS  +0.642   0        +0.058    0        0   780,292    r16_lp_fill.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.
