@@ -246,6 +246,30 @@ with unfilled early and grounded late parasitics (bounded).
    VDD_SW share of the 2% at 1.25 x peak         38%                        48% (12.55 mV left)
    ============================================= ========================== ==========================
 
+The timing check's figures for every mode and corner are listed below, on
+the sign-off's Liberty (``LP_FILL_TIMING_LIBERTY=platform``, working build,
+the same layout as the release run's), without fill, with the fill grounded
+and bounded. Setup TNS is 0 in every case, and hold is the same in every
+mode, since its worst ends are the through bus's first stage.
+
+.. table:: Slack with the fill's capacitance (ns), without / grounded / bounded
+
+   ===== ====== ========================== ========================== ==========================
+   Check Corner func                       func_off                   shift
+   ===== ====== ========================== ========================== ==========================
+   Setup slow   +0.598 / +0.507 / +0.495   +0.598 / +0.507 / +0.495   +15.502 / +15.410 / +15.373
+   Setup typ    +2.391 / +2.368 / +2.349   +2.405 / +2.391 / +2.373   +16.846 / +16.795 / +16.771
+   Setup fast   +2.820 / +2.783 / +2.769   +2.820 / +2.783 / +2.769   +17.592 / +17.563 / +17.550
+   Hold  slow   +0.240 / +0.244 / +0.209   the same                   the same
+   Hold  typ    +0.127 / +0.129 / +0.110   the same                   the same
+   Hold  fast   +0.059 / +0.060 / +0.046   the same                   the same
+   ===== ====== ========================== ========================== ==========================
+
+On the kit's Liberty, as lp-fill-own runs the check, the bounded worst are
++0.388 ns of setup (func, slow) and +0.031 ns of hold (fast), and the
+grounded fill adds 41.72 pF of 795.52 pF (46.73 pF at the slow corner's
+scaling).
+
 The rails of release 2.1 are release 2.0's rail figures (Sesia-VEC
 integration notes, section 15.3) with the 12.05 mW of macro_mw on VDD_SW,
 where the macros are. The timing check's unfilled setup at the slow corner
