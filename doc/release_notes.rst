@@ -133,7 +133,7 @@ wiring are the same. Everything in the table is signed off.
    Metal5
    Power at the peak window, macros by counted accesses     at most 85 mW                68.11 mW (56.06 mW in release 2.0)         sign-off power and goals
    Static IR drop at the peak window                        1.6% on each rail            VDD 0.51%, VDD_SW 0.76%, VSS 0.75%         sign-off ir
-   clk setup, slow corner, extracted, func, func_off, shift 8.5106 ns, 40 ns in shift    WNS +0.642, +0.642, +16.104 ns, TNS 0      sign-off slack
+   clk setup, slow corner, extracted, func, func_off, shift 8.5106 ns, 40 ns in shift    WNS +0.642, +0.642, +15.699 ns, TNS 0      sign-off slack
    Hold, slow, typical and fast corners, every mode         no negative slack            worst +0.058 ns (fast)                     sign-off slack
    The same with the fill grounded, and bounded             no negative slack            bounded: setup +0.495 ns, hold +0.046 ns   lp-fill-timing
                                                                                          on the sign-off's Liberty, +0.388 and
@@ -160,6 +160,18 @@ release bars leave out the kit's extra DRC rules for a block of over 10,000
 cells, and the whole sign-off ran them. Release 2.0's own checks that read
 only the netlist were not run again, since the filled netlist and DEF are
 held to release 2.0's. Glitch power is left out.
+
+Run 16's record first gave the shift setup slack as +16.104 ns (slow),
++17.190 and +17.792 ns, and set it against release 2.0's +15.700 ns as a
+change not traced. Both were read from the same sign-off items: the first
+figures are the item for paths into registers (sym_out_ready to
+u_out_merge.port_data_q[41]), and release 2.0's are the sign-off's shift
+setup figure, the worse of that item and the item for paths to output ports
+(u_power_ctrl.u_iso_hold to scan_out[0], +15.699 ns). Both runs' reports give
+both items equal to the last digit, with the same sign-off version (1.6d),
+SDC, port references and clock arrivals. Release 2.1's shift setup slack is
++15.699, +16.970 and +17.675 ns, as release 2.0's, and run 16's record says
+so (its section 8). Release 2.0's +15.700 ns is 15.699467 ns rounded twice.
 
 2. Release 3.0, seven-macro derivative
 ======================================

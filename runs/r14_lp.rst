@@ -539,6 +539,15 @@ corner), since the gated branch is one gate and up to two buffer levels
 deeper; the port budgets count from the mean arrival, and the models carry
 it (integration notes, section 15).
 
+The shift setup slacks in the table are the sign-off's figure
+setup_slack_shift_CORNER_ns, the worse of its items setup/shift/CORNER
+(paths into registers: +16.104, +17.190 and +17.792 ns, sym_out_ready to
+u_out_merge.port_data_q[41]) and output_setup/shift/CORNER (paths to output
+ports: +15.699, +16.970 and +17.675 ns, u_power_ctrl.u_iso_hold to
+scan_out[0]). The slow figure, 15.699467 ns, was rounded twice to +15.700;
+to three places it is +15.699 ns. Run 16 (its section 8) compared both
+runs' reports, which agree to the last digit.
+
 6. Own checks
 =============
 

@@ -121,10 +121,19 @@ is now 1, and lp-fill-unchanged holds every net's wiring byte for byte.
 The slack of the filled layout equals release 2.0's to the last digit
 (setup +0.64182 ns, hold +0.058259 ns), so the sign-off's extraction does not
 see the fill. The open extractor that reads the DEF was seen to add 0.000 pF
-for all fill shapes, and 20.4 pF for the same shapes made part of VSS. The
-shift setup reads +16.104 ns where run 14 recorded +15.700 ns, and the
-working build's sign-off of release 2.0's unfilled layout reads +16.104 ns
-too, so the difference does not come from the fill.
+for all fill shapes, and 20.4 pF for the same shapes made part of VSS.
+
+This record first gave the shift setup slack as +16.104, +17.190 and
++17.792 ns (slow, typical, fast) against run 14's +15.700, +16.970 and
++17.675 ns. Those three figures were wrong as the worst setup slack: they
+are the sign-off's item setup/shift/CORNER, which judges paths that end at a
+register (sym_out_ready to u_out_merge.port_data_q[41], at every corner),
+while the worst shift path ends at an output port and stands in the item
+output_setup/shift/CORNER (u_power_ctrl.u_iso_hold to scan_out[0]: +15.699,
++16.970 and +17.675 ns). The sign-off's figure setup_slack_shift_CORNER_ns
+is the worse of the two, and run 14 recorded that figure. Run 16's own
+report gives both items with the same values as run 14's report, and
+release 2.0's figures too; see section 8.
 
 4.2 Whole sign-off
 ------------------
@@ -229,9 +238,9 @@ with unfilled early and grounded late parasitics (bounded).
    Density markers, other DRC markers            43, 0                      0, 0
    LVS, router violations, antennas              clean, 0, 0                clean, 0, 0
    DRC run time with the density rules           2,340 s                    2,507 s (working build)
-   Setup WNS, slow: func, func_off, shift (ns)   +0.642, +0.642, +15.700    +0.642, +0.642, +16.104
-   Setup WNS, typical: func, func_off, shift     +2.395, +2.414, +16.97     +2.395, +2.414, +17.190
-   Setup WNS, fast: func, func_off, shift        +2.821, +2.821, +17.68     +2.821, +2.821, +17.792
+   Setup WNS, slow: func, func_off, shift (ns)   +0.642, +0.642, +15.700    +0.642, +0.642, +15.699
+   Setup WNS, typical: func, func_off, shift     +2.395, +2.414, +16.97     +2.395, +2.414, +16.970
+   Setup WNS, fast: func, func_off, shift        +2.821, +2.821, +17.68     +2.821, +2.821, +17.675
    Hold WNS, slow, typical, fast (every mode)    +0.240, +0.127, +0.058     +0.240, +0.127, +0.058
    Setup, func, slow: unfilled, grounded,        +0.598 (no fill)           +0.598, +0.507, +0.495
    bounded (lp-fill-timing)
@@ -289,7 +298,7 @@ extraction models it. Release 2.0's own checks that read only the netlist
 equivalence) were not run again on release 2.1, since its netlist and DEF
 are held to release 2.0's. The release bars leave out the kit's extra DRC
 rules, and the whole sign-off ran them. The shift figure's difference from
-run 14's record (section 4.1) was not traced further.
+run 14's record (section 4.1) was a misread item, traced in section 8.
 
 7. Clean checkout
 =================
@@ -335,3 +344,48 @@ show.
 
 CI, ``bash .ci/run`` on a fresh clone of 40811fd with an empty HOME, passed
 in 792 s (ci: 12 passed, 0 failed, ci-lp-fill among them).
+
+8. Shift setup slack against run 14
+===================================
+
+Run 14 recorded release 2.0's shift setup slack as +15.700, +16.970 and
++17.675 ns, and this record first gave +16.104, +17.190 and +17.792 ns for
+the same layout. The reports of both runs were read side by side: run 14's
+clean checkout of decb1e7 (sign-off sesia_vec_lp) and run 16's clean
+checkout of 40811fd (sign-off sesia_vec_lp_fill). Both reports name the
+sign-off command as version 1.6d, both read the same committed SDC, and
+their effective SDC and timing scripts differ only in the checkout's path.
+The port budgets of at_mean_arrival take the same reference pins in both
+(slow corner: u_canceller/u_accum.z_lower_s2[1]$_DFF_P_/CLK on 371 clk
+port delays, u_through_bus.stage1_data[169]$_DFF_PP0_/CLK on 1,041 txclk
+ones), and the mean clock arrivals are equal (clk 1.8213 ns, txclk
+0.7862 ns at the slow corner). The shift corners' setup path reports are
+equal byte for byte.
+
+.. table:: Shift setup slack in the reports of runs 14 and 16 (equal in both)
+
+   ================= ============================= ===============================
+   Corner            Item setup/shift/CORNER       Item output_setup/shift/CORNER
+                     (paths into registers)        (paths to output ports)
+   ================= ============================= ===============================
+   slow_1p08V_125C   +16.104 ns                    +15.699 ns
+   typ_1p20V_25C     +17.190 ns                    +16.970 ns
+   fast_1p32V_m40C   +17.792 ns                    +17.675 ns
+   Path              sym_out_ready to              u_power_ctrl.u_iso_hold/Q to
+                     u_out_merge.port_data_q[41]/D scan_out[0]
+   ================= ============================= ===============================
+
+The sign-off's figure setup_slack_shift_CORNER_ns (15.699467, 16.970425 and
+17.675371 ns) is the worse of the two items. In func and func_off the worst
+path ends at a register, so the item and the figure agree there; in shift
+the worst path is the scan output from u_power_ctrl.u_iso_hold, which the
+40 ns shift budget leaves about 15.7 ns.
+
+Cause: nothing changed between the runs. Run 14 recorded the figure, and
+this record first took the item setup/shift/CORNER, which leaves out the
+output ports. Its three shift figures were wrong as worst setup slack and
+are now the figure of run 16's own report: +15.699, +16.970 and +17.675 ns.
+Run 14's +15.700 ns is 15.699467 rounded twice (to the report's 15.6995,
+then to three places); to three places it is +15.699 ns. The sentence of
+section 4.1 that the working build's sign-off of release 2.0 "reads
++16.104 ns too" was the same item, and true of it.

@@ -38,7 +38,7 @@ to 8.3.
 | Utilization of the core less macros and halos | 52% within one point | 51.9% | as 2.0 | 49.5% | m7-floorplan |
 | Power at the peak window of the locked workload | at most 85 mW | 58.72 mW | 68.11 mW, macros by counted accesses | 56.06 mW | sign-off power and goals |
 | The same with the macros charged by counted reads and writes | at most 85 mW | 73.24 mW | 68.11 mW (the line above) | 68.11 mW | m7-power |
-| clk setup, slow corner, extracted, func, func_off, shift | 8.5106 ns, 40 ns in shift | WNS +0.423, +0.781, +16.028 ns, TNS 0 | +0.642, +0.642, +16.104 ns, TNS 0 (release 2.0's layout now reads +16.104 ns in shift too) | +0.642, +0.642, +15.700 ns | sign-off slack |
+| clk setup, slow corner, extracted, func, func_off, shift | 8.5106 ns, 40 ns in shift | WNS +0.423, +0.781, +16.028 ns, TNS 0 | +0.642, +0.642, +15.699 ns, TNS 0 (as release 2.0's; run 16, section 8) | +0.642, +0.642, +15.700 ns | sign-off slack |
 | Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.087 ns (func_off, fast) | +0.058 ns | +0.058 ns | sign-off slack |
 | Static IR drop at the peak window | 1.6% on each rail | VDD 0.50%, VDD_SW 0.69%, VSS 0.72% | 0.51%, 0.76%, 0.75% | 0.51%, 0.61%, 0.69% | sign-off ir |
 | Density of every layer, global and in every 800 um window | the kit's density rules | not run (no fill) | every rule met; Activ 36.18%, lowest window 26.40% (Metal3) | 12 rules missed (Activ 33.45%, Metal5 10.24%) | sign-off drc (density) |
