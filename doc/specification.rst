@@ -2419,3 +2419,231 @@ sign-off's DRC with the density rules took 2,507 s on the working build
 against 2,340 s unfilled. The timing figures are those of the project's
 check on the sign-off's Liberty. Metal3's lowest window, over the center
 column, is the closest to its bound.
+
+17. Electromigration and the derivative's tapeout database
+==========================================================
+
+The sign-off judges the static IR drop of each rail and no current density.
+The project's own electromigration check judges every supply, clock and
+signal wire and via of a final layout against the kit's current-density
+limits, on release 2.1 and on release 3.1. Release 3.1 is release 3.0's
+routed layout (section 15) with release 2.1's fill (section 16), held to the
+kit's density rules and signed off with the 1024x64 macros' counted power.
+Cells, wiring, ports, pins, outline, function and every limit are release
+3.0's. Its level is sesia_vec_m7_fill, whose locked limits are release 3.0's
+with the density rules on.
+
+17.1 Limits
+-----------
+
+The limits are those of the kit's SG13G2 Process Specification (Rev. 1.2),
+section 2.15, Maximum Current Densities, given for 11 years of operation at
+105 C. The table was read from the kit's copy of the document as text, row by
+row, with the measurement condition A.v of its annex, which defines the
+figures as the current that gives less than 0.01% failures in 11 years at
+105 C. Every figure below agrees with that table.
+
+.. table:: Current-density limits (SG13G2 Process Specification, section 2.15)
+
+   ========== ================== =========================== =====================
+   Layer      Width class (um)   Limit                       Name in the table
+   ========== ================== =========================== =====================
+   Metal1     0.16 to 0.36       0.36 mA                     IMAXM1
+   Metal1     over 0.36          1 mA/um                     JMAXM1
+   Metal2 to  0.2 to 0.3         0.6 mA                      IMAXM2 to IMAXM5
+   Metal5
+   Metal2 to  over 0.3           2 mA/um                     JMAXM2 to JMAXM5
+   Metal5
+   TopMetal1  any                15 mA/um                    JMAXM6
+   TopMetal2  any                16 mA/um                    JMAXM7
+   Contact    a cut              0.3 mA                      JMAXCNT
+   Via1 to    a cut              0.4 mA                      JMAXVIA1 to JMAXVIA4
+   Via4
+   TopVia1    a cut              1.4 mA                      JMAXTVIA1
+   TopVia2    a cut              10 mA                       JMAXTVIA2
+   ========== ================== =========================== =====================
+
+The two classes of a layer meet at their boundary (0.36 mA at 0.36 um on
+Metal1, 0.6 mA at 0.3 um above), so a width on the boundary has one limit. A
+width under a layer's least width has no limit in the table and fails the
+check, as does a layer that the table does not name. A via array carries the
+limit of one cut times its cuts.
+
+The block is judged at the kit's figures, for 105 C. The slow corner is at
+125 C, and the kit gives no SG13G2 figure for 125 C (its annex names 20 years
+at 125 C for another process only), so no derating to 125 C is applied. This
+is an open gap: a block that runs at 125 C for its life has less than the 11
+years that the figures give. The check's limit scale can judge a derated
+table when the kit gives one.
+
+17.2 Supply nets
+----------------
+
+Each of VDD, VDD_SW and VSS is solved by the layout tool's power-grid
+analysis with its current output, on the final database. The net is fed only
+at the sign-off's power sources (20 um squares on TopMetal2 at the taps of
+section 9), and each instance draws its power at the peak window from the
+sign-off's power run, with [power] macro_mw added to each macro (sections
+16.6 and 17.8). The peak window is the full-rate part of the workload, so its
+current bounds the 11-year average. The supply is 1.2 V.
+
+Each wire piece of the solution is judged against its layer's limit at the
+drawn width of the shape that carries it. Where shapes of one net overlap (a
+strap over a rail, a stub over a macro pin), the piece is judged at the
+widest shape that holds both of its ends, since the analysis joins them into
+one conductor. Each via array is judged by its cuts. The check reports the
+worst piece of each layer and the worst array of each cut layer for each
+net, the current into each macro's supply pins with the pieces on them, and
+the current at each tap.
+
+Release 2.1's sign-off IR run, read for the plan, gives the largest currents
+below. Every layer stands at a small share of its limit if the arrays under
+the taps have more than one cut.
+
+.. table:: Largest supply currents of release 2.1 (sign-off IR run, run 16), expected ratios
+
+   ============================== ============ =================================== ==========
+   Piece                          Current (mA) Limit                               Ratio
+   ============================== ============ =================================== ==========
+   TopVia2 under a VDD_SW tap     9.73         10 mA a cut                         under 1.0
+   TopVia2 under a VSS tap        10.54        10 mA a cut                         over 1 if
+                                                                                   one cut
+   TopMetal1 strap (6 um)         10.41        90 mA                               0.12
+   TopMetal2 strap (10 um)        3.40         160 mA                              0.02
+   Metal5 strap (2 um)            0.59         4 mA                                0.15
+   Via4 onto a macro pin          0.31         0.4 mA a cut                        0.78 if
+                                                                                   one cut
+   Metal1 rail (0.44 um)          0.14         0.44 mA                             0.31
+   ============================== ============ =================================== ==========
+
+Release 2.1's taps carry 18.1 mA of VDD (21.74 mW), 38.6 mA of VDD_SW (46.37
+mW) and 56.8 mA of VSS, each net over its taps in proportion to their
+nearness to the load. A 20 um TopMetal2 tap allows 320 mA, so the block's
+own pins are far from their limit, and the chip's grid must bring each tap's
+current to it.
+
+17.3 Clock and signal nets
+--------------------------
+
+For each routed net the check takes the average current of every wire
+segment and via as the charge moved by one transition times the net's
+transitions per second. The charge is the capacitance downstream of the
+segment times the supply. The check bounds the downstream capacitance by
+the whole net's: the wire capacitance of the extraction with the fill
+grounded at the slow corner's maximum RC, the input pins of its loads from
+the typical Liberty, and the SDC's 0.020 pF at an output port. The bound is
+exact for the segment beside the driver, which carries the whole net. The
+transitions per second are those of the sign-off's activity over the peak
+window (clk at 117.5 MHz, txclk and the through bus at 150 MHz), and the
+supply is taken at 1.32 V, the fast corner's. A net whose current reverses
+each transition has less average current than this bound, so the bound
+judges it safely against the kit's average-current limits.
+
+A clock tree's root carries the most. Release 2.1's largest clock net, the
+txclk root (about 255 fF) at 150 MHz, gives about 0.1 mA, a quarter of one
+Via1 cut's 0.4 mA and under a third of a minimum Metal1 wire's 0.36 mA. The
+check lists the clock nets first, then the other nets with the highest
+ratios.
+
+The method leaves out the peak and rms currents, and with them Joule heating
+and self-heating of the wires, the short-circuit current through a driver,
+and the wires and contacts inside the cells and macros, which the kit's
+libraries own.
+
+17.4 A limit that is missed
+---------------------------
+
+A supply piece over its limit in release 3.1 is fixed at its cause: a wider
+strap or more cuts in the array, made in the derivative's grid, with its IR
+and timing run again and the [frozen] exception that the change needs
+listed with its reason. A clock or signal net over its limit gets a
+non-default rule or a stronger split at its root. A limit that release 2.1
+misses is recorded with its figures, listed in the README, and fixed by a job
+of its own, since release 2.1 is frozen.
+
+17.5 Density of release 3.0
+---------------------------
+
+The sign-off's DRC was run with the density rules on release 3.0's unfilled
+GDS (make m7-final, final DEF aea80178ac457cef), on the die of 2,037.12 x
+1,697.22 um (3,457,441 um2). The deck's figures are listed in section 17.11
+with the run. The project's density table of the same GDS gives the figures
+below, which the plan starts from.
+
+17.6 Fill
+---------
+
+Release 3.1 takes release 2.1's fill stage, rules and Activ filler unchanged
+(section 16.2). The derivative's layers are release 2.0's with the same
+strap widths and pitches, its macros hold no metal above Metal4, and its
+center column and channels carry the same kind of wiring, so the same keep-outs
+serve it. A trial on release 3.0's database gave the densities below, every
+global figure within its rule and every window at 26.27% or more.
+
+TopMetal2 fill keeps 5 um from every strap and tap and 3 um between fill
+squares, as in release 2.1, and the TopMetal2 check measures it on the filled
+DEF. The fill's effect on timing is measured as in section 16.5, with every
+fill shape grounded for the upper bound of capacitance and with unfilled
+early and grounded late parasitics. Release 2.1 lost 0.147 ns of setup (func,
+slow, bounded) and 0.013 ns of hold (fast). On release 3.0's +0.423 ns of
+setup and +0.087 ns of hold the plan expects about +0.28 ns and +0.07 ns.
+
+17.7 ECO refill
+---------------
+
+An ECO of release 3.1 is made on release 3.0's unfilled database and the
+whole die is filled again, as section 16.7 gives for release 2.1.
+
+17.8 Macro power
+----------------
+
+The sign-off's power run charges the seven 1024x64 macros 5.331 mW from their
+pins' duties taken as independent, against 19.856 mW from their counted reads
+and writes over the peak window (run 15, section 15.5). The difference,
+14.525 mW, is charged by [power] macro_mw. The counted accesses are even over
+the macros (1,024 reads each and 1,023 or 1,024 writes), so each instance gets
+the mean, 2.075 mW (2.07499 mW rounded up). The power and IR expected from
+run 15's figures are listed below.
+
+.. table:: Power and IR drop of release 3.1, expected
+
+   ============================ =========== ============================
+   Figure                       Release 3.0 Release 3.1 with the counted
+                                (run 15)    macro power, expected
+   ============================ =========== ============================
+   Total at the peak window     58.72 mW    73.24 mW (limit 85)
+   Macros                       5.33 mW     19.86 mW
+   VDD rail                     21.76 mW    21.76 mW
+   VDD_SW rail                  36.96 mW    51.49 mW
+   Drop on VDD                  0.50%       0.50%
+   Drop on VDD_SW               0.69%       about 0.97%
+   Drop on VSS                  0.72%       about 0.90%
+   VDD_SW share of the 2%       43%         about 60% (about 9.5 mV left)
+   ============================ =========== ============================
+
+The drops scale the run 15 figures with each rail's current. The sign-off's
+IR run on release 3.1 replaces them.
+
+17.9 Checks
+-----------
+
+The configuration signoff/sesia_vec_m7_fill.toml judges the filled layout with
+release 3.0's modes, constraints, macros, inserted scan, crossings, capture
+offsets and power sources, with macro_mw of section 17.8 and the density
+rules. Its [frozen] table keeps release 3.0's netlist, placement, base
+layers, clock tree, ports, pins, pin order and outline against release 3.0's
+final DEF. The goals hold cells added, removed, moved and resized at zero and
+nets rerouted at one, the fill. It carries release 3.0's planted faults and
+one for the fill, TopMetal2 fill with no keep-out beside a strap.
+
+The project's own checks of release 3.1 are listed below. Each new one must
+fail on a bad input.
+
+* Cells and wiring unchanged: the filled DEF less its fill and the netlist
+  equal to release 3.0's
+* The derivative's floorplan check on the filled DEF
+* TopMetal2 spacing with the fill included
+* The abstract's pins against the filled GDS
+* The timing with the grounded and the bounded fill (section 16.5)
+* The electromigration check (sections 17.1 to 17.3), which release 2.1's
+  own checks run too
