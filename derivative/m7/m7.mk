@@ -55,3 +55,7 @@ $(M7_SYNTH): $(call m7_stamps,$(M7_RTL) $(SDC_FILES) tools/synth.tcl)
 -include derivative/m7/signoff.mk
 -include derivative/m7/proofs.mk
 -include tests/m7/benches.mk
+
+# The tapeout database of the derivative, release 3.1
+-include derivative/m7/fill/fill.mk
+-include derivative/m7/fill/checks.mk
