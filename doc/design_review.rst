@@ -676,7 +676,96 @@ each of the 14 instances on top of the 2.885 mW that the pin duties charge,
 14.939 mW in all, and the project's count-based check does not count it
 twice.
 
-14. Consequences
+14. Electromigration and release 3.1
+====================================
+
+The plan of the electromigration check and of release 3.1 (Sesia-VEC
+implementation specification, section 17), with the floorplan, grid, power,
+fill and derivative sections and the requirements, was reviewed before the
+check was committed. The kit's table was read against the process
+specification's text, the supply via arrays were counted in the DEFs, the
+resistances held in both filled databases were read, the sign-off's IR
+script was run again on release 3.0's database with 2.075 mW added to each
+macro, the trial check's solution of release 2.1 was read beside the
+sign-off's, and the signal part was run on both releases. The faults found
+are listed below.
+
+.. table:: Electromigration and release 3.1 faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-76 high     The database holds the flow's resistance estimates  Every routing and cut layer takes its resistance  lp-fill-em and m7-fill-em, which print the
+                  (Metal1 1.367 ohm a square against the kit's 0.135, from the kit's technology LEF before the solve    solver's largest piece beside the sign-off
+                  a via 2 ohm against 20), so the planned solve gave  (section 17.2); the same solver then gives 9.89   IR run's, run 17
+                  VDD_SW 1.28% and VSS 1.14% drop against the         mA at VDD_SW's largest piece against the
+                  sign-off's 0.76% and 0.75%, and currents spread     sign-off's 9.73
+                  wrongly over the grid
+   DR-77 high     The layout tool loads each cell at the nearest grid The check adds each rail span's cell currents     lp-fill-em and m7-fill-em, run 17
+                  node, so its Metal1 rail pieces carry 0.0035 to     from the cells' supply pins on it, split by the
+                  0.0075 mA against the sign-off solution's 0.08 to   solved voltages, and the plan says so (section
+                  0.14 mA, and judged as written the rails, the worst 17.2); the rails then read 0.34, at or above the
+                  supply item, read 0.017 of their limit              sign-off solution
+   DR-78 medium   The two solvers disagree by up to 45 times at the   The check judges both solutions, the layout       lp-fill-em and m7-fill-em, run 17
+                  macro joins (Metal5 beside bank 13 0.592 against    tool's and the sign-off IR run's per-resistor
+                  0.19 mA, a Via4 join 0.314 against 0.007 mA), and   currents, and takes the worse; a macro's whole
+                  neither is shown to bound the other                 current through one join bounds both (0.59 of a
+                                                                      Metal5 strap in release 3.1)
+   DR-79 medium   The solvers split one conductor's current over      Pieces within one drawn via's box are summed and  lp-fill-em and m7-fill-em, run 17; the
+                  several pieces: 296 of 308 TopVia1 arrays are two   judged by the array's cuts (section 17.2). Pieces side-by-side case is listed as a weakness
+                  resistors (2.394 mA as 1.198 and 1.196), each       that run side by side in one strap are judged one in run 17's record
+                  TopVia2 array two, and a tap's 11.10 mA leaves a    by one, which the margin of every strap (0.12 at
+                  TopMetal1 strap in two pieces (0.097 of the limit   the worst) covers
+                  per piece against 0.123)
+   DR-80 low      VSS's TopMetal1 straps stop at the band edge and a  A piece is judged at its narrowest point, the     lp-fill-em and m7-fill-em, run 17
+                  1.64 um bridge joins them (29 in release 2.1, 27 in width at a point being the widest drawn shape
+                  release 3.0), so a piece across it lies on no       there measured across the piece; the bridge reads
+                  single shape, and section 9 called VSS continuous   6 um. Section 9 now names the bridge
+                  there
+   DR-81 low      4,008 of release 2.1's 46,350 router patches and    A patch is judged at the width of the wire or via lp-fill-em and m7-fill-em, run 17
+                  3,848 of release 3.0's are narrower than their      pad of its net that it joins, and one that joins
+                  layer's least width (for example 0.005 x 0.175 um   nothing keeps its own width (section 17.1)
+                  on Metal2), so the plan's rule fails both releases
+   DR-82 low      The plan's table leaves the cut counts open that    The table gives the cuts and the TopVia1 row, and The specification, section 17.2
+                  the layout gives (15 TopVia2 cuts under taps and    a tap's limit is 90 mA (section 17.2)
+                  straps, 24 Via4 onto the macro pins, 6 TopVia1, 2
+                  in rail stacks), omits TopVia1, and names 320 mA as
+                  a tap's limit where the 6 um TopMetal1 strap under
+                  it allows 90 mA
+   DR-83 low      The plan says a clock root carries the most and     The plan quotes the grounded figures and drops    lp-fill-em and m7-fill-em, run 17
+                  quotes the unfilled 255 fF; release 3.0's worst     the claim (section 17.3)
+                  clock net is a branch (0.056 mA), and the grounded
+                  extraction gives release 2.1's txclk root 0.119 mA
+                  (0.30 of a Via4 cut)
+   DR-84 low      The supply is judged at 1.2 V and the signal nets   Both are stated (section 17.3); the worst         The specification, section 17.3
+                  at 1.32 V without saying so, and the through bus's  through-bus net would still pass at one
+                  random data toggles about 0.5 times a txclk cycle,  transition a cycle
+                  half the most it can (its worst net 0.12 of its
+                  limit, 0.24 at one transition a cycle)
+   DR-85 low      The repair of section 17.4 (a wider strap, a        A miss becomes a metal-only ECO on release 3.0's  Not covered: no limit is missed
+                  non-default rule, a stronger split) breaks release  unfilled database with the exceptions it needs
+                  3.1's frozen base layers, nets rerouted and cells   listed (section 17.4)
+                  added
+   DR-86 medium   The density sections promise tables that are not    Sections 17.5 and 17.6 give the deck's figures    The sign-off's DRC with the density rules,
+                  there and cite a section that does not exist, so    before fill and the trial's after fill, by layer  run 17
+                  the density plan cannot be checked
+   DR-87 low      The configuration cites the wrong section for       Both fixed; the 512x64 entry is gone              The whole sign-off of sesia_vec_m7_fill,
+                  macro_mw and lists release 2.0's macro as placed in                                                   run 17
+                  the frozen start, which holds only 1024x64 macros
+   ===== ======== =================================================== ================================================= ===========================================
+
+
+No fault was found in the limit table (it matches the kit's text row by row,
+with one value at each width-class boundary), in the least widths of the
+supply shapes (the narrowest are 0.2 um Metal3 patches and pads), in the
+fill (in the DEF's FILLS, on no net, and seen by no solver), or in the macro
+power. [power] macro_mw adds (19.856 - 5.331) / 7 = 2.075 mW to each 1024x64
+once, on top of the pin-duty power that the power run's instances already
+hold. The review's own solve of release 3.1 gave VDD_SW 0.89% and VSS 0.80%,
+within the plan's 0.97% and 0.90%, and a worst supply ratio of 0.37, which
+leaves a factor of 2.7 on current for the 105 C figures at 125 C.
+
+15. Consequences
 ================
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

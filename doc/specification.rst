@@ -622,8 +622,8 @@ grid. The layers are used as listed below.
    Metal5    horizontal Strap pairs across each macro row, over the Metal4 supply
                         pins
    TopMetal1 vertical   Strap pairs north to south, VDD_SW and VSS over the
-                        switched region, VDD and VSS over the band, VSS continuous
-                        across the band edge
+                        switched region, VDD and VSS over the band, VSS joined
+                        across the band edge by a bridge of strap width
    TopMetal2 horizontal Strap pairs east to west and the supply taps
    ========= ========== ============================================================
 
@@ -2466,8 +2466,12 @@ figures as the current that gives less than 0.01% failures in 11 years at
 The two classes of a layer meet at their boundary (0.36 mA at 0.36 um on
 Metal1, 0.6 mA at 0.3 um above), so a width on the boundary has one limit. A
 width under a layer's least width has no limit in the table and fails the
-check, as does a layer that the table does not name. A via array carries the
-limit of one cut times its cuts.
+check, as does a layer that the table does not name. The router's patches
+are the exception: 4,008 of release 2.1's 46,350 patches are narrower than
+their layer's width (notch fills and slivers of 5 to 45 nm), and each is
+judged at the width of the wire or via pad of its net that it joins, since
+the merged metal meets the minimum width. A patch that joins nothing keeps
+its own width. A via array carries the limit of one cut times its cuts.
 
 The block is judged at the kit's figures, for 105 C. The slow corner is at
 125 C, and the kit gives no SG13G2 figure for 125 C (its annex names 20 years
@@ -2480,47 +2484,72 @@ table when the kit gives one.
 ----------------
 
 Each of VDD, VDD_SW and VSS is solved by the layout tool's power-grid
-analysis with its current output, on the final database. The net is fed only
-at the sign-off's power sources (20 um squares on TopMetal2 at the taps of
-section 9), and each instance draws its power at the peak window from the
-sign-off's power run, with [power] macro_mw added to each macro (sections
-16.6 and 17.8). The peak window is the full-rate part of the workload, so its
-current bounds the 11-year average. The supply is 1.2 V.
+analysis with its current output, on the final database. The database holds
+the flow's per-micron resistance estimates (Metal1 1.367 ohm a square, a via
+2 ohm), so every routing and cut layer first takes its resistance from the
+kit's technology LEF (Metal1 0.135 and Metal2 to Metal5 0.103 ohm a square,
+a via cut 20 ohm). The net is fed only at the sign-off's power sources (20 um
+squares on TopMetal2 centred on the taps of section 9), and each instance
+draws its power at the peak window from the sign-off's power run at the
+typical corner, with [power] macro_mw added to each macro (sections 16.6 and
+17.8). The peak window is the full-rate part of the workload, so its current
+at 1.2 V bounds the 11-year average.
 
-Each wire piece of the solution is judged against its layer's limit at the
-drawn width of the shape that carries it. Where shapes of one net overlap (a
-strap over a rail, a stub over a macro pin), the piece is judged at the
-widest shape that holds both of its ends, since the analysis joins them into
-one conductor. Each via array is judged by its cuts. The check reports the
-worst piece of each layer and the worst array of each cut layer for each
-net, the current into each macro's supply pins with the pieces on them, and
-the current at each tap.
+The layout tool's solver loads each cell at the nearest node of the grid, so
+the cell rails between two via stacks carry no cell current in its solution.
+The check adds it: each rail span carries the currents of the cells whose
+supply pins lie on it, split between the span's two ends by the solved
+voltages. The sign-off's own IR run solves a finer network (216,923 resistors
+on release 2.1's VDD_SW against 26,826), which loads the macros' joins more
+unevenly. The check judges both solutions, the layout tool's and the
+per-resistor currents that the sign-off's IR run leaves in its folder, and
+takes the worse of the two for each net and layer.
 
-Release 2.1's sign-off IR run, read for the plan, gives the largest currents
-below. Every layer stands at a small share of its limit if the arrays under
-the taps have more than one cut.
+Each wire piece is judged against its layer's limit at the narrowest point
+along it, where the width at a point is that of the widest drawn shape of the
+net there, measured across the piece. The pieces that lie within one drawn
+via's box are summed and judged by the via's cuts. The supply via arrays of
+both releases have 15 cuts under the TopMetal2 taps and straps (TopVia2), 6
+under the Metal5 straps (TopVia1), 24 onto the macros' Metal4 pins (Via4)
+and 2 in each cell-rail stack (Via1 to Via4). VSS's TopMetal1 straps stop
+at the band edge and a 1.64 um bridge of strap width joins the two ends
+(29 in release 2.1, 27 in release 3.1), which the check judges at 6 um. The
+fill is in the DEF's FILLS and belongs to no net, so no solver sees it.
 
-.. table:: Largest supply currents of release 2.1 (sign-off IR run, run 16), expected ratios
+The check reports, for each net, the worst piece of each layer and the worst
+array of each cut layer from both solutions, the current into each macro's
+supply pins with the pieces on them, and the current at each tap. Release
+2.1's sign-off IR run, read for the plan, gives the largest currents below
+for one resistor, against the limits at the drawn widths and cuts. That
+solution splits most arrays into two or three resistors, which the check
+sums.
 
-   ============================== ============ =================================== ==========
-   Piece                          Current (mA) Limit                               Ratio
-   ============================== ============ =================================== ==========
-   TopVia2 under a VDD_SW tap     9.73         10 mA a cut                         under 1.0
-   TopVia2 under a VSS tap        10.54        10 mA a cut                         over 1 if
-                                                                                   one cut
-   TopMetal1 strap (6 um)         10.41        90 mA                               0.12
-   TopMetal2 strap (10 um)        3.40         160 mA                              0.02
-   Metal5 strap (2 um)            0.59         4 mA                                0.15
-   Via4 onto a macro pin          0.31         0.4 mA a cut                        0.78 if
-                                                                                   one cut
-   Metal1 rail (0.44 um)          0.14         0.44 mA                             0.31
-   ============================== ============ =================================== ==========
+.. table:: Largest supply currents of release 2.1 (sign-off IR run, run 16)
+
+   ================================== ============ ========================== =======
+   Piece                              Current (mA) Limit                      Ratio
+   ================================== ============ ========================== =======
+   TopVia2 array under a VSS tap      10.54        150 mA (15 cuts)           0.07
+   TopMetal1 strap (6 um)             10.41        90 mA                      0.12
+   TopMetal2 strap (10 um)            3.40         160 mA                     0.02
+   Metal5 strap (2 um)                0.59         4 mA                       0.15
+   TopVia1 array (6 cuts)             0.54         8.4 mA                     0.06
+   Via4 array onto a macro pin        0.31         9.6 mA (24 cuts)           0.03
+   Metal1 rail (0.44 um)              0.14         0.44 mA                    0.31
+   ================================== ============ ========================== =======
+
+A macro's whole supply current through one join bounds every piece there
+whichever solution is taken: in release 3.1 a 1024x64 draws about 2.36 mA
+on VDD_SW, 0.59 of a 2 um Metal5 strap's 4 mA and 0.25 of a 24-cut Via4
+array.
 
 Release 2.1's taps carry 18.1 mA of VDD (21.74 mW), 38.6 mA of VDD_SW (46.37
-mW) and 56.8 mA of VSS, each net over its taps in proportion to their
-nearness to the load. A 20 um TopMetal2 tap allows 320 mA, so the block's
-own pins are far from their limit, and the chip's grid must bring each tap's
-current to it.
+mW) and 56.8 mA of VSS, each net over its taps by the grid's resistance. A tap
+is limited by the 6 um TopMetal1 strap under it (90 mA) and its 15-cut TopVia2
+array (150 mA), so the block's own pins are far from their limit even with
+one tap carrying all of VSS, and the chip's grid must bring each tap's
+current to it. The source square covers the tap's via, so the tap's own
+TopMetal2 carries no current in either solution and is not judged.
 
 17.3 Clock and signal nets
 --------------------------
@@ -2539,10 +2568,17 @@ supply is taken at 1.32 V, the fast corner's. A net whose current reverses
 each transition has less average current than this bound, so the bound
 judges it safely against the kit's average-current limits.
 
-A clock tree's root carries the most. Release 2.1's largest clock net, the
-txclk root (about 255 fF) at 150 MHz, gives about 0.1 mA, a quarter of one
-Via1 cut's 0.4 mA and under a third of a minimum Metal1 wire's 0.36 mA. The
-check lists the clock nets first, then the other nets with the highest
+The supply current is taken at the typical corner's 1.2 V, where the power
+run charges it, and the signal current at 1.32 V. The through bus's data
+toggles about 0.5 times a txclk cycle in the workload's random data, half the
+most it can, and its nets are judged at the workload's rate.
+
+On release 2.1 the grounded-fill extraction gives the txclk root
+(clknet_0_txclk, 0.299 pF) 0.119 mA at 150 MHz, 0.30 of its one-cut Via4,
+and no other net reaches that. Release 3.0's txclk root is 0.081 pF, and its
+worst clock net is a branch of the gated tree. Every judged net stays under a
+third of its limit at the single cuts that set the worst item of each net.
+The check lists the clock nets first, then the other nets with the highest
 ratios.
 
 The method leaves out the peak and rms currents, and with them Joule heating
@@ -2553,22 +2589,46 @@ libraries own.
 17.4 A limit that is missed
 ---------------------------
 
-A supply piece over its limit in release 3.1 is fixed at its cause: a wider
-strap or more cuts in the array, made in the derivative's grid, with its IR
-and timing run again and the [frozen] exception that the change needs
+Release 3.1 holds release 3.0's cells, wiring and grid by its [frozen] table
+and goals, so a supply piece over its limit is fixed at its cause by a
+metal-only ECO on release 3.0's unfilled database (section 17.7): a wider
+strap or more cuts in the array, with its IR and timing run again, the
+whole die filled again, and the [frozen] exception that the change needs
 listed with its reason. A clock or signal net over its limit gets a
-non-default rule or a stronger split at its root. A limit that release 2.1
-misses is recorded with its figures, listed in the README, and fixed by a job
-of its own, since release 2.1 is frozen.
+non-default rule or a stronger split at its root, which adds cells and needs
+an exception of cells_added too. A limit that release 2.1 misses is recorded
+with its figures, listed in the README, and fixed by a job of its own, since
+release 2.1 is frozen.
 
 17.5 Density of release 3.0
 ---------------------------
 
 The sign-off's DRC was run with the density rules on release 3.0's unfilled
 GDS (make m7-final, final DEF aea80178ac457cef), on the die of 2,037.12 x
-1,697.22 um (3,457,441 um2). The deck's figures are listed in section 17.11
-with the run. The project's density table of the same GDS gives the figures
-below, which the plan starts from.
+1,697.22 um (3,457,441 um2), with its own output folder. It failed 12 rules
+with 48 markers in 3,052 s. The deck's global figures are listed below,
+with the lowest 800 um window of each layer from the project's density
+table on the deck's window grid, whose global figures equal the deck's.
+
+.. table:: Density of release 3.0's GDS against the kit's rules
+
+   ========= ======= =========== ============== ========== ============================
+   Layer     Global  Global rule Lowest window  Window     Failing rules (windows)
+                     (%)         (%)            rule (%)
+   ========= ======= =========== ============== ========== ============================
+   Activ     33.24%  35 to 55    31.69          25 to 65   AFil.g
+   GatPoly   21.45%  15 or more  19.87          none       none
+   Metal1    31.86%  35 to 60    30.23          25 to 75   M1.j
+   Metal2    24.39%  35 to 60    14.71          25 to 75   M2.j, M2Fil.h (12)
+   Metal3    29.56%  35 to 60    21.46          25 to 75   M3.j, M3Fil.h (4)
+   Metal4    30.73%  35 to 60    19.44          25 to 75   M4.j, M4Fil.h (4)
+   Metal5    10.84%  35 to 60    7.55           25 to 75   M5.j, M5Fil.h (20)
+   TopMetal1 15.69%  25 to 70    14.78          none       TM1.c
+   TopMetal2 20.01%  25 to 70    18.69          none       TM2.c
+   ========= ======= =========== ============== ========== ============================
+
+The figures are within one point of release 2.0's on every layer, since
+the macros (53% of the die) and the layers above them are laid out alike.
 
 17.6 Fill
 ---------
@@ -2577,8 +2637,30 @@ Release 3.1 takes release 2.1's fill stage, rules and Activ filler unchanged
 (section 16.2). The derivative's layers are release 2.0's with the same
 strap widths and pitches, its macros hold no metal above Metal4, and its
 center column and channels carry the same kind of wiring, so the same keep-outs
-serve it. A trial on release 3.0's database gave the densities below, every
-global figure within its rule and every window at 26.27% or more.
+serve it. A trial on release 3.0's database gave the densities below in the
+project's density table, every global figure within its rule and every
+window at 26.27% or more.
+
+.. table:: Density of release 3.1's trial fill (project's density table)
+
+   ========= ======= ============== =============== ===============
+   Layer     Global  Lowest window  Highest window  Fill (um2)
+   ========= ======= ============== =============== ===============
+   Activ     35.64%  34.15%         36.99%          82,810
+   GatPoly   21.45%  19.87%         22.47%          none
+   Metal1    37.14%  35.36%         38.68%          182,761
+   Metal2    38.55%  26.44%         42.77%          489,559
+   Metal3    37.34%  26.27%         42.71%          269,007
+   Metal4    43.60%  29.62%         48.90%          445,216
+   Metal5    43.54%  30.65%         50.06%          1,130,387
+   TopMetal1 44.24%  43.94%         45.04%          987,125
+   TopMetal2 44.44%  43.74%         45.18%          844,850
+   ========= ======= ============== =============== ===============
+
+Activ is the closest global figure to its rule (35.64% against 35%), since
+the derivative's die leaves less free area around its seven macros than
+release 2.0's around fourteen. The lowest Metal2 and Metal3 windows lie over
+the center column, as in release 2.1.
 
 TopMetal2 fill keeps 5 um from every strap and tap and 3 um between fill
 squares, as in release 2.1, and the TopMetal2 check measures it on the filled
