@@ -542,4 +542,5 @@ include respin/lp/lp.mk
 include respin/fill/fill.mk
 include respin/fill/checks.mk
 include respin/fill/timing.mk
+include respin/fill/em.mk
 include derivative/m7/m7.mk

@@ -76,7 +76,7 @@ lp-fill-lef-pins: $(LP_FILL)/eco.odb $(LP_FILL_PIN_GDS)
 
 # Each step runs even when an earlier one failed.  lp-fill-timing
 # (respin/fill/timing.mk) times the filled layout.
-LP_FILL_OWN := lp-fill-unchanged lp-fill-floorplan lp-fill-tm2 lp-fill-lef-pins lp-fill-timing
+LP_FILL_OWN := lp-fill-unchanged lp-fill-floorplan lp-fill-tm2 lp-fill-lef-pins lp-fill-timing lp-fill-em
 
 lp-fill-own:
 	@failed=0; times=""; start=$$(date +%s); \
