@@ -151,3 +151,22 @@ sesia_vec_m7,setup_slack_ns,0.422745
 sesia_vec_m7,synth_cells,33158
 sesia_vec_m7,timed_endpoints,34945
 sesia_vec_m7,wire_length_um,4.02657e+06
+sesia_vec_m7_fill,bench_peak_end_ns,322903
+sesia_vec_m7_fill,bench_peak_start_ns,244475
+sesia_vec_m7_fill,bench_symbol_cycles,9243
+sesia_vec_m7_fill,bench_tone_cycles,18
+sesia_vec_m7_fill,bench_tone_latency,57
+sesia_vec_m7_fill,cell_area_um2,761057
+sesia_vec_m7_fill,core_area_um2,3.37748e+06
+sesia_vec_m7_fill,die_area_um2,3.45744e+06
+sesia_vec_m7_fill,die_aspect,1.20027
+sesia_vec_m7_fill,excepted_endpoints,20
+sesia_vec_m7_fill,exceptions,12
+sesia_vec_m7_fill,hold_slack_ns,0.086533
+sesia_vec_m7_fill,max_delays_ns,55.1773
+sesia_vec_m7_fill,period_ns,8.5106
+sesia_vec_m7_fill,power_mw,73.2422
+sesia_vec_m7_fill,setup_slack_ns,0.422745
+sesia_vec_m7_fill,synth_cells,33158
+sesia_vec_m7_fill,timed_endpoints,34945
+sesia_vec_m7_fill,wire_length_um,4.02657e+06

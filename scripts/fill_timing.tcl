@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+if {[info exists ::env(TIMING_SETTINGS)] && $::env(TIMING_SETTINGS) ne ""} {
+    source $::env(TIMING_SETTINGS)
+}
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
 set step $::env(STEP)
