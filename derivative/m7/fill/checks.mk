@@ -41,7 +41,7 @@ m7-fill-unchanged: $(M7_FILL_SAME_DEF) $(M7_FILL_NETLIST)
 # Release 3.0's floorplan check with its settings and bad layout, on the
 # filled DEF and against the release's own limits
 m7-fill-floorplan:
-	@$(MAKE) --no-print-directory m7-floorplan M7_OWN_DEF=$(M7_FILL_DEF) M7_OWN_DIR=$(M7_FILL_OWN_DIR) \
+	@$(MAKE) --no-print-directory m7-floorplan M7_OWN_DEF=$(M7_FILL_DEF) M7_OWN_DIR=$(M7_FILL_OWN_DIR)/floorplan \
 	    M7_LIMITS=$(M7_FILL_LIMITS)
 
 # The bad layout moves one TopMetal2 fill shape to 1 um from a strap
@@ -130,7 +130,7 @@ m7-fill-signoff:
 # The view rules read the routed database as $(FLOW)/eco.odb, so the filled
 # folder gets a copy of the fill stage's database under that name
 M7_FILL_VIEW_VARS = FLOW=$(M7_FILL) VIEWS=$(M7_FILL)/views UPF=$(M7_SRC)/upf/sesia_vec.upf \
-                    RESPIN_SETTINGS=$(M7_FILL_SETTINGS) $(M7_EQUIV_VARS)
+                    RESPIN_SETTINGS=$(M7_SETTINGS) $(M7_EQUIV_VARS)
 
 ifneq ($(FLOW),$(M7_FILL))
 $(M7_FILL)/eco.odb: $(M7_FILL)/fill.odb
