@@ -29,7 +29,10 @@ outline, release 3.0, at 58.7 mW. Its row gives the release run on a clean
 checkout of 0373b57, and its area includes 15,401 um2 of spares. Run 16
 filled release 2.0's routed layout, release 2.1, signed off with the kit's
 density rules and the macros' counted power (68.1 mW); its slack is release
-2.0's, since the sign-off's extraction does not see the fill. Run 7's
+2.0's, since the sign-off's extraction does not see the fill. Run 17
+filled release 3.0's routed layout, release 3.1, in the same way (73.2 mW),
+and added the electromigration check, which releases 2.1 and 3.1 pass with
+every item under 0.45 of the kit's limit. Run 7's
 slack is the placed timing of the frozen outline at the trial global route,
 with ideal clocks.
 
@@ -54,6 +57,7 @@ with ideal clocks.
    14  Low-power respin, release 2.0   release, PASS  +0.642   0        +0.058    0        0   780,292    r14_lp.rst
    15  Seven macros, release 3.0       release, PASS  +0.423   0        +0.087    0        0   761,057    r15_m7.rst
    16  Fill of release 2.0, 2.1        release, PASS  +0.642   0        +0.058    0        0   780,292    r16_lp_fill.rst
+   17  Fill of release 3.0, 3.1; EM    release, PASS  +0.423   0        +0.087    0        0   761,057    r17_m7_fill.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.
