@@ -1344,3 +1344,108 @@ database, and the fill stage then fills the whole die again with the same
 rules (Sesia-VEC implementation specification, section 16.7). The chip must
 take the whole GDS and views of the ECO's release again, because the refill
 moves fill shapes next to every changed net.
+
+18. Filled derivative and supply currents
+=========================================
+
+Release 3.1 is release 3.0's layout with release 2.1's metal and front-end
+fill, held to the kit's density rules (Sesia-VEC implementation
+specification, section 17). Its cells, wiring, ports, pins, outline, clocks,
+port budgets, power sequence and register map are release 3.0's, so section
+16 holds for it unless this section says otherwise, and the fill margins at
+the die edge are those of section 17.1. Its views are built by ``make
+m7-fill-views`` under build/m7_fill/views/ and read back by ``make
+m7-fill-check-views``. The figures are those of run 17.
+
+18.1 Current at the block's supply pins
+---------------------------------------
+
+The block's supply pins are its TopMetal2 taps, 20 um wide, at the die edge:
+VDD_SW and VSS on the north edge, VDD and VSS on the south edge (section 3).
+The chip's grid must bring each tap the current below, at the peak window
+with the macros' counted accesses, at 1.2 V. The figures are the larger of
+the layout tool's and the sign-off's solutions of the project's
+electromigration check, fed at the taps alone. Each tap joins a 6 um
+TopMetal1 strap through a 15-cut TopVia2 array, which limit it to 90 mA by
+the kit's figures for 105 C, so the block's side of every tap passes with
+one tap carrying all of its net.
+
+.. table:: Current at each tap, peak window (mA)
+
+   ====== ====== ============================================= =============================================
+   Net    Edge   Release 2.1, west to east                     Release 3.1, west to east
+   ====== ====== ============================================= =============================================
+   VDD    south  6.08, 4.71, 3.53, 3.91 (18.12 in all)         5.40, 4.68, 3.85, 4.31 (18.13 in all)
+   VDD_SW north  9.68, 9.92, 9.83, 9.56 (38.64 in all)         10.81, 10.53, 10.63, 11.10 (42.91 in all)
+   VSS    north  8.78, 9.07, 8.83                              9.00, 8.21, 9.29
+   VSS    south  10.76, 10.25, 9.68 (56.76 in all)             11.89, 11.78, 11.67 (61.04 in all)
+   ====== ====== ============================================= =============================================
+
+The tap centres are listed with the power sources of each sign-off
+configuration. A chip grid that feeds the taps unevenly moves current
+between them, and the block's grid carries any split that keeps each tap
+under 90 mA. Every supply piece of the block stands under 0.45 of its limit
+at these currents (the record of run 17, section 4), so the block's grid
+also carries the 1.25 times peak power of section 4 within the limits.
+
+18.2 Density
+------------
+
+Each layer's density over the die of release 3.1, as the sign-off's density
+deck reads it, is listed below with the window range of the project's
+density table on the deck's grid. Every 800 um window lies within the kit's
+window bounds.
+
+.. table:: Density of the filled derivative
+
+   ========= ======= ======================= ==============
+   Layer     Global  800 um windows          Fill (um2)
+   ========= ======= ======================= ==============
+   Activ     35.64%  34.15 to 36.99%         82,810
+   GatPoly   21.45%  19.87 to 22.47%         none
+   Metal1    37.14%  35.36 to 38.68%         182,761
+   Metal2    38.55%  26.44 to 42.77%         489,559
+   Metal3    37.34%  26.27 to 42.71%         269,007
+   Metal4    43.60%  29.62 to 48.90%         445,216
+   Metal5    43.54%  30.65 to 50.06%         1,130,387
+   TopMetal1 44.24%  43.94 to 45.04%         987,125
+   TopMetal2 44.44%  43.74 to 45.18%         844,850
+   ========= ======= ======================= ==============
+
+Activ stands 0.64 points above its global minimum, closer than release 2.1's
+1.18, since seven macros leave less free area in their halos than fourteen.
+Metal2 and Metal3's lowest windows lie over the center column, as in release
+2.1.
+
+18.3 Parasitics, timing and power
+---------------------------------
+
+The sign-off's slack is release 3.0's, since its extraction does not see the
+fill. With every fill shape grounded the nets gain 35.1 pF (4.9% of 719.9
+pF), and with the unfilled parasitics for early paths and the grounded ones
+for late paths the worst slacks on the sign-off's Liberty are +0.412 ns of
+setup (func, slow corner) and +0.039 ns of hold (shift, fast corner, at
+scan_out[19]). The sign-off charges each 1024x64 its counted reads and
+writes ([power] macro_mw of 2.075 mW an instance), so the power at the peak
+window is 73.2 mW, with VDD at 21.8 mW and VDD_SW at 51.5 mW. The drops
+below replace the estimate of section 16.4.
+
+.. table:: IR drop share by rail, release 3.1
+
+   ====== ============ =================== =============== =======================
+   Rail   Drop at peak Drop at 1.25 x peak Share of the 2% Left to the chip's grid
+   ====== ============ =================== =============== =======================
+   VDD    0.50%        0.62% (7.46 mV)     31%             1.38% (16.54 mV)
+   VDD_SW 0.89%        1.11% (13.36 mV)    56%             0.89% (10.64 mV)
+   VSS    0.80%        0.99% (11.93 mV)    50%             1.01% (12.07 mV)
+   ====== ============ =================== =============== =======================
+
+18.4 ECO refill
+---------------
+
+A metal-only ECO on release 3.1 runs on release 3.0's unfilled routed
+database, and the fill stage then fills the whole die again with the same
+rules, as section 17.5 gives for release 2.1. The chip must take the whole GDS
+and views of the ECO's release again. An electromigration miss found later
+is fixed the same way, with a wider strap or more cuts (Sesia-VEC
+implementation specification, section 17.4).

@@ -13,9 +13,10 @@ section 1). All of its releases build from one checkout. Releases 1.1 to 1.4
 are ECOs on the routed layout of the release before them, release 2.0 is a
 new layout from synthesis of release 1.3's sources, release 3.0 a new
 layout of release 2.0's sources with seven larger macros on an outline of its
-own, and release 2.1 release 2.0's layout with fill. Each release was made
-from a clean checkout of its release commit, and runs 11 to 16 rebuilt the
-earlier releases to the same final files.
+own, release 2.1 release 2.0's layout with fill, and release 3.1 release
+3.0's layout with fill. Each release was made from a clean checkout of its
+release commit, and runs 11 to 17 rebuilt the earlier releases to the same
+final files.
 
 The releases, their commits, runs and sign-off configurations are listed
 below, newest first. Each configuration has locked limits of the same name.
@@ -25,6 +26,8 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================== ==================================================
    Release Commit  Run Configuration                  Built from
    ======= ======= === ============================== ==================================================
+   3.1     19ae30d 17  signoff/sesia_vec_m7_fill.toml Release 3.0's routed layout with metal and
+                                                      front-end fill
    2.1     40811fd 16  signoff/sesia_vec_lp_fill.toml Release 2.0's routed layout with metal and
                                                       front-end fill
    3.0     0373b57 15  signoff/sesia_vec_m7.toml      Release 2.0's sources with the derivative's
@@ -39,12 +42,137 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================== ==================================================
 
 Final files are given by the first 16 hex digits of their SHA-256, as the
-record of run 16, section 7, lists them for all eight releases.
+record of run 17, section 8, lists them for all nine releases.
 
-1. Release 2.1, tapeout database of release 2.0
+1. Release 3.1, tapeout database of release 3.0
 ===============================================
 
 1.1 Change
+----------
+
+Release 3.1 is release 3.0's routed layout with release 2.1's metal and
+front-end fill, held to the kit's density rules, and signed off with the
+1024x64 macros' counted reads and writes in the power and IR checks
+(Sesia-VEC implementation specification, section 17). Its cells, wiring,
+ports, pins, outline and function are release 3.0's, and so is every limit
+but the density rules, which its locked limits add. It is the derivative's
+database that goes to the chip.
+
+Release 2.1's fill stage and rules serve the derivative unchanged. Release
+3.0's unfilled GDS failed 12 density rules with 48 markers, and after fill
+every layer lies within its bounds, globally and in every 800 um window.
+The project's electromigration check, new with this release, judges every
+supply, clock and signal wire and via against the kit's current limits on
+releases 2.1 and 3.1, and both pass with every item under 0.45 of its limit.
+
+.. figure:: images/m7_fill.png
+   :width: 90%
+
+   Release 3.1's filled layout, drawn by ``make m7-fill-picture`` from the
+   working build of run 17 (final DEF e64485a5bc3a77bc). TopMetal2 fill is
+   orange over the light blue Metal5 fill, the TopMetal2 straps and supply
+   taps are red, and the seven macros are outlined.
+
+.. figure:: images/m7_fill_corner.png
+   :width: 60%
+
+   The north-east corner of macro g_bank[0] at (794.56, 504.00 um), 80 um
+   across, drawn by the same command, with the Activ filler dark green in
+   the macro's halo.
+
+1.2 Build and sign-off
+----------------------
+
+The configuration is signoff/sesia_vec_m7_fill.toml with the locked limits of
+that name, which keeps release 3.0's netlist, placement, base layers, clock
+tree, ports, pins, pin order and outline frozen against release 3.0's final
+DEF, and charges each 1024x64 2.075 mW by [power] macro_mw. ``make
+m7-fill-final`` fills release 3.0's routed database (``make m7-final``),
+``make m7-fill-signoff`` runs the whole sign-off and the own checks (``make
+m7-fill-own``), ``make m7-fill-views m7-fill-check-views`` builds and reads
+back the views, and ``make m7-fill-release`` runs all of them and the
+release bars. ``make m7-fill-picture`` draws the layout, and ``make
+m7-fill-em-picture`` the current density of VDD_SW. CI runs the level's
+lock and description (``make ci-m7-fill``). The electromigration check is
+``make lp-fill-em`` and ``make m7-fill-em``, a step of each release's own
+checks.
+
+The review of the plan found the database's estimated layer resistances
+(DR-76) and the rail currents that the layout tool's solver lumps at grid
+nodes (DR-77), and the check sets the kit's resistances, adds the rail
+currents, and judges the sign-off IR run's solution beside the layout
+tool's (DR-78).
+
+Run 17 made the release from a clean checkout of 19ae30d. It built releases
+1.0 to 3.0, 2.1 and 3.1 to their final files, and ``make m7-fill-release``
+ran the whole sign-off (SIGNOFF PASS) with the own checks (6 of 6 steps), the
+views of the filled layout with their read-back checks (none failed), and the
+release bars on signoff/sesia_vec_m7_fill.toml (SIGNOFF PASS). ``make
+lp-fill-release`` in the same checkout passed release 2.1 again, with the
+electromigration check among its own checks. Releases 1.0 to 3.0 and 2.1
+rebuilt to the final files of runs 9 to 16. Release 3.1's final DEF and GDS
+are e64485a5bc3a77bc and 5cd0b96c803ab45f, and its netlist is release 3.0's,
+89b40aa9ef5741c0.
+
+1.3 Targets and results
+-----------------------
+
+The table gives the targets that fill, the counted macro power and the
+electromigration check can move, with the figures of run 17's release run.
+Every other target reads as release 3.0's in section 3.3, since the cells and
+wiring are the same. Everything in the table is signed off but the timing
+with the fill and the electromigration rows, which are the project's own
+checks.
+
+.. table:: Targets of release 3.1 (run 17)
+
+   ======================================================== ============================ ========================================== ========================
+   Target                                                   Limit                        Measured                                   Check
+   ======================================================== ============================ ========================================== ========================
+   Global density, Activ, GatPoly                           35 to 55%, 15% or more       35.64%, 21.45%                             sign-off drc (density)
+   Global density, Metal1 to Metal5                         35 to 60%                    37.14, 38.55, 37.34, 43.60, 43.54%         sign-off drc (density)
+   Global density, TopMetal1 and TopMetal2                  25 to 70%                    44.24%, 44.44%                             sign-off drc (density)
+   Density in every 800 um window, Activ and Metal1 to      25 to 65%, 25 to 75%         lowest 34.15% (Activ), 26.27% (Metal3)     sign-off drc (density)
+   Metal5
+   Power at the peak window, macros by counted accesses     at most 85 mW                73.24 mW (58.72 mW in release 3.0)         sign-off power and goals
+   Static IR drop at the peak window                        1.6% on each rail            VDD 0.50%, VDD_SW 0.89%, VSS 0.80%         sign-off ir
+   clk setup, slow corner, extracted, func, func_off, shift 8.5106 ns, 40 ns in shift    WNS +0.423, +0.781, +16.028 ns, TNS 0      sign-off slack
+   Hold, slow, typical and fast corners, every mode         no negative slack            worst +0.087 ns (func_off, fast)           sign-off slack
+   The same with the fill grounded, and bounded             no negative slack            bounded: setup +0.412 ns, hold +0.039 ns   m7-fill-timing
+                                                                                         on the sign-off's Liberty, +0.135 and
+                                                                                         +0.010 ns on the kit's
+   Supply current density, every piece and via array        the kit's limits (105 C)     worst 0.428 (VSS rail); 0.448 in 2.1       m7-fill-em, lp-fill-em
+   Clock and signal current density, every segment and via  the kit's limits (105 C)     worst 0.144; 0.296 in 2.1                  m7-fill-em, lp-fill-em
+   DRC, LVS, antennas, router checks                        none                         0 (density and extra rules included),      sign-off drc, lvs,
+                                                                                         clean, 0, 0                                antenna, routing
+   Cells, placement, clock tree, ports, pins, outline       release 3.0's                0 changes; wiring byte-equal               sign-off frozen,
+                                                                                                                                    m7-fill-unchanged
+   TopMetal2 fill beside the straps                         5 um                         5.000 um, fill 3.000 um apart              m7-fill-tm2
+   Hand-off views read back                                 each view agrees with the    abstract, 9 models, power intent and       m7-fill-check-views
+                                                            layout                       netlist pass
+   ======================================================== ============================ ========================================== ========================
+
+1.4 Open items and weaknesses
+-----------------------------
+
+The sign-off's extraction does not see the fill, so its slack is release
+3.0's, and the project's timing check bounds the fill's effect on the layout
+tool's extraction. On the kit's Liberty the bounded shift hold at scan_out[19]
+is +0.010 ns at the fast corner. Crosstalk through the fill is not analysed.
+The electromigration limits are the kit's for 105 C, while the slow corner is
+at 125 C, for which the kit gives no figure. The check judges parallel pieces
+of one strap one by one, bounds a signal net's downstream capacitance by the
+whole net's, and leaves out peak and rms current and self-heating. Its bad
+input needs a limit scale, since no single narrowing of the grid fails at
+the full limits. The release bars leave out the kit's extra DRC rules for a
+block of over 10,000 cells, and the whole sign-off ran them. Release 3.0's own
+checks that read only the netlist were not run again. Glitch power is left
+out.
+
+2. Release 2.1, tapeout database of release 2.0
+===============================================
+
+2.1 Change
 ----------
 
 Release 2.1 is release 2.0's routed layout with metal and front-end fill,
@@ -81,7 +209,7 @@ bounds, globally and in every 800 um window.
    purple, Metal5 straps and fill blue, TopMetal2 fill orange, 5 um clear of
    the strap, and the Activ filler dark green in the macro's halo.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp_fill.toml with the locked limits of
@@ -113,12 +241,12 @@ signoff/sesia_vec_lp_fill.toml (SIGNOFF PASS). A second clean checkout of
 Release 2.1's final DEF and GDS are 254c4ccf26ba9864 and 37c2dc559b3681ee,
 and its netlist is release 2.0's, eaa9d84b214253e7.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The table gives the targets that fill and the counted macro power can move,
 with the figure of run 16's release run on a clean checkout of 40811fd.
-Every other target reads as release 2.0's in section 3.3, since the cells and
+Every other target reads as release 2.0's in section 4.3, since the cells and
 wiring are the same. Everything in the table is signed off.
 
 .. table:: Targets of release 2.1 (run 16)
@@ -147,7 +275,7 @@ wiring are the same. Everything in the table is signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 The sign-off's extraction does not see the fill, so its slack is release
@@ -159,7 +287,9 @@ lowest window (26.40%) stands close to its 25%, over the center column. The
 release bars leave out the kit's extra DRC rules for a block of over 10,000
 cells, and the whole sign-off ran them. Release 2.0's own checks that read
 only the netlist were not run again, since the filled netlist and DEF are
-held to release 2.0's. Glitch power is left out.
+held to release 2.0's. Glitch power is left out. The electromigration
+check added with release 3.1 passes on release 2.1 (worst item 0.448 of its
+limit, a VDD rail, run 17), and lp-fill-own now runs it as a step.
 
 Run 16's record first gave the shift setup slack as +16.104 ns (slow),
 +17.190 and +17.792 ns, and set it against release 2.0's +15.700 ns as a
@@ -173,10 +303,10 @@ SDC, port references and clock arrivals. Release 2.1's shift setup slack is
 +15.699, +16.970 and +17.675 ns, as release 2.0's, and run 16's record says
 so (its section 8). Release 2.0's +15.700 ns is 15.699467 ns rounded twice.
 
-2. Release 3.0, seven-macro derivative
+3. Release 3.0, seven-macro derivative
 ======================================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 3.0 is release 2.0 with its coefficient store in seven
@@ -214,7 +344,7 @@ gates, and none of them starts or ends a scan chain (design review, DR-66).
    clock gates are red, the canceller's clock gate is black in the band, and
    the spare clusters are green in the switched region and blue in the band.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7.toml with the locked limits of
@@ -247,7 +377,7 @@ clean checkout of 0373b57 built releases 1.0 to 2.0 to the final files of
 runs 9 to 14. Release 3.0's final DEF, netlist and GDS are aea80178ac457cef,
 89b40aa9ef5741c0 and 60598a23edafac97.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The table gives each target of release 3.0 with the figure of run 15's
@@ -294,7 +424,7 @@ and latency in cycles, the isolation and four-state checks) are in section
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 The outline stands at an aspect ratio of 1.2003, the locked minimum, against
@@ -328,10 +458,10 @@ alone, outside the specification's power sequences, can leave a partly
 received tone in the canceller. The density rules of the DRC deck were not
 run.
 
-3. Release 2.0, low-power respin
+4. Release 2.0, low-power respin
 ================================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.0 is release 1.3 at lower power (Sesia-VEC implementation
@@ -364,7 +494,7 @@ review, DR-45 and DR-46).
    gate is black in the band, and the spare clusters are green in the
    switched region and blue in the band.
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp.toml with the locked limits of
@@ -386,14 +516,14 @@ eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change only
 documents and run records, and add a proof of a surviving mutant (``make
 lp-mark-proof``).
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table gives each target of release 2.0 with the figure of run 14's whole
 sign-off, in the working build and again on the clean checkout of decb1e7
 with equal figures, and the check that measured it. Targets that the respin
 shares with release 1.3 and that read the same (throughput and latency in
-cycles, outline, coverage) are in section 5.3. Everything in the table is
+cycles, outline, coverage) are in section 6.3. Everything in the table is
 signed off.
 
 .. table:: Targets of release 2.0 (run 14)
@@ -432,7 +562,7 @@ signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 Release 2.0 has no open item. Every target of its table is met and signed
@@ -473,10 +603,10 @@ and mutants 20 and 98 are argued from the RTL. The sign-off's RTL check
 rests 357 compare points of the lanes' products on random cycles, which the
 project's own equivalence proves in full.
 
-4. Release 1.4, 133 MHz grade
+5. Release 1.4, 133 MHz grade
 =============================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.4 is the 133.3 MHz grade of the same block (Sesia-VEC
@@ -505,7 +635,7 @@ release 1.3's.
    green, and the resized cells orange (the lanes and the accumulator in the
    upper center column).
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 The grade's constraints are in constraints/grade133/, and its configuration
@@ -527,7 +657,7 @@ Release 1.4's final DEF, netlist and GDS are 7268f96e5b0de37d,
 b7193c7779623555 and 654f7655a054c4f3. The commits after 4408ca0 change only
 documents and run records.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table gives each target of the grade with the figure of run 13's whole
@@ -535,7 +665,7 @@ sign-off in the working build, before the release commit 4408ca0, whose
 clean checkout gave the same final files and passed again, and the check
 that measured it. Targets that the grade shares with release 1.3 and that
 the ECO cannot move (outline, throughput and latency in cycles, coverage,
-mutants) read as in section 5.3. Everything in the table is signed off.
+mutants) read as in section 6.3. Everything in the table is signed off.
 
 .. table:: Targets of release 1.4 (run 13)
 
@@ -568,7 +698,7 @@ mutants) read as in section 5.3. Everything in the table is signed off.
                                                            layout                       intent and netlist pass
    ======================================================= ============================ ========================================== ========================
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 The plan meant the grade to hold at the kit's newer Liberty (revision 0.1.4)
@@ -596,10 +726,10 @@ counts from lies 0.055 ns later at the slow corner than it would without the
 offset (Sesia-VEC integration notes, section 14). A spare flop must not hang
 on the grade's delayed clock nets ``g133_ofs_clk_*``.
 
-5. Release 1.3, ECO 3, isolation hold
+6. Release 1.3, ECO 3, isolation hold
 =====================================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.3 is ECO 3 on release 1.2's layout, made with three of its spare
@@ -626,7 +756,7 @@ release 1.1's with ECO 3's patch on top (eco/eco3/rtl.patch, applied by
    from the working build, whose final DEF equals run 12's
    (f8011638f996c777).
 
-5.2 Build and sign-off
+6.2 Build and sign-off
 ----------------------
 
 The eco3 targets (``make eco3-signoff``, ``make eco3-views
@@ -642,7 +772,7 @@ of runs 9, 10 and 11. Release 1.3's final DEF, netlist and GDS are
 f8011638f996c777, c03abef8e055b190 and ee0b0d96ebe46aee. The commits after
 c202f3a change only documents and run records.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The table gives each target of the 117.5 MHz grade with the figure of run 12
@@ -703,7 +833,7 @@ exit with and without a capture edge, with rst_n high and low, with pulses
 on pc_iso_en between clk edges, and with the canceller's chains through open
 clamps.
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
 ECO 3 used cluster b18, which is then no longer complete, so 34 band cells
@@ -729,7 +859,7 @@ F as a listed miss (Sesia-VEC integration notes, section 9).
 
 ECO 3 routes each of its ten nets again as a whole, so ``_3340_``,
 ``tree_49_net``, ``clknet_10_7__f_clk`` and ``iso_n`` took new paths. Its
-layout stages hold the nearby nets as ECO 2's do (section 6.4).
+layout stages hold the nearby nets as ECO 2's do (section 7.4).
 
 Mutants survive that no port shows in any legal sequence (the record of run
 3 and Sesia-VEC verification plan, section 6). Five are in the draw of ECO
@@ -738,10 +868,10 @@ Mutants survive that no port shows in any legal sequence (the record of run
 cycle after a scan exit, and the netlist checks of isolation test the clamps
 instead.
 
-6. Release 1.2, ECO 2, spare cells
+7. Release 1.2, ECO 2, spare cells
 ==================================
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 is ECO 2 on release 1.1's layout. It adds 120 clusters of spare
@@ -762,7 +892,7 @@ metal-only fix uses the spares.
    (9490f539eb12044d), with each spare cluster marked, red in the band and
    blue in the switched region.
 
-6.2 Build and sign-off
+7.2 Build and sign-off
 ----------------------
 
 ``make eco2-signoff``, ``make eco2-views eco2-check-views`` and ``make
@@ -781,12 +911,12 @@ DEF, netlist and GDS are 9490f539eb12044d, 9fbace90c24fdf0f and
 172d5e005255972e. The commits after 5ebd49f change only documents and run
 records.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The main figures of run 11 are listed below, from the sign-off on the
 extracted layout with 5% derates (the record of run 11, section 4). The
-spare figures are those of section 5.3 before ECO 3.
+spare figures are those of section 6.3 before ECO 3.
 
 .. table:: Targets of release 1.2 (run 11)
 
@@ -805,7 +935,7 @@ spare figures are those of section 5.3 before ECO 3.
                                                                                       (DR-33, DR-34)
    ===================================================== ============================ ========================================== ========================
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
 The band's two ends miss the intended reach of 150 um from every cell to a
@@ -826,10 +956,10 @@ fixed copies of their wires, a method of the project's own
 (eco/eco2/hold.tcl). The sign-off's routing, DRC and LVS checks found the
 results clean.
 
-7. Release 1.1, ECO 1, clamps in scan mode
+8. Release 1.1, ECO 1, clamps in scan mode
 ==========================================
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 is ECO 1 on release 1.0's layout. In scan mode the isolation
@@ -841,7 +971,7 @@ The sources are release 1.0's with the patches in eco/eco1/, which ``make
 eco1-src`` applies to a copy under build/eco1/src. ECO 1 changes one line of
 the RTL through a patch.
 
-7.2 Build and sign-off
+8.2 Build and sign-off
 ----------------------
 
 ``make eco1-signoff``, ``make eco1-views eco1-check-views`` and ``make
@@ -859,7 +989,7 @@ leaves unchanged. Release 1.1's final DEF, netlist and GDS are
 c13a43b change only documents and run records. The views are not committed,
 and the records of runs 9 and 10 give how they were built and checked.
 
-7.3 Targets and results
+8.3 Targets and results
 -----------------------
 
 The main figures of run 10 are listed below, from the sign-off on the
@@ -881,7 +1011,7 @@ extracted layout with 5% derates (the record of run 10, section 5).
                                                                               (DR-33, DR-34)
    ============================================= ============================ ========================================== ========================
 
-7.4 Open items and weaknesses
+8.4 Open items and weaknesses
 -----------------------------
 
 Release 1.1's hand-off power intent listed ECO 1's new fill cells among the
@@ -893,10 +1023,10 @@ extraction, where the repair found no free site (two through-bus inputs,
 scan_out[19] and scan_out[20]). The sign-off reads at least +0.091 ns (the
 record of run 10, section 3). Releases 1.2 and 1.3 keep them.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
-8.1 Design
+9.1 Design
 ----------
 
 Release 1.0 is the specification's outline and targets, signed off in every
@@ -949,7 +1079,7 @@ ECO 2's spares and ECO 3's ten nets.
 
    Congestion of the trial route, without overflow (run 8).
 
-8.2 Build and sign-off
+9.2 Build and sign-off
 ----------------------
 
 ``make signoff`` builds every stage to the GDS and runs the whole sign-off
@@ -962,7 +1092,7 @@ Run 9 made the release on a clean checkout of 7d3c187. The three steps of
 SIGNOFF PASS (the record of run 9). Release 1.0's final DEF, netlist and GDS
 are 2a236c98057a4456, 1ef1c4578b57bcf0 and eda4687a87d15ab4.
 
-8.3 Targets and results
+9.3 Targets and results
 -----------------------
 
 The main figures of run 9 are listed below, from the release run's timing of
@@ -994,7 +1124,7 @@ the extracted layout with 5% derates (the record of run 9, section 2).
                                                                               pass
    ============================================= ============================ ========================================== ========================
 
-8.4 Open items and weaknesses
+9.4 Open items and weaknesses
 -----------------------------
 
 The weaknesses below were found on release 1.0's layout. The density rules

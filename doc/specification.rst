@@ -2729,3 +2729,42 @@ fail on a bad input.
 * The timing with the grounded and the bounded fill (section 16.5)
 * The electromigration check (sections 17.1 to 17.3), which release 2.1's
   own checks run too
+
+17.10 As built
+--------------
+
+Release 3.1 was filled and signed off as run 17, on the layout of the
+release commit 19ae30d (final DEF e64485a5bc3a77bc). The electromigration
+check ran on releases 2.1 and 3.1 in the same run. The figures are given
+below against the plan of sections 17.2 to 17.8.
+
+.. table:: Release 3.1 and the electromigration check against their plan
+
+   ========================================== ========================= ==============================
+   Figure                                     Plan                      As built
+   ========================================== ========================= ==============================
+   Activ, global                              35.64% (trial)            35.64% (82,810 um2 of filler)
+   Metal1 to Metal5, global                   35 to 60%                 37.14, 38.55, 37.34, 43.60 and
+                                                                        43.54%
+   Lowest 800 um window, Metal1 to Metal5     25% or more               35.36, 26.44, 26.27, 29.62 and
+                                                                        30.65%
+   TopMetal1 and TopMetal2, global            25 to 70%                 44.24% and 44.44%
+   Cells changed                              none                      none
+   Capacitance added by grounded fill         about 5%                  35.1 pF, 4.9%
+   Setup, func, slow, bounded                 about +0.28 ns            +0.412 ns (sign-off's Liberty),
+                                                                        +0.135 ns (kit's)
+   Hold, fast, bounded                        about +0.07 ns            +0.039 ns (shift, scan_out[19])
+   Power at the peak window                   73.24 mW                  73.24 mW
+   VDD_SW drop, share of the 2%               about 0.97%, about 60%    0.89%, 56%
+   Worst supply ratio, release 2.1            0.31 (rail)               0.448 (VDD rail)
+   Worst supply ratio, release 3.1            under 0.6 at a macro join 0.428 (VSS rail); 0.366 at a
+                                                                        macro join (Metal5)
+   Worst clock or signal ratio                about 0.30 (txclk root)   0.296 (2.1), 0.144 (3.1)
+   ========================================== ========================= ==============================
+
+The rail figures exceed the plan's reading of the sign-off's solution (0.31)
+because the check adds each rail's cell currents to the layout tool's
+solution, which the plan took from release 2.1's sign-off solution alone.
+The bounded hold of release 3.1 is least on the shift path to scan_out[19],
+not in func as the plan took from release 2.1, and it reads +0.010 ns on the
+kit's Liberty. Its cause was not traced.

@@ -668,3 +668,40 @@ from a strap and must fail the TopMetal2 check. The fill stage itself fails
 when the filled DEF less its FILLS or the netlist differs from release 2.0's,
 which a copy of release 2.0 with one component moved and one with one cell
 resized showed.
+
+10. Electromigration and the filled derivative
+==============================================
+
+The electromigration check (``make lp-fill-em``, ``make m7-fill-em``;
+respin/fill/em.mk, flow/em.tcl, scripts/check_em.py) is a step of the own
+checks of releases 2.1 and 3.1 (Sesia-VEC implementation specification,
+section 17). It fails on any ratio above 1, on a layer or width with no limit,
+on a net, report or line that it cannot read, on a piece that lies on no
+drawn shape of its net, on currents that do not add up to the instance power
+within 1%, and when no item was judged. The bad inputs below were run and
+failed.
+
+.. table:: Bad inputs of the electromigration check
+
+   ============================ ====================================================== =======================================
+   Target or run                Bad input                                              Failure
+   ============================ ====================================================== =======================================
+   lp-fill-em BAD=1             A 0.3 um neck over 2 um in one TopMetal1 strap of      The neck only: ratio 1.275 (layout
+                                VDD_SW, judged at 0.55 of the limits, under which the  tool), 3.870 (sign-off solution)
+                                good layout passes at 0.45
+   m7-fill-em BAD=1             Release 3.1 judged at a quarter of the limits          Worst ratio 1.710
+   check_em.py by hand          The sign-off solution of one net missing, cut short    check-em: FAIL on each
+                                by 10 lines, with a line it cannot parse, or with
+                                pieces moved off the wiring
+   em_signal.py by hand         One clk wire at half its layer's least width; the      The width has no limit; 2,951 items
+                                limits at a hundredth; a driver without activity; a    over; an error for each other input
+                                net missing from the SPEF
+   ============================ ====================================================== =======================================
+
+Release 3.1 has release 3.0's RTL, netlist, cells and wiring, so release
+3.0's benches, mutants and netlist checks stand for it. ``make m7-fill-own``
+runs release 2.1's steps on the filled derivative (m7-fill-unchanged,
+m7-fill-floorplan, m7-fill-tm2, m7-fill-lef-pins, m7-fill-timing) and
+m7-fill-em, and each step failed on the bad input of section 9's table on
+the derivative. The sign-off configuration carries release 3.0's planted
+faults and m7_fill_tm2_keepout.

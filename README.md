@@ -7,56 +7,62 @@ series applied, x = z - F (z - F z), using the 56 off-diagonal crosstalk terms
 of the tone held in SRAM macros. It is one flat block in IHP SG13G2 at
 117.5 MHz. The canceller is on a supply that the board switches off, and a
 bypass, the link logic and a 256-bit through bus on its own 150 MHz clock stay
-on the always-on supply. Release 2.1, the latest, is the tapeout database of
-the low-power release 2.0: its routed layout with metal and front-end fill,
-held to the kit's density rules. Release 3.0 is release 2.0 with its
-coefficients in seven 1024-word macros in place of fourteen 512-word ones,
-on an outline 10.5% smaller with the same pin order.
+on the always-on supply. Release 2.0 is the low-power block, and release 3.0
+is release 2.0 with its coefficients in seven 1024-word macros in place of
+fourteen 512-word ones, on an outline 10.5% smaller with the same pin order.
+Releases 2.1 and 3.1, the latest, are their tapeout databases: each routed
+layout with metal and front-end fill, held to the kit's density rules, signed
+off with the macros' counted power, and held to the kit's current-density
+limits by the project's electromigration check.
 
-![Release 3.0's layout](doc/images/m7.png)
+![Release 3.1's filled layout](doc/images/m7_fill.png)
 
-Release 3.0's layout (run 15), with the seven macros grey, the 58
-register-group clock gates red and the spare clusters green in the switched
-region and blue in the band.
+Release 3.1's filled layout (run 17): TopMetal2 fill orange over the Metal5
+fill, the TopMetal2 straps and supply taps red, and the seven macros
+outlined.
 
 ## Targets and results
 
-The table gives each target of release 3.0 with the figure of run 15's
+The table gives each target of release 3.1 with the figure of run 17's
+release run on a clean checkout of 19ae30d, release 3.0's figure of run 15's
 release run on a clean checkout of 0373b57, release 2.1's figure of run 16's
 release run on a clean checkout of 40811fd, release 2.0's figure of run 14,
-and the check that measured it. Release 2.1 has release 2.0's cells and
-wiring, so its figures differ only in density, power, IR drop and the timing
-with the fill, and its own checks on the netlist stand as release 2.0's.
-Release 2.0's density row is the failing case that release 2.1 fixes, since
-release 2.0 was never held to the density rules. Every other figure is signed
-off. Every release's full table is in Sesia-VEC release notes, sections 1.3
-to 8.3.
+and the check that measured it. Releases 2.1 and 3.1 have the cells and
+wiring of releases 2.0 and 3.0, so their figures differ only in density,
+power, IR drop, the timing with the fill and electromigration, and their own
+checks on the netlist stand as those of releases 2.0 and 3.0. The density
+rows of releases 2.0 and 3.0 are the failing cases that the fill fixes. The
+electromigration rows of release 2.1 come from the same check in run 17.
+Every other figure is signed off. Every release's full table is in Sesia-VEC
+release notes, sections 1.3 to 9.3.
 
-| Target | Limit | Release 3.0 (run 15) | Release 2.1 (run 16) | Release 2.0 (run 14) | Check |
-|---|---|---|---|---|---|
-| Die area, aspect ratio | at most 3,520,000 um2 (3,864,000 for 2.0), 1.2 to 1.4 | 3,457,441 um2 (2,037.12 x 1,697.22 um), 1.2003 | as 2.0 | 3,863,507 um2, 1.267 | sign-off goals, m7-floorplan |
-| Utilization of the core less macros and halos | 52% within one point | 51.9% | as 2.0 | 49.5% | m7-floorplan |
-| Power at the peak window of the locked workload | at most 85 mW | 58.72 mW | 68.11 mW, macros by counted accesses | 56.06 mW | sign-off power and goals |
-| The same with the macros charged by counted reads and writes | at most 85 mW | 73.24 mW | 68.11 mW (the line above) | 68.11 mW | m7-power |
-| clk setup, slow corner, extracted, func, func_off, shift | 8.5106 ns, 40 ns in shift | WNS +0.423, +0.781, +16.028 ns, TNS 0 | +0.642, +0.642, +15.699 ns, TNS 0 (as release 2.0's; run 16, section 8) | +0.642, +0.642, +15.700 ns | sign-off slack |
-| Hold, slow, typical and fast corners, every mode | no negative slack | worst +0.087 ns (func_off, fast) | +0.058 ns | +0.058 ns | sign-off slack |
-| Static IR drop at the peak window | 1.6% on each rail | VDD 0.50%, VDD_SW 0.69%, VSS 0.72% | 0.51%, 0.76%, 0.75% | 0.51%, 0.61%, 0.69% | sign-off ir |
-| Density of every layer, global and in every 800 um window | the kit's density rules | not run (no fill) | every rule met; Activ 36.18%, lowest window 26.40% (Metal3) | 12 rules missed (Activ 33.45%, Metal5 10.24%) | sign-off drc (density) |
-| Setup and hold with the fill grounded, and bounded by unfilled early and grounded late parasitics | no negative slack | not run | bounded: setup +0.495 ns, hold +0.046 ns on the sign-off's Liberty, +0.388 and +0.031 ns on the kit's | not run | lp-fill-timing |
-| DRC, LVS, antennas, router checks | none | 0 (extra rules included), clean, 0, 0 | 0 (density and extra rules included), clean, 0, 0 | the same | sign-off drc, lvs, antenna, routing |
-| Ports and pin order of release 2.0 | unchanged | 0 changes, pins moved with the outline | 0 changes to release 2.0's cells, wiring, pins and outline | 0 changes to release 1.3's pins and outline | sign-off frozen, m7-floorplan |
-| Capture clock offset, slow and fast | 0.30 to 0.50 ns, 0.12 to 0.22 ns | +0.476, +0.193 ns | as 2.0 | no offset | m7-clocks |
-| Clock slew at every pin of the trees, slow and fast | 150 ps | 133.1 ps, 64.9 ps | as 2.0 | 139.6 ps, 93.1 ps | m7-clocks |
-| Skew by group, slow corner | 0.3 ns | at most 0.211 ns | as 2.0 | at most 0.160 ns | m7-clocks |
-| Scan | every flop chained but stated exceptions | 6,476 of 6,476 in 24 chains, none of them with a capture register at an end | as 2.0 | 6,497 of 6,497 | m7-scan, m7-chain-ends |
-| Memory BIST of the final netlist | every macro passes | 7 of 7 in 20,485 cycles | as 2.0 | 14 of 14 in 10,245 | m7-bist |
-| Spare clusters, reach in both domains and area | 150 um, at most 3% | 144.66 um band, 146.94 um switched, 2.07% | as 2.0 | 146.76 um, 146.94 um, 2.56% | m7-spares |
-| Cells after synthesis | ceiling 62,000 | 33,158 | as 2.0 | 34,177 | sign-off size |
-| Tone period, tone latency, symbol of 512 tones | 19, 64, 14,687 cycles | 18, 57, 9,243 | as 2.0 | the same | sign-off goals |
-| Line and branch coverage, mutants caught (all, control) | 90%, 90%, 85% of 30, 70% of 20 | 99.9%, 98.3%, 96.7%, 90% | 99.2%, 97.7%, 96.7%, 90% | 99.2%, 97.7%, 96.7%, 90% | sign-off coverage, mutants |
-| Final netlist against the patched RTL, scan_mode free | equal | equal | as 2.0 | equal | m7-equivalence |
-| Isolation, hold screen and four-state checks | as release 2.0 | check-iso, cases A to F, screen and no unknown control output pass | as 2.0 | the same | m7-iso, m7-iso-scan, m7-hold-screen, m7-xctrl |
-| Hand-off views read back | each view agrees with the layout | abstract, 9 models, power intent and netlist pass | the same, on the filled layout | all pass | m7-check-views, lp-fill-check-views |
+| Target | Limit | Release 3.1 (run 17) | Release 3.0 (run 15) | Release 2.1 (run 16) | Release 2.0 (run 14) | Check |
+|---|---|---|---|---|---|---|
+| Die area, aspect ratio | at most 3,520,000 um2 (3,864,000 for 2.0), 1.2 to 1.4 | as 3.0 | 3,457,441 um2 (2,037.12 x 1,697.22 um), 1.2003 | as 2.0 | 3,863,507 um2, 1.267 | sign-off goals, m7-floorplan |
+| Utilization of the core less macros and halos | 52% within one point | as 3.0 | 51.9% | as 2.0 | 49.5% | m7-floorplan |
+| Power at the peak window of the locked workload | at most 85 mW | 73.24 mW, macros by counted accesses | 58.72 mW | 68.11 mW, macros by counted accesses | 56.06 mW | sign-off power and goals |
+| The same with the macros charged by counted reads and writes | at most 85 mW | 73.24 mW (the line above) | 73.24 mW | 68.11 mW (the line above) | 68.11 mW | m7-power |
+| clk setup, slow corner, extracted, func, func_off, shift | 8.5106 ns, 40 ns in shift | +0.423, +0.781, +16.028 ns, TNS 0 (as 3.0) | WNS +0.423, +0.781, +16.028 ns, TNS 0 | +0.642, +0.642, +15.699 ns, TNS 0 (as release 2.0's; run 16, section 8) | +0.642, +0.642, +15.700 ns | sign-off slack |
+| Hold, slow, typical and fast corners, every mode | no negative slack | +0.087 ns | worst +0.087 ns (func_off, fast) | +0.058 ns | +0.058 ns | sign-off slack |
+| Static IR drop at the peak window | 1.6% on each rail | 0.50%, 0.89%, 0.80% | VDD 0.50%, VDD_SW 0.69%, VSS 0.72% | 0.51%, 0.76%, 0.75% | 0.51%, 0.61%, 0.69% | sign-off ir |
+| Density of every layer, global and in every 800 um window | the kit's density rules | every rule met; Activ 35.64%, lowest window 26.27% (Metal3) | 12 rules missed (Activ 33.24%, Metal5 10.84%; run 17) | every rule met; Activ 36.18%, lowest window 26.40% (Metal3) | 12 rules missed (Activ 33.45%, Metal5 10.24%) | sign-off drc (density) |
+| Setup and hold with the fill grounded, and bounded by unfilled early and grounded late parasitics | no negative slack | bounded: setup +0.412 ns, hold +0.039 ns on the sign-off's Liberty, +0.135 and +0.010 ns on the kit's | not run | bounded: setup +0.495 ns, hold +0.046 ns on the sign-off's Liberty, +0.388 and +0.031 ns on the kit's | not run | m7-fill-timing, lp-fill-timing |
+| DRC, LVS, antennas, router checks | none | 0 (density and extra rules included), clean, 0, 0 | 0 (extra rules included), clean, 0, 0 | 0 (density and extra rules included), clean, 0, 0 | the same | sign-off drc, lvs, antenna, routing |
+| Ports and pin order of release 2.0 | unchanged | 0 changes to release 3.0's cells, wiring, pins and outline | 0 changes, pins moved with the outline | 0 changes to release 2.0's cells, wiring, pins and outline | 0 changes to release 1.3's pins and outline | sign-off frozen, m7-floorplan |
+| Capture clock offset, slow and fast | 0.30 to 0.50 ns, 0.12 to 0.22 ns | as 3.0 | +0.476, +0.193 ns | as 2.0 | no offset | m7-clocks |
+| Clock slew at every pin of the trees, slow and fast | 150 ps | as 3.0 | 133.1 ps, 64.9 ps | as 2.0 | 139.6 ps, 93.1 ps | m7-clocks |
+| Skew by group, slow corner | 0.3 ns | as 3.0 | at most 0.211 ns | as 2.0 | at most 0.160 ns | m7-clocks |
+| Scan | every flop chained but stated exceptions | as 3.0 | 6,476 of 6,476 in 24 chains, none of them with a capture register at an end | as 2.0 | 6,497 of 6,497 | m7-scan, m7-chain-ends |
+| Memory BIST of the final netlist | every macro passes | as 3.0 | 7 of 7 in 20,485 cycles | as 2.0 | 14 of 14 in 10,245 | m7-bist |
+| Spare clusters, reach in both domains and area | 150 um, at most 3% | as 3.0 | 144.66 um band, 146.94 um switched, 2.07% | as 2.0 | 146.76 um, 146.94 um, 2.56% | m7-spares |
+| Cells after synthesis | ceiling 62,000 | as 3.0 | 33,158 | as 2.0 | 34,177 | sign-off size |
+| Tone period, tone latency, symbol of 512 tones | 19, 64, 14,687 cycles | as 3.0 | 18, 57, 9,243 | as 2.0 | the same | sign-off goals |
+| Line and branch coverage, mutants caught (all, control) | 90%, 90%, 85% of 30, 70% of 20 | as 3.0 | 99.9%, 98.3%, 96.7%, 90% | 99.2%, 97.7%, 96.7%, 90% | 99.2%, 97.7%, 96.7%, 90% | sign-off coverage, mutants |
+| Final netlist against the patched RTL, scan_mode free | equal | as 3.0 | equal | as 2.0 | equal | m7-equivalence |
+| Isolation, hold screen and four-state checks | as release 2.0 | as 3.0 | check-iso, cases A to F, screen and no unknown control output pass | as 2.0 | the same | m7-iso, m7-iso-scan, m7-hold-screen, m7-xctrl |
+| Hand-off views read back | each view agrees with the layout | the same, on the filled layout | abstract, 9 models, power intent and netlist pass | the same, on the filled layout | all pass | m7-fill-check-views, m7-check-views, lp-fill-check-views |
+| Supply current density, every wire piece and via array of VDD, VDD_SW and VSS | the kit's limits (105 C) | worst 0.428 (VSS rail) | not run | worst 0.448 (VDD rail, run 17) | not run | m7-fill-em, lp-fill-em |
+| Clock and signal current density, every segment and via | the kit's limits (105 C) | worst 0.144 | not run | worst 0.296 (txclk root, run 17) | not run | m7-fill-em, lp-fill-em |
 
 ## Releases
 
@@ -64,6 +70,7 @@ Every release builds from one checkout, and Sesia-VEC release notes detail each.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 3.1 | 19ae30d | 17 | Tapeout database of release 3.0, its routed layout with release 2.1's fill, signed off with the density rules and the macros' counted power |
 | 2.1 | 40811fd | 16 | Tapeout database of release 2.0, its routed layout with metal and front-end fill, signed off with the density rules and the macros' counted power |
 | 3.0 | 0373b57 | 15 | Seven-macro derivative, release 2.0's sources with seven 1024x64 macros on an outline of its own, pin-order-compatible with release 2.0 |
 | 2.0 | decb1e7 | 14 | Low-power respin, a new layout of release 1.3's sources with 58 register-group clock gates and per-bank write pins, pin-compatible with release 1.3 |
@@ -82,12 +89,12 @@ The test command is `make ci`, and `.ci/run` installs what it needs and runs
 it. It runs the model's unit tests and rebuilds the vector cases, the
 sign-off command's lock, design, bench, coverage and mutant checks, and the
 lock, design and bench checks of each later release's configuration
-(ECO 1's with its model and cases, ECO 2's and release 2.1's lock and design
-only, the 133 MHz grade's bench at 7.5 ns). It also runs the bench at five and eight lanes, and
+(ECO 1's with its model and cases, ECO 2's and releases 2.1's and 3.1's lock
+and design only, the 133 MHz grade's bench at 7.5 ns). It also runs the bench at five and eight lanes, and
 for releases 1.0, 2.0 and 3.0 the flow through global placement with that
 netlist's equivalence to the RTL and early sign-off, with the floorplan check
-for release 1.0 (`make ci-lp`, `make ci-lp-fill` and `make ci-m7` are the
-later releases' parts). `make equivalence` proves the netlist that NETLIST names (the
+for release 1.0 (`make ci-lp`, `make ci-lp-fill`, `make ci-m7` and `make
+ci-m7-fill` are the later releases' parts). `make equivalence` proves the netlist that NETLIST names (the
 synthesized one by default) equal to the RTL.
 
 Each release is built and signed off by the make targets below.
@@ -102,6 +109,7 @@ Each release is built and signed off by the make targets below.
 | 2.0 | `lp-src` | `lp-final` | `lp-signoff` (`lp-own`) | `lp-views lp-check-views` | `lp-release` |
 | 3.0 | `m7-src` | `m7-final` | `m7-signoff` (`m7-own`) | `m7-views m7-check-views` | `m7-release` |
 | 2.1 | release 2.0's | `lp-fill-final` | `lp-fill-signoff` (`lp-fill-own`) | `lp-fill-views lp-fill-check-views` | `lp-fill-release` |
+| 3.1 | release 3.0's | `m7-fill-final` | `m7-fill-signoff` (`m7-fill-own`) | `m7-fill-views m7-fill-check-views` | `m7-fill-release` |
 
 `make eco2-plan` writes the spare plan's table again and compares it, `make
 check-spares` gives the spare report, `make grade133-baseline` times release
@@ -109,17 +117,21 @@ check-spares` gives the spare report, `make grade133-baseline` times release
 check the counted power and gates of releases 2.0 and 3.0. `make
 m7-queue-proof` proves release 3.0's write-queue invariant and `make
 m7-mutant-proofs` its survivors 20 and 100, outside the sign-off and CI.
-`make lp-fill-timing` times release 2.1 with its fill grounded and bounded,
-and `make eco2-picture`, `eco3-picture`, `grade133-picture`, `lp-picture`,
-`lp-fill-picture` and `m7-picture` draw the pictures of the release notes.
+`make lp-fill-timing` and `make m7-fill-timing` time releases 2.1 and 3.1
+with their fill grounded and bounded, and `make lp-fill-em` and `make
+m7-fill-em` judge their supply, clock and signal nets against the kit's
+current-density limits. `make eco2-picture`, `eco3-picture`,
+`grade133-picture`, `lp-picture`, `lp-fill-picture`, `m7-picture`,
+`m7-fill-picture` and `m7-fill-em-picture` draw the pictures of the release
+notes and run records.
 
 | Folder | Contents |
 |---|---|
 | doc/ | Specification, block interface, design review, verification plan, integration notes, release notes |
 | rtl/, tb/, model/ | RTL (one module per file), self-checking testbench, reference model and the generators of tests/cases/ and tests/sim_cases/ |
 | tests/ | Vector cases, benches of the project's own checks, planted faults of ECO 1, ECO 3, the respin and the derivative, the respin's extra bench and spare-clock tables (tests/lp/), the derivative's benches, faults and queue proof (tests/m7/) |
-| constraints/, upf/, flow/ | Constraints of the three modes (the 133 MHz grade's in constraints/grade133/), power intent, floorplan, grid, scan, placement, clock-tree, routing, ECO and fill scripts, outline attempts (flow/variants/) |
-| eco/, respin/, derivative/ | Patches, plans, layout stages and make includes of ECOs 1 to 3, the 133 MHz grade, the low-power respin, its filled release (respin/fill/) and the seven-macro derivative (derivative/m7/) |
+| constraints/, upf/, flow/ | Constraints of the three modes (the 133 MHz grade's in constraints/grade133/), power intent, floorplan, grid, scan, placement, clock-tree, routing, ECO, fill and supply-current scripts, outline attempts (flow/variants/) |
+| eco/, respin/, derivative/ | Patches, plans, layout stages and make includes of ECOs 1 to 3, the 133 MHz grade, the low-power respin, its filled release (respin/fill/), the seven-macro derivative (derivative/m7/) and its filled release (derivative/m7/fill/) |
 | scripts/, tools/ | The project's own checks, pictures and GDS merge, and the tool include, synthesis script, simulator settings and equivalence job |
 | signoff/, runs/ | Sign-off configurations and locked limits of every level, the table of runs and their records |
 
@@ -136,26 +148,36 @@ integration notes, verification plan) and name design review items by
 number.
 
 Open items:
+- Electromigration is judged at the kit's limits for 11 years at 105 C, while
+  the slow corner is at 125 C. The kit gives no SG13G2 figure for 125 C, so
+  no derating is applied and the block's life at 125 C is not judged
+  (implementation specification, section 17.1). The worst items of releases
+  2.1 and 3.1 stand at 0.448 and 0.428 of the 105 C limits.
 - Release 3.0's outline stands at an aspect ratio of 1.2003, the locked
   minimum, against a rectangle about 1.3 times as wide as tall, which the
   west column of four macros and its two channels cannot fit at 52% (release
-  notes, section 2.4).
+  notes, section 3.4).
 - Release 1.4 was meant to hold at the kit's newer Liberty (0.1.4) too, but
   five endpoints of the output merge miss 7.5 ns there by up to 0.111 ns.
-  The sign-off's Liberty reads +0.047 ns (release notes, section 4.4).
+  The sign-off's Liberty reads +0.047 ns (release notes, section 5.4).
 - In release 1.3, ECO 3 used cluster b18, so 34 band cells lie beyond the
   intended spare reach of 150 um, the worst 158.34 um (release notes,
-  section 5.4, and design review, DR-49). In release 1.2, 602 cells at the
+  section 6.4, and design review, DR-49). In release 1.2, 602 cells at the
   band's ends lie up to 213.96 um from a complete cluster, against the plan's
-  220 um (release notes, section 6.4).
+  220 um (release notes, section 7.4).
 
 Known weaknesses, none of which fails a check:
-- Release 3.0's signed-off 58.72 mW charges the macros from pin duties,
-  14.5 mW below the counted 73.24 mW, and VDD_SW's drop at the counted power
-  (about 0.97%) was estimated (integration notes, section 16.4). Release
-  2.0's figures are 56.06 and 68.11 mW (release notes, section 3.4), and
-  release 2.1 signs off the counted 68.11 mW. Glitch power is left out of
-  all of them.
+- The electromigration check takes the worse of the layout tool's and the sign-off IR run's solutions, judges
+  parallel pieces of one strap one by one (DR-79), bounds a signal net's
+  downstream capacitance by the whole net's, leaves out peak and rms current
+  and self-heating, and its bad input needs a limit scale, since no single
+  narrowing of the grid fails at the full limits (the record of run 17,
+  sections 4 and 7). Every item of releases 2.1 and 3.1 stands under 0.45
+  of its limit.
+- Releases 3.0 and 2.0 sign off 58.72 and 56.06 mW with the macros charged
+  from pin duties, below the counted 73.24 and 68.11 mW that releases 3.1 and
+  2.1 sign off (release notes, sections 1.3 and 2.3). Glitch power is left
+  out of all of them.
 - Release 3.0's capture offset stands 24 ps under its window's top at the
   slow corner, its clock arrives 0.32 ns later than release 2.0's, and no
   spare flop may hang behind the group gates or the offset cells
@@ -176,7 +198,7 @@ Known weaknesses, none of which fails a check:
 - Release 1.4's offset cells carry the common 5% derate without statistical
   data from the kit, eight of its capture registers on scan port paths are
   exempt from the port-register skew limit, and no spare flop may hang on
-  `g133_ofs_clk_*` (release notes, section 4.4, integration notes, section 14).
+  `g133_ofs_clk_*` (release notes, section 5.4, integration notes, section 14).
 - Mutants 20, 98 and 106 of release 2.0's RTL survive, each settled by a
   proof, and the sign-off's RTL check rests 357 compare points of the lanes'
   products on random cycles, 356 in release 3.0 (verification plan, section
@@ -185,27 +207,30 @@ Known weaknesses, none of which fails a check:
   fix that adds a clamp must extend the power intent and the isolation
   checks (DR-40, integration notes, section 13).
 - ECO 2 and ECO 3 hold nearby nets as fixed copies of their wires, a method
-  of the project's own (release notes, sections 5.4 and 6.4).
+  of the project's own (release notes, sections 6.4 and 7.4).
 - The test program must hold pc_iso_en still while scan_mode is high (DR-34,
   DR-47), and releases 1.1 and 1.2 also need a capture edge before scan_mode
   falls (integration notes, section 9).
 - Release 1.1's power intent listed ECO 1's fill cells, and four ends of
   its hold repair stay under the margin of 0.08 ns on the layout tool's
-  extraction, at least +0.091 ns at sign-off (release notes, section 7.4).
+  extraction, at least +0.091 ns at sign-off (release notes, section 8.4).
 - Five mutants of ECO 3's patched RTL survive that no port shows, one on
-  the clamps' enable (release notes, section 5.4, verification plan, section 6).
+  the clamps' enable (release notes, section 6.4, verification plan, section 6).
 - The worst channel mouths carry 91% of their usable tracks in releases 1.0
   to 2.0 and 83% in release 3.0 (implementation specification, sections 8.5
   and 15.8).
-- Release 2.1 is the only release held to the kit's density rules. Releases
-  1.0 to 2.0 and 3.0 carry no fill, and their TopMetal2 straps alone cover
-  20% of the switched region against 25% (DR-27, integration notes, section
-  2.1). In release 2.1, Metal3's lowest window reads 26.40% against 25%
-  (integration notes, section 17.2).
-- The sign-off's extraction does not see release 2.1's fill, so its slack
-  is release 2.0's. The own timing check bounds the fill's effect on the
-  layout tool's extraction (+0.495 ns of setup and +0.046 ns of hold with
-  unfilled early and grounded late parasitics), and crosstalk through the
-  fill is not analysed (release notes, section 1.4).
+- Releases 2.1 and 3.1 are the only releases held to the kit's density
+  rules. Releases 1.0 to 2.0 and 3.0 carry no fill, and their TopMetal2
+  straps alone cover 20% of the switched region against 25% (DR-27,
+  integration notes, section 2.1). Metal3's lowest window reads 26.40% in
+  release 2.1 and 26.27% in release 3.1 against 25%, and release 3.1's Activ
+  35.64% against 35% (integration notes, sections 17.2 and 18.2).
+- The sign-off's extraction does not see the fill, so the slack of releases
+  2.1 and 3.1 is that of releases 2.0 and 3.0. The own timing check bounds
+  the fill's effect on the layout tool's extraction (with unfilled early and
+  grounded late parasitics, +0.495 and +0.046 ns of setup and hold in
+  release 2.1, +0.412 and +0.039 ns in release 3.1, and +0.010 ns of shift
+  hold on the kit's Liberty), and crosstalk through the fill is not analysed
+  (release notes, sections 1.4 and 2.4).
 - The timing models lie within 30 ps of the block's own timing, and the fast
-  SRAM model is characterized at -55 C (release notes, section 8.4).
+  SRAM model is characterized at -55 C (release notes, section 9.4).
