@@ -2768,3 +2768,274 @@ solution, which the plan took from release 2.1's sign-off solution alone.
 The bounded hold of release 3.1 is least on the shift path to scan_out[19],
 not in func as the plan took from release 2.1, and it reads +0.010 ns on the
 kit's Liberty. Its cause was not traced.
+
+18. Manufacturing test
+======================
+
+Releases 2.1 and 3.1 carry 24 scan chains and a memory BIST. This section
+plans the stuck-at test of their logic: the test protocol, the structures
+that the patterns use, the fault model, the project's own ATPG, the targets,
+the timing of scan capture and the hand-off views. Releases 2.2 and 3.2 are
+the databases of releases 2.1 and 3.1 with nothing changed, signed off with
+scan capture as a fourth timing mode and handed off with their test views.
+Their levels are sesia_vec_lp_test and sesia_vec_m7_test, whose locked
+limits are those of the tapeout databases with the 25 MHz clock and port
+rows binding in capture as well as in shift.
+
+18.1 Test protocol
+------------------
+
+The tester runs the block in scan mode with VDD_SW on. The value or role of
+each input in shift and in capture is listed below.
+
+.. table:: Inputs in scan test
+
+   ============================== ============== ============== ==========================================
+   Input                          Shift          Capture        Reason
+   ============================== ============== ============== ==========================================
+   scan_mode                      1              1              Forces u_clock_gate on, holds the internal
+                                                                resets inactive, opens the scan-out gates
+   scan_en                        1              0              Selects shift at every scan flop and opens
+                                                                the 58 group clock gates
+   pc_iso_en                      0              0              VDD_SW is on, so chains 0 to 17 pass their
+                                                                clamps; static while scan_mode is high
+   rst_n, tx_rst_n                1              1              Not used: scan_mode holds both synchronizers
+   clk, txclk                     pulse          one pulse each 25 MHz
+   scan_in[23:0]                  chain data     0
+   pc_clk_en, pc_rst_n            0              forced         Registered, so they load their flops
+   sym_in_*, sym_out_ready,       0              forced         Data of the capture cycle
+   tb_in_*
+   ============================== ============== ============== ==========================================
+
+The outputs are strobed as follows. In shift only scan_out[23:0] is compared,
+once a cycle before the shift edge. In capture every functional output
+(sym_in_ready, sym_out_*, tb_out_*) and scan_out[23:0] is compared once,
+after the inputs of the capture cycle are applied and before its clock
+pulse. An output whose good value the ATPG cannot predict (X) is masked in
+that pattern.
+
+pc_iso_en stays low in every pattern. A second set with the pin high and
+VDD_SW off would shift chains 18 to 23 alone and would close every clamp,
+but the canceller's outputs are then unpowered, so a clamp whose enable is
+stuck open gives an unknown value rather than a wrong one, and no clamp or
+band fault is detected that the first set leaves. No such set is made. The
+clamps' enable stuck at 1 stays untested by scan (section 18.4).
+
+18.2 Load, capture and unload
+-----------------------------
+
+Every cycle is 40 ns. Inputs change at 0 ns, outputs are strobed at 15 ns,
+and clk and txclk are pulsed high from 20 ns to 30 ns. A pattern is a load
+of all 24 chains at once (scan_en 1), one capture cycle (scan_en 0) and the
+unload, which overlaps the next pattern's load. The load takes as many
+cycles as the longest chain holds flops, and shorter chains take their
+padding first. The test program's length is then
+
+    cycles = setup + 2 L (chain test) + N (L + 1) + L
+
+for N patterns and a longest chain of L flops, with a few setup cycles.
+
+The capture cycle pulses clk and txclk once each, at the same time. No
+register of one clock feeds a register of the other (section 6), and the
+capture cycle's combinational logic starts only from the loaded registers
+and the inputs, so the order of the two pulses changes no captured value.
+Each clock's capture is a single edge after a full cycle of settling, and
+the next edge that either flop sees is the first edge of the unload.
+
+18.3 Structures as built
+------------------------
+
+The chains are traced from each release's final netlist by the ATPG, which
+follows each scan_in port through buffers to a flop's scan input and from
+its output to the next, and then through the clamp and the scan-out gate to
+scan_out. The traced chains are listed below. Chains 0 to 17 are clocked by
+the gated clk behind u_clock_gate and a group clock gate, chains 18 to 21
+by clk and chains 22 and 23 by txclk, and no chain crosses a domain or a
+clock.
+
+.. table:: Scan chains as traced from the final netlists
+
+   ========== ============= ============= ========================== =========
+   Chains     Release 2.1   Release 3.1   Domain                     Clock
+   ========== ============= ============= ========================== =========
+   0 to 17    286 or 287    284 or 285    switched (canceller)       gated clk
+   18 to 21   207 or 208    207 or 208    always-on band             clk
+   22 and 23  258           258           always-on through bus      txclk
+   All        6,497 flops   6,476 flops
+   ========== ============= ============= ========================== =========
+
+The chain test flushes 0011 through every chain and unloads it. It detects
+every fault that stops a chain from shifting: on the scan data path (scan
+inputs and outputs of the flops, the buffers between them, the clamps and
+scan-out gates on the chain's way out and the scan ports), on the clock
+paths of the scan flops, and on each flop's scan enable stuck at 0, where
+the flop takes its functional input while the chain shifts. The ATPG credits
+such a fault as detected by implication only where its own simulation of the
+chain test shows that scan_out differs. Other faults are left to the
+patterns.
+
+Each of the 58 group clock gates takes scan_en as its test enable, so in
+shift it is open and in capture its functional enable decides whether the
+flops behind it capture. The ATPG models each gated flop as holding its
+loaded value when the gate's enable is 0 in the capture cycle, and its
+functional enable is then a controllable signal like any other.
+u_clock_gate is forced on by scan_mode and passes every pulse.
+
+The flops in no chain are the isolation hold u_power_ctrl.u_iso_hold and
+the spare flops: 113 in release 2.1 (112 spares) and 89 in release 3.1 (88
+spares). A spare flop's clock and inputs are tied and its output drives
+nothing, so its faults are tied or unused. The isolation hold samples the
+inverted pc_iso_en, held low, on every clk edge of the load, so it holds a
+known 1 (isolation off) in capture. It is taken as that constant, and the
+faults that only its own capture would reveal (its data input stuck at the
+value it already takes, its reset and its clock) are left undetected by
+scan.
+
+The coefficient macros (14 of 512x64 in release 2.1, 7 of 1024x64 in
+release 3.1) are black boxes to the ATPG: their read data is unknown in the
+capture cycle and their inputs are not observed. Each read data bit feeds
+only the hold multiplexer of a capture_q flop (section 5.1). The
+isolation clamps pass the canceller's outputs with pc_iso_en low. The
+reset synchronizers u_rst_sync and u_tx_rst_sync are held by scan_mode
+ahead of their flops and at their outputs, and their flops lie in chains,
+so the flops capture and shift like any other, while rst_n and tx_rst_n
+reach no register.
+
+18.4 Fault model and classes
+----------------------------
+
+The faults are single stuck-at 0 and stuck-at 1 on every pin of every logic
+cell and on every port of the final netlist. Cells with no logic function
+in the kit's Liberty (fill, decap, tap and antenna diodes) carry none. The
+list is collapsed by equivalence (an input of an AND-type gate stuck at its
+controlling value with the output stuck at the gate's resulting value, an
+inverter's or buffer's input with its output, and a net's single load with
+its driver), and both the uncollapsed and the collapsed counts are given.
+Every fault falls into one class, listed below.
+
+.. table:: Fault classes
+
+   ====== ============================ ================================================================
+   Class  Name                         Meaning
+   ====== ============================ ================================================================
+   DT     Detected                     A pattern's compare fails with the fault in
+   DI     Detected by implication      The chain test's unload differs with the fault in
+   PD     Possibly detected            Good value known, faulty value unknown at a compare; no credit
+   UD.TI  Tied                         The pin or net is tied by a tie cell to the stuck value
+   UD.UU  Unused                       No path leads from the site to any flop, port or macro input
+   UD.BL  Blocked                      Every path is blocked by tied values
+   UD.RE  Redundant                    Proved undetectable with every input, flop and macro output free,
+                                       the test constraints lifted
+   AU     ATPG-untestable              Detectable only where the test constraints are lifted or a
+                                       macro's output or input, or a non-scan flop, takes part
+   ND     Not detected                 Neither detected nor proved untestable
+   ====== ============================ ================================================================
+
+A fault is called redundant only on a proof: the SAT solver finds no input
+vector that tells the good and the faulty circuit apart at a flop's next
+state, a port or a macro input, over the fault's whole cone, with nothing
+held. A fault that the test constraints alone make undetectable (for
+example rst_n, held off by scan_mode) is ATPG-untestable, not redundant,
+and counts against the coverage.
+
+Test coverage is (DT + DI) / (all - UD), and fault coverage is
+(DT + DI) / all, each given collapsed and uncollapsed. PD earns no credit.
+
+18.5 ATPG
+---------
+
+The ATPG is the project's own, in Python with NumPy and a fault simulator
+in C++. It reads the final netlist and every cell's function from the kit's
+Liberty at run time, traces the chains and builds the capture cycle's
+combinational model: loaded flops and free inputs drive the logic, and the
+observed points are every chain flop's captured value (its hold value where
+its clock gate is closed) and every strobed output. Three values are
+simulated, with X from the macros' read data. Random patterns with fault
+simulation come first, then a SAT-based search (python-sat) for each fault
+left, then compaction by fault simulation in reverse order. Its seed and
+settings are fixed in the protocol file and the command line, so the same
+netlist gives the same patterns byte for byte.
+
+Its own tests run on small netlists written for them, where every fault's
+class is known by exhaustive simulation. The ATPG stops with an error on a
+broken chain, on a cell whose function it cannot read and on a scan flop
+whose reset is not held off in capture.
+
+18.6 Macros and the memory BIST
+-------------------------------
+
+The faults of the logic around the macros stay in the list and in the
+coverage: the read data's hold multiplexers and the write data, address and
+control logic that feeds only macro inputs. With the macros as black boxes
+these are ATPG-untestable. If they keep the test coverage under the target,
+the fix within this job is patterns that write a macro word in the last
+shift cycles and read it back into capture_q, with the ATPG given the
+macro's function; the memory BIST earns credit for a fault only by a fault
+simulation of its run on the netlist. Neither is planned unless the target
+is missed.
+
+18.7 Targets
+------------
+
+The targets of each release are listed below.
+
+.. table:: Targets of manufacturing test
+
+   ============================= ===================================================================
+   Figure                        Target
+   ============================= ===================================================================
+   Test coverage, stuck-at       95% or more of the collapsed faults of the final netlist, the logic
+                                 around the macros included
+   Chain test                    Detects every fault on the scan data paths, the scan flops' clock
+                                 paths and scan enables stuck at 0
+   Patterns                      3,000 at most
+   Scan test time at 25 MHz      40 ms at most
+   Redundant faults              Each proved by the ATPG; 30 or more also by the equivalence tool
+   ============================= ===================================================================
+
+A pattern costs L + 1 cycles, 11.5 us at 25 MHz, so 3,000 patterns take
+about 35 ms. The limit keeps the stuck-at test small against the memory
+BIST and the rest of a die's test, and leaves room for later pattern sets.
+A coverage miss is traced to its classes. ATPG-untestable faults around the
+macros are met within this job by the macro patterns of section 18.6. Faults
+that only a design change reaches (test points, a test reset, a clamp
+enable that scan controls) make a respin and a job of their own, listed in
+the README.
+
+18.8 Capture timing
+-------------------
+
+The mode capture has its own constraints, constraints/capture.sdc, from the
+same clock and port files as the other modes: clk and txclk at 40 ns,
+scan_mode 1, scan_en 0 and pc_iso_en 0 by case analysis, and every port at
+half the period. The functional modes time the same data paths at 8.5 ns
+and 6.7 ns, so the capture mode adds the paths that only scan_mode or the
+25 MHz budgets make: the gated clocks with u_clock_gate forced on by
+scan_mode in place of its registered enable, the resets held by scan_mode,
+the ports at the 25 MHz budgets and hold at every corner with the test
+clocks. Setup at 40 ns has large margins, and hold at the fast corner is the
+figure to watch.
+
+18.9 Hand-off views and test program
+------------------------------------
+
+Each release hands off its patterns in STIL (IEEE 1450) with the signals,
+timing, scan structures, procedures and the chain test, a chain description
+(the ordered cells of each chain with its scan_in and scan_out) and the
+fault report by class and by unit. The test program runs in the order
+power-up with VDD_SW on, reset, memory BIST, chain test, patterns and scan
+exit, and its time is given in the Sesia-VEC integration notes.
+
+18.10 Checks
+------------
+
+The patterns are read back from STIL by the project's own reader into a
+serial testbench, and the simulator runs the final netlist with the kit's
+cell models through the chain test and every pattern, comparing every
+scan_out and strobed output. At least 200 faults that the ATPG calls
+detected, drawn with a fixed seed over cell types, units and both clocks,
+are each forced in that simulation and must fail a compare. At least 30
+redundant faults (all if fewer) are each proved by the equivalence tool on
+the good and the faulty netlist under the capture constraints. Each check
+is seen to fail on a bad input: a pattern with one expected bit flipped, a
+netlist with two cells of a chain swapped, and a fault that is not there.
