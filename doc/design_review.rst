@@ -19,8 +19,9 @@ wrong in a corner case, and low where only a document was wrong. Later
 rounds reviewed changes: the third the changed plan after the RTL work, the
 fourth the floorplan section after the outline was sized to its area goal,
 the fifth the functional change of ECO 1, the sixth ECO 2's spare plan, the
-seventh ECO 3's isolation hold, the eighth the plan of the 133 MHz grade
-and the last the plan of the low-power respin.
+seventh ECO 3's isolation hold, the eighth the plan of the 133 MHz grade,
+the ninth the plan of the low-power respin, and the last ones the plans of
+the later releases, each in a section of its own.
 
 2. First round
 ==============
@@ -765,7 +766,99 @@ hold. The review's own solve of release 3.1 gave VDD_SW 0.89% and VSS 0.80%,
 within the plan's 0.97% and 0.90%, and a worst supply ratio of 0.37, which
 leaves a factor of 2.7 on current for the 105 C figures at 125 C.
 
-15. Consequences
+15. Manufacturing test
+======================
+
+The plan of the manufacturing test (Sesia-VEC implementation specification,
+section 18), with the requirements, the block interface and the scan,
+isolation, clock-gate and store sections, was reviewed before the ATPG was
+written, by working the cases below through it on release 2.1's final
+netlist: a group clock gate closed in capture, a fault behind a macro's
+unknown output, the isolation hold in capture, pc_iso_en in scan mode,
+chains across domains and clocks, the two clocks' capture, scan-enable
+faults, spare cells' tied pins, the reset synchronizers, strobe times and
+zero-delay passes. The review traced the chains, counted the faults by the
+plan's rules (306,356 uncollapsed, 238,416 collapsed, by the review's own
+collapsing) and bounded the coverage by controllability and observability
+under the capture constraints. It ran no ATPG, fault simulation, timing or
+proof. The faults found are listed below.
+
+.. table:: Manufacturing test faults
+
+   ===== ======== =================================================== ================================================= ===========================================
+   ID    Severity Failing case                                        Fix or reason for none                            Covered by
+   ===== ======== =================================================== ================================================= ===========================================
+   DR-88 high     The 0011 flush cannot show a scan enable stuck at 0 A second flush of a 31-bit pseudo-random          The ATPG's chain-test and load simulation,
+                  where the flop's functional input repeats the       sequence, and the enables that both flushes leave lp-test-atpg and m7-test-atpg, run 18
+                  flush's period of four: 829 flops of release 2.1,   are simulated through the patterns' loads
+                  such as u_accum.first_im[12] at chain 15, place 95, (sections 18.3 and 18.5); the target excludes
+                  whose input is the flop 32 places on, and 68        only proved redundant faults and flops that take
+                  stage-2 flops of the through bus fed from the other macro read data
+                  bus chain in phase, plus 130 scan_en tree nets
+   DR-89 high     The structural bound of the main set on release 2.1 DR-88, DR-90, DR-91 and DR-93 are taken into this lp-test-atpg and m7-test-atpg with the
+                  is 95.5% against the 95% target (macro input logic  job, worth about 1.2 points; the macro patterns   coverage check, run 18
+                  3,789 collapsed faults, capture_q inputs behind the stay the reserve (section 18.7)
+                  read data 1,792, scan enables 1,725, resets stuck
+                  inactive 1,425, spares 921), and the plan's remedy
+                  reaches only the macro logic
+   DR-90 medium   A flop's reset stuck inactive (1,425 flops) is      Reset patterns (section 18.1), with the isolation Reset patterns in lp-test-atpg,
+                  untestable with scan_mode held, yet reachable: load hold simulated, since it is reset too and closes  lp-test-patsim and lp-test-inject, run 18
+                  the synchronizers' second flops and canceller_rst_q the clamps until the unload's first clk edge
+                  with 0, stop the clocks, drop scan_mode, and the
+                  internal resets fall
+   DR-91 medium   A spare flop's input stuck at the value opposite    A flop whose output drives nothing and whose      The ATPG's own tests (atpg-test), and the
+                  its tie (lp_spare_b00_sdff D stuck at 1) is neither clock is tied is no observed point, so its cone   spares unit of run 18
+                  tied nor unused nor redundant by the plan's words,  is unused (section 18.4)
+                  so 921 spare classes fell to ATPG-untestable
+   DR-92 medium   A SAT search with the macros' read data as free     Credit and expected values come only from the     The ATPG's own tests on a netlist with a
+                  variables finds capture_q[5] of bank 3 with D stuck three-valued fault simulation, and the search     black box (atpg-test), and the pattern
+                  at 0 detected by read_q 1 and a read bit of 1,      encodes unknown values (section 18.4)             simulation, run 18
+                  which the three-valued simulation calls unknown;
+                  with the solver's values as expectations a pattern
+                  would fail on good silicon
+   DR-93 medium   The plan gave no second set, reasoning from VDD_SW  The isolated set, with its own scan exit and      Isolated set in lp-test-atpg and
+                  off; with VDD_SW on and pc_iso_en high a clamp's    entry (section 18.1)                              lp-test-patsim, run 18
+                  enable stuck at 1 lets a loaded out_valid of 1
+                  reach the band's flops, which is a detection (102
+                  clamps and the iso_n tree, 112 classes)
+   DR-94 medium   Section 14.4's screen of the isolation hold moves   The hold is simulated as a flop, the screen is a  The ATPG's chain-test simulation and
+                  pc_iso_en in scan mode against the block interface  fixed step after the chain test, and the block    lp-test-patsim, run 18
+                  and is missing from the test program, and the       interface allows pc_iso_en to move in scan mode
+                  hold's input stuck at 0, reset stuck active and     with VDD_SW on (sections 18.3 and 18.9)
+                  clock faults close the clamps, which the chain test
+                  sees, while the plan called them undetected
+   DR-95 medium   An equivalence proof under the capture constraints  The proofs run with the test inputs free and the  lp-test-proofs and m7-test-proofs with
+                  passes for a fault that is only                     flops matched, and the check's bad input is such  BAD=1, run 18
+                  constraint-untestable (a band flop's reset stuck at a fault, which must fail (section 18.10)
+                  1, u_clock_gate's enable stuck at 0), so it cannot
+                  tell redundant from ATPG-untestable
+   DR-96 low      In free shift the BIST enable flops drive           Section 18.6 states the load constraints that     Not covered: no macro patterns are made
+                  A_BIST_MEN high in the cycle after A_BIST_EN rises, such patterns need
+                  against the macro's datasheet, so macro write and
+                  read patterns cannot assume defined behaviour
+   DR-97 low      scan_en is a constant in every timing mode, so its  A stated margin (about 18 ns at 25 MHz) in        Not covered: listed as an open item in the
+                  transitions through a tree of about 950 buffers to  section 18.8, not a signed-off one                README
+                  6,497 flops are timed in none, and the zero-delay
+                  simulation cannot see them either
+   DR-98 low      Documents: 1,566 of the canceller chains' 5,150     Sections 18.1, 18.3, 18.4 and 18.7 and the block  The specification and the block interface
+                  flops sit behind u_clock_gate alone, the read data  interface, section 2, corrected
+                  drives the capture_q flops with no multiplexer, the
+                  clamp enables had no place in section 18.4, the
+                  scan test was called small against a memory BIST of
+                  87 us, the block interface denied the scan_mode and
+                  pc_iso_en paths to scan_out, and the isolation hold
+                  is sg13g2_sdfrbpq_1 in release 2.1
+   ===== ======== =================================================== ================================================= ===========================================
+
+No fault was found in the model of a group clock gate closed in capture
+(the gate's latch is open while clk is low, scan_en falls at 0 ns and the
+functional enable decides at 20 ns), in the chains (none crosses a domain
+or a clock), in the two clocks' capture (no path runs between them), in the
+strobe of the outputs (every functional output is registered and strobed
+35 ns after its launch) or in a zero-delay race (the clock tree's depth of
+10 to 12 cells leaves none in shift or capture).
+
+16. Consequences
 ================
 
 At seven lanes a slot lasts 16 cycles. A line join that writes 14 terms

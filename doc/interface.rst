@@ -25,8 +25,9 @@ through bus are on the always-on supply VDD.
 ========
 
 All ports are listed below. Every data and handshake port is registered next
-to its pin, and no path runs combinationally from an input port to an output
-port.
+to its pin, and no path runs combinationally from a data or handshake input
+to an output. In scan mode scan_mode reaches scan_out through the scan-out
+gates, and pc_iso_en reaches scan_out[0] to scan_out[17] through the clamps.
 
 .. table:: Ports of sesia_vec
 
@@ -377,7 +378,9 @@ to 17. scan_out is 0 whenever scan_mode is low.
 In scan mode the clamps follow the pc_iso_en pin. With pc_iso_en low, VDD_SW
 must be on. With it high, VDD_SW may be off, the chains of the always-on
 logic (18 to 23) shift and capture, and scan_out[0] to scan_out[17] read 0.
-pc_iso_en must not change while scan_mode is high, in shift or capture.
+pc_iso_en must not change while scan_mode is high, in shift or capture,
+unless VDD_SW stays on, as it does in the test program's isolation-hold
+screen (Sesia-VEC implementation specification, section 18.9).
 
 From release 1.3 on, a copy of the registered pc_iso_en outside the scan
 chains samples the pin on every rising edge of clk and keeps every clamp

@@ -2780,13 +2780,15 @@ the databases of releases 2.1 and 3.1 with nothing changed, signed off with
 scan capture as a fourth timing mode and handed off with their test views.
 Their levels are sesia_vec_lp_test and sesia_vec_m7_test, whose locked
 limits are those of the tapeout databases with the 25 MHz clock and port
-rows binding in capture as well as in shift.
+rows binding in capture as well as in shift. The plan was corrected after
+its review (design review, section 15).
 
 18.1 Test protocol
 ------------------
 
 The tester runs the block in scan mode with VDD_SW on. The value or role of
-each input in shift and in capture is listed below.
+each input in shift and in capture is listed below for the main pattern
+set.
 
 .. table:: Inputs in scan test
 
@@ -2798,7 +2800,7 @@ each input in shift and in capture is listed below.
    scan_en                        1              0              Selects shift at every scan flop and opens
                                                                 the 58 group clock gates
    pc_iso_en                      0              0              VDD_SW is on, so chains 0 to 17 pass their
-                                                                clamps; static while scan_mode is high
+                                                                clamps
    rst_n, tx_rst_n                1              1              Not used: scan_mode holds both synchronizers
    clk, txclk                     pulse          one pulse each 25 MHz
    scan_in[23:0]                  chain data     0
@@ -2807,19 +2809,31 @@ each input in shift and in capture is listed below.
    tb_in_*
    ============================== ============== ============== ==========================================
 
-The outputs are strobed as follows. In shift only scan_out[23:0] is compared,
-once a cycle before the shift edge. In capture every functional output
-(sym_in_ready, sym_out_*, tb_out_*) and scan_out[23:0] is compared once,
-after the inputs of the capture cycle are applied and before its clock
-pulse. An output whose good value the ATPG cannot predict (X) is masked in
-that pattern.
+In shift only scan_out[23:0] is compared, once a cycle before the shift
+edge. In capture every functional output (sym_in_ready, sym_out_*,
+tb_out_*) and scan_out[23:0] is compared once, after the inputs of the
+capture cycle are applied and before its clock pulse. An output whose good
+value the ATPG cannot predict (X) is masked in that pattern.
 
-pc_iso_en stays low in every pattern. A second set with the pin high and
-VDD_SW off would shift chains 18 to 23 alone and would close every clamp,
-but the canceller's outputs are then unpowered, so a clamp whose enable is
-stuck open gives an unknown value rather than a wrong one, and no clamp or
-band fault is detected that the first set leaves. No such set is made. The
-clamps' enable stuck at 1 stays untested by scan (section 18.4).
+Two more pattern kinds reach faults that the main set cannot.
+
+* Reset patterns load the chains, then hold both clocks at 0 and take
+  scan_mode low for one cycle, with rst_n and tx_rst_n as the pattern
+  gives them. The internal resets then follow the loaded synchronizer and
+  canceller reset flops, so a flop whose reset is stuck inactive keeps its
+  loaded value. scan_mode rises again for one cycle with no clock before
+  the unload. The isolation hold is reset to isolation on as well, so the
+  clamps close and scan_out[0] to scan_out[17] read 0 until the first clk
+  edge of the unload, whose first bit is not compared in those chains.
+* The isolated set repeats the chain test and capture with pc_iso_en high
+  and VDD_SW still on, which the block interface allows. pc_iso_en changes
+  only while scan_mode is low, at a scan exit and entry of its own. The
+  clamps then hold every canceller output at 0, so a clamp whose enable is
+  stuck open passes a loaded 1 to the band's flops, and scan_out[0] to
+  scan_out[17] read 0 throughout the set.
+
+With VDD_SW off the canceller's outputs would be unpowered and a clamp stuck
+open would give an unknown value, so the isolated set needs VDD_SW on.
 
 18.2 Load, capture and unload
 -----------------------------
@@ -2829,18 +2843,18 @@ and clk and txclk are pulsed high from 20 ns to 30 ns. A pattern is a load
 of all 24 chains at once (scan_en 1), one capture cycle (scan_en 0) and the
 unload, which overlaps the next pattern's load. The load takes as many
 cycles as the longest chain holds flops, and shorter chains take their
-padding first. The test program's length is then
+padding first. A reset pattern takes two cycles in place of the capture
+cycle. The test program's length is then about
 
-    cycles = setup + 2 L (chain test) + N (L + 1) + L
+    cycles = setup + 4 L (chain tests) + N (L + 1) + L
 
-for N patterns and a longest chain of L flops, with a few setup cycles.
+for N patterns and a longest chain of L flops, plus the same again for the
+isolated set.
 
 The capture cycle pulses clk and txclk once each, at the same time. No
 register of one clock feeds a register of the other (section 6), and the
 capture cycle's combinational logic starts only from the loaded registers
 and the inputs, so the order of the two pulses changes no captured value.
-Each clock's capture is a single edge after a full cycle of settling, and
-the next edge that either flop sees is the first edge of the unload.
 
 18.3 Structures as built
 ------------------------
@@ -2849,9 +2863,9 @@ The chains are traced from each release's final netlist by the ATPG, which
 follows each scan_in port through buffers to a flop's scan input and from
 its output to the next, and then through the clamp and the scan-out gate to
 scan_out. The traced chains are listed below. Chains 0 to 17 are clocked by
-the gated clk behind u_clock_gate and a group clock gate, chains 18 to 21
-by clk and chains 22 and 23 by txclk, and no chain crosses a domain or a
-clock.
+the gated clk behind u_clock_gate (3,584 of their 5,150 flops in release
+2.1 also behind a group clock gate), chains 18 to 21 by clk and chains 22
+and 23 by txclk, and no chain crosses a domain or a clock.
 
 .. table:: Scan chains as traced from the final netlists
 
@@ -2864,42 +2878,47 @@ clock.
    All        6,497 flops   6,476 flops
    ========== ============= ============= ========================== =========
 
-The chain test flushes 0011 through every chain and unloads it. It detects
-every fault that stops a chain from shifting: on the scan data path (scan
-inputs and outputs of the flops, the buffers between them, the clamps and
-scan-out gates on the chain's way out and the scan ports), on the clock
-paths of the scan flops, and on each flop's scan enable stuck at 0, where
-the flop takes its functional input while the chain shifts. The ATPG credits
-such a fault as detected by implication only where its own simulation of the
-chain test shows that scan_out differs. Other faults are left to the
-patterns.
+The chain test is two flushes of every chain, each loaded and unloaded:
+0011 repeated, then a fixed pseudo-random sequence (a 31-bit maximal LFSR,
+x^31 + x^28 + 1, from a seed of 1, the same bits into every chain). The
+first finds every fault that stops a chain from shifting: on the scan data
+path (scan inputs and outputs of the flops, the buffers between them, the
+clamps and scan-out gates on the chain's way out and the scan ports), on
+the clock paths of the scan flops, and a flop's reset stuck active. A
+flop's scan enable stuck at 0 makes the flop take its functional input
+while the chain shifts, which the 0011 flush misses wherever that input
+repeats the flush's period of four (829 flops in release 2.1, such as a
+copy of another flop of the same chain 32 places away); the second flush
+and the loads of the patterns find most of these. The ATPG credits a fault
+to the chain test only where its own simulation of the flushes shows that
+scan_out differs.
 
 Each of the 58 group clock gates takes scan_en as its test enable, so in
 shift it is open and in capture its functional enable decides whether the
 flops behind it capture. The ATPG models each gated flop as holding its
-loaded value when the gate's enable is 0 in the capture cycle, and its
-functional enable is then a controllable signal like any other.
-u_clock_gate is forced on by scan_mode and passes every pulse.
+loaded value when the gate's enable is 0 in the capture cycle. u_clock_gate
+is forced on by scan_mode and passes every pulse.
 
 The flops in no chain are the isolation hold u_power_ctrl.u_iso_hold and
 the spare flops: 113 in release 2.1 (112 spares) and 89 in release 3.1 (88
 spares). A spare flop's clock and inputs are tied and its output drives
-nothing, so its faults are tied or unused. The isolation hold samples the
-inverted pc_iso_en, held low, on every clk edge of the load, so it holds a
-known 1 (isolation off) in capture. It is taken as that constant, and the
-faults that only its own capture would reveal (its data input stuck at the
-value it already takes, its reset and its clock) are left undetected by
-scan.
+nothing, so it is no observed point and its faults are tied or unused.
+The ATPG simulates the isolation hold as a flop on clk whose input is the
+inverted pc_iso_en. It holds isolation off through the main set, is reset
+to isolation on by a reset pattern, and holds isolation on through the
+isolated set. A hold stuck at isolation on closes the clamps and fails the
+chain test. The screen of section 14.4 runs as a fixed step of the test
+program after the chain test and earns no ATPG credit.
 
 The coefficient macros (14 of 512x64 in release 2.1, 7 of 1024x64 in
 release 3.1) are black boxes to the ATPG: their read data is unknown in the
-capture cycle and their inputs are not observed. Each read data bit feeds
-only the hold multiplexer of a capture_q flop (section 5.1). The
-isolation clamps pass the canceller's outputs with pc_iso_en low. The
-reset synchronizers u_rst_sync and u_tx_rst_sync are held by scan_mode
-ahead of their flops and at their outputs, and their flops lie in chains,
-so the flops capture and shift like any other, while rst_n and tx_rst_n
-reach no register.
+capture cycle and their inputs are not observed. The read data drives the D
+pins of the capture_q flops directly, and their group clock gate (enable
+read_q) holds them between reads. The reset synchronizers u_rst_sync and
+u_tx_rst_sync are held by scan_mode ahead of their flops and at their
+outputs, and their flops lie in chains, so the flops capture and shift
+like any other, while rst_n and tx_rst_n reach a register only in a reset
+pattern.
 
 18.4 Fault model and classes
 ----------------------------
@@ -2907,36 +2926,42 @@ reach no register.
 The faults are single stuck-at 0 and stuck-at 1 on every pin of every logic
 cell and on every port of the final netlist. Cells with no logic function
 in the kit's Liberty (fill, decap, tap and antenna diodes) carry none. The
-list is collapsed by equivalence (an input of an AND-type gate stuck at its
-controlling value with the output stuck at the gate's resulting value, an
-inverter's or buffer's input with its output, and a net's single load with
-its driver), and both the uncollapsed and the collapsed counts are given.
-Every fault falls into one class, listed below.
+list is collapsed by equivalence: two faults on one cell whose faulty cell
+functions are equal form one class, as do a net's driver and its single
+load. Both the uncollapsed and the collapsed counts are given. The observed
+points are every chain flop's captured value, every strobed output, and,
+for the proof of redundancy alone, every macro input and the isolation
+hold's input. A flop whose output drives nothing and whose clock is tied,
+as a spare flop's, is no observed point. Every fault falls into one class,
+listed below.
 
 .. table:: Fault classes
 
    ====== ============================ ================================================================
    Class  Name                         Meaning
    ====== ============================ ================================================================
-   DT     Detected                     A pattern's compare fails with the fault in
-   DI     Detected by implication      The chain test's unload differs with the fault in
+   DT     Detected                     A pattern's compare fails with the fault in, in the ATPG's
+                                       three-valued simulation
+   DI     Detected by implication      A chain test's unload differs with the fault in
    PD     Possibly detected            Good value known, faulty value unknown at a compare; no credit
-   UD.TI  Tied                         The pin or net is tied by a tie cell to the stuck value
-   UD.UU  Unused                       No path leads from the site to any flop, port or macro input
-   UD.BL  Blocked                      Every path is blocked by tied values
-   UD.RE  Redundant                    Proved undetectable with every input, flop and macro output free,
-                                       the test constraints lifted
-   AU     ATPG-untestable              Detectable only where the test constraints are lifted or a
-                                       macro's output or input, or a non-scan flop, takes part
+   UD.TI  Tied                         The site is held at the stuck value by a tie cell
+   UD.UU  Unused                       No path leads from the site to an observed point
+   UD.BL  Blocked                      Every path is blocked by values held by tie cells
+   UD.RE  Redundant                    Proved undetectable with every input, flop and macro output free
+                                       and the test constraints lifted
+   AU     ATPG-untestable              Detectable only where the test constraints are lifted, a macro's
+                                       output or input takes part, or a scan enable hides it
    ND     Not detected                 Neither detected nor proved untestable
    ====== ============================ ================================================================
 
 A fault is called redundant only on a proof: the SAT solver finds no input
-vector that tells the good and the faulty circuit apart at a flop's next
-state, a port or a macro input, over the fault's whole cone, with nothing
-held. A fault that the test constraints alone make undetectable (for
-example rst_n, held off by scan_mode) is ATPG-untestable, not redundant,
-and counts against the coverage.
+vector that tells the good and the faulty circuit apart at an observed
+point, over the fault's whole cone, with nothing held. A fault that the
+test constraints alone make undetectable is ATPG-untestable, not
+redundant, and counts against the coverage. Credit and every expected value
+come from the three-valued fault simulation only, never from a solver's
+model, so a fault behind a macro's unknown output is never credited as
+detected.
 
 Test coverage is (DT + DI) / (all - UD), and fault coverage is
 (DT + DI) / all, each given collapsed and uncollapsed. PD earns no credit.
@@ -2948,13 +2973,15 @@ The ATPG is the project's own, in Python with NumPy and a fault simulator
 in C++. It reads the final netlist and every cell's function from the kit's
 Liberty at run time, traces the chains and builds the capture cycle's
 combinational model: loaded flops and free inputs drive the logic, and the
-observed points are every chain flop's captured value (its hold value where
-its clock gate is closed) and every strobed output. Three values are
-simulated, with X from the macros' read data. Random patterns with fault
-simulation come first, then a SAT-based search (python-sat) for each fault
-left, then compaction by fault simulation in reverse order. Its seed and
-settings are fixed in the protocol file and the command line, so the same
-netlist gives the same patterns byte for byte.
+observed points are every chain flop's captured value (its loaded value
+where its clock gate is closed) and every strobed output. Three values are
+simulated, with X from the macros' read data. The chain tests are simulated
+cycle by cycle in shift. Random patterns with fault simulation come first,
+then a SAT-based search (python-sat) for each fault left, then compaction
+by fault simulation in reverse order. Scan enables stuck at 0 that the
+chain test leaves are simulated through the shift cycles of every pattern.
+Its seed and settings are fixed in the protocol file and the command line,
+so the same netlist gives the same patterns byte for byte.
 
 Its own tests run on small netlists written for them, where every fault's
 class is known by exhaustive simulation. The ATPG stops with an error on a
@@ -2965,12 +2992,15 @@ whose reset is not held off in capture.
 -------------------------------
 
 The faults of the logic around the macros stay in the list and in the
-coverage: the read data's hold multiplexers and the write data, address and
-control logic that feeds only macro inputs. With the macros as black boxes
-these are ATPG-untestable. If they keep the test coverage under the target,
-the fix within this job is patterns that write a macro word in the last
-shift cycles and read it back into capture_q, with the ATPG given the
-macro's function; the memory BIST earns credit for a fault only by a fault
+coverage: the capture_q flops' inputs from the read data, and the write
+data, address and control logic that feeds only macro inputs. With the
+macros as black boxes these are ATPG-untestable. If they keep the test
+coverage under the target, the fix within this job is patterns that write
+a macro word in the last shift cycles and read it back into capture_q, with
+the ATPG given the macro's function and the loads constrained so that the
+BIST and functional enables obey the macro's datasheet in those cycles (in
+free shift they do not: A_BIST_MEN can be high in the cycle after
+A_BIST_EN rises). The memory BIST earns credit for a fault only by a fault
 simulation of its run on the netlist. Neither is planned unless the target
 is missed.
 
@@ -2986,21 +3016,25 @@ The targets of each release are listed below.
    ============================= ===================================================================
    Test coverage, stuck-at       95% or more of the collapsed faults of the final netlist, the logic
                                  around the macros included
-   Chain test                    Detects every fault on the scan data paths, the scan flops' clock
-                                 paths and scan enables stuck at 0
-   Patterns                      3,000 at most
+   Chain test                    With the patterns' loads, detects every fault on the scan data
+                                 paths, the scan flops' clock paths and scan enables stuck at 0,
+                                 but those proved redundant or whose flop takes macro read data
+   Patterns                      3,000 at most in each set
    Scan test time at 25 MHz      40 ms at most
    Redundant faults              Each proved by the ATPG; 30 or more also by the equivalence tool
    ============================= ===================================================================
 
 A pattern costs L + 1 cycles, 11.5 us at 25 MHz, so 3,000 patterns take
-about 35 ms. The limit keeps the stuck-at test small against the memory
-BIST and the rest of a die's test, and leaves room for later pattern sets.
-A coverage miss is traced to its classes. ATPG-untestable faults around the
-macros are met within this job by the macro patterns of section 18.6. Faults
-that only a design change reaches (test points, a test reset, a clamp
-enable that scan controls) make a respin and a job of their own, listed in
-the README.
+about 35 ms. The project takes 40 ms as the most that a die's stuck-at
+test may cost on the tester, against 87 us for the memory BIST; a set
+that needs more patterns is compacted further before it is shipped. The
+planned coverage is about 96%: the review's structural bound on release 2.1
+is 95.9% for the main set, and the reset patterns, the isolated set and
+the second flush add up to 1.2 points. A coverage miss is traced to its
+classes. ATPG-untestable faults around the macros are met within this job
+by the macro patterns of section 18.6. Faults that only a design change
+reaches (test points, a scan-controlled macro bypass) make a respin and a
+job of their own, listed in the README.
 
 18.8 Capture timing
 -------------------
@@ -3016,26 +3050,39 @@ the ports at the 25 MHz budgets and hold at every corner with the test
 clocks. Setup at 40 ns has large margins, and hold at the fast corner is the
 figure to watch.
 
+scan_en is a constant in every mode, so its own transitions are timed in
+none. The tester changes it at 0 ns and the next clock edge comes at 20 ns,
+and its tree of five buffer levels to 6,497 flops and 58 gates is about 2 ns
+deep at the slow corner. This is a stated margin, not a signed-off one. The
+reset patterns' changes of scan_mode are untimed in the same way, with a
+whole cycle of stopped clocks after each change.
+
 18.9 Hand-off views and test program
 ------------------------------------
 
 Each release hands off its patterns in STIL (IEEE 1450) with the signals,
-timing, scan structures, procedures and the chain test, a chain description
-(the ordered cells of each chain with its scan_in and scan_out) and the
-fault report by class and by unit. The test program runs in the order
-power-up with VDD_SW on, reset, memory BIST, chain test, patterns and scan
-exit, and its time is given in the Sesia-VEC integration notes.
+timing, scan structures, procedures and the chain tests, a chain
+description (the ordered cells of each chain with its scan_in and
+scan_out) and the fault report by class and by unit. The test program runs
+in the order power-up with VDD_SW on, reset, memory BIST, scan entry, chain
+tests, the isolation-hold screen, the main set, the reset patterns, the
+isolated set with its own scan exit and entry, and scan exit, and its time
+is given in the Sesia-VEC integration notes. The screen and the isolated
+set's entry keep VDD_SW on, under which the block interface lets pc_iso_en
+move.
 
 18.10 Checks
 ------------
 
 The patterns are read back from STIL by the project's own reader into a
 serial testbench, and the simulator runs the final netlist with the kit's
-cell models through the chain test and every pattern, comparing every
+cell models through the chain tests and every pattern, comparing every
 scan_out and strobed output. At least 200 faults that the ATPG calls
 detected, drawn with a fixed seed over cell types, units and both clocks,
 are each forced in that simulation and must fail a compare. At least 30
 redundant faults (all if fewer) are each proved by the equivalence tool on
-the good and the faulty netlist under the capture constraints. Each check
-is seen to fail on a bad input: a pattern with one expected bit flipped, a
-netlist with two cells of a chain swapped, and a fault that is not there.
+the good and the faulty netlist with the test constraints lifted, which
+proves them under the constraints as well. Each check is seen to fail on a
+bad input: a pattern with one expected bit flipped, a netlist with two
+cells of a chain swapped, a fault that is not there, and for the proofs an
+ATPG-untestable fault (a flop's reset stuck inactive).
