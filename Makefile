@@ -22,7 +22,12 @@ VARIANT   ?=
 FLOW      := build/flow$(if $(VARIANT),_$(VARIANT))
 HASHES    := $(FLOW)/hashes
 FLOW_SDC  ?= constraints/func.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# Scan capture is timed only by the sign-off and views of the test levels,
+# so its constraints stay out of the stages' stamps, where a new file would
+# start every synthesis and layout again.
+CAPTURE_SDC := constraints/capture.sdc
+SDC_FILES   := $(sort $(filter-out $(CAPTURE_SDC),$(wildcard constraints/*.sdc)))
 
 # A respin lays out its own netlist (FLOW_NETLIST) with its own settings on
 # top of flow/settings.tcl (RESPIN_SETTINGS) and the scripts that they name
@@ -177,7 +182,7 @@ FORCE:
 # Each check runs even when an earlier one failed; the summary line counts
 # them, and the target fails if any failed.
 CI_DIR    := build/ci
-CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 ci-eco3 ci-grade133 lanes58 ci-flow ci-lp ci-lp-fill ci-m7 ci-m7-fill
+CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 ci-eco3 ci-grade133 lanes58 ci-flow ci-lp ci-lp-fill ci-m7 ci-m7-fill ci-lp-test ci-m7-test
 
 .PHONY: ci $(CI_CHECKS)
 ci:
@@ -375,21 +380,26 @@ release:
 # The views are written from the routed layout as it stands in $(FLOW), and
 # none of them starts a layout stage, so the layout is built first (make
 # final).  Layout files are hashed where they lie, without a rule that could
-# remake them; other inputs are stamped as the stages' are.
+# remake them; other inputs are stamped as the stages' are.  The sessions
+# read the database eco.odb of that folder, or the one that VIEW_DATABASE
+# names.
 VIEWS         ?= build/views
 VIEW_WORK     := $(VIEWS)/work
 VIEW_HASHES   := $(VIEWS)/hashes
 LAYOUT_HASHES := $(VIEWS)/layout_hashes
-VIEW_DB       := $(FLOW)/eco.odb
+VIEW_DATABASE ?= eco.odb
+VIEW_DB       := $(FLOW)/$(VIEW_DATABASE)
 VIEW_CORNERS  := slow typ fast
-VIEW_MODES    := func func_off shift
+VIEW_MODES    := func func_off shift $(if $(VIEW_CAPTURE),capture)
 VIEW_SCRIPTS  := flow/views.tcl flow/settings.tcl
 UPF           ?= upf/sesia_vec.upf
 
 # Constraints of the views' modes: the 117.5 MHz grade's unless a grade
-# names its own folder
+# names its own folder.  The test levels add scan capture (VIEW_CAPTURE=1),
+# whose file no other release's views depend on.
 VIEW_SDC_DIR  ?= constraints
-VIEW_SDC_FILES = $(SDC_FILES) $(wildcard $(VIEW_SDC_DIR)/*.sdc)
+VIEW_SDC_FILES = $(SDC_FILES) $(filter-out $(CAPTURE_SDC),$(wildcard $(VIEW_SDC_DIR)/*.sdc)) \
+                 $(if $(VIEW_CAPTURE),$(CAPTURE_SDC))
 
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/sesia_vec_$(corner)_$(mode).lib))
 VIEW_SPEFS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sesia_vec_$(corner).spef)
@@ -436,7 +446,7 @@ $(VIEWS)/sesia_vec.gds: $(call layout_stamps,sesia_vec.gds)
 	@mkdir -p $(VIEWS)
 	cp $(FLOW)/sesia_vec.gds $@
 
-$(VIEW_NETLISTS) &: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+$(VIEW_NETLISTS) &: $(call layout_stamps,$(VIEW_DATABASE)) $(call view_stamps,$(VIEW_SCRIPTS))
 	$(call view_session,netlist,netlist,,$(VIEW_NETLISTS))
 
 $(VIEWS)/sesia_vec.upf: $(call layout_stamps,final.def) $(call view_stamps,$(UPF) scripts/handoff_upf.py)
@@ -447,15 +457,15 @@ $(VIEWS)/sesia_vec.pins: $(call layout_stamps,final.def) $(call view_stamps,scri
 	@mkdir -p $(VIEWS)
 	$(PYTHON) scripts/pin_order.py --def $(FLOW)/final.def -o $@
 
-$(VIEWS)/sesia_vec.lef: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+$(VIEWS)/sesia_vec.lef: $(call layout_stamps,$(VIEW_DATABASE)) $(call view_stamps,$(VIEW_SCRIPTS))
 	$(call view_session,abstract,abstract,,$@)
 
-$(VIEW_SPEFS) &: $(call layout_stamps,eco.odb) $(call view_stamps,$(VIEW_SCRIPTS))
+$(VIEW_SPEFS) &: $(call layout_stamps,$(VIEW_DATABASE)) $(call view_stamps,$(VIEW_SCRIPTS))
 	$(call view_session,parasitics,parasitics,,$(VIEW_SPEFS))
 
 # Mean clock arrivals of each corner and mode, one session each
 define view_arrival
-$(VIEW_WORK)/arrivals_$(1)_$(2).txt: $(call layout_stamps,eco.odb) \
+$(VIEW_WORK)/arrivals_$(1)_$(2).txt: $(call layout_stamps,$(VIEW_DATABASE)) \
         $(call view_stamps,$(VIEWS)/sesia_vec_$(1).spef $(VIEW_SDC_FILES) $(VIEW_SCRIPTS))
 	$$(call view_session,arrivals_$(1)_$(2),arrivals,CORNER=$(1) MODE=$(2) SDC=$(VIEW_SDC_DIR)/$(2).sdc,$$@)
 endef
@@ -478,7 +488,7 @@ $(MODEL_SDCS): $(VIEW_WORK)/%_model.sdc: $(call view_stamps,$(VIEW_SDC_FILES) sc
 
 # Timing models, one session each
 define view_model
-$(VIEWS)/sesia_vec_$(1)_$(2).lib: $(call layout_stamps,eco.odb) \
+$(VIEWS)/sesia_vec_$(1)_$(2).lib: $(call layout_stamps,$(VIEW_DATABASE)) \
         $(call view_stamps,$(VIEWS)/sesia_vec_$(1).spef $(VIEW_WORK)/$(2)_model.sdc $(VIEW_SCRIPTS))
 	$$(call view_session,$(1)_$(2),model,CORNER=$(1) MODE=$(2) SDC=$(VIEW_WORK)/$(2)_model.sdc,$$@)
 endef
@@ -543,4 +553,6 @@ include respin/fill/fill.mk
 include respin/fill/checks.mk
 include respin/fill/timing.mk
 include respin/fill/em.mk
+include respin/test/test.mk
 include derivative/m7/m7.mk
+include derivative/m7/test/test.mk

@@ -193,10 +193,11 @@ if {$view eq "model"} {
 
     set model $results/${top}_${corner}_$mode.lib
     write_timing_model -library_name ${top}_${corner}_$mode -cell_name $top $model
-    # In shift the resets reach no register, so the model has no such arcs
+    # In shift and capture the resets reach no register, so the model has no
+    # such arcs
     set changed [add_to_setup_arcs $model $reset_arrivals]
     puts "reset arcs: $changed lines of values changed"
-    if {$mode ne "shift" && $changed == 0} {
+    if {$mode ni {shift capture} && $changed == 0} {
         error "no setup arc of the reset pins found in $model"
     }
 }
