@@ -132,6 +132,25 @@ sesia_vec_lp_fill,setup_slack_ns,0.641822
 sesia_vec_lp_fill,synth_cells,34177
 sesia_vec_lp_fill,timed_endpoints,38046
 sesia_vec_lp_fill,wire_length_um,4.51388e+06
+sesia_vec_lp_test,bench_peak_end_ns,322903
+sesia_vec_lp_test,bench_peak_start_ns,244475
+sesia_vec_lp_test,bench_symbol_cycles,9243
+sesia_vec_lp_test,bench_tone_cycles,18
+sesia_vec_lp_test,bench_tone_latency,57
+sesia_vec_lp_test,cell_area_um2,780292
+sesia_vec_lp_test,core_area_um2,3.77858e+06
+sesia_vec_lp_test,die_area_um2,3.86351e+06
+sesia_vec_lp_test,die_aspect,1.26682
+sesia_vec_lp_test,excepted_endpoints,24
+sesia_vec_lp_test,exceptions,15
+sesia_vec_lp_test,hold_slack_ns,0.058259
+sesia_vec_lp_test,max_delays_ns,55.1773
+sesia_vec_lp_test,period_ns,8.5106
+sesia_vec_lp_test,power_mw,68.1115
+sesia_vec_lp_test,setup_slack_ns,0.641822
+sesia_vec_lp_test,synth_cells,34177
+sesia_vec_lp_test,timed_endpoints,54471
+sesia_vec_lp_test,wire_length_um,4.51388e+06
 sesia_vec_m7,bench_peak_end_ns,322903
 sesia_vec_m7,bench_peak_start_ns,244475
 sesia_vec_m7,bench_symbol_cycles,9243
@@ -170,3 +189,22 @@ sesia_vec_m7_fill,setup_slack_ns,0.422745
 sesia_vec_m7_fill,synth_cells,33158
 sesia_vec_m7_fill,timed_endpoints,34945
 sesia_vec_m7_fill,wire_length_um,4.02657e+06
+sesia_vec_m7_test,bench_peak_end_ns,322903
+sesia_vec_m7_test,bench_peak_start_ns,244475
+sesia_vec_m7_test,bench_symbol_cycles,9243
+sesia_vec_m7_test,bench_tone_cycles,18
+sesia_vec_m7_test,bench_tone_latency,57
+sesia_vec_m7_test,cell_area_um2,761057
+sesia_vec_m7_test,core_area_um2,3.37748e+06
+sesia_vec_m7_test,die_area_um2,3.45744e+06
+sesia_vec_m7_test,die_aspect,1.20027
+sesia_vec_m7_test,excepted_endpoints,24
+sesia_vec_m7_test,exceptions,15
+sesia_vec_m7_test,hold_slack_ns,0.086533
+sesia_vec_m7_test,max_delays_ns,55.1773
+sesia_vec_m7_test,period_ns,8.5106
+sesia_vec_m7_test,power_mw,73.2422
+sesia_vec_m7_test,setup_slack_ns,0.422745
+sesia_vec_m7_test,synth_cells,33158
+sesia_vec_m7_test,timed_endpoints,49830
+sesia_vec_m7_test,wire_length_um,4.02657e+06
