@@ -556,3 +556,4 @@ include respin/fill/em.mk
 include respin/test/test.mk
 include derivative/m7/m7.mk
 include derivative/m7/test/test.mk
+include atpg/atpg.mk
