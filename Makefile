@@ -557,3 +557,5 @@ include respin/test/test.mk
 include derivative/m7/m7.mk
 include derivative/m7/test/test.mk
 include atpg/atpg.mk
+include atpg/proofs.mk
+include atpg/patsim.mk

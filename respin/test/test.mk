@@ -19,7 +19,8 @@ LP_TEST_THREADS  ?= 8
 
 # Each step runs even when an earlier one failed.  lp-fill-own runs release
 # 2.1's checks with their own variables.
-LP_TEST_OWN := lp-fill-own lp-test-atpg lp-test-patsim lp-test-inject lp-test-proofs
+LP_TEST_OWN := lp-fill-own lp-test-atpg lp-test-patsim lp-test-patsim-sdf \
+               lp-test-inject lp-test-proofs
 
 lp-test-own:
 	@failed=0; times=""; start=$$(date +%s); \
@@ -47,7 +48,9 @@ lp-test-signoff:
 # Views and release
 # ============================================================================
 
-# Release 2.1's views with the capture mode's models and constraints added.
+# Release 2.1's views with the capture mode's models and constraints added,
+# and the test views: the patterns in STIL, the chain description and the
+# fault report, which check-views reads back against the pattern set.
 # They read the fill stage's database itself, so that no copy of it is made
 # in release 2.1's folder.
 LP_TEST_VIEW_VARS = FLOW=$(LP_FILL) VIEWS=$(LP_TEST)/views VIEW_DATABASE=fill.odb VIEW_CAPTURE=1 \
@@ -55,9 +58,13 @@ LP_TEST_VIEW_VARS = FLOW=$(LP_FILL) VIEWS=$(LP_TEST)/views VIEW_DATABASE=fill.od
 
 lp-test-views: $(LP_FILL_GDS) $(LP_FILL)/fill.odb $(LP_SRC)/.patched
 	@$(MAKE) --no-print-directory views $(LP_TEST_VIEW_VARS)
+	@$(MAKE) --no-print-directory lp-test-atpg lp-test-stil
+	cp $(LP_TEST)/atpg/report.txt $(LP_TEST)/views/test/faults.rpt
+	cp $(LP_TEST)/atpg/faults.tsv $(LP_TEST)/views/test/faults.tsv
 
 lp-test-check-views: $(LP_FILL_GDS) $(LP_FILL)/fill.odb $(LP_SRC)/.patched $(LP_SYNTH)
 	@$(MAKE) --no-print-directory check-views $(LP_TEST_VIEW_VARS) EQUIV_DIR=$(LP_TEST)/views/work/equivalence
+	@$(MAKE) --no-print-directory lp-test-stil
 
 lp-test-release:
 	@failed=0; \

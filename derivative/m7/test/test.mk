@@ -19,7 +19,8 @@ M7_TEST_THREADS  ?= 8
 
 # Each step runs even when an earlier one failed.  m7-fill-own runs release
 # 3.1's checks with their own variables.
-M7_TEST_OWN := m7-fill-own m7-test-atpg m7-test-patsim m7-test-inject m7-test-proofs
+M7_TEST_OWN := m7-fill-own m7-test-atpg m7-test-patsim m7-test-patsim-sdf \
+               m7-test-inject m7-test-proofs
 
 m7-test-own:
 	@failed=0; times=""; start=$$(date +%s); \
@@ -47,7 +48,9 @@ m7-test-signoff:
 # Views and release
 # ============================================================================
 
-# Release 3.1's views with the capture mode's models and constraints added.
+# Release 3.1's views with the capture mode's models and constraints added,
+# and the test views: the patterns in STIL, the chain description and the
+# fault report, which check-views reads back against the pattern set.
 # They read the fill stage's database itself, so that no copy of it is made
 # in release 3.1's folder.
 M7_TEST_VIEW_VARS = FLOW=$(M7_FILL) VIEWS=$(M7_TEST)/views VIEW_DATABASE=fill.odb VIEW_CAPTURE=1 \
@@ -55,9 +58,13 @@ M7_TEST_VIEW_VARS = FLOW=$(M7_FILL) VIEWS=$(M7_TEST)/views VIEW_DATABASE=fill.od
 
 m7-test-views: $(M7_FILL_GDS) $(M7_FILL)/fill.odb $(M7_SRC)/.patched
 	@$(MAKE) --no-print-directory views $(M7_TEST_VIEW_VARS)
+	@$(MAKE) --no-print-directory m7-test-atpg m7-test-stil
+	cp $(M7_TEST)/atpg/report.txt $(M7_TEST)/views/test/faults.rpt
+	cp $(M7_TEST)/atpg/faults.tsv $(M7_TEST)/views/test/faults.tsv
 
 m7-test-check-views: $(M7_FILL_GDS) $(M7_FILL)/fill.odb $(M7_SRC)/.patched $(M7_SYNTH)
 	@$(MAKE) --no-print-directory check-views $(M7_TEST_VIEW_VARS) EQUIV_DIR=$(M7_TEST)/views/work/equivalence
+	@$(MAKE) --no-print-directory m7-test-stil
 
 m7-test-release:
 	@failed=0; \
