@@ -182,7 +182,7 @@ FORCE:
 # Each check runs even when an earlier one failed; the summary line counts
 # them, and the target fails if any failed.
 CI_DIR    := build/ci
-CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 ci-eco3 ci-grade133 lanes58 ci-flow ci-lp ci-lp-fill ci-m7 ci-m7-fill ci-lp-test ci-m7-test
+CI_CHECKS := ci-model ci-cases ci-signoff ci-eco1 ci-eco2 ci-eco3 ci-grade133 lanes58 ci-flow ci-lp ci-lp-fill ci-m7 ci-m7-fill ci-lp-test ci-m7-test atpg-test
 
 .PHONY: ci $(CI_CHECKS)
 ci:
@@ -559,3 +559,4 @@ include derivative/m7/test/test.mk
 include atpg/atpg.mk
 include atpg/proofs.mk
 include atpg/patsim.mk
+include atpg/tests/tests.mk
