@@ -59,6 +59,7 @@ class Capture:
                 observed[flop.captured] = 0
         if free_state:
             self.observe_extra(observed)
+            self.observe_points(observed)
         if observe_boxes:
             for instance in model.instances:
                 if instance.kind == "black_box":
@@ -71,6 +72,16 @@ class Capture:
         used = getattr(self.model, "used_flops", None) or []
         for flop in used:
             observed[flop.captured] = 1
+
+    def observe_points(self, observed):
+        """The redundancy model also compares what the equivalence tool compares: the next state of every
+        observed flop before its clock enable, its clear and preset, and every clock gate's enable."""
+        for flop in self.model.flops:
+            if observed[flop.captured]:
+                observed[flop.points] = 1
+        enables = self.model.gate_enables
+        if enables:
+            observed[enables] = 1
 
     # ------------------------------------------------------------ simulation
 

@@ -235,12 +235,14 @@ class Instance:
 
 
 class Flop:
-    __slots__ = ("instance", "q", "captured", "pins", "role", "chain", "position", "stable", "clock", "reset_value")
+    __slots__ = ("instance", "q", "captured", "points", "pins", "role", "chain", "position", "stable", "clock",
+                 "reset_value")
 
-    def __init__(self, instance, q, captured, pins):
+    def __init__(self, instance, q, captured, pins, points=()):
         self.instance = instance
         self.q = q
         self.captured = captured
+        self.points = list(points)
         self.pins = pins
         self.role = "nonscan"
         self.chain = None
@@ -384,6 +386,7 @@ class Model:
         self.drivers = {}
         self.port_node = {}
         self.output_node = {}
+        self.gate_enables = []
         clocks = set(protocol.clocks)
         for pin in protocol.clocks + [pin for mode in protocol.modes.values() for pin in mode]:
             if pin not in self.inputs:
@@ -512,6 +515,7 @@ class Model:
                     graph.gates(read_once(model.functions[pin]), pins, instance.name, target=stem)
             elif instance.kind == "clock_gate":
                 latch = graph.gates(read_once(model.enable), pins, instance.name)
+                self.gate_enables.append(latch)
                 stem = instance.outputs.get(model.gated_pin)
                 if stem is None:
                     stem = graph.add(BUF, (), f"{instance.name}/{model.gated_pin}")
@@ -547,7 +551,9 @@ class Model:
                     captured = graph.add(OR, [preset, captured], instance.name)
                 if clear_off is not None:
                     captured = graph.add(AND, [clear_off, captured], instance.name)
-                flop = Flop(instance, state, captured, dict(instance.nodes))
+                # Next state before the clock enable, clear and preset, each compared on its own
+                points = [node for node in (next_state, preset, clear_off) if node is not None]
+                flop = Flop(instance, state, captured, dict(instance.nodes), points)
                 self.flops.append(flop)
             else:
                 raise ModelError(f"{instance.name}: cell kind {instance.kind} is not modelled")
@@ -640,12 +646,14 @@ class Model:
         for table in (self.stem, self.port_node, self.output_node):
             for key in table:
                 table[key] = new[table[key]]
+        self.gate_enables = [new[node] for node in self.gate_enables]
         for instance in self.instances:
             instance.nodes = {pin: new[node] for pin, node in instance.nodes.items()}
             instance.outputs = {pin: new[node] for pin, node in instance.outputs.items()}
         for flop in self.flops:
             flop.q = new[flop.q]
             flop.captured = new[flop.captured]
+            flop.points = [new[node] for node in flop.points]
             flop.pins = {pin: new[node] for pin, node in flop.pins.items()}
         self.types, self.starts, self.fanin, self.flags = graph.arrays()
         self.count = len(self.types)

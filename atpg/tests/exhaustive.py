@@ -1109,6 +1109,30 @@ class Simulator:
             outputs[bit] = value
         return outputs
 
+    def register_observations(self, values, fault, full, slots):
+        """The next state, clear and preset functions of the flops in `slots`,
+        each on its own whatever the clock does in the cycle, and the enable
+        pins of every clock gate, as the redundancy class compares them."""
+        seen = []
+        for slot in slots:
+            instance = self.flops[slot]
+            model = instance.model
+            pins = self.pin_values(instance, values, fault, full)
+            for function in (model.next_state, model.clear, model.preset):
+                if function is not None:
+                    seen.append(function(pins, full))
+        for instance in self.steps:
+            if instance.model.kind != "gate":
+                continue
+            for pin, net in sorted(instance.pins.items()):
+                if net is None or pin not in instance.model.inputs or net in self.clock_nets:
+                    continue
+                value = values[net]
+                if fault is not None and fault.kind == "pin" and fault.instance == instance.index and fault.pin == pin:
+                    value = constant(fault.value, full)
+                seen.append(value)
+        return seen
+
     def box_observations(self, values, fault, full):
         seen = []
         for index, pin, net in self.box_inputs:
@@ -1461,6 +1485,8 @@ class Reference:
             seen += [cycle.state[slot] for slot in watched]
             if not narrow:
                 seen += simulator.box_observations(cycle.low, fault, full)
+            if not constraints and x_known:
+                seen += simulator.register_observations(cycle.low, fault, full, watched)
             return seen
 
         for outer in range(1 << (len(variables) - inner)):
