@@ -11,16 +11,22 @@ LP_TEST_SIGNOFF  ?= build/signoff/sesia_vec_lp_test
 LP_TEST_RELEASE  ?= build/signoff/release_lp_test
 LP_TEST_THREADS  ?= 8
 
-.PHONY: lp-test-own lp-test-signoff lp-test-views lp-test-check-views lp-test-release ci-lp-test
+.PHONY: lp-test-own lp-test-fill-own lp-test-signoff lp-test-views lp-test-check-views lp-test-release ci-lp-test
 
 # ============================================================================
 # Own checks
 # ============================================================================
 
-# Each step runs even when an earlier one failed.  lp-fill-own runs release
-# 2.1's checks with their own variables.
-LP_TEST_OWN := lp-fill-own lp-test-atpg lp-test-patsim lp-test-patsim-sdf \
+# Each step runs even when an earlier one failed.  lp-test-fill-own runs
+# release 2.1's checks with their own variables.
+LP_TEST_OWN := lp-test-fill-own lp-test-atpg lp-test-patsim lp-test-patsim-sdf \
                lp-test-inject lp-test-proofs
+
+# Release 2.1's own checks, with the electromigration check reading the
+# power and IR results of this level's sign-off, which has them as the
+# filled release's has
+lp-test-fill-own:
+	@$(MAKE) --no-print-directory lp-fill-own LP_FILL_SIGNOFF=$(LP_TEST_SIGNOFF) LP_FILL_CONFIG=$(LP_TEST_CONFIG)
 
 lp-test-own:
 	@failed=0; times=""; start=$$(date +%s); \

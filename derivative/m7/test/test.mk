@@ -11,16 +11,22 @@ M7_TEST_SIGNOFF  ?= build/signoff/sesia_vec_m7_test
 M7_TEST_RELEASE  ?= build/signoff/release_m7_test
 M7_TEST_THREADS  ?= 8
 
-.PHONY: m7-test-own m7-test-signoff m7-test-views m7-test-check-views m7-test-release ci-m7-test
+.PHONY: m7-test-own m7-test-fill-own m7-test-signoff m7-test-views m7-test-check-views m7-test-release ci-m7-test
 
 # ============================================================================
 # Own checks
 # ============================================================================
 
-# Each step runs even when an earlier one failed.  m7-fill-own runs release
-# 3.1's checks with their own variables.
-M7_TEST_OWN := m7-fill-own m7-test-atpg m7-test-patsim m7-test-patsim-sdf \
+# Each step runs even when an earlier one failed.  m7-test-fill-own runs
+# release 3.1's checks with their own variables.
+M7_TEST_OWN := m7-test-fill-own m7-test-atpg m7-test-patsim m7-test-patsim-sdf \
                m7-test-inject m7-test-proofs
+
+# Release 3.1's own checks, with the electromigration check reading the
+# power and IR results of this level's sign-off, which has them as the
+# filled release's has
+m7-test-fill-own:
+	@$(MAKE) --no-print-directory m7-fill-own M7_FILL_SIGNOFF=$(M7_TEST_SIGNOFF) M7_FILL_CONFIG=$(M7_TEST_CONFIG)
 
 m7-test-own:
 	@failed=0; times=""; start=$$(date +%s); \
