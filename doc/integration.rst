@@ -1449,3 +1449,109 @@ rules, as section 17.5 gives for release 2.1. The chip must take the whole GDS
 and views of the ECO's release again. An electromigration miss found later
 is fixed the same way, with a wider strap or more cuts (Sesia-VEC
 implementation specification, section 17.4).
+
+19. Manufacturing test
+======================
+
+Releases 3.2 and 2.2 are the databases of releases 3.1 and 2.1, so sections
+17 and 18 hold for them. They add the mode capture to the timing views and
+the test views below, built by ``make m7-test-views`` and ``make
+lp-test-views`` under build/m7_test/views/ and build/lp_test/views/ and read
+back by the -check-views targets. The figures are those of run 18.
+
+19.1 Test program
+-----------------
+
+The test program runs the steps below in order, with VDD_SW on throughout.
+The scan steps are the STIL file's, at 40 ns a cycle, and their cycle counts
+are those of the files as the pattern simulation read them.
+
+.. table:: Test program
+
+   ==== ============================================ ========================== ==========================
+   Step What                                         Release 3.2                Release 2.2
+   ==== ============================================ ========================== ==========================
+   1    Power-up with VDD_SW on, and the power-up    as the interface gives     the same
+        sequence (block interface, section 6.3)
+   2    Reset: rst_n and tx_rst_n low, then released as the interface gives     the same
+        (block interface, section 7)
+   3    Memory BIST: a BIST_START word, the run, a   20,485 clk cycles, 174.3   10,245 clk cycles, 87.2 us
+        STATUS word                                  us at 117.5 MHz
+   4    Scan entry with a reset (STIL test setup)    6 cycles                   6 cycles
+   5    Chain tests (0011 and the pseudo-random      about 4 x 285 cycles       about 4 x 287 cycles
+        flush) and the isolation-hold screen
+   6    Main set and reset patterns                  965 capture and 16 reset   1,652 capture and 18 reset
+                                                     patterns                   patterns
+   7    Isolated set with its scan exit and entry,   1 chain test, 12 patterns  1 chain test, 8 patterns
+        chain test and patterns
+   8    Last unload and scan exit                    285 cycles                 287 cycles
+        Steps 4 to 8, the STIL file                  285,736 cycles, 11.43 ms                485,016 cycles, 19.40 ms
+   ==== ============================================ ========================== ==========================
+
+The memory BIST runs in function at the clk rate (Sesia-VEC block
+interface, section 6.4), started by a BIST_START word and read back by a
+STATUS word. The scan entry resets the block with scan_mode low and the
+clocks stopped, so the chain test starts from the reset state that the ATPG
+assumes. The isolation-hold screen pulses clk with pc_iso_en high and then
+low, and the canceller's scan outputs must read 0 until the next edge. The
+isolated set takes pc_iso_en high only at its own scan exit and entry, with
+scan_mode low.
+
+19.2 Tester timing
+------------------
+
+Every signal keeps one waveform in every cycle of the scan steps, as listed
+below.
+
+.. table:: Waveforms at 40 ns
+
+   ========================================= ===================================================
+   Signals                                   Waveform
+   ========================================= ===================================================
+   Inputs, scan_in, scan_en, scan_mode,      Driven at 0 ns, held to the end of the cycle
+   pc_iso_en, rst_n, tx_rst_n
+   Outputs and scan_out                      Strobed at 15 ns, before the clock's rising edge
+   clk, txclk                                Return to zero: high from 20 ns to 30 ns
+   ========================================= ===================================================
+
+Both clocks pulse together in capture, since no path runs between them. The
+strobe at 15 ns comes 35 ns after the last launching edge, and capture's
+timing is signed off at every corner. scan_en changes at 0 ns, 20 ns ahead
+of the next edge, and its own transitions are timed in no mode (Sesia-VEC
+implementation specification, section 18.8).
+
+19.3 Files
+----------
+
+The test views of each release lie in views/test/ of its views folder, as
+listed below.
+
+.. table:: Test views
+
+   =============== ===================================================================
+   File            Contents
+   =============== ===================================================================
+   sesia_vec.stil  The test program's scan steps in STIL (IEEE 1450): signals, groups,
+                   timing, scan structures, procedures, test setup, chain tests,
+                   isolation-hold screen and every pattern with its expected values
+   chains.rpt      The 24 chains: scan_in, scan_out, clock, domain, length and the
+                   ordered cells from scan_in to scan_out
+   faults.rpt      The fault report: classes, collapsed and uncollapsed, coverage,
+                   and faults by unit and by the reason a fault was left
+   faults.tsv      Every uncollapsed fault with its class, its representative, the
+                   first pattern that detects it and its unit
+   =============== ===================================================================
+
+The timing views add the capture mode's models at each corner
+(sesia_vec_CORNER_capture.lib) and its constraints (sesia_vec_capture.sdc).
+
+19.4 What scan does not test
+----------------------------
+
+The ATPG sees the macros as black boxes. The logic that feeds only macro
+inputs (4,142 collapsed faults in release 2.2, 2,374 in
+3.2) and the capture_q flops' inputs from the read data are ATPG-untestable,
+and the memory BIST earns no credit, since its run was not fault simulated.
+The BIST tests the arrays through the macros' BIST ports, not the
+functional address, data and control logic. A system test that writes and
+reads back the coefficient store covers that logic in function.

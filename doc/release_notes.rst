@@ -13,10 +13,11 @@ section 1). All of its releases build from one checkout. Releases 1.1 to 1.4
 are ECOs on the routed layout of the release before them, release 2.0 is a
 new layout from synthesis of release 1.3's sources, release 3.0 a new
 layout of release 2.0's sources with seven larger macros on an outline of its
-own, release 2.1 release 2.0's layout with fill, and release 3.1 release
-3.0's layout with fill. Each release was made from a clean checkout of its
-release commit, and runs 11 to 17 rebuilt the earlier releases to the same
-final files.
+own, release 2.1 release 2.0's layout with fill, release 3.1 release
+3.0's layout with fill, and releases 2.2 and 3.2 the filled databases with
+scan capture signed off and the stuck-at test views. Each release was made
+from a clean checkout of its release commit, and runs 11 to 18 rebuilt the
+earlier releases to the same final files.
 
 The releases, their commits, runs and sign-off configurations are listed
 below, newest first. Each configuration has locked limits of the same name.
@@ -26,6 +27,10 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================== ==================================================
    Release Commit  Run Configuration                  Built from
    ======= ======= === ============================== ==================================================
+   3.2     5e72f25 18  signoff/sesia_vec_m7_test.toml Release 3.1's database with scan capture and the
+                                                      stuck-at test views
+   2.2     5e72f25 18  signoff/sesia_vec_lp_test.toml Release 2.1's database with scan capture and the
+                                                      stuck-at test views
    3.1     19ae30d 17  signoff/sesia_vec_m7_fill.toml Release 3.0's routed layout with metal and
                                                       front-end fill
    2.1     40811fd 16  signoff/sesia_vec_lp_fill.toml Release 2.0's routed layout with metal and
@@ -42,12 +47,172 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================== ==================================================
 
 Final files are given by the first 16 hex digits of their SHA-256, as the
-record of run 17, section 8, lists them for all nine releases.
+record of run 18, section 7, lists them for all eleven releases.
 
-1. Release 3.1, tapeout database of release 3.0
-===============================================
+1. Releases 3.2 and 2.2, test views of the tapeout databases
+============================================================
 
 1.1 Change
+----------
+
+Releases 3.2 and 2.2 are the databases of releases 3.1 and 2.1, with nothing
+changed, signed off with scan capture as a fourth timing mode and handed off
+with the stuck-at test of their logic (Sesia-VEC implementation
+specification, section 18). Their cells, wiring, fill, ports, pins, outline,
+function and every other limit are those of releases 3.1 and 2.1. Their
+levels are sesia_vec_m7_test and sesia_vec_lp_test, whose locked limits are
+the tapeout databases' with the 25 MHz clock and port rows binding in
+capture as well as in shift.
+
+The project's own ATPG (atpg/) reads each final netlist and the kit's
+Liberty, and writes the chain tests, the stuck-at patterns, the reset
+patterns and the isolated set. Release 3.2 reaches 96.465% test coverage of
+its collapsed faults with 996 patterns and release 2.2 95.609% with
+1,681, against the target of 95%, in 11.44 ms and 19.41 ms at 25 MHz.
+The patterns are handed off in STIL with a chain description and a fault
+report.
+
+1.2 Build and sign-off
+----------------------
+
+The configurations are signoff/sesia_vec_m7_test.toml and
+signoff/sesia_vec_lp_test.toml. Each adds the mode capture
+(constraints/capture.sdc) to the filled release's configuration and keeps
+every metal and via layer of release 3.0's or 2.0's final DEF frozen but the
+fill, with the filled release's netlist, placement, base layers, clock tree,
+ports, pins, pin order and outline. ``make m7-test-atpg`` writes the
+patterns, ``make m7-test-own`` runs release 3.1's own checks, the ATPG at
+its coverage target, the pattern simulation without and with delays, the
+fault injection and the redundancy proofs, ``make m7-test-views
+m7-test-check-views`` builds and reads back the views, and ``make
+m7-test-release`` runs all of them with the whole sign-off and the release
+bars. The lp-test targets do the same for release 2.2. CI runs both levels'
+lock and description checks and the ATPG's own tests (``make ci-m7-test``,
+``ci-lp-test``, ``atpg-test``).
+
+The review of the plan found that the 0011 flush misses scan enables stuck
+at 0 whose flop's functional input repeats its period (DR-88), that the
+coverage had half a point of margin (DR-89), and that reset patterns
+(DR-90), the spares' classes (DR-91), the isolated set (DR-93) and the
+isolation hold simulated as a flop (DR-94) reach faults that the plan left.
+The ATPG takes all of them.
+
+Run 18 made both releases from one clean checkout. Stage 1, on a clone of
+e046c39, rebuilt releases 1.0 to 3.1 to the final files of runs 9 to 17 and
+ran the whole sign-off of each level (SIGNOFF PASS, 31 passed, DRC with the
+density and extra rules), the views with their read-back checks (none failed)
+and the release bars (SIGNOFF PASS). Stage 2 moved the same checkout to the
+release commit 492fd1f, whose sign-off inputs are those of e046c39, and ran
+``make lp-test-own`` and ``make m7-test-own`` and the test views: lp-test-own
+and m7-test-own 0 of 6 steps failed (2,438 s and 2,123 s side by side), and
+the views of both with their read-back checks (check-views: 0 failed, the STIL
+files read back equal to the pattern sets). The patterns, fault lists and STIL
+files equal the working build's byte for byte. The databases are those of
+releases 3.1 and 2.1: final DEF e64485a5bc3a77bc and 254c4ccf26ba9864, GDS
+5cd0b96c803ab45f and 37c2dc559b3681ee, netlists 89b40aa9ef5741c0 and
+eaa9d84b214253e7.
+
+1.3 Targets and results
+-----------------------
+
+The table gives the targets of the manufacturing test and of the capture
+mode, with the figures of run 18. Every other target reads as release 3.1's
+and 2.1's in sections 2.3 and 3.3, since the databases are the same.
+
+.. table:: Targets of releases 3.2 and 2.2 (run 18)
+
+   ==================================== ========================== ============================================ ==========================
+   Target                               Limit                      Measured                                     Check
+   ==================================== ========================== ============================================ ==========================
+   Test coverage of the collapsed       95% or more                96.465% (3.2), 95.609% (2.2)                 m7-test-atpg, lp-test-atpg
+   stuck-at faults
+   Test coverage, uncollapsed           given                      96.566%, 95.340%                             the same
+   Fault coverage, collapsed and        given                      91.021% and 92.373%, 89.570% and 90.657%     the same
+   uncollapsed
+   Chain test with the patterns' loads  every scan-path fault but  met but for 5 collapsed faults in each       the ATPG's chain-test and
+                                        those proved redundant or  release; 1,199 and 1,272 possibly detected   load simulation
+                                        behind read data           behind read data
+   Patterns in each set                 3,000 at most              996 (3.2), 1,681 (2.2), all sets             the ATPG
+   Scan test time at 25 MHz             40 ms at most              11.44 ms, 19.41 ms                           the ATPG
+   Patterns in simulation of the final  every compare agrees       10,727,165 (2.2) and 6,299,488 (3.2)         -test-patsim,
+   netlist                                                         compares, 0 miscompares; with the slow and   -test-patsim-sdf
+                                                                   fast delays 134,372 and 133,803 each, 0
+   Detected faults forced in simulation every one fails a compare  200 of 200 detected in each release          -test-inject
+   Redundant faults proved by the       30 or more                 30 of 30 in each release                     -test-proofs
+   equivalence tool
+   Capture setup, slow corner           40 ns                      +16.028 ns (3.2), +15.699 ns (2.2)           sign-off slack
+   Capture hold, fast corner            no negative slack          +0.091 ns, +0.058 ns                         sign-off slack
+   Every other limit                    as release 3.1 or 2.1      the same; whole sign-off and release bars    the whole sign-off
+                                                                   SIGNOFF PASS
+   ==================================== ========================== ============================================ ==========================
+
+The fault classes of both releases are listed below, collapsed and
+uncollapsed.
+
+.. table:: Fault classes (run 18)
+
+   ============== ============= =============== ============= ===============
+   Class          2.2 collapsed 2.2 uncollapsed 3.2 collapsed 3.2 uncollapsed
+   ============== ============= =============== ============= ===============
+   DT             136,356       221,038         134,142       217,385
+   DI             54,276        58,771          54,002        59,683
+   PD             1,300         1,463           1,227         1,370
+   UD.TI          6,642         6,704           6,190         6,262
+   UD.UU          6,646         8,264           5,248         6,528
+   UD.BL          1             1               1             1
+   UD.RE          154           191             226           232
+   AU             7,449         12,207          5,658         8,474
+   ND             7             7               9             9
+   All            212,831       308,646         206,703       299,944
+   Test coverage  95.609%       95.340%         96.465%       96.566%
+   Fault coverage 89.570%       90.657%         91.021%       92.373%
+   ============== ============= =============== ============= ===============
+
+Test coverage by unit, collapsed, is listed below. The store holds the
+logic around the macros, whose read data is unknown to the ATPG and whose
+inputs it does not observe.
+
+.. table:: Faults by unit, collapsed (run 18)
+
+   ========= ========== ====== ===== ======== ========= ========== ====== ===== ======== =========
+   Unit      2.2 faults DT+DI  UD    AU+PD+ND Test cov. 3.2 faults DT+DI  UD    AU+PD+ND Test cov.
+   ========= ========== ====== ===== ======== ========= ========== ====== ===== ======== =========
+   lanes     72,448     72,043 399   6        99.99%    72,381     71,971 400   10       99.99%
+   canceller 60,398     57,224 2,684 490      99.15%    60,496     57,262 2,729 505      99.13%
+   store     42,017     31,119 2,935 7,963    79.62%    36,652     27,959 2,493 6,200    81.85%
+   parser    4,022      3,967  8     47       98.83%    4,070      4,056  9     5        99.88%
+   band      17,184     16,303 771   110      99.33%    17,616     16,737 786   93       99.45%
+   bus       7,006      7,006  0     0        100.00%   7,016      7,016  0     0        100.00%
+   clamps    306        304    0     2        99.35%    315        313    0     2        99.36%
+   clock     2,708      2,570  0     138      94.90%    2,810      2,732  0     78       97.22%
+   scan      96         96     0     0        100.00%   99         98     0     1        98.99%
+   spares    6,646      0      6,646 0        all UD    5,248      0      5,248 0        all UD
+   ========= ========== ====== ===== ======== ========= ========== ====== ===== ======== =========
+
+1.4 Open items and weaknesses
+-----------------------------
+
+The macros are black boxes to the ATPG, so the logic that feeds only macro
+inputs (2,374 collapsed faults in release 3.2, 4,142 in 2.2) and the capture_q
+flops behind the read data stay ATPG-untestable or possibly detected, and
+neither macro write-and-read patterns nor a fault simulation of the memory
+BIST was made, since the coverage met its target without them. Five collapsed
+faults in each release that can change shifting are detected neither by the
+two flushes nor by the patterns' loads. At-speed test is not planned, since
+the block has no clock controller to launch and capture at 117.5 MHz.
+scan_en's own transitions are timed in no mode, and the reset patterns'
+changes of scan_mode are untimed, with a stopped cycle after each. The SDF
+runs take the chain tests and 20 patterns, with the macros untimed. The ATPG
+starts its simulation of the first flush with the chained flops unknown and
+loses correlation through an exclusive-or, so on its own tests it leaves four
+detectable scan enables possibly detected and credits two at a later pattern;
+the second flush's LFSR from a seed of 1 holds few ones in its first bits. The
+isolation-hold screen earns no ATPG credit.
+
+2. Release 3.1, tapeout database of release 3.0
+===============================================
+
+2.1 Change
 ----------
 
 Release 3.1 is release 3.0's routed layout with release 2.1's metal and
@@ -80,7 +245,7 @@ releases 2.1 and 3.1, and both pass with every item under 0.45 of its limit.
    across, drawn by the same command, with the Activ filler dark green in
    the macro's halo.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7_fill.toml with the locked limits of
@@ -114,12 +279,12 @@ rebuilt to the final files of runs 9 to 16. Release 3.1's final DEF and GDS
 are e64485a5bc3a77bc and 5cd0b96c803ab45f, and its netlist is release 3.0's,
 89b40aa9ef5741c0.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The table gives the targets that fill, the counted macro power and the
 electromigration check can move, with the figures of run 17's release run.
-Every other target reads as release 3.0's in section 3.3, since the cells and
+Every other target reads as release 3.0's in section 4.3, since the cells and
 wiring are the same. Everything in the table is signed off but the timing
 with the fill and the electromigration rows, which are the project's own
 checks.
@@ -152,7 +317,7 @@ checks.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 The sign-off's extraction does not see the fill, so its slack is release
@@ -169,10 +334,10 @@ block of over 10,000 cells, and the whole sign-off ran them. Release 3.0's own
 checks that read only the netlist were not run again. Glitch power is left
 out.
 
-2. Release 2.1, tapeout database of release 2.0
+3. Release 2.1, tapeout database of release 2.0
 ===============================================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.1 is release 2.0's routed layout with metal and front-end fill,
@@ -209,7 +374,7 @@ bounds, globally and in every 800 um window.
    purple, Metal5 straps and fill blue, TopMetal2 fill orange, 5 um clear of
    the strap, and the Activ filler dark green in the macro's halo.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp_fill.toml with the locked limits of
@@ -241,12 +406,12 @@ signoff/sesia_vec_lp_fill.toml (SIGNOFF PASS). A second clean checkout of
 Release 2.1's final DEF and GDS are 254c4ccf26ba9864 and 37c2dc559b3681ee,
 and its netlist is release 2.0's, eaa9d84b214253e7.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The table gives the targets that fill and the counted macro power can move,
 with the figure of run 16's release run on a clean checkout of 40811fd.
-Every other target reads as release 2.0's in section 4.3, since the cells and
+Every other target reads as release 2.0's in section 5.3, since the cells and
 wiring are the same. Everything in the table is signed off.
 
 .. table:: Targets of release 2.1 (run 16)
@@ -275,7 +440,7 @@ wiring are the same. Everything in the table is signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 The sign-off's extraction does not see the fill, so its slack is release
@@ -303,10 +468,10 @@ SDC, port references and clock arrivals. Release 2.1's shift setup slack is
 +15.699, +16.970 and +17.675 ns, as release 2.0's, and run 16's record says
 so (its section 8). Release 2.0's +15.700 ns is 15.699467 ns rounded twice.
 
-3. Release 3.0, seven-macro derivative
+4. Release 3.0, seven-macro derivative
 ======================================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 3.0 is release 2.0 with its coefficient store in seven
@@ -344,7 +509,7 @@ gates, and none of them starts or ends a scan chain (design review, DR-66).
    clock gates are red, the canceller's clock gate is black in the band, and
    the spare clusters are green in the switched region and blue in the band.
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7.toml with the locked limits of
@@ -377,7 +542,7 @@ clean checkout of 0373b57 built releases 1.0 to 2.0 to the final files of
 runs 9 to 14. Release 3.0's final DEF, netlist and GDS are aea80178ac457cef,
 89b40aa9ef5741c0 and 60598a23edafac97.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table gives each target of release 3.0 with the figure of run 15's
@@ -424,7 +589,7 @@ and latency in cycles, the isolation and four-state checks) are in section
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 The outline stands at an aspect ratio of 1.2003, the locked minimum, against
@@ -458,10 +623,10 @@ alone, outside the specification's power sequences, can leave a partly
 received tone in the canceller. The density rules of the DRC deck were not
 run.
 
-4. Release 2.0, low-power respin
+5. Release 2.0, low-power respin
 ================================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.0 is release 1.3 at lower power (Sesia-VEC implementation
@@ -494,7 +659,7 @@ review, DR-45 and DR-46).
    gate is black in the band, and the spare clusters are green in the
    switched region and blue in the band.
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp.toml with the locked limits of
@@ -516,14 +681,14 @@ eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change only
 documents and run records, and add a proof of a surviving mutant (``make
 lp-mark-proof``).
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table gives each target of release 2.0 with the figure of run 14's whole
 sign-off, in the working build and again on the clean checkout of decb1e7
 with equal figures, and the check that measured it. Targets that the respin
 shares with release 1.3 and that read the same (throughput and latency in
-cycles, outline, coverage) are in section 6.3. Everything in the table is
+cycles, outline, coverage) are in section 7.3. Everything in the table is
 signed off.
 
 .. table:: Targets of release 2.0 (run 14)
@@ -562,7 +727,7 @@ signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 Release 2.0 has no open item. Every target of its table is met and signed
@@ -603,10 +768,10 @@ and mutants 20 and 98 are argued from the RTL. The sign-off's RTL check
 rests 357 compare points of the lanes' products on random cycles, which the
 project's own equivalence proves in full.
 
-5. Release 1.4, 133 MHz grade
+6. Release 1.4, 133 MHz grade
 =============================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.4 is the 133.3 MHz grade of the same block (Sesia-VEC
@@ -635,7 +800,7 @@ release 1.3's.
    green, and the resized cells orange (the lanes and the accumulator in the
    upper center column).
 
-5.2 Build and sign-off
+6.2 Build and sign-off
 ----------------------
 
 The grade's constraints are in constraints/grade133/, and its configuration
@@ -657,7 +822,7 @@ Release 1.4's final DEF, netlist and GDS are 7268f96e5b0de37d,
 b7193c7779623555 and 654f7655a054c4f3. The commits after 4408ca0 change only
 documents and run records.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The table gives each target of the grade with the figure of run 13's whole
@@ -665,7 +830,7 @@ sign-off in the working build, before the release commit 4408ca0, whose
 clean checkout gave the same final files and passed again, and the check
 that measured it. Targets that the grade shares with release 1.3 and that
 the ECO cannot move (outline, throughput and latency in cycles, coverage,
-mutants) read as in section 6.3. Everything in the table is signed off.
+mutants) read as in section 7.3. Everything in the table is signed off.
 
 .. table:: Targets of release 1.4 (run 13)
 
@@ -698,7 +863,7 @@ mutants) read as in section 6.3. Everything in the table is signed off.
                                                            layout                       intent and netlist pass
    ======================================================= ============================ ========================================== ========================
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
 The plan meant the grade to hold at the kit's newer Liberty (revision 0.1.4)
@@ -726,10 +891,10 @@ counts from lies 0.055 ns later at the slow corner than it would without the
 offset (Sesia-VEC integration notes, section 14). A spare flop must not hang
 on the grade's delayed clock nets ``g133_ofs_clk_*``.
 
-6. Release 1.3, ECO 3, isolation hold
+7. Release 1.3, ECO 3, isolation hold
 =====================================
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.3 is ECO 3 on release 1.2's layout, made with three of its spare
@@ -756,7 +921,7 @@ release 1.1's with ECO 3's patch on top (eco/eco3/rtl.patch, applied by
    from the working build, whose final DEF equals run 12's
    (f8011638f996c777).
 
-6.2 Build and sign-off
+7.2 Build and sign-off
 ----------------------
 
 The eco3 targets (``make eco3-signoff``, ``make eco3-views
@@ -772,14 +937,14 @@ of runs 9, 10 and 11. Release 1.3's final DEF, netlist and GDS are
 f8011638f996c777, c03abef8e055b190 and ee0b0d96ebe46aee. The commits after
 c202f3a change only documents and run records.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The table gives each target of the 117.5 MHz grade with the figure of run 12
 (release 1.3) and the check that measured it. Everything in it is signed
 off, and nothing is pending. The spare figures are held to the plans of
 Sesia-VEC implementation specification, sections 11 and 12, whose misses are
-listed in sections 5.4 and 6.4.
+listed in sections 6.4 and 7.4.
 
 .. table:: Targets of release 1.3 (run 12)
 
@@ -833,7 +998,7 @@ exit with and without a capture edge, with rst_n high and low, with pulses
 on pc_iso_en between clk edges, and with the canceller's chains through open
 clamps.
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
 ECO 3 used cluster b18, which is then no longer complete, so 34 band cells
@@ -859,7 +1024,7 @@ F as a listed miss (Sesia-VEC integration notes, section 9).
 
 ECO 3 routes each of its ten nets again as a whole, so ``_3340_``,
 ``tree_49_net``, ``clknet_10_7__f_clk`` and ``iso_n`` took new paths. Its
-layout stages hold the nearby nets as ECO 2's do (section 7.4).
+layout stages hold the nearby nets as ECO 2's do (section 8.4).
 
 Mutants survive that no port shows in any legal sequence (the record of run
 3 and Sesia-VEC verification plan, section 6). Five are in the draw of ECO
@@ -868,10 +1033,10 @@ Mutants survive that no port shows in any legal sequence (the record of run
 cycle after a scan exit, and the netlist checks of isolation test the clamps
 instead.
 
-7. Release 1.2, ECO 2, spare cells
+8. Release 1.2, ECO 2, spare cells
 ==================================
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.2 is ECO 2 on release 1.1's layout. It adds 120 clusters of spare
@@ -892,7 +1057,7 @@ metal-only fix uses the spares.
    (9490f539eb12044d), with each spare cluster marked, red in the band and
    blue in the switched region.
 
-7.2 Build and sign-off
+8.2 Build and sign-off
 ----------------------
 
 ``make eco2-signoff``, ``make eco2-views eco2-check-views`` and ``make
@@ -911,12 +1076,12 @@ DEF, netlist and GDS are 9490f539eb12044d, 9fbace90c24fdf0f and
 172d5e005255972e. The commits after 5ebd49f change only documents and run
 records.
 
-7.3 Targets and results
+8.3 Targets and results
 -----------------------
 
 The main figures of run 11 are listed below, from the sign-off on the
 extracted layout with 5% derates (the record of run 11, section 4). The
-spare figures are those of section 6.3 before ECO 3.
+spare figures are those of section 7.3 before ECO 3.
 
 .. table:: Targets of release 1.2 (run 11)
 
@@ -935,7 +1100,7 @@ spare figures are those of section 6.3 before ECO 3.
                                                                                       (DR-33, DR-34)
    ===================================================== ============================ ========================================== ========================
 
-7.4 Open items and weaknesses
+8.4 Open items and weaknesses
 -----------------------------
 
 The band's two ends miss the intended reach of 150 um from every cell to a
@@ -956,10 +1121,10 @@ fixed copies of their wires, a method of the project's own
 (eco/eco2/hold.tcl). The sign-off's routing, DRC and LVS checks found the
 results clean.
 
-8. Release 1.1, ECO 1, clamps in scan mode
+9. Release 1.1, ECO 1, clamps in scan mode
 ==========================================
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.1 is ECO 1 on release 1.0's layout. In scan mode the isolation
@@ -971,7 +1136,7 @@ The sources are release 1.0's with the patches in eco/eco1/, which ``make
 eco1-src`` applies to a copy under build/eco1/src. ECO 1 changes one line of
 the RTL through a patch.
 
-8.2 Build and sign-off
+9.2 Build and sign-off
 ----------------------
 
 ``make eco1-signoff``, ``make eco1-views eco1-check-views`` and ``make
@@ -989,7 +1154,7 @@ leaves unchanged. Release 1.1's final DEF, netlist and GDS are
 c13a43b change only documents and run records. The views are not committed,
 and the records of runs 9 and 10 give how they were built and checked.
 
-8.3 Targets and results
+9.3 Targets and results
 -----------------------
 
 The main figures of run 10 are listed below, from the sign-off on the
@@ -1011,7 +1176,7 @@ extracted layout with 5% derates (the record of run 10, section 5).
                                                                               (DR-33, DR-34)
    ============================================= ============================ ========================================== ========================
 
-8.4 Open items and weaknesses
+9.4 Open items and weaknesses
 -----------------------------
 
 Release 1.1's hand-off power intent listed ECO 1's new fill cells among the
@@ -1023,11 +1188,11 @@ extraction, where the repair found no free site (two through-bus inputs,
 scan_out[19] and scan_out[20]). The sign-off reads at least +0.091 ns (the
 record of run 10, section 3). Releases 1.2 and 1.3 keep them.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
-9.1 Design
-----------
+10.1 Design
+-----------
 
 Release 1.0 is the specification's outline and targets, signed off in every
 mode, with the hand-off views. The RTL was frozen at commit 0730546, and
@@ -1079,8 +1244,8 @@ ECO 2's spares and ECO 3's ten nets.
 
    Congestion of the trial route, without overflow (run 8).
 
-9.2 Build and sign-off
-----------------------
+10.2 Build and sign-off
+-----------------------
 
 ``make signoff`` builds every stage to the GDS and runs the whole sign-off
 and the project's own checks, ``make views check-views`` builds the hand-off
@@ -1092,8 +1257,8 @@ Run 9 made the release on a clean checkout of 7d3c187. The three steps of
 SIGNOFF PASS (the record of run 9). Release 1.0's final DEF, netlist and GDS
 are 2a236c98057a4456, 1ef1c4578b57bcf0 and eda4687a87d15ab4.
 
-9.3 Targets and results
------------------------
+10.3 Targets and results
+------------------------
 
 The main figures of run 9 are listed below, from the release run's timing of
 the extracted layout with 5% derates (the record of run 9, section 2).
@@ -1124,8 +1289,8 @@ the extracted layout with 5% derates (the record of run 9, section 2).
                                                                               pass
    ============================================= ============================ ========================================== ========================
 
-9.4 Open items and weaknesses
------------------------------
+10.4 Open items and weaknesses
+------------------------------
 
 The weaknesses below were found on release 1.0's layout. The density rules
 were not run in any release (the record of run 14, section 8).

@@ -3086,3 +3086,38 @@ proves them under the constraints as well. Each check is seen to fail on a
 bad input: a pattern with one expected bit flipped, a netlist with two
 cells of a chain swapped, a fault that is not there, and for the proofs an
 ATPG-untestable fault (a flop's reset stuck inactive).
+
+18.11 As built
+--------------
+
+Releases 3.2 and 2.2 were signed off and their patterns made in run 18. The
+figures are given below against the plan.
+
+.. table:: The manufacturing test against its plan
+
+   ============================================ ============================= ======================================
+   Figure                                       Plan                          As built
+   ============================================ ============================= ======================================
+   Chains, longest chain                        24, 287 and 285 flops         24, 287 (2.2) and 285 (3.2)
+   Faults, uncollapsed and collapsed            both counted                  308,646 and 212,831 (2.2),
+                                                                              299,944 and 206,703 (3.2)
+   Test coverage, collapsed                     95% or more, about 96%        95.609% (2.2), 96.465% (3.2)
+   Test coverage, uncollapsed                   given                         95.340% (2.2), 96.566% (3.2)
+   Patterns in each set                         3,000 at most                 1,681 (2.2), 996 (3.2), all sets
+   Scan test time at 25 MHz                     40 ms at most                 19.41 ms (2.2), 11.44 ms (3.2)
+   Redundant faults, collapsed                  each proved; 30 also by the   154 (2.2), 226 (3.2); 30 of 30 proved in each release
+                                                equivalence tool
+   Capture hold, fast corner                    no negative slack             +0.058 ns (2.2), +0.091
+                                                                              ns (3.2)
+   ============================================ ============================= ======================================
+
+The coverage stands 0.6 and 1.5 points over the target, against the review's
+bound of 95.9% for the main set of release 2.1. The macro logic holds most of
+what is left, as planned, and no macro patterns were needed. The redundancy
+proof first observed each flop at its captured value, and the equivalence tool
+disproved 12 of 30 drawn faults of release 2.1: a clear held off by the reset
+that clears the flops it feeds, and data at a flop whose clock gate is closed.
+The proof now compares what the equivalence tool compares, and 465 and 479
+faults left the redundant class. Five collapsed faults in each release that
+can change shifting are detected by neither flush nor by the patterns' loads,
+so the chain-test target stands open.

@@ -705,3 +705,57 @@ m7-fill-floorplan, m7-fill-tm2, m7-fill-lef-pins, m7-fill-timing) and
 m7-fill-em, and each step failed on the bad input of section 9's table on
 the derivative. The sign-off configuration carries release 3.0's planted
 faults and m7_fill_tm2_keepout.
+
+11. Manufacturing test
+======================
+
+The manufacturing test of releases 2.2 and 3.2 (Sesia-VEC implementation
+specification, section 18) is checked at two levels. The ATPG's own tests
+(``make atpg-test``, atpg/tests/) run in CI on four small scan netlists
+written for them, where an exhaustive reference written apart from the ATPG
+gives every fault's class: every load and input of one capture, with the
+macros' and non-scan flops' outputs unknown; everything free for the
+redundancy class; and the whole test program simulated cycle by cycle from
+every start state that the setup leaves. The tests compare every class,
+every expected value and every first detecting pattern, see two runs give
+equal bytes, and see the ATPG refuse a broken chain and an unreadable cell
+function. Two kinds of disagreement are listed in the tests and must match
+exactly, both on the safe side: four scan enables stuck at 0 in the lanes
+netlist that the ATPG leaves possibly detected, since its three-valued
+simulation of the flush loses an exclusive-or's correlation, and two that it
+credits at a later pattern than the first flush, since it starts the flush
+with the chained flops unknown.
+
+On the releases, the steps of ``make lp-test-own`` and ``make
+m7-test-own`` check the patterns, as listed below. Each failed on its bad
+input on release 2.2's working build of run 18.
+
+.. table:: Checks of the patterns
+
+   ================== ============================================================ ============================================
+   Target             Check                                                        Bad input and failure
+   ================== ============================================================ ============================================
+   -test-atpg         The ATPG runs and its collapsed test coverage is 95% or more The same report judged against 99.9%: FAIL
+                      (atpg/check_coverage.py)
+   -test-patsim       The STIL file is read back by the project's own reader,      One expected bit flipped: 1 miscompare; two
+                      compared with the pattern set, and simulated on the final    cells of chain 5 swapped in the netlist:
+                      netlist with the kit's models through every cycle; every     3,403 miscompares; a STIL syntax fault: the
+                      compare must agree                                           reader fails
+   -test-patsim-sdf   The chain tests and 20 patterns with the slow and the fast   The last cell of chain 5 given a 45 ns
+                      corners' delays, written from the sign-off's parasitics,     clock-to-output delay: 1,995 miscompares at
+                      with no timing-check message                                 each corner
+   -test-inject       200 detected faults drawn with seed 1 over cell types, units Fault 0, which injects nothing, listed as a
+                      and both clocks, each forced in the simulation up to the     fault: an escape, FAIL
+                      unload of its first detecting pattern, must each fail a
+                      compare
+   -test-proofs       30 redundant faults drawn with seed 1, one to a collapsed    30 ATPG-untestable faults in place of
+                      fault and over the units, each proved by the equivalence     redundant ones: 0 of 30 proved, FAIL
+                      tool against a copy holding it, every input free
+   ================== ============================================================ ============================================
+
+The ATPG also simulates every pattern's expected values again through
+shift, capture and unload before it writes them. The whole sign-off of
+each level times the mode capture beside func, func_off and shift, and
+``make lp-test-check-views`` and ``m7-test-check-views`` read back the
+capture mode's models against the layout and the STIL file against the
+pattern set.

@@ -32,7 +32,10 @@ density rules and the macros' counted power (68.1 mW); its slack is release
 2.0's, since the sign-off's extraction does not see the fill. Run 17
 filled release 3.0's routed layout, release 3.1, in the same way (73.2 mW),
 and added the electromigration check, which releases 2.1 and 3.1 pass with
-every item under 0.45 of the kit's limit. Run 7's
+every item under 0.45 of the kit's limit. Run 18 signed off releases 3.1 and
+2.1 again with scan capture as releases 3.2 and 2.2, with the project's own
+stuck-at patterns at 96.47% and 95.61% test coverage; its row gives release
+3.2's figures, and release 2.2's are release 2.1's. Run 7's
 slack is the placed timing of the frozen outline at the trial global route,
 with ideal clocks.
 
@@ -58,6 +61,7 @@ with ideal clocks.
    15  Seven macros, release 3.0       release, PASS  +0.423   0        +0.087    0        0   761,057    r15_m7.rst
    16  Fill of release 2.0, 2.1        release, PASS  +0.642   0        +0.058    0        0   780,292    r16_lp_fill.rst
    17  Fill of release 3.0, 3.1; EM    release, PASS  +0.423   0        +0.087    0        0   761,057    r17_m7_fill.rst
+   18  Stuck-at test, 3.2 and 2.2      release, PASS  +0.423   0        +0.087    0        0   761,057    r18_test.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.

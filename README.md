@@ -10,16 +10,20 @@ bypass, the link logic and a 256-bit through bus on its own 150 MHz clock stay
 on the always-on supply. Release 2.0 is the low-power block, and release 3.0
 is release 2.0 with its coefficients in seven 1024-word macros in place of
 fourteen 512-word ones, on an outline 10.5% smaller with the same pin order.
-Releases 2.1 and 3.1, the latest, are their tapeout databases: each routed
-layout with metal and front-end fill, held to the kit's density rules, signed
-off with the macros' counted power, and held to the kit's current-density
-limits by the project's electromigration check.
+Releases 2.1 and 3.1 are their tapeout databases: each routed layout with
+metal and front-end fill, held to the kit's density rules, signed off with
+the macros' counted power, and held to the kit's current-density limits by
+the project's electromigration check. Releases 2.2 and 3.2, the latest, are
+those databases unchanged with the stuck-at test of their logic: patterns
+from the project's own ATPG (atpg/) at 95.61% and 96.47% test coverage,
+checked in gate-level simulation, handed off in STIL, and scan capture
+signed off as a fourth timing mode.
 
 ![Release 3.1's filled layout](doc/images/m7_fill.png)
 
-Release 3.1's filled layout (run 17): TopMetal2 fill orange over the Metal5
-fill, the TopMetal2 straps and supply taps red, and the seven macros
-outlined.
+Release 3.1's filled layout (run 17), which release 3.2 hands off
+unchanged: TopMetal2 fill orange over the Metal5 fill, the TopMetal2 straps
+and supply taps red, and the seven macros outlined.
 
 ## Targets and results
 
@@ -34,7 +38,26 @@ checks on the netlist stand as those of releases 2.0 and 3.0. The density
 rows of releases 2.0 and 3.0 are the failing cases that the fill fixes. The
 electromigration rows of release 2.1 come from the same check in run 17.
 Every other figure is signed off. Every release's full table is in Sesia-VEC
-release notes, sections 1.3 to 9.3.
+release notes, sections 1.3 to 10.3.
+
+Releases 3.2 and 2.2 are the databases of releases 3.1 and 2.1, so every
+figure above holds for them, and run 18 signed them off again with the mode
+capture from a clean checkout (whole sign-off and release bars SIGNOFF PASS
+for both). The targets of their manufacturing test are given below with
+the figures of run 18 (stage 1 on e046c39, stage 2 on the release commit
+492fd1f) and the check that measured them.
+
+| Target | Limit | Release 3.2 (run 18) | Release 2.2 (run 18) | Check |
+|---|---|---|---|---|
+| Test coverage of the collapsed stuck-at faults, the logic around the macros included | 95% or more | 96.465% (uncollapsed 96.566%) | 95.609% (95.340%) | m7-test-atpg, lp-test-atpg |
+| Fault coverage, collapsed | given | 91.021% | 89.570% | the same |
+| Faults, uncollapsed and collapsed | both counted | 299,944 and 206,703 | 308,646 and 212,831 | the same |
+| Chain test with the patterns' loads | every scan-path fault but those proved redundant or behind read data | met but for 5 collapsed faults (pending list below); 1,199 possibly detected behind read data | met but for 5 (pending); 1,272 possibly detected | the same |
+| Patterns in each set, scan test time at 25 MHz | 3,000 at most, 40 ms | 996, 11.44 ms | 1,681, 19.41 ms | the same |
+| Patterns simulated on the final netlist | every compare agrees | 6,299,488 compares, 0 miscompares; with slow and fast delays 133,803 each, 0 | 10,727,165 compares, 0 miscompares; 134,372 each, 0 | m7-test-patsim, -patsim-sdf |
+| Detected faults forced in simulation | each fails a compare | 200 of 200 fail a compare | 200 of 200 | m7-test-inject, lp-test-inject |
+| Redundant faults proved by the equivalence tool | 30 or more | 30 of 30 | 30 of 30 | m7-test-proofs, lp-test-proofs |
+| Capture setup, slow corner; hold, fast corner | 40 ns; no negative slack | +16.028 ns; +0.091 ns | +15.699 ns; +0.058 ns | sign-off slack |
 
 | Target | Limit | Release 3.1 (run 17) | Release 3.0 (run 15) | Release 2.1 (run 16) | Release 2.0 (run 14) | Check |
 |---|---|---|---|---|---|---|
@@ -70,6 +93,8 @@ Every release builds from one checkout, and Sesia-VEC release notes detail each.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 3.2 | 492fd1f | 18 | Release 3.1's database unchanged, signed off with scan capture, with the stuck-at patterns in STIL, the chain description and the fault report |
+| 2.2 | 492fd1f | 18 | Release 2.1's database unchanged, signed off with scan capture, with its stuck-at patterns and test views |
 | 3.1 | 19ae30d | 17 | Tapeout database of release 3.0, its routed layout with release 2.1's fill, signed off with the density rules and the macros' counted power |
 | 2.1 | 40811fd | 16 | Tapeout database of release 2.0, its routed layout with metal and front-end fill, signed off with the density rules and the macros' counted power |
 | 3.0 | 0373b57 | 15 | Seven-macro derivative, release 2.0's sources with seven 1024x64 macros on an outline of its own, pin-order-compatible with release 2.0 |
@@ -83,14 +108,17 @@ Every release builds from one checkout, and Sesia-VEC release notes detail each.
 ## Using it
 
 The project needs the `signoff` command, the IHP SG13G2 kit in `$PDK_ROOT`,
-OpenROAD, KLayout, Verilator and Python 3.11 with pytest.
+OpenROAD, KLayout, Verilator, g++ and Python 3.11 with pytest, NumPy and
+python-sat (1.8.dev16).
 
 The test command is `make ci`, and `.ci/run` installs what it needs and runs
 it. It runs the model's unit tests and rebuilds the vector cases, the
 sign-off command's lock, design, bench, coverage and mutant checks, and the
 lock, design and bench checks of each later release's configuration
 (ECO 1's with its model and cases, ECO 2's and releases 2.1's and 3.1's lock
-and design only, the 133 MHz grade's bench at 7.5 ns). It also runs the bench at five and eight lanes, and
+and design only, the 133 MHz grade's bench at 7.5 ns), releases 2.2's and
+3.2's lock and design (`make ci-lp-test`, `make ci-m7-test`) and the ATPG's
+own tests on small netlists (`make atpg-test`). It also runs the bench at five and eight lanes, and
 for releases 1.0, 2.0 and 3.0 the flow through global placement with that
 netlist's equivalence to the RTL and early sign-off, with the floorplan check
 for release 1.0 (`make ci-lp`, `make ci-lp-fill`, `make ci-m7` and `make
@@ -110,6 +138,8 @@ Each release is built and signed off by the make targets below.
 | 3.0 | `m7-src` | `m7-final` | `m7-signoff` (`m7-own`) | `m7-views m7-check-views` | `m7-release` |
 | 2.1 | release 2.0's | `lp-fill-final` | `lp-fill-signoff` (`lp-fill-own`) | `lp-fill-views lp-fill-check-views` | `lp-fill-release` |
 | 3.1 | release 3.0's | `m7-fill-final` | `m7-fill-signoff` (`m7-fill-own`) | `m7-fill-views m7-fill-check-views` | `m7-fill-release` |
+| 2.2 | release 2.0's | `lp-fill-final`, patterns by `lp-test-atpg` | `lp-test-signoff` (`lp-test-own`) | `lp-test-views lp-test-check-views` | `lp-test-release` |
+| 3.2 | release 3.0's | `m7-fill-final`, patterns by `m7-test-atpg` | `m7-test-signoff` (`m7-test-own`) | `m7-test-views m7-test-check-views` | `m7-test-release` |
 
 `make eco2-plan` writes the spare plan's table again and compares it, `make
 check-spares` gives the spare report, `make grade133-baseline` times release
@@ -130,7 +160,8 @@ notes and run records.
 | doc/ | Specification, block interface, design review, verification plan, integration notes, release notes |
 | rtl/, tb/, model/ | RTL (one module per file), self-checking testbench, reference model and the generators of tests/cases/ and tests/sim_cases/ |
 | tests/ | Vector cases, benches of the project's own checks, planted faults of ECO 1, ECO 3, the respin and the derivative, the respin's extra bench and spare-clock tables (tests/lp/), the derivative's benches, faults and queue proof (tests/m7/) |
-| constraints/, upf/, flow/ | Constraints of the three modes (the 133 MHz grade's in constraints/grade133/), power intent, floorplan, grid, scan, placement, clock-tree, routing, ECO, fill and supply-current scripts, outline attempts (flow/variants/) |
+| atpg/ | The project's own ATPG, its protocol file, the STIL writer and reader, the pattern simulation, fault injection and redundancy proofs, and the ATPG's own tests and small netlists (atpg/tests/) |
+| constraints/, upf/, flow/ | Constraints of the four modes (capture for releases 2.2 and 3.2; the 133 MHz grade's in constraints/grade133/), power intent, floorplan, grid, scan, placement, clock-tree, routing, ECO, fill and supply-current scripts, outline attempts (flow/variants/) |
 | eco/, respin/, derivative/ | Patches, plans, layout stages and make includes of ECOs 1 to 3, the 133 MHz grade, the low-power respin, its filled release (respin/fill/), the seven-macro derivative (derivative/m7/) and its filled release (derivative/m7/fill/) |
 | scripts/, tools/ | The project's own checks, pictures and GDS merge, and the tool include, synthesis script, simulator settings and equivalence job |
 | signoff/, runs/ | Sign-off configurations and locked limits of every level, the table of runs and their records |
@@ -142,12 +173,30 @@ the steps that each one runs are given in tools/README.rst.
 
 ## Open items and known weaknesses
 
-No target stands in a pending list. The citations below shorten the titles
+One target stands in the pending list below. The citations below shorten the titles
 of the Sesia-VEC documents (release notes, implementation specification,
 integration notes, verification plan) and name design review items by
 number.
 
+Pending:
+- The chain-test target of releases 2.2 and 3.2 (implementation
+  specification, section 18.7): 5 collapsed faults in each release can
+  change shifting and are detected neither by the 0011 flush, nor by the
+  pseudo-random flush, nor by the shifts of the patterns' loads and unloads,
+  the three attempts made, and they are not proved redundant. They count
+  against the coverage as ATPG-untestable (record of run 18, section 8).
+
 Open items:
+- At-speed test is not planned, since the block has no clock controller to
+  launch and capture at 117.5 MHz; the patterns test stuck-at faults at
+  25 MHz only.
+- The ATPG sees the macros as black boxes. The logic that feeds only macro
+  inputs (2,374 collapsed faults in release 3.2, 4,142 in 2.2) and the
+  capture_q flops behind the read data (about 2,800 ATPG-untestable and
+  1,200 possibly detected) are not tested by scan, and the memory BIST earns
+  no credit, since its run was not fault simulated. Macro write-and-read
+  patterns were not made, since the coverage met its target without them
+  (implementation specification, section 18.6).
 - Electromigration is judged at the kit's limits for 11 years at 105 C, while
   the slow corner is at 125 C. The kit gives no SG13G2 figure for 125 C, so
   no derating is applied and the block's life at 125 C is not judged
@@ -156,17 +205,27 @@ Open items:
 - Release 3.0's outline stands at an aspect ratio of 1.2003, the locked
   minimum, against a rectangle about 1.3 times as wide as tall, which the
   west column of four macros and its two channels cannot fit at 52% (release
-  notes, section 3.4).
+  notes, section 4.4).
 - Release 1.4 was meant to hold at the kit's newer Liberty (0.1.4) too, but
   five endpoints of the output merge miss 7.5 ns there by up to 0.111 ns.
-  The sign-off's Liberty reads +0.047 ns (release notes, section 5.4).
+  The sign-off's Liberty reads +0.047 ns (release notes, section 6.4).
 - In release 1.3, ECO 3 used cluster b18, so 34 band cells lie beyond the
   intended spare reach of 150 um, the worst 158.34 um (release notes,
-  section 6.4, and design review, DR-49). In release 1.2, 602 cells at the
+  section 7.4, and design review, DR-49). In release 1.2, 602 cells at the
   band's ends lie up to 213.96 um from a complete cluster, against the plan's
-  220 um (release notes, section 7.4).
+  220 um (release notes, section 8.4).
 
 Known weaknesses, none of which fails a check:
+- scan_en's own transitions are timed in no mode, a stated margin of about
+  18 ns at 25 MHz (DR-97), and the reset patterns' changes of scan_mode are
+  untimed, with a stopped cycle after each. The timed pattern runs take the
+  chain tests and 20 patterns, with the macros untimed.
+- The ATPG starts its simulation of the first flush with the chained flops
+  unknown, so on its own tests it leaves four detectable scan enables
+  possibly detected and credits two at a later pattern, both listed in the
+  tests. The second flush's LFSR from a seed of 1 holds few ones in its
+  first bits, and the isolation-hold screen earns no ATPG credit
+  (verification plan, section 11).
 - The electromigration check takes the worse of the layout tool's and the sign-off IR run's solutions, judges
   parallel pieces of one strap one by one (DR-79), bounds a signal net's
   downstream capacitance by the whole net's, leaves out peak and rms current
@@ -176,7 +235,7 @@ Known weaknesses, none of which fails a check:
   of its limit.
 - Releases 3.0 and 2.0 sign off 58.72 and 56.06 mW with the macros charged
   from pin duties, below the counted 73.24 and 68.11 mW that releases 3.1 and
-  2.1 sign off (release notes, sections 1.3 and 2.3). Glitch power is left
+  2.1 sign off (release notes, sections 2.3 and 3.3). Glitch power is left
   out of all of them.
 - Release 3.0's capture offset stands 24 ps under its window's top at the
   slow corner, its clock arrives 0.32 ns later than release 2.0's, and no
@@ -194,11 +253,12 @@ Known weaknesses, none of which fails a check:
 - The isolation hold is in no chain, so scan does not screen it (DR-45,
   DR-46, DR-64). Release 2.0 adds a test step that the integrator must run,
   which releases 1.3, 1.4 and 3.0 can use too (implementation specification,
-  section 14.4).
+  section 14.4), and the STIL files of releases 2.2 and 3.2 run it after the
+  chain test.
 - Release 1.4's offset cells carry the common 5% derate without statistical
   data from the kit, eight of its capture registers on scan port paths are
   exempt from the port-register skew limit, and no spare flop may hang on
-  `g133_ofs_clk_*` (release notes, section 5.4, integration notes, section 14).
+  `g133_ofs_clk_*` (release notes, section 6.4, integration notes, section 14).
 - Mutants 20, 98 and 106 of release 2.0's RTL survive, each settled by a
   proof, and the sign-off's RTL check rests 357 compare points of the lanes'
   products on random cycles, 356 in release 3.0 (verification plan, section
@@ -207,15 +267,15 @@ Known weaknesses, none of which fails a check:
   fix that adds a clamp must extend the power intent and the isolation
   checks (DR-40, integration notes, section 13).
 - ECO 2 and ECO 3 hold nearby nets as fixed copies of their wires, a method
-  of the project's own (release notes, sections 6.4 and 7.4).
+  of the project's own (release notes, sections 7.4 and 8.4).
 - The test program must hold pc_iso_en still while scan_mode is high (DR-34,
   DR-47), and releases 1.1 and 1.2 also need a capture edge before scan_mode
   falls (integration notes, section 9).
 - Release 1.1's power intent listed ECO 1's fill cells, and four ends of
   its hold repair stay under the margin of 0.08 ns on the layout tool's
-  extraction, at least +0.091 ns at sign-off (release notes, section 8.4).
+  extraction, at least +0.091 ns at sign-off (release notes, section 9.4).
 - Five mutants of ECO 3's patched RTL survive that no port shows, one on
-  the clamps' enable (release notes, section 6.4, verification plan, section 6).
+  the clamps' enable (release notes, section 7.4, verification plan, section 6).
 - The worst channel mouths carry 91% of their usable tracks in releases 1.0
   to 2.0 and 83% in release 3.0 (implementation specification, sections 8.5
   and 15.8).
@@ -231,6 +291,6 @@ Known weaknesses, none of which fails a check:
   grounded late parasitics, +0.495 and +0.046 ns of setup and hold in
   release 2.1, +0.412 and +0.039 ns in release 3.1, and +0.010 ns of shift
   hold on the kit's Liberty), and crosstalk through the fill is not analysed
-  (release notes, sections 1.4 and 2.4).
+  (release notes, sections 2.4 and 3.4).
 - The timing models lie within 30 ps of the block's own timing, and the fast
-  SRAM model is characterized at -55 C (release notes, section 9.4).
+  SRAM model is characterized at -55 C (release notes, section 10.4).
