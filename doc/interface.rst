@@ -177,8 +177,8 @@ c/128. Term k = 7i + m is the crosstalk from line j into line i, with j = m
 for m < i and j = m + 1 otherwise. A COEF_WRITE replaces one term of one tone.
 A tone uses every coefficient write accepted before its first beat and none
 accepted after it. A COEF_WRITE with a term above 55 is dropped and sets flag
-bad_config. A COEF_WRITE taken while ready is clear is dropped, sets flag
-write_refused and is counted (counter write_refused).
+bad_config only, whatever ready. A COEF_WRITE parsed while ready is clear is
+dropped, sets flag write_refused and is counted (counter write_refused).
 
 5. Status words
 ===============
@@ -198,7 +198,8 @@ configuration word and every tone ahead of it. The pages are listed below.
    0    [1]      cancel_en
    0    [2]      bist_busy
    0    [3]      bist_done
-   0    [4]      path of the last tone framed: 1 canceller, 0 bypass
+   0    [4]      path of the last tone framed: 1 canceller, 0 bypass, and 0
+                 before the first tone after rst_n
    0    [15:8]   mask
    0    [29:16]  bist_fail, one bit per macro (per slice in release 3.0, section 6.4)
    0    [47:32]  flags (table below)
@@ -242,10 +243,11 @@ FLAG_CLEAR. They are listed below.
 
 ready is set when isolation is off (registered pc_iso_en low), the canceller
 is out of reset (rst_n released and registered pc_rst_n high) and no BIST is
-running. A tone goes to the canceller when cancel_en and ready are both set at
-its first beat, and to the bypass otherwise. The bypass passes z unchanged.
-The path changes only between tones, after every tone on the other path has
-left the output, so tones always leave in input order.
+running. A tone goes to the canceller when cancel_en and ready are both set in
+the cycle in which its first beat is parsed, and to the bypass otherwise. The
+bypass passes z unchanged. The path changes only between tones, after every
+tone on the other path has left the output, so tones always leave in input
+order.
 
 6.2 Cancellation
 ----------------
@@ -291,38 +293,50 @@ registered pc_iso_en and the assertion of registered pc_rst_n clear
 cancel_en and set flag store_lost. Every tone whose first beat has gone to the
 canceller and whose last beat has not left the output is then completed on
 the output with zero beats, keeping its type codes, and counted (counter
-zero_completed, flag tone_zeroed). Beats of such a tone that are still to be
-taken at the input are taken and discarded. Queued coefficient writes are
-lost. A COEF_WRITE, BIST_START or cancel_en write is judged against ready as
-it stands when the word is parsed, which is the cycle after the edge that took
-it at the input, so a word taken at an edge at which pc_iso_en is sampled high
-or pc_rst_n is sampled low is refused. A STATUS word taken at that edge is a
-snapshot of the registers before the event, so flag store_lost is not yet set
-in it.
+zero_completed, flag tone_zeroed). Beats already in the two output registers
+leave unchanged, so at most two beats after the event carry data, and a tone
+is counted if at least one of its beats is zeroed. Beats of such a tone that
+are still to be taken at the input are taken and discarded. Queued coefficient
+writes are lost.
+
+A COEF_WRITE, BIST_START or cancel_en write is judged against ready in the
+cycle in which it is parsed: the cycle after the edge that took it, or later
+while the words and beats ahead of it wait for room. A word parsed while ready
+is clear is refused, so a word taken shortly before or during isolation or
+pc_rst_n may be judged on either side of the event. A STATUS word parsed in
+the cycle after the edge at which pc_iso_en is sampled high or pc_rst_n is
+sampled low reads ready, cancel_en and the BIST fields as after the event, and
+the flags and counters as before it, so flag store_lost is not yet set in it.
 
 6.4 Memory BIST
 ---------------
 
 BIST_START runs a March C- test with a solid and a checkerboard background on
-all 14 coefficient macros at once. It acts in stream order once every tone on
-the canceller path has left and every queued write has landed. The input
-stalls while it waits. Ready clears when the BIST_START is parsed and stays clear while BIST runs,
-so every word behind it sees BIST running, tones take the bypass and
-coefficient writes are refused. A BIST_START while ready is clear,
-BIST included, is dropped and sets flag bist_refused. When the run ends,
+all 14 coefficient macros at once. It acts in stream order once the canceller
+holds no tone, while the last two beats may still be in the output registers,
+and every queued write has landed. The input stalls while it waits. Ready
+clears when the BIST_START is parsed and stays clear while BIST runs, so every
+word behind it sees BIST running, tones take the bypass and coefficient writes
+are refused. A BIST_START while ready is clear, BIST included, is dropped and
+sets flag bist_refused. A BIST_START still waiting for the drain when ready
+clears is dropped and sets flag bist_refused. When the run ends,
 bist_done is set and bist_fail gives one bit per macro, 1 for a failing macro.
 Both hold until the next BIST_START, rst_n or pc_rst_n, and read 0 while
 isolation is on, so a result read before isolation reads again after it
-unless pc_rst_n was asserted in between. A run takes 10,245 clk cycles. The store's contents are lost, so the host reloads
-the coefficients after BIST.
+unless pc_rst_n was asserted in between. A run takes 10,245 clk cycles. At the
+ports bist_busy reads 1 for 10,246 cycles, from the word parsed right behind
+the BIST_START to the end of the run, because the status shows the start pulse
+as well. The store's contents are lost, so the host reloads the coefficients
+after BIST.
 
 Release 3.0 holds the coefficients in seven macros of 1024 words, two
 coefficient slices to a macro (slice m and slice m + 7 in macro m, where
 slice s holds terms 4s to 4s + 3). BIST_START then tests all seven at once,
 and a run takes 20,485 clk cycles, longer than one symbol, so tones take the
 bypass about twice as long as in release 2.0 and bist_done rises 10,240
-cycles later. bist_fail keeps one bit per slice, and a failing macro m sets
-both bit m and bit m + 7. Everything else in this section holds as stated.
+cycles later. bist_busy reads 1 at the ports for 20,486 cycles. bist_fail
+keeps one bit per slice, and a failing macro m sets both bit m and bit m + 7.
+Everything else in this section holds as stated.
 
 7. Clocks and resets
 ====================
@@ -426,8 +440,9 @@ listed below.
    Two COEF_WRITEs to one term            The later one in the stream stands
    MASK or CTRL write and tones in flight Tones whose first beat came before the write keep the old value.
                                           A cancel_en change moves the path once the old path has drained
-   BIST_START and traffic                 BIST waits for the canceller path to drain and the write queue to
-                                          empty. Later tones take the bypass until BIST ends
+   BIST_START and traffic                 BIST waits until the canceller holds no tone, while the last two
+                                          beats may still be in the output registers, and every queued
+                                          write has landed. Later tones take the bypass until BIST ends
    COEF_WRITE during BIST                 Refused (write_refused)
    STATUS and tone beats                  The status word leaves after every tone ahead of it and before
                                           every tone behind it

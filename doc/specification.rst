@@ -1821,8 +1821,8 @@ stays registered.
 bist_fail keeps one bit per coefficient slice, so bits [29:16] of status page
 0 and the register map are unchanged. A failing macro m sets bits m and m + 7
 of bist_fail, so a pair of bits seven apart points at one macro. At the ports
-a run looks as in release 2.0 but twice as long. bist_busy stays high for
-20,485 cycles (174.3 us at 117.5 MHz), longer than one symbol of 14,687
+a run looks as in release 2.0 but twice as long. bist_busy reads 1 for
+20,486 cycles (174.3 us at 117.5 MHz), longer than one symbol of 14,687
 cycles, where release 2.0's 87.2 us fitted in one. Tones take the bypass for
 that time, and bist_done rises 10,240 cycles later than in release 2.0.
 
