@@ -78,3 +78,17 @@ m7-mutant-proofs:
 	done; \
 	printf "$$times"; \
 	echo "m7-mutant-proofs: $$failed of $(words $(M7_MUTANT_PROOFS)) proofs failed"; test $$failed -eq 0
+
+# ============================================================================
+# Latency under random traffic
+# ============================================================================
+
+# The low-power release's stress run (respin/lp/checks.mk) on the
+# derivative's copy and macro model
+.PHONY: m7-latency-stress
+
+m7-latency-stress: $(M7_SRC)/.patched
+	@$(MAKE) --no-print-directory lp-latency-stress STRESS_SRC=$(M7_SRC) STRESS_RTL="$(M7_RTL)" \
+	    STRESS_SRAM=$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	    STRESS_DIR=build/latency_stress/m7 STRESS_NAME=m7-latency-stress
+

@@ -257,3 +257,43 @@ lp-mutant-proofs:
 	done; \
 	printf "$$times"; \
 	echo "lp-mutant-proofs: $$failed of $(words $(LP_MUTANT_PROOFS)) proofs failed"; test $$failed -eq 0
+
+# ============================================================================
+# Latency under random traffic
+# ============================================================================
+
+# One case of random traffic for each of STRESS_SEEDS seeds (tests/lp/
+# latency_stress.py): tones cut short by code 1 beats, tones that stall
+# inside, status and write bursts, words inside tones and gaps.  The bench's
+# run stress holds every tone whose four beats are sent back to back to 64
+# cycles of latency.  STRESS_SRC, STRESS_RTL and STRESS_SRAM name the copy,
+# its sources and its macro model, so that the derivative runs it too.
+STRESS_SEEDS ?= 100
+STRESS_SRC   ?= $(LP_SRC)
+STRESS_RTL   ?= $(LP_RTL)
+STRESS_SRAM  ?= $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+STRESS_DIR   ?= build/latency_stress/lp
+STRESS_NAME  ?= lp-latency-stress
+
+.PHONY: lp-latency-stress
+
+lp-latency-stress: $(STRESS_SRC)/.patched
+	@$(call remove_folder,$(STRESS_DIR)) && mkdir -p $(STRESS_DIR)
+	@$(PYTHON) tests/lp/latency_stress.py --src $(STRESS_SRC) --seeds $(STRESS_SEEDS) --output $(STRESS_DIR)/cases
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --top-module sesia_vec_tb -Mdir $(STRESS_DIR)/obj -o vsim \
+	    -j 4 --build-jobs 4 respin/lp/cells.sv $(STRESS_SRAM) \
+	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(STRESS_RTL) \
+	    $(STRESS_SRC)/tb/through_bus_check.sv $(STRESS_SRC)/tb/sesia_vec_tb.sv > $(STRESS_DIR)/build.log 2>&1 \
+	    || { tail -5 $(STRESS_DIR)/build.log; echo "FAIL $(STRESS_NAME): the bench did not build"; exit 1; }
+	@failed=0; worst=0; for seed in $$(seq 1 $(STRESS_SEEDS)); do \
+	    log=$(STRESS_DIR)/run_$$seed.log; \
+	    $(STRESS_DIR)/obj/vsim +test=stress +seed=$$seed +verilator+seed+1 +cases=$(STRESS_DIR)/cases/$$seed/ > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	        failed=$$((failed + 1)); echo "seed $$seed: $$(grep -m1 'BENCH FAIL' $$log)"; fi; \
+	    latency=$$(sed -n 's/^INFO latency max \([0-9]*\) cycles.*/\1/p' $$log); \
+	    if [ -z "$$latency" ]; then failed=$$((failed + 1)); echo "seed $$seed: no latency line"; \
+	    elif [ $$latency -gt $$worst ]; then worst=$$latency; fi; \
+	done; \
+	echo "$(STRESS_NAME): $$failed of $(STRESS_SEEDS) seeds failed, worst latency $$worst cycles"; test $$failed -eq 0
+

@@ -38,6 +38,7 @@ $(LP_SRC)/.patched: $(call lp_stamps,$(LP_PATCHES) $(ECO1_SOURCES) eco/eco1/desi
 	mkdir -p $(LP_SRC)
 	cp -r $(ECO1_COPIED) $(LP_SRC)/
 	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_SRC) < $$patch || exit 1; done
+	$(PYTHON) $(LP_SRC)/model/gen_cases.py --output $(LP_SRC)/tests/cases
 	$(PYTHON) eco/eco1/design.py --src $(LP_SRC) -o $(LP)/design.json
 	touch $@
 
