@@ -275,7 +275,8 @@ check-scan:
 	    $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)') $(if $(SPARE_PLAN),--used $(SPARE_PLAN))
 
 check-iso:
-	@$(PYTHON) scripts/check_iso.py $(OWN_ARGS) --work $(OWN_DIR)/iso --netlist $(OWN_NETLIST)
+	@$(PYTHON) scripts/check_iso.py $(OWN_ARGS) --work $(OWN_DIR)/iso --netlist $(OWN_NETLIST) \
+	    $(if $(ISO_CLAMPS),--clamps $(ISO_CLAMPS))
 
 check-bist:
 	@$(PYTHON) scripts/check_bist.py $(OWN_ARGS) --work $(OWN_DIR)/bist --netlist $(OWN_NETLIST)

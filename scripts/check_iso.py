@@ -15,7 +15,8 @@ TOP = "sesia_vec"
 PROBE = "iso_probe"
 
 # 18 scan outputs and 84 functional outputs of the canceller (beat_admit,
-# wr_room, bist_busy, bist_done, 14 bist_fail, out_valid, 64 out_data, idle)
+# wr_room, bist_busy, bist_done, 14 bist_fail, out_valid, 64 out_data, idle).
+# Releases 2.3 and 3.3 add window_shut and stall_wait (--clamps 104).
 EXPECTED_CLAMPS = 102
 
 # Bad input: this clamp's isolation pin is tied high. The band ignores
@@ -93,6 +94,7 @@ def main():
     parser = simcheck.arguments("Netlist run with the canceller's outputs unknown and isolation on.")
     parser.add_argument("--netlist", type=Path, required=True, help="placed, routed or synthesized netlist")
     parser.add_argument("--bad-clamp", default=BAD_CLAMP, help="clamp opened in the bad input")
+    parser.add_argument("--clamps", type=int, default=EXPECTED_CLAMPS, help="number of clamps expected")
     options = parser.parse_args()
     work = options.work
     work.mkdir(parents=True, exist_ok=True)
@@ -117,8 +119,8 @@ def main():
                f"inputs from: {', '.join(f'{count} {kind}' for kind, count in kinds.items())}",
                f"isolation pins behind buffers: {', '.join(f'{count} on {net}' for net, count in roots.items())}"]
     faults = []
-    if len(clamps) != EXPECTED_CLAMPS:
-        faults.append(f"{len(clamps)} clamps, expected {EXPECTED_CLAMPS}")
+    if len(clamps) != options.clamps:
+        faults.append(f"{len(clamps)} clamps, expected {options.clamps}")
     if any(kind.startswith(("band", "undriven", "several")) for kind in kinds):
         faults.append("a clamp input comes from outside the canceller")
 

@@ -108,7 +108,8 @@ m7-scan:
 	    --unchained '$(LP_HOLD)=$(LP_HOLD_REASON)' --group-gates '$(LP_GROUP_GATES)' --spares '$(LP_SPARE_PATTERN)'
 
 m7-iso:
-	@$(PYTHON) scripts/check_iso.py $(M7_OWN_ARGS) --work $(M7_OWN_DIR)/sim/iso --netlist $(M7_OWN_NETLIST)
+	@$(PYTHON) scripts/check_iso.py $(M7_OWN_ARGS) --work $(M7_OWN_DIR)/sim/iso --netlist $(M7_OWN_NETLIST) \
+	    --clamps 104
 
 # Cases A to F; BAD_HOLD=1 ties the isolation hold off instead
 m7-iso-scan:

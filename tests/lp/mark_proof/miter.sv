@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// miter.sv - write queue against its mutant 106, same inputs
+// miter.sv - write queue against its mark mutant, same inputs
 // ----------------------------------------------------------------------------
 module miter (
   input logic        clk,
@@ -18,19 +18,22 @@ module miter (
   input logic        out_room,
   input logic        out_tag,
   input logic        out_empty,
-  input logic        accum_busy
+  input logic        accum_busy,
+  input logic        first_coming,
+  input logic        tone_stall
 );
   // original
   logic [3:0] a_level; logic a_mark, a_rd_ok, a_rd_go, a_idle, a_room, a_fire, a_admit;
   logic [8:0] a_rd_tone, a_head_tone; logic [5:0] a_head_term; logic [15:0] a_head_data;
-  logic [3:0] a_load; logic a_shift, a_ss, a_sp1, a_se, a_ep1, a_alloc, a_sidle;
+  logic [3:0] a_load; logic a_shift, a_ss, a_sp1, a_se, a_ep1, a_alloc, a_sidle, a_shut, a_wait;
   // mutant
   logic [3:0] b_level; logic b_mark, b_rd_ok, b_rd_go, b_idle, b_room, b_fire, b_admit;
   logic [8:0] b_rd_tone, b_head_tone; logic [5:0] b_head_term; logic [15:0] b_head_data;
-  logic [3:0] b_load; logic b_shift, b_ss, b_sp1, b_se, b_ep1, b_alloc, b_sidle;
+  logic [3:0] b_load; logic b_shift, b_ss, b_sp1, b_se, b_ep1, b_alloc, b_sidle, b_shut, b_wait;
 
   slot_sched #(.LANES(7)) a_sched (
-    .clk, .rst_n, .beat_valid, .beat_first, .beat_tone, .beat_admit(a_admit), .beat_load(a_load),
+    .clk, .rst_n, .beat_valid, .beat_first, .beat_tone, .beat_admit(a_admit), .window_shut(a_shut),
+    .stall_wait(a_wait), .first_coming, .tone_stall, .beat_load(a_load),
     .wr_valid, .wq_level(a_level), .rd_ok(a_rd_ok), .tone_mark(a_mark), .rd_go(a_rd_go),
     .rd_tone(a_rd_tone), .shift(a_shift), .bist_start, .bist_busy, .store_idle(a_idle),
     .slot_start(a_ss), .start_pass1(a_sp1), .slot_end(a_se), .end_pass1(a_ep1),
@@ -44,7 +47,8 @@ module miter (
     .head_tone(a_head_tone), .head_term(a_head_term), .head_data(a_head_data));
 
   slot_sched #(.LANES(7)) b_sched (
-    .clk, .rst_n, .beat_valid, .beat_first, .beat_tone, .beat_admit(b_admit), .beat_load(b_load),
+    .clk, .rst_n, .beat_valid, .beat_first, .beat_tone, .beat_admit(b_admit), .window_shut(b_shut),
+    .stall_wait(b_wait), .first_coming, .tone_stall, .beat_load(b_load),
     .wr_valid, .wq_level(b_level), .rd_ok(b_rd_ok), .tone_mark(b_mark), .rd_go(b_rd_go),
     .rd_tone(b_rd_tone), .shift(b_shift), .bist_start, .bist_busy, .store_idle(b_idle),
     .slot_start(b_ss), .start_pass1(b_sp1), .slot_end(b_se), .end_pass1(b_ep1),
@@ -73,6 +77,8 @@ module miter (
   // outputs equal
   always_comb if (started) begin
     assert (a_admit == b_admit);
+    assert (a_shut == b_shut);
+    assert (a_wait == b_wait);
     assert (a_load == b_load);
     assert (a_mark == b_mark);
     assert (a_rd_ok == b_rd_ok);

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// admit_miter.sv - mutant 98's scheduler and feed beside the real ones
+// admit_miter.sv - admission mutant's scheduler and feed beside the real ones
 // ----------------------------------------------------------------------------
 module admit_miter (
   input logic         clk,
@@ -46,6 +46,8 @@ module admit_miter (
   // Mutant scheduler on the canceller's nets
   // ==========================================================================
   logic        b_admit;
+  logic        b_window_shut;
+  logic        b_stall_wait;
   logic [3:0]  b_load;
   logic        b_mark;
   logic        b_rd_go;
@@ -76,6 +78,10 @@ module admit_miter (
     .beat_first  (dut.u_canceller.beat_first),
     .beat_tone   (dut.u_canceller.beat_tone),
     .beat_admit  (b_admit),
+    .window_shut (b_window_shut),
+    .stall_wait  (b_stall_wait),
+    .first_coming (dut.u_canceller.first_coming),
+    .tone_stall  (dut.u_canceller.tone_stall),
     .beat_load   (b_load),
     .wr_valid    (dut.u_canceller.wr_valid),
     .wq_level    (dut.u_canceller.wq_level),
@@ -115,6 +121,8 @@ module admit_miter (
   logic        b_admit_clamped;
   logic        b_free;
   logic        b_empty;
+  logic        b_first_held;
+  logic        b_first_next;
   logic        b_beat_valid;
   logic        b_beat_first;
   logic [63:0] b_beat_data;
@@ -144,6 +152,8 @@ module admit_miter (
     .load_mask  (dut.mask),
     .free       (b_free),
     .empty      (b_empty),
+    .first_held (b_first_held),
+    .first_next (b_first_next),
     .beat_admit (b_admit_clamped),
     .wr_room    (dut.wr_room),
     .beat_valid (b_beat_valid),
@@ -168,6 +178,8 @@ module admit_miter (
   // Outputs equal
   // ==========================================================================
   always_comb if (started) begin
+    assert (b_window_shut == dut.u_canceller.window_shut);
+    assert (b_stall_wait == dut.u_canceller.stall_wait);
     assert (b_load == dut.u_canceller.beat_load);
     assert (b_mark == dut.u_canceller.tone_mark);
     assert (b_rd_go == dut.u_canceller.rd_go);
@@ -191,6 +203,8 @@ module admit_miter (
 
     assert (b_free == dut.feed_free);
     assert (b_empty == dut.feed_empty);
+    assert (b_first_held == dut.first_coming);
+    assert (b_first_next == dut.feed_first_next);
     assert (b_beat_valid == dut.feed_beat_valid);
     assert (b_beat_first == dut.feed_beat_first);
     assert (b_beat_data == dut.feed_beat_data);
