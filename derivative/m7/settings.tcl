@@ -100,7 +100,10 @@ set offset_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 
 # Shares held back in both global routes.  The channel mouths between pin
 # edges carry up to 297 nets in 21 rows, which the release's shares (0.20 on
-# Metal3, 0.05 on Metal5) leave 331 tracks for; these leave 359.  Metal2 at
-# 0.30 left one vertical edge a track over at bank 5's east corner.
-set route_layer_adjustment {Metal2 0.25 Metal3 0.10 Metal4 0.0 Metal5 0.0}
-set trial_layer_adjustment $route_layer_adjustment
+# Metal3, 0.05 on Metal5) leave 331 tracks for; these leave 359.  Higher
+# shares leave single edges a track over their adjusted capacity, with free
+# tracks: Metal2 at 0.25 one vertical edge at bank 5's east corner, Metal3 at
+# 0.10 three edges of the west column's row 0 and 1 mouth at x = 780 um.  The
+# clock tree's trial route keeps 0.25 of Metal2 and 0.10 of Metal3.
+set route_layer_adjustment {Metal2 0.20 Metal3 0.05 Metal4 0.0 Metal5 0.0}
+set trial_layer_adjustment {Metal2 0.25 Metal3 0.10 Metal4 0.0 Metal5 0.0}

@@ -56,5 +56,7 @@ set groute_iterations 100
 # With the tree's macro leaves regrouped, the routing stage's global route
 # stopped on one Metal4 edge over its adjusted capacity at the west end of
 # the channel of rows 1 and 2, where the edge still had free tracks, so the
-# respin holds no Metal4 back
-set route_layer_adjustment {Metal2 0.30 Metal3 0.20 Metal4 0.0 Metal5 0.05}
+# respin holds no Metal4 back.  A Metal5 share of 0.05 leaves one edge above
+# the band at x = 1,469 um a track over, with free tracks, so no Metal5 is
+# held back either.
+set route_layer_adjustment {Metal2 0.30 Metal3 0.20 Metal4 0.0 Metal5 0.0}
