@@ -289,11 +289,13 @@ lp-latency-stress: $(STRESS_SRC)/.patched
 	@failed=0; worst=0; for seed in $$(seq 1 $(STRESS_SEEDS)); do \
 	    log=$(STRESS_DIR)/run_$$seed.log; \
 	    $(STRESS_DIR)/obj/vsim +test=stress +seed=$$seed +verilator+seed+1 +cases=$(STRESS_DIR)/cases/$$seed/ > $$log 2>&1; \
+	    passed=1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
-	        failed=$$((failed + 1)); echo "seed $$seed: $$(grep -m1 'BENCH FAIL' $$log)"; fi; \
+	        passed=0; echo "seed $$seed: $$(grep -m1 'BENCH FAIL' $$log)"; fi; \
 	    latency=$$(sed -n 's/^INFO latency max \([0-9]*\) cycles.*/\1/p' $$log); \
-	    if [ -z "$$latency" ]; then failed=$$((failed + 1)); echo "seed $$seed: no latency line"; \
+	    if [ -z "$$latency" ]; then passed=0; echo "seed $$seed: no latency line"; \
 	    elif [ $$latency -gt $$worst ]; then worst=$$latency; fi; \
+	    [ $$passed -eq 1 ] || failed=$$((failed + 1)); \
 	done; \
 	echo "$(STRESS_NAME): $$failed of $(STRESS_SEEDS) seeds failed, worst latency $$worst cycles"; test $$failed -eq 0
 
