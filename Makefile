@@ -289,7 +289,8 @@ check-bist:
 .PHONY: check-iso-scan
 check-iso-scan:
 	@$(PYTHON) scripts/check_iso_scan.py $(OWN_ARGS) --work $(OWN_DIR)/iso_scan --netlist $(OWN_NETLIST) \
-	    $(if $(ISO_SCAN_MISS),--listed-miss $(ISO_SCAN_MISS)) $(if $(BAD_HOLD),--bad-hold)
+	    $(if $(ISO_SCAN_MISS),--listed-miss $(ISO_SCAN_MISS)) $(if $(BAD_HOLD),--bad-hold) \
+	    $(if $(ISO_CLAMPS),--clamps $(ISO_CLAMPS))
 
 # ============================================================================
 # Bench at five and eight lanes

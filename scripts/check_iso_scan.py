@@ -291,6 +291,7 @@ def chains_exact(delays, phase, chains, lengths):
 def main():
     parser = simcheck.arguments("Isolation clamps of a netlist in scan shift, capture and scan exit.")
     parser.add_argument("--netlist", type=Path, required=True, help="placed, routed or final netlist")
+    parser.add_argument("--clamps", type=int, default=EXPECTED_CLAMPS, help="number of clamps expected")
     parser.add_argument("--bad-hold", action="store_true",
                         help="run with the hold input of the enable's driver tied high")
     parser.add_argument("--listed-miss", default="",
@@ -316,8 +317,8 @@ def main():
     kinds = Counter(driver_kind(drivers, clamp.pins["A"][0]) for clamp in clamps)
     roots = Counter(root_net(drivers, clamp.pins["B"][0])[0] for clamp in clamps)
     faults = []
-    if len(clamps) != EXPECTED_CLAMPS:
-        faults.append(f"{len(clamps)} clamps, expected {EXPECTED_CLAMPS}")
+    if len(clamps) != options.clamps:
+        faults.append(f"{len(clamps)} clamps, expected {options.clamps}")
     if any(kind.startswith(("band", "undriven", "several")) for kind in kinds):
         faults.append("a clamp input comes from outside the canceller")
     if len(roots) != 1:

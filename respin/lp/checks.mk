@@ -106,7 +106,7 @@ lp-iso:
 	@$(MAKE) --no-print-directory check-iso $(LP_SIM_VARS) ISO_CLAMPS=104
 
 lp-iso-scan:
-	@$(MAKE) --no-print-directory check-iso-scan $(LP_SIM_VARS)
+	@$(MAKE) --no-print-directory check-iso-scan $(LP_SIM_VARS) ISO_CLAMPS=104
 
 lp-bist:
 	@$(MAKE) --no-print-directory check-bist $(LP_SIM_VARS)
