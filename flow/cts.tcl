@@ -60,6 +60,14 @@ set_dont_touch [get_cells {u_iso* u_clock_gate.u_cell}]
 # Clock trees
 # ============================================================================
 
+# A respin may move cells by scripts of its own (pre_tree_scripts), in turn,
+# ahead of the tree builder
+if {[info exists pre_tree_scripts]} {
+    foreach script $pre_tree_scripts {
+        source $script
+    }
+}
+
 # Both trees start at their ports.  The tree of clk runs through the clock
 # gate, which stays one cell (u_clock_gate), so that its branch is balanced
 # against the band's registers.

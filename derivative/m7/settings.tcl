@@ -75,6 +75,11 @@ set scan_end_exclude  $capture_pattern
 # further than 400 um between its cells
 set cts_options  {-distance_between_buffers 400}
 
+# At the respin's aim of 110 ps on the placement estimates, a net between
+# two of the tree's own buffers read 157 ps (extracted, slow corner), so the
+# derivative aims at 90 ps
+set clock_net_slew  0.090
+
 # Scripts on the built tree: input buffers and clock roots beside their
 # pins, each register group gate's first buffer beside it, then the capture
 # groups' clock offset
@@ -102,8 +107,10 @@ set offset_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 # edges carry up to 297 nets in 21 rows, which the release's shares (0.20 on
 # Metal3, 0.05 on Metal5) leave 331 tracks for; these leave 359.  Higher
 # shares leave single edges a track over their adjusted capacity, with free
-# tracks: Metal2 at 0.25 one vertical edge at bank 5's east corner, Metal3 at
-# 0.10 three edges of the west column's row 0 and 1 mouth at x = 780 um.  The
-# clock tree's trial route keeps 0.25 of Metal2 and 0.10 of Metal3.
-set route_layer_adjustment {Metal2 0.20 Metal3 0.05 Metal4 0.0 Metal5 0.0}
+# tracks: Metal2 at 0.25 one vertical edge at bank 5's east corner and at
+# 0.20, in the ECO stage's incremental route, one at the die's east edge
+# above the band, Metal3 at 0.10 three edges of the west column's row 0 and 1
+# mouth at x = 780 um.  The clock tree's trial route keeps 0.25 of Metal2 and
+# 0.10 of Metal3.
+set route_layer_adjustment {Metal2 0.15 Metal3 0.05 Metal4 0.0 Metal5 0.0}
 set trial_layer_adjustment {Metal2 0.25 Metal3 0.10 Metal4 0.0 Metal5 0.0}

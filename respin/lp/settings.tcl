@@ -32,6 +32,19 @@ set gate_buffer  sg13g2_buf_8
 # estimate reads more than 110 ps
 set clock_net_slew  0.110
 
+# The tree builder left the txclk root driving a buffer across the band at
+# 205 ps and register-group gates driving their first buffers at up to
+# 190 ps (extracted, slow corner), so, as in the derivative, no wire of the
+# tree may run further than 400 um between its cells, and each gate's first
+# buffer moves beside it once the tree is built
+set cts_options   {-distance_between_buffers 400}
+set tree_scripts  [list [file join [file dirname [info script]] .. .. derivative m7 gate_roots.tcl]]
+
+# The global placer left the store's capture gates in the centre of the die,
+# far from their registers, so each register group gate moves to its
+# registers ahead of the tree builder
+set pre_tree_scripts  [list [file join [file dirname [info script]] gate_places.tcl]]
+
 # Each macro's write data now comes from a gate beside it, so its hold path
 # is short: the tree stage repairs the SRAM inputs to 0.15 ns, which leaves
 # more than the routed 0.1 ns after extraction
@@ -58,5 +71,8 @@ set groute_iterations 100
 # the channel of rows 1 and 2, where the edge still had free tracks, so the
 # respin holds no Metal4 back.  A Metal5 share of 0.05 leaves one edge above
 # the band at x = 1,469 um a track over, with free tracks, so no Metal5 is
-# held back either.
-set route_layer_adjustment {Metal2 0.30 Metal3 0.20 Metal4 0.0 Metal5 0.0}
+# held back either.  With the group gates beside their registers, a Metal2
+# share of 0.30 left one vertical edge a track over where the band's rows
+# meet the die's west edge or the east column (y = 1,087 um), with free
+# tracks, so 0.25 of Metal2 is held back.
+set route_layer_adjustment {Metal2 0.25 Metal3 0.20 Metal4 0.0 Metal5 0.0}
