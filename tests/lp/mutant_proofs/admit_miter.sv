@@ -122,7 +122,6 @@ module admit_miter (
   logic        b_free;
   logic        b_empty;
   logic        b_first_held;
-  logic        b_first_next;
   logic        b_beat_valid;
   logic        b_beat_first;
   logic [63:0] b_beat_data;
@@ -153,7 +152,6 @@ module admit_miter (
     .free       (b_free),
     .empty      (b_empty),
     .first_held (b_first_held),
-    .first_next (b_first_next),
     .beat_admit (b_admit_clamped),
     .wr_room    (dut.wr_room),
     .beat_valid (b_beat_valid),
@@ -204,7 +202,6 @@ module admit_miter (
     assert (b_free == dut.feed_free);
     assert (b_empty == dut.feed_empty);
     assert (b_first_held == dut.first_coming);
-    assert (b_first_next == dut.feed_first_next);
     assert (b_beat_valid == dut.feed_beat_valid);
     assert (b_beat_first == dut.feed_beat_first);
     assert (b_beat_data == dut.feed_beat_data);
