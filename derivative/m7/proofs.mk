@@ -6,9 +6,10 @@
 # Write queue: one write at most, never behind a marked tone
 # ============================================================================
 
-# The proof runs the derivative's top level with the parser, feed, path
-# control, power control, scheduler, write queue and BIST controller, the
-# other modules cut free, and only the power sequence assumed at the ports.
+# The proof runs the derivative's top level with the input port, parser,
+# feed, path control, power control, scheduler, write queue and BIST
+# controller, the other modules cut free, and only the power sequence
+# assumed at the ports.
 # It holds the queue at one write or less, no entry behind a marked tone and
 # no write queued while a tone is marked (k-induction), then reaches eight
 # covers so that the assumptions are seen to leave traffic through.  BAD=1

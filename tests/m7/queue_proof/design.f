@@ -12,7 +12,6 @@
 --blackboxed-module row_accum
 --blackboxed-module row_finish
 --blackboxed-module out_buf
---blackboxed-module in_port
 --blackboxed-module ctrl_regs
 --blackboxed-module bypass
 --blackboxed-module out_merge
@@ -27,15 +26,16 @@ mac_lane.sv
 row_accum.sv
 row_finish.sv
 out_buf.sv
-in_port.sv
 ctrl_regs.sv
 bypass.sv
 out_merge.sv
 through_bus.sv
 
-// Proved
+// Proved. The input port is kept, because the order of a write behind a
+// tone admitted in slot cycle 10 rests on its hold.
 cells.sv
 reset_sync.sv
+in_port.sv
 power_ctrl.sv
 clock_gate.sv
 iso_clamp.sv

@@ -137,6 +137,9 @@ module queue_harness (
   logic        feed_holds_first;
   logic        feed_holds_later;
   logic        feed_valid;
+  logic        slot_pass1;
+  logic        port_ready;
+  logic        skid_valid;
 
   assign push            = u_block.u_canceller.u_store.u_queue.push;
   assign ready           = u_block.u_canceller.u_store.u_queue.ready_q;
@@ -164,6 +167,9 @@ module queue_harness (
   assign isolated        = u_block.u_power_ctrl.pc_iso_q;
   assign power_rst_n     = u_block.u_power_ctrl.pc_rst_q;
   assign feed_valid      = u_block.u_canceller_feed.valid_q;
+  assign slot_pass1      = u_block.u_canceller.u_sched.slot_pass1;
+  assign port_ready      = u_block.u_in_port.ready_q;
+  assign skid_valid      = u_block.u_in_port.skid_valid_q;
 
   assign feed_holds_write = feed_valid & u_block.u_canceller_feed.write_q;
   assign feed_holds_first = feed_valid & ~u_block.u_canceller_feed.write_q & u_block.u_canceller_feed.first_q;
@@ -207,8 +213,10 @@ module queue_harness (
       if (write_room) begin
         assert (!bist_busy);
       end
+      // The BIST controller has its own reset and keeps running through an
+      // isolation pulse, which empties the queue.
       if (store_idle) begin
-        assert (level == 4'd0 && !bist_busy && !read_high);
+        assert (level == 4'd0 && !read_high);
       end
       if (read_high) begin
         assert (!marked && beats != 3'd0 && !bist_start);
@@ -225,20 +233,25 @@ module queue_harness (
       end
       assert ((cycle_select & (cycle_select - 16'd1)) == 16'd0);
       if (admit) begin
-        assert (beats == 3'd0 && bist_state == 3'd0 && (cycle_select == 16'd0 || cycle_select[15:12] != 4'd0));
+        assert (beats == 3'd0 && bist_state == 3'd0 && (cycle_select == 16'd0 || cycle_select[15:10] != 6'd0));
       end
       if (scheduler_idle) begin
         assert (beats == 3'd0);
       end
 
-      // A marked tone is read in the next cycle, or in the one after when
-      // its first beat came in slot cycle 12
+      // A marked tone is read in the next cycle, or in slot cycle 14 behind
+      // a pass 1, and takes at most one beat a cycle after its first
       if (marked) begin
+        assert (cycle_select == 16'd0 || cycle_select[15:11] != 5'd0);
+      end
+      if (marked && (cycle_select == 16'd0 || cycle_select[15] || cycle_select[11])) begin
+        assert (beats == 3'd1);
+      end
+      if (marked && cycle_select[12]) begin
         assert (beats <= 3'd2);
-        assert (cycle_select == 16'd0 || cycle_select[15:13] != 3'd0);
       end
       if (marked && cycle_select[13]) begin
-        assert (beats == 3'd1);
+        assert (beats <= 3'd3);
       end
 
       // BIST
@@ -272,13 +285,14 @@ module queue_harness (
       end
 
       // Parser against the canceller
-      // A marked tone still has beats to come, so no word can follow it yet.
+      // A marked tone has beats to come until its read, so no write can
+      // follow it into the feed before then.
       if (!frozen_q) begin
         if (marked) begin
-          assert (!feed_holds_write && !feed_holds_first && beat_position != 2'd0);
+          assert (!feed_holds_write);
         end
         if (marked && !read_go) begin
-          assert (beat_position == 2'd1 || beat_position == 2'd2);
+          assert (!feed_holds_first && (beat_position != 2'd0 || feed_holds_later));
         end
         if (bist_start) begin
           assert (beats == 3'd0);
@@ -291,6 +305,15 @@ module queue_harness (
         end
         if (power_on && route == 2'd1 && !feed_holds_later && beat_position == 2'd0) begin
           assert (beats == 3'd0 || beats == 3'd4);
+        end
+
+        // Port behind a waiting first beat
+        // While the window is shut, at most one word waits behind a first
+        // beat held in the feed and the port stays closed, so a write behind
+        // a tone admitted in slot cycle 10 of a pass 1 reaches the feed only
+        // after the tone's read in cycle 14.
+        if (power_on && feed_holds_first && (beats != 3'd0 || (slot_pass1 && cycle_select[10:0] != 11'd0))) begin
+          assert (!skid_valid && !port_ready);
         end
       end
     end
@@ -317,7 +340,7 @@ module queue_harness (
       cover (push && level == 4'd1);
       cover (push && read_before_q);
       cover (read_go && beat_position == 2'd3);
-      cover (first_taken && cycle_select[12]);
+      cover (first_taken && cycle_select[10]);
       cover (admit && u_block.u_canceller.u_sched.writes_pending == 5'd2);
       cover (bist_state == 3'd3);
       cover (push && restarted_q);
