@@ -123,6 +123,11 @@ module m7_pins_tb;
     end
   endtask
 
+  // A simulated flop whose asynchronous reset is low from time zero, with no
+  // falling edge, takes its reset value only at its first clock edge, so the
+  // reset check starts one macro clock edge after the clock starts
+  int clock_edges = 0;
+
   always @(posedge macro_clk) begin
     logic [MACROS-1:0] reading;
     logic [MACROS-1:0] writing;
@@ -189,12 +194,13 @@ module m7_pins_tb;
       end
     end
     // A reset between the two reads drops the high read
-    if (bench.rst_n && !canceller_rst_n && (mem_enable != '0 || bist_mem_enable != '0)) begin
+    if (clock_edges > 0 && bench.rst_n && !canceller_rst_n && (mem_enable != '0 || bist_mem_enable != '0)) begin
       pin_error($sformatf("macros %b enabled while the canceller is in reset", mem_enable | bist_mem_enable));
     end
     if (!(bench.rst_n && canceller_rst_n) && low_read_last) begin
       cut_pairs++;
     end
+    clock_edges++;
     low_read_last  = low_read;
     high_read_last = high_read;
     write_last     = (mem_enable & write_enable) != '0;
