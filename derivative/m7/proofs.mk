@@ -46,12 +46,12 @@ else
 endif
 
 # ============================================================================
-# Mutants 20 and 101 on the derivative's RTL
+# Mutants 20 and 102 on the derivative's RTL
 # ============================================================================
 
-# The low-power release's proofs of its mutants 20 and 99 (respin/lp/checks.mk), run
+# The low-power release's proofs of its mutants 20 and 100 (respin/lp/checks.mk), run
 # on the derivative's patched sources with the 1024x64 macro left empty.
-# Mutant 101 of the derivative's draw is the low-power release's 99.  BAD=1 reaches
+# Mutant 102 of the derivative's draw is the low-power release's 100.  BAD=1 reaches
 # the inner make and runs each bad task, which must fail.
 M7_ADMIT_DIR       ?= build/mutant_proofs_m7/admit
 M7_FIRST_VALID_DIR ?= build/mutant_proofs_m7/first_valid
@@ -61,7 +61,7 @@ M7_PROOF_VARS       = LP_PROOF_SRC=$(M7_SRC) LP_PROOF_RTL="$(M7_RTL)" LP_PROOF_P
 .PHONY: m7-admit-proof m7-first-valid-proof m7-mutant-proofs
 
 m7-admit-proof: $(M7_SRC)/.patched
-	@$(MAKE) --no-print-directory lp-admit-proof $(M7_PROOF_VARS) LP_ADMIT_DIR=$(M7_ADMIT_DIR) LP_ADMIT_MUTANT=101
+	@$(MAKE) --no-print-directory lp-admit-proof $(M7_PROOF_VARS) LP_ADMIT_DIR=$(M7_ADMIT_DIR) LP_ADMIT_MUTANT=102
 
 m7-first-valid-proof: $(M7_SRC)/.patched
 	@$(MAKE) --no-print-directory lp-first-valid-proof $(M7_PROOF_VARS) LP_FIRST_VALID_DIR=$(M7_FIRST_VALID_DIR) \

@@ -165,8 +165,8 @@ lp-own:
 # Proof of a surviving mutant
 # ============================================================================
 
-# Mutant 108 of the sign-off's draw leaves the second mark place's tone
-# unwritten.  The proof runs the scheduler and write queue against a copy
+# The mark mutant, a survivor of release 2.2's draw that release 2.3's draw
+# no longer holds, leaves the second mark place's tone unwritten.  The proof runs the scheduler and write queue against a copy
 # with that line taken out, the other canceller inputs free but for the
 # feed's rules, and holds their outputs equal and at most one mark pending.
 # BAD=1 drops the rule that a first beat comes only with beat_admit, and
@@ -183,11 +183,11 @@ lp-mark-proof: $(LP_SRC)/.patched
 	@test $$(( $$(wc -l < $(LP_SRC)/rtl/write_queue.sv) - $$(wc -l < $(LP_MARK_DIR)/write_queue_mutant.sv) )) -eq 1 \
 	    || { echo "FAIL lp-mark-proof: the mutant's line was not found once in write_queue.sv"; exit 1; }
 	@cd $(LP_MARK_DIR) && timeout 1200 sby -f mark_proof.sby $(if $(BAD),bad,prove) > sby.log 2>&1 \
-	    && echo "PASS lp-mark-proof: $(if $(BAD),bad task passed,mutant 108 equal to the write queue at every output)" \
+	    && echo "PASS lp-mark-proof: $(if $(BAD),bad task passed,the mark mutant equal to the write queue at every output)" \
 	    || { grep -h "returned\|DONE" sby.log | tail -2; \
 	         echo "FAIL lp-mark-proof: $(if $(BAD),bad task failed as it must,no proof), log $(LP_MARK_DIR)/sby.log"; exit 1; }
 
-# Mutants 99 and 20 have proofs of their own.  Each runs the whole patched
+# Mutants 100 and 20 have proofs of their own.  Each runs the whole patched
 # design with the mutated module, and the modules that read its changed
 # output, copied beside the real ones on the design's own nets, and holds
 # every output of the copies equal to the real ones at every clk cycle (abc
@@ -203,7 +203,7 @@ LP_PROOF_SRC          ?= $(LP_SRC)
 LP_PROOF_RTL          ?= $(LP_RTL)
 LP_PROOF_BOX          ?= tests/lp/mutant_proofs/sram_box.sv
 LP_PROOF_PREFIX       ?= lp
-LP_ADMIT_MUTANT       ?= 99
+LP_ADMIT_MUTANT       ?= 100
 LP_FIRST_VALID_MUTANT ?= 20
 
 # Work folder with the patched RTL, its file list and the kit cell models
@@ -218,7 +218,7 @@ lp_proof_verdict = && echo "PASS $(1): $(if $(BAD),bad task passed,$(3))" \
 
 .PHONY: lp-admit-proof lp-first-valid-proof lp-mutant-proofs
 
-# Mutant 99 drops ~bist_busy from beat_admit in the scheduler.  The proof
+# Mutant 100 drops ~bist_busy from beat_admit in the scheduler.  The proof
 # assumes pc_clk_en high whenever pc_iso_en is low.
 lp-admit-proof: $(LP_PROOF_SRC)/.patched
 	@$(call lp_proof_folder,$(LP_ADMIT_DIR),admit_miter.sv admit.sby)
