@@ -93,3 +93,11 @@ m7-latency-stress: $(M7_SRC)/.patched
 	    STRESS_SRAM=$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	    STRESS_DIR=build/latency_stress/m7 STRESS_NAME=m7-latency-stress
 
+# The low-power release's bench of tone beats behind waiting status answers
+# (respin/lp/checks.mk) on the derivative's copy and macro model
+.PHONY: m7-status-take
+
+m7-status-take: $(M7_SRC)/.patched
+	@$(MAKE) --no-print-directory lp-status-take TAKE_SRC=$(M7_SRC) TAKE_RTL="$(M7_RTL)" \
+	    TAKE_SRAM=$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	    TAKE_DIR=build/status_take/m7 TAKE_NAME=m7-status-take

@@ -299,3 +299,45 @@ lp-latency-stress: $(STRESS_SRC)/.patched
 	done; \
 	echo "$(STRESS_NAME): $$failed of $(STRESS_SEEDS) seeds failed, worst latency $$worst cycles"; test $$failed -eq 0
 
+
+# ============================================================================
+# Tone beats behind waiting status answers
+# ============================================================================
+
+# Tone B behind three STATUS words whose answers wait behind tone A, at gaps
+# of 0 to 40 cycles, each against the same run behind NOP words
+# (tests/lp/status_take_tb.sv).  BAD=1 runs it on a copy whose parser also
+# holds the port after a tone's first beat taken with the bypass nearly full,
+# mutant 97 of the sign-off's draw, and must fail.  TAKE_SRC, TAKE_RTL and
+# TAKE_SRAM name the copy, its sources and its macro model.
+TAKE_SRC  ?= $(LP_SRC)
+TAKE_RTL  ?= $(LP_RTL)
+TAKE_SRAM ?= $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+TAKE_DIR  ?= build/status_take/lp
+TAKE_NAME ?= lp-status-take
+TAKE_LINE := assign in_status   = in_valid & (in_type == TYPE_CONFIG) & (after_head == 2'd0);
+
+.PHONY: lp-status-take
+
+lp-status-take: $(TAKE_SRC)/.patched
+	@$(call remove_folder,$(TAKE_DIR)) && mkdir -p $(TAKE_DIR)/rtl
+	@cp $(TAKE_RTL) $(TAKE_DIR)/rtl/
+ifdef BAD
+	@sed -i "s/(in_type == TYPE_CONFIG) & (after_head == 2'd0);/1'b1 \& (after_head == 2'd0);/" $(TAKE_DIR)/rtl/cfg_parser.sv
+	@test $$(diff $(TAKE_SRC)/rtl/cfg_parser.sv $(TAKE_DIR)/rtl/cfg_parser.sv | grep -c '^>') -eq 1 \
+	    && grep -qF "$(TAKE_LINE)" $(TAKE_SRC)/rtl/cfg_parser.sv \
+	    || { echo "FAIL $(TAKE_NAME): the mutant's term was not found once in cfg_parser.sv"; exit 1; }
+endif
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --top-module status_take_tb -Mdir $(TAKE_DIR)/obj -o vsim \
+	    -j 4 --build-jobs 4 respin/lp/cells.sv $(TAKE_SRAM) \
+	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(patsubst $(TAKE_SRC)/%,$(TAKE_DIR)/%,$(TAKE_RTL)) tests/lp/status_take_tb.sv > $(TAKE_DIR)/build.log 2>&1 \
+	    || { tail -5 $(TAKE_DIR)/build.log; echo "FAIL $(TAKE_NAME): the bench did not build"; exit 1; }
+	@$(TAKE_DIR)/obj/vsim +verilator+seed+1 > $(TAKE_DIR)/run.log 2>&1; \
+	verdict=$$(grep -m1 '^BENCH \(PASS\|FAIL\)' $(TAKE_DIR)/run.log); \
+	if [ "$${verdict%%:*}" = "BENCH PASS" ]; then \
+	    echo "PASS $(TAKE_NAME): $(if $(BAD),the mutant passed; ,)$$verdict"; \
+	else \
+	    echo "FAIL $(TAKE_NAME): $(if $(BAD),the mutant fails as it must; ,)$${verdict:-no verdict, log $(TAKE_DIR)/run.log}"; exit 1; \
+	fi
