@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sesia_vec_lp_fill.toml - sign-off of release 2.0's filled layout
+# sesia_vec_lp_fill.toml - sign-off of the respin's filled layout
 # ----------------------------------------------------------------------------
 
 include  = "signoff/sesia_vec_lp_fill.limits.toml"
@@ -99,14 +99,14 @@ macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.861
 # Frozen interface
 # ============================================================================
 
-# Release 2.0's final layout with fill added and nothing else: the same
+# The routed layout with fill added and nothing else: the same
 # netlist, cells in the same places, the same clock tree, ports, pin shapes,
 # pin order and outline. Its wires stand on the layers that take the fill, so
 # they are held by the goals below rather than by layers.
 [frozen]
 start  = "build/lp/final.def"
 keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "the tapeout database of release 2.0: fill only"
+reason = "the tapeout database of the routed layout: fill only"
 
 [[goal]]
 figure = "cells_added"
@@ -125,7 +125,7 @@ figure = "cells_resized"
 max    = 0
 
 # The sign-off counts the block's fill as one rerouted net: a copy of
-# release 2.0's DEF gives 0, and one with only its TopMetal2 fill gives 1, as
+# the routed DEF gives 0, and one with only its TopMetal2 fill gives 1, as
 # does the whole fill. Every net's wiring is held byte for byte by the own
 # check lp-fill-unchanged.
 [[goal]]

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# sesia_vec_lp_test.toml - sign-off of release 2.1 with scan capture
+# sesia_vec_lp_test.toml - sign-off of the filled layout with scan capture
 # ----------------------------------------------------------------------------
 
 include  = "signoff/sesia_vec_lp_test.limits.toml"
 design   = "build/lp/design.json"
 patience = 3
 
-# Release 2.1's filled layout, unchanged
+# The filled layout, unchanged
 [vars]
 layout = "build/lp_fill"
 
@@ -104,9 +104,9 @@ macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.861
 # Frozen interface
 # ============================================================================
 
-# Release 2.1's filled layout is release 2.0's final layout with fill, and
+# The filled layout is the routed layout with fill, and
 # the sign-off refuses a start equal to the layout that it judges, so the
-# start is release 2.0's DEF, which the filled DEF less its fill equals byte
+# start is the routed DEF, which the filled DEF less its fill equals byte
 # for byte.  Every cell, pin, wire and via is held, on every layer, and only
 # the fill is excepted from the layers.
 [frozen]
@@ -115,7 +115,7 @@ keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", 
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["fill"]
-reason = "release 2.1's tapeout database unchanged: release 2.0's layout, whose only change is the fill on the metal layers"
+reason = "the filled tapeout database unchanged: the routed layout, whose only change is the fill on the metal layers"
 
 [[goal]]
 figure = "cells_added"
@@ -133,7 +133,7 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The sign-off counts the fill as one rerouted net against release 2.0's
+# The sign-off counts the fill as one rerouted net against the routed
 # DEF, and the layers above hold every other net's wiring.
 [[goal]]
 figure = "nets_rerouted"

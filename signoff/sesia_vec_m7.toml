@@ -35,7 +35,7 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# Release 2.0's macro, placed only in the frozen start layout, which the
+# The respin's macro, placed only in the frozen start layout, which the
 # frozen check reads with it
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -114,19 +114,19 @@ sources.VSS    = [["TopMetal2",  342.48, 1686.55], ["TopMetal2", 1022.88, 1686.5
 # Frozen interface
 # ============================================================================
 
-# A new outline that must drop into release 2.0's place in the chip: its
-# ports and the edge and order of its pins are those of release 2.0's final
+# A new outline that must drop into the respin's place in the chip: its
+# ports and the edge and order of its pins are those of the respin's final
 # layout as make lp-final builds it.  The pin shapes move with the outline.
 [frozen]
 start  = "build/lp/final.def"
 keep   = ["ports", "pin_order"]
-reason = "a pin-order-compatible derivative of release 2.0 on its own outline"
+reason = "a pin-order-compatible derivative of the respin on its own outline"
 
 # ============================================================================
 # Faults
 # ============================================================================
 
-# Release 2.0's fault, applied after the derivative's patch: clamps that
+# The respin's fault, applied after the derivative's patch: clamps that
 # follow the pc_iso_en pin outside scan mode too close one edge early, which
 # the power run's events timed to an output beat must catch
 [[fault]]

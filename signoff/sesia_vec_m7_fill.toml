@@ -120,14 +120,14 @@ macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.075
 # Frozen interface
 # ============================================================================
 
-# Release 3.0's final layout with fill added and nothing else: the same
+# The derivative's routed layout with fill added and nothing else: the same
 # netlist, cells in the same places, the same clock tree, ports, pin shapes,
 # pin order and outline. Its wires stand on the layers that take the fill, so
 # they are held by the goals below rather than by layers.
 [frozen]
 start  = "build/m7/final.def"
 keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "the tapeout database of release 3.0: fill only"
+reason = "the tapeout database of the derivative's routed layout: fill only"
 
 [[goal]]
 figure = "cells_added"
@@ -156,7 +156,7 @@ max    = 1
 # Faults
 # ============================================================================
 
-# Release 2.0's fault, applied after the derivative's patch: clamps that
+# The respin's fault, applied after the derivative's patch: clamps that
 # follow the pc_iso_en pin outside scan mode too close one edge early, which
 # the power run's events timed to an output beat must catch
 [[fault]]

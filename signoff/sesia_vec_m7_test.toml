@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# sesia_vec_m7_test.toml - sign-off of release 3.1 with scan capture
+# sesia_vec_m7_test.toml - the derivative's filled layout with scan capture
 # ----------------------------------------------------------------------------
 
 include  = "signoff/sesia_vec_m7_test.limits.toml"
 design   = "build/m7/design.json"
 patience = 3
 
-# Release 3.1's filled layout, unchanged
+# The filled layout, unchanged
 [vars]
 layout = "build/m7_fill"
 
@@ -124,9 +124,9 @@ macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.075
 # Frozen interface
 # ============================================================================
 
-# Release 3.1's filled layout is release 3.0's final layout with fill, and
+# The filled layout is the routed layout with fill, and
 # the sign-off refuses a start equal to the layout that it judges, so the
-# start is release 3.0's DEF, which the filled DEF less its fill equals byte
+# start is the routed DEF, which the filled DEF less its fill equals byte
 # for byte.  Every cell, pin, wire and via is held, on every layer, and only
 # the fill is excepted from the layers.
 [frozen]
@@ -135,7 +135,7 @@ keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", 
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["fill"]
-reason = "release 3.1's tapeout database unchanged: release 3.0's layout, whose only change is the fill on the metal layers"
+reason = "the filled tapeout database unchanged: the routed layout, whose only change is the fill on the metal layers"
 
 [[goal]]
 figure = "cells_added"
@@ -153,7 +153,7 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The sign-off counts the fill as one rerouted net against release 3.0's
+# The sign-off counts the fill as one rerouted net against the routed
 # DEF, and the layers above hold every other net's wiring.
 [[goal]]
 figure = "nets_rerouted"
