@@ -291,6 +291,14 @@ requirement. In step 4 the RTL accepts the same edge as step 3, because the
 canceller's admission, write room and idle outputs are low in reset and the
 band waits for them.
 
+In releases 2.3 and 3.3 the canceller is also held in reset while the
+registered pc_iso_en is high, from edge A + 1, but for its BIST controller,
+which follows pc_rst_n alone (bist_rst_q). pc_iso_en may therefore rise and
+fall again without pc_rst_n while VDD_SW is on and pc_clk_en is high
+(Sesia-VEC block interface, section 6.3). After the falling edge, sampled at
+edge F, the canceller leaves reset at edge F + 1, and the host reloads the
+coefficients and sets cancel_en as in step 5 of the power-up.
+
 While rst_n is asserted, and until the first clk edge after its synchronized
 release, u_power_ctrl reads isolation on, clock off and canceller in reset.
 A sequencer that leaves its own reset with the canceller on must therefore
@@ -1555,3 +1563,34 @@ and the memory BIST earns no credit, since its run was not fault simulated.
 The BIST tests the arrays through the macros' BIST ports, not the
 functional address, data and control logic. A system test that writes and
 reads back the coefficient store covers that logic in function.
+
+20. Function fixes
+==================
+
+Releases 2.3 and 3.3 drop into the place of releases 2.2 and 3.2: the same
+outline, pins, pin order, clocks, supplies and power sequences, with new
+layouts of sources that carry four fixes of function (Sesia-VEC
+implementation specification, section 19). Everything above holds for them
+unless this section says otherwise. Their views are built by ``make
+lp-test-views`` and ``m7-test-views`` from the filled databases, as for
+releases 2.2 and 3.2, and read back by the check-views targets. The port
+timing and insertion-delay tables of sections 15 and 16 are those of
+releases 2.0 and 3.0; the timing models of releases 2.3 and 3.3 carry their
+own layouts' figures.
+
+The integrator sees three changes at the ports:
+
+* pc_iso_en may rise and fall again without pc_rst_n while VDD_SW is on and
+  pc_clk_en is high (section 5). The host reloads the coefficients and sets
+  cancel_en after the falling edge.
+* sym_in_ready may be low while the input registers have room: behind a
+  canceller tone's first beat that waits for admission, behind a STATUS
+  word that waits for bypass room, and on a canceller tone whose source has
+  offered no beat for two cycles (Sesia-VEC block interface, section 10).
+  The source must not count on ready from an empty input register.
+* Status words parsed right behind a BIST_START read bist_done and
+  bist_fail as 0. A host that polls bist_done from the first word behind
+  its BIST_START sees the new run's result only.
+
+The test program of section 19.1 holds for both releases with their own
+pattern files, which the ATPG writes from their own final netlists.

@@ -288,7 +288,11 @@ sampled on clk. The required sequences are listed below.
               reloads the coefficients and sets cancel_en
    ========== ====================================================================
 
-pc_clk_en must be high whenever pc_iso_en is low. The rising edge of
+pc_clk_en must be high whenever pc_iso_en is low. While VDD_SW is on and
+pc_clk_en is high, pc_iso_en may also rise and fall again without pc_rst_n:
+the rising edge acts as stated below and resets the canceller but for the
+BIST result, the host reloads the store and sets cancel_en, and the block
+runs on after the falling edge. The rising edge of
 registered pc_iso_en and the assertion of registered pc_rst_n clear
 cancel_en and set flag store_lost. Every tone whose first beat has gone to the
 canceller and whose last beat has not left the output is then completed on
@@ -323,7 +327,8 @@ clears is dropped and sets flag bist_refused. When the run ends,
 bist_done is set and bist_fail gives one bit per macro, 1 for a failing macro.
 Both hold until the next BIST_START, rst_n or pc_rst_n, and read 0 while
 isolation is on, so a result read before isolation reads again after it
-unless pc_rst_n was asserted in between. A run takes 10,245 clk cycles. At the
+unless pc_rst_n was asserted in between. Every word parsed behind a
+BIST_START reads bist_done and bist_fail as 0 until the new run ends. A run takes 10,245 clk cycles. At the
 ports bist_busy reads 1 for 10,246 cycles, from the word parsed right behind
 the BIST_START to the end of the run, because the status shows the start pulse
 as well. The store's contents are lost, so the host reloads the coefficients
@@ -423,6 +428,16 @@ edge that takes a tone's first beat at the input to the edge at which its last
 beat leaves the output, with sym_out_ready held high. It is at most 64 cycles
 for every tone whose four beats are offered on consecutive cycles, including a
 stream of tones sent back to back with no configuration words between them.
+
+To hold that latency, the input takes no further word while a canceller
+tone's first beat waits for its admission to the canceller, while a STATUS
+word waits for room behind the canceller tones ahead of it, and, once a
+canceller tone's source has offered no beat for two cycles, while the
+canceller finishes the tone ahead of it alone. sym_in_ready is then low
+although the input registers have room. The input decides this from its
+registers and the type code at the port, so it may hold a cycle longer than
+needed, and with room for one status word or none left it holds behind any
+configuration word.
 
 11. Ordering where requests meet
 ================================

@@ -81,7 +81,9 @@ slot starts when a tone is complete in z_in or a pass 2 is owed, and only when
 the output buffer has room for the tone that its pass 2 finishes. A slot that
 carries only a pass 2 still lasts T cycles. Such a slot waits up to three
 cycles for a first beat that is admitted late, as one behind a line join of
-14 writes is, so that tone costs those cycles and not a whole slot.
+14 writes is, so that tone costs those cycles and not a whole slot. Releases
+2.3 and 3.3 start it without waiting for a held tone whose source has
+stopped, and move the admission window two cycles earlier (section 19).
 
 The stages are listed below.
 
@@ -309,7 +311,9 @@ The reset behaviour and minimum lengths are specified in Sesia-VEC block
 interface, section 7. rst_n and tx_rst_n are asserted asynchronously and
 released through u_rst_sync and u_tx_rst_sync on their clocks. The canceller's
 reset is asserted while the synchronized rst_n or the registered pc_rst_n is
-low. scan_mode holds the internal resets inactive.
+low, and in releases 2.3 and 3.3 also while the registered pc_iso_en is high,
+but for the BIST controller (section 19.2). scan_mode holds the internal
+resets inactive.
 
 The three timing modes are listed below, with the names that the constraints
 and the sign-off configuration use.
@@ -377,6 +381,9 @@ below.
    scan_out (chains 0 to 17)              18
    Total                                  102
    ====================================== =====
+
+Releases 2.3 and 3.3 add window_shut and stall_wait, 104 clamps in all
+(section 19.3).
 
 Outside scan mode the clamps and the clock gate are driven by the same
 registered copies of pc_iso_en and pc_clk_en that steer the tones, and ready uses the registered
@@ -3121,3 +3128,107 @@ The proof now compares what the equivalence tool compares, and 465 and 479
 faults left the redundant class. Five collapsed faults in each release that
 can change shifting are detected by neither flush nor by the patterns' loads,
 so the chain-test target stands open.
+
+19. Function fixes
+==================
+
+Releases 2.3 and 3.3 keep the BIST result out of the status behind a
+BIST_START, reset the canceller while it is isolated, hold the input port
+where a tone once taken would wait past the latency limit, and run a pass 2
+alone behind a tone whose source has stopped. Each release is laid out anew
+from its patched sources with the flow and settings of releases 2.0 and 3.0,
+filled as releases 2.1 and 3.1 are and tested as releases 2.2 and 3.2 are.
+The changes are one patch on release 2.0's sources
+(respin/lp/rtl_fixes.patch), which the derivative's patch follows.
+
+19.1 BIST result in the status
+------------------------------
+
+The status shows BIST as running from the start pulse on, one cycle before
+the canceller's busy flag rises and its result clears. The same pulse now
+masks bist_done and bist_fail in the status, so no word parsed behind a
+BIST_START reads the previous run's result.
+
+19.2 Isolation and the canceller's reset
+----------------------------------------
+
+power_ctrl drives two reset flops of the canceller. canceller_rst_q follows
+the registered pc_rst_n and the registered pc_iso_en low, and resets every
+register of the canceller but the BIST controller. bist_rst_q follows the
+registered pc_rst_n alone and resets mbist, so that a BIST result reads again
+after isolation. Both are held inactive by scan_mode. The rising edge of
+registered pc_iso_en closes the clamps at once and asserts the canceller's
+reset one edge later, so nothing that the canceller held before the pulse
+leaves it after the pulse. The falling edge opens the clamps and releases the
+reset one edge later, as pc_rst_n's release does.
+
+19.3 Input hold
+---------------
+
+A tone's latency counts from the edge that takes its first beat, so the input
+port takes no word that would wait past the 64-cycle limit. ready_q, the
+registered sym_in_ready, falls for the next edge while the canceller will not
+admit a first beat at once (window_shut) and a canceller first beat is in the
+input register, in the skid entry, at the port or in the feed register
+without admission; when a STATUS word is in the input register with the
+bypass queue full, or a STATUS word in the skid entry or any configuration
+word taken at the port meets a bypass queue with at most one entry left;
+and while a stalled canceller tone waits (below). The canceller
+drives window_shut and stall_wait through two more clamps. The hold is
+decided from registers and the word at the port alone, each word judged at
+the beat position that follows the input register's word as if that word
+moved now, so that the port's ready path stays short; it may hold one cycle
+more than needed. The hold behind a waiting first beat keeps a code 1 beat
+from starting a new tone while the tone that it cuts short still waits for
+its window, and it delays beats 1 to 3 of a waiting tone by two cycles,
+which the earlier window of section 19.5 makes up.
+
+A canceller tone whose source offers no beat for two cycles with the port
+open is stalled. The parser then holds the port while the canceller has a
+slot running or a pass 2 owed with the stalled tone held (stall_wait), and
+tells the canceller of the stall only once the port has closed, so that no
+beat of the tone is taken as the slot starts.
+
+19.4 Slots behind a stalled tone
+--------------------------------
+
+A slot starts with pass 1 only for a complete tone whose coefficients have
+been read. A slot that carries only a pass 2 waits for a held tone while it
+arrives, and starts at once, without the grace cycles, when the band reports
+the held tone stalled. It also waits while a canceller first beat is in the
+feed register, so that the beat is admitted in the open window. The stalled
+tone's pass 1 runs in the slot after that, with the port closed until the
+pass-2 slot has ended.
+
+19.5 Admission window
+---------------------
+
+The window opens at slot cycle T - 6 instead of T - 4. A first beat admitted
+in the window's first cycle, with its beats 1 to 3 taken at the port two
+cycles after it, still completes its tone in the slot's last cycle, so the
+throughput and the back-to-back latency of section 3.3 are unchanged. Writes
+queued ahead of an admitted tone have two more cycles to land before its
+read, which still starts no earlier than cycle T - 2. A write behind the
+tone enters the queue no earlier than cycle T: beats 1 to 3 of a tone
+admitted in cycle T - 6 are taken two cycles late, and a tone whose first
+beat the port took with the window open is admitted no earlier than cycle
+T - 4. The ordering rules of section 5.2 therefore still never act. The
+write-queue proof of section 15.2 holds this for release 3.3 with the input
+port inside the proof, since the order rests on the port's hold.
+
+19.6 Layout
+-----------
+
+Both releases use the settings of releases 2.0 and 3.0 with the changes
+below. Ahead of the tree builder each of the 58 register group gates moves
+to the median of its registers' places, since the global placer pulls the
+store's capture gates to the logic of their enables in the centre of the
+die, up to 900 um from their registers beside the macros. Release 2.3 takes
+release 3.0's tree settings: no tree wire longer than 400 um between its
+cells, and each gate's first buffer beside the gate. Release 3.3 aims the
+tree's own nets at 90 ps of slew on the placement estimates instead of
+110 ps. The routing stage's global route holds 0.25 of Metal2, 0.20 of
+Metal3 and no Metal5 back in release 2.3, and 0.15 of Metal2 and 0.05 of
+Metal3 in release 3.3, since the higher shares leave single edges one track
+over their adjusted capacity, with free tracks. The clock tree's trial route
+keeps the shares of releases 2.0 and 3.0.
