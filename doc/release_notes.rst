@@ -9,15 +9,19 @@ Sesia-VEC release notes
 Sesia-VEC is the upstream crosstalk canceller of an eight-line VDSL2
 vectoring processor, one flat block in IHP SG13G2 with the canceller on a
 supply that the board switches off (Sesia-VEC implementation specification,
-section 1). All of its releases build from one checkout. Releases 1.1 to 1.4
-are ECOs on the routed layout of the release before them, release 2.0 is a
-new layout from synthesis of release 1.3's sources, release 3.0 a new
-layout of release 2.0's sources with seven larger macros on an outline of its
-own, release 2.1 release 2.0's layout with fill, release 3.1 release
-3.0's layout with fill, and releases 2.2 and 3.2 the filled databases with
-scan capture signed off and the stuck-at test views. Each release was made
-from a clean checkout of its release commit, and runs 11 to 18 rebuilt the
-earlier releases to the same final files.
+section 1). Releases 1.1 to 1.4 are ECOs on the routed layout of the
+release before them, release 2.0 is a new layout from synthesis of release
+1.3's sources, release 3.0 a new layout of release 2.0's sources with seven
+larger macros on an outline of its own, release 2.1 release 2.0's layout
+with fill, release 3.1 release 3.0's layout with fill, and releases 2.2 and
+3.2 the filled databases with scan capture signed off and the stuck-at test
+views. Releases 2.3 and 3.3 are new layouts of releases 2.0's and 3.0's
+sources with four fixes of function, each filled and tested as releases 2.1,
+2.2, 3.1 and 3.2 are. Each release was made from a clean checkout of its
+release commit. Runs 11 to 18 rebuilt the earlier releases to the same
+final files, and run 19 release 1.3, whose pins the new layouts keep. Releases 1.0 to 1.4 and 2.3 and 3.3 build from the latest
+commit; releases 2.0 to 3.2 build at commit be99343, whose sources, settings
+and scripts are those of their release commits.
 
 The releases, their commits, runs and sign-off configurations are listed
 below, newest first. Each configuration has locked limits of the same name.
@@ -27,9 +31,15 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================== ==================================================
    Release Commit  Run Configuration                  Built from
    ======= ======= === ============================== ==================================================
-   3.2     5e72f25 18  signoff/sesia_vec_m7_test.toml Release 3.1's database with scan capture and the
+   3.3     84e5530 19  signoff/sesia_vec_m7.toml,     Release 3.0's sources with the fixes of function,
+                       sesia_vec_m7_fill.toml,        laid out anew, filled and tested
+                       sesia_vec_m7_test.toml
+   2.3     84e5530 19  signoff/sesia_vec_lp.toml,     Release 2.0's sources with the fixes of function,
+                       sesia_vec_lp_fill.toml,        laid out anew, filled and tested
+                       sesia_vec_lp_test.toml
+   3.2     492fd1f 18  signoff/sesia_vec_m7_test.toml Release 3.1's database with scan capture and the
                                                       stuck-at test views
-   2.2     5e72f25 18  signoff/sesia_vec_lp_test.toml Release 2.1's database with scan capture and the
+   2.2     492fd1f 18  signoff/sesia_vec_lp_test.toml Release 2.1's database with scan capture and the
                                                       stuck-at test views
    3.1     19ae30d 17  signoff/sesia_vec_m7_fill.toml Release 3.0's routed layout with metal and
                                                       front-end fill
@@ -47,12 +57,316 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================== ==================================================
 
 Final files are given by the first 16 hex digits of their SHA-256, as the
-record of run 18, section 7, lists them for all eleven releases.
+record of run 18, section 7, lists them for releases 1.0 to 3.2, and the
+record of run 19 for releases 2.3 and 3.3.
 
-1. Releases 3.2 and 2.2, test views of the tapeout databases
-============================================================
+1. Releases 3.3 and 2.3, fixes of function
+==========================================
 
 1.1 Change
+----------
+
+Releases 3.3 and 2.3 mend four faults of function that releases 3.2 and 2.2
+show at their ports at five, seven and eight lanes (Sesia-VEC
+implementation specification, section 19):
+
+* A STATUS word right behind a BIST_START read the previous run's result
+  beside bist_busy. The start pulse now masks bist_done and bist_fail in the
+  status.
+* An isolation pulse without pc_rst_n never reached the canceller. The
+  scheduler kept the cut tone's first beat, so the next canceller tone waited
+  in the feed for ever and the input stopped taking words; or results that
+  the canceller was still computing left after the pulse as the beats of the
+  next tone. The canceller is now held in reset while isolation is on, but
+  for its BIST result, and the block interface allows such a pulse while
+  VDD_SW is on and pc_clk_en high (Sesia-VEC block interface, section 6.3).
+* A canceller tone behind status words that wait for bypass room, or behind
+  a tone cut short by a code 1 beat, waited past the 64-cycle latency limit.
+  The input now holds sym_in_ready low while a canceller first beat waits
+  for admission or a status word for room, and the admission window opens
+  two cycles earlier.
+* A complete tone waited without bound for the next tone to be complete
+  when the source paused inside that tone. A slot that carries only a pass 2
+  now starts once the held tone has stalled, and the input holds the stalled
+  tone while that pass 2 runs.
+
+Both releases are new layouts of their patched sources (one patch on release
+2.0's sources, respin/lp/rtl_fixes.patch, which the derivative's patch
+follows), with the flow and settings of releases 2.0 and 3.0 but for the
+clock tree and the routing shares: each register group gate moves to its
+registers ahead of the tree builder, and the shares that the routing stage
+holds back are lower (implementation specification, section 19.6). They
+keep the outline, pins, pin order, clocks, supplies, power intent,
+constraints, macros, scan and BIST of releases 3.2 and 2.2, are filled as
+releases 3.1 and 2.1 are, and carry the stuck-at test of releases 3.2 and
+2.2 from their own final netlists. Their levels are those of releases 3.0,
+3.1 and 3.2 and of 2.0, 2.1 and 2.2 with the same locked limits.
+
+.. figure:: images/m7_r33.png
+   :width: 90%
+
+   Release 3.3's routed layout, drawn by ``make m7-picture`` from run 19's
+   files (final DEF 4e4fa0af26c7c6cc). The register-group clock gates are
+   red: the capture gates now stand at the macro channels beside their
+   registers, the others in the center column beside the tone registers and
+   the output buffer. The canceller's clock gate is black, the spare clusters
+   blue in the band and green in the switched region, and the macros grey.
+
+.. figure:: images/lp_r23.png
+   :width: 90%
+
+   Release 2.3's routed layout, drawn by ``make lp-picture`` from run 19's
+   files (final DEF 241cd8997aa66af7), in the same colours.
+
+The bench gains cases of each fault in its runs bist, power and latency,
+and a stress run of random traffic stands outside the sign-off (Sesia-VEC
+verification plan, section 12).
+
+1.2 Build and sign-off
+----------------------
+
+``make lp-src`` and ``make m7-src`` patch the sources, ``make lp-final``,
+``lp-fill-final`` and ``lp-test-atpg`` build release 2.3's routed layout,
+filled database and patterns, and the m7 targets release 3.3's. The
+sign-off targets of the three levels run the whole sign-off and their own
+checks (``lp-signoff``, ``lp-fill-signoff``, ``lp-test-signoff`` and the
+m7 ones), and ``make lp-latency-stress`` and ``m7-latency-stress`` run the
+stress run. The ECO scripts of releases 1.1 to 1.4 stay in use for
+release 1.3, whose final layout holds the pins that the new layouts keep.
+
+Run 19 made both releases on one clean checkout with an empty build
+folder: release 1.3 again (its final files equal run 18's), then the routed
+layouts, the filled databases and the patterns, and the whole sign-off of
+each of the six levels (record of run 19, section 4). Every level passed
+it (SIGNOFF PASS, 30 passed; not applicable: lock, rebuilt, levels,
+record), the routed and test levels on the release commit 84e5530 and the
+filled levels on 6fdc4d9, whose configurations differ from 84e5530's in
+comments and reason strings only. The own checks of the six levels ran on
+the same checkout at later commits whose sign-off inputs equal 84e5530's.
+
+1.3 Targets and results
+-----------------------
+
+The targets of both releases are listed below with the figures of run 19
+and the check that measured each.
+
+.. list-table:: Targets of releases 3.3 and 2.3 (run 19)
+   :header-rows: 1
+   :widths: 30 18 22 22 12
+
+   * - Target
+     - Limit
+     - Release 3.3 (run 19)
+     - Release 2.3 (run 19)
+     - Check
+   * - The four faults of function, each case at the ports
+     - each fails before its fix and passes after
+     - bench 16 of 16 items; stress 0 of 100 seeds failed, worst latency 62 cycles
+     - the same
+     - sign-off bench, m7-latency-stress, lp-latency-stress
+   * - Die area, aspect ratio
+     - at most 3,520,000 um2 (3,864,000 for 2.3), 1.2 to 1.4
+     - 3,457,441 um2 (2,037.12 x 1,697.22 um), 1.2003
+     - 3,863,507 um2 (2,212.32 x 1,746.36 um), 1.267
+     - sign-off goals, m7-floorplan
+   * - Utilization of the core less macros and halos
+     - 52% within one point (2.3: as release 2.0)
+     - 51.5%, 50.4% without spares
+     - 50.4%, 49.2% without spares
+     - m7-floorplan, lp-floorplan
+   * - Power at the peak window of the locked workload
+     - at most 85 mW
+     - 71.55 mW with the macros by counted accesses (filled level); 57.03 mW from pin duties (routed)
+     - 70.59 mW (filled); 58.54 mW (routed)
+     - sign-off power and goals, m7-power, lp-power
+   * - clk setup, slow corner, extracted, func, func_off, shift, capture
+     - 8.5106 ns, 40 ns in shift and capture
+     - +0.445, +0.692, +14.584, +14.584 ns, TNS 0
+     - +0.595, +0.595, +15.324, +15.324 ns, TNS 0
+     - sign-off slack
+   * - Hold, slow, typical and fast corners, every mode
+     - no negative slack
+     - +0.083 ns (func_off, fast)
+     - +0.132 ns (func, fast)
+     - sign-off slack
+   * - Static IR drop at the peak window, VDD, VDD_SW, VSS
+     - 1.6% on each rail
+     - 0.51%, 0.82%, 0.81% (filled); 0.51%, 0.64%, 0.73% (routed)
+     - 0.54%, 0.77%, 0.78% (filled); 0.54%, 0.64%, 0.72%
+     - sign-off ir
+   * - Density of every layer, global and in every 800 um window
+     - the kit's density rules
+     - every rule met, Activ 35.61% (test level)
+     - every rule met, Activ 36.24% (test level)
+     - sign-off drc (density)
+   * - Setup and hold with the fill grounded, bounded by unfilled early and grounded late parasitics
+     - no negative slack
+     - setup +0.370 ns, hold +0.036 ns on the sign-off's Liberty, +0.278 and +0.005 ns on the kit's
+     - +0.420 and +0.065 ns, +0.259 and +0.037 ns
+     - m7-fill-timing, lp-fill-timing
+   * - DRC, LVS, antennas, router checks
+     - none
+     - 0 (density and extra rules included on the test level), clean, 0, 0
+     - the same
+     - sign-off drc, lvs, antenna, routing
+   * - Ports and pin order of release 2.0
+     - unchanged
+     - ports and pin order of release 3.0
+     - ports, pins, pin order and outline of release 1.3
+     - sign-off frozen
+   * - Capture clock offset, slow and fast
+     - 0.30 to 0.50 ns, 0.12 to 0.22 ns
+     - +0.419, +0.167 ns
+     - no offset
+     - m7-clocks
+   * - Clock slew at every pin of the trees, slow and fast
+     - 150 ps
+     - 140.7 ps, 60.1 ps
+     - 140.3 ps, 70.2 ps
+     - m7-clocks, lp-clocks
+   * - Skew by group, slow corner
+     - 0.3 ns
+     - at most 0.281 ns (gated)
+     - at most 0.249 ns (gated)
+     - m7-clocks, lp-clocks
+   * - Scan
+     - every flop chained but stated exceptions
+     - 6,481 of 6,481 in 24 chains, none of them with a capture register at an end
+     - 6,502 of 6,502 in 24 chains
+     - m7-scan, m7-chain-ends, lp-scan
+   * - Memory BIST of the final netlist
+     - every macro passes
+     - 7 of 7 in 20,485 cycles
+     - 14 of 14 in 10,245 cycles
+     - m7-bist, lp-bist
+   * - Spare clusters, reach in both domains and area
+     - 150 um, at most 3%
+     - 145.92 um band, 146.94 um switched, 2.08%
+     - 146.76 um band, 146.94 um switched, 2.49%
+     - m7-spares, lp-spares
+   * - Cells after synthesis
+     - ceiling 62,000
+     - 33,171
+     - 34,178
+     - sign-off size
+   * - Tone period, tone latency, symbol of 512 tones
+     - 19, 64, 14,687 cycles
+     - 18, 57, 9,243
+     - the same
+     - sign-off goals
+   * - Line and branch coverage, mutants caught (all, control)
+     - 90%, 90%, 85% of 30, 70% of 20
+     - 99.9%, 98.4%, 96.7%, 85%
+     - 99.2%, 97.7%, 96.7%, 90%
+     - sign-off coverage, mutants
+   * - Final netlist against the patched RTL, scan_mode free
+     - equal
+     - equal
+     - equal
+     - m7-equivalence, lp-equivalence
+   * - Isolation (104 clamps), hold screen and four-state checks
+     - as release 2.0
+     - check-iso, cases A to F, screen and no unknown control output pass
+     - the same
+     - m7-iso, m7-iso-scan, m7-hold-screen, m7-xctrl and the lp ones
+   * - Hand-off views read back
+     - each view agrees with the layout
+     - abstract, 12 models within 42.2 ps of the layout's timing, power intent (104 clamps), netlist and STIL (1,032 patterns, 297,063 cycles) pass
+     - the same, models within 42.6 ps, STIL 1,856 patterns, 535,412 cycles
+     - m7-test-check-views, lp-test-check-views
+   * - Supply current density, every wire piece and via array of VDD, VDD_SW and VSS
+     - the kit's limits (105 C)
+     - worst 0.478 (VSS rail, Metal1)
+     - worst 0.495 (VSS rail, Metal1)
+     - m7-fill-em, lp-fill-em
+   * - Clock and signal current density, every segment and via
+     - the kit's limits (105 C)
+     - worst 0.144 (a clock leaf's Via4)
+     - worst 0.161 (a clock net's Via4)
+     - m7-fill-em, lp-fill-em
+
+The targets of the manufacturing test and of the capture mode are listed
+below.
+
+.. list-table:: Targets of the manufacturing test of releases 3.3 and 2.3 (run 19)
+   :header-rows: 1
+   :widths: 30 18 22 22 12
+
+   * - Target
+     - Limit
+     - Release 3.3 (run 19)
+     - Release 2.3 (run 19)
+     - Check
+   * - Test coverage of the collapsed stuck-at faults, the logic around the macros included
+     - 95% or more
+     - 96.474% (uncollapsed 96.640%)
+     - 95.601% (95.353%)
+     - m7-test-atpg, lp-test-atpg
+   * - Fault coverage, collapsed
+     - given
+     - 91.038%
+     - 89.591%
+     - the same
+   * - Faults, uncollapsed and collapsed
+     - both counted
+     - 296,928 and 206,030
+     - 313,610 and 213,421
+     - the same
+   * - Chain test with the patterns' loads
+     - every scan-path fault but those proved redundant or behind read data
+     - met but for 5 collapsed faults (pending list below); 1,306 possibly detected behind read data
+     - met but for 5 (pending); 1,231 possibly detected
+     - the same
+   * - Patterns in each set, scan test time at 25 MHz
+     - 3,000 at most, 40 ms
+     - 1,032, 11.89 ms
+     - 1,856, 21.43 ms
+     - the same
+   * - Patterns simulated on the final netlist
+     - every compare agrees
+     - 6,543,952 compares, 0 miscompares; with slow and fast delays 134,548 each, 0
+     - 11,843,317 compares, 0 miscompares; 135,053 each, 0
+     - m7-test-patsim, -patsim-sdf
+   * - Detected faults forced in simulation
+     - each fails a compare
+     - 200 of 200 fail a compare
+     - 200 of 200
+     - m7-test-inject, lp-test-inject
+   * - Redundant faults proved by the equivalence tool
+     - 30 or more
+     - 30 of 30
+     - 30 of 30
+     - m7-test-proofs, lp-test-proofs
+   * - Capture setup, slow corner; hold, fast corner
+     - 40 ns; no negative slack
+     - +14.584 ns; +0.090 ns
+     - +15.324 ns; +0.132 ns
+     - sign-off slack
+
+1.4 Open items and weaknesses
+-----------------------------
+
+The chain-test target stays pending for both releases, as for releases 2.2
+and 3.2: five collapsed faults in each that can change shifting are
+detected by neither flush nor by the patterns' loads. The macros stay black
+boxes to the ATPG, with the same classes of undetected faults as in section
+2.4. The filled levels' slack is bounded by the own timing check only:
+release 3.3's shift hold reads +0.005 ns at scan_out[20] with the fill
+grounded on the kit's Liberty, and +0.036 ns on the sign-off's. Release
+3.3's capture offset stands 81 ps under its window's top. The input port's
+hold is decided from registers and may take a cycle more than needed, and in
+traffic that mixes cut and stalled tones two tones sent back to back can be
+taken up to 19 cycles apart, while every latency stays within 64 cycles.
+Mutant 97 of both draws is caught only by the status-take bench and mutant
+98 of release 3.3's only by the pin bench, both outside the sign-off
+(Sesia-VEC verification plan, section 12). The supply's worst items stand
+at 0.495 (release 2.3) and 0.478 (release 3.3) of the kit's current-density
+limits at 105 C, closer than releases 2.1 and 3.1 (0.448 and 0.428).
+
+2. Releases 3.2 and 2.2, test views of the tapeout databases
+============================================================
+
+2.1 Change
 ----------
 
 Releases 3.2 and 2.2 are the databases of releases 3.1 and 2.1, with nothing
@@ -72,7 +386,7 @@ its collapsed faults with 996 patterns and release 2.2 95.609% with
 The patterns are handed off in STIL with a chain description and a fault
 report.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The configurations are signoff/sesia_vec_m7_test.toml and
@@ -112,12 +426,12 @@ releases 3.1 and 2.1: final DEF e64485a5bc3a77bc and 254c4ccf26ba9864, GDS
 5cd0b96c803ab45f and 37c2dc559b3681ee, netlists 89b40aa9ef5741c0 and
 eaa9d84b214253e7.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The table gives the targets of the manufacturing test and of the capture
 mode, with the figures of run 18. Every other target reads as release 3.1's
-and 2.1's in sections 2.3 and 3.3, since the databases are the same.
+and 2.1's in sections 3.3 and 4.3, since the databases are the same.
 
 .. table:: Targets of releases 3.2 and 2.2 (run 18)
 
@@ -189,7 +503,7 @@ inputs it does not observe.
    spares    6,646      0      6,646 0        all UD    5,248      0      5,248 0        all UD
    ========= ========== ====== ===== ======== ========= ========== ====== ===== ======== =========
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 The macros are black boxes to the ATPG, so the logic that feeds only macro
@@ -209,10 +523,10 @@ detectable scan enables possibly detected and credits two at a later pattern;
 the second flush's LFSR from a seed of 1 holds few ones in its first bits. The
 isolation-hold screen earns no ATPG credit.
 
-2. Release 3.1, tapeout database of release 3.0
+3. Release 3.1, tapeout database of release 3.0
 ===============================================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 3.1 is release 3.0's routed layout with release 2.1's metal and
@@ -245,7 +559,7 @@ releases 2.1 and 3.1, and both pass with every item under 0.45 of its limit.
    across, drawn by the same command, with the Activ filler dark green in
    the macro's halo.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7_fill.toml with the locked limits of
@@ -279,12 +593,12 @@ rebuilt to the final files of runs 9 to 16. Release 3.1's final DEF and GDS
 are e64485a5bc3a77bc and 5cd0b96c803ab45f, and its netlist is release 3.0's,
 89b40aa9ef5741c0.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The table gives the targets that fill, the counted macro power and the
 electromigration check can move, with the figures of run 17's release run.
-Every other target reads as release 3.0's in section 4.3, since the cells and
+Every other target reads as release 3.0's in section 5.3, since the cells and
 wiring are the same. Everything in the table is signed off but the timing
 with the fill and the electromigration rows, which are the project's own
 checks.
@@ -317,7 +631,7 @@ checks.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 The sign-off's extraction does not see the fill, so its slack is release
@@ -334,10 +648,10 @@ block of over 10,000 cells, and the whole sign-off ran them. Release 3.0's own
 checks that read only the netlist were not run again. Glitch power is left
 out.
 
-3. Release 2.1, tapeout database of release 2.0
+4. Release 2.1, tapeout database of release 2.0
 ===============================================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.1 is release 2.0's routed layout with metal and front-end fill,
@@ -374,7 +688,7 @@ bounds, globally and in every 800 um window.
    purple, Metal5 straps and fill blue, TopMetal2 fill orange, 5 um clear of
    the strap, and the Activ filler dark green in the macro's halo.
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp_fill.toml with the locked limits of
@@ -406,12 +720,12 @@ signoff/sesia_vec_lp_fill.toml (SIGNOFF PASS). A second clean checkout of
 Release 2.1's final DEF and GDS are 254c4ccf26ba9864 and 37c2dc559b3681ee,
 and its netlist is release 2.0's, eaa9d84b214253e7.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table gives the targets that fill and the counted macro power can move,
 with the figure of run 16's release run on a clean checkout of 40811fd.
-Every other target reads as release 2.0's in section 5.3, since the cells and
+Every other target reads as release 2.0's in section 6.3, since the cells and
 wiring are the same. Everything in the table is signed off.
 
 .. table:: Targets of release 2.1 (run 16)
@@ -440,7 +754,7 @@ wiring are the same. Everything in the table is signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 The sign-off's extraction does not see the fill, so its slack is release
@@ -468,10 +782,10 @@ SDC, port references and clock arrivals. Release 2.1's shift setup slack is
 +15.699, +16.970 and +17.675 ns, as release 2.0's, and run 16's record says
 so (its section 8). Release 2.0's +15.700 ns is 15.699467 ns rounded twice.
 
-4. Release 3.0, seven-macro derivative
+5. Release 3.0, seven-macro derivative
 ======================================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 3.0 is release 2.0 with its coefficient store in seven
@@ -509,7 +823,7 @@ gates, and none of them starts or ends a scan chain (design review, DR-66).
    clock gates are red, the canceller's clock gate is black in the band, and
    the spare clusters are green in the switched region and blue in the band.
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7.toml with the locked limits of
@@ -542,7 +856,7 @@ clean checkout of 0373b57 built releases 1.0 to 2.0 to the final files of
 runs 9 to 14. Release 3.0's final DEF, netlist and GDS are aea80178ac457cef,
 89b40aa9ef5741c0 and 60598a23edafac97.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table gives each target of release 3.0 with the figure of run 15's
@@ -550,7 +864,7 @@ release run on a clean checkout of 0373b57, whose sign-off figures equal the
 recording run's on the working build, and the check that measured it. Targets that
 the derivative shares with release 2.0 and that read the same (throughput
 and latency in cycles, the isolation and four-state checks) are in section
-3.3.
+4.3.
 
 .. table:: Targets of release 3.0 (run 15)
 
@@ -589,7 +903,7 @@ and latency in cycles, the isolation and four-state checks) are in section
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 The outline stands at an aspect ratio of 1.2003, the locked minimum, against
@@ -619,14 +933,14 @@ proofs pass on both releases' RTL, and mutant 96 is caught by the pin bench
 m7_pins_tb, which is not a sign-off bench. The BIST fault of DR-67 also runs
 only in that bench. The write queue's ordering logic never acts, which ``make
 m7-queue-proof`` proves (DR-68). Its covers show that a pulse on pc_iso_en
-alone, outside the specification's power sequences, can leave a partly
-received tone in the canceller. The density rules of the DRC deck were not
-run.
+without pc_rst_n can leave a partly received tone in release 3.0's
+canceller, which releases 2.3 and 3.3 mend (section 1). The density rules of
+the DRC deck were not run.
 
-5. Release 2.0, low-power respin
+6. Release 2.0, low-power respin
 ================================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 2.0 is release 1.3 at lower power (Sesia-VEC implementation
@@ -659,7 +973,7 @@ review, DR-45 and DR-46).
    gate is black in the band, and the spare clusters are green in the
    switched region and blue in the band.
 
-5.2 Build and sign-off
+6.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp.toml with the locked limits of
@@ -681,14 +995,14 @@ eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change only
 documents and run records, and add a proof of a surviving mutant (``make
 lp-mark-proof``).
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The table gives each target of release 2.0 with the figure of run 14's whole
 sign-off, in the working build and again on the clean checkout of decb1e7
 with equal figures, and the check that measured it. Targets that the respin
 shares with release 1.3 and that read the same (throughput and latency in
-cycles, outline, coverage) are in section 7.3. Everything in the table is
+cycles, outline, coverage) are in section 8.3. Everything in the table is
 signed off.
 
 .. table:: Targets of release 2.0 (run 14)
@@ -727,7 +1041,7 @@ signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
 Release 2.0 has no open item. Every target of its table is met and signed
@@ -768,10 +1082,10 @@ and mutants 20 and 98 are argued from the RTL. The sign-off's RTL check
 rests 357 compare points of the lanes' products on random cycles, which the
 project's own equivalence proves in full.
 
-6. Release 1.4, 133 MHz grade
+7. Release 1.4, 133 MHz grade
 =============================
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.4 is the 133.3 MHz grade of the same block (Sesia-VEC
@@ -800,7 +1114,7 @@ release 1.3's.
    green, and the resized cells orange (the lanes and the accumulator in the
    upper center column).
 
-6.2 Build and sign-off
+7.2 Build and sign-off
 ----------------------
 
 The grade's constraints are in constraints/grade133/, and its configuration
@@ -822,7 +1136,7 @@ Release 1.4's final DEF, netlist and GDS are 7268f96e5b0de37d,
 b7193c7779623555 and 654f7655a054c4f3. The commits after 4408ca0 change only
 documents and run records.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The table gives each target of the grade with the figure of run 13's whole
@@ -830,7 +1144,7 @@ sign-off in the working build, before the release commit 4408ca0, whose
 clean checkout gave the same final files and passed again, and the check
 that measured it. Targets that the grade shares with release 1.3 and that
 the ECO cannot move (outline, throughput and latency in cycles, coverage,
-mutants) read as in section 7.3. Everything in the table is signed off.
+mutants) read as in section 8.3. Everything in the table is signed off.
 
 .. table:: Targets of release 1.4 (run 13)
 
@@ -863,7 +1177,7 @@ mutants) read as in section 7.3. Everything in the table is signed off.
                                                            layout                       intent and netlist pass
    ======================================================= ============================ ========================================== ========================
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
 The plan meant the grade to hold at the kit's newer Liberty (revision 0.1.4)
@@ -891,10 +1205,10 @@ counts from lies 0.055 ns later at the slow corner than it would without the
 offset (Sesia-VEC integration notes, section 14). A spare flop must not hang
 on the grade's delayed clock nets ``g133_ofs_clk_*``.
 
-7. Release 1.3, ECO 3, isolation hold
+8. Release 1.3, ECO 3, isolation hold
 =====================================
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.3 is ECO 3 on release 1.2's layout, made with three of its spare
@@ -921,7 +1235,7 @@ release 1.1's with ECO 3's patch on top (eco/eco3/rtl.patch, applied by
    from the working build, whose final DEF equals run 12's
    (f8011638f996c777).
 
-7.2 Build and sign-off
+8.2 Build and sign-off
 ----------------------
 
 The eco3 targets (``make eco3-signoff``, ``make eco3-views
@@ -937,14 +1251,14 @@ of runs 9, 10 and 11. Release 1.3's final DEF, netlist and GDS are
 f8011638f996c777, c03abef8e055b190 and ee0b0d96ebe46aee. The commits after
 c202f3a change only documents and run records.
 
-7.3 Targets and results
+8.3 Targets and results
 -----------------------
 
 The table gives each target of the 117.5 MHz grade with the figure of run 12
 (release 1.3) and the check that measured it. Everything in it is signed
 off, and nothing is pending. The spare figures are held to the plans of
 Sesia-VEC implementation specification, sections 11 and 12, whose misses are
-listed in sections 6.4 and 7.4.
+listed in sections 7.4 and 8.4.
 
 .. table:: Targets of release 1.3 (run 12)
 
@@ -998,7 +1312,7 @@ exit with and without a capture edge, with rst_n high and low, with pulses
 on pc_iso_en between clk edges, and with the canceller's chains through open
 clamps.
 
-7.4 Open items and weaknesses
+8.4 Open items and weaknesses
 -----------------------------
 
 ECO 3 used cluster b18, which is then no longer complete, so 34 band cells
@@ -1024,7 +1338,7 @@ F as a listed miss (Sesia-VEC integration notes, section 9).
 
 ECO 3 routes each of its ten nets again as a whole, so ``_3340_``,
 ``tree_49_net``, ``clknet_10_7__f_clk`` and ``iso_n`` took new paths. Its
-layout stages hold the nearby nets as ECO 2's do (section 8.4).
+layout stages hold the nearby nets as ECO 2's do (section 9.4).
 
 Mutants survive that no port shows in any legal sequence (the record of run
 3 and Sesia-VEC verification plan, section 6). Five are in the draw of ECO
@@ -1033,10 +1347,10 @@ Mutants survive that no port shows in any legal sequence (the record of run
 cycle after a scan exit, and the netlist checks of isolation test the clamps
 instead.
 
-8. Release 1.2, ECO 2, spare cells
+9. Release 1.2, ECO 2, spare cells
 ==================================
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.2 is ECO 2 on release 1.1's layout. It adds 120 clusters of spare
@@ -1057,7 +1371,7 @@ metal-only fix uses the spares.
    (9490f539eb12044d), with each spare cluster marked, red in the band and
    blue in the switched region.
 
-8.2 Build and sign-off
+9.2 Build and sign-off
 ----------------------
 
 ``make eco2-signoff``, ``make eco2-views eco2-check-views`` and ``make
@@ -1076,12 +1390,12 @@ DEF, netlist and GDS are 9490f539eb12044d, 9fbace90c24fdf0f and
 172d5e005255972e. The commits after 5ebd49f change only documents and run
 records.
 
-8.3 Targets and results
+9.3 Targets and results
 -----------------------
 
 The main figures of run 11 are listed below, from the sign-off on the
 extracted layout with 5% derates (the record of run 11, section 4). The
-spare figures are those of section 7.3 before ECO 3.
+spare figures are those of section 8.3 before ECO 3.
 
 .. table:: Targets of release 1.2 (run 11)
 
@@ -1100,7 +1414,7 @@ spare figures are those of section 7.3 before ECO 3.
                                                                                       (DR-33, DR-34)
    ===================================================== ============================ ========================================== ========================
 
-8.4 Open items and weaknesses
+9.4 Open items and weaknesses
 -----------------------------
 
 The band's two ends miss the intended reach of 150 um from every cell to a
@@ -1121,11 +1435,11 @@ fixed copies of their wires, a method of the project's own
 (eco/eco2/hold.tcl). The sign-off's routing, DRC and LVS checks found the
 results clean.
 
-9. Release 1.1, ECO 1, clamps in scan mode
-==========================================
+10. Release 1.1, ECO 1, clamps in scan mode
+===========================================
 
-9.1 Change
-----------
+10.1 Change
+-----------
 
 Release 1.1 is ECO 1 on release 1.0's layout. In scan mode the isolation
 clamps follow the pc_iso_en pin, so scan test may run with VDD_SW off
@@ -1136,8 +1450,8 @@ The sources are release 1.0's with the patches in eco/eco1/, which ``make
 eco1-src`` applies to a copy under build/eco1/src. ECO 1 changes one line of
 the RTL through a patch.
 
-9.2 Build and sign-off
-----------------------
+10.2 Build and sign-off
+-----------------------
 
 ``make eco1-signoff``, ``make eco1-views eco1-check-views`` and ``make
 eco1-release`` sign off ECO 1's layout, build and read back its views, and
@@ -1154,8 +1468,8 @@ leaves unchanged. Release 1.1's final DEF, netlist and GDS are
 c13a43b change only documents and run records. The views are not committed,
 and the records of runs 9 and 10 give how they were built and checked.
 
-9.3 Targets and results
------------------------
+10.3 Targets and results
+------------------------
 
 The main figures of run 10 are listed below, from the sign-off on the
 extracted layout with 5% derates (the record of run 10, section 5).
@@ -1176,8 +1490,8 @@ extracted layout with 5% derates (the record of run 10, section 5).
                                                                               (DR-33, DR-34)
    ============================================= ============================ ========================================== ========================
 
-9.4 Open items and weaknesses
------------------------------
+10.4 Open items and weaknesses
+------------------------------
 
 Release 1.1's hand-off power intent listed ECO 1's new fill cells among the
 switched domain's elements, which the netlist does not hold. The generator
@@ -1188,10 +1502,10 @@ extraction, where the repair found no free site (two through-bus inputs,
 scan_out[19] and scan_out[20]). The sign-off reads at least +0.091 ns (the
 record of run 10, section 3). Releases 1.2 and 1.3 keep them.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
-10.1 Design
+11.1 Design
 -----------
 
 Release 1.0 is the specification's outline and targets, signed off in every
@@ -1244,7 +1558,7 @@ ECO 2's spares and ECO 3's ten nets.
 
    Congestion of the trial route, without overflow (run 8).
 
-10.2 Build and sign-off
+11.2 Build and sign-off
 -----------------------
 
 ``make signoff`` builds every stage to the GDS and runs the whole sign-off
@@ -1257,7 +1571,7 @@ Run 9 made the release on a clean checkout of 7d3c187. The three steps of
 SIGNOFF PASS (the record of run 9). Release 1.0's final DEF, netlist and GDS
 are 2a236c98057a4456, 1ef1c4578b57bcf0 and eda4687a87d15ab4.
 
-10.3 Targets and results
+11.3 Targets and results
 ------------------------
 
 The main figures of run 9 are listed below, from the release run's timing of
@@ -1289,7 +1603,7 @@ the extracted layout with 5% derates (the record of run 9, section 2).
                                                                               pass
    ============================================= ============================ ========================================== ========================
 
-10.4 Open items and weaknesses
+11.4 Open items and weaknesses
 ------------------------------
 
 The weaknesses below were found on release 1.0's layout. The density rules
