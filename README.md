@@ -157,8 +157,9 @@ check-spares` gives the spare report, `make grade133-baseline` times release
 1.3's layout at 7.5 ns by class, and `make lp-power` and `make m7-power`
 check the counted power and gates of releases 2.3 and 3.3. Outside the
 sign-off and CI, `make lp-mutant-proofs` proves release 2.3's surviving
-mutants 20, 99 and 108 and `make m7-mutant-proofs` release 3.3's 20 and 101,
-`make lp-latency-stress` and `make m7-latency-stress` run random traffic
+mutants 20 and 100 and release 2.2's mark mutant and `make m7-mutant-proofs`
+release 3.3's 20 and 102, `make lp-status-take` and `make m7-status-take`
+run the bench that catches mutant 97, `make lp-latency-stress` and `make m7-latency-stress` run random traffic
 through the bench with latency held to its limit, and `make m7-queue-proof`
 proves release 3.3's write-queue invariant. `make lp-fill-timing` and `make
 m7-fill-timing` time the filled levels with their fill grounded and bounded,
@@ -174,7 +175,7 @@ notes and run records.
 | rtl/, tb/, model/ | RTL (one module per file), self-checking testbench, reference model and the generators of tests/cases/ and tests/sim_cases/ |
 | tests/ | Vector cases, benches of the project's own checks, planted faults of ECO 1, ECO 3, the respin and the derivative, the respin's extra bench, spare-clock tables, stress generator, status-take bench and mutant proofs (tests/lp/), the derivative's benches, faults and queue proof (tests/m7/) |
 | atpg/ | The project's own ATPG, its protocol file, the STIL writer and reader, the pattern simulation, fault injection and redundancy proofs, and the ATPG's own tests and small netlists (atpg/tests/) |
-| constraints/, upf/, flow/ | Constraints of the four modes (capture for releases 2.2 and 3.2; the 133 MHz grade's in constraints/grade133/), power intent, floorplan, grid, scan, placement, clock-tree, routing, ECO, fill and supply-current scripts, outline attempts (flow/variants/) |
+| constraints/, upf/, flow/ | Constraints of the four modes (capture for the test levels; the 133 MHz grade's in constraints/grade133/), power intent, floorplan, grid, scan, placement, clock-tree, routing, ECO, fill and supply-current scripts, outline attempts (flow/variants/) |
 | eco/, respin/, derivative/ | Patches, plans, layout stages and make includes of ECOs 1 to 3, the 133 MHz grade, the low-power respin, its filled release (respin/fill/), the seven-macro derivative (derivative/m7/) and its filled release (derivative/m7/fill/) |
 | scripts/, tools/ | The project's own checks, pictures and GDS merge, and the tool include, synthesis script, simulator settings and equivalence job |
 | signoff/, runs/ | Sign-off configurations and locked limits of every level, the table of runs and their records |
@@ -255,12 +256,13 @@ Known weaknesses, none of which fails a check:
 - Release 3.3's capture offset stands 81 ps under its window's top at the
   slow corner (release 3.0's 24 ps), and no spare flop may hang behind the
   group gates or the offset cells (integration notes, sections 15 and 16).
-- Three mutants of release 3.3's RTL survive that no port shows. Two (20
-  and 101) are release 2.3's survivors 20 and 99, proved on both releases'
-  RTL, and one is caught only by the pin bench, which also holds the BIST
-  fault of DR-67 outside the sign-off (verification plan, section 8.4). The
-  write queue's ordering logic never acts (`make m7-queue-proof`, DR-68),
-  and in release 3.3 that rests on the input port's hold.
+- Four mutants of release 3.3's draw survive the sign-off's bench. Two (20
+  and 102) are release 2.3's survivors 20 and 100, proved on both releases'
+  RTL, 97 is caught by the status-take bench, and 98 only by the pin bench,
+  which also holds the BIST fault of DR-67, both outside the sign-off
+  (verification plan, sections 8.4 and 12). The write queue's ordering logic
+  never acts (`make m7-queue-proof`, DR-68), and in release 3.3 that rests
+  on the input port's hold.
 - The derivative's pin bench (`make m7-tb`) runs at one seed of random
   initial values (11). At seeds 1, 2 and 13 it reports capture words loaded
   once more than their reads, and at seed 12 out_buf's assertion fails at
@@ -287,11 +289,12 @@ Known weaknesses, none of which fails a check:
   data from the kit, eight of its capture registers on scan port paths are
   exempt from the port-register skew limit, and no spare flop may hang on
   `g133_ofs_clk_*` (release notes, section 7.4, integration notes, section 14).
-- Mutants 20, 99 and 108 of release 2.3's RTL survive (release 2.0's 20, 98
-  and 106), each settled by a proof (`make lp-mutant-proofs`), and the
-  sign-off's RTL check rests 358 compare points of the lanes' products
-  on random cycles, 357 in release 3.3 (verification plan, section
-  7.2).
+- Mutants 20, 97 and 100 of release 2.3's draw survive the sign-off's
+  bench. 20 and 100 (release 2.0's 20 and 98) are settled by proofs (`make
+  lp-mutant-proofs`) and 97 by the status-take bench outside the sign-off,
+  and the sign-off's RTL check rests 358 compare points of the lanes'
+  products on random cycles, 357 in release 3.3 (verification plan,
+  sections 7.2 and 12).
 - A spare flop's buffer hangs one level above the clock leaves (DR-39), and a
   fix that adds a clamp must extend the power intent and the isolation
   checks (DR-40, integration notes, section 13).
