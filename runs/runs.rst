@@ -35,7 +35,11 @@ and added the electromigration check, which releases 2.1 and 3.1 pass with
 every item under 0.45 of the kit's limit. Run 18 signed off releases 3.1 and
 2.1 again with scan capture as releases 3.2 and 2.2, with the project's own
 stuck-at patterns at 96.47% and 95.61% test coverage; its row gives release
-3.2's figures, and release 2.2's are release 2.1's. Run 7's
+3.2's figures, and release 2.2's are release 2.1's. Run 19 mended four
+faults of function in releases 2.3 and 3.3, new layouts of the patched
+sources with their group gates moved to their registers, filled and tested
+as before; its row gives release 3.3's figures, and release 2.3 reads
++0.595 ns, +0.132 ns and 795,017 um2. Run 7's
 slack is the placed timing of the frozen outline at the trial global route,
 with ideal clocks.
 
@@ -62,6 +66,7 @@ with ideal clocks.
    16  Fill of release 2.0, 2.1        release, PASS  +0.642   0        +0.058    0        0   780,292    r16_lp_fill.rst
    17  Fill of release 3.0, 3.1; EM    release, PASS  +0.423   0        +0.087    0        0   761,057    r17_m7_fill.rst
    18  Stuck-at test, 3.2 and 2.2      release, PASS  +0.423   0        +0.087    0        0   761,057    r18_test.rst
+   19  Fixes of function, 3.3 and 2.3  release, PASS  +0.445   0        +0.083    0        0   754,747    r19_fixes.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.

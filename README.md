@@ -40,7 +40,8 @@ measured it. Each release has three levels: the routed layout, the filled
 database and the database with its test views. The whole sign-off passed
 for each of the six levels (SIGNOFF PASS), the routed and test levels on the
 release commit 84e5530 and the filled levels on 6fdc4d9, whose sign-off
-inputs differ from 84e5530's only in the configurations' comments. A figure
+inputs differ from 84e5530's only in the configurations' comments, and
+the release bars of both test levels passed (SIGNOFF PASS). A figure
 of the filled or test level is marked so; the others are the routed
 level's, which the filled and test levels repeat, since the sign-off's
 extraction does not see the fill. The own checks ran on the same checkout
