@@ -68,8 +68,9 @@ bench's reset check (d18af53) made m7-own pass, which had failed at
 2. Faults before and after
 ==========================
 
-Each fault's cases fail on the sources of releases 2.2 and 3.2 and pass on
-those of releases 2.3 and 3.3 (Sesia-VEC verification plan, section 12). On
+Each fault's cases fail on release 2.2's sources and pass on release 2.3's,
+and the runs that hold them fail on release 3.2's sources and pass on
+release 3.3's (Sesia-VEC verification plan, section 12). On
 commit cb80fcf, the earlier sources with the cases, the sign-off's bench of
 sesia_vec_lp and sesia_vec_m7 passed 13 of 16 items each: the bist run read
 0x0000_0001_0000_ff1c for 0x0000_0001_0000_ff14 (bist_done behind the
@@ -342,8 +343,8 @@ The checks of the patterns passed in both releases, on the clean checkout:
 7. Final files
 ==============
 
-The final files, the same in the working build and the clean checkout, are
-listed below by the first 16 hex digits of their SHA-256. Release 1.3's
+The final layout files, the same in the working build and the clean
+checkout, are listed below by the first 16 hex digits of their SHA-256. Release 1.3's
 equal runs 12 to 18. The filled levels' netlists equal the routed ones.
 
 .. table:: Final files (run 19)
@@ -358,7 +359,8 @@ equal runs 12 to 18. The filled levels' netlists equal the routed ones.
    3.3, filled  build/m7_fill  c5e5e7053c3dc581 d97b3f05da2c41e0 ac29e98d03d3b239
    ============ ============== ================ ================ ================
 
-The pattern files of both releases are listed below.
+The pattern files of both releases, written on the clean checkout, are
+listed below.
 
 .. table:: Pattern files (run 19)
 
