@@ -16,7 +16,8 @@ PROBE = "iso_probe"
 
 # 18 scan outputs and 84 functional outputs of the canceller (beat_admit,
 # wr_room, bist_busy, bist_done, 14 bist_fail, out_valid, 64 out_data, idle).
-# Releases 2.3 and 3.3 add window_shut and stall_wait (--clamps 104).
+# Releases 2.3 and 3.3 add window_shut and stall_wait, releases 2.4 and 3.4
+# pass2_waiting and pass2_alone (--clamps 106).
 EXPECTED_CLAMPS = 102
 
 # Bad input: this clamp's isolation pin is tied high. The band ignores

@@ -109,12 +109,12 @@ m7-scan:
 
 m7-iso:
 	@$(PYTHON) scripts/check_iso.py $(M7_OWN_ARGS) --work $(M7_OWN_DIR)/sim/iso --netlist $(M7_OWN_NETLIST) \
-	    --clamps 104
+	    --clamps 106
 
 # Cases A to F; BAD_HOLD=1 ties the isolation hold off instead
 m7-iso-scan:
 	@$(PYTHON) scripts/check_iso_scan.py $(M7_OWN_ARGS) --work $(M7_OWN_DIR)/sim/iso_scan --netlist $(M7_OWN_NETLIST) \
-	    --clamps 104 $(if $(BAD_HOLD),--bad-hold)
+	    --clamps 106 $(if $(BAD_HOLD),--bad-hold)
 
 # March C- over 1024 words runs 20,485 cycles without an output record, past
 # the bench's own limit of 20,000, so the bench waits up to 40,000

@@ -103,10 +103,10 @@ lp-scan:
 	    --unchained '$(LP_HOLD)=$(LP_HOLD_REASON)' --group-gates '$(LP_GROUP_GATES)' --spares '$(LP_SPARE_PATTERN)'
 
 lp-iso:
-	@$(MAKE) --no-print-directory check-iso $(LP_SIM_VARS) ISO_CLAMPS=104
+	@$(MAKE) --no-print-directory check-iso $(LP_SIM_VARS) ISO_CLAMPS=106
 
 lp-iso-scan:
-	@$(MAKE) --no-print-directory check-iso-scan $(LP_SIM_VARS) ISO_CLAMPS=104
+	@$(MAKE) --no-print-directory check-iso-scan $(LP_SIM_VARS) ISO_CLAMPS=106
 
 lp-bist:
 	@$(MAKE) --no-print-directory check-bist $(LP_SIM_VARS)

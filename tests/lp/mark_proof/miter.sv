@@ -25,15 +25,15 @@ module miter (
   // original
   logic [3:0] a_level; logic a_mark, a_rd_ok, a_rd_go, a_idle, a_room, a_fire, a_admit;
   logic [8:0] a_rd_tone, a_head_tone; logic [5:0] a_head_term; logic [15:0] a_head_data;
-  logic [3:0] a_load; logic a_shift, a_ss, a_sp1, a_se, a_ep1, a_alloc, a_sidle, a_shut, a_wait;
+  logic [3:0] a_load; logic a_shift, a_ss, a_sp1, a_se, a_ep1, a_alloc, a_sidle, a_shut, a_waiting, a_alone, a_wait;
   // mutant
   logic [3:0] b_level; logic b_mark, b_rd_ok, b_rd_go, b_idle, b_room, b_fire, b_admit;
   logic [8:0] b_rd_tone, b_head_tone; logic [5:0] b_head_term; logic [15:0] b_head_data;
-  logic [3:0] b_load; logic b_shift, b_ss, b_sp1, b_se, b_ep1, b_alloc, b_sidle, b_shut, b_wait;
+  logic [3:0] b_load; logic b_shift, b_ss, b_sp1, b_se, b_ep1, b_alloc, b_sidle, b_shut, b_waiting, b_alone, b_wait;
 
   slot_sched #(.LANES(7)) a_sched (
     .clk, .rst_n, .beat_valid, .beat_first, .beat_tone, .beat_admit(a_admit), .window_shut(a_shut),
-    .stall_wait(a_wait), .first_coming, .tone_stall, .beat_load(a_load),
+    .pass2_waiting(a_waiting), .pass2_alone(a_alone), .stall_wait(a_wait), .first_coming, .tone_stall, .beat_load(a_load),
     .wr_valid, .wq_level(a_level), .rd_ok(a_rd_ok), .tone_mark(a_mark), .rd_go(a_rd_go),
     .rd_tone(a_rd_tone), .shift(a_shift), .bist_start, .bist_busy, .store_idle(a_idle),
     .slot_start(a_ss), .start_pass1(a_sp1), .slot_end(a_se), .end_pass1(a_ep1),
@@ -41,14 +41,14 @@ module miter (
     .cycle_sel(), .upper_lanes(), .lower_valid(), .lower_start(), .lower_end(), .lower_row(),
     .upper_valid(), .upper_end(), .row_tag());
   write_queue #(.DEPTH(8)) a_queue (
-    .clk, .rst_n, .wr_valid, .wr_tone, .wr_term, .wr_data, .wr_room(a_room), .level(a_level),
+    .clk, .rst_n, .bist_rst_n(rst_n), .wr_valid, .wr_tone, .wr_term, .wr_data, .wr_room(a_room), .level(a_level),
     .tone_mark(a_mark), .mark_tone(beat_tone), .rd_ok(a_rd_ok), .rd_go(a_rd_go),
     .access_allow, .bist_busy_next, .idle(a_idle), .write_fire(a_fire),
     .head_tone(a_head_tone), .head_term(a_head_term), .head_data(a_head_data));
 
   slot_sched #(.LANES(7)) b_sched (
     .clk, .rst_n, .beat_valid, .beat_first, .beat_tone, .beat_admit(b_admit), .window_shut(b_shut),
-    .stall_wait(b_wait), .first_coming, .tone_stall, .beat_load(b_load),
+    .pass2_waiting(b_waiting), .pass2_alone(b_alone), .stall_wait(b_wait), .first_coming, .tone_stall, .beat_load(b_load),
     .wr_valid, .wq_level(b_level), .rd_ok(b_rd_ok), .tone_mark(b_mark), .rd_go(b_rd_go),
     .rd_tone(b_rd_tone), .shift(b_shift), .bist_start, .bist_busy, .store_idle(b_idle),
     .slot_start(b_ss), .start_pass1(b_sp1), .slot_end(b_se), .end_pass1(b_ep1),
@@ -56,7 +56,7 @@ module miter (
     .cycle_sel(), .upper_lanes(), .lower_valid(), .lower_start(), .lower_end(), .lower_row(),
     .upper_valid(), .upper_end(), .row_tag());
   write_queue_mutant #(.DEPTH(8)) b_queue (
-    .clk, .rst_n, .wr_valid, .wr_tone, .wr_term, .wr_data, .wr_room(b_room), .level(b_level),
+    .clk, .rst_n, .bist_rst_n(rst_n), .wr_valid, .wr_tone, .wr_term, .wr_data, .wr_room(b_room), .level(b_level),
     .tone_mark(b_mark), .mark_tone(beat_tone), .rd_ok(b_rd_ok), .rd_go(b_rd_go),
     .access_allow, .bist_busy_next, .idle(b_idle), .write_fire(b_fire),
     .head_tone(b_head_tone), .head_term(b_head_term), .head_data(b_head_data));
@@ -78,6 +78,8 @@ module miter (
   always_comb if (started) begin
     assert (a_admit == b_admit);
     assert (a_shut == b_shut);
+    assert (a_waiting == b_waiting);
+    assert (a_alone == b_alone);
     assert (a_wait == b_wait);
     assert (a_load == b_load);
     assert (a_mark == b_mark);

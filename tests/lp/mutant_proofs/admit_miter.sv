@@ -47,6 +47,8 @@ module admit_miter (
   // ==========================================================================
   logic        b_admit;
   logic        b_window_shut;
+  logic        b_pass2_waiting;
+  logic        b_pass2_alone;
   logic        b_stall_wait;
   logic [3:0]  b_load;
   logic        b_mark;
@@ -79,6 +81,8 @@ module admit_miter (
     .beat_tone   (dut.u_canceller.beat_tone),
     .beat_admit  (b_admit),
     .window_shut (b_window_shut),
+    .pass2_waiting (b_pass2_waiting),
+    .pass2_alone (b_pass2_alone),
     .stall_wait  (b_stall_wait),
     .first_coming (dut.u_canceller.first_coming),
     .tone_stall  (dut.u_canceller.tone_stall),
@@ -177,6 +181,8 @@ module admit_miter (
   // ==========================================================================
   always_comb if (started) begin
     assert (b_window_shut == dut.u_canceller.window_shut);
+    assert (b_pass2_waiting == dut.u_canceller.pass2_waiting);
+    assert (b_pass2_alone == dut.u_canceller.pass2_alone);
     assert (b_stall_wait == dut.u_canceller.stall_wait);
     assert (b_load == dut.u_canceller.beat_load);
     assert (b_mark == dut.u_canceller.tone_mark);
