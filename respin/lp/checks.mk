@@ -223,9 +223,9 @@ lp_proof_verdict = && echo "PASS $(1): $(if $(BAD),bad task passed,$(3))" \
 lp-admit-proof: $(LP_PROOF_SRC)/.patched
 	@$(call lp_proof_folder,$(LP_ADMIT_DIR),admit_miter.sv admit.sby)
 	@sed -e 's/^module slot_sched #(/module slot_sched_mutant #(/' \
-	    -e "s/beat_admit <= ~bist_start & ~bist_busy &/beat_admit <= ~bist_start \& 1'b1 \&/" \
+	    -e "s/beat_admit\( *\)<= ~bist_start & ~bist_busy &/beat_admit\1<= ~bist_start \& 1'b1 \&/" \
 	    $(LP_PROOF_SRC)/rtl/slot_sched.sv > $(LP_ADMIT_DIR)/slot_sched_mutant.sv
-	@test $$(grep -c "beat_admit <= ~bist_start & 1'b1 &" $(LP_ADMIT_DIR)/slot_sched_mutant.sv) -eq 1 \
+	@test $$(grep -c "beat_admit *<= ~bist_start & 1'b1 &" $(LP_ADMIT_DIR)/slot_sched_mutant.sv) -eq 1 \
 	    || { echo "FAIL $(LP_PROOF_PREFIX)-admit-proof: the mutant's term was not found once in slot_sched.sv"; exit 1; }
 	@cd $(LP_ADMIT_DIR) && timeout 1200 sby -j 2 -f admit.sby $(if $(BAD),bad,prove cover) > sby.log 2>&1 \
 	    $(call lp_proof_verdict,$(LP_PROOF_PREFIX)-admit-proof,$(LP_ADMIT_DIR),mutant $(LP_ADMIT_MUTANT) equal to the scheduler and feed at every output)
