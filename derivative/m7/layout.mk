@@ -6,7 +6,8 @@
 # and the derivative's on top (derivative/m7/settings.tcl sources the
 # respin's), and the GDS merged with the 1024x64 macro's layout.
 M7_SETTINGS  := derivative/m7/settings.tcl
-M7_SCRIPTS   := $(sort $(wildcard respin/lp/*.tcl respin/lp/*.py)) derivative/m7/port_buffers.tcl derivative/m7/gate_roots.tcl \
+M7_SCRIPTS   := $(sort $(wildcard respin/lp/*.tcl respin/lp/*.py)) derivative/m7/port_buffers.tcl derivative/m7/clock_roots.tcl \
+                derivative/m7/gate_roots.tcl \
                 derivative/m7/offsets.tcl
 M7_FLOW_VARS  = FLOW=$(M7) FLOW_NETLIST=$(M7_SYNTH) RESPIN_SETTINGS=$(M7_SETTINGS) \
                 RESPIN_SCRIPTS="$(M7_SCRIPTS)" SRAM_NAME=$(M7_MACRO)

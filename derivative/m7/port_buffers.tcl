@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# port_buffers.tcl - input port buffers and clock roots beside their pins
+# port_buffers.tcl - input port buffers beside their pins
 # ----------------------------------------------------------------------------
 
 # Sourced by the clock tree stage on the built tree.  An input's buffer joins
@@ -70,41 +70,5 @@ foreach bterm [$block getBTerms] {
     incr moved
 }
 
-# Clock roots.  With buffers at most 400 um apart, the tree builder left the
-# txclk port driving two level-one buffers up to 360 um away, and the models
-# then carry that net as an 83 fF pin load as well.
-set roots 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" ||
-            !([$bterm getSigType] eq "CLOCK" || [plain_name $bterm] in {clk txclk})} {
-        continue
-    }
-    set distance 0
-    foreach iterm [$net getITerms] {
-        set distance [expr {max($distance, [pin_distance $bterm [$iterm getInst]])}]
-    }
-    if {$distance <= $reach} {
-        continue
-    }
-    set before [cell_names]
-    set master [$db findMaster [lindex $cts_buffers end]]
-    lassign [$bterm getFirstPinLocation] found pin_x pin_y
-    set x [expr {min(max($pin_x - [$master getWidth] / 2, $band_x0), $band_x1 - [$master getWidth])}]
-    set y [expr {min(max($pin_y, $band_y0), $band_y1 - [$master getHeight])}]
-    insert_buffer -net [get_nets [plain_name $net]] -buffer_cell [lindex $cts_buffers end] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_root -net_name clock_root_net
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            $always_on addInst $inst
-            puts [format "clock root %s of %s beside its pin, loads up to %.1f um away" \
-                [plain_name $inst] [plain_name $bterm] [expr {double($distance) / $dbu}]]
-            incr roots
-        }
-    }
-}
-
 detailed_placement
-puts [format "port buffers: %d moved into the band, from up to %.1f um; %d clock roots added" \
-    $moved [expr {double($farthest) / $dbu}] $roots]
+puts [format "port buffers: %d moved into the band, from up to %.1f um" $moved [expr {double($farthest) / $dbu}]]

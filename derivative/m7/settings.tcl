@@ -72,8 +72,10 @@ set scan_end_exclude  $capture_pattern
 
 # The narrower band left the txclk root driving four buffers up to 900 um
 # away at 208 ps (extracted, slow corner), so no wire of the tree may run
-# further than 400 um between its cells
-set cts_options  {-distance_between_buffers 400}
+# far between its cells.  At 400 um, a net of its own reached macro 6's two
+# clock leaves 416 um away at 160 ps in release 3.4's layout, so the limit
+# is 350 um (300 um left the gated skew at 0.299 ns).
+set cts_options  {-distance_between_buffers 350}
 
 # At the respin's aim of 110 ps on the placement estimates, a net between
 # two of the tree's own buffers read 157 ps (extracted, slow corner), so the
@@ -85,6 +87,7 @@ set clock_net_slew  0.090
 # groups' clock offset
 set tree_scripts [list \
     [file join [file dirname [info script]] port_buffers.tcl] \
+    [file join [file dirname [info script]] clock_roots.tcl] \
     [file join [file dirname [info script]] gate_roots.tcl] \
     [file join [file dirname [info script]] offsets.tcl]]
 
@@ -92,6 +95,10 @@ set tree_scripts [list \
 # is brought into the band beside it (the band is 151 um high, and release
 # 2.0's buffers stood 163 um from their pins)
 set port_reach  200.0
+
+# A clock root goes beside its port's pin where the port's loads lie farther
+# than this from it
+set clock_root_reach  200.0
 
 # The 1024x64 read (A_CLK to A_DOUT up to 7.58 ns at the slow corner) does
 # not fit the cycle, so each capture clock gate drives its registers'

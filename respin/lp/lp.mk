@@ -53,7 +53,8 @@ $(LP_SYNTH): $(call lp_stamps,$(LP_RTL) $(SDC_FILES) tools/synth.tcl)
 
 # The flow's stages on the respin's netlist, with the respin's settings
 LP_FLOW_VARS = FLOW=$(LP) FLOW_NETLIST=$(LP_SYNTH) RESPIN_SETTINGS=respin/lp/settings.tcl \
-               RESPIN_SCRIPTS="$(sort $(wildcard respin/lp/*.tcl respin/lp/*.py)) derivative/m7/gate_roots.tcl"
+               RESPIN_SCRIPTS="$(sort $(wildcard respin/lp/*.tcl respin/lp/*.py)) derivative/m7/clock_roots.tcl \
+                               derivative/m7/gate_roots.tcl"
 
 .PHONY: lp-final lp-place lp-groute lp-picture
 

@@ -34,11 +34,19 @@ set clock_net_slew  0.110
 
 # The tree builder left the txclk root driving a buffer across the band at
 # 205 ps and register-group gates driving their first buffers at up to
-# 190 ps (extracted, slow corner), so, as in the derivative, no wire of the
-# tree may run further than 400 um between its cells, and each gate's first
-# buffer moves beside it once the tree is built
-set cts_options   {-distance_between_buffers 400}
-set tree_scripts  [list [file join [file dirname [info script]] .. .. derivative m7 gate_roots.tcl]]
+# 190 ps (extracted, slow corner), so no wire of the tree may run far between
+# its cells, and each gate's first buffer moves beside it once the tree is
+# built.  At 400 um, a net of its own reached a buffer 408 um away at 234 ps,
+# so the limit is 300 um.
+set cts_options   {-distance_between_buffers 300}
+
+# It also left the txclk port, which the constraints drive from a buf_4,
+# driving two level-one buffers up to 150 um away at 158 ps (extracted, slow
+# corner), so the derivative's clock roots stand beside the clock pins whose
+# loads lie farther than 100 um
+set clock_root_reach  100.0
+set tree_scripts  [list [file join [file dirname [info script]] .. .. derivative m7 clock_roots.tcl] \
+                        [file join [file dirname [info script]] .. .. derivative m7 gate_roots.tcl]]
 
 # The global placer left the store's capture gates in the centre of the die,
 # far from their registers, so each register group gate moves to its
@@ -74,5 +82,8 @@ set groute_iterations 100
 # held back either.  With the group gates beside their registers, a Metal2
 # share of 0.30 left one vertical edge a track over where the band's rows
 # meet the die's west edge or the east column (y = 1,087 um), with free
-# tracks, so 0.25 of Metal2 is held back.
-set route_layer_adjustment {Metal2 0.25 Metal3 0.20 Metal4 0.0 Metal5 0.0}
+# tracks, so 0.25 of Metal2 was held back.  On the layout of release 2.4 that
+# share and 0.20 of Metal3 left one Metal2 and one Metal3 edge a track over
+# their adjusted capacity, each with free tracks, so 0.20 of Metal2 and 0.15
+# of Metal3 are held back.
+set route_layer_adjustment {Metal2 0.20 Metal3 0.15 Metal4 0.0 Metal5 0.0}
