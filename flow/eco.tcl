@@ -53,6 +53,16 @@ repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# A respin may repair hold in other modes too (eco_hold_modes), each with its
+# own constraints from the folder of the stage's
+if {[info exists eco_hold_modes]} {
+    foreach mode $eco_hold_modes {
+        read_sdc [file join [file dirname $::env(SDC)] $mode.sdc]
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    read_sdc $::env(SDC)
+}
+
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         $inst setPlacementStatus PLACED

@@ -70,6 +70,12 @@ set cts_hold_parasitics global_routing
 # The stage log of the ECO also times func_off and shift
 set eco_report_modes {func_off shift}
 
+# The kit's Liberty reads the new layouts slower than the sign-off's: with the
+# fill bounded, a scan output's hold in shift at the fast corner read -0.027
+# ns (release 2.4) and -0.026 ns (release 3.4) where the sign-off's read at
+# least +0.0001 ns, so the ECO also repairs hold in shift.
+set eco_hold_modes {shift}
+
 # The global route of the routing stage ended on one track of overflow at a
 # west channel mouth after 50 passes
 set groute_iterations 100
