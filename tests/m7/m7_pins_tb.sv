@@ -281,17 +281,29 @@ module m7_pins_tb;
   // that loaded in other cycles as well would still end right and show at
   // no port.
 
+  // The loads are counted from the first falling macro clock edge on, since
+  // at the first rising edge a read register whose reset is low from time
+  // zero still holds its random start value (see the reset check above).
   int capture_low_loads  [MACROS];
   int capture_high_loads [MACROS];
   int bist_reads;
+  bit loads_counted = 1'b0;
+
+  always @(negedge macro_clk) begin
+    loads_counted <= 1'b1;
+  end
 
   for (genvar m = 0; m < MACROS; m++) begin : g_capture
     always @(posedge bench.dut.u_canceller.u_store.g_bank[m].u_bank.capture_low_clk) begin
-      capture_low_loads[m]++;
+      if (loads_counted) begin
+        capture_low_loads[m]++;
+      end
     end
 
     always @(posedge bench.dut.u_canceller.u_store.g_bank[m].u_bank.capture_high_clk) begin
-      capture_high_loads[m]++;
+      if (loads_counted) begin
+        capture_high_loads[m]++;
+      end
     end
   end
 
