@@ -291,9 +291,11 @@ requirement. In step 4 the RTL accepts the same edge as step 3, because the
 canceller's admission, write room and idle outputs are low in reset and the
 band waits for them.
 
-In releases 2.3 and 3.3 the canceller is also held in reset while the
+From releases 2.3 and 3.3 on the canceller is also held in reset while the
 registered pc_iso_en is high, from edge A + 1, but for its BIST controller,
-which follows pc_rst_n alone (bist_rst_q). pc_iso_en may therefore rise and
+which follows pc_rst_n alone (bist_rst_q), and from releases 2.4 and 3.4 on
+but for the banks' read and compare registers and the write queue's idle
+flag too, so that a BIST run goes on through the pulse. pc_iso_en may therefore rise and
 fall again without pc_rst_n while VDD_SW is on and pc_clk_en is high
 (Sesia-VEC block interface, section 6.3). After the falling edge, sampled at
 edge F, the canceller leaves reset at edge F + 1, and the host reloads the
@@ -1567,24 +1569,26 @@ reads back the coefficient store covers that logic in function.
 20. Function fixes
 ==================
 
-Releases 2.3 and 3.3 drop into the place of releases 2.2 and 3.2: the same
-outline, pins, pin order, clocks, supplies and power sequences, with new
-layouts of sources that carry four fixes of function (Sesia-VEC
-implementation specification, section 19). Everything above holds for them
-unless this section says otherwise. Their views are built by ``make
+Releases 2.4 and 3.4 drop into the place of releases 2.2 and 3.2, and of
+2.3 and 3.3: the same outline, pins, pin order, clocks, supplies and power
+sequences, with new layouts of sources that carry the fixes of function of
+Sesia-VEC implementation specification, section 19. Everything above holds
+for them unless this section says otherwise. Their views are built by ``make
 lp-test-views`` and ``m7-test-views`` from the filled databases, as for
 releases 2.2 and 3.2, and read back by the check-views targets. The port
 timing and insertion-delay tables of sections 15 and 16 are those of
-releases 2.0 and 3.0; the timing models of releases 2.3 and 3.3 carry their
+releases 2.0 and 3.0; the timing models of releases 2.4 and 3.4 carry their
 own layouts' figures.
 
 The integrator sees three changes at the ports:
 
 * pc_iso_en may rise and fall again without pc_rst_n while VDD_SW is on and
   pc_clk_en is high (section 5). The host reloads the coefficients and sets
-  cancel_en after the falling edge.
+  cancel_en after the falling edge. A BIST run goes on through such a pulse,
+  and its result reads after it.
 * sym_in_ready may be low while the input registers have room: behind a
-  canceller tone's first beat that waits for admission, behind a STATUS
+  canceller tone's first beat that will wait for admission, including one
+  behind another canceller first beat not yet admitted, behind a STATUS
   word that waits for bypass room, and on a canceller tone whose source has
   offered no beat for two cycles (Sesia-VEC block interface, section 10).
   The source must not count on ready from an empty input register.

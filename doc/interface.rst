@@ -291,8 +291,9 @@ sampled on clk. The required sequences are listed below.
 pc_clk_en must be high whenever pc_iso_en is low. While VDD_SW is on and
 pc_clk_en is high, pc_iso_en may also rise and fall again without pc_rst_n:
 the rising edge acts as stated below and resets the canceller but for the
-BIST result, the host reloads the store and sets cancel_en, and the block
-runs on after the falling edge. The rising edge of
+memory BIST, whose run and result it leaves alone (section 6.4), the host
+reloads the store and sets cancel_en, and the block runs on after the
+falling edge. The rising edge of
 registered pc_iso_en and the assertion of registered pc_rst_n clear
 cancel_en and set flag store_lost. Every tone whose first beat has gone to the
 canceller and whose last beat has not left the output is then completed on
@@ -327,7 +328,8 @@ clears is dropped and sets flag bist_refused. When the run ends,
 bist_done is set and bist_fail gives one bit per macro, 1 for a failing macro.
 Both hold until the next BIST_START, rst_n or pc_rst_n, and read 0 while
 isolation is on, so a result read before isolation reads again after it
-unless pc_rst_n was asserted in between. Every word parsed behind a
+unless pc_rst_n was asserted in between. A run goes on through an isolation
+pulse without pc_rst_n, and its result reads after the pulse. Every word parsed behind a
 BIST_START reads bist_done and bist_fail as 0 until the new run ends. A run takes 10,245 clk cycles. At the
 ports bist_busy reads 1 for 10,246 cycles, from the word parsed right behind
 the BIST_START to the end of the run, because the status shows the start pulse
@@ -429,15 +431,18 @@ beat leaves the output, with sym_out_ready held high. It is at most 64 cycles
 for every tone whose four beats are offered on consecutive cycles, including a
 stream of tones sent back to back with no configuration words between them.
 
-To hold that latency, the input takes no further word while a canceller
-tone's first beat waits for its admission to the canceller, while a STATUS
-word waits for room behind the canceller tones ahead of it, and, once a
-canceller tone's source has offered no beat for two cycles, while the
-canceller finishes the tone ahead of it alone. sym_in_ready is then low
-although the input registers have room. The input decides this from its
-registers and the type code at the port, so it may hold a cycle longer than
-needed, and with room for one status word or none left it holds behind any
-configuration word.
+To hold that latency, the input takes no further word behind a canceller
+tone's first beat that will wait for its admission to the canceller: one
+that may find the admission window shut when it reaches the canceller, as
+when a slot runs or an owed second pass starts alone just before it, and
+one behind another canceller first beat not yet admitted, which takes the
+window first. Nor does it take one while a STATUS word waits for room behind
+the canceller tones ahead of it, or, once a canceller tone's source has
+offered no beat for two cycles, while the canceller finishes the tone ahead
+of it alone. sym_in_ready is then low although the input registers have
+room. The input decides this from its registers and the type code at the
+port, so it may hold a cycle longer than needed, and with room for one
+status word or none left it holds behind any configuration word.
 
 11. Ordering where requests meet
 ================================

@@ -311,8 +311,9 @@ The reset behaviour and minimum lengths are specified in Sesia-VEC block
 interface, section 7. rst_n and tx_rst_n are asserted asynchronously and
 released through u_rst_sync and u_tx_rst_sync on their clocks. The canceller's
 reset is asserted while the synchronized rst_n or the registered pc_rst_n is
-low, and in releases 2.3 and 3.3 also while the registered pc_iso_en is high,
-but for the BIST controller (section 19.2). scan_mode holds the internal
+low, and from releases 2.3 and 3.3 on also while the registered pc_iso_en is
+high, but for the BIST controller and, from releases 2.4 and 3.4 on, the
+registers that it takes data from (section 19.2). scan_mode holds the internal
 resets inactive.
 
 The three timing modes are listed below, with the names that the constraints
@@ -382,8 +383,9 @@ below.
    Total                                  102
    ====================================== =====
 
-Releases 2.3 and 3.3 add window_shut and stall_wait, 104 clamps in all
-(section 19.3).
+Releases 2.4 and 3.4 add window_shut, pass2_waiting, pass2_alone and
+stall_wait, 106 clamps in all (section 19.3); releases 2.3 and 3.3 had the
+first and the last, 104.
 
 Outside scan mode the clamps and the clock gate are driven by the same
 registered copies of pc_iso_en and pc_clk_en that steer the tones, and ready uses the registered
@@ -3132,14 +3134,18 @@ so the chain-test target stands open.
 19. Function fixes
 ==================
 
-Releases 2.3 and 3.3 keep the BIST result out of the status behind a
-BIST_START, reset the canceller while it is isolated, hold the input port
-where a tone once taken would wait past the latency limit, and run a pass 2
-alone behind a tone whose source has stopped. Each release is laid out anew
-from its patched sources with the flow and settings of releases 2.0 and 3.0,
-filled as releases 2.1 and 3.1 are and tested as releases 2.2 and 3.2 are.
-The changes are one patch on release 2.0's sources
-(respin/lp/rtl_fixes.patch), which the derivative's patch follows.
+Releases 2.4 and 3.4 keep the BIST result out of the status behind a
+BIST_START, reset the canceller but for the BIST while it is isolated, hold
+the input port where a tone once taken would wait past the latency limit,
+and run a pass 2 alone behind a tone whose source has stopped. Releases 2.3
+and 3.3 made these changes first; releases 2.4 and 3.4 also keep a BIST run
+going through an isolation pulse and hold the port behind a first beat that
+a first beat ahead of it, or a pass 2 starting alone, keeps from its window.
+Each release is laid out anew from its patched sources with the flow and
+settings of releases 2.0 and 3.0, filled as releases 2.1 and 3.1 are and
+tested as releases 2.2 and 3.2 are. The changes are one patch on release
+2.0's sources (respin/lp/rtl_fixes.patch), which the derivative's patch
+follows.
 
 19.1 BIST result in the status
 ------------------------------
@@ -3154,9 +3160,16 @@ BIST_START reads the previous run's result.
 
 power_ctrl drives two reset flops of the canceller. canceller_rst_q follows
 the registered pc_rst_n and the registered pc_iso_en low, and resets every
-register of the canceller but the BIST controller. bist_rst_q follows the
-registered pc_rst_n alone and resets mbist, so that a BIST result reads again
-after isolation. Both are held inactive by scan_mode. The rising edge of
+register of the canceller but the BIST and the registers that it takes data
+from. bist_rst_q follows the registered pc_rst_n alone and resets mbist,
+each bank's read and compare registers (read_q and mismatch_q; low_read_q,
+high_read_q and mismatch_q in release 3.4) and the write queue's idle flag,
+so that a run goes on through an isolation pulse, compares the words that it
+read, and its result reads again after isolation. The write queue's other
+registered outputs reset to the values that they hold through a run and
+stay on the canceller's reset, so that no write or read is offered to the
+queue while it is held in reset. Both resets are held inactive by
+scan_mode. The rising edge of
 registered pc_iso_en closes the clamps at once and asserts the canceller's
 reset one edge later, so nothing that the canceller held before the pulse
 leaves it after the pulse. The falling edge opens the clamps and releases the
@@ -3167,21 +3180,31 @@ reset one edge later, as pc_rst_n's release does.
 
 A tone's latency counts from the edge that takes its first beat, so the input
 port takes no word that would wait past the 64-cycle limit. ready_q, the
-registered sym_in_ready, falls for the next edge while the canceller will not
-admit a first beat at once (window_shut) and a canceller first beat is in the
-input register, in the skid entry, at the port or in the feed register
-without admission; when a STATUS word is in the input register with the
-bypass queue full, or a STATUS word in the skid entry or any configuration
-word taken at the port meets a bypass queue with at most one entry left;
-and while a stalled canceller tone waits (below). The canceller
-drives window_shut and stall_wait through two more clamps. The hold is
+registered sym_in_ready, falls for the next edge behind a canceller first
+beat that may find the admission window shut when it reaches the feed: one
+in the feed register without admission while the canceller admits no first
+beat (window_shut); one in the input register while window_shut is set or an
+owed pass 2 may start alone in this cycle (pass2_alone); one in the skid
+entry or taken at the port, which reaches the feed two edges later, while
+window_shut is set or a pass 2 is owed with no slot running (pass2_waiting);
+and one behind another canceller first beat, in the feed register, admitted
+or not, or in the input register, which claims the window first. It also
+falls when a STATUS word is in the input register with the bypass queue
+full, or a STATUS word in the skid entry or any configuration word taken at
+the port meets a bypass queue with at most one entry left; and while a
+stalled canceller tone waits (below). The canceller drives window_shut,
+pass2_waiting, pass2_alone and stall_wait, all registered, through four more
+clamps. The hold is
 decided from registers and the word at the port alone, each word judged at
 the beat position that follows the input register's word as if that word
 moved now, so that the port's ready path stays short; it may hold one cycle
 more than needed. The hold behind a waiting first beat keeps a code 1 beat
-from starting a new tone while the tone that it cuts short still waits for
-its window, and it delays beats 1 to 3 of a waiting tone by two cycles,
-which the earlier window of section 19.5 makes up.
+from starting a new tone while the tone that it cuts short, or a tone ahead
+of that one, still waits for its window, and it delays beats 1 to 3 of a
+waiting tone by two cycles, which the earlier window of section 19.5 makes
+up. With a pass 2 owed and no slot running, the port also holds behind a
+first beat at the port where the pass 2 waits for output room and would
+have let the beat in first.
 
 A canceller tone whose source offers no beat for two cycles with the port
 open is stalled. The parser then holds the port while the canceller has a
@@ -3213,8 +3236,8 @@ tone enters the queue no earlier than cycle T: beats 1 to 3 of a tone
 admitted in cycle T - 6 are taken two cycles late, and a tone whose first
 beat the port took with the window open is admitted no earlier than cycle
 T - 4. The ordering rules of section 5.2 therefore still never act. The
-write-queue proof of section 15.2 holds this for release 3.3 with the input
-port inside the proof, since the order rests on the port's hold.
+write-queue proof of section 15.2 holds this for releases 3.3 and 3.4 with
+the input port inside the proof, since the order rests on the port's hold.
 
 19.6 Layout
 -----------
@@ -3223,12 +3246,19 @@ Both releases use the settings of releases 2.0 and 3.0 with the changes
 below. Ahead of the tree builder each of the 58 register group gates moves
 to the median of its registers' places, since the global placer pulls the
 store's capture gates to the logic of their enables in the centre of the
-die, up to 900 um from their registers beside the macros. Release 2.3 takes
-release 3.0's tree settings: no tree wire longer than 400 um between its
-cells, and each gate's first buffer beside the gate. Release 3.3 aims the
-tree's own nets at 90 ps of slew on the placement estimates instead of
-110 ps. The routing stage's global route holds 0.25 of Metal2, 0.20 of
-Metal3 and no Metal5 back in release 2.3, and 0.15 of Metal2 and 0.05 of
-Metal3 in release 3.3, since the higher shares leave single edges one track
-over their adjusted capacity, with free tracks. The clock tree's trial route
-keeps the shares of releases 2.0 and 3.0.
+die, up to 900 um from their registers beside the macros. Release 2.4 takes
+release 3.0's tree settings, with each gate's first buffer beside the gate,
+no tree wire longer than 300 um between its cells, and a root buffer beside
+each clock pin whose loads lie farther than 100 um from it, since the
+constraints drive the clock ports from a buf_4. Release 3.4 allows tree
+wires of 350 um and aims the tree's own nets at 90 ps of slew on the
+placement estimates instead of 110 ps. At 400 um, a tree net of each
+release reached loads 408 and 416 um away at 234 and 160 ps of slew
+(extracted, slow corner). The routing stage's global route holds 0.20 of
+Metal2, 0.15 of Metal3 and no Metal5 back in release 2.4, and 0.15 of Metal2
+and 0.05 of Metal3 in release 3.4, since the higher shares leave single
+edges one track over their adjusted capacity, with free tracks. The clock
+tree's trial route keeps the shares of releases 2.0 and 3.0. The ECO stage
+repairs hold in shift as well as in func, since the kit's Liberty read the
+scan outputs' hold in shift at the fast corner below zero where the
+sign-off's read it above.

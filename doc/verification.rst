@@ -570,12 +570,14 @@ invariant and must be judged at the ports.
 
 The proof covers seven lanes, an eight-entry queue and the functional modes
 only. It takes about 15 s (prove 2 s, cover 12 s, bad 1 s) and runs outside
-the sign-off and CI. Liveness is not proved. On release 3.3's RTL the
-proof also takes the input port, since a write behind a tone admitted in
-slot cycle 10 follows the tone's read only because of the port's hold: with
-the port cut free, a bounded check of the three properties fails at depth
-26. The harness's helper invariants follow release 3.3's window, and the
-proof of release 3.0's RTL runs at commit be99343.
+the sign-off and CI. Liveness is not proved. On the RTL of releases 3.3
+and 3.4 the proof also takes the input port, since a write behind a tone
+admitted in slot cycle 10 follows the tone's read only because of the
+port's hold: with the port cut free, a bounded check of the three
+properties fails at depth 26, and with a hold that opens the port one cycle
+earlier behind an admitted first beat, at depth 24. The harness's helper
+invariants follow the window of releases 3.3 and 3.4; the proof of release
+3.0's RTL runs at commit be99343.
 
 8.6 Project checks
 ------------------
@@ -765,12 +767,16 @@ pattern set.
 12. Function fixes
 ==================
 
-Releases 2.3 and 3.3 (Sesia-VEC implementation specification, section 19)
-are checked by new cases in three runs of the locked bench, which the
-patched copies generate (respin/lp/tests.patch), and by a stress run of
-random traffic outside the sign-off. The patch also lets the reference model
-take a tone whose unwritten terms lie outside its mask, which the short
-reload needs. The cases are listed below.
+The fixes of releases 2.3 and 2.4 and of 3.3 and 3.4 (Sesia-VEC
+implementation specification, section 19) are checked by new cases in three
+runs of the locked bench, which the patched copies generate
+(respin/lp/tests.patch), and by a stress run of random traffic outside the
+sign-off. The patch also lets the reference model take a tone whose
+unwritten terms lie outside its mask, which the short reload needs, and
+lets a BIST run go on through an isolation pulse without pc_rst_n, keeping
+its result, while it refuses pc_rst_n or a low pc_clk_en during a run and
+refuses words and beats, not gaps, late in a run. The cases are listed
+below.
 
 .. table:: Cases of the function fixes
 
@@ -779,6 +785,9 @@ reload needs. The cases are listed below.
    ========= ============================================================ ===========================================
    bist      After a finished run, a BIST_START with five status words    The model's status words: bist_done and
              right behind it, one behind a tone and one behind a NOP      bist_fail 0 behind the start
+   bist      Six isolation pulses without pc_rst_n during BIST runs, at   The status word read after each run: done,
+             0.2% to 92.9% of the run's length and 1 to 60 cycles long,   every macro passing
+             one of them across the run's end
    power     A BIST result read across an isolation pulse; pulses of 1,   Exact outputs, MAYBE_ZERO tones hit by the
              2, 3, 5 and 10 cycles without pc_rst_n inside a canceller    pulse, and the bench's watchdog; every
              tone after 0 to 4 beats, and of 1 to 20 cycles behind a      tone after the pulse leaves with its own
@@ -789,7 +798,10 @@ reload needs. The cases are listed below.
    latency   One to eight status words of each page between two canceller Latency of every tone sent back to back,
              tones; tones cut short after one to three beats by a code 1  64 cycles at most, and the bench's pace
              beat, behind zero to two tones; whole tones ahead of a tone  checks
-             that stalls for 1 to 120 cycles after beat 1, 2 or 3
+             that stalls for 1 to 120 cycles after beat 1, 2 or 3; a
+             canceller tone, 0 to 54 cycles of NOP words, a tone cut
+             short after one to three beats, once or twice in a row, and
+             a whole code 1 tone
    ========= ============================================================ ===========================================
 
 In the stalled-tone cases a NOP ends each back-to-back run ahead of the
@@ -807,45 +819,19 @@ pace, since traffic that mixes cut and stalled tones can take a back-to-back
 pair up to 19 cycles apart. The run builds the bench with functional models
 of the kit cells (respin/lp/cells.sv) and the kit's macro model.
 
-On the sources of releases 2.2 and 3.2 with the cases added (commit
-cb80fcf, before the short reload) the sign-off's bench passed 13 of its 16
-items in each release: the bist run read a status word 0x0000_0001_0000_ff1c
-where 0x0000_0001_0000_ff14 was expected (bist_done set behind the start),
-the power run stopped at stimulus record 12,789, which the input never took
-(the bench's watchdog), and the latency run had 17 tones over 64 cycles (65
-to 164), its first error a pace miss. The stress run failed 100 of 100 seeds
-in each release, the worst latency 138 cycles.
+Each group of cases fails on the sources of the releases before its fix
+and passes on those after it; the records of runs 19 and 20 give the
+verdicts. NOP words fill the gap of the last latency group, so that the
+bench's random gap before a tone that follows a gap does not move the
+offsets. On the sources of releases 2.4 and 3.4 the bench passes 16 of 16
+items in run 20, and the stress run 0 of 100 seeds failed in each release.
 
-Each group of cases was also run alone on release 2.2's and release 2.3's
-sources at seven lanes, the rest of its run left in:
-
-.. table:: Groups of cases alone, before and after the fixes
-
-   ============================== ========================================= =========================
-   Group                          Release 2.2's sources                     Release 2.3's sources
-   ============================== ========================================= =========================
-   Status behind BIST_START       1 error: bist_done read 1 behind the      pass
-                                  start
-   Pulses inside a tone           input stops taking words (watchdog)       pass
-   Pulses behind a whole tone,    20 errors: a new tone leaves with the     pass
-   short reload                   cut tone's result
-   Pulses behind a whole tone,    pass: the cut tone's result leaves while  pass
-   whole reload                   no tone is tracked and is dropped
-   Status words between tones     latency up to 80 cycles, a pace miss      pass, at most 57 cycles
-   Tones cut by a code 1 beat     latency up to 72 cycles                   pass, at most 60 cycles
-   Whole tone ahead of a stall    latency up to 164 cycles                  pass, at most 58 cycles
-   ============================== ========================================= =========================
-
-On the sources of releases 2.3 and 3.3 the bench passes 16 of 16 items in
-run 19, and the stress run 0 of 100 seeds failed in each release, the worst
-latency 62 cycles.
-
-The sign-off's draws on the sources of releases 2.3 and 3.3 caught 29 of 30
-mutants in each, and 18 and 17 of 20 in control logic. Release 2.3 set
-aside mutants 19 and 22 by rule, release 3.3 mutants 1, 14, 19 and 21. The
+The sign-off's draws on the sources of releases 2.4 and 3.4 caught 29 of 30
+mutants in each, and 18 and 17 of 20 in control logic. Release 2.4 set
+aside mutants 19 and 22 by rule, release 3.4 mutants 1, 14, 19 and 21. The
 survivors are listed below with what settles each.
 
-.. table:: Surviving mutants of releases 2.3 and 3.3 (run 19)
+.. table:: Surviving mutants of releases 2.4 and 3.4 (run 20)
 
    ======= ======= ============================================ ==========================================================
    Release Mutant  Change                                       Settled by
@@ -854,9 +840,9 @@ survivors are listed below with what settles each.
                    (row_accum.sv)                               ``m7-first-valid-proof``)
    both    97      in_status's type term stuck at 1             The status-take bench below (``make lp-status-take``,
                    (cfg_parser.sv)                              ``m7-status-take``), which fails on it
-   2.3     100     '~bist_busy' stuck at 1 in beat_admit        ``make lp-admit-proof``, with the miter of section 7.2
-   3.3     102     the same                                     ``make m7-admit-proof``
-   3.3     98      high_read_q of bank 4 takes the inverted     Section 8.4's reading of mutant 96; the pin bench fails on
+   2.4     100     '~bist_busy' stuck at 1 in beat_admit        ``make lp-admit-proof``, with the miter of section 7.2
+   3.4     102     the same                                     ``make m7-admit-proof``
+   3.4     98      high_read_q of bank 4 takes the inverted     Section 8.4's reading of mutant 96; the pin bench fails on
                    read_high_q (coef_bank.sv)                   the same change (capture_every_cycle)
    ======= ======= ============================================ ==========================================================
 
@@ -869,13 +855,15 @@ behind STATUS words as behind NOP words. At least one gap must take B on
 four consecutive edges with all three answers waiting, and every word must
 leave in order with exact data. It passes on both releases' sources (41
 offsets, 31 with three answers waiting, 11 of them with B back to back) and
-fails with BAD=1 on mutant 97's change, with an extra hold cycle after B's
-first beat at 20 offsets (21 faults). The bench rests on NOP and STATUS
+fails with BAD=1 on mutant 97's change (19 faults on the sources of
+releases 2.4 and 3.4). The bench rests on NOP and STATUS
 words leaving the canceller's schedule alike, which the specification
 implies and both releases show at all 41 offsets.
 
 The write queue's mark mutant, a survivor of release 2.2's draw that the
-draws of run 19 no longer hold, keeps its proof (``make lp-mark-proof``).
-In run 19, on the working build, the three proofs of release 2.3 passed in
-151 s, 16 s and 554 s and the two of release 3.3 in 22 s and 656 s, and
-every bad task failed as it must.
+draws of runs 19 and 20 no longer hold, keeps its proof (``make
+lp-mark-proof``). In run 20, on the working build, the three proofs of
+release 2.4 passed in 62 s, 6 s and 273 s and the two of release 3.4 in
+12 s and 387 s, every bad task failed as it must, and the write-queue
+proof passed on release 3.4's sources (8 covers) and failed with BAD=1 as
+it must.
