@@ -165,8 +165,8 @@ lp-own:
 # Proof of a surviving mutant
 # ============================================================================
 
-# The mark mutant, a survivor of release 2.2's draw that release 2.3's draw
-# no longer holds, leaves the second mark place's tone unwritten.  The proof runs the scheduler and write queue against a copy
+# The mark mutant, a survivor of release 2.2's draw that the later draws
+# no longer hold, leaves the second mark place's tone unwritten.  The proof runs the scheduler and write queue against a copy
 # with that line taken out, the other canceller inputs free but for the
 # feed's rules, and holds their outputs equal and at most one mark pending.
 # BAD=1 drops the rule that a first beat comes only with beat_admit, and
