@@ -301,6 +301,48 @@ lp-latency-stress: $(STRESS_SRC)/.patched
 
 
 # ============================================================================
+# Latency at every lane count
+# ============================================================================
+
+# The bench's run latency at five to eight lanes, each lane count in a binary
+# of its own, since the sign-off runs the bench at the design's seven lanes
+# only. The bench holds every tone whose four beats are offered on
+# consecutive cycles to 64 cycles at seven and eight lanes and to 3T + 15
+# cycles at five and six. LANES_SRC, LANES_RTL and LANES_SRAM name the copy,
+# its sources and its macro model, so that the derivative runs it too.
+LANES_SRC   ?= $(LP_SRC)
+LANES_RTL   ?= $(LP_RTL)
+LANES_SRAM  ?= $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+LANES_OUT   ?= build/latency_lanes/lp
+LANES_NAME  ?= lp-latency-lanes
+LANES_COUNT := 5 6 7 8
+
+.PHONY: lp-latency-lanes
+
+lp-latency-lanes: $(LANES_SRC)/.patched
+	@$(call remove_folder,$(LANES_OUT)) && mkdir -p $(LANES_OUT)
+	@failed=0; for lanes in $(LANES_COUNT); do \
+	    dir=$(LANES_OUT)/$$lanes; mkdir -p $$dir; \
+	    if ! $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	        -DSESIA_VEC_LANES=$$lanes --x-initial unique --x-assign unique --top-module sesia_vec_tb \
+	        -Mdir $$dir/obj -o vsim -j 4 --build-jobs 4 respin/lp/cells.sv $(LANES_SRAM) \
+	        $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(LANES_RTL) \
+	        $(LANES_SRC)/tb/through_bus_check.sv $(LANES_SRC)/tb/sesia_vec_tb.sv > $$dir/build.log 2>&1; then \
+	        tail -5 $$dir/build.log; echo "FAIL $$lanes lanes: the bench did not build"; failed=$$((failed + 1)); continue; fi; \
+	    log=$$dir/run.log; \
+	    $$dir/obj/vsim +test=latency +seed=1 +lanes=$$lanes +cases=$(LANES_SRC)/tests/cases/ > $$log 2>&1; \
+	    latency=$$(sed -n 's/^INFO latency max \([0-9]*\) cycles.*/\1/p' $$log); \
+	    limit=$$(sed -n 's/^INFO run .* latency limit \([0-9]*\) cycles$$/\1/p' $$log); \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ -n "$$latency" ] && [ -n "$$limit" ]; then \
+	        echo "PASS $$lanes lanes: latency at most $$latency cycles, limit $$limit"; \
+	    else \
+	        echo "FAIL $$lanes lanes: $$(grep -m1 'BENCH FAIL' $$log)$${latency:+, latency up to $$latency cycles}"; \
+	        failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$(LANES_NAME): $$failed of $(words $(LANES_COUNT)) lane counts failed"; test $$failed -eq 0
+
+
+# ============================================================================
 # Tone beats behind waiting status answers
 # ============================================================================
 
