@@ -112,12 +112,14 @@ set offset_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 
 # Shares held back in both global routes.  The channel mouths between pin
 # edges carry up to 297 nets in 21 rows, which the release's shares (0.20 on
-# Metal3, 0.05 on Metal5) leave 331 tracks for; these leave 359.  Higher
+# Metal3, 0.05 on Metal5) leave 331 tracks for; these leave over 359.  Higher
 # shares leave single edges a track over their adjusted capacity, with free
 # tracks: Metal2 at 0.25 one vertical edge at bank 5's east corner and at
 # 0.20, in the ECO stage's incremental route, one at the die's east edge
 # above the band, Metal3 at 0.10 three edges of the west column's row 0 and 1
-# mouth at x = 780 um.  The clock tree's trial route keeps 0.25 of Metal2 and
-# 0.10 of Metal3.
-set route_layer_adjustment {Metal2 0.15 Metal3 0.05 Metal4 0.0 Metal5 0.0}
+# mouth at x = 780 um, and at 0.05, in the ECO stage's incremental route,
+# four edges at x = 140 um beside the through bus's input pins, where the
+# ECO puts 237 hold buffers on tb_in_data paths.  The clock tree's trial
+# route keeps 0.25 of Metal2 and 0.10 of Metal3.
+set route_layer_adjustment {Metal2 0.15 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set trial_layer_adjustment {Metal2 0.25 Metal3 0.10 Metal4 0.0 Metal5 0.0}
