@@ -437,12 +437,17 @@ that may find the admission window shut when it reaches the canceller, as
 when a slot runs or an owed second pass starts alone just before it, and
 one behind another canceller first beat not yet admitted, which takes the
 window first. Nor does it take one while a STATUS word waits for room behind
-the canceller tones ahead of it, or, once a canceller tone's source has
-offered no beat for two cycles, while the canceller finishes the tone ahead
-of it alone. sym_in_ready is then low although the input registers have
-room. The input decides this from its registers and the type code at the
-port, so it may hold a cycle longer than needed, and with room for one
-status word or none left it holds behind any configuration word.
+the canceller tones ahead of it, or, from the first cycle in which a
+canceller tone's source offers no beat while sym_in_ready is high and the
+tone still owes beats, while the canceller has a slot running or a second
+pass owed; the canceller then finishes the tone ahead without the paused
+tone, which goes on once the canceller is idle, so a tone whose four beats
+are offered on consecutive cycles leaves within the limit whatever the
+source of the tone behind it does. sym_in_ready is then low although the
+input registers have room. The input decides this from its registers, the
+type code at the port and whether a word is offered, so it may hold a cycle
+longer than needed, and with room for one status word or none left it holds
+behind any configuration word.
 
 11. Ordering where requests meet
 ================================

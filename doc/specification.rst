@@ -82,8 +82,9 @@ the output buffer has room for the tone that its pass 2 finishes. A slot that
 carries only a pass 2 still lasts T cycles. Such a slot waits up to three
 cycles for a first beat that is admitted late, as one behind a line join of
 14 writes is, so that tone costs those cycles and not a whole slot. Releases
-2.3 and 3.3 start it without waiting for a held tone whose source has
-stopped, and move the admission window two cycles earlier (section 19).
+2.3 to 3.5 start it without waiting for a held tone whose source has paused,
+releases 2.5 and 3.5 from the first cycle of the pause, and move the
+admission window two cycles earlier (section 19).
 
 The stages are listed below.
 
@@ -163,9 +164,16 @@ tone's two slots, the five stages S1 to S5, and three edges of output path
 (the band register behind the clamps, the port register and the transfer),
 which gives 2T + 13. In a back-to-back stream without configuration words, the
 first beat of each tone is taken right behind beat 3 of the previous tone and
-waits T - 4 cycles for its window, which gives 3T + 9. These counts are
-estimates until the testbench measures them as FIGURE tone_latency, and they
-are listed below with the time that 512 tones take at full rate.
+waits T - 4 cycles for its window, which gives 3T + 9. A first beat that
+waits its longest for a window, taken as a slot starts that it cannot join,
+is allowed T + 2 cycles more than one presented in its window, which gives
+3T + 15: 63 cycles at seven lanes, 57 at eight, 72 at six and 84 at five.
+The testbench holds every tone whose four beats are offered on consecutive
+cycles to the 64-cycle limit at seven and eight lanes and to 3T + 15 at
+five and six, where two slots and the wait for a window exceed the limit.
+These counts are estimates until the testbench measures them as FIGURE
+tone_latency, and they are listed below with the time that 512 tones take at
+full rate.
 
 .. table:: Throughput and latency by lane count (latency estimated)
 
@@ -383,7 +391,7 @@ below.
    Total                                  102
    ====================================== =====
 
-Releases 2.4 and 3.4 add window_shut, pass2_waiting, pass2_alone and
+Releases 2.4 to 3.5 add window_shut, pass2_waiting, pass2_alone and
 stall_wait, 106 clamps in all (section 19.3); releases 2.3 and 3.3 had the
 first and the last, 104.
 
@@ -3134,13 +3142,15 @@ so the chain-test target stands open.
 19. Function fixes
 ==================
 
-Releases 2.4 and 3.4 keep the BIST result out of the status behind a
+Releases 2.5 and 3.5 keep the BIST result out of the status behind a
 BIST_START, reset the canceller but for the BIST while it is isolated, hold
 the input port where a tone once taken would wait past the latency limit,
-and run a pass 2 alone behind a tone whose source has stopped. Releases 2.3
-and 3.3 made these changes first; releases 2.4 and 3.4 also keep a BIST run
-going through an isolation pulse and hold the port behind a first beat that
-a first beat ahead of it, or a pass 2 starting alone, keeps from its window.
+and run a pass 2 alone behind a tone whose source has paused. Releases 2.3
+and 3.3 made these changes first; releases 2.4 and 3.4 also kept a BIST run
+going through an isolation pulse and held the port behind a first beat that
+a first beat ahead of it, or a pass 2 starting alone, keeps from its window;
+releases 2.5 and 3.5 also stall a canceller tone in the first cycle in which
+its source pauses, and the owed pass 2 then starts without it.
 Each release is laid out anew from its patched sources with the flow and
 settings of releases 2.0 and 3.0, filled as releases 2.1 and 3.1 are and
 tested as releases 2.2 and 3.2 are. The changes are one patch on release
@@ -3163,7 +3173,7 @@ the registered pc_rst_n and the registered pc_iso_en low, and resets every
 register of the canceller but the BIST and the registers that it takes data
 from. bist_rst_q follows the registered pc_rst_n alone and resets mbist,
 each bank's read and compare registers (read_q and mismatch_q; low_read_q,
-high_read_q and mismatch_q in release 3.4) and the write queue's idle flag,
+high_read_q and mismatch_q in release 3.5) and the write queue's idle flag,
 so that a run goes on through an isolation pulse, compares the words that it
 read, and its result reads again after isolation. The write queue's other
 registered outputs reset to the values that they hold through a run and
@@ -3206,22 +3216,36 @@ up. With a pass 2 owed and no slot running, the port also holds behind a
 first beat at the port where the pass 2 waits for output room and would
 have let the beat in first.
 
-A canceller tone whose source offers no beat for two cycles with the port
-open is stalled. The parser then holds the port while the canceller has a
-slot running or a pass 2 owed with the stalled tone held (stall_wait), and
-tells the canceller of the stall only once the port has closed, so that no
-beat of the tone is taken as the slot starts.
+A canceller tone stalls in the first cycle in which the port is open, takes
+no beat, and the tone still owes beats at the port's own beat position, the
+input register's word counted, so a tone whose first beat is still in the
+input register or the feed stalls too; a configuration word inside the tone
+counts as no beat. The hold acts in that cycle, so ready_q falls at the next
+edge and no beat offered then can end the stall, and it lasts while the
+canceller has a slot running or a pass 2 owed (stall_wait, registered from
+the next cycle's slot and the owed pass 2), until the port takes a beat
+again. The parser tells the canceller of the stall (tone_stall) only once
+the port has closed and the input register holds no beat, so that no word
+behind the stalled tone is taken while the canceller may run its owed pass
+2 alone.
 
 19.4 Slots behind a stalled tone
 --------------------------------
 
 A slot starts with pass 1 only for a complete tone whose coefficients have
-been read. A slot that carries only a pass 2 waits for a held tone while it
-arrives, and starts at once, without the grace cycles, when the band reports
-the held tone stalled. It also waits while a canceller first beat is in the
-feed register, so that the beat is admitted in the open window. The stalled
-tone's pass 1 runs in the slot after that, with the port closed until the
-pass-2 slot has ended.
+been read. A slot that carries only a pass 2 waits for a held tone while its
+beats arrive, and while a canceller first beat is in the feed register, so
+that the beat is admitted in the open window. It starts at once, without the
+grace cycles, when the band reports the tone stalled, whether the tone's
+first beat is in z_in or still in the feed: no later than the cycle in which
+the beat that the source held back would have reached z_in, so the tone
+ahead leaves no later than behind a tone whose beats are offered on
+consecutive cycles. The stalled tone's pass 1 runs in the slot after that,
+with the port closed until the pass-2 slot has ended. Behind a tone whose
+source pauses before any of its beats 1 to 3, at every offset of the
+latency run's sweep, the tone ahead leaves within 60 cycles at seven lanes,
+54 at eight, 69 at six and 81 at five (Sesia-VEC verification plan, section
+12).
 
 19.5 Admission window
 ---------------------
@@ -3236,28 +3260,32 @@ tone enters the queue no earlier than cycle T: beats 1 to 3 of a tone
 admitted in cycle T - 6 are taken two cycles late, and a tone whose first
 beat the port took with the window open is admitted no earlier than cycle
 T - 4. The ordering rules of section 5.2 therefore still never act. The
-write-queue proof of section 15.2 holds this for releases 3.3 and 3.4 with
+write-queue proof of section 15.2 holds this for releases 3.3 to 3.5 with
 the input port inside the proof, since the order rests on the port's hold.
 
 19.6 Layout
 -----------
 
 Both releases use the settings of releases 2.0 and 3.0 with the changes
-below. Ahead of the tree builder each of the 58 register group gates moves
-to the median of its registers' places, since the global placer pulls the
-store's capture gates to the logic of their enables in the centre of the
-die, up to 900 um from their registers beside the macros. Release 2.4 takes
-release 3.0's tree settings, with each gate's first buffer beside the gate,
-no tree wire longer than 300 um between its cells, and a root buffer beside
-each clock pin whose loads lie farther than 100 um from it, since the
-constraints drive the clock ports from a buf_4. Release 3.4 allows tree
-wires of 350 um and aims the tree's own nets at 90 ps of slew on the
-placement estimates instead of 110 ps. At 400 um, a tree net of each
-release reached loads 408 and 416 um away at 234 and 160 ps of slew
-(extracted, slow corner). The routing stage's global route holds 0.20 of
-Metal2, 0.15 of Metal3 and no Metal5 back in release 2.4, and 0.15 of Metal2
-and 0.05 of Metal3 in release 3.4, since the higher shares leave single
-edges one track over their adjusted capacity, with free tracks. The clock
+below, which releases 2.4 and 3.4 made first. Ahead of the tree builder each
+of the 58 register group gates moves to the median of its registers'
+places, since the global placer pulls the store's capture gates to the logic
+of their enables in the centre of the die, up to 900 um from their
+registers beside the macros. Release 2.5 takes release 3.0's tree settings,
+with each gate's first buffer beside the gate, no tree wire longer than 300
+um between its cells, and a root buffer beside each clock pin whose loads
+lie farther than 100 um from it, since the constraints drive the clock ports
+from a buf_4. Release 3.5 allows tree wires of 350 um and aims the tree's
+own nets at 90 ps of slew on the placement estimates instead of 110 ps. At
+400 um, a tree net of releases 2.4 and 3.4 reached loads 408 and 416 um away
+at 234 and 160 ps of slew (extracted, slow corner). The routing stage's
+global route holds 0.20 of Metal2, 0.15 of Metal3 and no Metal5 back in
+release 2.5, and 0.15 of Metal2 and no Metal3 in release 3.5, since the
+higher shares leave single edges one track over their adjusted capacity,
+with free tracks; in release 3.5 a Metal3 share of 0.05 left four such
+edges in the ECO stage's incremental route beside the through bus's input
+pins, where the ECO repairs the hold of the through bus's first-stage
+registers. The clock
 tree's trial route keeps the shares of releases 2.0 and 3.0. The ECO stage
 repairs hold in shift as well as in func, since the kit's Liberty read the
 scan outputs' hold in shift at the fast corner below zero where the

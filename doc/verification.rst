@@ -571,12 +571,12 @@ invariant and must be judged at the ports.
 The proof covers seven lanes, an eight-entry queue and the functional modes
 only. It takes about 15 s (prove 2 s, cover 12 s, bad 1 s) and runs outside
 the sign-off and CI. Liveness is not proved. On the RTL of releases 3.3
-and 3.4 the proof also takes the input port, since a write behind a tone
+to 3.5 the proof also takes the input port, since a write behind a tone
 admitted in slot cycle 10 follows the tone's read only because of the
 port's hold: with the port cut free, a bounded check of the three
 properties fails at depth 26, and with a hold that opens the port one cycle
 earlier behind an admitted first beat, at depth 24. The harness's helper
-invariants follow the window of releases 3.3 and 3.4; the proof of release
+invariants follow the window of releases 3.3 to 3.5; the proof of release
 3.0's RTL runs at commit be99343.
 
 8.6 Project checks
@@ -767,7 +767,7 @@ pattern set.
 12. Function fixes
 ==================
 
-The fixes of releases 2.3 and 2.4 and of 3.3 and 3.4 (Sesia-VEC
+The fixes of releases 2.3 to 2.5 and of 3.3 to 3.5 (Sesia-VEC
 implementation specification, section 19) are checked by new cases in three
 runs of the locked bench, which the patched copies generate
 (respin/lp/tests.patch), and by a stress run of random traffic outside the
@@ -801,14 +801,24 @@ below.
              that stalls for 1 to 120 cycles after beat 1, 2 or 3; a
              canceller tone, 0 to 54 cycles of NOP words, a tone cut
              short after one to three beats, once or twice in a row, and
-             a whole code 1 tone
+             a whole code 1 tone; a code 1 canceller tone, zero to two
+             tones, a whole tone B, 0 to 26 NOP words and a tone C whose
+             source pauses for 1 to 3 cycles before some of its beats 1
+             to 3 (12 patterns), whole or cut short after one to three
+             beats by a whole code 1 tone D (27 shapes of C)
    ========= ============================================================ ===========================================
 
 In the stalled-tone cases a NOP ends each back-to-back run ahead of the
-stalled tone. A pause too short to stall a tone still delays the slot that
-it shares with the run's last tone by the pause, which the pace check of
-back-to-back tones counts (up to 18 cycles against T = 16) although every
-latency stays within the limit.
+stalled tone. The paused-tone sweep puts tone C right behind B at its first
+offset, where B and the tone ahead of it are back to back, so the pace
+check of back-to-back tones judges B there too. The bench's latency limit
+follows the lane count: 64 cycles at seven and eight lanes and 3T + 15 at
+five and six, 84 and 72 (Sesia-VEC implementation specification, section
+3.3). ``make lp-latency-lanes`` and ``m7-latency-lanes`` build the bench at
+five to eight lanes and run the latency run at each, outside the sign-off,
+which runs the bench at seven lanes only; ci-lp and ci-m7 run them. A lane
+count fails when the run does not end in BENCH PASS or prints no latency or
+limit line.
 
 ``make lp-latency-stress`` and ``m7-latency-stress`` write STRESS_SEEDS
 cases (100 by default) of random traffic (tests/lp/latency_stress.py): cut
@@ -820,18 +830,21 @@ pair up to 19 cycles apart. The run builds the bench with functional models
 of the kit cells (respin/lp/cells.sv) and the kit's macro model.
 
 Each group of cases fails on the sources of the releases before its fix
-and passes on those after it; the records of runs 19 and 20 give the
-verdicts. NOP words fill the gap of the last latency group, so that the
-bench's random gap before a tone that follows a gap does not move the
-offsets. On the sources of releases 2.4 and 3.4 the bench passes 16 of 16
-items in run 20, and the stress run 0 of 100 seeds failed in each release.
+and passes on those after it; the records of runs 19 to 21 give the
+verdicts. NOP words fill the gaps ahead of the cut and paused tones of the
+last two latency groups, so that the bench's random gap before a tone that
+follows a gap does not move the offsets. On the sources of releases 2.5 and
+3.5 the bench passes 16 of 16 items in run 21, the latency run at five to
+eight lanes reaches 81, 69, 60 and 54 cycles, the same in both releases,
+and the stress run 0 of 100 seeds failed in each release, worst 60 cycles.
 
-The sign-off's draws on the sources of releases 2.4 and 3.4 caught 29 of 30
-mutants in each, and 18 and 17 of 20 in control logic. Release 2.4 set
-aside mutants 19 and 22 by rule, release 3.4 mutants 1, 14, 19 and 21. The
-survivors are listed below with what settles each.
+The sign-off's draws on the sources of releases 2.5 and 3.5 caught 29 of 30
+mutants in each, and 18 and 17 of 20 in control logic, the draws and
+survivors of releases 2.4 and 3.4. Release 2.5 set aside mutants 19 and 22
+by rule, release 3.5 mutants 1, 14, 19 and 21. The survivors are listed
+below with what settles each.
 
-.. table:: Surviving mutants of releases 2.4 and 3.4 (run 20)
+.. table:: Surviving mutants of releases 2.5 and 3.5 (run 21)
 
    ======= ======= ============================================ ==========================================================
    Release Mutant  Change                                       Settled by
@@ -840,9 +853,9 @@ survivors are listed below with what settles each.
                    (row_accum.sv)                               ``m7-first-valid-proof``)
    both    97      in_status's type term stuck at 1             The status-take bench below (``make lp-status-take``,
                    (cfg_parser.sv)                              ``m7-status-take``), which fails on it
-   2.4     100     '~bist_busy' stuck at 1 in beat_admit        ``make lp-admit-proof``, with the miter of section 7.2
-   3.4     102     the same                                     ``make m7-admit-proof``
-   3.4     98      high_read_q of bank 4 takes the inverted     Section 8.4's reading of mutant 96; the pin bench fails on
+   2.5     100     '~bist_busy' stuck at 1 in beat_admit        ``make lp-admit-proof``, with the miter of section 7.2
+   3.5     102     the same                                     ``make m7-admit-proof``
+   3.5     98      high_read_q of bank 4 takes the inverted     Section 8.4's reading of mutant 96; the pin bench fails on
                    read_high_q (coef_bank.sv)                   the same change (capture_every_cycle)
    ======= ======= ============================================ ==========================================================
 
@@ -856,14 +869,14 @@ four consecutive edges with all three answers waiting, and every word must
 leave in order with exact data. It passes on both releases' sources (41
 offsets, 31 with three answers waiting, 11 of them with B back to back) and
 fails with BAD=1 on mutant 97's change (19 faults on the sources of
-releases 2.4 and 3.4). The bench rests on NOP and STATUS
+releases 2.5 and 3.5). The bench rests on NOP and STATUS
 words leaving the canceller's schedule alike, which the specification
 implies and both releases show at all 41 offsets.
 
 The write queue's mark mutant, a survivor of release 2.2's draw that the
-draws of runs 19 and 20 no longer hold, keeps its proof (``make
-lp-mark-proof``). In run 20, on the working build, the three proofs of
-release 2.4 passed in 62 s, 6 s and 273 s and the two of release 3.4 in
-12 s and 387 s, every bad task failed as it must, and the write-queue
-proof passed on release 3.4's sources (8 covers) and failed with BAD=1 as
+draws of runs 19 to 21 no longer hold, keeps its proof (``make
+lp-mark-proof``). In run 21, on the working build, the three proofs of
+release 2.5 passed in 81 s, 9 s and 330 s and the two of release 3.5 in
+9 s and 312 s, every bad task failed as it must, and the write-queue
+proof passed on release 3.5's sources (8 covers) and failed with BAD=1 as
 it must.
