@@ -42,7 +42,11 @@ as before; its row gives release 3.3's figures, and release 2.3 reads
 +0.595 ns, +0.132 ns and 795,017 um2. Run 20 laid out the sources of releases 3.4
 and 2.4 anew, with two more fixes of function, tree wires of at most 350
 and 300 um and the ECO's hold repair in shift too; its row gives release
-3.4's figures, and release 2.4 reads +0.337 ns, +0.088 ns and 793,731 um2. Run 7's
+3.4's figures, and release 2.4 reads +0.337 ns, +0.088 ns and 793,731 um2. Run
+21 laid out the sources of releases 3.5 and 2.5 anew, with a tone that
+stalls at the first cycle its source pauses, and no Metal3 held back in
+release 3.5's routing stage; its row gives release 3.5's figures, and
+release 2.5 reads +0.508 ns, +0.119 ns and 799,506 um2. Run 7's
 slack is the placed timing of the frozen outline at the trial global route,
 with ideal clocks.
 
@@ -71,6 +75,7 @@ with ideal clocks.
    18  Stuck-at test, 3.2 and 2.2      release, PASS  +0.423   0        +0.087    0        0   761,057    r18_test.rst
    19  Fixes of function, 3.3 and 2.3  release, PASS  +0.445   0        +0.083    0        0   754,747    r19_fixes.rst
    20  Two more fixes, 3.4 and 2.4     release, PASS  +0.403   0        +0.091    0        0   761,241    r20_fixes.rst
+   21  Pausing source, 3.5 and 2.5     release, PASS  +0.462   0        +0.043    0        0   759,998    r21_fixes.rst
    === =============================== ============== ======== ======== ========= ======== === ========== ========================
 
 n/r: not run.

@@ -99,112 +99,112 @@ sesia_vec_lp,bench_peak_start_ns,244475
 sesia_vec_lp,bench_symbol_cycles,9243
 sesia_vec_lp,bench_tone_cycles,18
 sesia_vec_lp,bench_tone_latency,57
-sesia_vec_lp,cell_area_um2,793731
+sesia_vec_lp,cell_area_um2,799506
 sesia_vec_lp,core_area_um2,3.77858e+06
 sesia_vec_lp,die_area_um2,3.86351e+06
 sesia_vec_lp,die_aspect,1.26682
 sesia_vec_lp,excepted_endpoints,20
 sesia_vec_lp,exceptions,12
-sesia_vec_lp,hold_slack_ns,0.08831
+sesia_vec_lp,hold_slack_ns,0.118874
 sesia_vec_lp,max_delays_ns,55.1773
 sesia_vec_lp,period_ns,8.5106
-sesia_vec_lp,power_mw,58.4486
-sesia_vec_lp,setup_slack_ns,0.337481
-sesia_vec_lp,synth_cells,34245
-sesia_vec_lp,timed_endpoints,38090
-sesia_vec_lp,wire_length_um,4.72577e+06
+sesia_vec_lp,power_mw,58.3537
+sesia_vec_lp,setup_slack_ns,0.507929
+sesia_vec_lp,synth_cells,34295
+sesia_vec_lp,timed_endpoints,38082
+sesia_vec_lp,wire_length_um,4.72042e+06
 sesia_vec_lp_fill,bench_peak_end_ns,322903
 sesia_vec_lp_fill,bench_peak_start_ns,244475
 sesia_vec_lp_fill,bench_symbol_cycles,9243
 sesia_vec_lp_fill,bench_tone_cycles,18
 sesia_vec_lp_fill,bench_tone_latency,57
-sesia_vec_lp_fill,cell_area_um2,793731
+sesia_vec_lp_fill,cell_area_um2,799506
 sesia_vec_lp_fill,core_area_um2,3.77858e+06
 sesia_vec_lp_fill,die_area_um2,3.86351e+06
 sesia_vec_lp_fill,die_aspect,1.26682
 sesia_vec_lp_fill,excepted_endpoints,20
 sesia_vec_lp_fill,exceptions,12
-sesia_vec_lp_fill,hold_slack_ns,0.08831
+sesia_vec_lp_fill,hold_slack_ns,0.118874
 sesia_vec_lp_fill,max_delays_ns,55.1773
 sesia_vec_lp_fill,period_ns,8.5106
-sesia_vec_lp_fill,power_mw,70.5026
-sesia_vec_lp_fill,setup_slack_ns,0.337481
-sesia_vec_lp_fill,synth_cells,34245
-sesia_vec_lp_fill,timed_endpoints,38090
-sesia_vec_lp_fill,wire_length_um,4.72577e+06
+sesia_vec_lp_fill,power_mw,70.4077
+sesia_vec_lp_fill,setup_slack_ns,0.507929
+sesia_vec_lp_fill,synth_cells,34295
+sesia_vec_lp_fill,timed_endpoints,38082
+sesia_vec_lp_fill,wire_length_um,4.72042e+06
 sesia_vec_lp_test,bench_peak_end_ns,322903
 sesia_vec_lp_test,bench_peak_start_ns,244475
 sesia_vec_lp_test,bench_symbol_cycles,9243
 sesia_vec_lp_test,bench_tone_cycles,18
 sesia_vec_lp_test,bench_tone_latency,57
-sesia_vec_lp_test,cell_area_um2,793731
+sesia_vec_lp_test,cell_area_um2,799506
 sesia_vec_lp_test,core_area_um2,3.77858e+06
 sesia_vec_lp_test,die_area_um2,3.86351e+06
 sesia_vec_lp_test,die_aspect,1.26682
 sesia_vec_lp_test,excepted_endpoints,24
 sesia_vec_lp_test,exceptions,15
-sesia_vec_lp_test,hold_slack_ns,0.08831
+sesia_vec_lp_test,hold_slack_ns,0.118874
 sesia_vec_lp_test,max_delays_ns,55.1773
 sesia_vec_lp_test,period_ns,8.5106
-sesia_vec_lp_test,power_mw,70.5026
-sesia_vec_lp_test,setup_slack_ns,0.337481
-sesia_vec_lp_test,synth_cells,34245
-sesia_vec_lp_test,timed_endpoints,54529
-sesia_vec_lp_test,wire_length_um,4.72577e+06
+sesia_vec_lp_test,power_mw,70.4077
+sesia_vec_lp_test,setup_slack_ns,0.507929
+sesia_vec_lp_test,synth_cells,34295
+sesia_vec_lp_test,timed_endpoints,54519
+sesia_vec_lp_test,wire_length_um,4.72042e+06
 sesia_vec_m7,bench_peak_end_ns,322903
 sesia_vec_m7,bench_peak_start_ns,244475
 sesia_vec_m7,bench_symbol_cycles,9243
 sesia_vec_m7,bench_tone_cycles,18
 sesia_vec_m7,bench_tone_latency,57
-sesia_vec_m7,cell_area_um2,761241
+sesia_vec_m7,cell_area_um2,759998
 sesia_vec_m7,core_area_um2,3.37748e+06
 sesia_vec_m7,die_area_um2,3.45744e+06
 sesia_vec_m7,die_aspect,1.20027
 sesia_vec_m7,excepted_endpoints,20
 sesia_vec_m7,exceptions,12
-sesia_vec_m7,hold_slack_ns,0.090545
+sesia_vec_m7,hold_slack_ns,0.04342
 sesia_vec_m7,max_delays_ns,55.1773
 sesia_vec_m7,period_ns,8.5106
-sesia_vec_m7,power_mw,58.235
-sesia_vec_m7,setup_slack_ns,0.402843
-sesia_vec_m7,synth_cells,33224
-sesia_vec_m7,timed_endpoints,34989
-sesia_vec_m7,wire_length_um,4.02874e+06
+sesia_vec_m7,power_mw,57.6772
+sesia_vec_m7,setup_slack_ns,0.462268
+sesia_vec_m7,synth_cells,33111
+sesia_vec_m7,timed_endpoints,34981
+sesia_vec_m7,wire_length_um,4.10157e+06
 sesia_vec_m7_fill,bench_peak_end_ns,322903
 sesia_vec_m7_fill,bench_peak_start_ns,244475
 sesia_vec_m7_fill,bench_symbol_cycles,9243
 sesia_vec_m7_fill,bench_tone_cycles,18
 sesia_vec_m7_fill,bench_tone_latency,57
-sesia_vec_m7_fill,cell_area_um2,761241
+sesia_vec_m7_fill,cell_area_um2,759998
 sesia_vec_m7_fill,core_area_um2,3.37748e+06
 sesia_vec_m7_fill,die_area_um2,3.45744e+06
 sesia_vec_m7_fill,die_aspect,1.20027
 sesia_vec_m7_fill,excepted_endpoints,20
 sesia_vec_m7_fill,exceptions,12
-sesia_vec_m7_fill,hold_slack_ns,0.090545
+sesia_vec_m7_fill,hold_slack_ns,0.04342
 sesia_vec_m7_fill,max_delays_ns,55.1773
 sesia_vec_m7_fill,period_ns,8.5106
-sesia_vec_m7_fill,power_mw,72.76
-sesia_vec_m7_fill,setup_slack_ns,0.402843
-sesia_vec_m7_fill,synth_cells,33224
-sesia_vec_m7_fill,timed_endpoints,34989
-sesia_vec_m7_fill,wire_length_um,4.02874e+06
+sesia_vec_m7_fill,power_mw,72.2022
+sesia_vec_m7_fill,setup_slack_ns,0.462268
+sesia_vec_m7_fill,synth_cells,33111
+sesia_vec_m7_fill,timed_endpoints,34981
+sesia_vec_m7_fill,wire_length_um,4.10157e+06
 sesia_vec_m7_test,bench_peak_end_ns,322903
 sesia_vec_m7_test,bench_peak_start_ns,244475
 sesia_vec_m7_test,bench_symbol_cycles,9243
 sesia_vec_m7_test,bench_tone_cycles,18
 sesia_vec_m7_test,bench_tone_latency,57
-sesia_vec_m7_test,cell_area_um2,761241
+sesia_vec_m7_test,cell_area_um2,759998
 sesia_vec_m7_test,core_area_um2,3.37748e+06
 sesia_vec_m7_test,die_area_um2,3.45744e+06
 sesia_vec_m7_test,die_aspect,1.20027
 sesia_vec_m7_test,excepted_endpoints,24
 sesia_vec_m7_test,exceptions,15
-sesia_vec_m7_test,hold_slack_ns,0.090545
+sesia_vec_m7_test,hold_slack_ns,0.04342
 sesia_vec_m7_test,max_delays_ns,55.1773
 sesia_vec_m7_test,period_ns,8.5106
-sesia_vec_m7_test,power_mw,72.76
-sesia_vec_m7_test,setup_slack_ns,0.402843
-sesia_vec_m7_test,synth_cells,33224
-sesia_vec_m7_test,timed_endpoints,49888
-sesia_vec_m7_test,wire_length_um,4.02874e+06
+sesia_vec_m7_test,power_mw,72.2022
+sesia_vec_m7_test,setup_slack_ns,0.462268
+sesia_vec_m7_test,synth_cells,33111
+sesia_vec_m7_test,timed_endpoints,49878
+sesia_vec_m7_test,wire_length_um,4.10157e+06
