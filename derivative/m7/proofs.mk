@@ -93,14 +93,20 @@ m7-latency-stress: $(M7_SRC)/.patched
 	    STRESS_SRAM=$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	    STRESS_DIR=build/latency_stress/m7 STRESS_NAME=m7-latency-stress
 
-# The low-power release's latency run at five to eight lanes
-# (respin/lp/checks.mk) on the derivative's copy and macro model
-.PHONY: m7-latency-lanes
+# The low-power release's latency, pauses and rate runs at five to eight
+# lanes (respin/lp/checks.mk) on the derivative's copy and macro model, from
+# the same four binaries
+M7_LANES_VARS = LANES_SRC=$(M7_SRC) LANES_RTL="$(M7_RTL)" \
+                LANES_SRAM=$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+                LANES_OUT=build/latency_lanes/m7
+
+.PHONY: m7-latency-lanes m7-rate-lanes
 
 m7-latency-lanes: $(M7_SRC)/.patched
-	@$(MAKE) --no-print-directory lp-latency-lanes LANES_SRC=$(M7_SRC) LANES_RTL="$(M7_RTL)" \
-	    LANES_SRAM=$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-	    LANES_OUT=build/latency_lanes/m7 LANES_NAME=m7-latency-lanes
+	@$(MAKE) --no-print-directory lp-latency-lanes $(M7_LANES_VARS) LANES_NAME=m7-latency-lanes
+
+m7-rate-lanes: $(M7_SRC)/.patched
+	@$(MAKE) --no-print-directory lp-rate-lanes $(M7_LANES_VARS) RATE_NAME=m7-rate-lanes
 
 # The low-power release's bench of tone beats behind waiting status answers
 # (respin/lp/checks.mk) on the derivative's copy and macro model

@@ -50,10 +50,10 @@ m7-release:
 # Continuous integration
 # ============================================================================
 
-# The derivative's lock, description and benches, its latency run at five to
-# eight lanes, then its flow through global placement, the placed netlist
-# against the patched RTL and the early sign-off on the placed layout; every
-# step runs even when one fails.
+# The derivative's lock, description and benches, its latency, pauses and
+# rate runs at five to eight lanes, then its flow through global placement,
+# the placed netlist against the patched RTL and the early sign-off on the
+# placed layout; every step runs even when one fails.
 M7_EARLY := build/signoff/early_m7
 
 ci-m7:
@@ -61,7 +61,8 @@ ci-m7:
 	$(MAKE) --no-print-directory m7-src || exit 1; \
 	signoff run $(M7_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_m7 || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory m7-latency-lanes || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory m7-rate-lanes || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory m7-place || exit 1; \
 	$(MAKE) --no-print-directory equivalence NETLIST=$(M7)/place.v $(M7_EQUIV_VARS) || failed=$$((failed + 1)); \
 	signoff run $(M7_CONFIG) --early $(M7)/place.def --out $(M7_EARLY) -j 8 || failed=$$((failed + 1)); \
-	echo "ci-m7: $$failed of 4 checks failed"; test $$failed -eq 0
+	echo "ci-m7: $$failed of 5 checks failed"; test $$failed -eq 0

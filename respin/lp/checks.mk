@@ -301,45 +301,110 @@ lp-latency-stress: $(STRESS_SRC)/.patched
 
 
 # ============================================================================
-# Latency at every lane count
+# Latency and rate at every lane count
 # ============================================================================
 
-# The bench's run latency at five to eight lanes, each lane count in a binary
-# of its own, since the sign-off runs the bench at the design's seven lanes
-# only. The bench holds every tone whose four beats are offered on
-# consecutive cycles to 64 cycles at seven and eight lanes and to 3T + 15
-# cycles at five and six. LANES_SRC, LANES_RTL and LANES_SRAM name the copy,
-# its sources and its macro model, so that the derivative runs it too.
+# The bench's runs latency, pauses and rate at five to eight lanes, each
+# lane count in a binary of its own, since the sign-off runs the bench at the
+# design's seven lanes only. The bench holds every tone whose four beats are
+# offered on consecutive cycles to 64 cycles at seven and eight lanes and to
+# 3T + 15 cycles at five and six, and each of the rate run's three symbols to
+# 14,687 cycles. LANES_SRC, LANES_RTL and LANES_SRAM name the copy, its
+# sources and its macro model, so that the derivative runs them too.
 LANES_SRC   ?= $(LP_SRC)
 LANES_RTL   ?= $(LP_RTL)
 LANES_SRAM  ?= $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 LANES_OUT   ?= build/latency_lanes/lp
 LANES_NAME  ?= lp-latency-lanes
+RATE_NAME   ?= lp-rate-lanes
 LANES_COUNT := 5 6 7 8
 
-.PHONY: lp-latency-lanes
+# Bench at one lane count, shared by the three runs and built again with
+# the copy.  The simulator keeps the old binary when its code is unchanged,
+# so the binary is touched to stay newer than the copy.
+$(LANES_OUT)/%/obj/vsim: $(LANES_SRC)/.patched respin/lp/cells.sv $(LANES_SRAM)
+	@mkdir -p $(LANES_OUT)/$*
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	    -DSESIA_VEC_LANES=$* --x-initial unique --x-assign unique --top-module sesia_vec_tb \
+	    -Mdir $(LANES_OUT)/$*/obj -o vsim -j 4 --build-jobs 4 respin/lp/cells.sv $(LANES_SRAM) \
+	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(LANES_RTL) \
+	    $(LANES_SRC)/tb/through_bus_check.sv $(LANES_SRC)/tb/sesia_vec_tb.sv > $(LANES_OUT)/$*/build.log 2>&1 \
+	    || { tail -5 $(LANES_OUT)/$*/build.log; exit 1; }
+	@touch $@
 
+.PHONY: lp-latency-lanes lp-rate-lanes
+
+# Runs latency and pauses. A lane count fails unless both end in BENCH PASS
+# with a latency and a limit line.
 lp-latency-lanes: $(LANES_SRC)/.patched
-	@$(call remove_folder,$(LANES_OUT)) && mkdir -p $(LANES_OUT)
 	@failed=0; for lanes in $(LANES_COUNT); do \
-	    dir=$(LANES_OUT)/$$lanes; mkdir -p $$dir; \
-	    if ! $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
-	        -DSESIA_VEC_LANES=$$lanes --x-initial unique --x-assign unique --top-module sesia_vec_tb \
-	        -Mdir $$dir/obj -o vsim -j 4 --build-jobs 4 respin/lp/cells.sv $(LANES_SRAM) \
-	        $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(LANES_RTL) \
-	        $(LANES_SRC)/tb/through_bus_check.sv $(LANES_SRC)/tb/sesia_vec_tb.sv > $$dir/build.log 2>&1; then \
-	        tail -5 $$dir/build.log; echo "FAIL $$lanes lanes: the bench did not build"; failed=$$((failed + 1)); continue; fi; \
-	    log=$$dir/run.log; \
-	    $$dir/obj/vsim +test=latency +seed=1 +lanes=$$lanes +cases=$(LANES_SRC)/tests/cases/ > $$log 2>&1; \
-	    latency=$$(sed -n 's/^INFO latency max \([0-9]*\) cycles.*/\1/p' $$log); \
-	    limit=$$(sed -n 's/^INFO run .* latency limit \([0-9]*\) cycles$$/\1/p' $$log); \
-	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ -n "$$latency" ] && [ -n "$$limit" ]; then \
-	        echo "PASS $$lanes lanes: latency at most $$latency cycles, limit $$limit"; \
+	    dir=$(LANES_OUT)/$$lanes; \
+	    if ! $(MAKE) -s --no-print-directory $$dir/obj/vsim; then \
+	        echo "FAIL $$lanes lanes: the bench did not build"; failed=$$((failed + 1)); continue; fi; \
+	    figures=""; passed=1; \
+	    for run in latency pauses; do \
+	        log=$$dir/$$run.log; \
+	        $$dir/obj/vsim +test=$$run +seed=1 +lanes=$$lanes +cases=$(LANES_SRC)/tests/cases/ > $$log 2>&1; \
+	        latency=$$(sed -n 's/^INFO latency max \([0-9]*\) cycles.*/\1/p' $$log); \
+	        limit=$$(sed -n 's/^INFO run .* latency limit \([0-9]*\) cycles$$/\1/p' $$log); \
+	        if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ -n "$$latency" ] && [ -n "$$limit" ]; then \
+	            figures="$${figures:+$$figures and }$$latency in run $$run"; \
+	        else \
+	            echo "FAIL $$lanes lanes, run $$run: $$(grep -m1 'BENCH FAIL' $$log)$${latency:+, latency up to $$latency cycles}"; \
+	            passed=0; fi; \
+	    done; \
+	    if [ $$passed -eq 1 ]; then \
+	        echo "PASS $$lanes lanes: latency at most $$figures, limit $$limit cycles"; \
 	    else \
-	        echo "FAIL $$lanes lanes: $$(grep -m1 'BENCH FAIL' $$log)$${latency:+, latency up to $$latency cycles}"; \
 	        failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$(LANES_NAME): $$failed of $(words $(LANES_COUNT)) lane counts failed"; test $$failed -eq 0
+
+# Three sources that pause inside every tone, one symbol each. A lane count
+# fails unless the run prints a time for each source, reports no error but
+# symbols over the limit, and every symbol over the limit is a listed miss.
+#
+# Listed misses, as lanes:source. At five and six lanes the input holds
+# behind a waiting canceller first beat up to slot cycle 16 and 12, so that a
+# code 1 tone cutting the waiting tone still meets 3T + 15, and source 3,
+# which waits five cycles from sym_in_ready before each beat, then takes
+# about 36 and 32 cycles a tone.  A listed miss that meets the limit fails
+# the target, so that the list stays true.
+RATE_MISSES ?= 5:3 6:3
+
+lp-rate-lanes: $(LANES_SRC)/.patched
+	@failed=0; misses=0; for lanes in $(LANES_COUNT); do \
+	    dir=$(LANES_OUT)/$$lanes; \
+	    if ! $(MAKE) -s --no-print-directory $$dir/obj/vsim; then \
+	        echo "FAIL $$lanes lanes: the bench did not build"; failed=$$((failed + 1)); continue; fi; \
+	    log=$$dir/rate.log; \
+	    $$dir/obj/vsim +test=rate +seed=1 +lanes=$$lanes +cases=$(LANES_SRC)/tests/cases/ > $$log 2>&1; \
+	    cycles=$$(sed -n 's/^INFO rate source [0-9]*: \([0-9]*\) cycles .*/\1/p' $$log); \
+	    limit=$$(sed -n 's/^INFO rate source 1: .*, limit \([0-9]*\),.*/\1/p' $$log); \
+	    latency=$$(sed -n 's/^INFO rate .* worst latency of their paused tones \([0-9]*\) cycles$$/\1/p' $$log); \
+	    figures="sources 1 to 3 in $$(echo $$cycles | sed 's/ /, /g') cycles, limit $$limit, worst latency $$latency cycles"; \
+	    other=$$(grep '^BENCH FAIL:' $$log | grep -v 'symbol took\|^BENCH FAIL: [0-9]* errors$$' | head -1); \
+	    verdict=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$(echo $$cycles | wc -w) -ne 3 ] || [ -z "$$limit" ] || [ -n "$$other" ] \
+	       || { [ "$$verdict" != "BENCH PASS" ] && ! echo "$$verdict" | grep -q '^BENCH FAIL: [0-9]* errors$$'; }; then \
+	        echo "FAIL $$lanes lanes: $$figures; $${other:-$$verdict, log $$log}"; failed=$$((failed + 1)); continue; fi; \
+	    over=""; listed=""; wrong=""; source=0; \
+	    for count in $$cycles; do \
+	        source=$$((source + 1)); \
+	        case " $(RATE_MISSES) " in *" $$lanes:$$source "*) miss=1 ;; *) miss=0 ;; esac; \
+	        if [ $$count -gt $$limit ] && [ $$miss -eq 1 ]; then listed="$$listed $$source"; \
+	        elif [ $$count -gt $$limit ]; then over="$$over $$source"; \
+	        elif [ $$miss -eq 1 ]; then wrong="$$wrong $$source"; fi; \
+	    done; \
+	    if [ -n "$$over$$wrong" ]; then \
+	        echo "FAIL $$lanes lanes: $$figures$${over:+; over the limit:$$over}$${wrong:+; listed miss within the limit:$$wrong}"; \
+	        failed=$$((failed + 1)); \
+	    elif [ -n "$$listed" ]; then \
+	        echo "MISS $$lanes lanes: $$figures; listed miss, source$$listed over the limit"; misses=$$((misses + 1)); \
+	    else \
+	        echo "PASS $$lanes lanes: $$figures"; fi; \
+	done; \
+	echo "$(RATE_NAME): $$failed of $(words $(LANES_COUNT)) lane counts failed, $$misses with listed misses"; test $$failed -eq 0
 
 
 # ============================================================================

@@ -114,10 +114,10 @@ lp-release:
 # Continuous integration
 # ============================================================================
 
-# The respin's lock, description and bench, its latency run at five to eight
-# lanes, then its flow through the trial global route, the placed netlist
-# against the patched RTL and the early sign-off; every step runs even when
-# one fails.
+# The respin's lock, description and bench, its latency, pauses and rate
+# runs at five to eight lanes, then its flow through the trial global route,
+# the placed netlist against the patched RTL and the early sign-off; every
+# step runs even when one fails.
 LP_EARLY := build/signoff/early_lp
 
 .PHONY: ci-lp
@@ -126,9 +126,10 @@ ci-lp:
 	$(MAKE) --no-print-directory lp-src || exit 1; \
 	signoff run $(LP_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_lp || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory lp-latency-lanes || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory lp-rate-lanes || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory lp-groute || exit 1; \
 	$(MAKE) --no-print-directory equivalence NETLIST=$(LP)/place.v $(LP_EQUIV_VARS) || failed=$$((failed + 1)); \
 	signoff run $(LP_CONFIG) --early $(LP)/place.def --out $(LP_EARLY) -j 8 || failed=$$((failed + 1)); \
-	echo "ci-lp: $$failed of 4 checks failed"; test $$failed -eq 0
+	echo "ci-lp: $$failed of 5 checks failed"; test $$failed -eq 0
 include respin/lp/checks.mk
 include respin/lp/power.mk
