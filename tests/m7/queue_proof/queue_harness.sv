@@ -308,12 +308,16 @@ module queue_harness (
         end
 
         // Port behind a waiting first beat
-        // While the window is shut, at most one word waits behind a first
-        // beat held in the feed and the port stays closed, so a write behind
-        // a tone admitted in slot cycle 10 of a pass 1 reaches the feed only
-        // after the tone's read in cycle 14.
-        if (power_on && feed_holds_first && (beats != 3'd0 || (slot_pass1 && cycle_select[10:0] != 11'd0))) begin
+        // Up to slot cycle 7 of a pass 1, or while z_in is taken, the port
+        // stays closed behind a first beat held in the feed. Up to the
+        // window it may take one word while the source offers none, and then
+        // closes again, so a write behind a tone admitted in slot cycle 10
+        // still reaches the feed only after the tone's read in cycle 14.
+        if (power_on && feed_holds_first && (beats != 3'd0 || (slot_pass1 && cycle_select[7:0] != 8'd0))) begin
           assert (!skid_valid && !port_ready);
+        end
+        if (power_on && feed_holds_first && slot_pass1 && cycle_select[10:0] != 11'd0) begin
+          assert (!skid_valid && !(port_ready && u_block.u_in_port.head_valid_q));
         end
       end
     end
