@@ -49,7 +49,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A respin may keep cells out of the design repair (eco_repair_dont_use)
+if {[info exists eco_repair_dont_use]} {
+    set_dont_use $eco_repair_dont_use
+}
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+if {[info exists eco_repair_dont_use]} {
+    unset_dont_use $eco_repair_dont_use
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

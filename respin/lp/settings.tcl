@@ -76,6 +76,12 @@ set eco_report_modes {func_off shift}
 # least +0.0001 ns, so the ECO also repairs hold in shift.
 set eco_hold_modes {shift}
 
+# A buf_1 that the ECO's design repair put on a capture register output
+# (bank 13) drove 303.3 fF at the sign-off's slow corner once routed, over its
+# limit of 300 fF, where the repair's estimate had left it under the 15%
+# margin
+set eco_repair_dont_use sg13g2_buf_1
+
 # The global route of the routing stage ended on one track of overflow at a
 # west channel mouth after 50 passes
 set groute_iterations 100
