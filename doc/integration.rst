@@ -1569,15 +1569,15 @@ reads back the coefficient store covers that logic in function.
 20. Function fixes
 ==================
 
-Releases 2.5 and 3.5 drop into the place of releases 2.2 to 2.4 and 3.2 to
-3.4: the same outline, pins, pin order, clocks, supplies and power
+Releases 2.6 and 3.6 drop into the place of releases 2.2 to 2.5 and 3.2 to
+3.5: the same outline, pins, pin order, clocks, supplies and power
 sequences, with new layouts of sources that carry the fixes of function of
 Sesia-VEC implementation specification, section 19. Everything above holds
 for them unless this section says otherwise. Their views are built by ``make
 lp-test-views`` and ``m7-test-views`` from the filled databases, as for
 releases 2.2 and 3.2, and read back by the check-views targets. The port
 timing and insertion-delay tables of sections 15 and 16 are those of
-releases 2.0 and 3.0; the timing models of releases 2.5 and 3.5 carry their
+releases 2.0 and 3.0; the timing models of releases 2.6 and 3.6 carry their
 own layouts' figures.
 
 The integrator sees three changes at the ports:
@@ -1589,11 +1589,14 @@ The integrator sees three changes at the ports:
 * sym_in_ready may be low while the input registers have room: behind a
   canceller tone's first beat that will wait for admission, including one
   behind another canceller first beat not yet admitted, behind a STATUS
-  word that waits for bypass room, and from the first cycle in which a
-  canceller tone's source offers none of the tone's remaining beats with
-  ready high, while the canceller finishes the tone ahead (Sesia-VEC block
-  interface, section 10). The source must not count on ready from an empty
-  input register.
+  word that waits for bypass room, and behind a canceller tone whose source
+  pauses for longer than the tone ahead of it can wait, while the canceller
+  finishes the tone ahead (Sesia-VEC block interface, section 10). Behind a
+  waiting first beat, ready may rise before the beat's admission while the
+  source offers nothing, and fall again once the input has taken a word.
+  The source must not count on ready from an empty input register. A short
+  pause inside a canceller tone delays the tone ahead of it by about the
+  pause.
 * Status words parsed right behind a BIST_START read bist_done and
   bist_fail as 0. A host that polls bist_done from the first word behind
   its BIST_START sees the new run's result only.

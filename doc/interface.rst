@@ -431,23 +431,35 @@ beat leaves the output, with sym_out_ready held high. It is at most 64 cycles
 for every tone whose four beats are offered on consecutive cycles, including a
 stream of tones sent back to back with no configuration words between them.
 
-To hold that latency, the input takes no further word behind a canceller
+A source may pause inside a canceller tone. The canceller runs the first
+pass of a tone in the slot that finishes the canceller tone ahead of it, so
+a pause delays that slot and the tone ahead by about the pause, and the
+stream loses about as many cycles as the source paused. The tone ahead
+waits only as long as its own latency allows. If its four beats were
+offered on consecutive cycles, the paused tone stalls in the first cycle,
+from 36 cycles after the take of the tone ahead's first beat on, in which
+its source offers no beat while sym_in_ready is high and the tone still
+owes beats. If the tone ahead's own source paused, the paused tone stalls
+in the eighth such cycle in a row. The input then takes no further word while
+the canceller has a slot running or a second pass owed, the canceller
+finishes the tone ahead without the paused tone, and the paused tone goes
+on once the canceller is idle, a slot later. A source that pauses for one or
+two cycles inside every tone still delivers 512 tones within a symbol.
+
+To hold the latency, the input takes no further word behind a canceller
 tone's first beat that will wait for its admission to the canceller: one
 that may find the admission window shut when it reaches the canceller, as
 when a slot runs or an owed second pass starts alone just before it, and
 one behind another canceller first beat not yet admitted, which takes the
-window first. Nor does it take one while a STATUS word waits for room behind
-the canceller tones ahead of it, or, from the first cycle in which a
-canceller tone's source offers no beat while sym_in_ready is high and the
-tone still owes beats, while the canceller has a slot running or a second
-pass owed; the canceller then finishes the tone ahead without the paused
-tone, which goes on once the canceller is idle, so a tone whose four beats
-are offered on consecutive cycles leaves within the limit whatever the
-source of the tone behind it does. sym_in_ready is then low although the
-input registers have room. The input decides this from its registers, the
-type code at the port and whether a word is offered, so it may hold a cycle
-longer than needed, and with room for one status word or none left it holds
-behind any configuration word.
+window first. While the source offers no word, the input opens behind such
+a beat from cycle 8 of the running slot, from which a code 1 tone taken
+behind it still meets the limit, and takes one word before the beat is
+admitted. Nor does the input take a word while a STATUS word waits for room
+behind the canceller tones ahead of it, or while a stalled tone waits.
+sym_in_ready is then low although the input registers have room. The input
+decides this from its registers, the type code at the port and whether a
+word is offered, so it may hold a cycle longer than needed, and with room
+for one status word or none left it holds behind any configuration word.
 
 11. Ordering where requests meet
 ================================

@@ -17,14 +17,15 @@ with fill, release 3.1 release 3.0's layout with fill, and releases 2.2 and
 3.2 the filled databases with scan capture signed off and the stuck-at test
 views. Releases 2.3 and 3.3 are new layouts of releases 2.0's and 3.0's
 sources with four fixes of function, releases 2.4 and 3.4 with those and
-two more, and releases 2.5 and 3.5 with one more, each filled and tested as
-releases 2.1, 2.2, 3.1 and 3.2 are. Each release was made from a clean
-checkout of its release commit. Runs 11 to 18 rebuilt the earlier releases
-to the same final files, and runs 19 to 21 release 1.3, whose pins the new
-layouts keep. Releases 1.0 to 1.4 and 2.5 and 3.5 build from the latest
-commit; releases 2.0 to 3.2 build at commit be99343, releases 2.3 and 3.3
-at commit 0202aad and releases 2.4 and 3.4 at commit fabdf19, whose
-sources, settings and scripts are those of their release commits.
+two more, and releases 2.5 and 3.5 and releases 2.6 and 3.6 with one more
+each, each filled and tested as releases 2.1, 2.2, 3.1 and 3.2 are. Each
+release was made from a clean checkout of its release commit. Runs 11 to 18
+rebuilt the earlier releases to the same final files, and runs 19 to 22
+release 1.3, whose pins the new layouts keep. Releases 1.0 to 1.4 and 2.6
+and 3.6 build from the latest commit; releases 2.0 to 3.2 build at commit
+be99343, releases 2.3 and 3.3 at commit 0202aad, releases 2.4 and 3.4 at
+commit fabdf19 and releases 2.5 and 3.5 at commit d50c92e, whose sources,
+settings and scripts are those of their release commits.
 
 The releases, their commits, runs and sign-off configurations are listed
 below, newest first. Each configuration has locked limits of the same name.
@@ -34,6 +35,12 @@ below, newest first. Each configuration has locked limits of the same name.
    ======= ======= === ============================== ==================================================
    Release Commit  Run Configuration                  Built from
    ======= ======= === ============================== ==================================================
+   3.6     309fab4 22  signoff/sesia_vec_m7.toml,     Release 3.0's sources with eight fixes of function,
+                       sesia_vec_m7_fill.toml,        laid out anew, filled and tested
+                       sesia_vec_m7_test.toml
+   2.6     309fab4 22  signoff/sesia_vec_lp.toml,     Release 2.0's sources with eight fixes of function,
+                       sesia_vec_lp_fill.toml,        laid out anew, filled and tested
+                       sesia_vec_lp_test.toml
    3.5     314b04f 21  signoff/sesia_vec_m7.toml,     Release 3.0's sources with seven fixes of function,
                        sesia_vec_m7_fill.toml,        laid out anew, filled and tested
                        sesia_vec_m7_test.toml
@@ -74,12 +81,13 @@ below, newest first. Each configuration has locked limits of the same name.
 Final files are given by the first 16 hex digits of their SHA-256, as the
 record of run 18, section 7, lists them for releases 1.0 to 3.2, the
 record of run 19 for releases 2.3 and 3.3, the record of run 20 for
-releases 2.4 and 3.4, and the record of run 21 for releases 2.5 and 3.5.
+releases 2.4 and 3.4, the record of run 21 for releases 2.5 and 3.5, and
+the record of run 22 for releases 2.6 and 3.6.
 
-1. Releases 3.5 and 2.5, a tone ahead of a pausing source
+2. Releases 3.5 and 2.5, a tone ahead of a pausing source
 =========================================================
 
-1.1 Change
+2.1 Change
 ----------
 
 Releases 3.5 and 2.5 mend a fault of function that releases 3.4 and 2.4
@@ -115,7 +123,7 @@ limits.
    :width: 90%
 
    Release 3.5's routed layout, drawn by ``make m7-picture`` from run 21's
-   files (final DEF 15a0260e0a5039f8), in the colours of section 3.1's
+   files (final DEF 15a0260e0a5039f8), in the colours of section 4.1's
    figures.
 
 .. figure:: images/lp_r25.png
@@ -130,10 +138,10 @@ and eight lanes and 3T + 15 at five and six (Sesia-VEC verification plan,
 section 12). ``make lp-latency-lanes`` and ``m7-latency-lanes`` run it at
 five to eight lanes.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
-The targets of section 3.2 build and sign off both releases. Run 21 made
+The targets of section 4.2 build and sign off both releases. Run 21 made
 them on one clean checkout of the release commit 314b04f with an empty
 build folder: release 1.3 again (its final files equal run 20's), then the
 routed layouts, the filled databases and the patterns, and the whole
@@ -144,7 +152,7 @@ PASS, 31 passed; not applicable: lock, rebuilt, levels). The own checks of
 the six levels ran on the same checkout and commit once the routed and test
 levels' sign-offs had written their folders.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The targets of both releases are listed below with the figures of run 21
@@ -343,12 +351,12 @@ run 21.
      - +14.908 ns; +0.119 ns
      - sign-off slack
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 The chain-test target stays pending for both releases, as for releases 2.2
 to 3.4, and the macros stay black boxes to the ATPG, with the classes of
-undetected faults of section 4.4. Release 2.5 meets the fill timing target
+undetected faults of section 5.4. Release 2.5 meets the fill timing target
 on the kit's Liberty that release 2.4 missed. Release 3.5's hold in
 func_off stands at +0.043 ns at sign-off and +0.016 ns on the kit's Liberty
 with the fill bounded (scan_in[19] to pc_rst_q's scan input), a mode that
@@ -365,10 +373,10 @@ verification plan, section 12). The supply's worst items stand at 0.434
 (release 2.5) and 0.420 (release 3.5) of the kit's current-density limits
 at 105 C.
 
-2. Releases 3.4 and 2.4, two more fixes of function
+3. Releases 3.4 and 2.4, two more fixes of function
 ===================================================
 
-2.1 Change
+3.1 Change
 ----------
 
 Releases 3.4 and 2.4 mend two faults of function that releases 3.3 and 2.3
@@ -409,7 +417,7 @@ levels are the same with the same locked limits.
    :width: 90%
 
    Release 3.4's routed layout, drawn by ``make m7-picture`` from run 20's
-   files (final DEF af0dceacf66f9c2d), in the colours of section 3.1's
+   files (final DEF af0dceacf66f9c2d), in the colours of section 4.1's
    figures.
 
 .. figure:: images/lp_r24.png
@@ -421,10 +429,10 @@ levels are the same with the same locked limits.
 The bench gains cases of both faults in its runs latency and bist
 (Sesia-VEC verification plan, section 12).
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
-The targets of section 3.2 build and sign off both releases. Run 20 made
+The targets of section 4.2 build and sign off both releases. Run 20 made
 them on one clean checkout of the release commit 0d9e675 with an empty
 build folder: release 1.3 again (its final files equal run 19's), then the
 routed layouts, the filled databases and the patterns, and the whole
@@ -436,7 +444,7 @@ checks of the six levels ran on the same checkout, lp-own and m7-own last
 at f2db945, whose changes are the spare-clock tables of lp-spare-clock and
 the pin bench's count of capture loads.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The targets of both releases are listed below with the figures of run 20
@@ -635,7 +643,7 @@ run 20.
      - +14.936 ns; +0.088 ns
      - sign-off slack
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 Release 2.4's filled level misses its setup target on the kit's Liberty
@@ -645,13 +653,13 @@ a 446 um wire; the sign-off's Liberty reads +0.132 ns bounded and the
 sign-off +0.337 ns, and the target stands pending (record of run 20,
 section 3). The chain-test target stays pending for both releases, as for
 releases 2.2 to 3.3, and the macros stay black boxes to the ATPG, with the
-classes of undetected faults of section 4.4. Release 3.4's capture offset
+classes of undetected faults of section 5.4. Release 3.4's capture offset
 stands 84 ps under its window's top. The input port's hold is decided from
 registers and may take a cycle more than needed; in traffic that mixes cut
 and stalled tones two tones sent back to back can be taken up to 19 cycles
 apart. A whole tone ahead of a tone whose source pauses for two or three
 cycles between beats waits up to 69 cycles at seven lanes, 63 at eight, 78
-at six and 90 at five, which releases 3.5 and 2.5 mend (section 1). At five
+at six and 90 at five, which releases 3.5 and 2.5 mend (section 2). At five
 lanes the latency behind cut tones reaches 81 cycles in the latency run's
 sweep and 82 in the stress run, where the workload's own tones reach 78. Mutant 97 of both draws is caught only by
 the status-take bench and mutant 98 of release 3.4's only by the pin bench,
@@ -659,10 +667,10 @@ both outside the sign-off (Sesia-VEC verification plan, section 12). The
 supply's worst items stand at 0.474 (release 2.4) and 0.368 (release 3.4)
 of the kit's current-density limits at 105 C.
 
-3. Releases 3.3 and 2.3, fixes of function
+4. Releases 3.3 and 2.3, fixes of function
 ==========================================
 
-3.1 Change
+4.1 Change
 ----------
 
 Releases 3.3 and 2.3 mend four faults of function that releases 3.2 and 2.2
@@ -721,7 +729,7 @@ The bench gains cases of each fault in its runs bist, power and latency,
 and a stress run of random traffic stands outside the sign-off (Sesia-VEC
 verification plan, section 12).
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 ``make lp-src`` and ``make m7-src`` patch the sources, ``make lp-final``,
@@ -743,7 +751,7 @@ filled levels on 6fdc4d9, whose configurations differ from 84e5530's in
 comments and reason strings only. The own checks of the six levels ran on
 the same checkout at later commits whose sign-off inputs equal 84e5530's.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The targets of both releases are listed below with the figures of run 19
@@ -942,14 +950,14 @@ below.
      - +15.324 ns; +0.132 ns
      - sign-off slack
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 The chain-test target stays pending for both releases, as for releases 2.2
 and 3.2: five collapsed faults in each that can change shifting are
 detected by neither flush nor by the patterns' loads. The macros stay black
 boxes to the ATPG, with the same classes of undetected faults as in section
-3.4. The filled levels' slack is bounded by the own timing check only:
+5.4. The filled levels' slack is bounded by the own timing check only:
 release 3.3's shift hold reads +0.005 ns at scan_out[20] with the fill
 grounded on the kit's Liberty, and +0.036 ns on the sign-off's. Release
 3.3's capture offset stands 81 ps under its window's top. The input port's
@@ -962,10 +970,10 @@ Mutant 97 of both draws is caught only by the status-take bench and mutant
 at 0.495 (release 2.3) and 0.478 (release 3.3) of the kit's current-density
 limits at 105 C, closer than releases 2.1 and 3.1 (0.448 and 0.428).
 
-4. Releases 3.2 and 2.2, test views of the tapeout databases
+5. Releases 3.2 and 2.2, test views of the tapeout databases
 ============================================================
 
-4.1 Change
+5.1 Change
 ----------
 
 Releases 3.2 and 2.2 are the databases of releases 3.1 and 2.1, with nothing
@@ -985,7 +993,7 @@ its collapsed faults with 996 patterns and release 2.2 95.609% with
 The patterns are handed off in STIL with a chain description and a fault
 report.
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 The configurations are signoff/sesia_vec_m7_test.toml and
@@ -1025,12 +1033,12 @@ releases 3.1 and 2.1: final DEF e64485a5bc3a77bc and 254c4ccf26ba9864, GDS
 5cd0b96c803ab45f and 37c2dc559b3681ee, netlists 89b40aa9ef5741c0 and
 eaa9d84b214253e7.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table gives the targets of the manufacturing test and of the capture
 mode, with the figures of run 18. Every other target reads as release 3.1's
-and 2.1's in sections 5.3 and 6.3, since the databases are the same.
+and 2.1's in sections 6.3 and 7.3, since the databases are the same.
 
 .. table:: Targets of releases 3.2 and 2.2 (run 18)
 
@@ -1102,7 +1110,7 @@ inputs it does not observe.
    spares    6,646      0      6,646 0        all UD    5,248      0      5,248 0        all UD
    ========= ========== ====== ===== ======== ========= ========== ====== ===== ======== =========
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 The macros are black boxes to the ATPG, so the logic that feeds only macro
@@ -1122,10 +1130,10 @@ detectable scan enables possibly detected and credits two at a later pattern;
 the second flush's LFSR from a seed of 1 holds few ones in its first bits. The
 isolation-hold screen earns no ATPG credit.
 
-5. Release 3.1, tapeout database of release 3.0
+6. Release 3.1, tapeout database of release 3.0
 ===============================================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 3.1 is release 3.0's routed layout with release 2.1's metal and
@@ -1158,7 +1166,7 @@ releases 2.1 and 3.1, and both pass with every item under 0.45 of its limit.
    across, drawn by the same command, with the Activ filler dark green in
    the macro's halo.
 
-5.2 Build and sign-off
+6.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7_fill.toml with the locked limits of
@@ -1192,12 +1200,12 @@ rebuilt to the final files of runs 9 to 16. Release 3.1's final DEF and GDS
 are e64485a5bc3a77bc and 5cd0b96c803ab45f, and its netlist is release 3.0's,
 89b40aa9ef5741c0.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The table gives the targets that fill, the counted macro power and the
 electromigration check can move, with the figures of run 17's release run.
-Every other target reads as release 3.0's in section 7.3, since the cells and
+Every other target reads as release 3.0's in section 8.3, since the cells and
 wiring are the same. Everything in the table is signed off but the timing
 with the fill and the electromigration rows, which are the project's own
 checks.
@@ -1230,7 +1238,7 @@ checks.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
 The sign-off's extraction does not see the fill, so its slack is release
@@ -1247,10 +1255,10 @@ block of over 10,000 cells, and the whole sign-off ran them. Release 3.0's own
 checks that read only the netlist were not run again. Glitch power is left
 out.
 
-6. Release 2.1, tapeout database of release 2.0
+7. Release 2.1, tapeout database of release 2.0
 ===============================================
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 2.1 is release 2.0's routed layout with metal and front-end fill,
@@ -1287,7 +1295,7 @@ bounds, globally and in every 800 um window.
    purple, Metal5 straps and fill blue, TopMetal2 fill orange, 5 um clear of
    the strap, and the Activ filler dark green in the macro's halo.
 
-6.2 Build and sign-off
+7.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp_fill.toml with the locked limits of
@@ -1319,12 +1327,12 @@ signoff/sesia_vec_lp_fill.toml (SIGNOFF PASS). A second clean checkout of
 Release 2.1's final DEF and GDS are 254c4ccf26ba9864 and 37c2dc559b3681ee,
 and its netlist is release 2.0's, eaa9d84b214253e7.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The table gives the targets that fill and the counted macro power can move,
 with the figure of run 16's release run on a clean checkout of 40811fd.
-Every other target reads as release 2.0's in section 8.3, since the cells and
+Every other target reads as release 2.0's in section 9.3, since the cells and
 wiring are the same. Everything in the table is signed off.
 
 .. table:: Targets of release 2.1 (run 16)
@@ -1353,7 +1361,7 @@ wiring are the same. Everything in the table is signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
 The sign-off's extraction does not see the fill, so its slack is release
@@ -1381,10 +1389,10 @@ SDC, port references and clock arrivals. Release 2.1's shift setup slack is
 +15.699, +16.970 and +17.675 ns, as release 2.0's, and run 16's record says
 so (its section 8). Release 2.0's +15.700 ns is 15.699467 ns rounded twice.
 
-7. Release 3.0, seven-macro derivative
+8. Release 3.0, seven-macro derivative
 ======================================
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 3.0 is release 2.0 with its coefficient store in seven
@@ -1422,7 +1430,7 @@ gates, and none of them starts or ends a scan chain (design review, DR-66).
    clock gates are red, the canceller's clock gate is black in the band, and
    the spare clusters are green in the switched region and blue in the band.
 
-7.2 Build and sign-off
+8.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_m7.toml with the locked limits of
@@ -1455,7 +1463,7 @@ clean checkout of 0373b57 built releases 1.0 to 2.0 to the final files of
 runs 9 to 14. Release 3.0's final DEF, netlist and GDS are aea80178ac457cef,
 89b40aa9ef5741c0 and 60598a23edafac97.
 
-7.3 Targets and results
+8.3 Targets and results
 -----------------------
 
 The table gives each target of release 3.0 with the figure of run 15's
@@ -1463,7 +1471,7 @@ release run on a clean checkout of 0373b57, whose sign-off figures equal the
 recording run's on the working build, and the check that measured it. Targets that
 the derivative shares with release 2.0 and that read the same (throughput
 and latency in cycles, the isolation and four-state checks) are in section
-4.3.
+9.3.
 
 .. table:: Targets of release 3.0 (run 15)
 
@@ -1502,7 +1510,7 @@ and latency in cycles, the isolation and four-state checks) are in section
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-7.4 Open items and weaknesses
+8.4 Open items and weaknesses
 -----------------------------
 
 The outline stands at an aspect ratio of 1.2003, the locked minimum, against
@@ -1533,13 +1541,13 @@ m7_pins_tb, which is not a sign-off bench. The BIST fault of DR-67 also runs
 only in that bench. The write queue's ordering logic never acts, which ``make
 m7-queue-proof`` proves (DR-68). Its covers show that a pulse on pc_iso_en
 without pc_rst_n can leave a partly received tone in release 3.0's
-canceller, which releases 2.3 and 3.3 mend (section 3). The density rules of
+canceller, which releases 2.3 and 3.3 mend (section 4). The density rules of
 the DRC deck were not run.
 
-8. Release 2.0, low-power respin
+9. Release 2.0, low-power respin
 ================================
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 2.0 is release 1.3 at lower power (Sesia-VEC implementation
@@ -1572,7 +1580,7 @@ review, DR-45 and DR-46).
    gate is black in the band, and the spare clusters are green in the
    switched region and blue in the band.
 
-8.2 Build and sign-off
+9.2 Build and sign-off
 ----------------------
 
 The configuration is signoff/sesia_vec_lp.toml with the locked limits of
@@ -1594,14 +1602,14 @@ eaa9d84b214253e7 and 613cebe545509d26. The commits after decb1e7 change only
 documents and run records, and add a proof of a surviving mutant (``make
 lp-mark-proof``).
 
-8.3 Targets and results
+9.3 Targets and results
 -----------------------
 
 The table gives each target of release 2.0 with the figure of run 14's whole
 sign-off, in the working build and again on the clean checkout of decb1e7
 with equal figures, and the check that measured it. Targets that the respin
 shares with release 1.3 and that read the same (throughput and latency in
-cycles, outline, coverage) are in section 10.3. Everything in the table is
+cycles, outline, coverage) are in section 11.3. Everything in the table is
 signed off.
 
 .. table:: Targets of release 2.0 (run 14)
@@ -1640,7 +1648,7 @@ signed off.
                                                             layout                       netlist pass
    ======================================================== ============================ ========================================== ========================
 
-8.4 Open items and weaknesses
+9.4 Open items and weaknesses
 -----------------------------
 
 Release 2.0 has no open item. Every target of its table is met and signed
@@ -1681,11 +1689,11 @@ and mutants 20 and 98 are argued from the RTL. The sign-off's RTL check
 rests 357 compare points of the lanes' products on random cycles, which the
 project's own equivalence proves in full.
 
-9. Release 1.4, 133 MHz grade
-=============================
+10. Release 1.4, 133 MHz grade
+==============================
 
-9.1 Change
-----------
+10.1 Change
+-----------
 
 Release 1.4 is the 133.3 MHz grade of the same block (Sesia-VEC
 implementation specification, section 13). It is release 1.3's routed layout
@@ -1713,8 +1721,8 @@ release 1.3's.
    green, and the resized cells orange (the lanes and the accumulator in the
    upper center column).
 
-9.2 Build and sign-off
-----------------------
+10.2 Build and sign-off
+-----------------------
 
 The grade's constraints are in constraints/grade133/, and its configuration
 is signoff/sesia_vec_133.toml with the locked limits of that name. ``make
@@ -1735,15 +1743,15 @@ Release 1.4's final DEF, netlist and GDS are 7268f96e5b0de37d,
 b7193c7779623555 and 654f7655a054c4f3. The commits after 4408ca0 change only
 documents and run records.
 
-9.3 Targets and results
------------------------
+10.3 Targets and results
+------------------------
 
 The table gives each target of the grade with the figure of run 13's whole
 sign-off in the working build, before the release commit 4408ca0, whose
 clean checkout gave the same final files and passed again, and the check
 that measured it. Targets that the grade shares with release 1.3 and that
 the ECO cannot move (outline, throughput and latency in cycles, coverage,
-mutants) read as in section 10.3. Everything in the table is signed off.
+mutants) read as in section 11.3. Everything in the table is signed off.
 
 .. table:: Targets of release 1.4 (run 13)
 
@@ -1776,8 +1784,8 @@ mutants) read as in section 10.3. Everything in the table is signed off.
                                                            layout                       intent and netlist pass
    ======================================================= ============================ ========================================== ========================
 
-9.4 Open items and weaknesses
------------------------------
+10.4 Open items and weaknesses
+------------------------------
 
 The plan meant the grade to hold at the kit's newer Liberty (revision 0.1.4)
 as well as at the sign-off's (0.1.3). On the sign-off's parasitics with the
@@ -1804,10 +1812,10 @@ counts from lies 0.055 ns later at the slow corner than it would without the
 offset (Sesia-VEC integration notes, section 14). A spare flop must not hang
 on the grade's delayed clock nets ``g133_ofs_clk_*``.
 
-10. Release 1.3, ECO 3, isolation hold
+11. Release 1.3, ECO 3, isolation hold
 ======================================
 
-10.1 Change
+11.1 Change
 -----------
 
 Release 1.3 is ECO 3 on release 1.2's layout, made with three of its spare
@@ -1834,7 +1842,7 @@ release 1.1's with ECO 3's patch on top (eco/eco3/rtl.patch, applied by
    from the working build, whose final DEF equals run 12's
    (f8011638f996c777).
 
-10.2 Build and sign-off
+11.2 Build and sign-off
 -----------------------
 
 The eco3 targets (``make eco3-signoff``, ``make eco3-views
@@ -1850,14 +1858,14 @@ of runs 9, 10 and 11. Release 1.3's final DEF, netlist and GDS are
 f8011638f996c777, c03abef8e055b190 and ee0b0d96ebe46aee. The commits after
 c202f3a change only documents and run records.
 
-10.3 Targets and results
+11.3 Targets and results
 ------------------------
 
 The table gives each target of the 117.5 MHz grade with the figure of run 12
 (release 1.3) and the check that measured it. Everything in it is signed
 off, and nothing is pending. The spare figures are held to the plans of
 Sesia-VEC implementation specification, sections 11 and 12, whose misses are
-listed in sections 9.4 and 10.4.
+listed in sections 11.4 and 12.4.
 
 .. table:: Targets of release 1.3 (run 12)
 
@@ -1911,7 +1919,7 @@ exit with and without a capture edge, with rst_n high and low, with pulses
 on pc_iso_en between clk edges, and with the canceller's chains through open
 clamps.
 
-10.4 Open items and weaknesses
+11.4 Open items and weaknesses
 ------------------------------
 
 ECO 3 used cluster b18, which is then no longer complete, so 34 band cells
@@ -1937,7 +1945,7 @@ F as a listed miss (Sesia-VEC integration notes, section 9).
 
 ECO 3 routes each of its ten nets again as a whole, so ``_3340_``,
 ``tree_49_net``, ``clknet_10_7__f_clk`` and ``iso_n`` took new paths. Its
-layout stages hold the nearby nets as ECO 2's do (section 11.4).
+layout stages hold the nearby nets as ECO 2's do (section 12.4).
 
 Mutants survive that no port shows in any legal sequence (the record of run
 3 and Sesia-VEC verification plan, section 6). Five are in the draw of ECO
@@ -1946,10 +1954,10 @@ Mutants survive that no port shows in any legal sequence (the record of run
 cycle after a scan exit, and the netlist checks of isolation test the clamps
 instead.
 
-11. Release 1.2, ECO 2, spare cells
+12. Release 1.2, ECO 2, spare cells
 ===================================
 
-11.1 Change
+12.1 Change
 -----------
 
 Release 1.2 is ECO 2 on release 1.1's layout. It adds 120 clusters of spare
@@ -1970,7 +1978,7 @@ metal-only fix uses the spares.
    (9490f539eb12044d), with each spare cluster marked, red in the band and
    blue in the switched region.
 
-11.2 Build and sign-off
+12.2 Build and sign-off
 -----------------------
 
 ``make eco2-signoff``, ``make eco2-views eco2-check-views`` and ``make
@@ -1989,12 +1997,12 @@ DEF, netlist and GDS are 9490f539eb12044d, 9fbace90c24fdf0f and
 172d5e005255972e. The commits after 5ebd49f change only documents and run
 records.
 
-11.3 Targets and results
+12.3 Targets and results
 ------------------------
 
 The main figures of run 11 are listed below, from the sign-off on the
 extracted layout with 5% derates (the record of run 11, section 4). The
-spare figures are those of section 10.3 before ECO 3.
+spare figures are those of section 11.3 before ECO 3.
 
 .. table:: Targets of release 1.2 (run 11)
 
@@ -2013,7 +2021,7 @@ spare figures are those of section 10.3 before ECO 3.
                                                                                       (DR-33, DR-34)
    ===================================================== ============================ ========================================== ========================
 
-11.4 Open items and weaknesses
+12.4 Open items and weaknesses
 ------------------------------
 
 The band's two ends miss the intended reach of 150 um from every cell to a
@@ -2034,10 +2042,10 @@ fixed copies of their wires, a method of the project's own
 (eco/eco2/hold.tcl). The sign-off's routing, DRC and LVS checks found the
 results clean.
 
-12. Release 1.1, ECO 1, clamps in scan mode
+13. Release 1.1, ECO 1, clamps in scan mode
 ===========================================
 
-12.1 Change
+13.1 Change
 -----------
 
 Release 1.1 is ECO 1 on release 1.0's layout. In scan mode the isolation
@@ -2049,7 +2057,7 @@ The sources are release 1.0's with the patches in eco/eco1/, which ``make
 eco1-src`` applies to a copy under build/eco1/src. ECO 1 changes one line of
 the RTL through a patch.
 
-12.2 Build and sign-off
+13.2 Build and sign-off
 -----------------------
 
 ``make eco1-signoff``, ``make eco1-views eco1-check-views`` and ``make
@@ -2067,7 +2075,7 @@ leaves unchanged. Release 1.1's final DEF, netlist and GDS are
 c13a43b change only documents and run records. The views are not committed,
 and the records of runs 9 and 10 give how they were built and checked.
 
-12.3 Targets and results
+13.3 Targets and results
 ------------------------
 
 The main figures of run 10 are listed below, from the sign-off on the
@@ -2089,7 +2097,7 @@ extracted layout with 5% derates (the record of run 10, section 5).
                                                                               (DR-33, DR-34)
    ============================================= ============================ ========================================== ========================
 
-12.4 Open items and weaknesses
+13.4 Open items and weaknesses
 ------------------------------
 
 Release 1.1's hand-off power intent listed ECO 1's new fill cells among the
@@ -2101,10 +2109,10 @@ extraction, where the repair found no free site (two through-bus inputs,
 scan_out[19] and scan_out[20]). The sign-off reads at least +0.091 ns (the
 record of run 10, section 3). Releases 1.2 and 1.3 keep them.
 
-13. Release 1.0
+14. Release 1.0
 ===============
 
-13.1 Design
+14.1 Design
 -----------
 
 Release 1.0 is the specification's outline and targets, signed off in every
@@ -2157,7 +2165,7 @@ ECO 2's spares and ECO 3's ten nets.
 
    Congestion of the trial route, without overflow (run 8).
 
-13.2 Build and sign-off
+14.2 Build and sign-off
 -----------------------
 
 ``make signoff`` builds every stage to the GDS and runs the whole sign-off
@@ -2170,7 +2178,7 @@ Run 9 made the release on a clean checkout of 7d3c187. The three steps of
 SIGNOFF PASS (the record of run 9). Release 1.0's final DEF, netlist and GDS
 are 2a236c98057a4456, 1ef1c4578b57bcf0 and eda4687a87d15ab4.
 
-13.3 Targets and results
+14.3 Targets and results
 ------------------------
 
 The main figures of run 9 are listed below, from the release run's timing of
@@ -2202,7 +2210,7 @@ the extracted layout with 5% derates (the record of run 9, section 2).
                                                                               pass
    ============================================= ============================ ========================================== ========================
 
-13.4 Open items and weaknesses
+14.4 Open items and weaknesses
 ------------------------------
 
 The weaknesses below were found on release 1.0's layout. The density rules

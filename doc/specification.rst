@@ -81,10 +81,10 @@ slot starts when a tone is complete in z_in or a pass 2 is owed, and only when
 the output buffer has room for the tone that its pass 2 finishes. A slot that
 carries only a pass 2 still lasts T cycles. Such a slot waits up to three
 cycles for a first beat that is admitted late, as one behind a line join of
-14 writes is, so that tone costs those cycles and not a whole slot. Releases
-2.3 to 3.5 start it without waiting for a held tone whose source has paused,
-releases 2.5 and 3.5 from the first cycle of the pause, and move the
-admission window two cycles earlier (section 19).
+14 writes is, so that tone costs those cycles and not a whole slot.
+Releases 2.6 and 3.6 wait for a held tone whose source pauses only while
+the tone ahead of it can wait, start the slot without it after that, and
+open the admission window two cycles earlier (section 19).
 
 The stages are listed below.
 
@@ -391,7 +391,7 @@ below.
    Total                                  102
    ====================================== =====
 
-Releases 2.4 to 3.5 add window_shut, pass2_waiting, pass2_alone and
+Releases 2.4 to 3.6 add window_shut, pass2_waiting, pass2_alone and
 stall_wait, 106 clamps in all (section 19.3); releases 2.3 and 3.3 had the
 first and the last, 104.
 
@@ -3142,16 +3142,12 @@ so the chain-test target stands open.
 19. Function fixes
 ==================
 
-Releases 2.5 and 3.5 keep the BIST result out of the status behind a
-BIST_START, reset the canceller but for the BIST while it is isolated, hold
-the input port where a tone once taken would wait past the latency limit,
-and run a pass 2 alone behind a tone whose source has paused. Releases 2.3
-and 3.3 made these changes first; releases 2.4 and 3.4 also kept a BIST run
-going through an isolation pulse and held the port behind a first beat that
-a first beat ahead of it, or a pass 2 starting alone, keeps from its window;
-releases 2.5 and 3.5 also stall a canceller tone in the first cycle in which
-its source pauses, and the owed pass 2 then starts without it.
-Each release is laid out anew from its patched sources with the flow and
+Releases 2.6 and 3.6 keep the BIST result out of the status behind a
+BIST_START, reset the canceller but for the BIST while it is isolated, and
+keep a BIST run going through an isolation pulse. They hold the input port
+where a tone once taken would wait past the latency limit, let a canceller
+tone's source pause for as long as the tone ahead of it can wait, and then
+run that tone's pass 2 alone. Each release is laid out anew from its patched sources with the flow and
 settings of releases 2.0 and 3.0, filled as releases 2.1 and 3.1 are and
 tested as releases 2.2 and 3.2 are. The changes are one patch on release
 2.0's sources (respin/lp/rtl_fixes.patch), which the derivative's patch
@@ -3173,7 +3169,7 @@ the registered pc_rst_n and the registered pc_iso_en low, and resets every
 register of the canceller but the BIST and the registers that it takes data
 from. bist_rst_q follows the registered pc_rst_n alone and resets mbist,
 each bank's read and compare registers (read_q and mismatch_q; low_read_q,
-high_read_q and mismatch_q in release 3.5) and the write queue's idle flag,
+high_read_q and mismatch_q in release 3.6) and the write queue's idle flag,
 so that a run goes on through an isolation pulse, compares the words that it
 read, and its result reads again after isolation. The write queue's other
 registered outputs reset to the values that they hold through a run and
@@ -3192,11 +3188,11 @@ A tone's latency counts from the edge that takes its first beat, so the input
 port takes no word that would wait past the 64-cycle limit. ready_q, the
 registered sym_in_ready, falls for the next edge behind a canceller first
 beat that may find the admission window shut when it reaches the feed: one
-in the feed register without admission while the canceller admits no first
-beat (window_shut); one in the input register while window_shut is set or an
+in the feed register without admission while the window is shut; one in the
+input register while the window is shut or an
 owed pass 2 may start alone in this cycle (pass2_alone); one in the skid
 entry or taken at the port, which reaches the feed two edges later, while
-window_shut is set or a pass 2 is owed with no slot running (pass2_waiting);
+the window is shut or a pass 2 is owed with no slot running (pass2_waiting);
 and one behind another canceller first beat, in the feed register, admitted
 or not, or in the input register, which claims the window first. It also
 falls when a STATUS word is in the input register with the bypass queue
@@ -3216,12 +3212,35 @@ up. With a pass 2 owed and no slot running, the port also holds behind a
 first beat at the port where the pass 2 waits for output room and would
 have let the beat in first.
 
-A canceller tone stalls in the first cycle in which the port is open, takes
-no beat, and the tone still owes beats at the port's own beat position, the
-input register's word counted, so a tone whose first beat is still in the
-input register or the feed stalls too; a configuration word inside the tone
-counts as no beat. The hold acts in that cycle, so ready_q falls at the next
-edge and no beat offered then can end the stall, and it lasts while the
+While the source offers a word, or a word waits in the skid entry or behind
+a first beat in the feed register, the port holds behind a waiting first
+beat until the beat is admitted. While the source offers none and none
+waits, it holds only while the canceller's window_shut is set: z_in is
+taken, or a running slot has not yet reached cycle 4T + 7 - L, with L the
+latency limit of section 3.3 (cycle 7 at seven lanes, 11 at six and 15 at
+five, and never at eight). The port may then take one word from slot cycle
+4T + 8 - L on. A code 1 tone taken then, cutting the waiting tone short,
+waits for two slots and still leaves a cycle within the limit, and a source
+that counts its own pause from sym_in_ready is not held for the whole
+window.
+
+A canceller tone stalls once the tone ahead of it can wait for it no
+longer. The parser keeps, for the tone at the port and for the canceller
+tone ahead of it, the cycles since its first beat was taken (up to 127) and
+whether its source paused. A tone has paused when its source offers
+anything but a code 0 beat while the tone owes beats at the port's own beat
+position, the words of the input register and the skid entry counted,
+whether the port is open or not. The tone at the port stalls in a quiet
+cycle, in which the port is open and takes no beat while the tone owes
+beats, once the tone ahead was taken STALL_AGE = L - T - 12 or more cycles
+before if it did not pause (36 cycles at seven lanes, 38 at eight, 41 at
+six and 49 at five), and in the eighth quiet cycle in a row if it paused,
+since no limit holds that tone. A tone whose first beat is still in the
+input register or the feed stalls too, and a configuration word inside the
+tone counts as no beat. A shorter pause only delays the slot that the two
+tones share, and the tone ahead with it. The hold acts in the cycle of the
+stall, so ready_q falls at the next edge and no beat offered then can end
+the stall, and it lasts while the
 canceller has a slot running or a pass 2 owed (stall_wait, registered from
 the next cycle's slot and the owed pass 2), until the port takes a beat
 again. The parser tells the canceller of the stall (tone_stall) only once
@@ -3243,9 +3262,17 @@ ahead leaves no later than behind a tone whose beats are offered on
 consecutive cycles. The stalled tone's pass 1 runs in the slot after that,
 with the port closed until the pass-2 slot has ended. Behind a tone whose
 source pauses before any of its beats 1 to 3, at every offset of the
-latency run's sweep, the tone ahead leaves within 60 cycles at seven lanes,
-54 at eight, 69 at six and 81 at five (Sesia-VEC verification plan, section
-12).
+latency and pauses runs' sweeps, the tone ahead and a code 1 tone that cuts
+the paused tone short leave within 63 cycles at seven lanes, 62 at eight,
+71 at six and 83 at five (Sesia-VEC verification plan, section 12).
+
+A source that pauses for one or two cycles before one of beats 1 to 3 of
+every tone gets 512 tones through in 8,740 cycles at seven lanes, 7,714 at
+eight, 10,279 at six and 12,331 at five. A source that waits five cycles
+from sym_in_ready before each beat takes 14,368 cycles at seven lanes and
+12,831 at eight, within the 14,687 of a symbol, but 16,418 at six and 18,470
+at five, since the port then holds behind each waiting first beat up to
+slot cycle 12 and 16.
 
 19.5 Admission window
 ---------------------
@@ -3257,36 +3284,44 @@ throughput and the back-to-back latency of section 3.3 are unchanged. Writes
 queued ahead of an admitted tone have two more cycles to land before its
 read, which still starts no earlier than cycle T - 2. A write behind the
 tone enters the queue no earlier than cycle T: beats 1 to 3 of a tone
-admitted in cycle T - 6 are taken two cycles late, and a tone whose first
-beat the port took with the window open is admitted no earlier than cycle
-T - 4. The ordering rules of section 5.2 therefore still never act. The
-write-queue proof of section 15.2 holds this for releases 3.3 to 3.5 with
-the input port inside the proof, since the order rests on the port's hold.
+admitted in cycle T - 6 are taken two cycles late, but for one word at most
+that the port takes before the admission while the source paused, and a
+tone whose first beat the port took with the window open is admitted no
+earlier than cycle T - 4. The ordering rules of section 5.2 therefore still
+never act. The write-queue proof of section 15.2 holds this for releases
+3.3 to 3.6 with the input port inside the proof, since the order rests on
+the port's hold.
 
 19.6 Layout
 -----------
 
 Both releases use the settings of releases 2.0 and 3.0 with the changes
-below, which releases 2.4 and 3.4 made first. Ahead of the tree builder each
+below. Ahead of the tree builder each
 of the 58 register group gates moves to the median of its registers'
 places, since the global placer pulls the store's capture gates to the logic
 of their enables in the centre of the die, up to 900 um from their
-registers beside the macros. Release 2.5 takes release 3.0's tree settings,
+registers beside the macros. Release 2.6 takes release 3.0's tree settings,
 with each gate's first buffer beside the gate, no tree wire longer than 300
 um between its cells, and a root buffer beside each clock pin whose loads
 lie farther than 100 um from it, since the constraints drive the clock ports
-from a buf_4. Release 3.5 allows tree wires of 350 um and aims the tree's
+from a buf_4. Release 3.6 allows tree wires of 350 um and aims the tree's
 own nets at 90 ps of slew on the placement estimates instead of 110 ps. At
 400 um, a tree net of releases 2.4 and 3.4 reached loads 408 and 416 um away
 at 234 and 160 ps of slew (extracted, slow corner). The routing stage's
 global route holds 0.20 of Metal2, 0.15 of Metal3 and no Metal5 back in
-release 2.5, and 0.15 of Metal2 and no Metal3 in release 3.5, since the
+release 2.6, and 0.15 of Metal2 and no Metal3 in release 3.6, since the
 higher shares leave single edges one track over their adjusted capacity,
 with free tracks; in release 3.5 a Metal3 share of 0.05 left four such
 edges in the ECO stage's incremental route beside the through bus's input
 pins, where the ECO repairs the hold of the through bus's first-stage
-registers. The clock
-tree's trial route keeps the shares of releases 2.0 and 3.0. The ECO stage
-repairs hold in shift as well as in func, since the kit's Liberty read the
-scan outputs' hold in shift at the fast corner below zero where the
-sign-off's read it above.
+registers. The clock tree's trial route keeps the shares of releases 2.0
+and 3.0. The ECO stage repairs hold in shift as well as in func, since the
+kit's Liberty read the scan outputs' hold in shift at the fast corner below
+zero where the sign-off's read it above. The ECO of both releases keeps
+sg13g2_buf_1 out of its design repair (eco_repair_dont_use, set with the
+respin's settings, which the derivative's take), since a buf_1 that the
+repair put on a capture register output of release 2.6 drove 303.3 fF at
+the sign-off's slow corner once routed, over its limit of 300 fF, where the
+repair's estimate had left it under the 15% margin. A margin of 20% or 25%
+instead put 39 or 67 buffers in, and the incremental route's detours left
+one at 351.7 fF or overflow.

@@ -571,13 +571,17 @@ invariant and must be judged at the ports.
 The proof covers seven lanes, an eight-entry queue and the functional modes
 only. It takes about 15 s (prove 2 s, cover 12 s, bad 1 s) and runs outside
 the sign-off and CI. Liveness is not proved. On the RTL of releases 3.3
-to 3.5 the proof also takes the input port, since a write behind a tone
+to 3.6 the proof also takes the input port, since a write behind a tone
 admitted in slot cycle 10 follows the tone's read only because of the
 port's hold: with the port cut free, a bounded check of the three
 properties fails at depth 26, and with a hold that opens the port one cycle
 earlier behind an admitted first beat, at depth 24. The harness's helper
-invariants follow the window of releases 3.3 to 3.5; the proof of release
-3.0's RTL runs at commit be99343.
+invariants follow the window of releases 3.3 to 3.6. In release 3.6 the
+port stays closed behind a first beat waiting in the feed up to slot cycle
+7 of a pass 1 and may then take one word before the window; the helper
+invariant that kept it closed up to the window failed the induction on
+release 3.6's RTL, and with the new pair of invariants the proof passes
+again. The proof of release 3.0's RTL runs at commit be99343.
 
 8.6 Project checks
 ------------------
@@ -767,16 +771,17 @@ pattern set.
 12. Function fixes
 ==================
 
-The fixes of releases 2.3 to 2.5 and of 3.3 to 3.5 (Sesia-VEC
+The fixes of releases 2.3 to 2.6 and of 3.3 to 3.6 (Sesia-VEC
 implementation specification, section 19) are checked by new cases in three
-runs of the locked bench, which the patched copies generate
+runs of the locked bench and in two runs of the patched bench alone, rate
+and pauses, all of which the patched copies generate
 (respin/lp/tests.patch), and by a stress run of random traffic outside the
 sign-off. The patch also lets the reference model take a tone whose
 unwritten terms lie outside its mask, which the short reload needs, and
 lets a BIST run go on through an isolation pulse without pc_rst_n, keeping
 its result, while it refuses pc_rst_n or a low pc_clk_en during a run and
-refuses words and beats, not gaps, late in a run. The cases are listed
-below.
+refuses words and beats, not gaps, late in a run. A DRAIN record may stand
+inside a tone where the script marks it so. The cases are listed below.
 
 .. table:: Cases of the function fixes
 
@@ -806,19 +811,89 @@ below.
              source pauses for 1 to 3 cycles before some of its beats 1
              to 3 (12 patterns), whole or cut short after one to three
              beats by a whole code 1 tone D (27 shapes of C)
+   pauses    A code 1 canceller tone, zero to two tones, a whole tone B,  Latency of B, D and every other tone whose
+             0 to 26 NOP words, the first beat of a tone C, a pause of 1  beats are offered on consecutive cycles,
+             to 14 cycles and a whole code 1 tone D that cuts C short     at most the limit of its lane count; the
+             (378 cases); the same with C whole and one pause of 4 to 14  bench's pace checks; the bench's watchdog
+             cycles before one of its beats 1 to 3 (891 cases); a tone A, when A does not leave
+             whole or paused for 1 to 3 cycles before one of its beats 1
+             to 3, alone or behind a whole tone, then the first 1 to 3
+             beats of a tone C whose source waits for every output so
+             far before it sends the rest (60 cases)
+   rate      One symbol of 512 canceller tones from each of three         Each symbol within 14,687 cycles from the
+             sources: a pause of one or two cycles before one of beats 1  take of tone 0's first beat to the last
+             to 3 of every tone; the same paced to 28 cycles a tone; a    beat of tone 511 out; exact outputs
+             wait of five cycles before every beat
    ========= ============================================================ ===========================================
 
-In the stalled-tone cases a NOP ends each back-to-back run ahead of the
-stalled tone. The paused-tone sweep puts tone C right behind B at its first
-offset, where B and the tone ahead of it are back to back, so the pace
-check of back-to-back tones judges B there too. The bench's latency limit
-follows the lane count: 64 cycles at seven and eight lanes and 3T + 15 at
-five and six, 84 and 72 (Sesia-VEC implementation specification, section
-3.3). ``make lp-latency-lanes`` and ``m7-latency-lanes`` build the bench at
-five to eight lanes and run the latency run at each, outside the sign-off,
-which runs the bench at seven lanes only; ci-lp and ci-m7 run them. A lane
-count fails when the run does not end in BENCH PASS or prints no latency or
-limit line.
+The bench checks the pace of a back-to-back run at the input and at the
+output: each tone must be taken, and must leave, at most T cycles after the
+tone ahead of it. The last tone of a run is judged at the output by its
+latency alone, since its pass 2 runs in a slot of its own, and so is a tone
+whose next tone's source pauses between that tone's beats: a pause too
+short to stall the next tone delays the slot that the two share, so the
+tone leaves later by about the pause while its latency stays within the
+limit (Sesia-VEC implementation specification, section 19.3). A gap, a
+DRAIN or a word inside the next tone counts as a pause, and a code 1 beat
+that cuts it short does not. On the sources of releases 2.6 and 3.6 such
+tones leave up to T + 4 cycles after the tone ahead in the latency run and
+up to T + 12 at eight lanes in the pauses run; without the rule the latency
+run fails at every lane count (at seven lanes tone 1510 leaves 18 cycles
+after tone 1509). The output check still fails when the bench at seven lanes
+is told that T is 14. In the stalled-tone cases a NOP still ends each
+back-to-back run ahead of the stalled tone.
+
+The bench's latency limit follows the lane count: 64 cycles at seven and
+eight lanes and 3T + 15 at five and six, 84 and 72 (Sesia-VEC
+implementation specification, section 3.3). ``make lp-latency-lanes`` and
+``m7-latency-lanes`` build the bench at five to eight lanes and run the
+latency and pauses runs at each, and ``make lp-rate-lanes`` and
+``m7-rate-lanes`` run the rate run from the same binaries. They stay
+outside the sign-off, whose bench holds at most twelve runs at seven lanes,
+and ci-lp and ci-m7 run them. A lane count fails when a run does not end in
+BENCH PASS, when the latency or pauses run prints no latency or limit line,
+or when the rate run prints no time for one of its three symbols or
+reports an error other than a symbol over the limit. A symbol over the
+limit fails the lane count unless it is on the target's list of misses
+(RATE_MISSES), and a listed miss within the limit fails it too.
+
+The rate run sends one symbol of 512 canceller tones from each of three
+sources to an idle block with every line active and sym_out_ready high, and
+holds each symbol to 14,687 cycles from the take of tone 0's first beat to
+the last beat of tone 511 out (Sesia-VEC block interface, section 10). The
+first source pauses for one or two cycles before one of beats 1 to 3 of
+every tone, a shape that changes from tone to tone. The second is the same
+source offering tone t no earlier than 28t cycles after the symbol's first
+beat, so that its tones fill the symbol. The third offers each beat five
+cycles after the first edge with sym_in_ready high behind the last take.
+The pauses of the first two sources count from that edge too, since a pause
+while the port holds behind a first beat is not seen by the block. The
+latency of the paused tones is printed and not held to a limit. At five and
+six lanes the third source is a listed miss: the port holds behind each
+waiting first beat up to slot cycle 16 and 12 there, so that a code 1 tone
+cutting the waiting tone still meets 3T + 15, and the source's tones then
+take about 36 and 32 cycles each.
+
+The pauses run holds to the latency limit every tone whose beats are
+offered on consecutive cycles next to a tone whose source pauses or stops
+inside it. Its first group sends, behind B, only the first beat of C and
+then a code 1 tone D after the pause, where the port may open before C's
+window while the source offers nothing. Its second group holds B while C
+pauses longer than the latency run's pauses, which stalls C at some
+offsets. Its third group stops C's source until every output so far has
+left, so a block that holds the tone ahead until C is complete hangs there,
+and the bench's watchdog fails the run after 30,000 cycles in which nothing
+moves. Every pause is sent at every offset, and in the second group before
+every beat; the count of tones ahead of B turns with the offset, the pause
+and the beat instead of being swept. A sweep of all three counts (3,867
+cases) gave the same worst latency in each group at all four lane counts
+on the sources of releases 2.6 and 3.6. The run has 1,329 cases and 42,656
+stimulus records and takes about 2 s at seven lanes. It fails on three
+copies of release 2.6's sources with one change each: without the stall
+behind a tone whose own source paused the third group hangs, with
+STALL_AGE six cycles later B reaches 65 cycles, and with the port opening
+behind a waiting first beat from slot cycle 1 D reaches 69 cycles. The
+latency run passes on the first and the last of these copies.
 
 ``make lp-latency-stress`` and ``m7-latency-stress`` write STRESS_SEEDS
 cases (100 by default) of random traffic (tests/lp/latency_stress.py): cut

@@ -14,7 +14,7 @@ Releases 2.1 and 3.1 are their tapeout databases, with metal and front-end
 fill, and releases 2.2 and 3.2 those databases with the stuck-at test of
 their logic from the project's own ATPG (atpg/), handed off in STIL.
 
-Releases 2.5 and 3.5, the latest, carry seven fixes of function. Releases
+Releases 2.6 and 3.6, the latest, carry eight fixes of function. Releases
 2.3 and 3.3 mended four faults that releases 2.2 and 3.2 show at their
 ports: a STATUS word right behind a BIST_START read the previous run's
 result, an isolation pulse without pc_rst_n left the canceller's state
@@ -22,20 +22,24 @@ behind, tones waited past the 64-cycle latency limit behind status words or
 a cut tone, and a tone was held by the next one. Releases 2.4 and 3.4
 mended two more: a whole tone right behind one or two tones cut short by a
 code 1 beat, and an isolation pulse during a BIST run, which made the run
-report every macro failing. Releases 2.5 and 3.5 mend one more that
-releases 2.4 and 3.4 show: a whole tone ahead of a tone whose source pauses
-for two or three cycles between beats still waited past 64 cycles (up to 69
-at seven lanes). Each is a new layout of the mended
-sources with the flow of releases 2.0 and 3.0, filled as releases 2.1 and
-3.1 are and tested as releases 2.2 and 3.2 are, on the same outline, pins
-and pin order. Releases 1.0 to 1.4 build from this tree as before; releases
-2.0 to 3.2 build at commit be99343, releases 2.3 and 3.3 at commit 0202aad
-and releases 2.4 and 3.4 at commit fabdf19, whose sources, settings and
-scripts are those of their release commits.
+report every macro failing. Releases 2.5 and 3.5 mended one more: a whole
+tone ahead of a tone whose source pauses for two or three cycles between
+beats waited past 64 cycles. Releases 2.6 and 3.6 mend one more that
+releases 2.5 and 3.5 show: a canceller tone whose source paused inside it
+for even one cycle closed the input until the canceller was idle and lost
+a slot, so a source that pauses inside its tones got 512 tones through in
+18,949 cycles at seven lanes, over the 14,687 of a symbol. Each is a new
+layout of the mended sources with the flow of releases 2.0 and 3.0, filled
+as releases 2.1 and 3.1 are and tested as releases 2.2 and 3.2 are, on the
+same outline, pins and pin order. Releases 1.0 to 1.4 build from this tree
+as before; releases 2.0 to 3.2 build at commit be99343, releases 2.3 and
+3.3 at commit 0202aad, releases 2.4 and 3.4 at commit fabdf19 and releases
+2.5 and 3.5 at commit d50c92e, whose sources, settings and scripts are
+those of their release commits.
 
-![Release 3.5's filled layout](doc/images/m7_fill_r35.png)
+![Release 3.6's filled layout](doc/images/m7_fill_r36.png)
 
-Release 3.5's filled layout (run 21): TopMetal2 fill orange over the Metal5
+Release 3.6's filled layout (run 22): TopMetal2 fill orange over the Metal5
 fill, the TopMetal2 straps and supply taps red, and the seven macros
 outlined.
 
@@ -51,7 +55,7 @@ PASS). A figure of the filled or test level is marked so; the others are
 the routed level's, which the filled and test levels repeat, since the
 sign-off's extraction does not see the fill. The own checks ran on the same
 checkout and commit. The figures of releases 1.0 to 3.4 are in Sesia-VEC
-release notes, sections 2.3 to 13.3.
+release notes, sections 3.3 to 14.3.
 
 | Target | Limit | Release 3.5 (run 21) | Release 2.5 (run 21) | Check |
 |---|---|---|---|---|
@@ -98,14 +102,17 @@ run 21.
 
 ## Releases
 
-Releases 1.0 to 1.4, 2.5 and 3.5 build from this tree, releases 2.0 to 3.2
-at commit be99343, releases 2.3 and 3.3 at commit 0202aad and releases 2.4
-and 3.4 at commit fabdf19, and Sesia-VEC release notes detail each.
+Releases 1.0 to 1.4, 2.6 and 3.6 build from this tree, releases 2.0 to 3.2
+at commit be99343, releases 2.3 and 3.3 at commit 0202aad, releases 2.4
+and 3.4 at commit fabdf19 and releases 2.5 and 3.5 at commit d50c92e, and
+Sesia-VEC release notes detail each.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
-| 3.5 | 314b04f | 21 | Release 3.0's sources with seven fixes of function, laid out anew, filled as release 3.1 and tested as release 3.2 |
-| 2.5 | 314b04f | 21 | Release 2.0's sources with the same fixes, laid out anew, filled as release 2.1 and tested as release 2.2 |
+| 3.6 | 309fab4 | 22 | Release 3.0's sources with eight fixes of function, laid out anew, filled as release 3.1 and tested as release 3.2 |
+| 2.6 | 309fab4 | 22 | Release 2.0's sources with the same fixes, laid out anew, filled as release 2.1 and tested as release 2.2 |
+| 3.5 | 314b04f | 21 | Release 3.0's sources with seven fixes of function, laid out anew, filled and tested |
+| 2.5 | 314b04f | 21 | Release 2.0's sources with the same seven fixes, laid out anew, filled and tested |
 | 3.4 | 0d9e675 | 20 | Release 3.0's sources with six fixes of function, laid out anew, filled and tested |
 | 2.4 | 0d9e675 | 20 | Release 2.0's sources with the same six fixes, laid out anew, filled and tested |
 | 3.3 | 84e5530 | 19 | Release 3.0's sources with four fixes of function, laid out anew, filled and tested |
@@ -136,21 +143,22 @@ lock, design and bench checks of each later release's configuration
 design only, the 133 MHz grade's bench at 7.5 ns), the test levels' lock
 and design (`make ci-lp-test`, `make ci-m7-test`) and the ATPG's own tests
 on small netlists (`make atpg-test`). It also runs the bench at five and
-eight lanes, the latency run of releases 2.5 and 3.5 at five to eight lanes
-(`make lp-latency-lanes`, `make m7-latency-lanes`), and for release 1.0 and
-the routed levels of releases 2.5 and 3.5 the flow through global placement
+eight lanes, the latency, pauses and rate runs of releases 2.6 and 3.6 at
+five to eight lanes (`make lp-latency-lanes`, `make lp-rate-lanes` and the
+m7 ones), and for release 1.0 and
+the routed levels of releases 2.6 and 3.6 the flow through global placement
 with that netlist's equivalence to the RTL and early sign-off, with the
 floorplan check for release 1.0 (`make ci-lp`, `make ci-lp-fill`, `make
 ci-m7` and `make ci-m7-fill` are the later releases' parts). `make equivalence` proves the netlist that NETLIST names (the
 synthesized one by default) equal to the RTL.
 
 Each release is built and signed off by the make targets below. Releases
-2.5 and 3.5 have three levels each: the routed layout (sesia_vec_lp,
+2.6 and 3.6 have three levels each: the routed layout (sesia_vec_lp,
 sesia_vec_m7), the filled database (sesia_vec_lp_fill, sesia_vec_m7_fill)
 and the database with its test views (sesia_vec_lp_test, sesia_vec_m7_test).
 The same targets at commit be99343 build and sign off releases 2.0 to 3.2,
-at commit 0202aad releases 2.3 and 3.3, and at commit fabdf19 releases 2.4
-and 3.4.
+at commit 0202aad releases 2.3 and 3.3, at commit fabdf19 releases 2.4
+and 3.4, and at commit d50c92e releases 2.5 and 3.5.
 
 | Release | Sources | Layout | Sign-off and own checks | Views, read back | Release bars |
 |---|---|---|---|---|---|
@@ -159,27 +167,30 @@ and 3.4.
 | 1.2 | release 1.1's | `eco2-final` | `eco2-signoff` | `eco2-views eco2-check-views` | `eco2-release` |
 | 1.3 | `eco3-src` | `eco3-final` | `eco3-signoff` | `eco3-views eco3-check-views` | `eco3-release` |
 | 1.4 | release 1.3's | `grade133-final` | `grade133-signoff` | `grade133-views grade133-check-views` | `grade133-release` |
-| 2.5, routed | `lp-src` | `lp-final` | `lp-signoff` (`lp-own`) | `lp-views lp-check-views` | `lp-release` |
-| 2.5, filled | the same | `lp-fill-final` | `lp-fill-signoff` (`lp-fill-own`) | `lp-fill-views lp-fill-check-views` | `lp-fill-release` |
-| 2.5, test | the same | `lp-fill-final`, patterns by `lp-test-atpg` | `lp-test-signoff` (`lp-test-own`) | `lp-test-views lp-test-check-views` | `lp-test-release` |
-| 3.5, routed | `m7-src` | `m7-final` | `m7-signoff` (`m7-own`) | `m7-views m7-check-views` | `m7-release` |
-| 3.5, filled | the same | `m7-fill-final` | `m7-fill-signoff` (`m7-fill-own`) | `m7-fill-views m7-fill-check-views` | `m7-fill-release` |
-| 3.5, test | the same | `m7-fill-final`, patterns by `m7-test-atpg` | `m7-test-signoff` (`m7-test-own`) | `m7-test-views m7-test-check-views` | `m7-test-release` |
+| 2.6, routed | `lp-src` | `lp-final` | `lp-signoff` (`lp-own`) | `lp-views lp-check-views` | `lp-release` |
+| 2.6, filled | the same | `lp-fill-final` | `lp-fill-signoff` (`lp-fill-own`) | `lp-fill-views lp-fill-check-views` | `lp-fill-release` |
+| 2.6, test | the same | `lp-fill-final`, patterns by `lp-test-atpg` | `lp-test-signoff` (`lp-test-own`) | `lp-test-views lp-test-check-views` | `lp-test-release` |
+| 3.6, routed | `m7-src` | `m7-final` | `m7-signoff` (`m7-own`) | `m7-views m7-check-views` | `m7-release` |
+| 3.6, filled | the same | `m7-fill-final` | `m7-fill-signoff` (`m7-fill-own`) | `m7-fill-views m7-fill-check-views` | `m7-fill-release` |
+| 3.6, test | the same | `m7-fill-final`, patterns by `m7-test-atpg` | `m7-test-signoff` (`m7-test-own`) | `m7-test-views m7-test-check-views` | `m7-test-release` |
 
 `make eco2-plan` writes the spare plan's table again and compares it, `make
 check-spares` gives the spare report, `make grade133-baseline` times release
 1.3's layout at 7.5 ns by class, and `make lp-power` and `make m7-power`
-check the counted power and gates of releases 2.5 and 3.5. Outside the
+check the counted power and gates of releases 2.6 and 3.6. Outside the
 sign-off and CI, `make lp-mutant-proofs` proves release 2.5's surviving
 mutants 20 and 100 and release 2.2's mark mutant and `make m7-mutant-proofs`
 release 3.5's 20 and 102, `make lp-status-take` and `make m7-status-take`
 run the bench that catches mutant 97, `make lp-latency-stress` and `make
 m7-latency-stress` run random traffic through the bench with latency held
-to its limit, and `make m7-queue-proof` proves release 3.5's write-queue
+to its limit, and `make m7-queue-proof` proves release 3.6's write-queue
 invariant. `make lp-latency-lanes` and `make m7-latency-lanes`, which CI
-runs, build the bench at five to eight lanes and run its latency run at
-each, with the limit of 64 cycles at seven and eight lanes and 3T + 15 at
-five and six. `make lp-fill-timing` and `make
+runs, build the bench at five to eight lanes and run its latency and pauses
+runs at each, with the limit of 64 cycles at seven and eight lanes and 3T +
+15 at five and six, and `make lp-rate-lanes` and `make m7-rate-lanes`, which
+CI runs too, hold the rate run's three paused sources to 14,687 cycles a
+symbol there, with source 3 at five and six lanes a listed miss (pending
+list below). `make lp-fill-timing` and `make
 m7-fill-timing` time the filled levels with their fill grounded and bounded,
 and `make lp-fill-em` and `make m7-fill-em` judge their supply, clock and
 signal nets against the kit's current-density limits. `make eco2-picture`, `eco3-picture`,
@@ -205,12 +216,28 @@ the steps that each one runs are given in tools/README.rst.
 
 ## Open items and known weaknesses
 
-One target stands in the pending list below. The citations below shorten the titles
+Three items stand in the pending list below. The targets tables below still
+give run 21's figures of releases 3.5 and 2.5; run 22's sign-off of releases
+3.6 and 2.6 passed on every level (SIGNOFF PASS, 30 passed on each of the six
+levels, release bars 31 passed), with setup +0.347 ns (3.6) and +0.713 ns
+(2.6), hold +0.059 ns and +0.098 ns, test coverage 96.411% (920 patterns)
+and 95.606% (1,853 patterns), and its full tables are not yet written here. The citations below shorten the titles
 of the Sesia-VEC documents (release notes, implementation specification,
 integration notes, verification plan) and name design review items by
 number.
 
 Pending:
+- The rate run's third source (a wait of five cycles from sym_in_ready
+  before each beat) at five and six lanes: 18,470 and 16,418 cycles for 512
+  tones against 14,687, a listed miss of `make lp-rate-lanes`. The port must
+  hold behind a waiting first beat until slot cycle 16 and 12 there, so that
+  a code 1 tone cutting the waiting tone meets 3T + 15 (implementation
+  specification, section 19.4); a copy without that hold took 13,360 and
+  13,352 cycles but let such a tone reach 94 and 81 cycles.
+- Release 3.6's fill timing on the kit's Liberty: setup -0.207 ns in func at
+  the slow corner with the fill bounded (-0.195 ns grounded), at
+  u_accum.lower_im_s3[26] (m7-fill-timing, run 22); the sign-off's Liberty
+  reads +0.347 ns unfilled. Release 2.6 passes the check.
 - The chain-test target of releases 2.5 and 3.5, as of releases 2.2 to 3.4
   (implementation specification, section 18.7): 5 collapsed faults in each
   release can change shifting and are detected neither by the 0011 flush,
@@ -238,15 +265,15 @@ Open items:
 - The outline of releases 3.0 to 3.5 stands at an aspect ratio of 1.2003,
   the locked minimum, against a rectangle about 1.3 times as wide as tall, which the
   west column of four macros and its two channels cannot fit at 52% (release
-  notes, section 7.4).
+  notes, section 8.4).
 - Release 1.4 was meant to hold at the kit's newer Liberty (0.1.4) too, but
   five endpoints of the output merge miss 7.5 ns there by up to 0.111 ns.
-  The sign-off's Liberty reads +0.047 ns (release notes, section 9.4).
+  The sign-off's Liberty reads +0.047 ns (release notes, section 10.4).
 - In release 1.3, ECO 3 used cluster b18, so 34 band cells lie beyond the
   intended spare reach of 150 um, the worst 158.34 um (release notes,
-  section 10.4, and design review, DR-49). In release 1.2, 602 cells at the
+  section 11.4, and design review, DR-49). In release 1.2, 602 cells at the
   band's ends lie up to 213.96 um from a complete cluster, against the plan's
-  220 um (release notes, section 11.4).
+  220 um (release notes, section 12.4).
 
 Known weaknesses, none of which fails a check:
 - scan_en's own transitions are timed in no mode, a stated margin of about
@@ -269,7 +296,7 @@ Known weaknesses, none of which fails a check:
 - The routed levels of releases 3.5 and 2.5 sign off 57.68 and 58.35 mW with
   the macros charged from pin duties, below the counted 72.20 and 70.41 mW
   that their filled and test levels sign off, as releases 3.0 and 2.0 did against
-  3.1 and 2.1 (release notes, sections 5.3 and 6.3). Glitch power is left
+  3.1 and 2.1 (release notes, sections 6.3 and 7.3). Glitch power is left
   out of all of them.
 - Release 3.5's capture offset stands 54 ps under its window's top at the
   slow corner (release 3.0's 24 ps), and no spare flop may hang behind the
@@ -312,7 +339,7 @@ Known weaknesses, none of which fails a check:
 - Release 1.4's offset cells carry the common 5% derate without statistical
   data from the kit, eight of its capture registers on scan port paths are
   exempt from the port-register skew limit, and no spare flop may hang on
-  `g133_ofs_clk_*` (release notes, section 9.4, integration notes, section 14).
+  `g133_ofs_clk_*` (release notes, section 10.4, integration notes, section 14).
 - Mutants 20, 97 and 100 of release 2.5's draw survive the sign-off's
   bench. 20 and 100 (release 2.0's 20 and 98) are settled by proofs (`make
   lp-mutant-proofs`) and 97 by the status-take bench outside the sign-off,
@@ -323,15 +350,15 @@ Known weaknesses, none of which fails a check:
   fix that adds a clamp must extend the power intent and the isolation
   checks (DR-40, integration notes, section 13).
 - ECO 2 and ECO 3 hold nearby nets as fixed copies of their wires, a method
-  of the project's own (release notes, sections 10.4 and 11.4).
+  of the project's own (release notes, sections 11.4 and 12.4).
 - The test program must hold pc_iso_en still while scan_mode is high (DR-34,
   DR-47), and releases 1.1 and 1.2 also need a capture edge before scan_mode
   falls (integration notes, section 9).
 - Release 1.1's power intent listed ECO 1's fill cells, and four ends of
   its hold repair stay under the margin of 0.08 ns on the layout tool's
-  extraction, at least +0.091 ns at sign-off (release notes, section 12.4).
+  extraction, at least +0.091 ns at sign-off (release notes, section 13.4).
 - Five mutants of ECO 3's patched RTL survive that no port shows, one on
-  the clamps' enable (release notes, section 10.4, verification plan, section 6).
+  the clamps' enable (release notes, section 11.4, verification plan, section 6).
 - The worst channel mouths carry 91% of their usable tracks in releases 1.0
   to 2.0 and 83% in release 3.0 (implementation specification, sections 8.5
   and 15.8). They were not measured in releases 2.3 to 3.5, whose routing
@@ -350,10 +377,10 @@ Known weaknesses, none of which fails a check:
   release 2.5 and +0.251 and +0.037 ns in release 3.5 on the sign-off's
   Liberty; on the kit's, +0.082 and +0.096 ns in release 2.5 and +0.098
   and +0.016 ns in release 3.5), and crosstalk through the fill is not
-  analysed (release notes, sections 1.4, 2.4, 3.4, 5.4 and 6.4).
+  analysed (release notes, sections 2.4, 3.4, 4.4, 6.4 and 7.4).
 - The timing models lie within 30 ps of the block's own timing in releases
   1.0 to 3.2, within 42.2 and 42.6 ps in releases 3.3 and 2.3, within 18.7
   and 13.6 ps in releases 3.4 and 2.4, and within 30.3 and 29.1 ps in
   releases 3.5 and 2.5 (setup of tx_rst_n and of rst_n, slow corner), and
   the fast SRAM model is characterized at -55 C (release notes, section
-  13.4).
+  14.4).
